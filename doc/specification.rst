@@ -1,0 +1,123 @@
+Specification
+=============
+
+The bunch separator takes the eight ports of one four-stripline beam position monitor, in which two counter-rotating beams pass. Beam A induces its signal mainly at the upstream ports (u) and beam B at the downstream ports (d). The finite directivity of a stripline leaks each beam into the other port. For every 40 ns bunch slot the chip subtracts a per-bucket baseline from each sample, cancels the leakage with two adaptive FIR filters per electrode, combines the four electrodes into sums and differences per beam, divides to a normalized X and Y, sends one beam's X and Y on the result bus and keeps per-bucket averages over turns. SPI registers configure and read everything. Pins, registers and frames are in the interface manual.
+
+The design has two levels. The partition ``electrode`` (DDR capture, FIFO, baseline, both FIRs and their adaptation, four tap banks, one baseline bank) is hardened once and placed four times as ``u_electrode0`` to ``u_electrode3``. The top ``bpm_chip`` holds the pad ring, slot timer and gate table, combiner, divider, averager, result transmitter, SPI, reset and test control and three SRAMs.
+
+Slots
+-----
+
+CORE_CLK runs at 150.0 MHz, six times the slot rate. The slot timer issues a slot every six cycles, from the first cycle after the core reset, and never skips one. Each slot carries a bucket number b. The bucket number counts 0 to H−1 (H = SLOT_CFG.LAST_BUCKET + 1) and wraps. A rising edge of ``turn_mark`` is synchronized by two CORE_CLK flip-flops. If an edge is taken during slot n, slot n+1 gets bucket TURN_OFFSET instead of the next count. At each slot the gate table is read at b, and the slot's fill, tap set, published beam and averaging enable come from that word.
+
+A slot is empty when neither FILL_A nor FILL_B is set, beam-A-only when only FILL_A is set, and beam-B-only when only FILL_B is set.
+
+Chip cycle 0 is the CORE_CLK cycle that begins at the edge releasing the core reset, and slot n occupies chip cycles 6n to 6n+5. A ``turn_mark`` edge that reaches the pin at least three CORE_CLK periods before the end of slot n is taken during slot n.
+
+The pipeline from the slot timer to the result bus has a fixed latency of eight slots: beat 0 of the frame of slot n is launched by the OUT_CLK edge at the start of chip cycle 6(n+8). The frames of slots −8 to −1, sent after the reset, are empty.
+
+Capture and FIFO
+----------------
+
+Each DCO period delivers one 12-bit word (interface manual, ADC bus). Two words form a pair (u, d), 24 bits, which is written into an 8-deep asynchronous FIFO with Gray-coded pointers on the DCO edge that completes it.
+
+A pair is written at the falling DCO edge that delivers the low half of its d word, and the Gray write pointer changes at that edge. The read side of partition K takes at most one pair per slot, at its strobe, the CORE_CLK rising edge S that ends chip cycle 6n + 2 + STROBE_PHASE of slot n. The level seen at a strobe is the write pointer, passed through two CORE_CLK flip-flops, minus the read pointer. A pair written at time t counts in the level at strobe S if t < S − 2P − 1 ns and does not if t > S − 2P + 1 ns, P being the CORE_CLK period. The rules at each strobe are:
+
+- CTRL.RUN = 0, or the ADC domain is in reset: no read, READING = 0, the read pointer follows the write pointer (the FIFO counts as empty).
+- Not reading and level ≥ 4: reading starts, and this strobe reads a pair.
+- Reading and level = 0: UNDERFLOW is set, reading stops, no pair is read.
+- Reading and level ≥ 7: OVERFLOW is set, reading stops, the read pointer jumps to the write pointer.
+- Reading otherwise: one pair is read.
+
+The write side drops a pair that finds the FIFO full. Because each partition starts at its own first strobe that sees four pairs, the delay from the pins to the read is the same in every electrode and after every restart. STROBE_PHASE is set so that the pointer's change does not fall within a CORE_CLK cycle of the strobe's first synchronizer stage.
+
+The pair read at the strobe of slot n is the sample of slot n+1, with that slot's bucket, fill and set. A slot whose partition read no pair has no sample in that partition (``smp_valid`` = 0).
+
+Baseline
+--------
+
+The baseline bank holds, for each bucket b, the u and d baselines B (16-bit signed, units of 1/16 LSB). For a sample x (12-bit signed) of bucket b:
+
+- corrected sample c = x − (B >>> 4), a 13-bit signed value (>>> is an arithmetic shift, rounding toward minus infinity);
+- in an empty slot with CTRL.BASE_UPDATE = 1 and a sample present, B becomes B + ((16·x − B) >>> k), with k = BASE_SHIFT, computed in 18 bits and stored in 16 (it cannot overflow).
+
+Both channels use the same rule with their own baseline. The updated word is written back in the same slot.
+
+Crosstalk filters
+-----------------
+
+With T = TAPS taps per filter (the partition's parameter, 24 as built), and corrected samples c_u(n), c_d(n) of slot n:
+
+- FIR U: y_u(n) = sat16((2^15·c_u(n) − Σ_k a_k·c_d(n−k)) >>> 13)
+- FIR D: y_d(n) = sat16((2^15·c_d(n) − Σ_k b_k·c_u(n−k)) >>> 13)
+
+for k = 0 to T−1, with taps a_k and b_k of the slot's set, signed Q1.15. The sums are exact (34 bits suffice). sat16 saturates to −32768 and 32767. The outputs are in units of 1/4 LSB. The history c(n−k) counts samples of earlier slots that had one; a slot without a sample neither enters the history nor gives an output.
+
+Adaptation
+----------
+
+Sign-error LMS with a step of 2^−m, m = MU:
+
+- FIR D adapts in beam-A-only slots with CTRL.ADAPT_D = 1, with error e = y_d(n);
+- FIR U adapts in beam-B-only slots with CTRL.ADAPT_U = 1, with error e = y_u(n);
+- a slot adapts only if it has a sample, CTRL.RUN = 1 and no register access to the filter's banks is pending (see the interface manual).
+
+For every tap k of the slot's set, the update is
+
+- b_k ← sat16(b_k + s·(c_u(n−k) >>> m)) for FIR D, a_k ← sat16(a_k + s·(c_d(n−k) >>> m)) for FIR U,
+
+with s = +1 if e > 0, −1 if e < 0 and 0 if e = 0. A history position with no sample yet counts as 0.
+
+The update is delayed by exactly one slot: slot n+1 filters with the taps from before slot n's update, and slot n+2 with taps that include it. Updates are applied in slot order, each saturated, so when slots n and n+1 both adapt one set, the taps after slot n+1 are sat16(sat16(t + Δn) + Δn+1).
+
+The loop schedule that gives this is the plan's: slot n reads tap word w at cycle w (cycles counted from the start of the slot's filter window), the read data is registered at cycle 6, the two multiplier stages take cycles 7 and 8, the slot sum and the error take cycle 9, the new tap is registered at cycle 10, and word w is written at cycle 11+w. Slot n+2 reads word 0 at cycle 12. Port A of a tap bank reads and port B writes, and they never address one word in one cycle.
+
+Combiner
+--------
+
+For each electrode K with a sample, E_K = (y·GAINK) >>> 14 (18-bit signed), from y_u for beam A and y_d for beam B. The electrodes stand at 45° (E0, upper right), 135° (E1, upper left), 225° (E2, lower left) and 315° (E3, lower right), seen along beam A's direction. For each beam:
+
+- Σ = E0 + E1 + E2 + E3
+- ΔX = (E0 + E3) − (E1 + E2)
+- ΔY = (E0 + E1) − (E2 + E3)
+
+each a 20-bit signed value. The published beam is A in a beam-A-only slot, B in a beam-B-only slot, and chosen by PUBLISH_B with both beams. A slot is published as a position only when all four electrodes have a sample.
+
+Divider
+-------
+
+One pipelined divider gives X = ΔX/Σ and Y = ΔY/Σ of the published beam, two divisions a slot. For each, with Δ the difference:
+
+- if Σ ≤ 0 or \|Δ\| ≥ Σ, the quotient is overrange and saturates to +1023 when Δ ≥ 0 and −1023 when Δ < 0;
+- otherwise q = floor(\|Δ\|·1024 / Σ), with the sign of Δ (rounding toward zero).
+
+X and Y are 11-bit signed Q1.10. A frame with either quotient overrange is sent with VALID = 0 and counted in OVERRANGE_COUNT and STATUS.OVERRANGE.
+
+Result frame
+------------
+
+Every slot sends one frame (interface manual, result bus):
+
+- empty slot, or a slot in which some electrode has no sample: VALID = 0, BEAM = 0, X = Y = 0;
+- overrange: VALID = 0, BEAM, saturated X and Y;
+- otherwise VALID = 1, BEAM, X, Y.
+
+Averager
+--------
+
+Writing AVG_ARM sets AVG_BUSY and clears AVG_DONE. The averager starts at the next slot with bucket 0 and runs for 2^m turns (m = TURNS_LOG2, at most 12), a turn being the slots from one bucket 0 to the slot before the next bucket 0. In each slot of those turns whose gate word has AVERAGE set, it adds the frame's X and Y (sign-extended, as sent, zero for an empty frame) to POS_SUM[b] and the published Σ (zero for an empty frame or a slot without all four samples) to INT_SUM[b], each a 32-bit signed sum. In the first turn it writes the values instead of adding them. After the last turn it sets AVG_DONE and clears AVG_BUSY, and the sums stay until it is armed again. A turn marker that restarts the bucket count does not end a turn: the count of turns follows bucket 0.
+
+SPI and the register bus
+------------------------
+
+The SPI shift register and bit counter run on SCK and are cleared by ``spi_csn`` high. At the issuing edge of a frame (interface manual, SPI frame) the command, address and write data are copied into held registers that only ``rst_n`` clears, and a toggle request flips. The core takes the request through a two-stage synchronizer and drives the register bus. Read data is written into a CORE_CLK register that the SPI loads into its shift register at the falling edge before read data starts. The ten dummy cycles are sized as follows, at 25 MHz SCK: synchronizer and decode 4 cycles, transport to the partition 2, wait for the next slot 6, the cancelled update's port B window 17, memory read and answer 4, return 3, in all 36 CORE_CLK cycles (240 ns), against 380 ns from the issuing edge to the falling edge that loads the data.
+
+Resets
+------
+
+``rst_n`` asserts every reset of the chip asynchronously. Each domain releases through its own two-stage reset synchronizer: CORE_CLK in the top (released to the partitions as their ``rst_n``), each ADC_DCO in its partition. ADC_RESTART bit K asserts the ADC domain reset of partition K (``adc_rst_n``) from a CORE_CLK register. The reset and test behaviour at the pins is in the interface manual.
+
+Test
+----
+
+With ``test_mode`` = 1, every flip-flop of every domain is clocked by CORE_CLK through a test clock multiplexer, every clock gate is open, every asynchronous reset comes straight from ``rst_n`` and ``rst_n`` is held high by the tester during shift. ``scan_en`` = 1 shifts five chains: chain K (0 to 3) through ``u_electrodeK``, chain 4 through the top.

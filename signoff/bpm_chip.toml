@@ -1,0 +1,40 @@
+include = "signoff/bpm_chip.limits.toml"
+design = "designs/bpm_chip.json"
+patience = 4
+
+[files]
+synth = "build/bpm_chip/synth/bpm_chip.v"
+def = "build/bpm_chip/final/bpm_chip.def"
+gds = "build/bpm_chip/final/bpm_chip.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bpm_chip_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bpm_chip_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "electrode"
+lef = "build/electrode/views/electrode.lef"
+gds = "build/electrode/final/electrode.gds"
+lib = { slow = "build/electrode/views/electrode_slow.lib", typical = "build/electrode/views/electrode_typ.lib", fast = "build/electrode/views/electrode_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
