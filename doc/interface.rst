@@ -152,7 +152,7 @@ Each bunch slot (40 ns, six CORE_CLK cycles) sends one frame of three beats, one
      -
      -
 
-X and Y are 11-bit two's complement fractions of full scale (Q1.10). BEAM is 0 for beam A and 1 for beam B. VALID is 1 when the frame carries a position. An empty slot sends VALID = 0, BEAM = 0, X = Y = 0. An overrange frame sends VALID = 0 with the published BEAM and X and Y at their saturated values (see the specification). Frames follow each other with no gap, from the first slot after the core reset ends.
+X and Y are 11-bit two's complement fractions of full scale (Q1.10). BEAM is 0 for beam A and 1 for beam B. VALID is 1 when the frame carries a position. An empty slot sends VALID = 0, BEAM = 0, X = Y = 0. An overrange frame sends VALID = 0 with the published BEAM, each overrange quotient at its saturated value and an in-range quotient as computed (see the specification). Frames follow each other with no gap, from the first slot after the core reset ends. While the core is in reset ``res_frame`` is high and ``res_d`` is 0, the first beat of an empty frame.
 
 SPI frame
 ---------
@@ -178,7 +178,7 @@ Mode 0: ``spi_mosi`` is sampled on the rising edge of ``spi_sck``, ``spi_miso`` 
      -
      - data[31:0] on ``spi_miso``
 
-A write is issued to the core at the 48th rising edge. A read is issued at the 16th rising edge, and its data is sampled by the master at rising edges 27 to 58. ``spi_csn`` may rise at any time after the last rising edge of the frame. It must stay high for at least 40 ns between frames. Raising ``spi_csn`` in the middle of a frame abandons the frame: nothing is issued. A write issued at the last edge completes in the core with no further SCK edge.
+A write is issued to the core at the 48th rising edge. A read is issued at the 16th rising edge, and its data is sampled by the master at rising edges 27 to 58. ``spi_csn`` may rise at any time after the last rising edge of the frame. It must stay high for at least 40 ns between frames. Raising ``spi_csn`` before the issuing edge abandons the frame and nothing is issued. A read raised after its issuing edge is still carried out in the core. A write issued at the last edge completes in the core with no further SCK edge.
 
 The ten dummy cycles cover the slowest register access, a tap bank during continuous adaptation (see Register access timing).
 
@@ -464,7 +464,7 @@ The top serves one register access at a time. Between two SPI frames nothing els
      - done in a cycle of the slot with no data path access, within one slot. A write between the read and the update of a bucket is overwritten by that update.
    * - gate table
      - one read per slot
-     - done in a free cycle, within one slot. A write takes effect from the next slot that reads that bucket.
+     - done in a free cycle, within one slot. The word of a slot is read one slot ahead, so a write takes effect from the second slot after it.
    * - position and intensity sums
      - one read and one write per slot while the averager is busy
      - done in a free cycle, within one slot. A write to the bucket being accumulated may be overwritten by the accumulation.

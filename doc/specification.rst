@@ -8,7 +8,7 @@ The design has two levels. The partition ``electrode`` (DDR capture, FIFO, basel
 Slots
 -----
 
-CORE_CLK runs at 150.0 MHz, six times the slot rate. The slot timer issues a slot every six cycles, from the first cycle after the core reset, and never skips one. Each slot carries a bucket number b. The bucket number counts 0 to H−1 (H = SLOT_CFG.LAST_BUCKET + 1) and wraps. A rising edge of ``turn_mark`` is synchronized by two CORE_CLK flip-flops. If an edge is taken during slot n, slot n+1 gets bucket TURN_OFFSET instead of the next count. At each slot the gate table is read at b, and the slot's fill, tap set, published beam and averaging enable come from that word.
+CORE_CLK runs at 150.0 MHz, six times the slot rate. The slot timer issues a slot every six cycles, from the first cycle after the core reset, and never skips one. Each slot carries a bucket number b. The bucket number counts 0 to H−1 (H = SLOT_CFG.LAST_BUCKET + 1) and wraps. A rising edge of ``turn_mark`` is synchronized by two CORE_CLK flip-flops. A ``turn_mark`` already high when the core reset ends counts as an edge. If an edge is taken during slot n, slot n+1 gets bucket TURN_OFFSET instead of the next count. At each slot the gate table is read at b, and the slot's fill, tap set, published beam and averaging enable come from that word.
 
 A slot is empty when neither FILL_A nor FILL_B is set, beam-A-only when only FILL_A is set, and beam-B-only when only FILL_B is set.
 
@@ -110,7 +110,7 @@ Writing AVG_ARM sets AVG_BUSY and clears AVG_DONE. The averager starts at the ne
 SPI and the register bus
 ------------------------
 
-The SPI shift register and bit counter run on SCK and are cleared by ``spi_csn`` high. At the issuing edge of a frame (interface manual, SPI frame) the command, address and write data are copied into held registers that only ``rst_n`` clears, and a toggle request flips. The core takes the request through a two-stage synchronizer and drives the register bus. Read data is written into a CORE_CLK register that the SPI loads into its shift register at the falling edge before read data starts. The ten dummy cycles are sized as follows, at 25 MHz SCK: synchronizer and decode 4 cycles, transport to the partition 2, wait for the next slot 6, the cancelled update's port B window 17, memory read and answer 4, return 3, in all 36 CORE_CLK cycles (240 ns), against 380 ns from the issuing edge to the falling edge that loads the data.
+The SPI shift register and bit counter run on SCK and are cleared by ``spi_csn`` high. At the issuing edge of a frame (interface manual, SPI frame) the command, address and write data are copied into held registers that only ``rst_n`` clears, and a toggle request flips. The core takes the request through a two-stage synchronizer and drives the register bus. Read data is written into a CORE_CLK register that the SPI loads into its shift register at the falling edge before read data starts. The ten dummy cycles are sized as follows, at 25 MHz SCK: synchronizer and decode 4 CORE_CLK cycles, transport to the partition and back 4, the partition's answer at most 24 (four slots, interface manual, Register access timing), read data register 2, in all 34 cycles (227 ns), against 380 ns from the issuing edge to the falling edge that loads the data.
 
 Resets
 ------

@@ -1,0 +1,27 @@
+module slot_delay #(
+  parameter int WIDTH = 1,
+  parameter int DEPTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             advance,
+  input  logic [WIDTH-1:0] data_in,
+  output logic [WIDTH-1:0] data_out
+);
+
+  logic [DEPTH-1:0][WIDTH-1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage <= '0;
+    end else if (advance) begin
+      stage[0] <= data_in;
+      for (int i = 1; i < DEPTH; i++) begin
+        stage[i] <= stage[i-1];
+      end
+    end
+  end
+
+  assign data_out = stage[DEPTH-1];
+
+endmodule

@@ -1,0 +1,123 @@
+module slot_timer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        turn_mark,
+  input  logic        run,
+  input  logic [7:0]  last_bucket,
+  input  logic [7:0]  turn_offset,
+  input  logic        gate_req,
+  input  logic        gate_we,
+  input  logic [7:0]  gate_addr,
+  input  logic [8:0]  gate_wdata,
+  output logic        gate_ack,
+  output logic [15:0] gate_rdata,
+  output logic [2:0]  phase,
+  output logic        slot_end,
+  output logic        turn_event,
+  output logic [7:0]  next_bucket,
+  output logic        next_average,
+  output logic        slot_start,
+  output logic [7:0]  bucket,
+  output logic [7:0]  word,
+  output logic        slot_run
+);
+
+  logic       turn_sync;
+  logic       turn_delayed;
+  logic       turn_rise;
+  logic       turn_pending;
+  logic       turn_now;
+  logic [7:0] count_bucket;
+  logic [7:0] offset_bucket;
+  logic [8:0] count_word;
+  logic [8:0] offset_word;
+  logic [8:0] next_word;
+
+  // slot phase
+  assign slot_end = (phase == 3'd5);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 3'd0;
+    end else if (slot_end) begin
+      phase <= 3'd0;
+    end else begin
+      phase <= phase + 3'd1;
+    end
+  end
+
+  // turn marker
+  sync_bit u_turn_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (turn_mark),
+    .q     (turn_sync)
+  );
+
+  assign turn_rise  = turn_sync & ~turn_delayed;
+  assign turn_now   = turn_pending | turn_rise;
+  assign turn_event = turn_rise;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_delayed <= 1'b0;
+      turn_pending <= 1'b0;
+    end else begin
+      turn_delayed <= turn_sync;
+      if (slot_end) begin
+        turn_pending <= 1'b0;
+      end else if (turn_rise) begin
+        turn_pending <= 1'b1;
+      end
+    end
+  end
+
+  // both candidates for the next slot are read, so a marker taken in phase 5 still gets its gate word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_bucket  <= 8'd0;
+      offset_bucket <= 8'd0;
+    end else if (phase == 3'd0) begin
+      count_bucket  <= (bucket == last_bucket) ? 8'd0 : bucket + 8'd1;
+      offset_bucket <= turn_offset;
+    end
+  end
+
+  gate_table u_gate_table (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .phase         (phase),
+    .count_bucket  (count_bucket),
+    .offset_bucket (offset_bucket),
+    .count_word    (count_word),
+    .offset_word   (offset_word),
+    .req           (gate_req),
+    .we            (gate_we),
+    .addr          (gate_addr),
+    .wdata         (gate_wdata),
+    .ack           (gate_ack),
+    .rdata         (gate_rdata)
+  );
+
+  assign next_bucket = turn_now ? offset_bucket : count_bucket;
+  assign next_word    = turn_now ? offset_word : count_word;
+  assign next_average = next_word[8];
+
+  // slot registers, slot 0 starts in the release cycle of the reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_start <= 1'b1;
+      bucket     <= 8'd0;
+      word       <= 8'd0;
+      slot_run   <= 1'b0;
+    end else begin
+      slot_start <= slot_end;
+      if (slot_end) begin
+        bucket   <= next_bucket;
+        word     <= next_word[7:0];
+        slot_run <= run;
+      end
+    end
+  end
+
+endmodule
