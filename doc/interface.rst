@@ -90,12 +90,12 @@ All signal pins pass through the kit's pad cells. Inputs use ``sg13g2_IOPadIn``,
      - in
      - CORE_CLK
      - east
-     - scan chain inputs
+     - scan chain inputs, bit k for chain k
    * - ``scan_out[4:0]``
      - out
      - CORE_CLK
      - east
-     - scan chain outputs
+     - scan chain outputs, bit k for chain k; chain k (0 to 3) runs through ``u_electrodeK``, chain 4 through the top
 
 Pin timing
 ----------

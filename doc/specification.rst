@@ -110,7 +110,7 @@ Writing AVG_ARM sets AVG_BUSY and clears AVG_DONE. The averager starts at the ne
 SPI and the register bus
 ------------------------
 
-The SPI shift register and bit counter run on SCK and are cleared by ``spi_csn`` high. At the issuing edge of a frame (interface manual, SPI frame) the command, address and write data are copied into held registers that only ``rst_n`` clears, and a toggle request flips. The core takes the request through a two-stage synchronizer and drives the register bus. Read data is written into a CORE_CLK register that the SPI loads into its shift register at the falling edge before read data starts. The ten dummy cycles are sized as follows, at 25 MHz SCK: synchronizer and decode 4 CORE_CLK cycles, transport to the partition and back 4, the partition's answer at most 24 (four slots, interface manual, Register access timing), read data register 2, in all 34 cycles (227 ns), against 380 ns from the issuing edge to the falling edge that loads the data.
+The SPI shift register and bit counter run on SCK and are cleared by ``spi_csn`` high. At the issuing edge of a frame (interface manual, SPI frame) the command, address and write data are copied into held registers that only ``rst_n`` clears, and a toggle request flips. The core takes the request through a two-stage synchronizer and drives the register bus. Read data is written into a CORE_CLK register that the SPI loads into its shift register at the falling edge that follows the 25th rising edge. Bit 31 is driven from the next falling edge. The ten dummy cycles are sized as follows, at 25 MHz SCK: synchronizer and decode 4 CORE_CLK cycles, transport to the partition and back 4, the partition's answer at most 24 (four slots, interface manual, Register access timing), read data register 2, in all 34 cycles (227 ns), against 380 ns from the issuing edge to the falling edge that loads the data.
 
 Resets
 ------

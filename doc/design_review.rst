@@ -1,0 +1,59 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the requirements and the plan. They worked concrete cases through it and recomputed its budgets, and reported only faults that they could show with a failing case. Every finding below is fixed in the specification, the interface manual or the implementation plan. A bench run named in the last column is a run of the chip's testbench, selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Every bucket uses set 0 with beam A only, so FIR D adapts in every slot. With one cycle for each step the first write of slot n lands in cycle 12, in which slot n+2 reads word 0, so the two-port macro reads and writes one word in one cycle.
+     - serious
+     - Six cycles from the slot's last read to its first write, with the sum and error in one stage, so word w is written in cycle 11 + w. When slots n and n+1 adapt one set, slot n+1's write also applies slot n's step (specification, section Adaptation).
+     - Bench run ``taps`` at TAPS = 24, with consecutive adapting slots on one set and set changes between them. The tap bank wrapper's assertion that port A never reads the word that port B writes, in every run.
+   * - R2
+     - Beam A only in every bucket keeps port A of banks 2 and 3 reading in every cycle and port B writing six words in every slot, so a register read of a b tap never finds a free port and returns stale data after its dummy cycles.
+     - serious
+     - A pending access cancels that filter's update in the next slot, which counts as not adapting, and takes its port B cycles. The dummy cycles are sized from that wait (interface manual, section Register access timing).
+     - Bench run ``access``, which reads and writes taps over SPI while FIR D adapts in every slot.
+   * - R3
+     - At 25 MHz the master raises ``spi_csn`` 20 ns after the last rising SCK edge. The core sees the request up to 26.7 ns later, after ``spi_csn`` has cleared the request, address and data, so the write is lost or writes 0 to address 0.
+     - serious
+     - Command, address, data and a toggle request are held in registers that only ``rst_n`` clears. ``spi_csn`` clears only the bit counter and shift register, a write completes with no acknowledge, and ``spi_csn`` stays high for at least 40 ns.
+     - Bench run ``registers``, with writes whose ``spi_csn`` rises right after the last SCK edge and stays high for 40 ns, each read back.
+   * - R4
+     - ADC domains leave reset on their own DCO edges. An electrode released one DCO period later pairs (d, u) of different bunches or starts a bunch later, and which electrode leads changes from reset to reset.
+     - serious
+     - The pairing flip-flop is cleared only by ``rst_n``, and CTRL.PAIR_SHIFT moves the pair boundary. Each partition starts reading at its own first strobe that sees four pairs. CTRL.STROBE_PHASE sets the strobe, and STATUS.LEVEL and STATUS.U_LARGER show the FIFO level and the larger channel.
+     - Bench run ``restart``, which restarts one ADC domain alone in mid-traffic with each DCO at its own phase, then all four. Bench run ``resets``.
+   * - R5
+     - In shift mode a 1 passing through a restart register bit resets an ADC domain on chain 2, and a 0 passing through a reset synchronizer clears its domain, so the chains unload corrupted data.
+     - serious
+     - With ``test_mode`` = 1 every asynchronous reset comes straight from the ``rst_n`` pad, and ``rst_n`` is held high during shift.
+     - Scan shift simulation through every chain on the routed netlist, with patterns that set every reset-control flip-flop.
+   * - R6
+     - The input pad rises in 0.13 ns but falls in 0.68 to 1.18 ns as the board edge goes from 0.12 to 1.2 ns at the slow corner. A data bit rising while the DCO falls leaves 0.40 to −0.10 ns of the 1.0 ns minimum for the DCO tree.
+     - serious
+     - The constraints set the board's edge on the ADC pins, the capture registers hang on the first level of the DCO tree, and each data bit into the falling-edge capture passes two delay cells paid from the setup margin (implementation plan, section ADC clocks and capture).
+     - Setup and hold on every ADC port at both corners and both edges in each routed run of the top, electrode 3 included.
+   * - R7
+     - The platform's 40 um halo around five macros in a 900 x 1,420 um partition leaves 0.50 to 0.65 mm² of rows, so 0.45 mm² of cells is at 69% to 90% instead of 65%.
+     - serious
+     - 15 um halos, with banks 1 and 2 abutted. The outline of 900 x 1,421.28 um holds the planned cells at 58%, and its height is set again from the measured cell area at RTL freeze.
+     - The floorplan check (``make check-floorplan``) on the first placed partition and on each later one.
+   * - R8
+     - Electrode groups are 720 um wide under 900 um partitions, and adc3 with the result pads needs 17 signal slots (1,360 um) east of x = 2,790 um, where the core has 1,170 um left.
+     - minor
+     - Each electrode group is centred under its partition, and the die is widened east to 5,280 um for the result group. The pin order document gives each pad's position, and the top routes each ADC bus with its DCO matched in the channel below the partitions.
+     - The pin order check in CI, and the ADC port timing of R6.
+   * - R9
+     - E = (30, −10, −10, 30) gives Σ = 40 and ΔX = 80, so X = 2, which an 11-bit fraction wraps to a plausible value marked valid.
+     - minor
+     - Where Σ ≤ 0 or \|Δ\| ≥ Σ the quotient saturates to ±1023, the frame is sent with VALID = 0, and OVERRANGE_COUNT and STATUS.OVERRANGE count it.
+     - Bench run ``divider``, with both conditions, checked against the model.

@@ -1,0 +1,487 @@
+Implementation plan
+===================
+
+The chip is built from two levels. The partition ``electrode`` is hardened once and its abstract is placed four times, as ``u_electrode0`` to ``u_electrode3``, in a row along the south of the core with electrode 0 at the west. The top ``bpm_chip`` fills a strip along the north of the core and a column along its east side, and carries the pad ring, the slot timer, combiner, divider, averager, result transmitter, SPI and three SRAMs. Each partition stands near its own ADC pads, and its ports to the top lie on its north edge.
+
+This manual gives the floorplan, clocking and power of both levels and derives their main sizes and margins. The timing figures come from the PDK's Liberty at the slow corner (1.08 V, 125 °C) and the fast corner (1.32 V, −40 °C for cells, −55 °C for SRAMs), and the sizes from its LEF. A figure marked *estimate* rests on an assumed cell count or power model, or on a wire length taken from the floorplan before layout. Such a figure is replaced by the measured one when the layout exists. The SRAM Liberty has all three corners, so no figure here rests on a typical-only SRAM model. Its per-access energies are identical for the single-port and two-port 256x32 macros, which suggests a generic characterization, so the SRAM power below is an estimate.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+Each partition holds five macros. All their pins lie on the bottom edge on Metal2, so a macro is placed in R0 (pins south) or MX (pins north), with its pins facing the logic that uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - orientation
+     - logic at its pins
+   * - tap bank 0
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - R0
+     - FIR U band, below
+   * - tap bank 1
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - MX
+     - FIR U band, above
+   * - tap bank 2
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - R0
+     - FIR D band, below
+   * - tap bank 3
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - MX
+     - FIR D band, above
+   * - baseline bank
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - MX
+     - south band, above
+
+From north to south the partition contains tap bank 0, the FIR U band, tap banks 1 and 2 back to back, the FIR D band, tap bank 3 and the south band. The south band holds the baseline bank in the south-west corner, with the capture, FIFO and baseline logic beside it, over the ADC pins. The banks sit against the west edge. A column 180 um wide east of them carries the samples north and holds the north-edge pins. The partition is therefore 702.83 + 15 + 180 = 897.8 um wide, which is rounded to 900 um.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The macros take 4 x 96,267 + 49,488 = 434,555 um² (0.435 mm²). Each has a halo of 15 um on the sides that face rows. Banks 1 and 2 abut with no halo between them, and no halo is needed along the partition's edge. The halos then take 0.070 mm².
+
+The partition is estimated at 23,000 cells and about 0.45 mm² of standard cells after the clock tree and repair (*estimate*, 19.6 um² a cell). At 65% utilization these need 0.45 / 0.65 = 0.692 mm² of rows, so the outline needs 0.692 + 0.435 + 0.070 = 1.197 mm², or 1,330 um of height at 900 um of width. The outline is 900.00 x 1,421.28 um (1,875 sites of 0.48 um, 376 rows of 3.78 um), 1.279 mm². It leaves 0.774 mm² of rows, which hold 0.503 mm² of cells at 65%, 12% above the estimate. The planned 0.45 mm² fills 58% of it. That margin covers the estimate until synthesis measures the cell area, and at RTL freeze the height is set again from the measured area A as (A / 0.65 + 0.505 mm²) / 900 um.
+
+The platform's default halo of 40 um was rejected (finding R7), as the table shows for the same outline and 0.45 mm² of cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - halo
+     - area of halos (mm²)
+     - rows left (mm²)
+     - utilization at 0.45 mm²
+   * - 15 um, cut at the edges, banks 1 and 2 abutted (as built)
+     - 0.070
+     - 0.774
+     - 58%
+   * - 15 um, full rings on every macro
+     - 0.121
+     - 0.723
+     - 62%
+   * - 40 um, cut at the edges, banks 1 and 2 abutted
+     - 0.193
+     - 0.651
+     - 69%
+   * - 40 um, full rings on every macro
+     - 0.344
+     - 0.501
+     - 90%
+
+Core
+~~~~
+
+The four partitions stand 30 um apart, 4 x 900 + 3 x 30 = 3,690 um. A further 30 um channel and the top's east column of 240 um make the core 3,960 um wide. The partitions' 1,421.28 um, a 30 um channel and the north strip of about 270 um make it 1,720 um high. The core is 3,960 x 1,720 um, 6.81 mm², against the limit of 7.0 mm², and its aspect is 2.30, within the limits of 2.2 and 2.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size (um)
+     - contents
+   * - partitions
+     - 4 x 900 x 1,421.28
+     - ``u_electrode0`` to ``u_electrode3``, west to east
+   * - north strip
+     - 3,960 x 268.72
+     - SPI and reset logic at the west end, slot timer and gate table, combiner, divider and averager in the middle and east, the three SRAMs
+   * - east column
+     - 240 x 1,451.28
+     - result transmitter at its foot, beside the result pads
+   * - channels
+     - 30 wide
+     - between partitions, and between the partitions and the top
+
+The top has about 1.41 mm². Its three SRAMs (gate table 236.80 x 118.78 um, position sums 784.48 x 118.78 um, intensity sums 416.64 x 118.78 um) take 0.171 mm² and 1,438 um of the strip's length. Its 22,000 cells take about 0.43 mm² (*estimate*, at the partition's cell size), about 35% of its rows. That room is needed for the wires between the partitions' north pins and the strip.
+
+Pad ring and die
+~~~~~~~~~~~~~~~~
+
+Every pad is 80 x 180 um and each corner cell 180 x 180 um. The platform places the pad ring 140 um inside the die edge (70 um of bond pad and 70 um of seal ring offset), so each side loses 320 um to the ring and a pad row is 640 um shorter than its side of the die. Between the pads' inner edge and the core, 60 um is left on every side for the core ring and, on the south, the ADC buses. The core therefore starts 380 um inside the die.
+
+The south row carries, west to east, one group per electrode (IOVdd, ``adcK_d5`` to ``adcK_d3``, ``adcK_dco``, ``adcK_d2`` to ``adcK_d0``, IOVss), 9 pads or 720 um each, then the result group (IOVdd, ``res_d7`` to ``res_d4``, ``res_clk``, ``res_frame``, ``res_d3`` to ``res_d0``, IOVss), 12 pads or 960 um. These are 48 pads, 3,840 um, and the core is 3,960 um wide, but the groups cannot all sit under their own partitions (finding R8). An electrode group is 720 um wide and partitions repeat every 930 um. Under partition 3 (from x = 2,790 um in core coordinates) the adc3 group and the result group need 21 pads, 1,680 um, where 1,170 um of core remain.
+
+Each electrode group is centred under its partition, 90 um in from its west edge, so every ADC bus has the same length. The result group follows the adc3 group and reaches 610 um beyond the core's east edge, and the die is widened east to hold it. The core supply pads of the south row stand in the 210 um gap between the adc1 and adc2 groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pads (x, um, core coordinates)
+     - partition (x, um)
+     - DCO pad centre to the centre of the partition's ADC pins (um)
+   * - adc0
+     - 90 to 810
+     - 0 to 900
+     - 225
+   * - adc1
+     - 1,020 to 1,740
+     - 930 to 1,830
+     - 225
+   * - adc2
+     - 1,950 to 2,670
+     - 1,860 to 2,760
+     - 225
+   * - adc3
+     - 2,880 to 3,600
+     - 2,790 to 3,690
+     - 225
+   * - res
+     - 3,610 to 4,570
+     - east column 3,720 to 3,960
+     -
+
+The south row must reach 380 + 4,570 = 4,950 um from the die's west edge, and it ends 320 um inside the east edge, so the die must be at least 5,270 um wide and is 5,280 um. The die is 5,280 x (1,720 + 2 x 380) = 5,280 x 2,480 um, 13.1 mm², of which the widening costs 560 x 2,480 um (1.4 mm²). The partition's ADC pins lie on the east half of its south edge. The top routes each ADC bus with its DCO, matched in length, in the 60 um channel between the pad row and the partitions. The pin order document gives the position of every pad.
+
+Channels
+~~~~~~~~
+
+The partitions' pins lie on their north and south edges, so no signal runs between two partitions. A channel only separates two abstracts and carries the top's supply, whose TopMetal2 straps pass over the partitions as well. 30 um is kept between partitions and between the partitions and the top, which is the limit. The top's wires from the north pins to the strip cross the 30 um channel along the partitions' north edge.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - tree
+     - sinks
+   * - CORE_CLK, 150.0 MHz
+     - pad ``core_clk``, north edge, middle
+     - trunk along the north strip to each partition's clock pin, then the partition's own tree
+     - every register of both levels, every SRAM, the partitions' ADC domains in shift mode
+   * - ADC_DCO0 to ADC_DCO3, 50.0 MHz, both edges
+     - pads ``adcK_dco``, south edge
+     - matched route to the partition's ``adc_dco`` pin, then a shallow tree inside it
+     - capture registers, pairing flip-flop and FIFO write side of one electrode
+   * - OUT_CLK, 75.0 MHz
+     - divider register at the foot of the east column
+     - local tree in the result cluster
+     - result data and frame registers
+   * - OUT_CLK_FWD
+     - register toggling on CORE_CLK in the same cluster
+     - none, straight to the pad
+     - ``res_clk``
+   * - SCK, up to 25 MHz
+     - pad ``spi_sck``, west edge
+     - local tree at the west end of the strip
+     - SPI shift register and bit counter
+
+Core clock tree
+~~~~~~~~~~~~~~~
+
+The CORE_CLK pad sits at the middle of the north edge. The trunk runs along the strip to the four partitions' clock pins, which lie on their north edges above each partition's own east column. The longest path runs about 2.0 mm from the pad to partition 3's pin and about 2.2 mm inside the partition to its far corner. With repeaters every 300 um and 0.15 to 0.2 ns a stage, the insertion delay from the pad is about 3.5 ns at the slow corner (*estimate*), against the limit of 6.0 ns. The partition's timing view gives its internal latency, and the top's tree delivers the clock to each partition's pin that much earlier than to its own registers.
+
+Skew is the spread of clock arrival over all registers of both levels, measured flat with the routed netlists and parasitics of both levels. SRAM clock pins with a scheduled offset are left out of it. The limit of 0.8 ns is split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - budget (ns)
+   * - spread inside one partition, from its clock pin
+     - 0.35
+   * - mismatch between the four partitions' mean arrivals
+     - 0.15
+   * - top registers against the partitions' mean arrival
+     - 0.30
+   * - total, flat across both levels
+     - 0.80
+
+The 5% OCV derate applies only to the part of the clock paths that two registers do not have in common. With about 1 ns of such tree on each side it costs about 0.1 ns of setup and hold on a path between two partitions' registers.
+
+SRAM clock offsets
+~~~~~~~~~~~~~~~~~~
+
+Every SRAM is clocked early by a scheduled offset. Read data goes from the SRAM's pins straight into a register beside them, and the offset buys time for that path and for hold into the SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - clock to read data, slow (ns)
+     - clock to read data, fast (ns)
+     - read slack at the slow corner without offset (ns)
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 5.21 to 5.34
+     - 1.91 to 1.96
+     - 0.36
+   * - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 5.08 to 5.22
+     - 1.88 to 1.92
+     - 0.50
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 5.10 to 5.24
+     - 1.89 to 1.93
+     - 0.47
+   * - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - 4.94 to 5.08
+     - 1.83 to 1.88
+     - 0.64
+
+The delays are the Liberty's at a 0.15 ns clock edge and 5 to 15 fF of load. The full tables reach 5.57 ns at the slow corner. The slack counts the period of 6.666 ns less 0.20 ns of uncertainty, read data 5% late, 0.05 ns of wire, the scan flip-flop's setup of 0.34 ns and 0.1 ns of OCV on the clock paths that are not common. A read path with 0.36 ns of slack has no room for the wire from pins spread over 700 um of the macro's edge.
+
+Hold into the SRAM is the second reason. The Liberty's hold on address and write data is up to 0.95 ns at the slow corner and 0.34 ns at the fast corner, at 0.15 ns edges. A register beside the macro launches in 0.35 ns, so without an offset each input needs 0.66 ns of delay at the slow corner and 0.23 ns at the fast corner. Leaving out the tied pins (byte masks, BIST and port A's write data), a partition has 255 such inputs. Two delay cells on each take 8,300 um², 1.85% of the partition's cell area and nearly all of the 2% allowed for hold buffers.
+
+An offset of d moves the SRAM's capture edge d earlier, which gives d to the read path and to hold into the SRAM, and takes d from the paths into it. The offsets are therefore bounded as follows.
+
+- At least 0.7 ns at the slow corner, so that hold into the SRAM needs no delay cells. The same clock buffers give about 0.54 times as much at the fast corner, 0.38 ns, above the 0.23 ns needed there.
+- At most 1.5 ns, the limit. Address and control logic into the SRAM then still has 4.1 ns (6.666 less 0.20 uncertainty, 0.45 ns setup on the enables, 0.39 ns clock to output and the offset).
+
+The target is 1.0 ns for every SRAM clock pin. It raises the worst read slack to about 1.36 ns at the slow corner.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+The skew schedule lists every SRAM clock pin and every register, with its clock, its target offset (1.0 ns for an SRAM, 0 for a register) and, at the slow and the fast corner, the achieved arrival and the worst setup and hold slack of the paths into it and out of it. It is written from flat timing of the routed databases of both levels, so it matches the routed layout. It is held to two rules: no achieved offset exceeds 1.5 ns, and the registers' arrivals lie within the skew limit of 0.8 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - pin
+     - SRAM clock pin or register clock pin, with its instance path
+   * - clock
+     - CORE_CLK, ADC_DCOK, OUT_CLK or SCK
+   * - target
+     - scheduled offset (ns), early positive
+   * - arrival slow, arrival fast
+     - achieved clock arrival from the clock's pad (ns)
+   * - offset slow, offset fast
+     - achieved offset against the clock's mean register arrival (ns)
+   * - setup in, setup out, hold in, hold out
+     - worst slack of paths ending and starting at the pin (ns), at each corner
+
+ADC clocks and capture
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each ADC delivers half a word on each DCO edge, and the capture register of that half takes it at the next edge. At the pins data changes from 1.0 ns to 4.5 ns after each DCO edge, so a capture has 10 − 4.5 = 5.5 ns of setup and 1.0 ns of hold against the edge.
+
+The DCO and the data pass the same input pad, ``sg13g2_IOPadIn``, whose rise delay is short and whose fall delay grows with the input edge (finding R6). A falling DCO edge therefore reaches the falling-edge capture registers late against a rising data bit. The room left for the DCO tree in that case is 1.0 ns plus the pad's rise delay, less its fall delay, less 0.05 ns of hold uncertainty, with 5% OCV on both pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - board edge (ns)
+     - rise, slow (ns)
+     - fall, slow (ns)
+     - room, slow (ns)
+     - rise, fast (ns)
+     - fall, fast (ns)
+     - room, fast (ns)
+   * - 0.12
+     - 0.13
+     - 0.68
+     - 0.36
+     - 0.05
+     - 0.30
+     - 0.69
+   * - 0.48
+     - 0.13
+     - 0.81
+     - 0.22
+     - 0.05
+     - 0.48
+     - 0.50
+   * - 1.0
+     - 0.13
+     - 1.07
+     - −0.05
+     - 0.05
+     - 0.75
+     - 0.21
+   * - 1.2
+     - 0.13
+     - 1.18
+     - −0.17
+     - 0.05
+     - 0.86
+     - 0.10
+
+Pad delays are the Liberty's at 24 fF of load. For the rising-edge capture the DCO passes the rise arc as well, and the room is about 0.94 ns at both corners at any edge.
+
+The constraints set the board's edge on the ADC pins, and the capture is designed for edges up to 1.2 ns. The capture registers hang on the first level of the DCO tree, about 0.25 ns from the partition's pin at the slow corner and 0.13 ns at the fast corner (*estimate*). The top matches each bus to its DCO within 0.2 ns. Each data bit into the falling-edge capture passes two ``sg13g2_dlygate4sd3_1`` cells, 1.25 ns at the slow corner and 0.58 ns at the fast corner, or 1.18 and 0.55 ns with the early derate. With the tree derated late, the hold margin of the falling-edge capture is then 1.18 − 0.17 − 0.26 − 0.2 = 0.55 ns at the slow corner and 0.55 + 0.10 − 0.14 − 0.2 = 0.31 ns at the fast corner. The delay cells are paid from the setup margin. Of the 5.5 ns, the pads' derate, 0.20 ns of uncertainty and 0.34 ns of setup leave 4.84 ns at the slow corner, and 3.5 ns remain after the delay cells. The twelve cells of a partition take 196 um².
+
+The rest of the ADC domain (pairing flip-flop, FIFO write side and pointers) sits on the second level of the DCO tree. The FIFO pointers cross to CORE_CLK in Gray code, and the crossing is bounded to one CORE_CLK period.
+
+Result clock
+~~~~~~~~~~~~
+
+OUT_CLK is CORE_CLK divided by 2 and clocks the result data and frame registers. ``res_clk`` is forwarded from a register beside them that toggles on CORE_CLK in the opposite phase, so it rises one CORE_CLK period (6.666 ns) after the data are launched, in the middle of each 13.332 ns beat. The receiver needs data settled 5.0 ns before a ``res_clk`` edge and held 1.0 ns after it. With t_d and t_c the delays from the launching edge to the pins of data and clock, setup needs 6.666 + t_c − t_d ≥ 5.0 and hold needs 13.332 + t_d − 6.666 − t_c ≥ 1.0. The window for t_d − t_c is therefore −5.67 to +1.67 ns, and +1.47 ns after 0.20 ns of uncertainty.
+
+Only the difference of the two delays counts, because data and clock leave through the same pad type, ``sg13g2_IOPadOut16mA``, from registers in one cluster. The pad's rise and fall delays into 5 pF are 3.42 and 3.25 ns at the slow corner and 1.46 and 1.14 ns at the fast corner. With 5% OCV on both pads and 0.1 ns between the registers' clock pins, the mismatch is at most 0.61 ns. This leaves 0.85 ns on the setup side. The data registers' clock passes the divider register and the test clock multiplexer, about 0.6 ns at the slow corner (*estimate*), so the tree must balance the ``res_clk`` register's CORE_CLK branch against OUT_CLK's leaves. Unbalanced, the margin falls to about 0.25 ns.
+
+SPI clock
+~~~~~~~~~
+
+SCK runs at up to 25 MHz, a period of 40 ns. In mode 0 the master drives ``spi_mosi`` and ``spi_csn`` on the falling edge, and they settle 8 ns before the rising edge at the pins. With at least 0.3 ns of SCK tree, the input pads leave 6.5 ns of setup at the slow corner with 1.2 ns board edges. ``spi_miso`` changes after the falling edge and must settle within 8 ns of it. The SCK pad's fall delay (up to 1.18 ns), the SCK tree (at most 0.6 ns, *estimate*), the register (0.37 ns) and the output pad into 5 pF (3.42 ns), with 5% derate and 0.20 ns of uncertainty, take 6.05 ns at the slow corner.
+
+The ten dummy cycles of a read frame are sized in the specification, section SPI and the register bus, from the slowest access, a tap bank during adaptation. Its budget of 4 + 2 + 6 + 17 + 4 + 3 = 36 CORE_CLK cycles is 240.0 ns. A read is issued at the 16th rising SCK edge, and the read data is loaded at the falling edge after the 25th, (25.5 − 16) x 40 = 380 ns later. The budget leaves 140 ns, or 21 CORE_CLK cycles, so the read data register has been stable for at least that long when SCK loads it, and its crossing needs no synchronizer.
+
+Tap loop
+--------
+
+A tap read passes the SRAM, two multiplier stages, the slot sum and error, the sign update and the write. Slot n reads word w in cycle w, so its last read is in cycle 5. The error needs every product of the slot, so the first write cannot precede the last read's data through the loop. The specification, section Adaptation, gives each step one cycle: read data registered (6), multiply (7, 8), sum and error (9), new tap (10) and write of word 0 (11). From the last read to the first write this is six cycles, and word w is written in cycle 11 + w. Slot n+2 reads word w in cycle 12 + w, one cycle after the write of that word, so the two ports of a bank never address one word in one cycle.
+
+The requirement allows a loop of eight cycles or fewer, but the read order is the tighter bound. A seventh cycle would put the write of word 0 in cycle 12, in which slot n+2 reads it (finding R1). Six cycles are therefore both the schedule and the most it allows while slot n+2 reads in the same order. Each stage is one register-to-register cycle at 6.666 ns, so the loop needs no clock offset apart from the tap banks' own 1.0 ns. That offset shortens the path from the new-tap register to the write port by 1.0 ns, which leaves it 4.6 ns.
+
+Hold buffers
+------------
+
+Hold buffers must stay within 2% of standard-cell area, 9,000 um² per partition (551 ``sg13g2_dlygate4sd3_1`` of 16.33 um²) and about 44,600 um² for the chip (*estimate*, from 2.23 mm² of cells). It is spent as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - cells per partition
+     - reason
+   * - ADC data into the falling-edge capture
+     - 12 (196 um²)
+     - pad fall delay against a rising data bit
+   * - into the SRAMs
+     - none
+     - covered by the 1.0 ns offset
+   * - scan shift between neighbouring flip-flops
+     - few
+     - clock to output 0.17 ns against a hold of −0.10 ns at the fast corner, within one leaf
+   * - partition ports
+     - few
+     - registered on both sides, minimum input delay 0.1 ns
+
+Power
+-----
+
+Grid
+~~~~
+
+The partition routes signals on Metal1 to Metal5. Its grid has Metal1 rails along the rows, horizontal Metal5 straps that cross the SRAMs' upright Metal4 supply bars (VDD!, VDDARRAY! and VSS!), and vertical TopMetal1 straps, which are the partition's supply pins. The top routes signals up to TopMetal1 and builds its grid and core ring on TopMetal1 and TopMetal2. TopMetal2 straps cross each partition and join its TopMetal1 pins by TopVia2. The top's SRAMs get Metal5 straps over their Metal4 bars, as in the partition.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+A cell in a partition sees the top's drop from the pads to the partition's pins and the partition's own drop from its pins, so the two add. Of the 3% allowed per rail, the partition takes 1.0% and the top 2.0%. Each level's limit is checked on its own, the partition fed at its TopMetal1 pins and the top at its pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 1.2 V (mV)
+     - at 1.08 V (mV)
+   * - partition
+     - 1.0%
+     - 12
+     - 10.8
+   * - top
+     - 2.0%
+     - 24
+     - 21.6
+   * - total
+     - 3.0%
+     - 36
+     - 32.4
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The chip's power is about 0.27 W at the typical corner (1.2 V, 25 °C) in continuous operation (*estimate*). It rests on the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - basis
+     - power (mW)
+   * - tap bank reads
+     - 16 banks, one read of 26.0 pJ every cycle
+     - 62
+   * - tap bank writes
+     - 8 banks, those of the adapting filters, one write of 33.4 pJ every cycle
+     - 40
+   * - baseline banks and top SRAMs
+     - one read and one write per slot, 14 to 63 pJ each
+     - 11
+   * - clock
+     - 19,000 flip-flops (a sixth of 114,000 cells), 7.4 fF of pin, wire and buffer and 30 fJ of internal energy each per cycle
+     - 116
+   * - logic
+     - 95,000 cells, 15% activity, 15 fJ a toggle
+     - 32
+   * - flip-flop data
+     - 15% activity, 30 fJ a toggle
+     - 13
+   * - total
+     -
+     - 274
+
+SRAM energies are the Liberty's at the typical corner. Cell energies are rounded from the Liberty's internal energies and input capacitance. Leakage is below 1 mW. The supply is sized for 0.4 W, which is the estimate with 46% margin, or 333 mA at 1.2 V. The sustained workload of the testbench gives the activity for the measured figure at sign-off.
+
+Supply pads
+~~~~~~~~~~~
+
+Each core supply pad (``sg13g2_IOPadVdd`` or ``sg13g2_IOPadVss``) joins the core ring through a pin 70 um wide on Metal2 to TopMetal2. At the PDK's current densities (2 mA/um on Metal2 to Metal5, 15 on TopMetal1, 16 on TopMetal2) it carries 2.7 A, so the pad's own connection does not set the count. The ring's drop does. With the ring 20 um wide on TopMetal2 (14.5 mΩ a square), the chip's current drawn evenly along its 11,360 um, and pads of one net spaced evenly, the largest drop between two pads at the sizing figure of 0.4 W is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pads per net
+     - spacing (um)
+     - ring drop (mV)
+     - share of 1.2 V
+     - current per pad (mA)
+   * - 3
+     - 3,790
+     - 38.1
+     - 3.2%
+     - 111
+   * - 4
+     - 2,840
+     - 21.4
+     - 1.8%
+     - 83
+   * - 6
+     - 1,890
+     - 9.5
+     - 0.8%
+     - 56
+
+The chip has four ``sg13g2_IOPadVdd`` and four ``sg13g2_IOPadVss``, one pair on each edge. At the 0.27 W estimate this bound is 1.2%, and at the 0.4 W sizing figure 1.8%, which leaves little of the top's 2.0% for the straps from the ring to the partitions' pins. The bound takes no credit for the TopMetal2 grid across the core, which carries current beside the ring. If the top's IR-drop check fails, two more pairs go on the north and south edges, which makes six per net and brings the ring to 0.8%.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+     - what is timed
+   * - ``func``
+     - CORE_CLK 6.666 ns, ADC_DCO0 to ADC_DCO3 20.0 ns, OUT_CLK and OUT_CLK_FWD 13.332 ns, SCK 40.0 ns
+     - ``test_mode`` = 0
+     - every functional path, the port budgets and the bounded crossings
+   * - ``shift``
+     - CORE_CLK 40.0 ns (25 MHz)
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - the scan chains, setup and hold
+
+In shift mode every flip-flop of every domain is clocked by CORE_CLK through a test clock multiplexer, every clock gate is open and every asynchronous reset comes straight from ``rst_n``. Five chains are shifted. Chain K (0 to 3) runs through ``u_electrodeK`` and chain 4 through the top. With about 3,800 flip-flops a chain (*estimate*), one load takes 152 us at 25 MHz. At 40 ns setup has ample room. Shift mode is signed off at both corners, and its concern is hold at the fast corner, where CORE_CLK reaches the ADC domain's flip-flops through the test multiplexer.

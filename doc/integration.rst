@@ -1,0 +1,147 @@
+Integration notes
+=================
+
+The bunch separator is delivered as one chip, ``bpm_chip``, with its pad ring. Its partition ``electrode`` is hardened once and placed four times. The Makefile builds the views of both levels from a clean checkout. Pins, registers and frames are in the interface manual, and floorplan, clocks and power in the implementation plan.
+
+Hand-off views
+--------------
+
+Every view is built under ``build/LEVEL/``, with ``LEVEL`` set to ``electrode`` or ``bpm_chip`` on the make command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - make target
+     - file
+   * - synthesized netlist
+     - ``make synth LEVEL=...``
+     - ``build/LEVEL/synth/LEVEL.v``
+   * - placed layout
+     - ``make place LEVEL=...``
+     - ``build/LEVEL/place/LEVEL.def``
+   * - partition abstract (LEF)
+     - ``make views LEVEL=electrode``
+     - ``build/electrode/views/electrode.lef``
+   * - partition timing, one Liberty per corner
+     - ``make views LEVEL=electrode``
+     - ``build/electrode/views/electrode_slow.lib``, ``_typ.lib``, ``_fast.lib``
+   * - constraints, one SDC per mode
+     - source files
+     - ``constraints/LEVEL_func.sdc``, ``constraints/LEVEL_shift.sdc``
+   * - routed layout, GDS, final netlist, SPEF per corner
+     - not yet built
+     - ``build/LEVEL/final/``
+   * - pin order
+     - source file
+     - the pin order document
+   * - skew schedule
+     - not yet built
+     -
+
+The partition's views are taken from its placed database until it is routed. Each corner's Liberty is written in a session of its own, so that the fast view keeps its own clock to output.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - clock
+     - frequency
+     - relation
+   * - ``core_clk``
+     - CORE_CLK
+     - 150.0 MHz
+     - main clock, six cycles a 40 ns slot
+   * - ``adc0_dco`` to ``adc3_dco``
+     - ADC_DCO0 to ADC_DCO3
+     - 50.0 MHz, both edges
+     - asynchronous to CORE_CLK and to each other
+   * - ``spi_sck``
+     - SCK
+     - up to 25 MHz
+     - asynchronous, may stop between frames
+   * - ``res_clk`` (output)
+     - OUT_CLK_FWD
+     - 75.0 MHz
+     - CORE_CLK divided by 2, rising in the middle of each result beat
+
+A DCO must run for its ADC domain to leave reset. An ADC whose DCO is stopped keeps its partition's ``smp_valid`` at 0, and every frame is then sent with VALID = 0, because a position needs the samples of all four electrodes.
+
+Reset and power-up
+------------------
+
+``rst_n`` must be held low for at least 100 ns. The core reset is released at the second CORE_CLK rising edge after ``rst_n`` rises, and each ADC domain on its own DCO through its own synchronizer. An SPI frame may start 100 ns after ``rst_n`` rises, and ``spi_csn`` must stay high for at least 40 ns between frames. From the first slot after the core reset the result bus sends a frame every slot. The first eight frames after the reset are empty.
+
+The memories have no reset value and keep their contents through every reset. Before CTRL.RUN is set, software must write the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - what to write
+   * - gate table
+     - GATE[b] for every bucket 0 to LAST_BUCKET, reserved bits 0
+   * - tap banks
+     - words 0 to 5 of banks 0 to 3 of every tap set that the gate table names, in every partition
+   * - baseline banks
+     - BASE[b] for every bucket, or 0 with CTRL.BASE_UPDATE set so that the baselines settle in empty slots
+
+The position and intensity sums need no clearing, because the averager writes instead of adding in its first turn.
+
+Start-up after reset
+--------------------
+
+The pairing flip-flops are cleared only by ``rst_n``, so the pair boundary of every ADC is set again after each chip reset. The strobe phase depends on the DCO's phase against CORE_CLK and is set again when that phase changes.
+
+1. Write the registers of the top and of each partition and the memories above, then set CTRL.RUN. Each partition starts reading at its own first strobe that sees four pairs.
+2. Strobe phase, for each partition. With the ADC running, step CTRL.STROBE_PHASE through 0 to 5 and read STATUS.LEVEL several times at each step. A step at which LEVEL changes between reads has the FIFO's pointer change inside the synchronizer window. Set the step three away from it, half a slot, and clear STATUS.UNDERFLOW and STATUS.OVERFLOW by writing 1 to them.
+3. Pairing, for each partition. With the gate table giving beam A alone in some buckets, read STATUS.U_LARGER. A 1 shows the u and d words correctly paired. A 0 shows the boundary one DCO period off, and CTRL.PAIR_SHIFT is then inverted and U_LARGER read again.
+
+A restart of one ADC domain (CTRL.ADC_RESTART bit K) keeps the pairing, the strobe phase, the baselines and the taps. After the bit is cleared the partition reads again by the start rule, with the same latency from the pins as before.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - case analysis
+     - clocks
+   * - ``func``
+     - ``test_mode`` = 0
+     - all of the table above
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - CORE_CLK at 25 MHz (40 ns), which clocks every flip-flop of every domain
+
+In shift mode every asynchronous reset comes from ``rst_n``, which the tester holds high. Chain K (0 to 3) runs through ``u_electrodeK`` and chain 4 through the top. ``test_mode`` must be 0 and ``scan_en`` 0 in normal operation.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - latency
+   * - slot timer to result bus
+     - 8 slots. Beat 0 of slot n's frame is launched by the OUT_CLK edge at the start of chip cycle 6(n+8).
+   * - partition input to output
+     - ``smp_*`` of the slot whose ``slot_start`` was sampled at edge E change at edge E + 18 and hold for six cycles.
+   * - FIFO
+     - The pair read at the strobe of slot n is the sample of slot n+1, the same in every electrode and after every restart.
+   * - ``turn_mark``
+     - An edge that reaches the pin at least three CORE_CLK periods before the end of slot n gives slot n+1 the bucket TURN_OFFSET.
+   * - SPI read
+     - Issued at the 16th rising SCK edge, data sampled by the master at rising edges 27 to 58.
+   * - register access to a tap bank
+     - At most 4 slots from the request at the partition's pins to the answer.
+
+Not done yet
+------------
+
+The design is not signed off. The Makefile builds synthesis, floorplan, placement, the early sign-off run, the floorplan check and the partition's views from placement. Clock tree, routing, the GDS, the final netlists and SPEF, the pin order document and the skew schedule are not built yet, and no routed run is recorded. The scan shift simulation and the pin order check in CI do not exist yet. The power and supply pad figures of the implementation plan are estimates until the sign-off command measures power on the routed chip.
