@@ -20,6 +20,54 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+[[timing.port]]
+name = "adc_d*"
+modes = ["func"]
+input_ns = [0.7, 5.9]
+against = "pin"
+both_edges = true
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.1, 1.666]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.1, 1.666]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "adc_d*"
+modes = ["shift"]
+input_ns = [0.1, 13.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.1, 10.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.1, 4.333]
+output_ns = [0.0, 4.333]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 26.0]
+output_ns = [0.0, 26.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]

@@ -1,0 +1,23 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set corner $::env(CORNER)
+set suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+
+# one corner in this session
+# With several corners loaded the fast view takes the slow clock-to-output, which hides hold at the top.
+read_liberty $platform/lib/sg13g2_stdcell_$suffix.lib
+foreach lib [glob $sram/RM_IHPSG13_*P_256x32_c2_bm_bist_$sram_suffix.lib] {
+  read_liberty $lib
+}
+read_db $::env(ODB_FILE)
+
+set ::timing_view 1
+read_sdc $::env(VIEW_SDC)
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEWS)/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$::env(DESIGN_NAME).lef
+}

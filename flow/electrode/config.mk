@@ -1,0 +1,62 @@
+export DESIGN_NAME = electrode
+export DESIGN_NICKNAME = electrode
+export PLATFORM = ihp-sg13g2
+
+PROJECT ?= $(CURDIR)
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_2P = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_1P = RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# synthesis
+TAPS ?= 24
+SYNTH_PARAMETERS = TAPS=$(TAPS)
+RTL_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/electrode/*.sv)) $(sort $(wildcard $(PROJECT)/rtl/common/*.sv))
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT)/constraints/electrode_func.sdc
+SYNTH_SDC = $(SDC_FILE)
+SYNTH_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+# timing views, read with ::timing_view set so that the ports carry no driving cell
+VIEW_SDC = $(PROJECT)/constraints/electrode_func.sdc
+
+# macros and corners
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_2P).lef $(SRAM_DIR)/lef/$(SRAM_1P).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_2P).gds $(SRAM_DIR)/gds/$(SRAM_1P).gds
+export CORNERS = slow fast
+
+# floorplan
+# The outline is 900.00 x 1421.28 um (1875 sites of 0.48 um, 376 rows of 3.78 um), 1.279 mm2.
+# The macros (4 x 702.83 x 136.97 + 416.64 x 118.78 um = 0.435 mm2) and their 15 um halos on
+# the sides that face rows block 0.505 mm2, which leaves 0.774 mm2. The placed cells at
+# TAPS = 24, scan flip-flops and repair buffers included, take 0.495 mm2 of it, 64%, against
+# 65% planned. The width is the banks, two halos and the 180 um column.
+export DIE_AREA = 0 0 900.00 1421.28
+export CORE_AREA = 0 0 900.00 1421.28
+export MACRO_HALO = 15
+# the halos are placement blockages of the macro script, so the macro placer adds none
+export MACRO_PLACE_HALO = 0 0
+export EAST_COLUMN = 180
+export SOUTH_GAP = 60
+export PINS_NORTH = core_clk rst_n test_mode scan_* slot_* reg_* smp_*
+export PINS_SOUTH = adc_*
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/electrode/macros.tcl
+export IO_CONSTRAINTS = $(PROJECT)/flow/electrode/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_replace.tcl
+export PDN_TCL = $(PROJECT)/flow/electrode/pdn.tcl
+export MAKE_TRACKS = $(PROJECT)/flow/common/make_tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export TARGET_UTILIZATION = 65
+export UTILIZATION_TOLERANCE = 5
+# the chains are not stitched yet, so the check looks for scan flip-flops alone
+export SCAN_CHAINS = 0
+
+# placement
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 0.1
+export REMOVE_ABC_BUFFERS = 1
