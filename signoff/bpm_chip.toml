@@ -22,6 +22,9 @@ name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bpm_chip_func.sdc"]
@@ -47,6 +50,41 @@ name = "electrode"
 lef = "build/electrode/views/electrode.lef"
 gds = "build/electrode/final/electrode.gds"
 lib = { slow = "build/electrode/views/electrode_slow.lib", typical = "build/electrode/views/electrode_typ.lib", fast = "build/electrode/views/electrode_fast.lib" }
+
+[[timing.port]]
+name = ["scan_en", "scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["turn_mark", "spi_sck", "spi_csn", "spi_mosi", "adc0_dco", "adc1_dco", "adc2_dco", "adc3_dco", "adc0_d", "adc1_d", "adc2_d", "adc3_d"]
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["res_clk", "res_frame", "res_d", "spi_miso"]
+modes = ["shift"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 5000
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,510 @@
+Pin order
+=========
+
+The die is 5,280 x 2,480 um with a core of 3,960 x 1,720 um. Every pad is an 80 x 180 um
+cell of the kit's I/O library, with a 70 um bond pad outside it, and the pad rows stand
+140 um in from the die edge, so the pads reach 320 um into the die. The core lies 60 um
+inside the pad ring, which leaves room for the core supply ring and the ADC buses
+between the pads and the partitions.
+
+The south row keeps the board's order of the previous part: the four ADC groups,
+electrode 0 at the west, then the result group. Each ADC group holds its seven
+signal pads between an IOVDD and an IOVSS pad at the 80 um pitch and is centred under
+its partition, which repeats every 930 um. The result group follows ADC group 3, so
+the south row runs 600 um past the east edge of the core and the die is widened to
+the east for it. SPI and ``rst_n`` are on the west edge next to the SPI block, and
+``core_clk`` is on the north edge above the middle of the core, so the clock trunk runs
+along the north strip to the partitions' clock pins. The test pins are on the east edge.
+
+Positions are the centres of the pads along their edge, in micrometres from the die's
+lower left corner. The bond pad of each pad has the same centre.
+
+Supply pads
+-----------
+
+The chip draws about 180 mW from VDD at 1.2 V. The sixteen tap banks take about
+100 mW (26 pJ a read on port A in every cycle, 33 pJ a write on port B in up to half
+of the cycles, at 150 MHz), the other seven memories about 7 mW, some 18,000 flip-flops
+with their clock tree about 54 mW and the logic about 15 mW. With a third more for the
+fast corner, the supply is sized for 200 mA in each rail.
+
+The kit's I/O documentation gives no current limit for a supply pad, so the limit is
+taken from the technology LEF's current densities on the joint between pad and core
+ring. The ring is 20 um wide on TopMetal1 (15 mA/um) and TopMetal2 (16 mA/um), so one
+joint carries 300 mA. Two pads a rail would meet that with margin, and the static drop
+sets the count instead. Of the top's share of 2.0% of the supply (24 mV) the ring may
+take 1.0%. For N pads spread evenly along a ring of perimeter P = 11,480 um and
+resistance r = 0.43 mOhm/um (both layers in parallel), a uniformly loaded segment
+between two pads drops at most I r (P/N)^2 / (8 P), which is 123 mV / N^2 at 200 mA.
+Three pads a rail give 13.7 mV (1.1%), too much, and four give 7.7 mV (0.64%). One pad
+of each rail is placed on every edge, so no edge of the grid is fed from a far corner.
+This gives four VDD and four VSS pads.
+
+The output pads switch 16 mA each. Every edge with pads has at least one IOVDD and
+IOVSS pair, and the result group, with ten outputs, has its own pair beside the pairs
+of the ADC groups. The I/O supply ring is continuous through the corners and fillers.
+Core supply pads stand 10 um off their neighbours, and I/O fillers close every gap of
+the rows.
+
+South edge
+----------
+
+50 pads, west to east, position in x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - pad
+     - cell
+     - signal
+     - position (um)
+   * - 1
+     - ``pad_iovdd_adc0``
+     - ``sg13g2_IOPadIOVdd``
+     - IOVDD
+     - 510.0
+   * - 2
+     - ``pad_adc0_d5``
+     - ``sg13g2_IOPadIn``
+     - ``adc0_d[5]``
+     - 590.0
+   * - 3
+     - ``pad_adc0_d4``
+     - ``sg13g2_IOPadIn``
+     - ``adc0_d[4]``
+     - 670.0
+   * - 4
+     - ``pad_adc0_d3``
+     - ``sg13g2_IOPadIn``
+     - ``adc0_d[3]``
+     - 750.0
+   * - 5
+     - ``pad_adc0_dco``
+     - ``sg13g2_IOPadIn``
+     - ``adc0_dco``
+     - 830.0
+   * - 6
+     - ``pad_adc0_d2``
+     - ``sg13g2_IOPadIn``
+     - ``adc0_d[2]``
+     - 910.0
+   * - 7
+     - ``pad_adc0_d1``
+     - ``sg13g2_IOPadIn``
+     - ``adc0_d[1]``
+     - 990.0
+   * - 8
+     - ``pad_adc0_d0``
+     - ``sg13g2_IOPadIn``
+     - ``adc0_d[0]``
+     - 1070.0
+   * - 9
+     - ``pad_iovss_adc0``
+     - ``sg13g2_IOPadIOVss``
+     - IOVSS
+     - 1150.0
+   * - 10
+     - ``pad_iovdd_adc1``
+     - ``sg13g2_IOPadIOVdd``
+     - IOVDD
+     - 1440.0
+   * - 11
+     - ``pad_adc1_d5``
+     - ``sg13g2_IOPadIn``
+     - ``adc1_d[5]``
+     - 1520.0
+   * - 12
+     - ``pad_adc1_d4``
+     - ``sg13g2_IOPadIn``
+     - ``adc1_d[4]``
+     - 1600.0
+   * - 13
+     - ``pad_adc1_d3``
+     - ``sg13g2_IOPadIn``
+     - ``adc1_d[3]``
+     - 1680.0
+   * - 14
+     - ``pad_adc1_dco``
+     - ``sg13g2_IOPadIn``
+     - ``adc1_dco``
+     - 1760.0
+   * - 15
+     - ``pad_adc1_d2``
+     - ``sg13g2_IOPadIn``
+     - ``adc1_d[2]``
+     - 1840.0
+   * - 16
+     - ``pad_adc1_d1``
+     - ``sg13g2_IOPadIn``
+     - ``adc1_d[1]``
+     - 1920.0
+   * - 17
+     - ``pad_adc1_d0``
+     - ``sg13g2_IOPadIn``
+     - ``adc1_d[0]``
+     - 2000.0
+   * - 18
+     - ``pad_iovss_adc1``
+     - ``sg13g2_IOPadIOVss``
+     - IOVSS
+     - 2080.0
+   * - 19
+     - ``pad_vdd_south``
+     - ``sg13g2_IOPadVdd``
+     - VDD
+     - 2170.0
+   * - 20
+     - ``pad_vss_south``
+     - ``sg13g2_IOPadVss``
+     - VSS
+     - 2260.0
+   * - 21
+     - ``pad_iovdd_adc2``
+     - ``sg13g2_IOPadIOVdd``
+     - IOVDD
+     - 2370.0
+   * - 22
+     - ``pad_adc2_d5``
+     - ``sg13g2_IOPadIn``
+     - ``adc2_d[5]``
+     - 2450.0
+   * - 23
+     - ``pad_adc2_d4``
+     - ``sg13g2_IOPadIn``
+     - ``adc2_d[4]``
+     - 2530.0
+   * - 24
+     - ``pad_adc2_d3``
+     - ``sg13g2_IOPadIn``
+     - ``adc2_d[3]``
+     - 2610.0
+   * - 25
+     - ``pad_adc2_dco``
+     - ``sg13g2_IOPadIn``
+     - ``adc2_dco``
+     - 2690.0
+   * - 26
+     - ``pad_adc2_d2``
+     - ``sg13g2_IOPadIn``
+     - ``adc2_d[2]``
+     - 2770.0
+   * - 27
+     - ``pad_adc2_d1``
+     - ``sg13g2_IOPadIn``
+     - ``adc2_d[1]``
+     - 2850.0
+   * - 28
+     - ``pad_adc2_d0``
+     - ``sg13g2_IOPadIn``
+     - ``adc2_d[0]``
+     - 2930.0
+   * - 29
+     - ``pad_iovss_adc2``
+     - ``sg13g2_IOPadIOVss``
+     - IOVSS
+     - 3010.0
+   * - 30
+     - ``pad_iovdd_adc3``
+     - ``sg13g2_IOPadIOVdd``
+     - IOVDD
+     - 3300.0
+   * - 31
+     - ``pad_adc3_d5``
+     - ``sg13g2_IOPadIn``
+     - ``adc3_d[5]``
+     - 3380.0
+   * - 32
+     - ``pad_adc3_d4``
+     - ``sg13g2_IOPadIn``
+     - ``adc3_d[4]``
+     - 3460.0
+   * - 33
+     - ``pad_adc3_d3``
+     - ``sg13g2_IOPadIn``
+     - ``adc3_d[3]``
+     - 3540.0
+   * - 34
+     - ``pad_adc3_dco``
+     - ``sg13g2_IOPadIn``
+     - ``adc3_dco``
+     - 3620.0
+   * - 35
+     - ``pad_adc3_d2``
+     - ``sg13g2_IOPadIn``
+     - ``adc3_d[2]``
+     - 3700.0
+   * - 36
+     - ``pad_adc3_d1``
+     - ``sg13g2_IOPadIn``
+     - ``adc3_d[1]``
+     - 3780.0
+   * - 37
+     - ``pad_adc3_d0``
+     - ``sg13g2_IOPadIn``
+     - ``adc3_d[0]``
+     - 3860.0
+   * - 38
+     - ``pad_iovss_adc3``
+     - ``sg13g2_IOPadIOVss``
+     - IOVSS
+     - 3940.0
+   * - 39
+     - ``pad_iovdd_result``
+     - ``sg13g2_IOPadIOVdd``
+     - IOVDD
+     - 4030.0
+   * - 40
+     - ``pad_res_d7``
+     - ``sg13g2_IOPadOut16mA``
+     - ``res_d[7]``
+     - 4110.0
+   * - 41
+     - ``pad_res_d6``
+     - ``sg13g2_IOPadOut16mA``
+     - ``res_d[6]``
+     - 4190.0
+   * - 42
+     - ``pad_res_d5``
+     - ``sg13g2_IOPadOut16mA``
+     - ``res_d[5]``
+     - 4270.0
+   * - 43
+     - ``pad_res_d4``
+     - ``sg13g2_IOPadOut16mA``
+     - ``res_d[4]``
+     - 4350.0
+   * - 44
+     - ``pad_res_clk``
+     - ``sg13g2_IOPadOut16mA``
+     - ``res_clk``
+     - 4430.0
+   * - 45
+     - ``pad_res_frame``
+     - ``sg13g2_IOPadOut16mA``
+     - ``res_frame``
+     - 4510.0
+   * - 46
+     - ``pad_res_d3``
+     - ``sg13g2_IOPadOut16mA``
+     - ``res_d[3]``
+     - 4590.0
+   * - 47
+     - ``pad_res_d2``
+     - ``sg13g2_IOPadOut16mA``
+     - ``res_d[2]``
+     - 4670.0
+   * - 48
+     - ``pad_res_d1``
+     - ``sg13g2_IOPadOut16mA``
+     - ``res_d[1]``
+     - 4750.0
+   * - 49
+     - ``pad_res_d0``
+     - ``sg13g2_IOPadOut16mA``
+     - ``res_d[0]``
+     - 4830.0
+   * - 50
+     - ``pad_iovss_result``
+     - ``sg13g2_IOPadIOVss``
+     - IOVSS
+     - 4910.0
+
+East edge
+---------
+
+16 pads, south to north, position in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - pad
+     - cell
+     - signal
+     - position (um)
+   * - 1
+     - ``pad_vdd_east``
+     - ``sg13g2_IOPadVdd``
+     - VDD
+     - 600.0
+   * - 2
+     - ``pad_vss_east``
+     - ``sg13g2_IOPadVss``
+     - VSS
+     - 690.0
+   * - 3
+     - ``pad_iovdd_east``
+     - ``sg13g2_IOPadIOVdd``
+     - IOVDD
+     - 1040.0
+   * - 4
+     - ``pad_scan_out0``
+     - ``sg13g2_IOPadOut16mA``
+     - ``scan_out[0]``
+     - 1130.0
+   * - 5
+     - ``pad_scan_out1``
+     - ``sg13g2_IOPadOut16mA``
+     - ``scan_out[1]``
+     - 1210.0
+   * - 6
+     - ``pad_scan_out2``
+     - ``sg13g2_IOPadOut16mA``
+     - ``scan_out[2]``
+     - 1290.0
+   * - 7
+     - ``pad_scan_out3``
+     - ``sg13g2_IOPadOut16mA``
+     - ``scan_out[3]``
+     - 1370.0
+   * - 8
+     - ``pad_scan_out4``
+     - ``sg13g2_IOPadOut16mA``
+     - ``scan_out[4]``
+     - 1450.0
+   * - 9
+     - ``pad_scan_in0``
+     - ``sg13g2_IOPadIn``
+     - ``scan_in[0]``
+     - 1530.0
+   * - 10
+     - ``pad_scan_in1``
+     - ``sg13g2_IOPadIn``
+     - ``scan_in[1]``
+     - 1610.0
+   * - 11
+     - ``pad_scan_in2``
+     - ``sg13g2_IOPadIn``
+     - ``scan_in[2]``
+     - 1690.0
+   * - 12
+     - ``pad_scan_in3``
+     - ``sg13g2_IOPadIn``
+     - ``scan_in[3]``
+     - 1770.0
+   * - 13
+     - ``pad_scan_in4``
+     - ``sg13g2_IOPadIn``
+     - ``scan_in[4]``
+     - 1850.0
+   * - 14
+     - ``pad_scan_en``
+     - ``sg13g2_IOPadIn``
+     - ``scan_en``
+     - 1930.0
+   * - 15
+     - ``pad_test_mode``
+     - ``sg13g2_IOPadIn``
+     - ``test_mode``
+     - 2010.0
+   * - 16
+     - ``pad_iovss_east``
+     - ``sg13g2_IOPadIOVss``
+     - IOVSS
+     - 2100.0
+
+North edge
+----------
+
+6 pads, west to east, position in x.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - pad
+     - cell
+     - signal
+     - position (um)
+   * - 1
+     - ``pad_turn_mark``
+     - ``sg13g2_IOPadIn``
+     - ``turn_mark``
+     - 1840.0
+   * - 2
+     - ``pad_iovss_north``
+     - ``sg13g2_IOPadIOVss``
+     - IOVSS
+     - 2270.0
+   * - 3
+     - ``pad_core_clk``
+     - ``sg13g2_IOPadIn``
+     - ``core_clk``
+     - 2360.0
+   * - 4
+     - ``pad_iovdd_north``
+     - ``sg13g2_IOPadIOVdd``
+     - IOVDD
+     - 2450.0
+   * - 5
+     - ``pad_vdd_north``
+     - ``sg13g2_IOPadVdd``
+     - VDD
+     - 3440.0
+   * - 6
+     - ``pad_vss_north``
+     - ``sg13g2_IOPadVss``
+     - VSS
+     - 3530.0
+
+West edge
+---------
+
+9 pads, south to north, position in y.
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - pad
+     - cell
+     - signal
+     - position (um)
+   * - 1
+     - ``pad_vdd_west``
+     - ``sg13g2_IOPadVdd``
+     - VDD
+     - 600.0
+   * - 2
+     - ``pad_vss_west``
+     - ``sg13g2_IOPadVss``
+     - VSS
+     - 690.0
+   * - 3
+     - ``pad_iovss_west``
+     - ``sg13g2_IOPadIOVss``
+     - IOVSS
+     - 1430.0
+   * - 4
+     - ``pad_iovdd_west``
+     - ``sg13g2_IOPadIOVdd``
+     - IOVDD
+     - 1520.0
+   * - 5
+     - ``pad_rst_n``
+     - ``sg13g2_IOPadIn``
+     - ``rst_n``
+     - 1610.0
+   * - 6
+     - ``pad_spi_miso``
+     - ``sg13g2_IOPadOut16mA``
+     - ``spi_miso``
+     - 1690.0
+   * - 7
+     - ``pad_spi_mosi``
+     - ``sg13g2_IOPadIn``
+     - ``spi_mosi``
+     - 1770.0
+   * - 8
+     - ``pad_spi_csn``
+     - ``sg13g2_IOPadIn``
+     - ``spi_csn``
+     - 1850.0
+   * - 9
+     - ``pad_spi_sck``
+     - ``sg13g2_IOPadIn``
+     - ``spi_sck``
+     - 1930.0
+
+This document is written by ``flow/bpm_chip/pin_order.py`` from the placed design.

@@ -1,0 +1,68 @@
+BPM_CHIP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT ?= $(abspath $(BPM_CHIP_FLOW)/../..)
+
+export DESIGN_NAME = bpm_chip
+export DESIGN_NICKNAME = bpm_chip
+export PLATFORM = ihp-sg13g2
+
+RTL_FILES ?= $(sort $(wildcard $(PROJECT)/rtl/top/*.sv)) $(sort $(wildcard $(PROJECT)/rtl/common/*.sv))
+export VERILOG_FILES = $(RTL_FILES)
+export SDC_FILE = $(PROJECT)/constraints/bpm_chip_func.sdc
+SYNTH_SDC = $(SDC_FILE)
+SYNTH_PARAMETERS =
+
+# the partition is placed from its abstract, four times
+HARDENED_LEVELS = electrode
+
+# partition abstract
+ELECTRODE_VIEWS ?= $(PROJECT)/build/electrode/views
+export ELECTRODE_LEF ?= $(ELECTRODE_VIEWS)/electrode.lef
+export ELECTRODE_SLOW_LIB ?= $(ELECTRODE_VIEWS)/electrode_slow.lib
+export ELECTRODE_FAST_LIB ?= $(ELECTRODE_VIEWS)/electrode_fast.lib
+export ELECTRODE_TYP_LIB ?= $(ELECTRODE_VIEWS)/electrode_typ.lib
+
+# top memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_SRAMS = RM_IHPSG13_1P_256x16_c2_bm_bist \
+            RM_IHPSG13_1P_256x32_c2_bm_bist \
+            RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(ELECTRODE_LEF)
+export ADDITIONAL_GDS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(ELECTRODE_SLOW_LIB)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(ELECTRODE_FAST_LIB)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) $(ELECTRODE_TYP_LIB)
+export CORNERS = slow fast
+
+# synthesis
+SYNTH_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(ELECTRODE_SLOW_LIB)
+export DONT_USE_CELLS += sg13g2_IOPad*
+
+# floorplan: pad ring 320 um deep (seal ring 70, bond pad 70, pad 180), core 3960 x 1720
+# 60 um inside it, die widened east for the south row
+export DIE_AREA = 0 0 5280 2480
+export CORE_AREA = 380 380 4340 2100
+export FOOTPRINT_TCL = $(BPM_CHIP_FLOW)/pad_ring.tcl
+export DONT_BUFFER_PORTS = 1
+export MAKE_TRACKS = $(PROJECT)/flow/common/make_tracks.tcl
+
+# macros
+export MACRO_PLACEMENT_TCL = $(BPM_CHIP_FLOW)/macro_placement.tcl
+export MACRO_PLACE_HALO = 15 15
+
+# power
+export PDN_TCL = $(BPM_CHIP_FLOW)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BPM_CHIP_FLOW)/placement_regions.tcl
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export HOLD_SLACK_MARGIN = 0.1
