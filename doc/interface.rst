@@ -113,8 +113,10 @@ Pin timing
      - rising edge of ``res_clk``
      - data changes no earlier than 1.0 ns after an edge and settles 5.0 ns before the next; ``res_frame`` alike
    * - SPI
-     - ``spi_sck``
-     - mode 0; ``spi_mosi`` and ``spi_csn`` settle 8 ns before the rising edge; ``spi_miso`` changes after the falling edge and settles within 8 ns of it
+     - falling edge of ``spi_sck``
+     - mode 0; the master changes ``spi_mosi`` and ``spi_csn`` at most 8 ns after the falling edge; ``spi_miso`` changes after the falling edge and settles within 8 ns of it
+
+The board drives every input with an edge of at most 1.2 ns (10% to 90%) and loads every output with 5 pF.
 
 ADC bus
 -------
