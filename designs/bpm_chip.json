@@ -78,7 +78,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

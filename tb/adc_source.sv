@@ -1,0 +1,75 @@
+`timescale 1ns/1ps
+
+module adc_source #(
+  parameter int INDEX = 0,
+  parameter int PHASE = 0
+) (
+  output logic       dco,
+  output logic [5:0] data
+);
+
+  localparam int ENTRIES = 65536;
+
+  logic [39:0] pairs [0:ENTRIES-1];
+  string test;
+  real period_ns = 6.666;
+  real half_ns;
+  int entry;
+  int remaining;
+  logic [11:0] word_u;
+  logic [11:0] word_d;
+  logic [11:0] word;
+
+  // the DCO runs at exactly three CORE_CLK periods, as both come from the
+  // machine's RF in operation; a free 20 ns clock would slip one slot every
+  // 10,000 slots against 6.666 ns and move the pair-to-slot mapping
+  initial begin
+    dco = 1'b0;
+    data = 6'd0;
+    test = "workload";
+    period_ns = 6.666;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_ns = 1.5 * period_ns;
+    for (int i = 0; i < ENTRIES; i++) begin
+      pairs[i] = 40'd0;
+    end
+    $readmemh($sformatf("tests/cases/%s_adc%0d.hex", test, INDEX), pairs);
+    entry = 0;
+    remaining = 0;
+    word_u = 12'd0;
+    word_d = 12'd0;
+
+    // first rising edge PHASE half CORE_CLK periods after 5 ns (PHASE of 3 or
+    // more); data changes 2.5 ns after each DCO edge and is sampled at the next
+    #(5.0 + PHASE * period_ns / 2.0 - half_ns + 2.5);
+    for (longint j = 0; ; j++) begin
+      if (j % 2 == 0) begin
+        if (remaining == 0 && entry < ENTRIES && pairs[entry][39:24] != 16'd0) begin
+          remaining = pairs[entry][39:24];
+          word_u = pairs[entry][23:12];
+          word_d = pairs[entry][11:0];
+          entry++;
+        end
+        if (remaining == 0) begin
+          word_u = 12'd0;
+          word_d = 12'd0;
+        end else begin
+          remaining--;
+        end
+        word = word_u;
+      end else begin
+        word = word_d;
+      end
+      data = word[11:6];
+      #(half_ns - 2.5);
+      dco = 1'b1;
+      #2.5;
+      data = word[5:0];
+      #(half_ns - 2.5);
+      dco = 1'b0;
+      #2.5;
+    end
+  end
+
+endmodule

@@ -1,0 +1,908 @@
+#!/usr/bin/env python3
+"""Writes the testbench's stimulus and expected results for every run."""
+
+import math
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import bpm_model as bm  # noqa: E402
+
+P = 6666                  # CORE_CLK period, ps
+SLOT = 6 * P
+DCO = 3 * P               # locked to CORE_CLK, see adc_source
+SCK = 40000
+WRITE_LEN = 1980000       # csn low to the next frame's csn low
+READ_LEN = 2380000
+WRITE_ISSUE = 20000 + 47 * SCK
+READ_ISSUE = 20000 + 15 * SCK
+CANDIDATES = 4
+TAPS_WORDS = bm.TAPS // 4
+H = 16
+
+# each DCO at its own phase, every edge 1.67 ns from the nearest CORE_CLK edge
+DCO_PHASES = (6, 9, 13, 16)
+DCO_START = [5000 + 3333 * phase for phase in DCO_PHASES]
+
+OP_WRITE, OP_READ, OP_WRITE_QUICK, OP_ABORT, OP_TURN, OP_RESET, OP_DISCOVER, \
+    OP_CANDIDATES, OP_END, OP_CSN_GAP = range(1, 11)
+
+TOP_CTRL = 0x001
+SLOT_CFG = 0x002
+AVG_CFG = 0x003
+AVG_ARM = 0x004
+TOP_STATUS = 0x005
+OVERRANGE_COUNT = 0x007
+GAIN = 0x008
+GATE = 0x100
+POS_SUM = 0x200
+INT_SUM = 0x400
+
+
+def write_window(address):
+    """Slots, from the one holding the issuing edge, in which a write may
+    first act on the model's slot: registers read at the slot start, the
+    partition's own registers, the combiner's gains and the averager's arm."""
+    unit = address >> 12
+    offset = address & 0xFFF
+    if unit == 0 and GAIN <= offset < GAIN + 4:
+        return -5, 2
+    if unit == 0 and offset == AVG_ARM:
+        return -7, 4
+    if unit == 0 and offset in (TOP_STATUS, OVERRANGE_COUNT):
+        return -10, 3
+    if unit == 0 and offset == TOP_CTRL:
+        return -4, 3
+    if unit == 0:
+        return -1, 3
+    return -2, 4
+
+
+def part_address(k, offset):
+    return 0x1000 * (k + 1) + offset
+
+
+def gate_word(fill, tap_set=0, publish_b=0, average=0):
+    return fill | tap_set << 2 | publish_b << 7 | average << 8
+
+
+class Epoch:
+
+    def __init__(self, rise):
+        self.rise = rise
+        first = (rise - P // 2) // P + 1
+        self.e2 = (first + 1) * P + P // 2
+        self.fall = None
+        self.phase = [0, 0, 0, 0]
+        self.data = {}
+        self.check_from = 10 ** 9
+        self.frames_base = 0
+        self.turns = []
+
+    def slot_of(self, time):
+        return (time - self.e2) // SLOT
+
+    def slot_start(self, slot):
+        return self.e2 + slot * SLOT
+
+    def slots(self):
+        end = self.fall if self.fall is not None else self.end
+        return max(0, (end - self.e2) // SLOT + 1)
+
+    def frames(self):
+        end = self.fall if self.fall is not None else self.end
+        # a frame counts when its third beat is sampled well before the end
+        return max(0, (end - self.e2 - 8 * P) // SLOT + 1)
+
+
+class Run:
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.cmds = []
+        self.events = []
+        self.epochs = []
+        self.cursor = 1000
+        self.reads = 0
+
+    # bench commands
+
+    def command(self, time, op, address=0, data=0, aux=0):
+        self.cmds.append((time, op, address, data & 0xFFFFFFFF, aux))
+
+    @property
+    def epoch(self):
+        return self.epochs[-1]
+
+    def at(self, time):
+        assert time >= self.cursor, (self.name, time, self.cursor)
+        self.cursor = time
+
+    def at_slot(self, slot, issue=WRITE_ISSUE, offset=3 * P):
+        self.at(self.epoch.slot_start(slot) + offset - issue)
+
+    def wait_slots(self, slots):
+        self.cursor += slots * SLOT
+
+    def reset(self, low_ps=100000):
+        fall = self.cursor
+        if self.epochs:
+            self.epochs[-1].fall = fall
+        rise = fall + low_ps
+        epoch = Epoch(rise)
+        epoch.frames_base = sum(e.frames() for e in self.epochs)
+        self.epochs.append(epoch)
+        self.command(fall, OP_RESET, low_ps // 1000, epoch.frames_base, -1)
+        self.cursor = rise + 100000
+
+    def write(self, address, data, quick=None):
+        start = self.cursor
+        issue = start + WRITE_ISSUE
+        epoch = self.epoch
+        base = epoch.slot_of(issue)
+        unit = address >> 12
+        offset = address & 0xFFF
+        if 1 <= unit <= 4 and 0x400 <= offset <= 0x7FF:
+            self.events.append(dict(kind="tap", epoch=len(self.epochs) - 1, part=unit - 1,
+                                    bank=offset >> 8 & 3, word=offset & 0xFF, write=True,
+                                    data=data, lo=base, hi=base + 3, cand=False))
+        else:
+            low, high = write_window(address)
+            self.events.append(dict(kind="write", epoch=len(self.epochs) - 1, address=address,
+                                    data=data, lo=max(base + low, 0), hi=base + high))
+        if quick is None:
+            self.command(start, OP_WRITE, address, data)
+            self.cursor = start + WRITE_LEN
+        else:
+            lag, gap = quick
+            self.command(start, OP_WRITE_QUICK, address, data, lag << 16 | gap)
+            self.cursor = start + 20000 + 47 * SCK + lag + gap
+        return base
+
+    def read(self, address, cand=False, window=None, mask=0xFFFFFFFF):
+        start = self.cursor
+        issue = start + READ_ISSUE
+        epoch = self.epoch
+        base = epoch.slot_of(issue)
+        unit = address >> 12
+        offset = address & 0xFFF
+        if 1 <= unit <= 4 and 0x400 <= offset <= 0x7FF:
+            first = base - 2 if cand else base
+            self.events.append(dict(kind="tap", epoch=len(self.epochs) - 1, part=unit - 1,
+                                    bank=offset >> 8 & 3, word=offset & 0xFF, write=False,
+                                    data=0, lo=first, hi=first + 3, cand=cand, read=self.reads,
+                                    mask=mask))
+        else:
+            low, high = window if window else (-8, 7)
+            self.events.append(dict(kind="read", epoch=len(self.epochs) - 1, address=address,
+                                    lo=max(base + low, 0), hi=base + high, read=self.reads,
+                                    mask=mask))
+        self.reads += 1
+        self.command(start, OP_READ, address)
+        self.cursor = start + READ_LEN
+        return base
+
+    def abort(self, address, bits):
+        self.command(self.cursor, OP_ABORT, address, 0xFFFFFFFF, bits)
+        self.cursor += 20000 + bits * SCK + 40000
+
+    def turn(self, slot, offset):
+        epoch = self.epoch
+        time = epoch.slot_start(slot) + 3 * P // 2
+        self.command(time, OP_TURN)
+        epoch.turns.append((slot, offset))
+
+    def discover(self, k, ctrl):
+        """The bench reads U_LARGER and sets PAIR_SHIFT so that u is the word
+        of the even DCO periods, as the stimulus has it."""
+        start = self.cursor
+        self.command(start, OP_DISCOVER, part_address(k, 0), ctrl)
+        issue = start + READ_LEN + WRITE_ISSUE
+        base = self.epoch.slot_of(issue)
+        # the model keeps the convention that the discovery restores
+        self.events.append(dict(kind="write", epoch=len(self.epochs) - 1,
+                                address=part_address(k, 0), data=ctrl,
+                                lo=max(base - 3, 0), hi=base + 4))
+        self.cursor = start + READ_LEN + WRITE_LEN
+
+    def candidates(self):
+        self.command(self.cursor, OP_CANDIDATES)
+
+    def end(self, figure=False):
+        self.epoch.end = self.cursor
+        self.command(self.cursor, OP_END, 0, sum(e.frames() for e in self.epochs), int(figure))
+
+
+# start-up after rst_n
+
+def boot(run, first, phases, gates, taps=None, sets=(0,), settle=40, setup=()):
+    """Configures the chip after rst_n, finds PAIR_SHIFT from U_LARGER in a
+    beam-A-only bucket and starts the FIFOs again by the start rule."""
+    epoch = run.epoch
+    epoch.phase = list(phases)
+    discover_level = 1000
+    run.write(SLOT_CFG, H - 1)
+    if first:
+        for bucket in range(H):
+            run.write(GATE + bucket, gate_word(bm.FILL_A) if bucket == 1 else gates[bucket])
+        for k in range(4):
+            for bucket in range(H):
+                run.write(part_address(k, 0x100 + bucket), 0)
+    else:
+        run.write(GATE + 1, gate_word(bm.FILL_A))
+    for k in range(4):
+        run.write(part_address(k, 0), phases[k] << 4)
+    run.write(TOP_CTRL, 1)
+
+    # a turn marker fixes the bucket count whatever LAST_BUCKET did before
+    turn_slot = epoch.slot_of(run.cursor) + 2
+    run.turn(turn_slot, 0)
+    run.cursor = max(run.cursor, epoch.slot_start(turn_slot + 2 * H))
+    for k in range(4):
+        run.discover(k, phases[k] << 4)
+    zero_from = epoch.slot_of(run.cursor) + 8
+    if first and taps is not None:
+        for k in range(4):
+            for tap_set in sets:
+                for bank in range(4):
+                    for word in range(TAPS_WORDS):
+                        run.write(part_address(k, 0x400 + bank * 256 + tap_set * 8 + word),
+                                  taps[k][tap_set][bank][word])
+    run.write(GATE + 1, gates[1])
+    for address, data in setup:
+        run.write(address, data)
+
+    # the FIFOs start again by the start rule; the first pair read after it
+    # is uncertain by one slot, so the inputs are zero from here until the
+    # checks begin and every filter history holds zeros alone
+    run.wait_slots(8)
+    run.write(TOP_CTRL, 0)
+    run.wait_slots(4)
+    run.write(TOP_CTRL, 1)
+    for k in range(4):
+        run.write(part_address(k, 3), 0x30)
+    run.write(TOP_STATUS, 0xC)
+    run.write(OVERRANGE_COUNT, 0)
+    check_from = epoch.slot_of(run.cursor) + settle
+    epoch.check_from = check_from
+    epoch.data_from = check_from
+    run.cursor = max(run.cursor, epoch.slot_start(check_from - 10))
+
+    def boot_data(k, slot):
+        if slot < zero_from:
+            return (discover_level, 0)
+        return (0, 0)
+    epoch.boot_data = boot_data
+    return check_from
+
+
+# pairs and their slots
+
+def pair_time(k, index):
+    return DCO_START[k] + (2 * index + 1) * DCO + DCO // 2
+
+
+def sample_slot(epoch, k, time):
+    """The slot whose sample a pair written at time becomes, by the start rule."""
+    relative = time - epoch.e2
+    threshold = (1 + min(epoch.phase[k], 5)) * P
+    counted = math.ceil((relative - threshold) / SLOT)
+    margin = (counted * SLOT + threshold) - relative
+    assert margin >= 1500 and SLOT - margin >= 1500, ("pair too close to the strobe window", k, margin)
+    if relative - threshold == counted * SLOT:
+        counted += 1
+    return counted + 4
+
+
+def build_pairs(run, duration):
+    streams = []
+    for k in range(4):
+        pairs = []
+        index = 0
+        while pair_time(k, index) < duration:
+            time = pair_time(k, index)
+            value = (0, 0)
+            for epoch in run.epochs:
+                end = epoch.fall if epoch.fall is not None else duration
+                if epoch.rise <= time < end:
+                    slot = sample_slot(epoch, k, time)
+                    if slot < epoch.data_from:
+                        value = epoch.boot_data(k, slot)
+                    else:
+                        value = epoch.data.get((k, slot), (0, 0))
+            pairs.append(value)
+            index += 1
+        streams.append(pairs)
+    return streams
+
+
+# model runs
+
+def simulate(run, streams, position, candidate, cancel=True):
+    memories = bm.Memories()
+    frames = []
+    reads = {}
+    for number, epoch in enumerate(run.epochs):
+        chip = bm.Chip(memories, P)
+        end = epoch.fall if epoch.fall is not None else epoch.end
+        for k in range(4):
+            chip.parts[k].pairs = [(pair_time(k, i) - epoch.e2, streams[k][i])
+                                   for i in range(len(streams[k]))
+                                   if epoch.rise + 2 * DCO <= pair_time(k, i) < end]
+        slots = epoch.slots() + 1
+        by_slot = {}
+        for event in run.events:
+            if event["epoch"] != number:
+                continue
+            if event["kind"] == "read":
+                for slot in range(event["lo"], event["hi"] + 1):
+                    by_slot.setdefault(slot, []).append(("snap", event))
+                continue
+            if event["kind"] == "tap" and event["cand"]:
+                slot = event["lo"] + candidate
+            else:
+                slot = event["lo"] if position == 0 else event["hi"]
+            by_slot.setdefault(slot, []).append(("do", event))
+        turns = set(slot for slot, _offset in epoch.turns)
+        frames = []
+        for slot in range(slots):
+            accesses = []
+            tap_events = []
+            for action, event in by_slot.get(slot, []):
+                if action == "do" and event["kind"] == "write":
+                    chip.write(event["address"], event["data"])
+                elif action == "do" and event["kind"] == "tap":
+                    accesses.append((event["part"], event["bank"], event["word"],
+                                     event["write"], event["data"], cancel or not event["cand"]))
+                    tap_events.append(event)
+            chip.turn_pending = slot in turns
+            word, _sigma, values = chip.step(accesses)
+            frames.append(word)
+            for event, value in zip(tap_events, values):
+                if not event["write"]:
+                    reads.setdefault(event["read"], []).append(value & event["mask"])
+            for action, event in by_slot.get(slot, []):
+                if action == "snap":
+                    reads.setdefault(event["read"], []).append(chip.read(event["address"]) & event["mask"])
+        if not hasattr(epoch, "model_frames"):
+            epoch.model_frames = {}
+        epoch.model_frames[(position, candidate)] = ([0] * 8 + frames)[:epoch.frames()]
+    return reads
+
+
+def expected(run, streams):
+    uses_candidates = any(e["kind"] == "tap" and e["cand"] for e in run.events)
+    columns = CANDIDATES if uses_candidates else 1
+    reads = {}
+    for candidate in range(columns):
+        for position in (0, 1):
+            values = simulate(run, streams, position, candidate)
+            for read, seen in values.items():
+                reads.setdefault(read, {}).setdefault(candidate, []).extend(seen)
+    frame_lines = []
+    dont_care = 0
+    for epoch in run.epochs:
+        for index in range(epoch.frames()):
+            entry = []
+            for candidate in range(CANDIDATES):
+                column = candidate if candidate < columns else 0
+                low = epoch.model_frames[(0, column)][index]
+                high = epoch.model_frames[(1, column)][index]
+                slot = index - 8
+                care = low == high and (slot < 0 or slot >= epoch.check_from)
+                if low != high and slot >= epoch.check_from:
+                    dont_care += 1
+                    if dont_care <= 3 and candidate == 0:
+                        print(f"  {run.name}: slot {slot} of epoch {run.epochs.index(epoch)} unchecked")
+                entry.append((int(care), low if care else 0))
+            frame_lines.append(tuple(entry))
+    read_masks = {e["read"]: e["mask"] for e in run.events if "read" in e}
+    read_lines = []
+    for read in range(run.reads):
+        entry = []
+        for candidate in range(CANDIDATES):
+            column = candidate if candidate < columns else 0
+            seen = reads.get(read, {}).get(column, [])
+            if not seen:
+                entry.append((0, 0))
+                continue
+            mask = read_masks[read]
+            for value in seen:
+                mask &= ~(value ^ seen[0])
+            entry.append((mask & 0xFFFFFFFF, seen[0] & mask))
+        read_lines.append(tuple(entry))
+    if uses_candidates:
+        # a partition that loses the cancellation must fail some checked read
+        lost = simulate(run, streams, 0, 0, cancel=False)
+        caught = [read for read, values in lost.items()
+                  if all((values[0] ^ value) & mask for mask, value in read_lines[read])]
+        assert caught, "a lost cancellation would pass"
+    return frame_lines, read_lines, dont_care
+
+
+# files
+
+def header(handle):
+    handle.write("// generated by tests/cases/gen_cases.py from model/bpm_model.py, do not edit\n")
+
+
+def write_files(run, streams, frame_lines, read_lines):
+    with open(os.path.join(HERE, f"{run.name}_cmd.hex"), "w") as handle:
+        header(handle)
+        epochs = iter(run.epochs)
+        for time, op, address, data, aux in sorted(run.cmds, key=lambda c: c[0]):
+            if op == OP_RESET:
+                aux = next(epochs).frames()
+            handle.write(f"{op:02x}{time:010x}{address:04x}{data:08x}{aux:08x}\n")
+    for k in range(4):
+        with open(os.path.join(HERE, f"{run.name}_adc{k}.hex"), "w") as handle:
+            header(handle)
+            previous = None
+            count = 0
+            lines = []
+            for pair in streams[k]:
+                if pair == previous and count < 0xFFFF:
+                    count += 1
+                    continue
+                if previous is not None:
+                    lines.append((count, previous))
+                previous = pair
+                count = 1
+            lines.append((count, previous))
+            for count, (u, d) in lines:
+                handle.write(f"{count:04x}{u & 0xFFF:03x}{d & 0xFFF:03x}\n")
+    with open(os.path.join(HERE, f"{run.name}_frames.hex"), "w") as handle:
+        header(handle)
+        previous = None
+        count = 0
+        lines = []
+        for entry in frame_lines:
+            if entry == previous and count < 0xFFFF:
+                count += 1
+                continue
+            if previous is not None:
+                lines.append((count, previous))
+            previous = entry
+            count = 1
+        if previous is not None:
+            lines.append((count, previous))
+        for count, entry in lines:
+            text = "".join(f"{care << 24 | word:07x}" for care, word in entry)
+            handle.write(f"{count:04x}{text}\n")
+    with open(os.path.join(HERE, f"{run.name}_reads.hex"), "w") as handle:
+        header(handle)
+        for entry in read_lines:
+            handle.write("".join(f"{mask:08x}{value:08x}" for mask, value in entry) + "\n")
+
+
+# stimulus helpers
+
+def bucket_of(epoch, slot):
+    """Bucket of a slot after the first turn marker of the epoch."""
+    bucket = None
+    turns = sorted(epoch.turns)
+    current = None
+    for turn_slot, offset in turns:
+        if turn_slot < slot:
+            current = (turn_slot + 1, offset)
+    if current is None:
+        return None
+    first, bucket = current
+    for _ in range(slot - first):
+        bucket = 0 if bucket == H - 1 else bucket + 1
+    return bucket
+
+
+def random_taps(rng, sets, scale=3000):
+    taps = []
+    for _k in range(4):
+        per_set = {}
+        for tap_set in sets:
+            banks = []
+            for _bank in range(4):
+                words = []
+                for word in range(8):
+                    decay = 0.75 ** (4 * word)
+                    low = int(rng.uniform(-scale, scale) * decay) & 0xFFFF
+                    high = int(rng.uniform(-scale, scale) * decay) & 0xFFFF
+                    words.append(low | high << 16)
+                banks.append(words)
+            per_set[tap_set] = banks
+        taps.append(per_set)
+    return taps
+
+
+def beam_sample(rng, fill, k, level=600, offset=(0, 0)):
+    spread = [1.15, 0.9, 0.85, 1.1][k]
+    a = int(level * spread * rng.uniform(0.8, 1.2)) if fill & 1 else 0
+    b = int(level * spread * rng.uniform(0.8, 1.2)) if fill & 2 else 0
+    u = a + b // 8 + rng.randint(-6, 6) + offset[0]
+    d = b + a // 8 + rng.randint(-6, 6) + offset[1]
+    return (max(-2048, min(2047, u)), max(-2048, min(2047, d)))
+
+
+def traffic(run, gates, start, stop, quiet=(), level=600, offsets=None):
+    epoch = run.epoch
+    for slot in range(start, stop):
+        bucket = bucket_of(epoch, slot)
+        fill = gates[bucket] & 3
+        for k in range(4):
+            if k in quiet:
+                epoch.data[(k, slot)] = (0, 0)
+                continue
+            offset = offsets[k] if offsets else (0, 0)
+            epoch.data[(k, slot)] = beam_sample(run.rng, fill, k, level, offset)
+
+
+def first_slot_of_bucket(epoch, after, bucket):
+    slot = after
+    while bucket_of(epoch, slot) != bucket:
+        slot += 1
+    return slot
+
+
+def read_taps(run, k, tap_set, banks=range(4), words=range(6), cand=False):
+    for bank in banks:
+        for word in words:
+            run.read(part_address(k, 0x400 + bank * 256 + tap_set * 8 + word), cand=cand)
+
+
+# runs
+
+PHASES = [1, 3, 4, 6]
+
+
+def run_workload():
+    run = Run("workload", 11)
+    gates = [gate_word(1, 0, 0, 1), gate_word(1, 0, 0, 1), gate_word(2, 0, 0, 1),
+             gate_word(3, 0, 0, 1), gate_word(3, 0, 1, 1), gate_word(0, 0, 0, 1),
+             gate_word(1, 1, 0, 1), gate_word(2, 1, 0, 0), gate_word(1, 0, 0, 0),
+             gate_word(1, 0, 0, 0), gate_word(2, 0, 0, 1), gate_word(0, 0, 0, 0),
+             gate_word(3, 1, 1, 1), gate_word(0, 1, 0, 0), gate_word(1, 0, 0, 1),
+             gate_word(2, 0, 0, 1)]
+    taps = random_taps(run.rng, (0, 1))
+    setup = []
+    for k in range(4):
+        setup += [(part_address(k, 1), 7), (part_address(k, 2), 3),
+                  (part_address(k, 0), 0x7 | PHASES[k] << 4)]
+    setup += [(GAIN + k, 0x4000 + run.rng.randint(-0x800, 0x800)) for k in range(4)]
+    setup += [(AVG_CFG, 1)]
+    setup += [(POS_SUM + 2 * b, 0x5A5A0000 + b) for b in range(H)]
+    setup += [(INT_SUM + b, 0xA5A50000 + b) for b in range(H)]
+    run.reset()
+    check_from = boot(run, True, PHASES, gates, taps, (0, 1), setup=setup)
+    offsets = [(rng_offset, -rng_offset) for rng_offset in (9, -5, 14, -11)]
+    stop = check_from + 3400
+    epoch = run.epoch
+
+    # two turns; the sums hold junk before, so the first turn must write
+    arm = first_slot_of_bucket(epoch, check_from + 200, 8)
+    run.at_slot(arm)
+    run.write(AVG_ARM, 1)
+    # the overrange flag holds whatever the boot's zero inputs left behind
+    run.read(TOP_STATUS, mask=0x3)
+    run.wait_slots(3 * H)
+    run.read(TOP_STATUS, mask=0x3)
+    for bucket in (0, 1, 3, 5, 6, 12, 15):
+        run.read(POS_SUM + 2 * bucket)
+        run.read(POS_SUM + 2 * bucket + 1)
+        run.read(INT_SUM + bucket)
+    run.read(POS_SUM + 2 * 2 + 1)
+    run.read(POS_SUM + 2 * 7)
+    run.read(INT_SUM + 7)
+
+    # four turns, with a turn marker that restarts the count at bucket 5
+    run.write(SLOT_CFG, 5 << 8 | (H - 1))
+    run.write(AVG_CFG, 2)
+    arm = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 8)
+    run.at_slot(arm)
+    run.write(AVG_ARM, 1)
+    run.turn(arm + 2 * H + 3, 5)
+    run.wait_slots(7 * H)
+    run.read(TOP_STATUS, mask=0xB)
+    for bucket in (0, 3, 4, 5, 6, 14):
+        run.read(POS_SUM + 2 * bucket)
+        run.read(POS_SUM + 2 * bucket + 1)
+        run.read(INT_SUM + bucket)
+    assert epoch.slot_of(run.cursor) < stop
+    traffic(run, gates, check_from, stop, offsets=offsets)
+
+    # quiet the inputs so that the taps stop moving, then read them back
+    run.cursor = max(run.cursor, run.epoch.slot_start(stop + 40))
+    # a baseline read lands between two updates of its bucket
+    for k in range(4):
+        for bucket in (5, 11):
+            update = first_slot_of_bucket(run.epoch, run.epoch.slot_of(run.cursor) + 60, bucket)
+            run.at_slot(update + 4, issue=READ_ISSUE)
+            run.read(part_address(k, 0x100 + bucket), window=(-3, 6))
+    read_taps(run, 0, 0, banks=(0, 2), words=(0, 5))
+    read_taps(run, 3, 1, banks=(1, 3), words=(2, 3))
+    run.wait_slots(20)
+    run.end(figure=True)
+    return run
+
+
+def run_taps():
+    """Consecutive adapting slots on one set and set changes between
+    adapting slots, TAPS = 24."""
+    run = Run("taps", 23)
+    gates = [gate_word(1, 0)] * 6 + [gate_word(2, 0)] * 4 + \
+        [gate_word(3, 0, 1), gate_word(3, 0, 0)] + \
+        [gate_word(1, 1), gate_word(1, 2), gate_word(2, 1), gate_word(3, 2, 1)]
+    taps = random_taps(run.rng, (0, 1, 2))
+    setup = []
+    for k in range(4):
+        setup += [(part_address(k, 1), 5 + k % 2), (part_address(k, 0), 0x3 | PHASES[k] << 4)]
+    run.reset()
+    check_from = boot(run, True, PHASES, gates, taps, (0, 1, 2), setup=setup)
+    stop = check_from + 1800
+    traffic(run, gates, check_from, stop, level=900)
+    run.cursor = max(run.cursor, run.epoch.slot_start(stop + 40))
+    for k in range(4):
+        for tap_set in (0, 1, 2):
+            read_taps(run, k, tap_set, banks=(k % 4, (k + 2) % 4), words=(0, 3, 5))
+    run.wait_slots(20)
+    run.end()
+    return run
+
+
+def run_access():
+    """Tap reads and writes over SPI while FIR D adapts in every slot."""
+    run = Run("access", 37)
+    gates = [gate_word(1, 0)] * 7 + [gate_word(3, 0, 1)] + [gate_word(1, 0)] * 7 + [gate_word(3, 0, 1)]
+    taps = random_taps(run.rng, (0,), scale=1500)
+    setup = []
+    for k in range(4):
+        setup += [(part_address(k, 1), 8), (part_address(k, 0), 0x2 | PHASES[k] << 4)]
+    run.reset()
+    check_from = boot(run, True, PHASES, gates, taps, (0,), setup=setup)
+    epoch = run.epoch
+    slot = check_from
+    for k, bank, word, write in ((1, 2, 0, False), (2, 3, 1, True), (0, 3, 5, False), (3, 2, 4, True)):
+        # DC inputs with a strong d keep the error's sign, so every slot's step is alike
+        stop = slot + 400
+        for s_ in range(slot, stop):
+            for j in range(4):
+                epoch.data[(j, s_)] = (500 + 40 * j, 900 + 30 * j)
+        run.cursor = max(run.cursor, epoch.slot_start(slot + 200) - WRITE_ISSUE)
+        run.candidates()
+        address = part_address(k, 0x400 + bank * 256 + word)
+        if write:
+            run.write(address, 0x0123FEDC ^ (k << 20))
+            run.events[-1]["cand"] = True
+            run.events[-1]["lo"] -= 2
+        else:
+            run.read(address, cand=True)
+        run.cursor = max(run.cursor, epoch.slot_start(stop + 40))
+        read_taps(run, k, 0, banks=(2, 3))
+        # every candidate leaves other taps; write them back while the inputs are quiet
+        for b in (2, 3):
+            for w in range(6):
+                run.write(part_address(k, 0x400 + b * 256 + w), taps[k][0][b][w])
+        slot = epoch.slot_of(run.cursor) + 40
+        run.cursor = max(run.cursor, epoch.slot_start(slot - 10))
+    run.wait_slots(20)
+    run.end()
+    return run
+
+
+def run_registers():
+    """Every register and memory over SPI, the spi_csn reset and the write
+    whose spi_csn rises right after the last SCK edge."""
+    run = Run("registers", 41)
+    gates = [gate_word(0)] * H
+    run.reset()
+    check_from = boot(run, True, PHASES, gates, settle=20)
+    rng = run.rng
+    run.read(0x000)
+    for address, data, mask in ((TOP_CTRL, 0xFFFFFF01, 0xFFFFFFFF), (SLOT_CFG, 0xFFFF000F, 0xFFFFFFFF),
+                                (AVG_CFG, 0xFFFFFFF5, 0xFFFFFFFF)):
+        run.write(address, data)
+        run.read(address, mask=mask)
+    run.write(SLOT_CFG, H - 1)
+    run.write(AVG_CFG, 0)
+    run.read(AVG_ARM)
+    run.read(TOP_STATUS, mask=0xFFFFFFFD)
+    run.read(0x006, mask=0xFFFFFF00)
+    run.read(OVERRANGE_COUNT)
+    for k in range(4):
+        value = rng.randint(0, 0xFFFF) | 0xABCD0000
+        run.write(GAIN + k, value)
+        run.read(GAIN + k)
+    for k in range(4):
+        run.write(GAIN + k, 0x4000)
+    for bucket in (0, 7, 15, 16, 0x80, 0xFF):
+        if bucket >= H:
+            run.write(GATE + bucket, rng.randint(0, 0x1FF))
+            run.read(GATE + bucket)
+    for index in (0, 1, 0x7E, 0x1FF):
+        run.write(POS_SUM + index, rng.getrandbits(32))
+        run.read(POS_SUM + index)
+    for index in (0, 0x55, 0xFF):
+        run.write(INT_SUM + index, rng.getrandbits(32))
+        run.read(INT_SUM + index)
+    for address in (0x00C, 0x0FF, 0x500, 0x5000, 0x6ABC, 0x7FFF, 0x1004, 0x1200, 0x10FF, 0x4800, 0x4FFF):
+        run.read(address)
+    for k in range(4):
+        run.write(part_address(k, 0), 0xFFFFFF80 | PHASES[k] << 4)
+        run.read(part_address(k, 0), mask=0xFFFFFFF7)
+        run.write(part_address(k, 1), 0xFFFFFFF0 | (k + 9))
+        run.read(part_address(k, 1))
+        run.write(part_address(k, 2), 0x123450 | k)
+        run.read(part_address(k, 2))
+        run.read(part_address(k, 3))
+        for bucket in (3, 200):
+            run.write(part_address(k, 0x100 + bucket), rng.getrandbits(32))
+            run.read(part_address(k, 0x100 + bucket))
+        for bank in range(4):
+            address = part_address(k, 0x400 + bank * 256 + rng.randint(0, 255))
+            run.write(address, rng.getrandbits(32))
+            run.read(address)
+    # spi_csn rising right after the last SCK edge, high for exactly 40 ns
+    for lag, address in ((1000, GAIN + 1), (21000, part_address(2, 1)), (2000, GATE + 0x40)):
+        value = rng.getrandbits(9)
+        run.write(address, value, quick=(lag, 40000))
+        run.read(address)
+    # a frame abandoned part way writes nothing
+    run.write(GAIN + 2, 0x1357)
+    run.abort(GAIN + 2, 30)
+    run.read(GAIN + 2)
+    run.abort(GAIN + 3, 47)
+    run.read(GAIN + 3)
+    run.write(part_address(0, 2), 4)
+    run.read(part_address(0, 2))
+    run.wait_slots(10)
+    run.end()
+    return run
+
+
+def run_restart():
+    """One ADC domain restarted alone in mid-traffic, then all four."""
+    run = Run("restart", 53)
+    gates = [gate_word(1, 0), gate_word(2, 0), gate_word(3, 0, 1), gate_word(3, 0, 0)] + [gate_word(0)] * 12
+    taps = random_taps(run.rng, (0,))
+    run.reset()
+    phases = [2, 0, 5, 7]
+    check_from = boot(run, True, phases, gates, taps, (0,))
+    epoch = run.epoch
+    slot = check_from
+    for mask in (1 << 2, 1 << 0, 1 << 3, 1 << 1, 0xF):
+        quiet = [k for k in range(4) if mask >> k & 1]
+        start = slot
+        assert_slot = first_slot_of_bucket(epoch, start + 150, 8)
+        traffic(run, gates, start, assert_slot - 40)
+        # the restarted partitions see zero inputs from well before the restart
+        # to well after it, and buckets 4 to 15 are empty, so neither the
+        # uncertain last and first pairs nor the slot of the register write
+        # change a checked frame or a filter history
+        traffic(run, gates, assert_slot - 40, assert_slot + 200, quiet=quiet)
+        run.cursor = max(run.cursor, epoch.slot_start(assert_slot) + 3 * P - WRITE_ISSUE)
+        run.write(TOP_CTRL, 1 | mask << 4)
+        run.read(part_address(quiet[0], 3))
+        release = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 7)
+        run.at_slot(release)
+        # the first access after the restart ends, at the minimum spi_csn high time
+        run.write(TOP_CTRL, 1, quick=(21000, 40000))
+        run.read(part_address(quiet[-1], 3))
+        resume = epoch.slot_of(run.cursor) + 30
+        traffic(run, gates, assert_slot + 200, resume + 300, quiet=quiet)
+        traffic(run, gates, resume + 300, resume + 700)
+        run.cursor = max(run.cursor, epoch.slot_start(resume + 500))
+        for k in range(4):
+            run.read(part_address(k, 3))
+        slot = resume + 700
+        run.cursor = max(run.cursor, epoch.slot_start(slot - 20))
+    run.end()
+    return run
+
+
+def run_divider():
+    """Overrange: sigma at or below zero, and a difference as large as sigma."""
+    run = Run("divider", 67)
+    gates = [gate_word(1, 0)] * 8 + [gate_word(2, 0)] * 4 + [gate_word(0)] * 2 + \
+        [gate_word(3, 0, 1), gate_word(3, 0, 0)]
+    setup = [(GAIN + k, 0x2000) for k in range(4)]
+    # zero taps give y = 4x, so each case sets E directly
+    taps = random_taps(run.rng, (0,), scale=0)
+    run.reset()
+    check_from = boot(run, True, PHASES, gates, taps, (0,), setup=setup)
+    epoch = run.epoch
+    cases = [(15, -5, -5, 15), (-5, 15, 15, -5), (-3, -3, -3, -3), (0, 0, 0, 0),
+             (10, 0, 0, 0), (0, 10, 10, 0), (5, 5, -5, -5), (10, 10, -10, -10),
+             (2, 3, 4, -9), (40, 1, 1, 1), (-40, 1, 1, 1), (12, 11, 10, 9),
+             (1000, 20, 900, 40), (-300, 2000, 500, 100), (2047, -2048, 2047, -2048), (600, 1, 1, 1)]
+    slot = check_from
+    for index in range(400):
+        bucket = bucket_of(epoch, slot)
+        fill = gates[bucket] & 3
+        case = cases[index % len(cases)] if index < 320 else None
+        for k in range(4):
+            value = case[k] if case else run.rng.randint(-400, 400)
+            if fill == 2:
+                epoch.data[(k, slot)] = (0, value)
+            else:
+                epoch.data[(k, slot)] = (value, 0)
+        slot += 1
+    run.cursor = max(run.cursor, epoch.slot_start(slot + 20))
+    run.read(OVERRANGE_COUNT)
+    run.read(TOP_STATUS, mask=0x4)
+    run.write(TOP_STATUS, 0x4)
+    run.read(TOP_STATUS, mask=0x4)
+    run.write(OVERRANGE_COUNT, 0)
+    run.read(OVERRANGE_COUNT)
+    run.end()
+    return run
+
+
+def run_resets():
+    """rst_n alone in mid-traffic, then every reset together at its minimum
+    length after random register traffic."""
+    run = Run("resets", 79)
+    gates = [gate_word(1, 0, 0, 1), gate_word(2, 0, 0, 1), gate_word(3, 0, 1), gate_word(0),
+             gate_word(1, 0), gate_word(3, 0, 0), gate_word(2, 0), gate_word(0)] * 2
+    taps = random_taps(run.rng, (0,))
+    setup = [(part_address(k, 0), 0x3 | PHASES[k] << 4) for k in range(4)] + \
+            [(part_address(k, 1), 6) for k in range(4)]
+    run.reset()
+    check_from = boot(run, True, PHASES, gates, taps, (0,), setup=setup)
+    # rst_n may cut a tap update short, so the filters stop adapting first,
+    # while the inputs are quiet
+    traffic(run, gates, check_from, check_from + 100)
+    run.cursor = max(run.cursor, run.epoch.slot_start(check_from + 140))
+    for k in range(4):
+        run.write(part_address(k, 0), PHASES[k] << 4)
+    quiet_end = run.epoch.slot_of(run.cursor) + 10
+    traffic(run, gates, quiet_end, quiet_end + 400)
+    run.cursor = max(run.cursor, run.epoch.slot_start(quiet_end + 250) + 2 * P)
+    run.reset()
+    phases = [5, 2, 0, 3]
+    setup = [(part_address(k, 0), 0x3 | phases[k] << 4) for k in range(4)] + \
+            [(part_address(k, 1), 6) for k in range(4)]
+    check_from = boot(run, False, phases, gates, setup=setup)
+    traffic(run, gates, check_from, check_from + 500)
+    run.cursor = max(run.cursor, run.epoch.slot_start(check_from + 300))
+    rng = run.rng
+    for _ in range(6):
+        if rng.random() < 0.5:
+            run.read(rng.choice([0x000, GAIN, part_address(rng.randint(0, 3), 3), 0x6000]))
+        else:
+            run.write(AVG_CFG, rng.randint(0, 15))
+    run.write(TOP_CTRL, 0xF1)
+    # an abandoned frame, spi_csn high for 40 ns and rst_n low for 100 ns together
+    run.abort(GAIN + 1, 20)
+    run.reset(100000)
+    check_from = boot(run, False, PHASES, gates, setup=[(part_address(k, 0), 0x3 | PHASES[k] << 4)
+                                                       for k in range(4)])
+    traffic(run, gates, check_from, check_from + 400)
+    run.cursor = max(run.cursor, run.epoch.slot_start(check_from + 420))
+    run.read(GAIN + 1)
+    run.read(TOP_CTRL)
+    run.end()
+    return run
+
+
+RUNS = [run_workload, run_taps, run_access, run_registers, run_restart, run_divider, run_resets]
+
+
+def main():
+    names = sys.argv[1:]
+    for make in RUNS:
+        run = make()
+        if names and run.name not in names:
+            continue
+        duration = run.epoch.end + 100000
+        streams = build_pairs(run, duration)
+        frame_lines, read_lines, dont_care = expected(run, streams)
+        write_files(run, streams, frame_lines, read_lines)
+        checked = sum(1 for entry in frame_lines if entry[0][0])
+        valid = sum(1 for entry in frame_lines if entry[0][0] and entry[0][1] >> 23)
+        print(f"{run.name}: {duration / 1e6:.1f} us, {len(frame_lines)} frames, {checked} checked, "
+              f"{valid} valid, {dont_care} left unchecked, {run.reads} reads")
+
+
+if __name__ == "__main__":
+    main()
