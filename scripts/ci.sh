@@ -1,0 +1,54 @@
+#!/bin/bash
+# every landing: sign-off of the sources, the flow at full size, early sign-off, equivalence and the floorplan check
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "--- $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+signoff_only() {
+  local level=$1 groups=$2
+  signoff run "signoff/$level.toml" --only "$groups" --out "build/ci-signoff/$level" | tail -25
+  grep -q '"verdict": *"\(PARTIAL\|OPEN\|PASS\)"' "build/ci-signoff/$level/report.json"
+}
+
+early() {
+  local level=$1
+  make --no-print-directory early LEVEL="$level" | tail -25
+}
+
+step "lock" signoff lock
+step "model unit tests" python3 -m pytest -q model
+step "electrode sources: lock, design, bench, coverage, mutants" signoff_only electrode lock,design,bench,coverage,mutants
+step "bpm_chip sources: lock, design, bench, coverage, mutants" signoff_only bpm_chip lock,design,bench,coverage,mutants
+for level in electrode bpm_chip; do
+  stage=$(sed -n "s/^$level *//p" scripts/ci_stages)
+  step "$level flow to $stage" make --no-print-directory "$stage" LEVEL="$level"
+  step "$level flow checks at $stage" make --no-print-directory flow-check LEVEL="$level" CI_STAGE="$stage"
+  step "$level early sign-off" early "$level"
+  step "$level floorplan check" make --no-print-directory check-floorplan LEVEL="$level"
+  step "$level equivalence" make --no-print-directory equiv LEVEL="$level"
+done
+step "floorplan check rejects a bad floorplan" make --no-print-directory check-floorplan-bad LEVEL=electrode
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
