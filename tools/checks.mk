@@ -1,0 +1,327 @@
+# the including makefile keeps its own default goal
+checks_default_goal := $(.DEFAULT_GOAL)
+
+CHECK_THREADS ?= 4
+CHECK_SECONDS ?= 3600
+CHECK_PNR = timeout $(CHECK_SECONDS) $(PNR_EXE) -exit -no_init -threads $(CHECK_THREADS)
+CHECK_SIM = timeout $(CHECK_SECONDS) $(SIM_EXE) sim --threads $(CHECK_THREADS)
+
+# the equivalence checker refuses paths through the build link, so everything here uses the real path
+CHECKS = $(or $(realpath $(PROJECT)/build),$(error checks: $(PROJECT)/build does not exist))/checks
+CHECK_DIR = $(CHECKS)/$(LEVEL)
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
+design_info = $(shell $(PYTHON) $(PROJECT)/scripts/design_info.py $(PROJECT)/designs/$(LEVEL).json $(1))
+
+.PHONY: checks checks-bad equiv equiv-bad reset-xprop reset-xprop-bad scan-shift scan-shift-bad \
+  flat-views flat-sessions flat-timing clock-tree skew-schedule hold-buffers channels utilization \
+  ir-drop layout-checks layout-checks-bad
+
+checks: equiv reset-xprop scan-shift layout-checks
+checks-bad: equiv-bad reset-xprop-bad scan-shift-bad layout-checks-bad
+
+# equivalence
+
+# the most advanced database of a level's flow that is newer than every stage before it
+FLOW_STAGES = 1_synth 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final
+EQUIV_ODB ?=
+EQUIV_DIR = $(CHECK_DIR)/equiv
+EQUIV_LIBS = $(filter-out $(foreach level,$(HARDENED_LEVELS),%/$(level)_slow.lib),$(SYNTH_LIBS))
+PHYSICAL_CELLS = bondpad_* sg13g2_Corner sg13g2_Filler* sg13g2_IOPadVdd sg13g2_IOPadVss \
+  sg13g2_IOPadIOVdd sg13g2_IOPadIOVss sg13g2_fill_* sg13g2_decap_*
+EQUIV_BAD_PATCH = tests/cases/equiv_$(LEVEL).patch
+
+# The checker compares pads at their pins, so the constants on scan_en and test_mode would stop
+# at the pads. Both sides therefore get each signal pad as a wire from its outside to its inside.
+EQUIV_WIRE_CELLS = sg13g2_IOPadIn:pad:p2c sg13g2_IOPadOut16mA:c2p:pad
+
+# $(1) folder that holds rtl/, $(2) work folder whose in/net.v holds the netlist
+define equiv_prove
+	cd $(2) && $(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  $(addprefix --blackbox ,$(HARDENED_LEVELS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
+	  --remove-port scan_out --findings in/ref.findings --threads $(CHECK_THREADS) -o in/golden.v \
+	  $(addprefix $(1)/,$(call design_info,files)) > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
+	$(PYTHON) $(PROJECT)/scripts/prepare_netlist.py $(2)/in/golden.v $(2)/in/ref.v --top $(DESIGN_NAME) \
+	  $(addprefix --wire-cell ,$(EQUIV_WIRE_CELLS))
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/golden.v.boxes']" \
+	  "  - ['in/net.v', 'in/golden.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN_NAME)'" \
+	  "verilog_design2_top: '$(DESIGN_NAME)'" \
+	  "liberty_files: $(call yaml_list,$(EQUIV_LIBS))" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: $(call yaml_list,$(call design_info,clocks))" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "threads: $(CHECK_THREADS)" \
+	  "budget_wall_s: 1800" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(2)/job.yaml
+	cd $(2) && { $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; echo $$? > eqcheck.status; }
+	@grep -h "Verdict" $(2)/eqcheck.out | sed 's/^.*\] //' || echo "no verdict in $(2)/eqcheck.out"
+endef
+
+# $(1) results folder, $(2) netlist to write, $(3) edit of the database, $(4) database taken as it is
+define write_last_netlist
+	@odb="$(4)"; \
+	if [ -z "$$odb" ]; then \
+	  previous=0; \
+	  for stage in $(FLOW_STAGES); do \
+	    [ -f $(1)/$$stage.odb ] || continue; \
+	    written=$$(stat -c %Y $(1)/$$stage.odb); \
+	    if [ $$written -lt $$previous ]; then echo "note: $$stage.odb is older than the stage before it, so it is left out"; break; fi; \
+	    odb=$(1)/$$stage.odb; previous=$$written; \
+	  done; \
+	fi; \
+	if [ -z "$$odb" ] || [ ! -f "$$odb" ]; then echo "FAIL no database under $(1)"; exit 1; fi; \
+	echo "netlist of $$odb"; echo "$$odb" > $(2).database; \
+	ODB_FILE=$$odb NETLIST=$(2) PHYSICAL_CELLS="$(PHYSICAL_CELLS)" NETLIST_EDIT=$(3) \
+	  $(CHECK_PNR) $(PROJECT)/scripts/write_netlist.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; echo "FAIL the netlist of $$odb could not be written"; exit 1; }
+endef
+
+equiv:
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(call write_last_netlist,$(RESULTS),$(EQUIV_DIR)/netlist.v,,$(EQUIV_ODB))
+	$(PYTHON) scripts/prepare_netlist.py $(EQUIV_DIR)/netlist.v $(EQUIV_DIR)/in/net.v --top $(DESIGN_NAME) \
+	  --remove-port scan_out $(addprefix --wire-cell ,$(EQUIV_WIRE_CELLS))
+	$(call equiv_prove,$(PROJECT),$(EQUIV_DIR))
+	@status=$$(cat $(EQUIV_DIR)/eqcheck.status); \
+	if [ "$$status" = 0 ]; then echo "equiv: PASS $(LEVEL)"; else echo "equiv: FAIL $(LEVEL), exit $$status"; exit 1; fi
+
+# a copy of the RTL with one patched operator must be found unequal (exit 1) to the same netlist
+equiv-bad: equiv
+	@rm -rf $(EQUIV_DIR)_bad && mkdir -p $(EQUIV_DIR)_bad/in
+	cp -r rtl $(EQUIV_DIR)_bad/rtl
+	patch -s -p1 -d $(EQUIV_DIR)_bad < $(EQUIV_BAD_PATCH)
+	cp $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)_bad/in/net.v
+	$(call equiv_prove,$(EQUIV_DIR)_bad,$(EQUIV_DIR)_bad)
+	@status=$$(cat $(EQUIV_DIR)_bad/eqcheck.status); \
+	if [ "$$status" = 1 ]; then echo "equiv-bad: the patched RTL was found unequal, as it must be"; \
+	else echo "equiv-bad: FAIL the patched RTL gave exit $$status, not 1"; exit 1; fi
+
+# four-state reset simulation of the chip
+
+XPROP_DIR = $(CHECKS)/bpm_chip/reset_xprop
+XPROP_BAD_PATCH = tests/cases/reset_xprop_res_clk.patch
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
+  $(foreach macro,1P_256x16 1P_256x32 1P_256x64 2P_256x32,$(SRAM_MODELS)/RM_IHPSG13_$(macro)_c2_bm_bist.v) \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+# $(1) folder that holds rtl/, $(2) work folder
+define xprop_sim
+	@mkdir -p $(2)
+	printf '%s\n' -DFUNCTIONAL $(KIT_MODELS) \
+	  $(addprefix $(1)/,$(shell $(PYTHON) $(PROJECT)/scripts/design_info.py $(PROJECT)/designs/bpm_chip.json files)) \
+	  $(PROJECT)/tb/reset_xprop_tb.sv > $(2)/files.f
+	{ $(CHECK_SIM) -f $(2)/files.f --top reset_xprop_tb --seed 1 --cache $(2)/cache \
+	  > $(2)/sim.log 2>&1; echo $$? > $(2)/sim.status; }
+	@grep -E "^(PASS|FAIL) reset_xprop_tb" $(2)/sim.log || echo "reset_xprop_tb: no verdict in $(2)/sim.log"
+endef
+
+reset-xprop:
+	@rm -rf $(XPROP_DIR)
+	$(call xprop_sim,$(PROJECT),$(XPROP_DIR))
+	@if [ "$$(cat $(XPROP_DIR)/sim.status)" = 0 ] && grep -q "^PASS reset_xprop_tb" $(XPROP_DIR)/sim.log; \
+	then echo "reset-xprop: PASS"; else grep -m 5 "ERROR" $(XPROP_DIR)/sim.log; echo "reset-xprop: FAIL"; exit 1; fi
+
+# a copy of the RTL with one reset removed must leave a control output unknown
+reset-xprop-bad:
+	@rm -rf $(XPROP_DIR)_bad && mkdir -p $(XPROP_DIR)_bad
+	cp -r rtl $(XPROP_DIR)_bad/rtl
+	patch -s -p1 -d $(XPROP_DIR)_bad < $(XPROP_BAD_PATCH)
+	$(call xprop_sim,$(XPROP_DIR)_bad,$(XPROP_DIR)_bad)
+	@if [ "$$(cat $(XPROP_DIR)_bad/sim.status)" = 1 ] && grep -q "unknown control output" $(XPROP_DIR)_bad/sim.log; \
+	then grep -m 1 "unknown control output" $(XPROP_DIR)_bad/sim.log; echo "reset-xprop-bad: the missing reset was found, as it must be"; \
+	else echo "reset-xprop-bad: FAIL the missing reset went unseen"; exit 1; fi
+
+# scan shift through the five chains of the stitched netlists
+
+SCAN_DIR = $(CHECKS)/scan
+SCAN_PATTERNS ?= 2
+SCAN_BAD_EDIT = tests/cases/scan_cut.tcl
+level_results = $(PROJECT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+
+# flip-flops and latches from the slow corner's Liberty, so that registers behind a clock tree
+# sample before any of them changes, as the kit's models do not in zero-delay simulation
+$(SCAN_DIR)/cells.v: $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+	@mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@" > $(SCAN_DIR)/cells.log 2>&1 \
+	  || { cat $(SCAN_DIR)/cells.log; exit 1; }
+
+# $(1) work folder with electrode.v and bpm_chip.v
+# Every flip-flop must be a scan flip-flop, or the chains' lengths would leave it out unseen.
+define scan_sim
+	@for level in electrode bpm_chip; do \
+	  plain=$$(grep -c '^ sg13g2_df' $(1)/$$level.v); \
+	  if [ "$$plain" != 0 ]; then echo "FAIL $$plain flip-flops of $$level are not scan flip-flops"; exit 1; fi; \
+	  echo "$$level: $$(grep '^ sg13g2_sdf' $(1)/$$level.v | grep -c '_reset\.stage\|restart') reset control flip-flops on its chain"; \
+	done
+	printf '%s\n' -DFUNCTIONAL $(SCAN_DIR)/cells.v $(KIT_MODELS) $(1)/electrode.v $(1)/bpm_chip.v \
+	  $(PROJECT)/tb/scan_shift_tb.sv > $(1)/files.f
+	{ $(CHECK_SIM) -f $(1)/files.f --top scan_shift_tb --seed 1 --cache $(SCAN_DIR)/cache \
+	  -nospecify +electrode_length=$$(grep -c '^ sg13g2_sdf' $(1)/electrode.v) \
+	  +top_length=$$(grep -c '^ sg13g2_sdf' $(1)/bpm_chip.v) +patterns=$(SCAN_PATTERNS) \
+	  > $(1)/sim.log 2>&1; echo $$? > $(1)/sim.status; }
+	@grep -E "^chain|^(PASS|FAIL) scan_shift_tb" $(1)/sim.log || echo "scan_shift_tb: no verdict in $(1)/sim.log"
+endef
+
+scan-shift: $(SCAN_DIR)/cells.v
+	@rm -rf $(SCAN_DIR)/run && mkdir -p $(SCAN_DIR)/run
+	$(call write_last_netlist,$(call level_results,electrode),$(SCAN_DIR)/run/electrode.v)
+	$(call write_last_netlist,$(call level_results,bpm_chip),$(SCAN_DIR)/run/bpm_chip.v)
+	$(call scan_sim,$(SCAN_DIR)/run)
+	@if [ "$$(cat $(SCAN_DIR)/run/sim.status)" = 0 ] && grep -q "^PASS scan_shift_tb" $(SCAN_DIR)/run/sim.log; \
+	then echo "scan-shift: PASS"; else echo "scan-shift: FAIL"; exit 1; fi
+
+# the partition's netlist with one flip-flop cut out of its chain must fail chains 0 to 3
+scan-shift-bad: $(SCAN_DIR)/cells.v
+	@rm -rf $(SCAN_DIR)/bad && mkdir -p $(SCAN_DIR)/bad
+	$(call write_last_netlist,$(call level_results,electrode),$(SCAN_DIR)/bad/electrode.v,$(PROJECT)/$(SCAN_BAD_EDIT))
+	$(call write_last_netlist,$(call level_results,bpm_chip),$(SCAN_DIR)/bad/bpm_chip.v)
+	$(call scan_sim,$(SCAN_DIR)/bad)
+	@broken=$$(grep -E '^chain [0-3]:' $(SCAN_DIR)/bad/sim.log | grep -vc ' 0 wrong, 0 unknown,'); \
+	if [ "$$(cat $(SCAN_DIR)/bad/sim.status)" != 0 ] && [ "$$broken" = 4 ]; \
+	then echo "scan-shift-bad: the four cut chains were found, as they must be"; \
+	else echo "scan-shift-bad: FAIL the cut chains went unseen"; exit 1; fi
+
+# layout checks on each level's last database
+
+LAYOUT_DIR = $(CHECKS)/layout
+FLAT_DIR = $(LAYOUT_DIR)/flat
+TOP_SRAMS_ALL = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+  RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(TOP_SRAMS_ALL),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# $(1) level, $(2) folder: the level's netlist and parasitics from one database
+# The flow's own SPEF serves where it belongs to the final database, else the wires are
+# extracted, or estimated from the placement before routing.
+define level_views
+	$(call write_last_netlist,$(call level_results,$(1)),$(2)/$(1).v)
+	@odb=$$(cat $(2)/$(1).v.database); spef=$${odb%.odb}.spef; \
+	if [ "$$(basename $$odb)" = 6_final.odb ] && [ -f $$spef ] && [ ! $$odb -nt $$spef ]; then \
+	  cp $$spef $(2)/$(1).spef; echo "parasitics of $(1): $$spef"; echo extracted > $(2)/$(1).parasitics; \
+	else \
+	  LIBS="$(SLOW_LIBS) $(wildcard $(PROJECT)/build/electrode/views/electrode_slow.lib)" ODB_FILE=$$odb SPEF=$(2)/$(1).spef \
+	    PLATFORM_DIR=$(PLATFORM_DIR) $(CHECK_PNR) $(PROJECT)/scripts/level_parasitics.tcl > $(2)/$(1).spef.log 2>&1 \
+	    || { tail -20 $(2)/$(1).spef.log; echo "FAIL no parasitics for $$odb"; exit 1; }; \
+	  kind=$$(sed -n 's/^parasitics: //p' $(2)/$(1).spef.log); \
+	  echo "parasitics of $(1): $$kind from $$odb"; echo $$kind > $(2)/$(1).parasitics; \
+	fi
+endef
+
+flat-views:
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	$(call level_views,electrode,$(FLAT_DIR))
+	$(call level_views,bpm_chip,$(FLAT_DIR))
+
+# one session for each mode and corner
+flat-sessions: flat-views
+	@for mode in func shift; do for corner in slow fast; do \
+	  CORNER=$$corner MODE=$$mode OUT_DIR=$(FLAT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT=$(PROJECT) \
+	  SRAM_MACROS="$(TOP_SRAMS_ALL)" BLOCK_NAME=electrode \
+	  BLOCK_NETLIST=$(FLAT_DIR)/electrode.v BLOCK_SPEF=$(FLAT_DIR)/electrode.spef \
+	  TOP_NETLIST=$(FLAT_DIR)/bpm_chip.v TOP_SPEF=$(FLAT_DIR)/bpm_chip.spef \
+	    $(CHECK_PNR) $(PROJECT)/scripts/flat_timing.tcl > $(FLAT_DIR)/flat_$${mode}_$${corner}.log 2>&1 \
+	    || { tail -20 $(FLAT_DIR)/flat_$${mode}_$${corner}.log; echo "FAIL flat timing $$mode $$corner did not run"; exit 1; }; \
+	done; done
+
+flat-timing: flat-sessions
+	$(PYTHON) scripts/flat_report.py timing $(FLAT_DIR)
+
+clock-tree: flat-sessions
+	$(PYTHON) scripts/flat_report.py clock $(FLAT_DIR)
+
+skew-schedule: flat-sessions
+	$(PYTHON) scripts/flat_report.py schedule $(FLAT_DIR)
+	@echo "schedule: $(FLAT_DIR)/schedule.csv"
+
+# $(1) level, $(2) script, $(3) more settings
+define layout_script
+	@mkdir -p $(LAYOUT_DIR)
+	$(call write_last_netlist,$(call level_results,$(1)),$(LAYOUT_DIR)/$(1).v)
+	@ODB_FILE=$$(cat $(LAYOUT_DIR)/$(1).v.database) $(3) $(CHECK_PNR) $(PROJECT)/scripts/$(2) \
+	  > $(LAYOUT_DIR)/$(basename $(2))_$(1).log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL) " $(LAYOUT_DIR)/$(basename $(2))_$(1).log \
+	  || { tail -5 $(LAYOUT_DIR)/$(basename $(2))_$(1).log; echo "FAIL $(2) gave no verdict"; exit 1; }; \
+	exit $$status
+endef
+
+hold-buffers:
+	$(call layout_script,electrode,hold_buffers.tcl)
+	$(call layout_script,bpm_chip,hold_buffers.tcl)
+
+channels:
+	$(call layout_script,bpm_chip,partition_channels.tcl,BLOCK_NAME=electrode)
+
+utilization:
+	$(call layout_script,electrode,partition_utilization.tcl)
+
+# static IR drop, from the sign-off report where it has the figure, else from an own analysis
+IR_DIR = $(LAYOUT_DIR)/ir
+TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $(foreach macro,$(TOP_SRAMS_ALL),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib) \
+  $(wildcard $(PROJECT)/build/electrode/views/electrode_typ.lib)
+IR_RAILS_electrode = VDD straps VSS straps
+IR_RAILS_bpm_chip = VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss
+
+# $(1) level
+define ir_analysis
+	$(call write_last_netlist,$(call level_results,$(1)),$(IR_DIR)/$(1).v)
+	@odb=$$(cat $(IR_DIR)/$(1).v.database); \
+	LIBS="$(TYP_LIBS) $(SLOW_LIBS)" ODB_FILE=$$odb SDC_FILE=$${odb%.odb}.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	RAILS="$(IR_RAILS_$(1))" OUT_DIR=$(IR_DIR) SUPPLY_VOLTAGE=1.2 \
+	  $(CHECK_PNR) $(PROJECT)/scripts/ir_drop.tcl > $(IR_DIR)/ir_$(1).log 2>&1 \
+	  || { tail -20 $(IR_DIR)/ir_$(1).log; echo "FAIL IR analysis of $$odb did not run"; exit 1; }
+endef
+
+# the newest sign-off report of the level that gives the figure
+ir_source = $(or $(firstword $(shell ls -t $(PROJECT)/build/signoff*/$(1)/report.json 2>/dev/null \
+  | xargs -r grep -l ir_drop_pct)),$(IR_DIR)/ir_$(1).log)
+
+ir-drop:
+	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
+	$(call ir_analysis,electrode)
+	$(call ir_analysis,bpm_chip)
+	$(PYTHON) scripts/ir_report.py --level electrode=$(call ir_source,electrode) --level bpm_chip=$(call ir_source,bpm_chip)
+
+# make -k runs them all where one fails
+layout-checks: hold-buffers channels utilization flat-timing clock-tree skew-schedule ir-drop
+
+# each layout check must reject its bad input, and say why
+LAYOUT_BAD_DIR = $(LAYOUT_DIR)/bad
+BAD_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+
+# $(1) name, $(2) command, $(3) line that the rejection must print
+define expect_rejection
+	@{ $(2); echo "exit $$?"; } > $(LAYOUT_BAD_DIR)/$(1).log 2>&1; \
+	if grep -q "^exit 0" $(LAYOUT_BAD_DIR)/$(1).log || ! grep -q "$(3)" $(LAYOUT_BAD_DIR)/$(1).log; then \
+	  tail -5 $(LAYOUT_BAD_DIR)/$(1).log; echo "$(1): FAIL the bad input was not rejected"; exit 1; \
+	else grep -m 1 "$(3)" $(LAYOUT_BAD_DIR)/$(1).log; echo "$(1): the bad input was rejected, as it must be"; fi
+endef
+
+layout-checks-bad:
+	@rm -rf $(LAYOUT_BAD_DIR) && mkdir -p $(LAYOUT_BAD_DIR)
+	@cp -r tests/cases/flat_bad $(LAYOUT_BAD_DIR)/flat
+	$(call expect_rejection,hold-buffers-bad,DEF_FILE=tests/cases/layout_bad.def LEF_FILES="$(BAD_LEFS)" \
+	  $(CHECK_PNR) scripts/hold_buffers.tcl,^FAIL hold buffers layout_bad)
+	$(call expect_rejection,utilization-bad,DEF_FILE=tests/cases/layout_bad.def LEF_FILES="$(BAD_LEFS)" \
+	  $(CHECK_PNR) scripts/partition_utilization.tcl,^FAIL utilization layout_bad)
+	$(call expect_rejection,channels-bad,DEF_FILE=tests/cases/channels_bad.def BLOCK_NAME=electrode \
+	  LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PROJECT)/build/electrode/views/electrode.lef" \
+	  $(CHECK_PNR) scripts/partition_channels.tcl,^FAIL channel u_electrode1 to u_electrode2: 40.00 um)
+	$(call expect_rejection,flat-timing-bad,$(PYTHON) scripts/flat_report.py timing $(LAYOUT_BAD_DIR)/flat,^FAIL flat func slow)
+	$(call expect_rejection,clock-tree-bad,$(PYTHON) scripts/flat_report.py clock $(LAYOUT_BAD_DIR)/flat,^FAIL CORE_CLK skew slow: 0.900)
+	$(call expect_rejection,skew-schedule-bad,$(PYTHON) scripts/flat_report.py schedule $(LAYOUT_BAD_DIR)/flat,^FAIL SRAM offsets slow: 1 SRAM)
+	$(call expect_rejection,ir-drop-bad,$(PYTHON) scripts/ir_report.py --level electrode=tests/cases/ir_bad_electrode.json \
+	  --level bpm_chip=tests/cases/ir_bad_bpm_chip.json,^FAIL IR drop VDD over the levels: 3.30%)
+
+.DEFAULT_GOAL := $(checks_default_goal)
