@@ -1,0 +1,98 @@
+# one corner and one mode per session, so that no view of another corner leaks into the clocks
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set out $::env(OUT_DIR)
+set platform $::env(PLATFORM_DIR)
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set suffix [dict get {slow {1p08V_125C 1p08V_3p0V_125C 1p08V_125C} fast {1p32V_m40C 1p32V_3p6V_m40C 1p32V_m55C}} $corner]
+
+# libraries of the corner
+read_liberty $platform/lib/sg13g2_stdcell_${corner}_[lindex $suffix 0].lib
+read_liberty $platform/lib/sg13g2_io_${corner}_[lindex $suffix 1].lib
+foreach macro $::env(SRAM_MACROS) {
+  read_liberty $sram/${macro}_${corner}_[lindex $suffix 2].lib
+}
+
+# both levels' netlists, the partition once for all its copies
+read_verilog $::env(BLOCK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design bpm_chip
+
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT)/constraints/bpm_chip_${mode}.sdc
+set_propagated_clock [all_clocks]
+
+read_spef $::env(TOP_SPEF)
+set copies [get_cells -filter "ref_name == $::env(BLOCK_NAME)" *]
+foreach copy $copies {
+  read_spef -path [get_full_name $copy] $::env(BLOCK_SPEF)
+}
+
+# summary
+set summary [open $out/timing_${mode}_${corner}.txt w]
+puts $summary "mode $mode"
+puts $summary "corner $corner"
+puts $summary "partition_copies [llength $copies]"
+puts $summary "setup_wns [format %.3f [sta::worst_slack -max]]"
+puts $summary "setup_tns [format %.3f [sta::total_negative_slack -max]]"
+puts $summary "hold_wns [format %.3f [sta::worst_slack -min]]"
+puts $summary "hold_tns [format %.3f [sta::total_negative_slack -min]]"
+close $summary
+
+set paths $out/paths_${mode}_${corner}.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 3 > $paths
+report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 3 >> $paths
+
+# the clock schedule is read in the functional mode alone
+if {$mode ne "func"} {
+  exit 0
+}
+
+# clock arrival and slack each side of every register and memory clock pin
+proc ::worst {pins property} {
+  set worst ""
+  foreach pin $pins {
+    set value [get_property $pin $property]
+    if {$value eq "" || [string is double -strict $value] == 0 || abs($value) > 1e20} continue
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  return [expr {$worst eq "" ? "" : [format %.3f $worst]}]
+}
+
+# The latency of a pin is the earlier of its rise and fall arrivals, which is the one caused
+# by the clock's rising edge whether or not the tree inverts it.
+set csv [open $out/arrivals_${corner}.csv w]
+puts $csv "pin,kind,clock,arrival,setup_in,setup_out,hold_in,hold_out"
+foreach clock_pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock == 1"] {
+  set clocks [lsort -unique [lmap clock [get_property $clock_pin clocks] {get_name $clock}]]
+  set arrivals {}
+  foreach edge {rise fall} {
+    set value [get_property $clock_pin arrival_max_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e20} {
+      lappend arrivals $value
+    }
+  }
+  if {![llength $clocks] || ![llength $arrivals]} {
+    puts $csv "[get_full_name $clock_pin],unclocked,,,,,,"
+    continue
+  }
+  set inst [get_cells -of_objects $clock_pin]
+  set kind [expr {[string match RM_IHPSG13_* [get_property $inst ref_name]] ? "sram" : "register"}]
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin is_register_clock]} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  puts $csv [join [list [get_full_name $clock_pin] $kind [join $clocks " "] \
+    [format %.3f [tcl::mathfunc::min {*}$arrivals]] \
+    [::worst $inputs slack_max] [::worst $outputs slack_max] \
+    [::worst $inputs slack_min] [::worst $outputs slack_min]] ,]
+}
+close $csv
