@@ -87,7 +87,8 @@
       "+test=registers",
       "+test=restart",
       "+test=divider",
-      "+test=resets"
+      "+test=resets",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

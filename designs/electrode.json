@@ -74,7 +74,8 @@
       "+test=registers",
       "+test=restart",
       "+test=divider",
-      "+test=resets"
+      "+test=resets",
+      "+test=status"
     ],
     "timescale": "1ns/1ps"
   },

@@ -14,8 +14,11 @@ module adc_source #(
   string test;
   real period_ns = 6.666;
   real half_ns;
+  real pair_half_ns;
   int entry;
   int remaining;
+  logic [1:0] mode;
+  logic [1:0] pair_mode;
   logic [11:0] word_u;
   logic [11:0] word_d;
   logic [11:0] word;
@@ -37,16 +40,22 @@ module adc_source #(
     $readmemh($sformatf("tests/cases/%s_adc%0d.hex", test, INDEX), pairs);
     entry = 0;
     remaining = 0;
+    mode = 2'd0;
+    pair_mode = 2'd0;
     word_u = 12'd0;
     word_d = 12'd0;
 
     // first rising edge PHASE half CORE_CLK periods after 5 ns (PHASE of 3 or
-    // more); data changes 2.5 ns after each DCO edge and is sampled at the next
+    // more); data changes 2.5 ns after each DCO edge and is sampled at the next.
+    // An entry's count carries the pair's mode in bits 15:14: 1 holds the DCO
+    // low for the pair's two periods, 2 runs both periods at one CORE_CLK
+    // period each, so that three such pairs take exactly two slots.
     #(5.0 + PHASE * period_ns / 2.0 - half_ns + 2.5);
     for (longint j = 0; ; j++) begin
       if (j % 2 == 0) begin
         if (remaining == 0 && entry < ENTRIES && pairs[entry][39:24] != 16'd0) begin
-          remaining = pairs[entry][39:24];
+          remaining = pairs[entry][37:24];
+          mode = pairs[entry][39:38];
           word_u = pairs[entry][23:12];
           word_d = pairs[entry][11:0];
           entry++;
@@ -54,19 +63,22 @@ module adc_source #(
         if (remaining == 0) begin
           word_u = 12'd0;
           word_d = 12'd0;
+          mode = 2'd0;
         end else begin
           remaining--;
         end
+        pair_mode = mode;
         word = word_u;
       end else begin
         word = word_d;
       end
+      pair_half_ns = (pair_mode == 2'd2) ? period_ns : half_ns;
       data = word[11:6];
-      #(half_ns - 2.5);
-      dco = 1'b1;
+      #(pair_half_ns - 2.5);
+      dco = (pair_mode != 2'd1);
       #2.5;
       data = word[5:0];
-      #(half_ns - 2.5);
+      #(pair_half_ns - 2.5);
       dco = 1'b0;
       #2.5;
     end

@@ -383,11 +383,13 @@ module bpm_chip_tb;
     show_reads = $test$plusargs("show_reads");
     void'($value$plusargs("trace_edges=%d", trace_edges));
     void'($value$plusargs("trace_from=%f", trace_from));
-    // rst_n starts high and falls at the first command, so that the
-    // asynchronous resets see an edge whatever the flip-flops start with
+    // power-up: the clocks run with rst_n high and spi_csn low until the first
+    // command, so every asynchronous reset net is driven high and then falls.
+    // A reset net that starts low never falls in simulation, and registers whose
+    // clock stops in reset (OUT_CLK, SCK) would keep their start value.
     rst_n = 1'b1;
     spi_sck = 1'b0;
-    spi_csn = 1'b1;
+    spi_csn = 1'b0;
     spi_mosi = 1'b0;
     epoch_base = 0;
     for (int i = 0; i < COMMANDS; i++) begin
@@ -461,7 +463,9 @@ module bpm_chip_tb;
           end
           rst_n = 1'b0;
           pair_shift = 4'd0;
-          #(address);
+          #1;
+          spi_csn = 1'b1;
+          #(address - 1);
           rst_n = 1'b1;
           epoch_base = data;
           epoch_expected = aux;

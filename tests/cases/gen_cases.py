@@ -27,6 +27,9 @@ H = 16
 DCO_PHASES = (6, 9, 13, 16)
 DCO_START = [5000 + 3333 * phase for phase in DCO_PHASES]
 
+# a pair's DCO periods: as locked, held low, or one CORE_CLK period each
+PAIR_NORMAL, PAIR_STOPPED, PAIR_FAST = range(3)
+
 OP_WRITE, OP_READ, OP_WRITE_QUICK, OP_ABORT, OP_TURN, OP_RESET, OP_DISCOVER, \
     OP_CANDIDATES, OP_END, OP_CSN_GAP = range(1, 11)
 
@@ -106,8 +109,10 @@ class Run:
         self.cmds = []
         self.events = []
         self.epochs = []
-        self.cursor = 1000
+        # the clocks run for two slots with rst_n high before the first reset
+        self.cursor = 1000 + 2 * SLOT
         self.reads = 0
+        self.dco_windows = {k: [] for k in range(4)}
 
     # bench commands
 
@@ -209,6 +214,14 @@ class Run:
                                 lo=max(base - 3, 0), hi=base + 4))
         self.cursor = start + READ_LEN + WRITE_LEN
 
+    def dco(self, k, pairs, mode):
+        """From the first pair of partition k that starts at the cursor or
+        later, the next pairs run in another mode."""
+        times, _modes = pair_schedule(self, k, self.cursor + 2 * DCO)
+        index = len(times)
+        self.dco_windows[k].append((index, pairs, mode))
+        return index
+
     def candidates(self):
         self.command(self.cursor, OP_CANDIDATES)
 
@@ -219,7 +232,7 @@ class Run:
 
 # start-up after rst_n
 
-def boot(run, first, phases, gates, taps=None, sets=(0,), settle=40, setup=()):
+def boot(run, first, phases, gates, taps=None, sets=(0,), settle=40, setup=(), base_words=None):
     """Configures the chip after rst_n, finds PAIR_SHIFT from U_LARGER in a
     beam-A-only bucket and starts the FIFOs again by the start rule."""
     epoch = run.epoch
@@ -231,7 +244,7 @@ def boot(run, first, phases, gates, taps=None, sets=(0,), settle=40, setup=()):
             run.write(GATE + bucket, gate_word(bm.FILL_A) if bucket == 1 else gates[bucket])
         for k in range(4):
             for bucket in range(H):
-                run.write(part_address(k, 0x100 + bucket), 0)
+                run.write(part_address(k, 0x100 + bucket), (base_words or {}).get((k, bucket), 0))
     else:
         run.write(GATE + 1, gate_word(bm.FILL_A))
     for k in range(4):
@@ -282,8 +295,25 @@ def boot(run, first, phases, gates, taps=None, sets=(0,), settle=40, setup=()):
 
 # pairs and their slots
 
-def pair_time(k, index):
-    return DCO_START[k] + (2 * index + 1) * DCO + DCO // 2
+def pair_schedule(run, k, duration):
+    """Write times (the falling DCO edge that completes the pair) and modes
+    of partition k's pairs up to duration."""
+    modes = {}
+    for first, count, mode in run.dco_windows[k]:
+        for index in range(first, first + count):
+            modes[index] = mode
+    times = []
+    pair_modes = []
+    edge = DCO_START[k] - DCO // 2
+    while True:
+        mode = modes.get(len(times), PAIR_NORMAL)
+        half = P if mode == PAIR_FAST else DCO // 2
+        edge += 4 * half
+        if edge >= duration:
+            break
+        times.append(edge)
+        pair_modes.append(mode)
+    return times, pair_modes
 
 
 def sample_slot(epoch, k, time):
@@ -299,23 +329,23 @@ def sample_slot(epoch, k, time):
 
 
 def build_pairs(run, duration):
+    """Each partition's pairs as (write time, mode, (u, d)); a pair outside
+    the normal mode carries zeros."""
     streams = []
     for k in range(4):
         pairs = []
-        index = 0
-        while pair_time(k, index) < duration:
-            time = pair_time(k, index)
+        times, modes = pair_schedule(run, k, duration)
+        for time, mode in zip(times, modes):
             value = (0, 0)
             for epoch in run.epochs:
                 end = epoch.fall if epoch.fall is not None else duration
-                if epoch.rise <= time < end:
+                if epoch.rise <= time < end and mode == PAIR_NORMAL:
                     slot = sample_slot(epoch, k, time)
                     if slot < epoch.data_from:
                         value = epoch.boot_data(k, slot)
                     else:
                         value = epoch.data.get((k, slot), (0, 0))
-            pairs.append(value)
-            index += 1
+            pairs.append((time, mode, value))
         streams.append(pairs)
     return streams
 
@@ -330,9 +360,8 @@ def simulate(run, streams, position, candidate, cancel=True):
         chip = bm.Chip(memories, P)
         end = epoch.fall if epoch.fall is not None else epoch.end
         for k in range(4):
-            chip.parts[k].pairs = [(pair_time(k, i) - epoch.e2, streams[k][i])
-                                   for i in range(len(streams[k]))
-                                   if epoch.rise + 2 * DCO <= pair_time(k, i) < end]
+            chip.parts[k].pairs = [(time - epoch.e2, value) for time, mode, value in streams[k]
+                                   if epoch.rise + 2 * DCO <= time < end and mode != PAIR_STOPPED]
         slots = epoch.slots() + 1
         by_slot = {}
         for event in run.events:
@@ -444,8 +473,9 @@ def write_files(run, streams, frame_lines, read_lines):
             previous = None
             count = 0
             lines = []
-            for pair in streams[k]:
-                if pair == previous and count < 0xFFFF:
+            for _time, mode, value in streams[k]:
+                pair = (mode, value)
+                if pair == previous and count < 0x3FFF:
                     count += 1
                     continue
                 if previous is not None:
@@ -453,8 +483,8 @@ def write_files(run, streams, frame_lines, read_lines):
                 previous = pair
                 count = 1
             lines.append((count, previous))
-            for count, (u, d) in lines:
-                handle.write(f"{count:04x}{u & 0xFFF:03x}{d & 0xFFF:03x}\n")
+            for count, (mode, (u, d)) in lines:
+                handle.write(f"{mode << 14 | count:04x}{u & 0xFFF:03x}{d & 0xFFF:03x}\n")
     with open(os.path.join(HERE, f"{run.name}_frames.hex"), "w") as handle:
         header(handle)
         previous = None
@@ -641,6 +671,9 @@ def run_taps():
     check_from = boot(run, True, PHASES, gates, taps, (0, 1, 2), setup=setup)
     stop = check_from + 1800
     traffic(run, gates, check_from, stop, level=900)
+    # six fast pairs leave partition 2 reading two slots later, at a level of six
+    run.cursor = max(run.cursor, run.epoch.slot_start(check_from + 300))
+    run.dco(2, 6, PAIR_FAST)
     run.cursor = max(run.cursor, run.epoch.slot_start(stop + 40))
     for k in range(4):
         for tap_set in (0, 1, 2):
@@ -658,8 +691,13 @@ def run_access():
     setup = []
     for k in range(4):
         setup += [(part_address(k, 1), 8), (part_address(k, 0), 0x2 | PHASES[k] << 4)]
+    # partition 2's d baseline of -1100 takes its corrected d to 2048 and more, the
+    # top Booth digit of FIR U's products, and bit 3 of its first taps is set
+    base_words = {(2, bucket): (-1100 * 16 & 0xFFFF) << 16 for bucket in range(H)}
+    for word in range(TAPS_WORDS):
+        taps[2][0][0][word] |= 8
     run.reset()
-    check_from = boot(run, True, PHASES, gates, taps, (0,), setup=setup)
+    check_from = boot(run, True, PHASES, gates, taps, (0,), setup=setup, base_words=base_words)
     epoch = run.epoch
     slot = check_from
     for k, bank, word, write in ((1, 2, 0, False), (2, 3, 1, True), (0, 3, 5, False), (3, 2, 4, True)):
@@ -885,7 +923,74 @@ def run_resets():
     return run
 
 
-RUNS = [run_workload, run_taps, run_access, run_registers, run_restart, run_divider, run_resets]
+def run_status():
+    """FIFO underflow and overflow, write 1 to clear of every sticky bit, and
+    averages of 2^7 and 2^12 turns with one bucket a turn."""
+    run = Run("status", 89)
+    gates = [gate_word(0)] * H
+    run.reset()
+    boot(run, True, PHASES, gates, settle=20)
+    epoch = run.epoch
+    sticky = 0x30
+
+    # every FIFO runs dry while its DCO stops for six pairs
+    for k in range(4):
+        run.dco(k, 6, PAIR_STOPPED)
+    run.wait_slots(30)
+    for k in range(4):
+        run.read(part_address(k, 3), mask=sticky)
+        run.write(part_address(k, 3), 0x20)
+        run.read(part_address(k, 3), mask=sticky)
+        run.write(part_address(k, 3), 0x10)
+        run.read(part_address(k, 3), mask=sticky)
+
+    # and fills up while its DCO runs twelve pairs fast, four more in eight slots
+    for k in range(4):
+        run.dco(k, 12, PAIR_FAST)
+    run.wait_slots(30)
+    for k in range(4):
+        run.read(part_address(k, 3), mask=sticky)
+        run.write(part_address(k, 3), 0x10)
+        run.read(part_address(k, 3), mask=sticky)
+        run.write(part_address(k, 3), 0x20)
+        run.read(part_address(k, 3), mask=sticky)
+
+    # overrange from zero inputs in a full bucket, and a turn marker
+    run.write(GATE + 3, gate_word(1))
+    run.turn(epoch.slot_of(run.cursor) + 4, 0)
+    run.wait_slots(4 * H)
+    run.write(GATE + 3, gate_word(0))
+    run.read(TOP_STATUS, mask=0xC)
+    run.write(TOP_STATUS, 0x4)
+    run.read(TOP_STATUS, mask=0xC)
+    run.write(TOP_STATUS, 0x8)
+    run.read(TOP_STATUS, mask=0xC)
+
+    # one bucket a turn; each frame is an overrange of X = Y = +1023
+    run.write(SLOT_CFG, 0)
+    run.turn(epoch.slot_of(run.cursor) + 2, 0)
+    run.write(GATE + 0, gate_word(1, 0, 0, 1))
+    for turns_log2, busy_after, done_after in ((7, 0, 200), (13, 2000, 4300)):
+        run.write(AVG_CFG, turns_log2)
+        arm = run.write(AVG_ARM, 1)
+        run.read(TOP_STATUS, mask=0x3)
+        if busy_after:
+            run.cursor = max(run.cursor, epoch.slot_start(arm + busy_after))
+            run.read(TOP_STATUS, mask=0x3)
+        run.cursor = max(run.cursor, epoch.slot_start(arm + done_after))
+        run.read(TOP_STATUS, mask=0x3)
+        run.read(POS_SUM + 0)
+        run.read(POS_SUM + 1)
+        run.read(INT_SUM + 0)
+    run.read(AVG_CFG)
+    run.write(GATE + 0, gate_word(0))
+    run.wait_slots(10)
+    run.end()
+    return run
+
+
+RUNS = [run_workload, run_taps, run_access, run_registers, run_restart, run_divider, run_resets,
+        run_status]
 
 
 def main():
