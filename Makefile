@@ -8,6 +8,7 @@ PYTHON ?= python3
 SHELL := /bin/bash
 
 include tools/tools.mk
+include tools/checks.mk
 
 DESIGN_CONFIG := $(PROJECT)/flow/$(LEVEL)/config.mk
 include $(DESIGN_CONFIG)
@@ -20,7 +21,12 @@ RESULTS := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN_NAME)/base
 TIMING_MODES ?= func shift
 NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN_NAME).def
+SCAN_DEF := $(BUILD)/scan/$(DESIGN_NAME).def
 PLACED_DEF := $(BUILD)/place/$(DESIGN_NAME).def
+CTS_DEF := $(BUILD)/cts/$(DESIGN_NAME).def
+GRT_DEF := $(BUILD)/grt/$(DESIGN_NAME).def
+ROUTED_DEF := $(BUILD)/route/$(DESIGN_NAME).def
+FINAL := $(BUILD)/final
 
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
   WORK_HOME=$(WORK_HOME) FLOW_VARIANT=base PROJECT=$(PROJECT) $(FLOW_TOOL_ARGS)
@@ -38,14 +44,30 @@ endef
 
 VIEW_INPUTS = $(SYNTH_LIBS) $(ADDITIONAL_LEFS) $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_FAST_LIBS)
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) $(DESIGN_CONFIG) tools/synth.tcl tools/tools.mk $(wildcard constraints/$(LEVEL)_*.sdc) $(VIEW_INPUTS)
-FLOORPLAN_INPUTS = $(NETLIST) $(DESIGN_CONFIG) $(wildcard flow/common/*.tcl flow/$(LEVEL)/*.tcl) $(wildcard constraints/$(LEVEL)_*.sdc) $(VIEW_INPUTS)
-PLACE_INPUTS = $(FLOORPLAN_DEF) $(DESIGN_CONFIG) $(wildcard flow/common/*.tcl flow/$(LEVEL)/*.tcl) $(VIEW_INPUTS)
+# the report and view scripts change no layout
+FLOW_SCRIPTS = $(filter-out flow/common/report_timing.tcl flow/common/write_views.tcl,$(wildcard flow/common/*.tcl flow/$(LEVEL)/*.tcl))
+FLOORPLAN_INPUTS = $(NETLIST) $(DESIGN_CONFIG) $(FLOW_SCRIPTS) $(wildcard constraints/$(LEVEL)_*.sdc) $(VIEW_INPUTS)
+LAYOUT_INPUTS = $(DESIGN_CONFIG) $(FLOW_SCRIPTS) $(VIEW_INPUTS)
+SCAN_INPUTS = $(FLOORPLAN_DEF) $(LAYOUT_INPUTS)
+PLACE_INPUTS = $(SCAN_DEF) $(LAYOUT_INPUTS)
+CTS_INPUTS = $(PLACED_DEF) $(LAYOUT_INPUTS) $(wildcard constraints/$(LEVEL)_*.sdc)
+GRT_INPUTS = $(CTS_DEF) $(LAYOUT_INPUTS)
+ROUTE_INPUTS = $(GRT_DEF) $(LAYOUT_INPUTS)
+FINAL_INPUTS = $(ROUTED_DEF) $(LAYOUT_INPUTS)
 
-.PHONY: synth floorplan place views early check-floorplan check-floorplan-bad clean-level FORCE
+# a stage whose report fails is built again
+.DELETE_ON_ERROR:
+
+.PHONY: synth floorplan scan place cts grt route final views early check-floorplan check-floorplan-bad clean-level FORCE
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
+scan: $(RESULTS)/3_1_place_gp_skip_io.odb
 place: $(RESULTS)/3_place.odb
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(FINAL)/$(DESIGN_NAME).gds
 views: $(BUILD)/views/$(DESIGN_NAME).lef
 
 # hardened levels that this level places as blocks are brought up to date first
@@ -59,8 +81,50 @@ $(STAMPS)/synth.sha: $(foreach level,$(HARDENED_LEVELS),views-$(level)) FORCE
 $(STAMPS)/floorplan.sha: $(RESULTS)/1_synth.odb FORCE
 	$(call stamp,floorplan,$(FLOORPLAN_INPUTS),)
 
-$(STAMPS)/place.sha: $(RESULTS)/2_floorplan.odb FORCE
+$(STAMPS)/scan.sha: $(RESULTS)/2_floorplan.odb FORCE
+	$(call stamp,scan,$(SCAN_INPUTS),)
+
+$(STAMPS)/place.sha: $(RESULTS)/3_1_place_gp_skip_io.odb FORCE
 	$(call stamp,place,$(PLACE_INPUTS),)
+
+$(STAMPS)/cts.sha: $(RESULTS)/3_place.odb FORCE
+	$(call stamp,cts,$(CTS_INPUTS),)
+
+$(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
+	$(call stamp,grt,$(GRT_INPUTS),)
+
+$(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
+	$(call stamp,route,$(ROUTE_INPUTS),)
+
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,final,$(FINAL_INPUTS),)
+
+# stage helpers
+# $(1) stage, $(2) database, $(3) DEF
+define write_def
+	@mkdir -p $(dir $(3)) $(BUILD)/reports
+	ODB_FILE=$(2) DEF_FILE=$(3) $(PNR_CMD) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/logs/$(1)_def.log 2>&1
+endef
+
+# $(1) stage, $(2) database, $(3) parasitics, $(4) corners
+define report_timing
+	for corner in $(4); do for mode in $(TIMING_MODES); do \
+	  FLOW_HOME=$(FLOW_HOME) ODB_FILE=$(2) SDC_FILE=constraints/$(LEVEL)_$$mode.sdc CORNER=$$corner PARASITICS=$(3) \
+	    REPORT=$(BUILD)/reports/$(1)_timing_$${mode}_$$corner.rpt \
+	    $(PNR_CMD) flow/common/report_timing.tcl > $(BUILD)/logs/$(1)_timing_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/$(1)_timing_$${mode}_$$corner.log; exit 1; }; \
+	  echo "$$mode $$corner:"; grep -E "^(wns|tns|hold|utilization|clock )" $(BUILD)/reports/$(1)_timing_$${mode}_$$corner.rpt; \
+	done; done
+endef
+
+define start_clock
+	@mkdir -p $(BUILD)/logs
+	@date +%s > $(BUILD)/logs/$(1).start
+endef
+
+define stop_clock
+	@echo "$(1): $$(( $$(date +%s) - $$(cat $(BUILD)/logs/$(1).start) )) s" | tee $(BUILD)/logs/$(1).time
+endef
 
 # synthesis
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
@@ -83,26 +147,65 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	ODB_FILE=$@ DEF_FILE=$(FLOORPLAN_DEF) $(PNR_CMD) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/logs/floorplan_def.log 2>&1
 	@echo "floorplan: $$(( $$(date +%s) - $$(cat $(BUILD)/logs/floorplan.start) )) s" | tee $(BUILD)/logs/floorplan.time
 
-# global and detailed placement, then setup repair on the placed wires
+# global placement without pins, then the level's scan stitching hook
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(STAMPS)/scan.sha
+	$(call start_clock,scan)
+	$(FLOW) do-3_1_place_gp_skip_io
+	$(call write_def,scan,$@,$(SCAN_DEF))
+	$(call stop_clock,scan)
+
+# pins, global and detailed placement, then setup repair on the placed wires
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sha
-	@date +%s > $(BUILD)/logs/place.start
-	$(FLOW) do-place do-3_6_place_repair_timing
+	$(call start_clock,place)
+	$(FLOW) do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
 	cp $(RESULTS)/3_6_place_repair_timing.odb $@
-	@mkdir -p $(dir $(PLACED_DEF)) $(BUILD)/reports
-	ODB_FILE=$@ DEF_FILE=$(PLACED_DEF) $(PNR_CMD) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/logs/place_def.log 2>&1
-	for mode in $(TIMING_MODES); do \
-	  FLOW_HOME=$(FLOW_HOME) ODB_FILE=$@ SDC_FILE=constraints/$(LEVEL)_$$mode.sdc REPORT=$(BUILD)/reports/place_timing_$$mode.rpt \
-	    $(PNR_CMD) flow/common/report_timing.tcl > $(BUILD)/logs/place_timing_$$mode.log 2>&1 || exit 1; \
-	  echo "$$mode:"; grep -E "^(wns|tns|utilization)" $(BUILD)/reports/place_timing_$$mode.rpt; \
-	done
-	@echo "place: $$(( $$(date +%s) - $$(cat $(BUILD)/logs/place.start) )) s" | tee $(BUILD)/logs/place.time
+	$(call write_def,place,$@,$(PLACED_DEF))
+	$(call report_timing,place,$@,placement,slow)
+	$(call stop_clock,place)
+
+# clock trees, then the constraints again and setup and hold repair at both corners
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha
+	$(call start_clock,cts)
+	$(FLOW) do-cts
+	$(call write_def,cts,$@,$(CTS_DEF))
+	$(call report_timing,cts,$@,placement_tree,slow fast)
+	$(call stop_clock,cts)
+
+# global route with repair on its wires, and antenna repair
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sha
+	$(call start_clock,grt)
+	$(FLOW) do-5_1_grt
+	$(call write_def,grt,$@,$(GRT_DEF))
+	grep -E "overflow|Total" $(WORK_HOME)/logs/ihp-sg13g2/$(DESIGN_NAME)/base/5_1_grt.log | tail -8
+	$(call report_timing,grt,$@,global_routing,slow fast)
+	$(call stop_clock,grt)
+
+# detailed route, antenna repair and fill
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	$(call start_clock,route)
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call write_def,route,$@,$(ROUTED_DEF))
+	$(call stop_clock,route)
+
+# final database, DEF, netlist and the merged GDS
+$(FINAL)/$(DESIGN_NAME).gds: $(STAMPS)/final.sha
+	$(call start_clock,final)
+	$(FLOW) do-finish do-gds
+	@mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.odb $(FINAL)/$(DESIGN_NAME).odb
+	cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN_NAME).def
+	cp $(RESULTS)/6_final.v $(FINAL)/$(DESIGN_NAME).v
+	cp $(RESULTS)/6_final.sdc $(FINAL)/$(DESIGN_NAME).sdc
+	cp $(RESULTS)/6_final.gds $@
+	$(call report_timing,final,$(FINAL)/$(DESIGN_NAME).odb,extracted,slow fast)
+	$(call stop_clock,final)
 
 # abstract and one timing view per corner, each in a session of its own
-$(BUILD)/views/$(DESIGN_NAME).lef: $(RESULTS)/3_place.odb $(VIEW_SDC)
+$(BUILD)/views/$(DESIGN_NAME).lef: $(FINAL)/$(DESIGN_NAME).gds $(VIEW_SDC) flow/common/write_views.tcl
 	@mkdir -p $(BUILD)/views
 	for corner in fast typ slow; do \
 	  FLOW_HOME=$(FLOW_HOME) \
-	  PROJECT=$(PROJECT) ODB_FILE=$(RESULTS)/3_place.odb CORNER=$$corner VIEWS=$(BUILD)/views DESIGN_NAME=$(DESIGN_NAME) \
+	  PROJECT=$(PROJECT) ODB_FILE=$(FINAL)/$(DESIGN_NAME).odb CORNER=$$corner VIEWS=$(BUILD)/views DESIGN_NAME=$(DESIGN_NAME) \
 	    VIEW_SDC=$(VIEW_SDC) $(PNR_CMD) flow/common/write_views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
@@ -126,4 +229,7 @@ check-floorplan-bad:
 	  else echo "check_floorplan did not reject the bad floorplan"; exit 1; fi
 
 clean-level:
-	rm -rf $(BUILD)/orfs $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/views $(STAMPS)
+	rm -rf $(BUILD)/orfs $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route \
+	  $(FINAL) $(BUILD)/views $(STAMPS)
+
+include scripts/ci.mk

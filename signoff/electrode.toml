@@ -89,6 +89,46 @@ output_ns = [0.0, 26.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch after the falling-edge flip-flops at the end of the scan chain, so that scan_out changes on the rising edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.write_gray", "u_fifo_read.read_gray", "u_regs.pair_shift"]
+reason = "Gray-coded FIFO pointers and the pair_shift control bit, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n"]
+to = ["u_read_reset.stage1", "u_read_reset.stage2", "u_write_reset.stage1", "u_write_reset.stage2"]
+reason = "ADC restart, released to each domain through its own reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_pair_reset.stage1", "u_pair_reset.stage2", "u_write_reset.stage1", "u_write_reset.stage2"]
+reason = "core reset, released to the ADC domain through its reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n"]
+to = ["u_adc_running.stage1"]
+reason = "adc_rst_n is read as a status bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.entry"]
+to = ["u_fifo_read.pair"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup"]
+to = ["scan_out"]
+reason = "scan path only: scan_out is read in shift mode alone, where the lockup latch is clocked by core_clk through the test clock multiplexer"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]

@@ -9,7 +9,15 @@ set twins {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
-set scan_enable [[$block findBTerm scan_en] getNet]
+
+# At a top with a pad ring the enable is the net on the pad's core-side pin (SCAN_ENABLE_PIN,
+# instance/pin), because the port's own net ends at the pad.
+if {[info exists ::env(SCAN_ENABLE_PIN)] && $::env(SCAN_ENABLE_PIN) ne ""} {
+  lassign [split $::env(SCAN_ENABLE_PIN) /] enable_inst enable_pin
+  set scan_enable [[[$block findInst $enable_inst] findITerm $enable_pin] getNet]
+} else {
+  set scan_enable [[$block findBTerm scan_en] getNet]
+}
 
 set swapped 0
 foreach inst [$block getInsts] {

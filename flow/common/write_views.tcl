@@ -12,10 +12,14 @@ foreach lib [glob $sram/RM_IHPSG13_*P_256x32_c2_bm_bist_$sram_suffix.lib] {
 }
 read_db $::env(ODB_FILE)
 
+# the routed database gives the clock tree and extracted wires
 set ::timing_view 1
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEWS)/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {

@@ -51,8 +51,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export TARGET_UTILIZATION = 65
 export UTILIZATION_TOLERANCE = 5
-# the chains are not stitched yet, so the check looks for scan flip-flops alone
-export SCAN_CHAINS = 0
+export SCAN_CHAINS = 1
+
+# scan chain, stitched after global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
+export SCAN_FLOP_CELLS = sg13g2_sdf*
+export SCAN_SYNC_FIRST_STAGES = *.stage1*
+export SCAN_BAND = 20
+export SCAN_LOCKUP_CELL = sg13g2_dlhq_1
 
 # placement
 export PLACE_DENSITY = 0.70
@@ -60,3 +66,27 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export REMOVE_ABC_BUFFERS = 1
+
+# clock tree
+# The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/common/cts_repair.tcl
+export FLOW_SDC = $(SDC_FILE)
+# SRAM clock pins are fed 1.0 ns ahead of the registers, for the read paths and hold into the macros.
+export SRAM_CLOCK = CORE_CLK
+export SRAM_CLOCK_PINS = A_CLK B_CLK
+export SRAM_CLOCK_OFFSET = 1.0
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_STAGE_DELAY = 0.15
+export SRAM_CLOCK_WIRE_DELAY = 0.0003
+export SRAM_HOLD_MARGIN = 0.3
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/common/route_layers.tcl
+
+# detailed route and fill
+export POST_DETAIL_ROUTE_TCL = $(PROJECT)/flow/common/route_repair.tcl
+export ROUTED_HOLD_MARGIN = 0.05
+# Decap cells break M1.b next to routed Metal1, so the rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,139 @@
+# SRAM clock pins move from the leaves of the built tree to a buffer of their own, fed from the
+# tree net whose arrival lies SRAM_CLOCK_OFFSET before the registers' mean arrival. The early
+# edge gives that time to the read paths and to hold into the macro.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set offset $::env(SRAM_CLOCK_OFFSET)
+
+proc ::sram_rise_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+    return $arrival
+  }
+  return ""
+}
+
+# mean register arrival and the target
+set clock [get_clocks $::env(SRAM_CLOCK)]
+set arrivals {}
+foreach pin [get_pins -of_objects [all_registers -rise_clock $clock -edge_triggered] -filter "is_clock"] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+  set arrival [::sram_rise_arrival $pin]
+  if {$arrival ne ""} {
+    lappend arrivals $arrival
+  }
+}
+set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+set target [expr {$mean - $offset}]
+puts "sram_clock: registers' mean arrival [format %.3f $mean] ns, target [format %.3f $target] ns"
+
+# tree buffers and their output arrival
+set drivers {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set pin [sta::db_to_sta_pin $output]
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {$clocks ne [list $::env(SRAM_CLOCK)]} continue
+  set arrival [::sram_rise_arrival $pin]
+  if {$arrival eq ""} continue
+  lappend drivers [list $inst $arrival]
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pins {}
+  foreach name $::env(SRAM_CLOCK_PINS) {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  if {![llength $pins]} continue
+
+  # the pins' middle, and the tree buffer that reaches it nearest the target
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set px [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set py [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set best ""
+  set best_cost 1e9
+  foreach pair $drivers {
+    lassign $pair driver arrival
+    lassign [$driver getLocation] dx dy
+    set distance [expr {(abs($dx - $px) + abs($dy - $py)) / double($dbu)}]
+    set estimate [expr {$arrival + $::env(SRAM_CLOCK_STAGE_DELAY) + $distance * $::env(SRAM_CLOCK_WIRE_DELAY)}]
+    set cost [expr {abs($estimate - $target)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $pair
+    }
+  }
+  lassign $best driver arrival
+
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
+  lassign [$driver getLocation] dx dy
+  $buffer setLocation $dx $dy
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$driver findITerm X] getNet]
+  set net [odb::dbNet_create $block sram_clock_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "sram_clock: [$inst getName] from [$driver getName] (arrival [format %.3f $arrival] ns)"
+  incr count
+}
+
+# leaf buffers left without loads go
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      set removed 1
+    }
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach name $::env(SRAM_CLOCK_PINS) {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL"} {
+        set pin [sta::db_to_sta_pin $iterm]
+        puts "sram_clock: [$inst getName]/$name arrival [format %.3f [::sram_rise_arrival $pin]] ns, offset [format %.3f [expr {$mean - [::sram_rise_arrival $pin]}]] ns"
+      }
+    }
+  }
+}
+
+# Extraction can put the tree up to 0.7 ns earlier than the estimates, and these offsets then
+# shrink. Hold into the macros is therefore repaired with extra margin.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name $::env(SRAM_CLOCK_PINS) {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      lappend ::sram_clock_pins [sta::db_to_sta_pin $iterm]
+    }
+  }
+}
