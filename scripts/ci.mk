@@ -1,13 +1,14 @@
 # checks of a level's flow results against the CI rules
 CI_STAGE ?= place
-CI_ODB = $(if $(filter route,$(CI_STAGE)),$(RESULTS)/5_route.odb,$(RESULTS)/3_place.odb)
+CI_ODB = $(if $(filter route,$(CI_STAGE)),$(RESULTS)/6_final.odb,$(RESULTS)/3_place.odb)
+CI_SDC = $(if $(filter route,$(CI_STAGE)),$(RESULTS)/6_final.sdc,$(SDC_FILE))
 CI_DRC = $(RESULTS)/../../../../reports/ihp-sg13g2/$(DESIGN_NAME)/base/5_route_drc.rpt
 
 .PHONY: flow-check ci
 
 flow-check:
 	@mkdir -p $(BUILD)/reports
-	LIBS="$(SYNTH_LIBS)" ODB_FILE=$(CI_ODB) SDC_FILE=$(SDC_FILE) STAGE=$(CI_STAGE) \
+	LIBS="$(SYNTH_LIBS)" ODB_FILE=$(CI_ODB) SDC_FILE=$(CI_SDC) SPEF_FILE=$(RESULTS)/6_final.spef STAGE=$(CI_STAGE) \
 	  REPORT=$(BUILD)/reports/flow_checks_$(CI_STAGE).txt FLOW_HOME=$(FLOW_HOME) \
 	  $(PNR_CMD) scripts/flow_checks.tcl > $(BUILD)/logs/flow_checks_$(CI_STAGE).log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/flow_checks_$(CI_STAGE).log; exit 1; }
@@ -16,3 +17,13 @@ flow-check:
 
 ci:
 	bash scripts/ci.sh
+
+# every level from its sources to GDS, the whole sign-off run of each, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory final views LEVEL=electrode
+	signoff run signoff/electrode.toml --out build/signoff/electrode || true
+	$(MAKE) --no-print-directory final LEVEL=bpm_chip
+	signoff run signoff/bpm_chip.toml --out build/signoff/bpm_chip || true
+	$(MAKE) --no-print-directory -k checks LEVEL=bpm_chip
+	$(PYTHON) scripts/signoff_summary.py build/signoff/electrode/report.json build/signoff/bpm_chip/report.json

@@ -9,7 +9,7 @@ read_sdc $::env(SDC_FILE)
 set sdc_log [sta::redirect_string_end]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {$::env(STAGE) == "route"} {
-  estimate_parasitics -global_routing
+  read_spef $::env(SPEF_FILE)
 } else {
   estimate_parasitics -placement
 }
