@@ -88,7 +88,8 @@
       "+test=restart",
       "+test=divider",
       "+test=resets",
-      "+test=status"
+      "+test=status",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

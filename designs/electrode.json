@@ -75,7 +75,8 @@
       "+test=restart",
       "+test=divider",
       "+test=resets",
-      "+test=status"
+      "+test=status",
+      "+test=limits"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,6 +3,7 @@
 import numpy as np
 
 TAPS = 24
+FIFO_DEPTH = 8
 FILL_A = 1
 FILL_B = 2
 CHIP_ID = 0x42504D31
@@ -139,6 +140,11 @@ class Partition:
         threshold = strobe_ps - 2 * period_ps
         counted = self.consumed
         while counted < len(self.pairs) and self.pairs[counted][0] < threshold:
+            # a pair that finds the FIFO full is dropped; the write side is
+            # taken to see the read pointer of the last strobe
+            if counted - self.consumed >= FIFO_DEPTH:
+                del self.pairs[counted]
+                continue
             counted += 1
         level = counted - self.consumed
         self.level = min(level, 15)

@@ -15,6 +15,7 @@ module adc_source #(
   real period_ns = 6.666;
   real half_ns;
   real pair_half_ns;
+  real settle_ns;
   int entry;
   int remaining;
   logic [1:0] mode;
@@ -49,7 +50,9 @@ module adc_source #(
     // more); data changes 2.5 ns after each DCO edge and is sampled at the next.
     // An entry's count carries the pair's mode in bits 15:14: 1 holds the DCO
     // low for the pair's two periods, 2 runs both periods at one CORE_CLK
-    // period each, so that three such pairs take exactly two slots.
+    // period each, so that three such pairs take exactly two slots. Mode 3
+    // packs a pair into a quarter of a CORE_CLK period, to fill the FIFO
+    // between two strobes; its data changes half a DCO phase after the edge.
     #(5.0 + PHASE * period_ns / 2.0 - half_ns + 2.5);
     for (longint j = 0; ; j++) begin
       if (j % 2 == 0) begin
@@ -72,15 +75,21 @@ module adc_source #(
       end else begin
         word = word_d;
       end
-      pair_half_ns = (pair_mode == 2'd2) ? period_ns : half_ns;
+      if (pair_mode == 2'd3) begin
+        pair_half_ns = period_ns / 16.0;
+        settle_ns = pair_half_ns / 2.0;
+      end else begin
+        pair_half_ns = (pair_mode == 2'd2) ? period_ns : half_ns;
+        settle_ns = 2.5;
+      end
       data = word[11:6];
-      #(pair_half_ns - 2.5);
+      #(pair_half_ns - settle_ns);
       dco = (pair_mode != 2'd1);
-      #2.5;
+      #settle_ns;
       data = word[5:0];
-      #(pair_half_ns - 2.5);
+      #(pair_half_ns - settle_ns);
       dco = 1'b0;
-      #2.5;
+      #settle_ns;
     end
   end
 

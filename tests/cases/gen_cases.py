@@ -27,8 +27,11 @@ H = 16
 DCO_PHASES = (6, 9, 13, 16)
 DCO_START = [5000 + 3333 * phase for phase in DCO_PHASES]
 
-# a pair's DCO periods: as locked, held low, or one CORE_CLK period each
-PAIR_NORMAL, PAIR_STOPPED, PAIR_FAST = range(3)
+# a pair's DCO periods: as locked, held low, one CORE_CLK period each, or a
+# sixteenth of one. The edges of a burst come BURST_LAG late, because the
+# stimulus enters it 2.5 ns after an edge and leaves it at its own data delay.
+PAIR_NORMAL, PAIR_STOPPED, PAIR_FAST, PAIR_BURST = range(4)
+BURST_LAG = 2500 - P / 32
 
 OP_WRITE, OP_READ, OP_WRITE_QUICK, OP_ABORT, OP_TURN, OP_RESET, OP_DISCOVER, \
     OP_CANDIDATES, OP_END, OP_CSN_GAP = range(1, 11)
@@ -307,11 +310,11 @@ def pair_schedule(run, k, duration):
     edge = DCO_START[k] - DCO // 2
     while True:
         mode = modes.get(len(times), PAIR_NORMAL)
-        half = P if mode == PAIR_FAST else DCO // 2
+        half = {PAIR_FAST: P, PAIR_BURST: P / 16}.get(mode, DCO // 2)
         edge += 4 * half
         if edge >= duration:
             break
-        times.append(edge)
+        times.append(edge + BURST_LAG if mode == PAIR_BURST else edge)
         pair_modes.append(mode)
     return times, pair_modes
 
@@ -989,8 +992,95 @@ def run_status():
     return run
 
 
+def burst_margin(run, k):
+    """Distance of partition k's burst and fast pairs to the nearest counting
+    threshold, and whether every burst pair falls between the same two."""
+    epoch = run.epoch
+    times, modes = pair_schedule(run, k, epoch.end)
+    threshold = (1 + min(epoch.phase[k], 5)) * P
+    margin = SLOT
+    windows = set()
+    for time, mode in zip(times, modes):
+        if mode not in (PAIR_BURST, PAIR_FAST):
+            continue
+        offset = (time - epoch.e2 - threshold) % SLOT
+        margin = min(margin, offset, SLOT - offset)
+        if mode == PAIR_BURST:
+            windows.add((time - epoch.e2 - threshold) // SLOT)
+    return margin, len(windows) == 1
+
+
+def limits_case(phases):
+    run = Run("limits", 97)
+    gates = [gate_word(0)] * H
+    gates[3] = gate_word(1, 0)
+    gates[6] = gate_word(1, 0)
+    gates[11] = gate_word(2, 0)
+    # taps 0 to 3 of set 0 start just below full scale, every other tap at zero
+    taps = random_taps(run.rng, (0,), scale=0)
+    for k in range(4):
+        for bank in range(4):
+            taps[k][0][bank][0] = 0x7FF0 | 0x7FF0 << 16
+    setup = [(part_address(k, 1), 7) for k in range(4)]
+    setup += [(part_address(k, 0), 0x3 | phases[k] << 4) for k in range(4)]
+    run.reset()
+    check_from = boot(run, True, phases, gates, taps, (0,), setup=setup)
+    epoch = run.epoch
+    stop = check_from + 950
+    burst_from = check_from + 320
+    # negative inputs, the larger on the other channel, keep the error's sign
+    # in bucket 3 (FIR D) and bucket 11 (FIR U), so taps 0 to 3 climb there
+    # and saturate; in bucket 6 |d| is larger than |u| only by its bit 10
+    levels = {0: (-300, -1600), 1: (-300, -1600), 2: (-300, -1600), 3: (-300, -1600),
+              6: (-600, -1500),
+              8: (-1600, -300), 9: (-1600, -300), 10: (-1600, -300), 11: (-1600, -300)}
+    for slot in range(check_from, stop):
+        quiet = burst_from - 30 <= slot < burst_from + 80
+        for k in range(4):
+            epoch.data[(k, slot)] = (0, 0) if quiet else levels.get(bucket_of(epoch, slot), (0, 0))
+    run.cursor = max(run.cursor, epoch.slot_start(check_from + 10))
+    for k in range(4):
+        run.read(part_address(k, 3), mask=0x80)
+
+    # every partition runs dry with its DCO stopped, then sixteen pairs arrive
+    # between two strobes: eight find the FIFO full and are dropped, so the
+    # next strobe starts reading at a level of eight and the one after it
+    # overflows
+    run.cursor = max(run.cursor, epoch.slot_start(burst_from))
+    for k in range(4):
+        index = run.dco(k, 8, PAIR_STOPPED)
+        run.dco_windows[k].append((index + 8, 16, PAIR_BURST))
+        run.dco_windows[k].append((index + 24, 2, PAIR_FAST))
+    run.wait_slots(60)
+    for k in range(4):
+        run.read(part_address(k, 3), mask=0x30)
+    for k in range(4):
+        run.read(part_address(k, 3), mask=0x80)
+    assert epoch.slot_of(run.cursor) < stop
+    run.cursor = max(run.cursor, epoch.slot_start(stop + 40))
+    for k in range(4):
+        for bank in range(4):
+            run.read(part_address(k, 0x400 + bank * 256))
+    run.wait_slots(20)
+    run.end()
+    return run
+
+
+def run_limits():
+    """Taps that saturate positive in both filters, U_LARGER with |d| of
+    1024 and more, and a FIFO that fills up between two strobes."""
+    chosen = [None] * 4
+    for phase in range(6):
+        run = limits_case([phase] * 4)
+        for k in range(4):
+            margin, one_window = burst_margin(run, k)
+            if chosen[k] is None and margin >= 2000 and one_window:
+                chosen[k] = phase
+    assert None not in chosen, "no strobe phase keeps the burst between two strobes"
+    return limits_case(chosen)
+
 RUNS = [run_workload, run_taps, run_access, run_registers, run_restart, run_divider, run_resets,
-        run_status]
+        run_status, run_limits]
 
 
 def main():
