@@ -56,10 +56,10 @@ set_timing_derate -late 1.05
 set board_inputs [get_ports {core_clk turn_mark rst_n spi_sck spi_csn spi_mosi test_mode scan_en scan_in[*]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $board_inputs
 
-# The ADC pins take the board's 1.0 ns edge instead of a driving cell, because the
+# The ADC pins take the board's 1.2 ns edge instead of a driving cell, because the
 # input pad's fall delay grows with input slew and sets the falling-edge hold there.
 set adc_inputs [get_ports {adc*_dco adc*_d[*]}]
-set_input_transition 1.0 $adc_inputs
+set_input_transition 1.2 $adc_inputs
 
 # The board loads every output with 5 pF. That is more than the output pads' Liberty
 # limit of 2.1 pF but inside their tables, so their outside pins are listed as macro pins.

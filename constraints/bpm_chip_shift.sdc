@@ -20,7 +20,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X $board_inputs
 
 # board edge on the ADC pins
 set adc_inputs [get_ports {adc*_dco adc*_d[*]}]
-set_input_transition 1.0 $adc_inputs
+set_input_transition 1.2 $adc_inputs
 
 # The board loads every output with 5 pF. That is more than the output pads' Liberty
 # limit of 2.1 pF but inside their tables, so their outside pins are listed as macro pins.
@@ -32,11 +32,13 @@ set_input_delay -clock CORE_CLK -min 0.0 [get_ports scan_in[*]]
 set_output_delay -clock CORE_CLK -max 8.0 [get_ports scan_out[*]]
 set_output_delay -clock CORE_CLK -min 0.0 [get_ports scan_out[*]]
 
-# The tester holds the functional inputs steady during shift and ignores the functional
-# outputs, but they still reach scan flip-flops, so they are timed against CORE_CLK.
-set functional_inputs [get_ports {turn_mark spi_sck spi_csn spi_mosi adc*_dco adc*_d[*]}]
-set_input_delay -clock CORE_CLK -max 8.0 $functional_inputs
-set_input_delay -clock CORE_CLK -min 0.0 $functional_inputs
+# The tester holds every functional input at its idle level during shift, so they are
+# constants here. The idle levels are those of a deselected SPI and a quiet ADC bus.
+set_case_analysis 1 [get_ports spi_csn]
+set_case_analysis 0 [get_ports {turn_mark spi_sck spi_mosi adc*_dco adc*_d[*]}]
+
+# The tester ignores the functional outputs during shift, but they still leave scan
+# flip-flops, so they are timed against CORE_CLK.
 set functional_outputs [get_ports {res_clk res_frame res_d[*] spi_miso}]
 set_output_delay -clock CORE_CLK -max 8.0 $functional_outputs
 set_output_delay -clock CORE_CLK -min 0.0 $functional_outputs

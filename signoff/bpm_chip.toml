@@ -47,9 +47,17 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "electrode"
-lef = "build/electrode/views/electrode.lef"
-gds = "build/electrode/final/electrode.gds"
-lib = { slow = "build/electrode/views/electrode_slow.lib", typical = "build/electrode/views/electrode_typ.lib", fast = "build/electrode/views/electrode_fast.lib" }
+lef = "build/bpm_chip/electrode_views/electrode.lef"
+gds = "build/bpm_chip/electrode_views/electrode.gds"
+lib = { slow = "build/bpm_chip/electrode_views/electrode_slow.lib", typical = "build/bpm_chip/electrode_views/electrode_typ.lib", fast = "build/bpm_chip/electrode_views/electrode_fast.lib" }
+
+[[timing.macro_pin]]
+name = ["pad_res_clk/pad", "pad_res_frame/pad", "pad_res_d0/pad", "pad_res_d1/pad", "pad_res_d2/pad", "pad_res_d3/pad", "pad_res_d4/pad", "pad_res_d5/pad", "pad_res_d6/pad", "pad_res_d7/pad", "pad_spi_miso/pad", "pad_scan_out0/pad", "pad_scan_out1/pad", "pad_scan_out2/pad", "pad_scan_out3/pad", "pad_scan_out4/pad"]
+reason = "the board loads every output with 5 pF, above the output pads' Liberty limit but inside their tables"
+
+[[timing.offset]]
+name = ["u_core.u_transmitter.res_clk$_DFF_PP0_"]
+reason = "the forwarded clock's register is clocked late by delay cells, so that res_clk leaves the pad with the result data, whose registers sit behind the divider and the test clock multiplexer"
 
 [[timing.port]]
 name = ["scan_en", "scan_in"]
@@ -65,11 +73,6 @@ input_ns = [0.0, 8.0]
 name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 8.0]
-
-[[timing.port]]
-name = ["turn_mark", "spi_sck", "spi_csn", "spi_mosi", "adc0_dco", "adc1_dco", "adc2_dco", "adc3_dco", "adc0_d", "adc1_d", "adc2_d", "adc3_d"]
-modes = ["shift"]
-input_ns = [0.0, 8.0]
 
 [[timing.port]]
 name = ["res_clk", "res_frame", "res_d", "spi_miso"]
@@ -91,3 +94,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[decks]
+extra_rules = false

@@ -20,6 +20,7 @@ export ELECTRODE_LEF ?= $(ELECTRODE_VIEWS)/electrode.lef
 export ELECTRODE_SLOW_LIB ?= $(ELECTRODE_VIEWS)/electrode_slow.lib
 export ELECTRODE_FAST_LIB ?= $(ELECTRODE_VIEWS)/electrode_fast.lib
 export ELECTRODE_TYP_LIB ?= $(ELECTRODE_VIEWS)/electrode_typ.lib
+export ELECTRODE_GDS ?= $(PROJECT)/build/electrode/final/electrode.gds
 
 # top memories
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -28,7 +29,7 @@ TOP_SRAMS = RM_IHPSG13_1P_256x16_c2_bm_bist \
             RM_IHPSG13_1P_256x64_c2_bm_bist
 
 export ADDITIONAL_LEFS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(m).lef) $(ELECTRODE_LEF)
-export ADDITIONAL_GDS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_GDS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(m).gds) $(ELECTRODE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(ELECTRODE_SLOW_LIB)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(ELECTRODE_FAST_LIB)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) $(ELECTRODE_TYP_LIB)
@@ -55,6 +56,18 @@ export MACRO_PLACE_HALO = 15 15
 # power
 export PDN_TCL = $(BPM_CHIP_FLOW)/pdn.tcl
 
+# scan flip-flops, swapped before the grid is built
+# The enable is the net behind the scan_en pad, and chain 4 is stitched after the first
+# global placement.
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_replace.tcl
+export SCAN_ENABLE_PIN = pad_scan_en/p2c
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BPM_CHIP_FLOW)/scan_chain.tcl
+export SCAN_FLOP_CELLS = sg13g2_sdf*
+export SCAN_SYNC_FIRST_STAGES = *.stage1*
+export SCAN_IN_PAD = pad_scan_in4
+export SCAN_OUT_PAD = pad_scan_out4
+export SCAN_CLOCK_PAD = pad_core_clk
+
 # placement
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -62,7 +75,28 @@ export GPL_TIMING_DRIVEN = 1
 export TNS_END_PERCENT = 100
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(BPM_CHIP_FLOW)/placement_regions.tcl
 
+# clock trees
+# The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 \
+  -distance_between_buffers 100 -max_skew 0.4
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BPM_CHIP_FLOW)/cts_repair.tcl
+export TOP_SDC = $(SDC_FILE)
+export FORWARDED_CLOCK_FLOP = u_core.u_transmitter.res_clk*
+export FORWARDED_DATA_FLOPS = u_core.u_transmitter.res_d* u_core.u_transmitter.res_frame*
+
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export HOLD_SLACK_MARGIN = 0.1
+export PRE_GLOBAL_ROUTE_TCL = $(BPM_CHIP_FLOW)/global_route.tcl
+export PARTITION_MASTER = electrode
+export PARTITION_DIODE = sg13g2_antennanp
+
+# detailed route
+export POST_DETAIL_ROUTE_TCL = $(BPM_CHIP_FLOW)/route_repair.tcl
+
+# fill
+# Decap cells break M1.b next to routed Metal1, so the rows are filled with plain fill cells.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1

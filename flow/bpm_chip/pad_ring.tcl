@@ -73,3 +73,22 @@ connect_by_abutment
 place_bondpad -bond $::env(IO_BONDPAD_NAME) pad_* -offset [list 5.0 -$::env(IO_BONDPAD_SIZE)]
 
 remove_io_rows
+
+# The ports sit on the bond pads, and the bond pads reach TopMetal1 too. Each port's shape
+# moves to TopMetal1, because no signal may run above it.
+set block [ord::get_db_block]
+set port_layer [[[ord::get_db] getTech] findLayer TopMetal1]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBox_destroy $box
+      }
+    }
+    foreach box $boxes {
+      odb::dbBox_create $bpin $port_layer {*}$box
+    }
+  }
+}

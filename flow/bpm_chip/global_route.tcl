@@ -1,0 +1,78 @@
+# Metal2 is kept lightly loaded, because crowding it there slows detailed routing most.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+
+# partition edge antennas
+# The partition's abstract gives the gate and diffusion area at each pin, but not the wire
+# behind it, so a diode goes beside each input pin of a partition that a standard cell drives,
+# and beside each gate that a partition drives.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $::env(PARTITION_DIODE)]
+set diode_count 0
+
+proc ::add_diode {block master net x y} {
+  set name "partition_diode_$::diode_index"
+  incr ::diode_index
+  set diode [odb::dbInst_create $block $master $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  foreach iterm [$diode getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      $iterm connect $net
+    }
+  }
+}
+set ::diode_index 0
+set pad_nets {}
+
+foreach partition [$block getInsts] {
+  if {[[$partition getMaster] getName] ne $::env(PARTITION_MASTER)} continue
+  set box [$partition getBBox]
+  foreach iterm [$partition getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set driven_by_cell 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isPad]} {
+          set driven_by_cell 1
+        }
+      }
+      # A pad's output pin states no diffusion area, so a pad-driven input stays below
+      # TopMetal1, whose long runs between the pad row and the partitions broke the ratio.
+      if {!$driven_by_cell} {
+        lappend pad_nets [$net getName]
+        continue
+      }
+
+      # just outside the partition edge that carries the pin
+      set pin [$iterm getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {$y > ([$box yMin] + [$box yMax]) / 2} {
+        set y [expr {[$box yMax] + 1000}]
+      } else {
+        set y [expr {[$box yMin] - 5000}]
+      }
+      ::add_diode $block $diode_master $net $x $y
+      incr diode_count
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {$sink eq $iterm || ![$sink isInputSignal]} continue
+        set sink_inst [$sink getInst]
+        if {[[$sink_inst getMaster] isBlock] || [[$sink_inst getMaster] isPad]} continue
+        lassign [$sink_inst getLocation] x y
+        ::add_diode $block $diode_master $net $x $y
+        incr diode_count
+      }
+    }
+  }
+}
+set_net_routing -layers Metal2-Metal5 [get_nets $pad_nets]
+puts "partition edge antennas: $diode_count diodes, [llength $pad_nets] pad nets kept below TopMetal1"
+
+global_connect
+detailed_placement

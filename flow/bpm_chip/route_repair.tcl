@@ -1,0 +1,7 @@
+# hold and setup on extracted wires
+# Hold into the memories reads up to 0.5 ns worse on extracted clock wires than on the
+# estimates that the earlier repairs used.
+# Its buffering pass for slew stopped the run with an internal error, so it is left out.
+define_process_corner -ext_model_index 0 X
+repair_routed_timing -hold_margin 0.05 -skip_design \
+  -extract_args "-ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules"
