@@ -7,7 +7,7 @@ CHECK_PNR = timeout $(CHECK_SECONDS) $(PNR_EXE) -exit -no_init -threads $(CHECK_
 CHECK_SIM = timeout $(CHECK_SECONDS) $(SIM_EXE) sim --threads $(CHECK_THREADS)
 
 # the equivalence checker refuses paths through the build link, so everything here uses the real path
-CHECKS = $(or $(realpath $(PROJECT)/build),$(error checks: $(PROJECT)/build does not exist))/checks
+CHECKS = $(realpath $(shell mkdir -p $(PROJECT)/build && echo $(PROJECT)/build))/checks
 CHECK_DIR = $(CHECKS)/$(LEVEL)
 
 comma := ,
