@@ -1,0 +1,108 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the slow corner and hold at the fast corner, func mode, 5% OCV, 0.20 ns setup and 0.05 ns hold uncertainty. Rows marked placement are on placement wires with ideal clocks; routed rows are the sign-off command's extraction unless marked as the flow's. Overflow is gcell edges over capacity at global route; DRC is the router's violation count. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - electrode
+     - reset and scan enable at 65% of the period
+     - placement
+     - −1.3
+     - not recorded
+     - not recorded
+     - 
+     - 
+     - not recorded
+     - electrode_placement.rst
+   * - electrode
+     - no setup repair after placement
+     - placement
+     - −1.1
+     - not recorded
+     - not recorded
+     -
+     -
+     - not recorded
+     - electrode_placement.rst
+   * - electrode
+     - ports at 25%, repair after placement
+     - placement
+     - +0.235
+     - 0
+     - not recorded
+     -
+     -
+     - 500,000
+     - electrode_placement.rst
+   * - electrode
+     - no SRAM clock offsets
+     - GDS
+     - +0.427 (flow)
+     - 0
+     - −0.535 (flow, slow)
+     - 18
+     - 0
+     - not recorded
+     - electrode_routing.rst
+   * - electrode
+     - SRAM clocks 1.0 ns early, lockup latch, Metal2 at 0.5
+     - sign-off
+     - +0.539
+     - 0
+     - +0.113
+     - 7
+     - 0
+     - 509,180
+     - electrode_routing.rst
+   * - bpm_chip
+     - reset synchronizer held at the west end
+     - placement
+     - −0.36
+     - not recorded
+     - not recorded
+     -
+     -
+     - not recorded
+     - bpm_chip_placement.rst
+   * - bpm_chip
+     - reset synchronizer free
+     - placement
+     - +0.23
+     - 0
+     - +0.15
+     -
+     -
+     - not recorded
+     - bpm_chip_placement.rst
+   * - bpm_chip
+     - clock tree on placed partition views
+     - clock tree
+     - −8.125
+     - not recorded
+     - −11.653
+     -
+     -
+     - not recorded
+     - bpm_chip_routing.rst
+   * - bpm_chip
+     - routed partition views, forwarded clock balanced
+     - sign-off
+     - +0.120
+     - 0
+     - +0.077
+     - 9
+     - 0
+     - see bpm_chip_routing.rst
+     - bpm_chip_routing.rst
