@@ -15,15 +15,18 @@ flow-check:
 	$(PYTHON) scripts/check_flow.py --level $(LEVEL) --stage $(CI_STAGE) \
 	  --report $(BUILD)/reports/flow_checks_$(CI_STAGE).txt $(if $(filter route,$(CI_STAGE)),--drc $(CI_DRC))
 
+# The level's settings are exported to every recipe, so the driver starts from a clean environment.
+CLEAN_ENV = env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp
+
 ci:
-	bash scripts/ci.sh
+	$(CLEAN_ENV) bash scripts/ci.sh
 
 # every level from its sources to GDS, the whole sign-off run of each, then the project's own checks
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory final views LEVEL=electrode
-	signoff run signoff/electrode.toml --out build/signoff/electrode || true
-	$(MAKE) --no-print-directory final LEVEL=bpm_chip
-	signoff run signoff/bpm_chip.toml --out build/signoff/bpm_chip || true
-	$(MAKE) --no-print-directory -k checks LEVEL=bpm_chip
+	$(CLEAN_ENV) $(MAKE) --no-print-directory final views LEVEL=electrode
+	$(CLEAN_ENV) signoff run signoff/electrode.toml --out build/signoff/electrode || true
+	$(CLEAN_ENV) $(MAKE) --no-print-directory final LEVEL=bpm_chip
+	$(CLEAN_ENV) signoff run signoff/bpm_chip.toml --out build/signoff/bpm_chip || true
+	$(CLEAN_ENV) $(MAKE) --no-print-directory -k checks LEVEL=bpm_chip
 	$(PYTHON) scripts/signoff_summary.py build/signoff/electrode/report.json build/signoff/bpm_chip/report.json

@@ -39,8 +39,12 @@ step "electrode sources: lock, design, bench, coverage, mutants" signoff_only el
 step "bpm_chip sources: lock, design, bench, coverage, mutants" signoff_only bpm_chip lock,design,bench,coverage,mutants
 for level in electrode bpm_chip; do
   stage=$(sed -n "s/^$level *//p" scripts/ci_stages)
+  check=$stage
+  if [ "$stage" = final ]; then
+    check=route
+  fi
   step "$level flow to $stage" make --no-print-directory "$stage" LEVEL="$level"
-  step "$level flow checks at $stage" make --no-print-directory flow-check LEVEL="$level" CI_STAGE="$stage"
+  step "$level flow checks at $stage" make --no-print-directory flow-check LEVEL="$level" CI_STAGE="$check"
   step "$level early sign-off" early "$level"
   step "$level floorplan check" make --no-print-directory check-floorplan LEVEL="$level"
   step "$level equivalence" make --no-print-directory equiv LEVEL="$level"

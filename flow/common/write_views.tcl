@@ -19,9 +19,12 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $::env(VIEWS)/$::env(DESIGN_NAME)_$corner.lib
+
+# abstract with real shapes near the edges
+# A fully blocked abstract also covers the Metal2 pins from above, and the top's router then finds no access to them.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -edge_detail 3 $::env(VIEWS)/$::env(DESIGN_NAME).lef
 }
