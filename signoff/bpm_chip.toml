@@ -47,9 +47,9 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "electrode"
-lef = "build/bpm_chip/electrode_views/electrode.lef"
-gds = "build/bpm_chip/electrode_views/electrode.gds"
-lib = { slow = "build/bpm_chip/electrode_views/electrode_slow.lib", typical = "build/bpm_chip/electrode_views/electrode_typ.lib", fast = "build/bpm_chip/electrode_views/electrode_fast.lib" }
+lef = "build/electrode/views/electrode.lef"
+gds = "build/electrode/final/electrode.gds"
+lib = { slow = "build/electrode/views/electrode_slow.lib", typical = "build/electrode/views/electrode_typ.lib", fast = "build/electrode/views/electrode_fast.lib" }
 
 [[timing.macro_pin]]
 name = ["pad_res_clk/pad", "pad_res_frame/pad", "pad_res_d0/pad", "pad_res_d1/pad", "pad_res_d2/pad", "pad_res_d3/pad", "pad_res_d4/pad", "pad_res_d5/pad", "pad_res_d6/pad", "pad_res_d7/pad", "pad_spi_miso/pad", "pad_scan_out0/pad", "pad_scan_out1/pad", "pad_scan_out2/pad", "pad_scan_out3/pad", "pad_scan_out4/pad"]
@@ -88,6 +88,64 @@ output_ns = [0.0, 0.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 5000
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["turn_mark"]
+to = ["u_core.u_slot_timer.u_turn_sync.stage1"]
+reason = "turn_mark is asynchronous at the pin and enters the slot timer through a two-stage CORE_CLK synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.request_toggle"]
+reason = "the SPI request toggles once for each issued command and reaches the register bus through a two-stage CORE_CLK synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.held_write", "u_core.u_spi.held_addr", "u_core.u_spi.held_wdata"]
+reason = "the held command, address and write data are written at the issuing SCK edge together with the request toggle, and the register bus takes them only when the synchronized toggle starts a transfer. They stay unchanged until the next frame's issuing edge, at least 16 SCK cycles later."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_register_bus.read_data"]
+to = ["u_core.u_spi.shift_out"]
+reason = "read data waits in a CORE_CLK register that the core writes within 34 core cycles (227 ns) of the issuing edge and leaves unchanged until the next request. The SPI loads it into its shift register at the falling edge after rising edge 25, 380 ns after the issuing edge at 25 MHz, as the specification's section on the SPI and the register bus derives."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core.u_core_reset.stage1", "u_core.u_core_reset.stage2"]
+reason = "rst_n clears the core's reset synchronizer, which releases the CORE_CLK domain at the second rising edge after rst_n rises"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+reason = "the SPI registers are cleared straight from rst_n, because SCK has no clock to release them on during reset. The interface manual allows a frame to start only 100 ns after rst_n rises, so the release never meets an SCK edge."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.*"]
+reason = "synthesis builds the reset multiplexer of the core's reset synchronizer with a hazard term (stage2 and rst_n), through which rst_n reaches every CORE_CLK clear beside stage2. rst_n clears stage2 itself, so the term is low whenever rst_n rises and the release comes from stage2 alone."
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_core.u_core_reset.stage2"]
+to = ["u_electrode*.rst_n"]
+reason = "the partitions' rst_n is the core reset, released by the top's synchronizer and timed as a CORE_CLK path into each partition. Each partition releases its ADC domain through its own reset synchronizers, which the partition's sign-off lists and checks."
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.adc_enable"]
+to = ["u_electrode*.adc_rst_n"]
+reason = "ADC_RESTART drives each partition's adc_rst_n from a CORE_CLK register. The end is a partition pin, which the reset scheme can't take, and inside the partition adc_rst_n reaches only the reset synchronizers of its write and read sides and the status synchronizer, as the partition's sign-off checks."
+
+[[crossing]]
+scheme = "other"
+from = ["u_electrode*.scan_out"]
+to = ["scan_out"]
+reason = "scan path only. The scan_out ports are read by the tester in shift mode alone, where every chain is clocked by core_clk through the test clock multiplexers."
 
 [[inserted]]
 hold = { scan_en = 0 }
