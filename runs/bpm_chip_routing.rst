@@ -73,3 +73,40 @@ Sign-off
      - +0.077 ns
 
 TNS is 0 everywhere. Hold buffers take 2.05% of the standard-cell area (407 cells, 4,868 um2), over the 2% target. Global route leaves 9 gcell edges over; the router ends with no violation. Failing: ``crossings`` (901 crossings with no entry), ``lvs`` (no partition run covers the copied GDS), ``drc`` (M2.b 4,139, metal1_pin_Offgrid 2,048 and NW.b 16 markers, all at the same places in each partition, from the copied partition GDS). The density rules had not finished; no fill is drawn for Activ and GatPoly and the die has no seal ring. The flow's own extraction reads func slow −1.6 ns where sign-off reads +0.120 ns, mostly bond-pad capacitance on the port nets.
+
+On the partition's own views
+----------------------------
+
+The partition's views step now writes the abstract with ``-edge_detail 3`` and the timing views from extracted wires, and the top builds from them with plain make (100 s from synthesis to GDS on 6 threads). Global route reaches every partition pin, and detailed routing ends with no violation.
+
+.. list-table:: sign-off's extraction, before and after
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, hand-made views
+     - setup, own views
+     - hold, hand-made views
+     - hold, own views
+   * - func, slow
+     - +0.120 ns
+     - +0.127 ns
+     - +0.235 ns
+     - +0.239 ns
+   * - func, fast
+     - +1.307 ns
+     - +1.189 ns
+     - +0.077 ns
+     - +0.057 ns
+   * - shift, slow
+     - +3.925 ns
+     - +3.906 ns
+     - +0.235 ns
+     - +0.239 ns
+
+Hold buffers rose from 407 to 512 cells, 2.47% of the standard-cell area. The whole sign-off run on this layout (started 23:17) passed 26 checks, crossings among them once the top's ten crossing entries were written. It failed the static IR drop::
+
+    FAIL  ir           0 of 2 items passed, 334 s
+            fail drop/VDD: 6.4821 % (at most 2), 77.8 mV at u_electrode1 (1896.97, 1103.56)
+            fail drop/VSS: 4.0348 % (at most 2), 48.4 mV at u_electrode2 (2824.31, 1099.62)
+
+The run on the hand-made views had counted the partitions at 0 W. Each now draws its own run's 64.2 mW, and reaches the four core supply pads only over 2.2 um TopMetal2 straps at a 75.6 um pitch, so the partitions' supply points sit at 1.122 to 1.142 V while the ring stays at 1.164 to 1.198 V. Wider or denser TopMetal2 straps over the partitions, and more core supply pads, are the fix still to try. DRC's main rules report one M2.b and three NW.b1 markers inside the kit's two-port SRAM cells at the west edge of partitions 1 to 3, and the kit's bond-pad markers; the 4,139 M2.b and 2,048 off-grid markers of the hand-made views are gone. The density rules had not finished when this record was written.

@@ -106,3 +106,13 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - see bpm_chip_routing.rst
      - bpm_chip_routing.rst
+   * - bpm_chip
+     - on the partition's own edge-detail views
+     - sign-off
+     - +0.127
+     - 0
+     - +0.057
+     - not recorded
+     - 0
+     - 240,000
+     - bpm_chip_routing.rst
