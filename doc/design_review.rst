@@ -36,12 +36,12 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - In shift mode a 1 passing through a restart register bit resets an ADC domain on chain 2, and a 0 passing through a reset synchronizer clears its domain, so the chains unload corrupted data.
      - serious
      - With ``test_mode`` = 1 every asynchronous reset comes straight from the ``rst_n`` pad, and ``rst_n`` is held high during shift.
-     - Scan shift simulation through every chain on the routed netlist, with patterns that set every reset-control flip-flop.
+     - The scan shift simulation (``make scan-shift``) through every chain on the routed netlists, with patterns that set every reset-control flip-flop. Chains 0 to 3 pass; chain 4 shifts one stage short (open, ``runs/skew_schedule.rst`` and the open items).
    * - R6
      - The input pad rises in 0.13 ns but falls in 0.68 to 1.18 ns as the board edge goes from 0.12 to 1.2 ns at the slow corner. A data bit rising while the DCO falls leaves 0.40 to −0.10 ns of the 1.0 ns minimum for the DCO tree.
      - serious
      - The constraints set the board's edge on the ADC pins, the capture registers hang on the first level of the DCO tree, and each data bit into the falling-edge capture passes two delay cells paid from the setup margin (implementation plan, section ADC clocks and capture).
-     - Setup and hold on every ADC port at both corners and both edges in each routed run of the top, electrode 3 included.
+     - Setup and hold on every ADC port at both corners and both edges in each routed run of the top, electrode 3 included (``runs/bpm_chip_routing.rst``), and ADC data hold in the partition's own run (+0.217 ns at the fast corner, ``runs/electrode_routing.rst``).
    * - R7
      - The platform's 40 um halo around five macros in a 900 x 1,420 um partition leaves 0.50 to 0.65 mm² of rows, so 0.45 mm² of cells is at 69% to 90% instead of 65%.
      - serious
@@ -51,7 +51,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - Electrode groups are 720 um wide under 900 um partitions, and adc3 with the result pads needs 17 signal slots (1,360 um) east of x = 2,790 um, where the core has 1,170 um left.
      - minor
      - Each electrode group is centred under its partition, and the die is widened east to 5,280 um for the result group. The pin order document gives each pad's position, and the top routes each ADC bus with its DCO matched in the channel below the partitions.
-     - The pin order check in CI, and the ADC port timing of R6.
+     - The pin order document, generated from the placed layout by ``flow/bpm_chip/pin_order.py``, and the ADC port timing of R6. A CI check that the document still matches the layout is not written yet.
    * - R9
      - E = (30, −10, −10, 30) gives Σ = 40 and ΔX = 80, so X = 2, which an 11-bit fraction wraps to a plausible value marked valid.
      - minor

@@ -144,4 +144,4 @@ Latencies
 Not done yet
 ------------
 
-The design is not signed off. The Makefile builds synthesis, floorplan, placement, the early sign-off run, the floorplan check and the partition's views from placement. Clock tree, routing, the GDS, the final netlists and SPEF, the pin order document and the skew schedule are not built yet, and no routed run is recorded. The scan shift simulation and the pin order check in CI do not exist yet. The power and supply pad figures of the implementation plan are estimates until the sign-off command measures power on the routed chip.
+The design is not signed off. The partition is: its whole sign-off run gives SIGNOFF PASS. The top is routed to GDS with timing met in both modes, but its static IR drop (6.48% on VDD against the top's 2.0% share) and DRC of the merged layout are open, and the project's own checks still miss the top's hold-buffer share, two channel widths, flat functional timing through ``scan_en``, CORE_CLK insertion and skew at the forwarded clock's register, and the length of scan chain 4. ``signoff/pending`` lists each with its figure. The LEF, Liberty and GDS of the partition come from ``make views LEVEL=electrode`` and ``make final LEVEL=electrode``, the top's GDS, netlist and SPEF from ``make final LEVEL=bpm_chip``, and the skew schedule from ``make skew-schedule``. The power and supply pad figures of the implementation plan are estimates; the sign-off run measured 64.2 mW per partition.
