@@ -96,11 +96,12 @@ Start-up after reset
 
 The pairing flip-flops are cleared only by ``rst_n``, so the pair boundary of every ADC is set again after each chip reset. The strobe phase depends on the DCO's phase against CORE_CLK and is set again when that phase changes.
 
-1. Write the registers of the top and of each partition and the memories above, then set CTRL.RUN. Each partition starts reading at its own first strobe that sees four pairs.
+1. Write the registers of the top and of each partition and the memories above, then set CTRL.RUN. Each partition starts reading at its own first strobe that sees four pairs (five with READ_DELAY), and gives its first output once TAPS samples have entered its filter history.
 2. Strobe phase, for each partition. With the ADC running, step CTRL.STROBE_PHASE through 0 to 5 and read STATUS.LEVEL several times at each step. A step at which LEVEL changes between reads has the FIFO's pointer change inside the synchronizer window. Set the step three away from it, half a slot, and clear STATUS.UNDERFLOW and STATUS.OVERFLOW by writing 1 to them.
 3. Pairing, for each partition. With the gate table giving beam A alone in some buckets, read STATUS.U_LARGER. A 1 shows the u and d words correctly paired. A 0 shows the boundary one DCO period off, and CTRL.PAIR_SHIFT is then inverted and U_LARGER read again.
+4. Electrode alignment and bucket numbering, by the procedure of the interface manual (Electrode alignment): PEAK shows in which bucket each partition sees a lone bunch, READ_DELAY delays an early partition by one slot, and TURN_OFFSET with TURN_SYNC sets the bucket count against the bunches. STATUS.TURN_SLIP then watches the marker.
 
-A restart of one ADC domain (CTRL.ADC_RESTART bit K) keeps the pairing, the strobe phase, the baselines and the taps. After the bit is cleared the partition reads again by the start rule, with the same latency from the pins as before.
+A restart of one ADC domain (CTRL.ADC_RESTART bit K) keeps the pairing, the strobe phase, the baselines and the taps. After the bit is cleared the partition reads again by the start rule, with the same latency from the pins as before while its DCO phase holds, and its frames are not valid until TAPS samples have entered its filter history. The averager flags a run that included such slots in STATUS.AVG_PARTIAL.
 
 Modes
 -----
@@ -133,9 +134,9 @@ Latencies
    * - partition input to output
      - ``smp_*`` of the slot whose ``slot_start`` was sampled at edge E change at edge E + 18 and hold for six cycles.
    * - FIFO
-     - The pair read at the strobe of slot n is the sample of slot n+1, the same in every electrode and after every restart.
+     - The pair read at the strobe of slot n is the sample of slot n+1. The delay from the pins is the same after every restart while the DCO phase holds; READ_DELAY aligns the electrodes to one another.
    * - ``turn_mark``
-     - An edge that reaches the pin at least three CORE_CLK periods before the end of slot n gives slot n+1 the bucket TURN_OFFSET.
+     - An armed marker edge that reaches the pin at least three CORE_CLK periods before the end of slot n gives slot n+1 the bucket TURN_OFFSET. Later edges only check the count.
    * - SPI read
      - Issued at the 16th rising SCK edge, data sampled by the master at rising edges 27 to 58.
    * - register access to a tap bank

@@ -242,7 +242,7 @@ Top registers
      -
      - 15:8 TURN_OFFSET
      - 0
-     - bucket number loaded at a turn marker
+     - bucket number loaded at an armed turn marker
    * - 0x003
      - AVG_CFG
      - RW
@@ -279,6 +279,24 @@ Top registers
      - 3 TURN_SEEN
      - 0
      - sticky, a turn marker edge was taken; write 1 to clear
+   * -
+     -
+     -
+     - 4 TURN_SLIP
+     - 0
+     - sticky, an edge taken while the marker was not armed found the next slot's bucket more than one from TURN_OFFSET; write 1 to clear
+   * -
+     -
+     -
+     - 5 TURN_ARMED
+     - 1
+     - the marker is armed: the next edge taken loads TURN_OFFSET
+   * -
+     -
+     -
+     - 6 AVG_PARTIAL
+     - 0
+     - a slot of the current or last averaging run had AVERAGE set, was not empty and lacked an electrode's output; cleared by arming
    * - 0x006
      - BUCKET
      - R
@@ -297,6 +315,12 @@ Top registers
      - 15:0
      - 0x4000
      - gain of electrode K, unsigned Q2.14 (0x4000 is 1.0)
+   * - 0x00C
+     - TURN_SYNC
+     - W
+     - 0
+     - 
+     - writing 1 arms the turn marker (reads 0)
    * - 0x100 to 0x1FF
      - GATE[b]
      - RW
@@ -390,6 +414,12 @@ Offsets within the partition's 4096 words.
      - 6:4 STROBE_PHASE
      - 0
      - CORE_CLK cycle of the slot (0 to 5) at which the FIFO is read; 6 and 7 act as 5
+   * -
+     -
+     -
+     - 7 READ_DELAY
+     - 0
+     - 1 starts reading at a level of 5 instead of 4, one slot later; takes effect at the next start
    * - 0x001
      - MU
      - RW
@@ -432,6 +462,12 @@ Offsets within the partition's 4096 words.
      - 7 U_LARGER
      - 0
      - in the last slot with beam A only, \|u\| > \|d\| after baseline subtraction
+   * - 0x004
+     - PEAK
+     - R, W clears
+     - 7:0 BUCKET, 20:8 MAGNITUDE
+     - 0
+     - largest \|c_u\| or \|c_d\| since the last write, and the bucket of the first slot that reached it
    * - 0x100 to 0x1FF
      - BASE[b]
      - RW
@@ -444,6 +480,18 @@ Offsets within the partition's 4096 words.
      - 31:16 odd tap, 15:0 even tap
      - none
      - bank = offset[9:8], word address = offset[7:0] = {set[4:0], word[2:0]}
+
+Electrode alignment
+~~~~~~~~~~~~~~~~~~~
+
+The four electrodes must read each bunch in the same slot (specification, Capture and FIFO). With the ADCs clocked and the FIFOs reading, baselines set and READ_DELAY = 0 in every partition:
+
+1. Fill one bucket b with one beam in the gate table and leave every other bucket empty, so that the monitor sees a lone bunch once a turn.
+2. Write PEAK of every partition, wait at least one turn, and read PEAK of every partition. The BUCKET fields take at most two neighbouring values, c and c + 1 (modulo H).
+3. If they differ, set READ_DELAY = 1 in each partition that shows c, and restart its ADC domain (set and clear its ADC_RESTART bit). Repeat step 2: every partition then shows c + 1.
+4. If the common BUCKET is not b, add b minus it to TURN_OFFSET (modulo H) and write TURN_SYNC, so that the next marker loads the corrected count.
+
+The setting holds while the DCO phases to CORE_CLK hold, across restarts, underflows and overflows. A change of ADC clocking, or of STROBE_PHASE, calls for the procedure again.
 
 Tap word w of bank 0 holds taps a(4w) in bits 15:0 and a(4w+1) in bits 31:16; bank 1 holds a(4w+2) and a(4w+3). Banks 2 and 3 hold b the same way. Taps are signed Q1.15. Words TAPS/4 and above of a set are stored but not used.
 
@@ -583,7 +631,7 @@ Every port but clocks, resets, ADC pins and scan is registered inside the partit
      - out
      - 1
      - CORE_CLK
-     - the slot carried a sample
+     - the slot gives an output: it and the TAPS − 1 slots before it carried a sample
    * - ``smp_u``, ``smp_d``
      - out
      - 16
@@ -620,4 +668,4 @@ Resets
      - SPI bit counter and shift register
      - the held command, address and data of the last complete frame
 
-The core reset is released at the second CORE_CLK rising edge after ``rst_n`` rises. No SPI frame is accepted while ``rst_n`` is low, and a frame may start 100 ns after it rises. While an ADC domain is in reset its partition sends ``smp_valid`` = 0, and register access to the partition works. After ADC_RESTART is cleared, the partition reads again by the start rule of the specification. With ``test_mode`` = 1, every asynchronous reset comes straight from ``rst_n``.
+The core reset is released at the second CORE_CLK rising edge after ``rst_n`` rises. No SPI frame is accepted while ``rst_n`` is low, and a frame may start 100 ns after it rises. While an ADC domain is in reset its partition sends ``smp_valid`` = 0, and register access to the partition works. After ADC_RESTART is cleared, the partition reads again by the start rule of the specification, and gives its first output once T samples have entered its filter history. With ``test_mode`` = 1, every asynchronous reset comes straight from ``rst_n``.

@@ -8,7 +8,11 @@ The design has two levels. The partition ``electrode`` (DDR capture, FIFO, basel
 Slots
 -----
 
-CORE_CLK runs at 150.0 MHz, six times the slot rate. The slot timer issues a slot every six cycles, from the first cycle after the core reset, and never skips one. Each slot carries a bucket number b. The bucket number counts 0 to H−1 (H = SLOT_CFG.LAST_BUCKET + 1) and wraps. A rising edge of ``turn_mark`` is synchronized by two CORE_CLK flip-flops. A ``turn_mark`` already high when the core reset ends counts as an edge. If an edge is taken during slot n, slot n+1 gets bucket TURN_OFFSET instead of the next count. At each slot the gate table is read at b, and the slot's fill, tap set, published beam and averaging enable come from that word.
+CORE_CLK runs at 150.0 MHz, six times the slot rate. The slot timer issues a slot every six cycles, from the first cycle after the core reset, and never skips one. Each slot carries a bucket number b. The bucket number counts 0 to H−1 (H = SLOT_CFG.LAST_BUCKET + 1) and wraps. A rising edge of ``turn_mark`` is synchronized by two CORE_CLK flip-flops. A ``turn_mark`` already high when the core reset ends counts as an edge.
+
+The marker sets the count only when it is armed. The core reset and a write of 1 to TURN_SYNC arm it. If an edge is taken during slot n while the marker is armed, slot n+1 gets bucket TURN_OFFSET instead of the next count, and the marker is disarmed. After that the count wraps at H by itself, and an edge taken during slot n only checks the count: if slot n+1's bucket differs from TURN_OFFSET by more than one, modulo H, STATUS.TURN_SLIP is set. The synchronizer can take an edge near a slot boundary in either of two slots, so a marker that loaded the count at every turn would shift the bucket numbers of some turns by one against the bunches.
+
+At each slot the gate table is read at b, and the slot's fill, tap set, published beam and averaging enable come from that word.
 
 A slot is empty when neither FILL_A nor FILL_B is set, beam-A-only when only FILL_A is set, and beam-B-only when only FILL_B is set.
 
@@ -24,14 +28,20 @@ Each DCO period delivers one 12-bit word (interface manual, ADC bus). Two words 
 A pair is written at the falling DCO edge that delivers the low half of its d word, and the Gray write pointer changes at that edge. The read side of partition K takes at most one pair per slot, at its strobe, the CORE_CLK rising edge S that ends chip cycle 6n + 2 + STROBE_PHASE of slot n. The level seen at a strobe is the write pointer, passed through two CORE_CLK flip-flops, minus the read pointer. A pair written at time t counts in the level at strobe S if t < S − 2P − 1 ns and does not if t > S − 2P + 1 ns, P being the CORE_CLK period. The rules at each strobe are:
 
 - CTRL.RUN = 0, or the ADC domain is in reset: no read, READING = 0, the read pointer follows the write pointer (the FIFO counts as empty).
-- Not reading and level ≥ 4: reading starts, and this strobe reads a pair.
+- Not reading and level ≥ 4 + READ_DELAY (CTRL.READ_DELAY of the partition, 0 or 1): reading starts, and this strobe reads a pair.
 - Reading and level = 0: UNDERFLOW is set, reading stops, no pair is read.
 - Reading and level ≥ 7: OVERFLOW is set, reading stops, the read pointer jumps to the write pointer.
 - Reading otherwise: one pair is read.
 
-The write side drops a pair that finds the FIFO full. Because each partition starts at its own first strobe that sees four pairs, the delay from the pins to the read is the same in every electrode and after every restart. STROBE_PHASE is set so that the pointer's change does not fall within a CORE_CLK cycle of the strobe's first synchronizer stage.
+The write side drops a pair that finds the FIFO full. Each partition starts at its own first strobe that sees 4 + READ_DELAY pairs, so after every restart, and after every underflow or overflow, the delay from its pins to the read is the same as long as its DCO phase to CORE_CLK stays the same. A restart, underflow or overflow leaves no old pair to be read: the read side is reset with the ADC domain, and after an underflow or overflow it waits for new pairs.
 
-The pair read at the strobe of slot n is the sample of slot n+1, with that slot's bucket, fill and set. A slot whose partition read no pair has no sample in that partition (``smp_valid`` = 0).
+Between electrodes the delay can differ by one slot. The four ADCs sample one bunch at nearly the same time, but their DCO phases differ, and when a strobe falls between two electrodes' writes of that bunch, the early electrode sees four pairs one strobe before the other and reads each bunch one slot earlier. Every sum and difference would then mix two bunches. READ_DELAY = 1 delays an early electrode by one slot. The PEAK register shows in which bucket each electrode sees a lone bunch, and the interface manual gives the alignment procedure.
+
+STROBE_PHASE is set so that the pointer's change does not fall within a CORE_CLK cycle of the strobe's first synchronizer stage.
+
+The pair read at the strobe of slot n is the sample of slot n+1, with that slot's bucket, fill and set. A slot whose partition read no pair has no sample in that partition.
+
+PEAK holds the largest of \|c_u\| and \|c_d\| (corrected samples, see Baseline) over the slots with a sample since PEAK was last written, and the bucket of the first slot that reached it. Writing PEAK clears both to 0.
 
 Baseline
 --------
@@ -51,7 +61,9 @@ With T = TAPS taps per filter (the partition's parameter, 24 as built), and corr
 - FIR U: y_u(n) = sat16((2^15·c_u(n) − Σ_k a_k·c_d(n−k)) >>> 13)
 - FIR D: y_d(n) = sat16((2^15·c_d(n) − Σ_k b_k·c_u(n−k)) >>> 13)
 
-for k = 0 to T−1, with taps a_k and b_k of the slot's set, signed Q1.15. The sums are exact (34 bits suffice). sat16 saturates to −32768 and 32767. The outputs are in units of 1/4 LSB. The history c(n−k) counts samples of earlier slots that had one; a slot without a sample neither enters the history nor gives an output.
+for k = 0 to T−1, with taps a_k and b_k of the slot's set, signed Q1.15. The sums are exact (34 bits suffice). sat16 saturates to −32768 and 32767. The outputs are in units of 1/4 LSB.
+
+A slot gives an output (``smp_valid`` = 1) only when it and the T−1 slots before it all have a sample, so c(n−k) is always the sample of slot n−k. A slot without a sample gives no output and empties the history: the next T−1 slots with a sample enter the history but give no output, and the T-th gives the first. After the core reset, an ADC restart, an underflow or an overflow, a partition's first T−1 samples therefore give no output.
 
 Adaptation
 ----------
@@ -60,13 +72,13 @@ Sign-error LMS with a step of 2^−m, m = MU:
 
 - FIR D adapts in beam-A-only slots with CTRL.ADAPT_D = 1, with error e = y_d(n);
 - FIR U adapts in beam-B-only slots with CTRL.ADAPT_U = 1, with error e = y_u(n);
-- a slot adapts only if it has a sample, CTRL.RUN = 1 and no register access to the filter's banks is pending (see the interface manual).
+- a slot adapts only if it gives an output, CTRL.RUN = 1 and no register access to the filter's banks is pending (see the interface manual).
 
 For every tap k of the slot's set, the update is
 
 - b_k ← sat16(b_k + s·(c_u(n−k) >>> m)) for FIR D, a_k ← sat16(a_k + s·(c_d(n−k) >>> m)) for FIR U,
 
-with s = +1 if e > 0, −1 if e < 0 and 0 if e = 0. A history position with no sample yet counts as 0.
+with s = +1 if e > 0, −1 if e < 0 and 0 if e = 0.
 
 The update is delayed by exactly one slot: slot n+1 filters with the taps from before slot n's update, and slot n+2 with taps that include it. Updates are applied in slot order, each saturated, so when slots n and n+1 both adapt one set, the taps after slot n+1 are sat16(sat16(t + Δn) + Δn+1).
 
@@ -75,13 +87,13 @@ The loop schedule that gives this is the plan's: slot n reads tap word w at cycl
 Combiner
 --------
 
-For each electrode K with a sample, E_K = (y·GAINK) >>> 14 (18-bit signed), from y_u for beam A and y_d for beam B. The electrodes stand at 45° (E0, upper right), 135° (E1, upper left), 225° (E2, lower left) and 315° (E3, lower right), seen along beam A's direction. For each beam:
+For each electrode K with an output, E_K = (y·GAINK) >>> 14 (18-bit signed), from y_u for beam A and y_d for beam B. The electrodes stand at 45° (E0, upper right), 135° (E1, upper left), 225° (E2, lower left) and 315° (E3, lower right), seen along beam A's direction. For each beam:
 
 - Σ = E0 + E1 + E2 + E3
 - ΔX = (E0 + E3) − (E1 + E2)
 - ΔY = (E0 + E1) − (E2 + E3)
 
-each a 20-bit signed value. The published beam is A in a beam-A-only slot, B in a beam-B-only slot, and chosen by PUBLISH_B with both beams. A slot is published as a position only when all four electrodes have a sample.
+each a 20-bit signed value. The published beam is A in a beam-A-only slot, B in a beam-B-only slot, and chosen by PUBLISH_B with both beams. A slot is published as a position only when all four electrodes give an output.
 
 Divider
 -------
@@ -98,14 +110,14 @@ Result frame
 
 Every slot sends one frame (interface manual, result bus):
 
-- empty slot, or a slot in which some electrode has no sample: VALID = 0, BEAM = 0, X = Y = 0;
+- empty slot, or a slot in which some electrode gives no output: VALID = 0, BEAM = 0, X = Y = 0;
 - overrange: VALID = 0, BEAM, saturated X and Y;
 - otherwise VALID = 1, BEAM, X, Y.
 
 Averager
 --------
 
-Writing AVG_ARM sets AVG_BUSY and clears AVG_DONE. The averager starts at the next slot with bucket 0 and runs for 2^m turns (m = TURNS_LOG2, at most 12), a turn being the slots from one bucket 0 to the slot before the next bucket 0. In each slot of those turns whose gate word has AVERAGE set, it adds the frame's X and Y (sign-extended, as sent, zero for an empty frame) to POS_SUM[b] and the published Σ (zero for an empty frame or a slot without all four samples) to INT_SUM[b], each a 32-bit signed sum. In the first turn it writes the values instead of adding them. After the last turn it sets AVG_DONE and clears AVG_BUSY, and the sums stay until it is armed again. A turn marker that restarts the bucket count does not end a turn: the count of turns follows bucket 0.
+Writing AVG_ARM sets AVG_BUSY and clears AVG_DONE. The averager starts at the next slot with bucket 0 and runs for 2^m turns (m = TURNS_LOG2, at most 12), a turn being the slots from one bucket 0 to the slot before the next bucket 0. In each slot of those turns whose gate word has AVERAGE set, it adds the frame's X and Y (sign-extended, as sent, zero for an empty frame) to POS_SUM[b] and the published Σ (zero for an empty frame or a slot without all four outputs) to INT_SUM[b], each a 32-bit signed sum. In the first turn it writes the values instead of adding them. The sums have no count of their own, so a slot that is not empty but lacks an electrode's output adds zeros that bias its bucket's averages toward zero: such a slot in the run sets STATUS.AVG_PARTIAL, and software discards or repeats that run. After the last turn it sets AVG_DONE and clears AVG_BUSY, and the sums stay until it is armed again. A turn marker that restarts the bucket count does not end a turn: the count of turns follows bucket 0.
 
 SPI and the register bus
 ------------------------
