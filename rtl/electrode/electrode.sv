@@ -29,6 +29,9 @@ module electrode #(parameter int TAPS = 24) (
     $error("electrode: TAPS must be a multiple of 4 from 8 to 24");
   end
 
+  localparam int COUNT_WIDTH = $clog2(TAPS);
+  localparam logic [COUNT_WIDTH-1:0] HISTORY_FULL = COUNT_WIDTH'(TAPS - 1);
+
   logic        dco_clk;
   logic        pair_rst_n;
   logic        write_rst_n;
@@ -65,11 +68,13 @@ module electrode #(parameter int TAPS = 24) (
 
   logic [23:0] sample;
   logic        sample_present;
+  logic        sample_output;
   logic [1:0]  sample_status;
-  logic        middle_present;
+  logic        middle_output;
   logic [1:0]  middle_status;
-  logic        late_present;
+  logic        late_output;
   logic [1:0]  late_status;
+  logic [COUNT_WIDTH-1:0] history_count;
 
   logic signed [12:0] corrected_u;
   logic signed [12:0] corrected_d;
@@ -82,11 +87,15 @@ module electrode #(parameter int TAPS = 24) (
   logic        base_update;
   logic        pair_shift;
   logic [2:0]  strobe_phase;
+  logic        read_delay;
   logic [3:0]  mu;
   logic [3:0]  base_shift;
   logic        underflow;
   logic        overflow;
   logic        u_larger;
+  logic        peak_valid;
+  logic [12:0] peak_magnitude;
+  logic [7:0]  peak_bucket;
   logic        base_request;
   logic        base_ack;
   logic [31:0] base_rdata;
@@ -205,6 +214,7 @@ module electrode #(parameter int TAPS = 24) (
     .read_rst_n      (read_rst_n),
     .strobe          (strobe),
     .run             (slot_run_held),
+    .read_delay      (read_delay),
     .write_gray      (write_gray),
     .fifo_data       (fifo_data),
     .read_gray       (read_gray),
@@ -217,28 +227,39 @@ module electrode #(parameter int TAPS = 24) (
   );
 
   // the pair read at the previous slot's strobe is this slot's sample
+  // history_count counts the slots just before this one that had a sample without a gap, up to
+  // TAPS - 1. A gap leaves the filter history as it is, because no output or update reads it
+  // before TAPS new samples have refilled it.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample         <= '0;
       sample_present <= 1'b0;
+      sample_output  <= 1'b0;
       sample_status  <= '0;
-      middle_present <= 1'b0;
+      history_count  <= '0;
+      middle_output  <= 1'b0;
       middle_status  <= '0;
-      late_present   <= 1'b0;
+      late_output    <= 1'b0;
       late_status    <= '0;
     end else begin
       if (slot_pulse[2]) begin
         sample         <= pair;
         sample_present <= pair_valid;
+        sample_output  <= pair_valid && (history_count == HISTORY_FULL);
         sample_status  <= {underflow || overflow, reading};
+        if (!pair_valid) begin
+          history_count <= '0;
+        end else if (history_count != HISTORY_FULL) begin
+          history_count <= history_count + 1'b1;
+        end
       end
       if (slot_pulse[8]) begin
-        middle_present <= sample_present;
-        middle_status  <= sample_status;
+        middle_output <= sample_output;
+        middle_status <= sample_status;
       end
       if (slot_pulse[14]) begin
-        late_present <= middle_present;
-        late_status  <= middle_status;
+        late_output <= middle_output;
+        late_status <= middle_status;
       end
     end
   end
@@ -265,7 +286,10 @@ module electrode #(parameter int TAPS = 24) (
     .corrected_u       (corrected_u),
     .corrected_d       (corrected_d),
     .corrected_present (corrected_present),
-    .u_larger          (u_larger)
+    .u_larger          (u_larger),
+    .peak_valid        (peak_valid),
+    .peak_magnitude    (peak_magnitude),
+    .peak_bucket       (peak_bucket)
   );
 
   electrode_taps #(.TAPS(TAPS)) u_taps (
@@ -275,7 +299,7 @@ module electrode #(parameter int TAPS = 24) (
     .slot_set          (slot_set_held),
     .slot_fill         (slot_fill_held),
     .slot_run          (slot_run_held),
-    .slot_present      (sample_present),
+    .slot_output       (sample_output),
     .history_step      (slot_pulse[4]),
     .corrected_u       (corrected_u),
     .corrected_d       (corrected_d),
@@ -305,6 +329,9 @@ module electrode #(parameter int TAPS = 24) (
     .underflow_event (underflow_event),
     .overflow_event  (overflow_event),
     .u_larger        (u_larger),
+    .peak_valid      (peak_valid),
+    .peak_magnitude  (peak_magnitude),
+    .peak_bucket     (peak_bucket),
     .base_ack        (base_ack),
     .base_rdata      (base_rdata),
     .tap_ack         (tap_ack),
@@ -314,6 +341,7 @@ module electrode #(parameter int TAPS = 24) (
     .base_update     (base_update),
     .pair_shift      (pair_shift),
     .strobe_phase    (strobe_phase),
+    .read_delay      (read_delay),
     .mu              (mu),
     .base_shift      (base_shift),
     .underflow       (underflow),
@@ -338,9 +366,9 @@ module electrode #(parameter int TAPS = 24) (
       reg_rdata <= rdata_next;
       // samples still in the pipeline are dropped while the ADC domain is in reset
       if (slot_pulse[18]) begin
-        smp_valid  <= late_present && adc_running;
-        smp_u      <= (late_present && adc_running) ? filtered_u : 16'd0;
-        smp_d      <= (late_present && adc_running) ? filtered_d : 16'd0;
+        smp_valid  <= late_output && adc_running;
+        smp_u      <= (late_output && adc_running) ? filtered_u : 16'd0;
+        smp_d      <= (late_output && adc_running) ? filtered_d : 16'd0;
         smp_status <= late_status;
       end
     end

@@ -20,7 +20,10 @@ module electrode_baseline (
   output logic signed [12:0] corrected_u,
   output logic signed [12:0] corrected_d,
   output logic               corrected_present,
-  output logic               u_larger
+  output logic               u_larger,
+  output logic               peak_valid,
+  output logic [12:0]        peak_magnitude,
+  output logic [7:0]         peak_bucket
 );
 
   logic        memory_enable;
@@ -139,6 +142,21 @@ module electrode_baseline (
       if (update_step) begin
         write_address <= bucket_held;
         write_data    <= {sum_d, sum_u};
+      end
+    end
+  end
+
+  // larger magnitude of the slot, for the peak register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak_valid     <= 1'b0;
+      peak_magnitude <= '0;
+      peak_bucket    <= '0;
+    end else begin
+      peak_valid <= update_step && corrected_present;
+      if (update_step) begin
+        peak_magnitude <= (magnitude_u > magnitude_d) ? magnitude_u : magnitude_d;
+        peak_bucket    <= bucket_held;
       end
     end
   end

@@ -4,6 +4,7 @@ module electrode_fifo_read (
   input  logic         read_rst_n,
   input  logic         strobe,
   input  logic         run,
+  input  logic         read_delay,
   input  logic [3:0]   write_gray,
   input  logic [191:0] fifo_data,
   output logic [3:0]   read_gray,
@@ -20,6 +21,7 @@ module electrode_fifo_read (
   logic [3:0] read_bin;
   logic [3:0] read_bin_next;
   logic [3:0] fill_level;
+  logic [3:0] start_level;
   logic       take_pair;
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_write_sync
@@ -36,7 +38,8 @@ module electrode_fifo_read (
   assign write_bin[1] = write_bin[2] ^ write_gray_sync[1];
   assign write_bin[0] = write_bin[1] ^ write_gray_sync[0];
 
-  assign fill_level = write_bin - read_bin;
+  assign fill_level  = write_bin - read_bin;
+  assign start_level = read_delay ? 4'd5 : 4'd4;
 
   assign underflow_event = strobe && run && reading && (fill_level == 4'd0);
   assign overflow_event  = strobe && run && reading && (fill_level >= 4'd7);
@@ -48,7 +51,7 @@ module electrode_fifo_read (
     if (!run) begin
       read_bin_next = write_bin;
     end else if (!reading) begin
-      take_pair = (fill_level >= 4'd4);
+      take_pair = (fill_level >= start_level);
     end else if (fill_level == 4'd0) begin
       take_pair = 1'b0;
     end else if (fill_level >= 4'd7) begin

@@ -10,6 +10,9 @@ module electrode_regs (
   input  logic        underflow_event,
   input  logic        overflow_event,
   input  logic        u_larger,
+  input  logic        peak_valid,
+  input  logic [12:0] peak_magnitude,
+  input  logic [7:0]  peak_bucket,
   input  logic        base_ack,
   input  logic [31:0] base_rdata,
   input  logic        tap_ack,
@@ -19,6 +22,7 @@ module electrode_regs (
   output logic        base_update,
   output logic        pair_shift,
   output logic [2:0]  strobe_phase,
+  output logic        read_delay,
   output logic [3:0]  mu,
   output logic [3:0]  base_shift,
   output logic        underflow,
@@ -34,6 +38,10 @@ module electrode_regs (
   logic        tap_select;
   logic        local_ack;
   logic [31:0] local_rdata;
+  logic        peak_clear;
+  logic [12:0] largest_floor;
+  logic [12:0] largest_magnitude;
+  logic [7:0]  largest_bucket;
 
   assign local_select = !base_select && !tap_select;
   assign base_select  = (address[11:8] == 4'h1);
@@ -50,6 +58,7 @@ module electrode_regs (
       base_update  <= 1'b0;
       pair_shift   <= 1'b0;
       strobe_phase <= '0;
+      read_delay   <= 1'b0;
       mu           <= '0;
       base_shift   <= 4'd4;
     end else if (local_ack && write) begin
@@ -60,6 +69,7 @@ module electrode_regs (
           base_update  <= wdata[2];
           pair_shift   <= wdata[3];
           strobe_phase <= wdata[6:4];
+          read_delay   <= wdata[7];
         end
         12'h001: mu         <= wdata[3:0];
         12'h002: base_shift <= wdata[3:0];
@@ -87,12 +97,31 @@ module electrode_regs (
     end
   end
 
+  // peak, cleared by any write
+  // A slot that lands in the cycle of the clearing write counts after it, so it is compared against zero.
+  assign peak_clear    = local_ack && write && (address == 12'h004);
+  assign largest_floor = peak_clear ? 13'd0 : largest_magnitude;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      largest_magnitude <= '0;
+      largest_bucket    <= '0;
+    end else if (peak_valid && (peak_magnitude > largest_floor)) begin
+      largest_magnitude <= peak_magnitude;
+      largest_bucket    <= peak_bucket;
+    end else if (peak_clear) begin
+      largest_magnitude <= '0;
+      largest_bucket    <= '0;
+    end
+  end
+
   always_comb begin
     case (address)
-      12'h000: local_rdata = {25'd0, strobe_phase, pair_shift, base_update, adapt_d, adapt_u};
+      12'h000: local_rdata = {24'd0, read_delay, strobe_phase, pair_shift, base_update, adapt_d, adapt_u};
       12'h001: local_rdata = {28'd0, mu};
       12'h002: local_rdata = {28'd0, base_shift};
       12'h003: local_rdata = {24'd0, u_larger, reading, overflow, underflow, level};
+      12'h004: local_rdata = {11'd0, largest_magnitude, largest_bucket};
       default: local_rdata = '0;
     endcase
   end

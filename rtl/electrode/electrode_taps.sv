@@ -5,7 +5,7 @@ module electrode_taps #(parameter int TAPS = 24) (
   input  logic [4:0]          slot_set,
   input  logic [1:0]          slot_fill,
   input  logic                slot_run,
-  input  logic                slot_present,
+  input  logic                slot_output,
   input  logic                history_step,
   input  logic signed [12:0]  corrected_u,
   input  logic signed [12:0]  corrected_d,
@@ -75,7 +75,7 @@ module electrode_taps #(parameter int TAPS = 24) (
 
   logic [1:0] context_fill [2];
   logic       context_run [2];
-  logic       context_present [2];
+  logic       context_output [2];
 
   logic        access_write_held;
   logic [9:0]  access_address_held;
@@ -148,18 +148,18 @@ module electrode_taps #(parameter int TAPS = 24) (
       for (int stage = 0; stage < 2; stage++) begin
         context_fill[stage]    <= '0;
         context_run[stage]     <= 1'b0;
-        context_present[stage] <= 1'b0;
+        context_output[stage]  <= 1'b0;
       end
     end else begin
       if (window_start) begin
         context_fill[0]    <= slot_fill;
         context_run[0]     <= slot_run;
-        context_present[0] <= slot_present;
+        context_output[0]  <= slot_output;
       end
       if (address_tag.live && (address_tag.word == 3'd5)) begin
         context_fill[1]    <= context_fill[0];
         context_run[1]     <= context_run[0];
-        context_present[1] <= context_present[0];
+        context_output[1]  <= context_output[0];
       end
     end
   end
@@ -256,8 +256,8 @@ module electrode_taps #(parameter int TAPS = 24) (
     end
   end
 
-  assign adapt_now[0] = context_present[1] && context_run[1] && (context_fill[1] == 2'b10) && adapt_u_enable;
-  assign adapt_now[1] = context_present[1] && context_run[1] && (context_fill[1] == 2'b01) && adapt_d_enable;
+  assign adapt_now[0] = context_output[1] && context_run[1] && (context_fill[1] == 2'b10) && adapt_u_enable;
+  assign adapt_now[1] = context_output[1] && context_run[1] && (context_fill[1] == 2'b01) && adapt_d_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
