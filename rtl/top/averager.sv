@@ -13,6 +13,9 @@ module averager (
   output logic               tag_epoch,
   output logic               busy,
   output logic               done,
+  output logic               partial,
+  input  logic               capture_partial,
+  input  logic               capture_epoch,
   input  logic               frame_accumulate,
   input  logic               frame_first_turn,
   input  logic               frame_finish,
@@ -125,6 +128,18 @@ module averager (
     end else if (phase == 3'd2 && frame_finish && frame_epoch == epoch) begin
       busy <= 1'b0;
       done <= 1'b1;
+    end
+  end
+
+  // partial run, judged at the sample capture
+  // The epoch tag keeps slots of an earlier run, still in the pipeline after an arm, from setting it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial <= 1'b0;
+    end else if (arm) begin
+      partial <= 1'b0;
+    end else if (slot_end && capture_partial && capture_epoch == epoch) begin
+      partial <= 1'b1;
     end
   end
 

@@ -48,6 +48,10 @@ module bpm_core (
   logic               avg_arm;
   logic               avg_busy;
   logic               avg_done;
+  logic               avg_partial;
+  logic               turn_arm;
+  logic               turn_armed;
+  logic               turn_slip;
   logic [3:0][15:0]   gain;
   logic               gate_req;
   logic               gate_ack;
@@ -75,6 +79,7 @@ module bpm_core (
   logic [15:0]        tags_frame;
   logic               capture_beam_b;
   logic               capture_full;
+  logic               capture_partial;
   logic               frame_beam_b;
 
   logic signed [19:0] sigma;
@@ -168,14 +173,18 @@ module bpm_core (
     .bucket          (slot_bucket),
     .avg_done        (avg_done),
     .avg_busy        (avg_busy),
+    .avg_partial     (avg_partial),
     .overrange_event (overrange_event),
     .turn_event      (turn_event),
+    .turn_slip       (turn_slip),
+    .turn_armed      (turn_armed),
     .run             (run),
     .adc_restart     (adc_restart),
     .last_bucket     (last_bucket),
     .turn_offset     (turn_offset),
     .turns_log2      (turns_log2),
     .avg_arm         (avg_arm),
+    .turn_arm        (turn_arm),
     .gain            (gain),
     .gate_req        (gate_req),
     .gate_ack        (gate_ack),
@@ -194,6 +203,7 @@ module bpm_core (
     .run          (run),
     .last_bucket  (last_bucket),
     .turn_offset  (turn_offset),
+    .turn_arm     (turn_arm),
     .gate_req     (gate_req),
     .gate_we      (bus_we),
     .gate_addr    (bus_addr[7:0]),
@@ -203,6 +213,8 @@ module bpm_core (
     .phase        (phase),
     .slot_end     (slot_end),
     .turn_event   (turn_event),
+    .turn_armed   (turn_armed),
+    .turn_slip    (turn_slip),
     .next_bucket  (next_bucket),
     .next_average (next_average),
     .slot_start   (slot_start),
@@ -225,9 +237,10 @@ module bpm_core (
     .data_out (tags_capture)
   );
 
-  assign capture_beam_b = (tags_capture[9:8] == 2'b10) | ((tags_capture[9:8] == 2'b11) & tags_capture[10]);
-  assign capture_full   = (tags_capture[9:8] != 2'b00) & (&smp_valid);
-  assign tags_late      = {capture_full, tags_capture};
+  assign capture_beam_b  = (tags_capture[9:8] == 2'b10) | ((tags_capture[9:8] == 2'b11) & tags_capture[10]);
+  assign capture_full    = (tags_capture[9:8] != 2'b00) & (&smp_valid);
+  assign capture_partial = tags_capture[11] & (tags_capture[9:8] != 2'b00) & ~(&smp_valid);
+  assign tags_late       = {capture_full, tags_capture};
 
   slot_delay #(.WIDTH(16), .DEPTH(4)) u_tags_frame (
     .clk      (core_clk),
@@ -306,6 +319,9 @@ module bpm_core (
     .tag_epoch        (tag_epoch),
     .busy             (avg_busy),
     .done             (avg_done),
+    .partial          (avg_partial),
+    .capture_partial  (capture_partial),
+    .capture_epoch    (tags_capture[14]),
     .frame_accumulate (frame_accumulate),
     .frame_first_turn (frame_first_turn),
     .frame_finish     (frame_finish),

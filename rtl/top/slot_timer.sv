@@ -5,6 +5,7 @@ module slot_timer (
   input  logic        run,
   input  logic [7:0]  last_bucket,
   input  logic [7:0]  turn_offset,
+  input  logic        turn_arm,
   input  logic        gate_req,
   input  logic        gate_we,
   input  logic [7:0]  gate_addr,
@@ -14,6 +15,8 @@ module slot_timer (
   output logic [2:0]  phase,
   output logic        slot_end,
   output logic        turn_event,
+  output logic        turn_armed,
+  output logic        turn_slip,
   output logic [7:0]  next_bucket,
   output logic        next_average,
   output logic        slot_start,
@@ -22,13 +25,18 @@ module slot_timer (
   output logic        slot_run
 );
 
-  logic       turn_sync;
+  logic       turn_synced;
   logic       turn_delayed;
   logic       turn_rise;
-  logic       turn_pending;
-  logic       turn_now;
+  logic       load_pending;
+  logic       check_pending;
+  logic       turn_load;
+  logic       turn_check;
   logic [7:0] count_bucket;
   logic [7:0] offset_bucket;
+  logic [7:0] offset_before;
+  logic [7:0] offset_after;
+  logic       count_near;
   logic [8:0] count_word;
   logic [8:0] offset_word;
   logic [8:0] next_word;
@@ -51,26 +59,43 @@ module slot_timer (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (turn_mark),
-    .q     (turn_sync)
+    .q     (turn_synced)
   );
 
-  assign turn_rise  = turn_sync & ~turn_delayed;
-  assign turn_now   = turn_pending | turn_rise;
+  assign turn_rise  = turn_synced & ~turn_delayed;
+  assign turn_load  = load_pending | (turn_rise & turn_armed);
+  assign turn_check = check_pending | (turn_rise & ~turn_armed);
   assign turn_event = turn_rise;
 
+  // an edge in the cycle of a TURN_SYNC write sees the marker as it was before the write
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn_delayed <= 1'b0;
-      turn_pending <= 1'b0;
+      turn_delayed  <= 1'b0;
+      turn_armed    <= 1'b1;
+      load_pending  <= 1'b0;
+      check_pending <= 1'b0;
     end else begin
-      turn_delayed <= turn_sync;
+      turn_delayed <= turn_synced;
+      turn_armed   <= turn_arm | (turn_armed & ~turn_rise);
       if (slot_end) begin
-        turn_pending <= 1'b0;
-      end else if (turn_rise) begin
-        turn_pending <= 1'b1;
+        load_pending  <= 1'b0;
+        check_pending <= 1'b0;
+      end else begin
+        if (turn_rise && turn_armed) begin
+          load_pending <= 1'b1;
+        end
+        if (turn_rise && !turn_armed) begin
+          check_pending <= 1'b1;
+        end
       end
     end
   end
+
+  // slip check against TURN_OFFSET and its neighbours modulo H
+  assign offset_before = (offset_bucket == 8'd0) ? last_bucket : offset_bucket - 8'd1;
+  assign offset_after  = (offset_bucket == last_bucket) ? 8'd0 : offset_bucket + 8'd1;
+  assign count_near    = (count_bucket == offset_bucket) | (count_bucket == offset_before) | (count_bucket == offset_after);
+  assign turn_slip     = slot_end & turn_check & ~turn_load & ~count_near;
 
   // both candidates for the next slot are read, so a marker taken in phase 5 still gets its gate word
   always_ff @(posedge clk or negedge rst_n) begin
@@ -99,8 +124,8 @@ module slot_timer (
     .rdata         (gate_rdata)
   );
 
-  assign next_bucket = turn_now ? offset_bucket : count_bucket;
-  assign next_word    = turn_now ? offset_word : count_word;
+  assign next_bucket  = turn_load ? offset_bucket : count_bucket;
+  assign next_word    = turn_load ? offset_word : count_word;
   assign next_average = next_word[8];
 
   // slot registers, slot 0 starts in the release cycle of the reset

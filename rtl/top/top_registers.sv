@@ -10,14 +10,18 @@ module top_registers (
   input  logic [7:0]       bucket,
   input  logic             avg_done,
   input  logic             avg_busy,
+  input  logic             avg_partial,
   input  logic             overrange_event,
   input  logic             turn_event,
+  input  logic             turn_slip,
+  input  logic             turn_armed,
   output logic             run,
   output logic [3:0]       adc_restart,
   output logic [7:0]       last_bucket,
   output logic [7:0]       turn_offset,
   output logic [3:0]       turns_log2,
   output logic             avg_arm,
+  output logic             turn_arm,
   output logic [3:0][15:0] gain,
   output logic             gate_req,
   input  logic             gate_ack,
@@ -37,6 +41,7 @@ module top_registers (
   logic        write;
   logic        overrange_seen;
   logic        turn_seen;
+  logic        turn_slip_seen;
   logic [15:0] overrange_count;
   logic        local_ack;
   logic [31:0] local_rdata;
@@ -83,11 +88,14 @@ module top_registers (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       avg_arm         <= 1'b0;
+      turn_arm        <= 1'b0;
       overrange_seen  <= 1'b0;
       turn_seen       <= 1'b0;
+      turn_slip_seen  <= 1'b0;
       overrange_count <= 16'd0;
     end else begin
-      avg_arm <= write & (addr[3:0] == 4'h4) & wdata[0];
+      avg_arm  <= write & (addr[3:0] == 4'h4) & wdata[0];
+      turn_arm <= write & (addr[3:0] == 4'hC) & wdata[0];
       if (overrange_event) begin
         overrange_seen <= 1'b1;
       end else if (write && addr[3:0] == 4'h5 && wdata[2]) begin
@@ -97,6 +105,11 @@ module top_registers (
         turn_seen <= 1'b1;
       end else if (write && addr[3:0] == 4'h5 && wdata[3]) begin
         turn_seen <= 1'b0;
+      end
+      if (turn_slip) begin
+        turn_slip_seen <= 1'b1;
+      end else if (write && addr[3:0] == 4'h5 && wdata[4]) begin
+        turn_slip_seen <= 1'b0;
       end
       if (write && addr[3:0] == 4'h7) begin
         overrange_count <= {15'd0, overrange_event};
@@ -114,7 +127,7 @@ module top_registers (
       4'h1: read_value = {24'd0, adc_restart, 3'd0, run};
       4'h2: read_value = {16'd0, turn_offset, last_bucket};
       4'h3: read_value = {28'd0, turns_log2};
-      4'h5: read_value = {28'd0, turn_seen, overrange_seen, avg_busy, avg_done};
+      4'h5: read_value = {25'd0, avg_partial, turn_armed, turn_slip_seen, turn_seen, overrange_seen, avg_busy, avg_done};
       4'h6: read_value = {24'd0, bucket};
       4'h7: read_value = {16'd0, overrange_count};
       4'h8: read_value = {16'd0, gain[0]};
