@@ -101,7 +101,9 @@ while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
       odb::dbInst_destroy $inst
       if {$net ne "NULL"} {
