@@ -10,7 +10,7 @@ Slots
 
 CORE_CLK runs at 150.0 MHz, six times the slot rate. The slot timer issues a slot every six cycles, from the first cycle after the core reset, and never skips one. Each slot carries a bucket number b. The bucket number counts 0 to H−1 (H = SLOT_CFG.LAST_BUCKET + 1) and wraps. A rising edge of ``turn_mark`` is synchronized by two CORE_CLK flip-flops. A ``turn_mark`` already high when the core reset ends counts as an edge.
 
-The marker sets the count only when it is armed. The core reset and a write of 1 to TURN_SYNC arm it. If an edge is taken during slot n while the marker is armed, slot n+1 gets bucket TURN_OFFSET instead of the next count, and the marker is disarmed. After that the count wraps at H by itself, and an edge taken during slot n only checks the count: if slot n+1's bucket differs from TURN_OFFSET by more than one, modulo H, STATUS.TURN_SLIP is set. The synchronizer can take an edge near a slot boundary in either of two slots, so a marker that loaded the count at every turn would shift the bucket numbers of some turns by one against the bunches.
+The marker sets the count only when it is armed. The core reset and a write of 1 to TURN_SYNC arm it. If an edge is taken during slot n while the marker is armed, slot n+1 gets bucket TURN_OFFSET instead of the next count, and the marker is disarmed. After that the count wraps at H by itself, and an edge taken during slot n only checks the count: if slot n+1's bucket differs from TURN_OFFSET by more than one, modulo H, STATUS.TURN_SLIP is set. The synchronizer can take an edge near a slot boundary in either of two slots, so a marker that loaded the count at every turn would shift the bucket numbers of some turns by one against the bunches. An edge taken in the cycle of a TURN_SYNC write is judged by the state before the write, and the marker stays armed. TURN_OFFSET must not exceed LAST_BUCKET: with a larger value the bucket numbers and TURN_SLIP are not defined.
 
 At each slot the gate table is read at b, and the slot's fill, tap set, published beam and averaging enable come from that word.
 
@@ -41,7 +41,7 @@ STROBE_PHASE is set so that the pointer's change does not fall within a CORE_CLK
 
 The pair read at the strobe of slot n is the sample of slot n+1, with that slot's bucket, fill and set. A slot whose partition read no pair has no sample in that partition.
 
-PEAK holds the largest of \|c_u\| and \|c_d\| (corrected samples, see Baseline) over the slots with a sample since PEAK was last written, and the bucket of the first slot that reached it. Writing PEAK clears both to 0.
+PEAK holds the largest of \|c_u\| and \|c_d\| (corrected samples, see Baseline) over the slots with a sample since PEAK was last written, and the bucket of the first slot that reached it. Writing PEAK clears both to 0, and a slot compared in the cycle of the write counts as after it.
 
 Baseline
 --------
@@ -63,7 +63,7 @@ With T = TAPS taps per filter (the partition's parameter, 24 as built), and corr
 
 for k = 0 to T−1, with taps a_k and b_k of the slot's set, signed Q1.15. The sums are exact (34 bits suffice). sat16 saturates to −32768 and 32767. The outputs are in units of 1/4 LSB.
 
-A slot gives an output (``smp_valid`` = 1) only when it and the T−1 slots before it all have a sample, so c(n−k) is always the sample of slot n−k. A slot without a sample gives no output and empties the history: the next T−1 slots with a sample enter the history but give no output, and the T-th gives the first. After the core reset, an ADC restart, an underflow or an overflow, a partition's first T−1 samples therefore give no output.
+A slot gives an output (``smp_valid`` = 1) only when it and the T−1 slots before it all have a sample, so c(n−k) is always the sample of slot n−k. A slot without a sample gives no output and empties the history: the next T−1 slots with a sample enter the history but give no output, and the T-th gives the first. After the core reset, an ADC restart, an underflow or an overflow, a partition's first T−1 samples therefore give no output. While its ADC domain is in reset a partition sends no output at all, so the up to three slots still in its pipeline when the reset begins are dropped at the output, but they still adapt, because their samples were read before the reset.
 
 Adaptation
 ----------
