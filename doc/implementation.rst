@@ -54,9 +54,9 @@ Partition outline
 
 The macros take 4 x 96,267 + 49,488 = 434,555 um² (0.435 mm²). Each has a halo of 15 um on the sides that face rows. Banks 1 and 2 abut with no halo between them, and no halo is needed along the partition's edge. The halos then take 0.070 mm².
 
-The partition is estimated at 23,000 cells and about 0.45 mm² of standard cells after the clock tree and repair (*estimate*, 19.6 um² a cell). At 65% utilization these need 0.45 / 0.65 = 0.692 mm² of rows, so the outline needs 0.692 + 0.435 + 0.070 = 1.197 mm², or 1,330 um of height at 900 um of width. The outline is 900.00 x 1,421.28 um (1,875 sites of 0.48 um, 376 rows of 3.78 um), 1.279 mm². It leaves 0.774 mm² of rows, which hold 0.503 mm² of cells at 65%, 12% above the estimate. The planned 0.45 mm² fills 58% of it. That margin covers the estimate until synthesis measures the cell area, and at RTL freeze the height is set again from the measured area A as (A / 0.65 + 0.505 mm²) / 900 um.
+The partition is estimated at 23,000 cells and about 0.45 mm² of standard cells after the clock tree and repair (*estimate*, 19.6 um² a cell). At 65% utilization these need 0.45 / 0.65 = 0.692 mm² of rows, so the outline needs 0.692 + 0.435 + 0.070 = 1.197 mm², or 1,330 um of height at 900 um of width. The first outline was 900.00 x 1,421.28 um (1,875 sites of 0.48 um, 376 rows of 3.78 um), 1.279 mm². It left 0.774 mm² of rows, which hold 0.503 mm² of cells at 65%, 12% above the estimate, and the planned 0.45 mm² filled 58% of it. That margin covered the estimate until synthesis measured the cell area, and at RTL freeze the height was set again from the measured area A as (A / 0.65 + 0.505 mm²) / 900 um. The routed partition of the frozen RTL has A = 0.521 mm² (67.3% of the first outline), which gives 1,451.2 um, rounded up to 384 rows. The outline is therefore 900.00 x 1,451.52 um, 1.307 mm², with 0.801 mm² of rows at 65.0%.
 
-The platform's default halo of 40 um was rejected (finding R7), as the table shows for the same outline and 0.45 mm² of cells.
+The platform's default halo of 40 um was rejected (finding R7), as the table shows for the first outline and 0.45 mm² of cells.
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +85,7 @@ The platform's default halo of 40 um was rejected (finding R7), as the table sho
 Core
 ~~~~
 
-The four partitions stand 30 um apart, 4 x 900 + 3 x 30 = 3,690 um. A further 30 um channel and the top's east column of 240 um make the core 3,960 um wide. The partitions' 1,421.28 um, a 30 um channel and the north strip of about 270 um make it 1,720 um high. The core is 3,960 x 1,720 um, 6.81 mm², against the limit of 7.0 mm², and its aspect is 2.30, within the limits of 2.2 and 2.4.
+The four partitions stand 30 um apart, 4 x 900 + 3 x 30 = 3,690 um. A further 30 um channel and the top's east column of 240 um make the core 3,960 um wide. The partitions' 1,451.52 um, a 30 um channel and the north strip of about 270 um make it 1,750 um high. The core is 3,960 x 1,750 um, 6.93 mm², against the limit of 7.0 mm², and its aspect is 2.26, within the limits of 2.2 and 2.4.
 
 .. list-table::
    :header-rows: 1
@@ -94,13 +94,13 @@ The four partitions stand 30 um apart, 4 x 900 + 3 x 30 = 3,690 um. A further 30
      - size (um)
      - contents
    * - partitions
-     - 4 x 900 x 1,421.28
+     - 4 x 900 x 1,451.52
      - ``u_electrode0`` to ``u_electrode3``, west to east
    * - north strip
-     - 3,960 x 268.72
+     - 3,960 x 268.48
      - SPI and reset logic at the west end, slot timer and gate table, combiner, divider and averager in the middle and east, the three SRAMs
    * - east column
-     - 240 x 1,451.28
+     - 240 x 1,481.52
      - result transmitter at its foot, beside the result pads
    * - channels
      - 30 wide
@@ -145,7 +145,7 @@ Each electrode group is centred under its partition, 90 um in from its west edge
      - east column 3,720 to 3,960
      -
 
-The south row must reach 380 + 4,570 = 4,950 um from the die's west edge, and it ends 320 um inside the east edge, so the die must be at least 5,270 um wide and is 5,280 um. The die is 5,280 x (1,720 + 2 x 380) = 5,280 x 2,480 um, 13.1 mm², of which the widening costs 560 x 2,480 um (1.4 mm²). The partition's ADC pins lie on the east half of its south edge. The top routes each ADC bus with its DCO, matched in length, in the 60 um channel between the pad row and the partitions. The pin order document gives the position of every pad.
+The south row must reach 380 + 4,570 = 4,950 um from the die's west edge, and it ends 320 um inside the east edge, so the die must be at least 5,270 um wide and is 5,280 um. The die is 5,280 x (1,750 + 2 x 380) = 5,280 x 2,510 um, 13.3 mm², of which the widening costs 560 x 2,510 um (1.4 mm²). The partition's ADC pins lie on the east half of its south edge. The top routes each ADC bus with its DCO, matched in length, in the 60 um channel between the pad row and the partitions. The pin order document gives the position of every pad.
 
 Channels
 ~~~~~~~~
@@ -341,6 +341,8 @@ Tap loop
 A tap read passes the SRAM, two multiplier stages, the slot sum and error, the sign update and the write. Slot n reads word w in cycle w, so its last read is in cycle 5. The error needs every product of the slot, so the first write cannot precede the last read's data through the loop. The specification, section Adaptation, gives each step one cycle: read data registered (6), multiply (7, 8), sum and error (9), new tap (10) and write of word 0 (11). From the last read to the first write this is six cycles, and word w is written in cycle 11 + w. Slot n+2 reads word w in cycle 12 + w, one cycle after the write of that word, so the two ports of a bank never address one word in one cycle.
 
 The requirement allows a loop of eight cycles or fewer, but the read order is the tighter bound. A seventh cycle would put the write of word 0 in cycle 12, in which slot n+2 reads it (finding R1). Six cycles are therefore both the schedule and the most it allows while slot n+2 reads in the same order. Each stage is one register-to-register cycle at 6.666 ns, so the loop needs no clock offset apart from the tap banks' own 1.0 ns. That offset shortens the path from the new-tap register to the write port by 1.0 ns, which leaves it 4.6 ns.
+
+Slot n+1 reads word w in cycle 6 + w, five cycles before slot n writes it. The word written on port B in cycle 11 + w therefore replaces slot n+1's copy in flight, so slot n+1 applies its step to the new word, as the specification's order of updates requires. A register write that takes a cancelled update's cycle is forwarded the same way, so the written value stays and later steps add to it.
 
 Hold buffers
 ------------

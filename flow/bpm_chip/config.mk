@@ -41,10 +41,10 @@ SYNTH_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125
   $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(ELECTRODE_SLOW_LIB)
 export DONT_USE_CELLS += sg13g2_IOPad*
 
-# floorplan: pad ring 320 um deep (seal ring 70, bond pad 70, pad 180), core 3960 x 1720
+# floorplan: pad ring 320 um deep (seal ring 70, bond pad 70, pad 180), core 3960 x 1750
 # 60 um inside it, die widened east for the south row
-export DIE_AREA = 0 0 5280 2480
-export CORE_AREA = 380 380 4340 2100
+export DIE_AREA = 0 0 5280 2510
+export CORE_AREA = 380 380 4340 2130
 export FOOTPRINT_TCL = $(BPM_CHIP_FLOW)/pad_ring.tcl
 export DONT_BUFFER_PORTS = 1
 export MAKE_TRACKS = $(PROJECT)/flow/common/make_tracks.tcl

@@ -28,13 +28,14 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_2P).gds $(SRAM_DIR)/gds/$(SRAM_1P
 export CORNERS = slow fast
 
 # floorplan
-# The outline is 900.00 x 1421.28 um (1875 sites of 0.48 um, 376 rows of 3.78 um), 1.279 mm2.
-# The macros (4 x 702.83 x 136.97 + 416.64 x 118.78 um = 0.435 mm2) and their 15 um halos on
-# the sides that face rows block 0.505 mm2, which leaves 0.774 mm2. The placed cells at
-# TAPS = 24, scan flip-flops and repair buffers included, take 0.495 mm2 of it, 64%, against
-# 65% planned. The width is the banks, two halos and the 180 um column.
-export DIE_AREA = 0 0 900.00 1421.28
-export CORE_AREA = 0 0 900.00 1421.28
+# The outline is 900.00 x 1451.52 um (1875 sites of 0.48 um, 384 rows of 3.78 um), 1.307 mm2,
+# set at RTL freeze from the measured cell area. The macros (4 x 702.83 x 136.97 + 416.64 x
+# 118.78 um = 0.435 mm2) and their 15 um halos on the sides that face rows block 0.505 mm2,
+# which leaves 0.801 mm2. The routed cells at TAPS = 24 of the frozen RTL, scan flip-flops,
+# clock tree and repair buffers included, took 0.521 mm2, 65.0% of it. The width is the
+# banks, two halos and the 180 um column.
+export DIE_AREA = 0 0 900.00 1451.52
+export CORE_AREA = 0 0 900.00 1451.52
 export MACRO_HALO = 15
 # the halos are placement blockages of the macro script, so the macro placer adds none
 export MACRO_PLACE_HALO = 0 0
