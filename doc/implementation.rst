@@ -484,4 +484,4 @@ Modes
      - ``test_mode`` = 1, ``scan_en`` = 1
      - the scan chains, setup and hold
 
-In shift mode every flip-flop of every domain is clocked by CORE_CLK through a test clock multiplexer, every clock gate is open and every asynchronous reset comes straight from ``rst_n``. Five chains are shifted. Chain K (0 to 3) runs through ``u_electrodeK`` and chain 4 through the top. With about 3,800 flip-flops a chain (*estimate*), one load takes 152 us at 25 MHz. At 40 ns setup has ample room. Shift mode is signed off at both corners, and its concern is hold at the fast corner, where CORE_CLK reaches the ADC domain's flip-flops through the test multiplexer.
+In shift mode every flip-flop of every domain is clocked by CORE_CLK through a test clock multiplexer, every clock gate is open and every asynchronous reset comes straight from ``rst_n``. Five chains are shifted. Chain K (0 to 3) runs through ``u_electrodeK`` and chain 4 through the top. Each chain takes the rising-edge flip-flops of the clock port or pad first, then those behind the test clock multiplexers, then the falling-edge ones, and a lockup latch follows the last falling-edge flip-flop, so that every flip-flop is one stage of the shift. With about 3,800 flip-flops a chain (*estimate*), one load takes 152 us at 25 MHz. At 40 ns setup has ample room. Shift mode is signed off at both corners, and its concern is hold at the fast corner, where CORE_CLK reaches the ADC domain's flip-flops through the test multiplexer.

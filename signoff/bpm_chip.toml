@@ -143,9 +143,9 @@ reason = "ADC_RESTART drives each partition's adc_rst_n from a CORE_CLK register
 
 [[crossing]]
 scheme = "other"
-from = ["u_electrode*.scan_out"]
+from = ["u_electrode*.scan_out", "scan_lockup"]
 to = ["scan_out"]
-reason = "scan path only. The scan_out ports are read by the tester in shift mode alone, where every chain is clocked by core_clk through the test clock multiplexers."
+reason = "scan path only. The scan_out ports are read by the tester in shift mode alone, where every chain is clocked by core_clk through the test clock multiplexers. scan_lockup is the lockup latch at the end of chain 4, behind its falling-edge SPI flip-flops."
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -57,16 +57,19 @@ export MACRO_PLACE_HALO = 15 15
 export PDN_TCL = $(BPM_CHIP_FLOW)/pdn.tcl
 
 # scan flip-flops, swapped before the grid is built
-# The enable is the net behind the scan_en pad, and chain 4 is stitched after the first
-# global placement.
+# The enable is the net behind the scan_en pad, and chain 4 runs between the scan_in4 and
+# scan_out4 pads.
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/common/scan_replace.tcl
 export SCAN_ENABLE_PIN = pad_scan_en/p2c
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BPM_CHIP_FLOW)/scan_chain.tcl
+
+# scan chain 4, stitched after the first global placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/common/scan_stitch.tcl
 export SCAN_FLOP_CELLS = sg13g2_sdf*
 export SCAN_SYNC_FIRST_STAGES = *.stage1*
-export SCAN_IN_PAD = pad_scan_in4
-export SCAN_OUT_PAD = pad_scan_out4
-export SCAN_CLOCK_PAD = pad_core_clk
+export SCAN_IN_PIN = pad_scan_in4/p2c
+export SCAN_OUT_PIN = pad_scan_out4/c2p
+export SCAN_BAND = 20
+export SCAN_LOCKUP_CELL = sg13g2_dlhq_1
 
 # placement
 export PLACE_DENSITY = 0.55

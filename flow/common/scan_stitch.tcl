@@ -50,11 +50,13 @@ foreach inst [$block getInsts] {
   dict lappend groups [list $source $edge] $inst
 }
 
+# a clock straight from a port or from an input pad counts as the port's
 set ports {}
 set others {}
 foreach key [dict keys $groups] {
   lassign $key source edge
-  if {[$block findBTerm $source] ne "NULL"} {
+  set inst [$block findInst $source]
+  if {[$block findBTerm $source] ne "NULL" || ($inst ne "NULL" && [string match PAD* [[$inst getMaster] getType]])} {
     lappend ports $key
   } else {
     lappend others $key
@@ -72,13 +74,25 @@ foreach edge {0 1} {
   }
 }
 
+# At a top with a pad ring the chain runs between the pads' core-side pins (SCAN_IN_PIN and
+# SCAN_OUT_PIN, instance/pin), and starts from the scan_in pad's centre.
+if {[info exists ::env(SCAN_IN_PIN)]} {
+  lassign [split $::env(SCAN_IN_PIN) /] pad pin
+  set scan_in [[$block findInst $pad] findITerm $pin]
+  set box [[$block findInst $pad] getBBox]
+  set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  lassign [split $::env(SCAN_OUT_PIN) /] pad pin
+  set scan_out [[$block findInst $pad] findITerm $pin]
+} else {
+  set scan_in [$block findBTerm scan_in]
+  set scan_out [$block findBTerm scan_out]
+  set start [::scan_location $scan_in]
+}
+
 # ports not yet placed stand at the middle of the north edge of the east column
-set die [$block getDieArea]
-set column [expr {round($::env(EAST_COLUMN) * $dbu)}]
-set scan_in [$block findBTerm scan_in]
-set scan_out [$block findBTerm scan_out]
-set start [::scan_location $scan_in]
 if {$start eq ""} {
+  set die [$block getDieArea]
+  set column [expr {round($::env(EAST_COLUMN) * $dbu)}]
   set start [list [expr {[$die xMax] - $column / 2}] [$die yMax]]
 }
 
@@ -170,17 +184,27 @@ if {$edge == 1} {
   [$latch findITerm Q] connect $previous
 }
 
-# scan_out leaves its tie cell for the last flip-flop's output
+# scan_out leaves its tie cell for the chain's end, and the tie cell goes unless something
+# else reads it
 set old [$scan_out getNet]
-foreach iterm [$old getITerms] {
-  set inst [$iterm getInst]
-  $iterm disconnect
-  if {[string match *tie* [[$inst getMaster] getName]]} {
-    odb::dbInst_destroy $inst
+$scan_out disconnect
+if {$old ne "NULL"} {
+  set readers [llength [$old getBTerms]]
+  set ties {}
+  foreach iterm [$old getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr readers
+    }
+  }
+  if {$readers == 0} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $old
   }
 }
-$scan_out disconnect
-odb::dbNet_destroy $old
 $scan_out connect $previous
 
 set report [open $::env(REPORTS_DIR)/scan_chain.txt w]
