@@ -85,7 +85,7 @@ The platform's default halo of 40 um was rejected (finding R7), as the table sho
 Core
 ~~~~
 
-The four partitions stand 30 um apart, 4 x 900 + 3 x 30 = 3,690 um. A further 30 um channel and the top's east column of 240 um make the core 3,960 um wide. The partitions' 1,421.28 um, a 30 um channel and the north strip of about 270 um make it 1,720 um high. The core is 3,960 x 1,720 um, 6.81 mm², against the limit of 7.0 mm², and its aspect is 2.30, within the limits of 2.2 and 2.4.
+The four partitions stand 29.76 um apart, the widest channel of whole 0.48 um sites within the 30 um limit, so they take 4 x 900 + 3 x 29.76 = 3,689.28 um. A further channel of about 30 um and the top's east column of 240 um make the core 3,960 um wide. The partitions' 1,421.28 um, a 30 um channel and the north strip of about 270 um make it 1,720 um high. The core is 3,960 x 1,720 um, 6.81 mm², against the limit of 7.0 mm², and its aspect is 2.30, within the limits of 2.2 and 2.4.
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +113,9 @@ Pad ring and die
 
 Every pad is 80 x 180 um and each corner cell 180 x 180 um. The platform places the pad ring 140 um inside the die edge (70 um of bond pad and 70 um of seal ring offset), so each side loses 320 um to the ring and a pad row is 640 um shorter than its side of the die. Between the pads' inner edge and the core, 60 um is left on every side for the core ring and, on the south, the ADC buses. The core therefore starts 380 um inside the die.
 
-The south row carries, west to east, one group per electrode (IOVdd, ``adcK_d5`` to ``adcK_d3``, ``adcK_dco``, ``adcK_d2`` to ``adcK_d0``, IOVss), 9 pads or 720 um each, then the result group (IOVdd, ``res_d7`` to ``res_d4``, ``res_clk``, ``res_frame``, ``res_d3`` to ``res_d0``, IOVss), 12 pads or 960 um. These are 48 pads, 3,840 um, and the core is 3,960 um wide, but the groups cannot all sit under their own partitions (finding R8). An electrode group is 720 um wide and partitions repeat every 930 um. Under partition 3 (from x = 2,790 um in core coordinates) the adc3 group and the result group need 21 pads, 1,680 um, where 1,170 um of core remain.
+The south row carries, west to east, one group per electrode (IOVdd, ``adcK_d5`` to ``adcK_d3``, ``adcK_dco``, ``adcK_d2`` to ``adcK_d0``, IOVss), 9 pads or 720 um each, then the result group (IOVdd, ``res_d7`` to ``res_d4``, ``res_clk``, ``res_frame``, ``res_d3`` to ``res_d0``, IOVss), 12 pads or 960 um. These are 48 pads, 3,840 um, and the core is 3,960 um wide, but the groups cannot all sit under their own partitions (finding R8). An electrode group is 720 um wide and partitions repeat every 929.76 um. Under partition 3 (from x = 2,789.44 um in core coordinates) the adc3 group and the result group need 21 pads, 1,680 um, where 1,170 um of core remain.
 
-Each electrode group is centred under its partition, 90 um in from its west edge, so every ADC bus has the same length. The result group follows the adc3 group and reaches 610 um beyond the core's east edge, and the die is widened east to hold it. The core supply pads of the south row stand in the 210 um gap between the adc1 and adc2 groups.
+Each electrode group is centred under its partition, 90 um in from its west edge, so every ADC bus has the same length. The partitions snap to the 0.48 um site grid and the pads to a 1 um grid, so a group stands up to 0.44 um off that position. The result group follows the adc3 group and reaches 610 um beyond the core's east edge, and the die is widened east to hold it. The core supply pads of the south row stand in the 210 um gap between the adc1 and adc2 groups.
 
 .. list-table::
    :header-rows: 1
@@ -126,20 +126,20 @@ Each electrode group is centred under its partition, 90 um in from its west edge
      - DCO pad centre to the centre of the partition's ADC pins (um)
    * - adc0
      - 90 to 810
-     - 0 to 900
-     - 225
+     - 0.16 to 900.16
+     - 225.16
    * - adc1
      - 1,020 to 1,740
-     - 930 to 1,830
-     - 225
+     - 929.92 to 1,829.92
+     - 224.92
    * - adc2
      - 1,950 to 2,670
-     - 1,860 to 2,760
-     - 225
+     - 1,859.68 to 2,759.68
+     - 224.68
    * - adc3
-     - 2,880 to 3,600
-     - 2,790 to 3,690
-     - 225
+     - 2,879 to 3,599
+     - 2,789.44 to 3,689.44
+     - 225.44
    * - res
      - 3,610 to 4,570
      - east column 3,720 to 3,960
@@ -150,7 +150,7 @@ The south row must reach 380 + 4,570 = 4,950 um from the die's west edge, and it
 Channels
 ~~~~~~~~
 
-The partitions' pins lie on their north and south edges, so no signal runs between two partitions. A channel only separates two abstracts and carries the top's supply, whose TopMetal2 straps pass over the partitions as well. 30 um is kept between partitions and between the partitions and the top, which is the limit. The top's wires from the north pins to the strip cross the 30 um channel along the partitions' north edge.
+The partitions' pins lie on their north and south edges, so no signal runs between two partitions. A channel only separates two abstracts and carries the top's supply, whose TopMetal2 straps pass over the partitions as well. The channels between partitions are 29.76 um, and 30 um is kept between the partitions and the top. The limit is 30 um. The top's wires from the north pins to the strip cross the 30 um channel along the partitions' north edge.
 
 Clocks
 ------

@@ -10,7 +10,7 @@ between the pads and the partitions.
 The south row keeps the board's order of the previous part: the four ADC groups,
 electrode 0 at the west, then the result group. Each ADC group holds its seven
 signal pads between an IOVDD and an IOVSS pad at the 80 um pitch and is centred under
-its partition, which repeats every 930 um. The result group follows ADC group 3, so
+its partition, which repeats every 929.76 um. The result group follows ADC group 3, so
 the south row runs 600 um past the east edge of the core and the die is widened to
 the east for it. SPI and ``rst_n`` are on the west edge next to the SPI block, and
 ``core_clk`` is on the north edge above the middle of the core, so the clock trunk runs
@@ -208,47 +208,47 @@ South edge
      - ``pad_iovdd_adc3``
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
-     - 3300.0
+     - 3299.0
    * - 31
      - ``pad_adc3_d5``
      - ``sg13g2_IOPadIn``
      - ``adc3_d[5]``
-     - 3380.0
+     - 3379.0
    * - 32
      - ``pad_adc3_d4``
      - ``sg13g2_IOPadIn``
      - ``adc3_d[4]``
-     - 3460.0
+     - 3459.0
    * - 33
      - ``pad_adc3_d3``
      - ``sg13g2_IOPadIn``
      - ``adc3_d[3]``
-     - 3540.0
+     - 3539.0
    * - 34
      - ``pad_adc3_dco``
      - ``sg13g2_IOPadIn``
      - ``adc3_dco``
-     - 3620.0
+     - 3619.0
    * - 35
      - ``pad_adc3_d2``
      - ``sg13g2_IOPadIn``
      - ``adc3_d[2]``
-     - 3700.0
+     - 3699.0
    * - 36
      - ``pad_adc3_d1``
      - ``sg13g2_IOPadIn``
      - ``adc3_d[1]``
-     - 3780.0
+     - 3779.0
    * - 37
      - ``pad_adc3_d0``
      - ``sg13g2_IOPadIn``
      - ``adc3_d[0]``
-     - 3860.0
+     - 3859.0
    * - 38
      - ``pad_iovss_adc3``
      - ``sg13g2_IOPadIOVss``
      - IOVSS
-     - 3940.0
+     - 3939.0
    * - 39
      - ``pad_iovdd_result``
      - ``sg13g2_IOPadIOVdd``

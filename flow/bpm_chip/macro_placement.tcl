@@ -4,7 +4,12 @@ set core_left [ord::dbu_to_microns [$core xMin]]
 set core_bottom [ord::dbu_to_microns [$core yMin]]
 set core_top [ord::dbu_to_microns [$core yMax]]
 
-# partitions in a row along the south edge, electrode 0 at the west, 30 um apart
+# partitions in a row along the south edge, electrode 0 at the west
+# Their positions snap up to the 0.48 um site grid, so each one is placed from the east edge
+# of the one before it, and the channel is the whole number of sites within the 30 um limit
+# (29.76 um).
+set site [ord::dbu_to_microns [[lindex [$block getRows] 0] getSpacing]]
+set channel [expr {floor(30.0 / $site) * $site}]
 set partitions [lsort -dictionary [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "electrode"} continue
   $inst getName
@@ -12,8 +17,7 @@ set partitions [lsort -dictionary [lmap inst [$block getInsts] {
 set x $core_left
 foreach name $partitions {
   place_macro -macro_name $name -location [list $x $core_bottom] -orientation R0
-  set width [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]
-  set x [expr {$x + $width + 30.0}]
+  set x [expr {[ord::dbu_to_microns [[[$block findInst $name] getBBox] xMax]] + $channel}]
 }
 
 # Top memories sit against the north edge of the core in R0, so their pins face the

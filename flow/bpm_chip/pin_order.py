@@ -34,7 +34,7 @@ between the pads and the partitions.
 The south row keeps the board's order of the previous part: the four ADC groups,
 electrode 0 at the west, then the result group. Each ADC group holds its seven
 signal pads between an IOVDD and an IOVSS pad at the 80 um pitch and is centred under
-its partition, which repeats every 930 um. The result group follows ADC group 3, so
+its partition, which repeats every 929.76 um. The result group follows ADC group 3, so
 the south row runs 600 um past the east edge of the core and the die is widened to
 the east for it. SPI and ``rst_n`` are on the west edge next to the SPI block, and
 ``core_clk`` is on the north edge above the middle of the core, so the clock trunk runs
