@@ -188,7 +188,7 @@ Core clock tree
 
 The CORE_CLK pad sits at the middle of the north edge. The trunk runs along the strip to the four partitions' clock pins, which lie on their north edges above each partition's own east column. The longest path runs about 2.0 mm from the pad to partition 3's pin and about 2.2 mm inside the partition to its far corner. With repeaters every 300 um and 0.15 to 0.2 ns a stage, the insertion delay from the pad is about 3.5 ns at the slow corner (*estimate*), against the limit of 6.0 ns. The partition's timing view gives its internal latency, and the top's tree delivers the clock to each partition's pin that much earlier than to its own registers.
 
-Skew is the spread of clock arrival over all registers of both levels, measured flat with the routed netlists and parasitics of both levels. SRAM clock pins with a scheduled offset are left out of it. The limit of 0.8 ns is split as follows.
+Skew is the spread of clock arrival over all registers of both levels, measured flat with the routed netlists and parasitics of both levels. SRAM clock pins and registers with a scheduled offset are left out of it. The limit of 0.8 ns is split as follows.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +249,7 @@ The target is 1.0 ns for every SRAM clock pin. It raises the worst read slack to
 Skew schedule
 ~~~~~~~~~~~~~
 
-The skew schedule lists every SRAM clock pin and every register, with its clock, its target offset (1.0 ns for an SRAM, 0 for a register) and, at the slow and the fast corner, the achieved arrival and the worst setup and hold slack of the paths into it and out of it. It is written from flat timing of the routed databases of both levels, so it matches the routed layout. It is held to two rules: no achieved offset exceeds 1.5 ns, and the registers' arrivals lie within the skew limit of 0.8 ns.
+The skew schedule lists every SRAM clock pin and every register, with its clock, its target offset (1.0 ns for an SRAM and for the OUT_CLK divider register, 0 for every other register) and, at the slow and the fast corner, the achieved arrival and the worst setup and hold slack of the paths into it and out of it. It is written from flat timing of the routed databases of both levels, so it matches the routed layout. It is held to two rules: no achieved offset exceeds 1.5 ns, and the registers' arrivals lie within the skew limit of 0.8 ns.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,7 @@ Result clock
 
 OUT_CLK is CORE_CLK divided by 2 and clocks the result data and frame registers. ``res_clk`` is forwarded from a register beside them that toggles on CORE_CLK in the opposite phase, so it rises one CORE_CLK period (6.666 ns) after the data are launched, in the middle of each 13.332 ns beat. The receiver needs data settled 5.0 ns before a ``res_clk`` edge and held 1.0 ns after it. With t_d and t_c the delays from the launching edge to the pins of data and clock, setup needs 6.666 + t_c − t_d ≥ 5.0 and hold needs 13.332 + t_d − 6.666 − t_c ≥ 1.0. The window for t_d − t_c is therefore −5.67 to +1.67 ns, and +1.47 ns after 0.20 ns of uncertainty.
 
-Only the difference of the two delays counts, because data and clock leave through the same pad type, ``sg13g2_IOPadOut16mA``, from registers in one cluster. The pad's rise and fall delays into 5 pF are 3.42 and 3.25 ns at the slow corner and 1.46 and 1.14 ns at the fast corner. With 5% OCV on both pads and 0.1 ns between the registers' clock pins, the mismatch is at most 0.61 ns. This leaves 0.85 ns on the setup side. The data registers' clock passes the divider register and the test clock multiplexer, about 0.6 ns at the slow corner (*estimate*), so the tree must balance the ``res_clk`` register's CORE_CLK branch against OUT_CLK's leaves. Unbalanced, the margin falls to about 0.25 ns.
+Only the difference of the two delays counts, because data and clock leave through the same pad type, ``sg13g2_IOPadOut16mA``, from registers in one cluster. The pad's rise and fall delays into 5 pF are 3.42 and 3.25 ns at the slow corner and 1.46 and 1.14 ns at the fast corner. With 5% OCV on both pads and 0.1 ns between the registers' clock pins, the mismatch is at most 0.61 ns. This leaves 0.85 ns on the setup side. The data registers' clock passes the divider register and the test clock multiplexer, about 0.6 ns at the slow corner (*estimate*), so the tree must balance the ``res_clk`` register's CORE_CLK branch against OUT_CLK's leaves. Unbalanced, the margin falls to about 0.25 ns. The divider register therefore takes a branch of its own, scheduled 1.0 ns early like the SRAMs, which brings the data registers back to the core registers' arrival. The ``res_clk`` register then needs delay cells only where it would still be earlier than they are, and stays near the core registers' mean arrival.
 
 SPI clock
 ~~~~~~~~~

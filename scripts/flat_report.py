@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import fnmatch
 import statistics
 import sys
 from pathlib import Path
@@ -11,6 +12,12 @@ INSERTION_LIMIT = 6.0
 SKEW_LIMIT = 0.8
 OFFSET_LIMIT = 1.5
 SRAM_TARGET = 1.0
+
+# Registers with a scheduled offset, early positive. The OUT_CLK divider is clocked early so
+# that the result data registers behind it are clocked with the core registers.
+REGISTER_TARGETS = {
+    "u_core.u_transmitter.u_out_divider.clk_out*/CLK": 1.0,
+}
 
 
 class Missing(Exception):
@@ -71,10 +78,20 @@ def check_timing(folder):
     return judge(results)
 
 
+def scheduled_offset(row):
+    if row["kind"] == "sram":
+        return SRAM_TARGET
+    for pattern, offset in REGISTER_TARGETS.items():
+        if fnmatch.fnmatchcase(row["pin"], pattern):
+            return offset
+    return 0.0
+
+
 def core_registers(rows):
     return [row for row in rows.values() if row["kind"] == "register" and row["clock"] == "CORE_CLK"]
 
 
+# insertion over every register, skew over those without a scheduled offset
 def check_clock(folder):
     results = []
     for corner in CORNERS:
@@ -82,16 +99,18 @@ def check_clock(folder):
         registers = core_registers(rows)
         if not registers:
             raise Missing(f"no CORE_CLK register in arrivals_{corner}.csv")
-        arrivals = [row["arrival"] for row in registers]
+        unscheduled = [row for row in registers if scheduled_offset(row) == 0.0]
         latest = max(registers, key=lambda row: row["arrival"])
-        earliest = min(registers, key=lambda row: row["arrival"])
         insertion = latest["arrival"]
-        skew = insertion - earliest["arrival"]
+        latest_unscheduled = max(unscheduled, key=lambda row: row["arrival"])
+        earliest = min(unscheduled, key=lambda row: row["arrival"])
+        skew = latest_unscheduled["arrival"] - earliest["arrival"]
         results.append((f"CORE_CLK insertion {corner}", insertion <= INSERTION_LIMIT,
                         f"{insertion:.3f} ns at {latest['pin']} (limit {INSERTION_LIMIT} ns, "
-                        f"{len(arrivals)} registers)"))
+                        f"{len(registers)} registers)"))
         results.append((f"CORE_CLK skew {corner}", skew <= SKEW_LIMIT,
-                        f"{skew:.3f} ns from {earliest['pin']} to {latest['pin']} (limit {SKEW_LIMIT} ns)"))
+                        f"{skew:.3f} ns from {earliest['pin']} to {latest_unscheduled['pin']} "
+                        f"(limit {SKEW_LIMIT} ns, scheduled registers aside: {len(registers) - len(unscheduled)})"))
     return judge(results)
 
 
@@ -101,7 +120,7 @@ def check_schedule(folder):
     for corner, rows in corners.items():
         by_clock = {}
         for row in rows.values():
-            if row["kind"] == "register":
+            if row["kind"] == "register" and scheduled_offset(row) == 0.0:
                 by_clock.setdefault(row["clock"], []).append(row["arrival"])
         means[corner] = {clock: statistics.mean(values) for clock, values in by_clock.items()}
 
@@ -114,6 +133,7 @@ def check_schedule(folder):
 
     unclocked = []
     offsets = {corner: [] for corner in CORNERS}
+    scheduled = {corner: [] for corner in CORNERS}
     with (folder / "schedule.csv").open("w", newline="") as target:
         writer = csv.writer(target)
         writer.writerow(header)
@@ -124,13 +144,16 @@ def check_schedule(folder):
                 continue
             kind = entries["slow"]["kind"]
             clock = entries["slow"]["clock"]
-            line = [pin, clock, f"{SRAM_TARGET if kind == 'sram' else 0.0:.3f}"]
+            pin_target = scheduled_offset(entries["slow"])
+            line = [pin, clock, f"{pin_target:.3f}"]
             for corner in CORNERS:
                 arrival = entries[corner]["arrival"]
                 mean = means[corner].get(clock)
                 offset = "" if mean is None else f"{mean - arrival:.3f}"
                 if kind == "sram" and offset:
                     offsets[corner].append((float(offset), pin))
+                elif pin_target != 0.0 and offset:
+                    scheduled[corner].append((float(offset), pin))
                 line += [f"{arrival:.3f}", offset]
             for corner in CORNERS:
                 entry = entries[corner]
@@ -153,6 +176,10 @@ def check_schedule(folder):
                 f"against a target of {SRAM_TARGET} ns (limit {OFFSET_LIMIT} ns either way, farthest at {farthest[1]})")
         results.append((f"SRAM offsets {corner}", ok, text))
         summary.append(f"{corner}: {text}")
+        for offset, pin in scheduled[corner]:
+            text = f"{pin} offset {offset:.3f} ns (limit {OFFSET_LIMIT} ns either way)"
+            results.append((f"register offset {corner}", abs(offset) <= OFFSET_LIMIT, text))
+            summary.append(f"{corner}: {text}")
         for clock, mean in sorted(means[corner].items()):
             summary.append(f"{corner}: mean register arrival of {clock} {mean:.3f} ns")
     (folder / "schedule_summary.txt").write_text("\n".join(summary) + "\n")

@@ -57,7 +57,11 @@ reason = "the board loads every output with 5 pF, above the output pads' Liberty
 
 [[timing.offset]]
 name = ["u_core.u_transmitter.res_clk$_DFF_PP0_"]
-reason = "the forwarded clock's register is clocked late by delay cells, so that res_clk leaves the pad with the result data, whose registers sit behind the divider and the test clock multiplexer"
+reason = "the forwarded clock's register takes delay cells wherever it would be clocked earlier than the result data registers, which sit behind the divider and the test clock multiplexer, so that res_clk leaves the pad with the result data"
+
+[[timing.offset]]
+name = ["u_core.u_transmitter.u_out_divider.clk_out$_DFF_PP1_"]
+reason = "the OUT_CLK divider register is clocked 1.0 ns early from a branch of its own, a scheduled offset of the skew schedule, so that the result data registers behind it and the test clock multiplexer are clocked with the core registers and the res_clk register. It is a port register only as the first flip-flop of scan chain 4."
 
 [[timing.port]]
 name = ["scan_en", "scan_in"]

@@ -85,6 +85,20 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BPM_CHIP_FLOW)/cts_repair.tcl
 export TOP_SDC = $(SDC_FILE)
+
+# SRAM clock pins and the OUT_CLK divider are fed 1.0 ns ahead of the registers. The divider's
+# lead brings the result data registers, behind it and the test clock multiplexer, back to
+# about the core registers' arrival, so that res_clk needs little delay to stay with them.
+export SRAM_CLOCK = CORE_CLK
+export SRAM_CLOCK_PINS = A_CLK B_CLK
+export EARLY_CLOCK_FLOPS = u_core.u_transmitter.u_out_divider.clk_out*
+export SRAM_CLOCK_OFFSET = 1.0
+export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_STAGE_DELAY = 0.15
+export SRAM_CLOCK_WIRE_DELAY = 0.0003
+export SRAM_HOLD_MARGIN = 0.3
+
+# forwarded clock
 export FORWARDED_CLOCK_FLOP = u_core.u_transmitter.res_clk*
 export FORWARDED_DATA_FLOPS = u_core.u_transmitter.res_d* u_core.u_transmitter.res_frame*
 

@@ -8,6 +8,25 @@ set_propagated_clock [all_clocks]
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 estimate_parasitics -placement
 
+# SRAM clock pins and the OUT_CLK divider on early branches
+set ::sram_clock_pins {}
+source $::env(PROJECT)/flow/common/sram_clock.tcl
+set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}] $::sram_clock_pins
+
+# The divider's output is OUT_CLK's source, on which repair adds no cell, so the scan
+# flip-flop after the divider reads it through a buffer of its own. Hold repair can then
+# delay that shift path, which starts at the divider's early clock.
+foreach pattern $::env(EARLY_CLOCK_FLOPS) {
+  foreach cell [get_cells $pattern] {
+    set output [get_nets -of_objects [get_pins -of_objects $cell -filter "name == Q"]]
+    set shift_loads [get_pins -of_objects $output -filter "name == SCD"]
+    if {[llength $shift_loads]} {
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $shift_loads \
+        -buffer_name early_shift_buffer -net_name early_shift
+    }
+  }
+}
+
 # late clock arrival at a register pin, at one corner
 proc ::late_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_full_name $pin]]
@@ -24,8 +43,9 @@ proc ::late_arrival {pin corner} {
 
 # forwarded clock
 # The result data leave registers behind the divider and the test clock multiplexer, while
-# res_clk toggles in a core clock register, so delay cells go ahead of that register's clock
-# pin until it is clocked no earlier than the data registers at the slow corner. The output
+# res_clk toggles in a core clock register. The divider's early branch brings the data
+# registers near the core registers, and delay cells go ahead of the res_clk register's clock
+# pin while it is still clocked earlier than the data registers at the slow corner. The output
 # hold check has over 5 ns to give.
 set forwarded [lindex [get_cells $::env(FORWARDED_CLOCK_FLOP)] 0]
 set forwarded_pin [get_pins -of_objects $forwarded -filter "name == CLK"]

@@ -41,19 +41,34 @@ foreach inst [$block getInsts] {
   lappend drivers [list $inst $arrival]
 }
 
-set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
-set count 0
+# the macros' clock pins, and those of the registers named in EARLY_CLOCK_FLOPS
+set early {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
+  set names {}
+  if {[[$inst getMaster] isBlock]} {
+    set names $::env(SRAM_CLOCK_PINS)
+  } elseif {[info exists ::env(EARLY_CLOCK_FLOPS)]} {
+    foreach pattern $::env(EARLY_CLOCK_FLOPS) {
+      if {[string match $pattern [$inst getName]]} {
+        set names CLK
+      }
+    }
+  }
   set pins {}
-  foreach name $::env(SRAM_CLOCK_PINS) {
+  foreach name $names {
     set iterm [$inst findITerm $name]
     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
       lappend pins $iterm
     }
   }
-  if {![llength $pins]} continue
+  if {[llength $pins]} {
+    lappend early $inst $pins
+  }
+}
 
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set count 0
+foreach {inst pins} $early {
   # the pins' middle, and the tree buffer that reaches it nearest the target
   set xs {}
   set ys {}
@@ -100,8 +115,9 @@ set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set net [[$inst findITerm X] getNet]
+    set output [$inst findITerm X]
+    if {![string match clkbuf* [$inst getName]] || $output eq "NULL"} continue
+    set net [$output getNet]
     if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
       odb::dbInst_destroy $inst
       if {$net ne "NULL"} {
@@ -114,26 +130,18 @@ while {$removed} {
 
 detailed_placement
 estimate_parasitics -placement
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach name $::env(SRAM_CLOCK_PINS) {
-      set iterm [$inst findITerm $name]
-      if {$iterm ne "NULL"} {
-        set pin [sta::db_to_sta_pin $iterm]
-        puts "sram_clock: [$inst getName]/$name arrival [format %.3f [::sram_rise_arrival $pin]] ns, offset [format %.3f [expr {$mean - [::sram_rise_arrival $pin]}]] ns"
-      }
-    }
+foreach {inst pins} $early {
+  foreach iterm $pins {
+    set pin [sta::db_to_sta_pin $iterm]
+    puts "sram_clock: [$inst getName]/[[$iterm getMTerm] getName] arrival [format %.3f [::sram_rise_arrival $pin]] ns, offset [format %.3f [expr {$mean - [::sram_rise_arrival $pin]}]] ns"
   }
 }
 
 # Extraction can put the tree up to 0.7 ns earlier than the estimates, and these offsets then
 # shrink. Hold into the macros is therefore repaired with extra margin.
-foreach inst [$block getInsts] {
+foreach {inst pins} $early {
   if {![[$inst getMaster] isBlock]} continue
-  foreach name $::env(SRAM_CLOCK_PINS) {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} {
-      lappend ::sram_clock_pins [sta::db_to_sta_pin $iterm]
-    }
+  foreach iterm $pins {
+    lappend ::sram_clock_pins [sta::db_to_sta_pin $iterm]
   }
 }
