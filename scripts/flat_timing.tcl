@@ -22,6 +22,12 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT)/constraints/bpm_chip_${mode}.sdc
 set_propagated_clock [all_clocks]
 
+# The functional SDC leaves scan_en free, so that the flow repairs the shift paths too. The
+# functional mode is timed as sign-off times it, with scan_en and test_mode held at 0.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 read_spef $::env(TOP_SPEF)
 set copies [get_cells -filter "ref_name == $::env(BLOCK_NAME)" *]
 foreach copy $copies {
