@@ -93,6 +93,11 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 5000
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch after the SPI's falling-edge flip-flops at the end of scan chain 4, so that scan_out4 changes on the rising edge"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["turn_mark"]
