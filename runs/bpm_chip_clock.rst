@@ -86,4 +86,4 @@ Every item of slack, clocks, electrical, sdc, constrained, exceptions, corners, 
 Open
 ----
 
-The flat check still fails at the slow corner on ``spi_miso`` (−1.698 ns). The flow's SPEF gives each pad's board-side net 1.62 pF, most of it on the pad's own pin, while sign-off's parasitics annotate no such net, which is the flow's open setup item. The flow's own check now reads −2.234 ns (TNS −71.4 ns) on ``scan_en`` into the partitions' ADC capture, which sign-off does not time in either mode. The top SRAMs' offsets reach 1.38 ns at the slow corner, 0.12 ns inside the limit, because extraction puts their branch earlier than the flow's estimate. Whole sign-off, IR drop and DRC of this layout were not run.
+The flat check still fails at the slow corner on ``spi_miso`` (−1.698 ns). The flow's SPEF gives each pad's board-side net 1.62 pF, most of it on the pad's own pin, while sign-off's parasitics annotate no such net, which is the flow's open setup item. The flow's own check now reads −2.234 ns (TNS −71.4 ns) on ``scan_en`` into the partitions' ADC capture, which sign-off does not time in either mode. The top SRAMs' offsets reach 1.38 ns at the slow corner, 0.12 ns inside the limit, because extraction puts their branch earlier than the flow's estimate. A run aimed at 0.8 ns brought them to 0.93 to 1.03 ns, but its divider branch reached the clock pin with a 238 ps edge at the typical corner (limit 150 ps, here 87 ps), and hold cells rose to 1.53%, so the 1.0 ns aim stays. Whole sign-off, IR drop and DRC of this layout were not run.
