@@ -85,7 +85,7 @@ The platform's default halo of 40 um was rejected (finding R7), as the table sho
 Core
 ~~~~
 
-The four partitions stand 30 um apart, 4 x 900 + 3 x 30 = 3,690 um. A further 30 um channel and the top's east column of 240 um make the core 3,960 um wide. The partitions' 1,451.52 um, a 30 um channel and the north strip of about 270 um make it 1,750 um high. The core is 3,960 x 1,750 um, 6.93 mm², against the limit of 7.0 mm², and its aspect is 2.26, within the limits of 2.2 and 2.4.
+The four partitions stand 29.76 um apart, the widest channel of whole 0.48 um sites within the 30 um limit, so they take 4 x 900 + 3 x 29.76 = 3,689.28 um. A further channel of about 30 um and the top's east column of 240 um make the core 3,960 um wide. The partitions' 1,451.52 um, a 30 um channel and the north strip of about 270 um make it 1,750 um high. The core is 3,960 x 1,750 um, 6.93 mm², against the limit of 7.0 mm², and its aspect is 2.26, within the limits of 2.2 and 2.4.
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +113,9 @@ Pad ring and die
 
 Every pad is 80 x 180 um and each corner cell 180 x 180 um. The platform places the pad ring 140 um inside the die edge (70 um of bond pad and 70 um of seal ring offset), so each side loses 320 um to the ring and a pad row is 640 um shorter than its side of the die. Between the pads' inner edge and the core, 60 um is left on every side for the core ring and, on the south, the ADC buses. The core therefore starts 380 um inside the die.
 
-The south row carries, west to east, one group per electrode (IOVdd, ``adcK_d5`` to ``adcK_d3``, ``adcK_dco``, ``adcK_d2`` to ``adcK_d0``, IOVss), 9 pads or 720 um each, then the result group (IOVdd, ``res_d7`` to ``res_d4``, ``res_clk``, ``res_frame``, ``res_d3`` to ``res_d0``, IOVss), 12 pads or 960 um. These are 48 pads, 3,840 um, and the core is 3,960 um wide, but the groups cannot all sit under their own partitions (finding R8). An electrode group is 720 um wide and partitions repeat every 930 um. Under partition 3 (from x = 2,790 um in core coordinates) the adc3 group and the result group need 21 pads, 1,680 um, where 1,170 um of core remain.
+The south row carries, west to east, one group per electrode (IOVdd, ``adcK_d5`` to ``adcK_d3``, ``adcK_dco``, ``adcK_d2`` to ``adcK_d0``, IOVss), 9 pads or 720 um each, then the result group (IOVdd, ``res_d7`` to ``res_d4``, ``res_clk``, ``res_frame``, ``res_d3`` to ``res_d0``, IOVss), 12 pads or 960 um. These are 48 pads, 3,840 um, and the core is 3,960 um wide, but the groups cannot all sit under their own partitions (finding R8). An electrode group is 720 um wide and partitions repeat every 929.76 um. Under partition 3 (from x = 2,789.44 um in core coordinates) the adc3 group and the result group need 21 pads, 1,680 um, where 1,170 um of core remain.
 
-Each electrode group is centred under its partition, 90 um in from its west edge, so every ADC bus has the same length. The result group follows the adc3 group and reaches 610 um beyond the core's east edge, and the die is widened east to hold it. The core supply pads of the south row stand in the 210 um gap between the adc1 and adc2 groups.
+Each electrode group is centred under its partition, 90 um in from its west edge, so every ADC bus has the same length. The partitions snap to the 0.48 um site grid and the pads to a 1 um grid, so a group stands up to 0.44 um off that position. The result group follows the adc3 group and reaches 610 um beyond the core's east edge, and the die is widened east to hold it. The core supply pads of the south row stand in the 210 um gap between the adc1 and adc2 groups.
 
 .. list-table::
    :header-rows: 1
@@ -126,20 +126,20 @@ Each electrode group is centred under its partition, 90 um in from its west edge
      - DCO pad centre to the centre of the partition's ADC pins (um)
    * - adc0
      - 90 to 810
-     - 0 to 900
-     - 225
+     - 0.16 to 900.16
+     - 225.16
    * - adc1
      - 1,020 to 1,740
-     - 930 to 1,830
-     - 225
+     - 929.92 to 1,829.92
+     - 224.92
    * - adc2
      - 1,950 to 2,670
-     - 1,860 to 2,760
-     - 225
+     - 1,859.68 to 2,759.68
+     - 224.68
    * - adc3
-     - 2,880 to 3,600
-     - 2,790 to 3,690
-     - 225
+     - 2,879 to 3,599
+     - 2,789.44 to 3,689.44
+     - 225.44
    * - res
      - 3,610 to 4,570
      - east column 3,720 to 3,960
@@ -150,7 +150,7 @@ The south row must reach 380 + 4,570 = 4,950 um from the die's west edge, and it
 Channels
 ~~~~~~~~
 
-The partitions' pins lie on their north and south edges, so no signal runs between two partitions. A channel only separates two abstracts and carries the top's supply, whose TopMetal2 straps pass over the partitions as well. 30 um is kept between partitions and between the partitions and the top, which is the limit. The top's wires from the north pins to the strip cross the 30 um channel along the partitions' north edge.
+The partitions' pins lie on their north and south edges, so no signal runs between two partitions. A channel only separates two abstracts and carries the top's supply, whose TopMetal2 straps pass over the partitions as well. The channels between partitions are 29.76 um, and 30 um is kept between the partitions and the top. The limit is 30 um. The top's wires from the north pins to the strip cross the 30 um channel along the partitions' north edge.
 
 Clocks
 ------
@@ -188,7 +188,7 @@ Core clock tree
 
 The CORE_CLK pad sits at the middle of the north edge. The trunk runs along the strip to the four partitions' clock pins, which lie on their north edges above each partition's own east column. The longest path runs about 2.0 mm from the pad to partition 3's pin and about 2.2 mm inside the partition to its far corner. With repeaters every 300 um and 0.15 to 0.2 ns a stage, the insertion delay from the pad is about 3.5 ns at the slow corner (*estimate*), against the limit of 6.0 ns. The partition's timing view gives its internal latency, and the top's tree delivers the clock to each partition's pin that much earlier than to its own registers.
 
-Skew is the spread of clock arrival over all registers of both levels, measured flat with the routed netlists and parasitics of both levels. SRAM clock pins with a scheduled offset are left out of it. The limit of 0.8 ns is split as follows.
+Skew is the spread of clock arrival over all registers of both levels, measured flat with the routed netlists and parasitics of both levels. SRAM clock pins and registers with a scheduled offset are left out of it. The limit of 0.8 ns is split as follows.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +249,7 @@ The target is 1.0 ns for every SRAM clock pin. It raises the worst read slack to
 Skew schedule
 ~~~~~~~~~~~~~
 
-The skew schedule lists every SRAM clock pin and every register, with its clock, its target offset (1.0 ns for an SRAM, 0 for a register) and, at the slow and the fast corner, the achieved arrival and the worst setup and hold slack of the paths into it and out of it. It is written from flat timing of the routed databases of both levels, so it matches the routed layout. It is held to two rules: no achieved offset exceeds 1.5 ns, and the registers' arrivals lie within the skew limit of 0.8 ns.
+The skew schedule lists every SRAM clock pin and every register, with its clock, its target offset (1.0 ns for an SRAM and for the OUT_CLK divider register, 0 for every other register) and, at the slow and the fast corner, the achieved arrival and the worst setup and hold slack of the paths into it and out of it. It is written from flat timing of the routed databases of both levels, so it matches the routed layout. It is held to two rules: no achieved offset exceeds 1.5 ns, and the registers' arrivals lie within the skew limit of 0.8 ns.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +326,7 @@ Result clock
 
 OUT_CLK is CORE_CLK divided by 2 and clocks the result data and frame registers. ``res_clk`` is forwarded from a register beside them that toggles on CORE_CLK in the opposite phase, so it rises one CORE_CLK period (6.666 ns) after the data are launched, in the middle of each 13.332 ns beat. The receiver needs data settled 5.0 ns before a ``res_clk`` edge and held 1.0 ns after it. With t_d and t_c the delays from the launching edge to the pins of data and clock, setup needs 6.666 + t_c − t_d ≥ 5.0 and hold needs 13.332 + t_d − 6.666 − t_c ≥ 1.0. The window for t_d − t_c is therefore −5.67 to +1.67 ns, and +1.47 ns after 0.20 ns of uncertainty.
 
-Only the difference of the two delays counts, because data and clock leave through the same pad type, ``sg13g2_IOPadOut16mA``, from registers in one cluster. The pad's rise and fall delays into 5 pF are 3.42 and 3.25 ns at the slow corner and 1.46 and 1.14 ns at the fast corner. With 5% OCV on both pads and 0.1 ns between the registers' clock pins, the mismatch is at most 0.61 ns. This leaves 0.85 ns on the setup side. The data registers' clock passes the divider register and the test clock multiplexer, about 0.6 ns at the slow corner (*estimate*), so the tree must balance the ``res_clk`` register's CORE_CLK branch against OUT_CLK's leaves. Unbalanced, the margin falls to about 0.25 ns.
+Only the difference of the two delays counts, because data and clock leave through the same pad type, ``sg13g2_IOPadOut16mA``, from registers in one cluster. The pad's rise and fall delays into 5 pF are 3.42 and 3.25 ns at the slow corner and 1.46 and 1.14 ns at the fast corner. With 5% OCV on both pads and 0.1 ns between the registers' clock pins, the mismatch is at most 0.61 ns. This leaves 0.85 ns on the setup side. The data registers' clock passes the divider register and the test clock multiplexer, about 0.6 ns at the slow corner (*estimate*), so the tree must balance the ``res_clk`` register's CORE_CLK branch against OUT_CLK's leaves. Unbalanced, the margin falls to about 0.25 ns. The divider register therefore takes a branch of its own, scheduled 1.0 ns early like the SRAMs, which brings the data registers back to the core registers' arrival. The ``res_clk`` register then needs delay cells only where it would still be earlier than they are, and stays near the core registers' mean arrival.
 
 SPI clock
 ~~~~~~~~~
@@ -486,4 +486,4 @@ Modes
      - ``test_mode`` = 1, ``scan_en`` = 1
      - the scan chains, setup and hold
 
-In shift mode every flip-flop of every domain is clocked by CORE_CLK through a test clock multiplexer, every clock gate is open and every asynchronous reset comes straight from ``rst_n``. Five chains are shifted. Chain K (0 to 3) runs through ``u_electrodeK`` and chain 4 through the top. With about 3,800 flip-flops a chain (*estimate*), one load takes 152 us at 25 MHz. At 40 ns setup has ample room. Shift mode is signed off at both corners, and its concern is hold at the fast corner, where CORE_CLK reaches the ADC domain's flip-flops through the test multiplexer.
+In shift mode every flip-flop of every domain is clocked by CORE_CLK through a test clock multiplexer, every clock gate is open and every asynchronous reset comes straight from ``rst_n``. Five chains are shifted. Chain K (0 to 3) runs through ``u_electrodeK`` and chain 4 through the top. Each chain takes the rising-edge flip-flops of the clock port or pad first, then those behind the test clock multiplexers, then the falling-edge ones, and a lockup latch follows the last falling-edge flip-flop, so that every flip-flop is one stage of the shift. With about 3,800 flip-flops a chain (*estimate*), one load takes 152 us at 25 MHz. At 40 ns setup has ample room. Shift mode is signed off at both corners, and its concern is hold at the fast corner, where CORE_CLK reaches the ADC domain's flip-flops through the test multiplexer.

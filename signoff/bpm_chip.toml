@@ -57,7 +57,11 @@ reason = "the board loads every output with 5 pF, above the output pads' Liberty
 
 [[timing.offset]]
 name = ["u_core.u_transmitter.res_clk$_DFF_PP0_"]
-reason = "the forwarded clock's register is clocked late by delay cells, so that res_clk leaves the pad with the result data, whose registers sit behind the divider and the test clock multiplexer"
+reason = "the forwarded clock's register takes delay cells wherever it would be clocked earlier than the result data registers, which sit behind the divider and the test clock multiplexer, so that res_clk leaves the pad with the result data"
+
+[[timing.offset]]
+name = ["u_core.u_transmitter.u_out_divider.clk_out$_DFF_PP1_"]
+reason = "the OUT_CLK divider register is clocked 1.0 ns early from a branch of its own, a scheduled offset of the skew schedule, so that the result data registers behind it and the test clock multiplexer are clocked with the core registers and the res_clk register. It is a port register only as the first flip-flop of scan chain 4."
 
 [[timing.port]]
 name = ["scan_en", "scan_in"]
@@ -88,6 +92,11 @@ output_ns = [0.0, 0.0]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 5000
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch after the SPI's falling-edge flip-flops at the end of scan chain 4, so that scan_out4 changes on the rising edge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -143,9 +152,9 @@ reason = "ADC_RESTART drives each partition's adc_rst_n from a CORE_CLK register
 
 [[crossing]]
 scheme = "other"
-from = ["u_electrode*.scan_out"]
+from = ["u_electrode*.scan_out", "scan_lockup"]
 to = ["scan_out"]
-reason = "scan path only. The scan_out ports are read by the tester in shift mode alone, where every chain is clocked by core_clk through the test clock multiplexers."
+reason = "scan path only. The scan_out ports are read by the tester in shift mode alone, where every chain is clocked by core_clk through the test clock multiplexers. scan_lockup is the lockup latch at the end of chain 4, behind its falling-edge SPI flip-flops."
 
 [[inserted]]
 hold = { scan_en = 0 }
