@@ -86,10 +86,13 @@
       "+test=access",
       "+test=registers",
       "+test=restart",
-      "+test=divider",
       "+test=resets",
-      "+test=status",
-      "+test=limits"
+      "+test=limits",
+      "+test=alignment",
+      "+test=marker",
+      "+test=tapwrite",
+      "+test=recovery",
+      "+test=partial"
     ]
   },
   "spec": "doc/specification.rst",

@@ -73,10 +73,12 @@
       "+test=access",
       "+test=registers",
       "+test=restart",
-      "+test=divider",
       "+test=resets",
-      "+test=status",
-      "+test=limits"
+      "+test=limits",
+      "+test=alignment",
+      "+test=tapwrite",
+      "+test=recovery",
+      "+test=partial"
     ],
     "timescale": "1ns/1ps"
   },

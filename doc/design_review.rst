@@ -45,7 +45,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
    * - R7
      - The platform's 40 um halo around five macros in a 900 x 1,420 um partition leaves 0.50 to 0.65 mm² of rows, so 0.45 mm² of cells is at 69% to 90% instead of 65%.
      - serious
-     - 15 um halos, with banks 1 and 2 abutted. The outline of 900 x 1,421.28 um holds the planned cells at 58%, and its height is set again from the measured cell area at RTL freeze.
+     - 15 um halos, with banks 1 and 2 abutted. The first outline of 900 x 1,421.28 um held the planned cells at 58%. At RTL freeze its height was set from the measured cell area to 1,451.52 um, 65.0%.
      - The floorplan check (``make check-floorplan``) on the first placed partition and on each later one.
    * - R8
      - Electrode groups are 720 um wide under 900 um partitions, and adc3 with the result pads needs 17 signal slots (1,360 um) east of x = 2,790 um, where the core has 1,170 um left.
@@ -56,4 +56,44 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - E = (30, −10, −10, 30) gives Σ = 40 and ΔX = 80, so X = 2, which an 11-bit fraction wraps to a plausible value marked valid.
      - minor
      - Where Σ ≤ 0 or \|Δ\| ≥ Σ the quotient saturates to ±1023, the frame is sent with VALID = 0, and OVERRANGE_COUNT and STATUS.OVERRANGE count it.
-     - Bench run ``divider``, with both conditions, checked against the model.
+     - Bench run ``limits``, whose second part takes both conditions, checked against the model.
+
+Second review
+-------------
+
+A second reading of the plan and the requirements, with nothing run, gave five cases. Each was checked against the design as it then stood by a directed bench run. The last column names the run, and the fix column says whether the design was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - case
+     - failing case
+     - outcome
+     - fix
+     - covered by
+   * - C1
+     - Electrode 0 writes each pair 20 ns before electrode 1 and a strobe falls between the two writes of one bunch. Electrode 0 sees four pairs one strobe earlier and reads every bunch one slot ahead of electrode 1, so every sum and difference mixes two bunches while both FIFO levels look normal.
+     - fixed
+     - CTRL.READ_DELAY of the partition raises its start level from 4 to 5, one slot later. PEAK shows the bucket in which each partition sees a lone bunch, and the interface manual gives the alignment procedure (section Electrode alignment).
+     - Bench run ``alignment``.
+   * - C2
+     - A turn marker near a slot boundary is taken in slot s in one turn and s + 1 in the next, because its synchronizer can resolve either way. Reloading the count at every marker shifts every bucket number of such a turn by one.
+     - fixed
+     - The marker loads TURN_OFFSET only when armed, by the core reset or TURN_SYNC. Later markers only check the count, and STATUS.TURN_SLIP is set when one lands more than one slot from its expected place.
+     - Bench run ``marker``.
+   * - C3
+     - A pending tap write cancels the update of slot 1 and is written in slot 1's port B cycles, after slot 2 has read the old word. Slot 2 then writes back the old word plus its step, so the acknowledged write is lost.
+     - already handled
+     - The access takes the cycle of its own word in the cancelled update, which never meets a port A read of that word, and the written word replaces the next slot's copy in flight, as that slot's own updates are forwarded (implementation plan, section Tap loop). The written value persists and later steps add to it.
+     - Bench run ``tapwrite``.
+   * - C4
+     - An ADC restart resets only the write pointer, so the read side sees old pairs as new ones, and after an overflow the full FIFO is read again at once with a latency of eight.
+     - already handled
+     - The read side and its pointer synchronizer are reset with the ADC domain, an overflow moves the read pointer to the write pointer, and an underflow stops reading, so each restart waits for new pairs by the start rule. Samples that follow a gap give no output until the filter history is full again (case C5).
+     - Bench run ``recovery``.
+   * - C5
+     - With electrode 1 restarted and the others running, a centred beam gives X = +0.33 and Y = −0.33, published as valid and averaged, and the partitions may adapt on a history that spans the gap.
+     - fixed in part
+     - Frames were already sent with VALID = 0 unless all four partitions give an output. A slot without a sample now empties the filter history, and a partition gives no output and adapts no filter until TAPS samples have entered it again. The averager adds zeros for such a slot, as for an empty one, and sets STATUS.AVG_PARTIAL. Baseline updates use only the slot's own sample and were left as they are.
+     - Bench run ``partial``.

@@ -105,12 +105,17 @@ class Partition:
         self.u_larger = 0
         self.hist_u = [0] * TAPS
         self.hist_d = [0] * TAPS
+        self.history = 0
+        self.peak = 0
+        self.peak_bucket = 0
         self.undo = {}
         self.pairs = []
         self.consumed = 0
         self.in_reset = False
+        self.dropping = False
         self.reset_from = None
         self.next_sample = None
+        self.read_log = []
 
     # tap banks
 
@@ -155,10 +160,9 @@ class Partition:
             self.consumed = counted
             return
         if not self.reading:
-            if level >= 4:
+            if level >= 4 + (self.ctrl >> 7 & 1):
                 self.reading = 1
-                self.next_sample = self.pairs[self.consumed][1]
-                self.consumed += 1
+                self.take(strobe_ps)
             return
         if level == 0:
             self.underflow = 1
@@ -168,8 +172,12 @@ class Partition:
             self.reading = 0
             self.consumed = counted
         else:
-            self.next_sample = self.pairs[self.consumed][1]
-            self.consumed += 1
+            self.take(strobe_ps)
+
+    def take(self, strobe_ps):
+        time, self.next_sample = self.pairs[self.consumed]
+        self.read_log.append((strobe_ps, time))
+        self.consumed += 1
 
     # processing of one slot's sample
 
@@ -177,6 +185,9 @@ class Partition:
         undo_last = self.undo
         self.undo = {}
         if sample is None:
+            self.history = 0
+            self.hist_u = [0] * TAPS
+            self.hist_d = [0] * TAPS
             return None
         x_u, x_d = sample
         word = self.base[bucket]
@@ -184,6 +195,10 @@ class Partition:
         base_d = sext(word >> 16, 16)
         c_u = x_u - (base_u >> 4)
         c_d = x_d - (base_d >> 4)
+        magnitude = max(abs(c_u), abs(c_d))
+        if magnitude > self.peak:
+            self.peak = magnitude
+            self.peak_bucket = bucket
         if fill == 0 and self.ctrl >> 2 & 1:
             shift = self.base_shift
             new_u = (base_u + ((16 * x_u - base_u) >> shift)) & 0xFFFF
@@ -191,14 +206,17 @@ class Partition:
             self.base[bucket] = new_u | new_d << 16
         self.hist_u = [c_u] + self.hist_u[:-1]
         self.hist_d = [c_d] + self.hist_d[:-1]
+        self.history = min(self.history + 1, TAPS)
+        if fill == FILL_A:
+            self.u_larger = int(abs(c_u) > abs(c_d))
+        if self.history < TAPS:
+            return None
         hist_u = np.array(self.hist_u, dtype=np.int64)
         hist_d = np.array(self.hist_d, dtype=np.int64)
         taps_a = np.array(self.tap_values(0, tap_set, undo_last), dtype=np.int64)
         taps_b = np.array(self.tap_values(1, tap_set, undo_last), dtype=np.int64)
         y_u = sat(((c_u << 15) - int(np.dot(taps_a, hist_d))) >> 13, 16)
         y_d = sat(((c_d << 15) - int(np.dot(taps_b, hist_u))) >> 13, 16)
-        if fill == FILL_A:
-            self.u_larger = int(abs(c_u) > abs(c_d))
         mu = self.mu
         if fill == FILL_A and self.ctrl >> 1 & 1 and run and not cancel[1]:
             step = sign(y_d)
@@ -210,6 +228,8 @@ class Partition:
             current = self.tap_values(0, tap_set, {})
             updated = [sat(t + step * (h >> mu), 16) for t, h in zip(current, self.hist_d)]
             self.store_taps(0, tap_set, updated, self.undo)
+        if self.dropping:
+            return None
         return y_u, y_d
 
     def tap_access(self, bank, address, write, data):
@@ -242,6 +262,9 @@ class Chip:
         self.gains = [0x4000] * 4
         self.overrange = 0
         self.turn_seen = 0
+        self.turn_slip = 0
+        self.turn_armed = 1
+        self.avg_partial = 0
         self.overrange_count = 0
         self.avg_state = "idle"
         self.avg_done = 0
@@ -282,15 +305,21 @@ class Chip:
             if data & 1:
                 self.avg_state = "armed"
                 self.avg_done = 0
+                self.avg_partial = 0
         elif offset == 0x005:
             if data >> 2 & 1:
                 self.overrange = 0
             if data >> 3 & 1:
                 self.turn_seen = 0
+            if data >> 4 & 1:
+                self.turn_slip = 0
         elif offset == 0x007:
             self.overrange_count = 0
         elif 0x008 <= offset <= 0x00B:
             self.gains[offset - 8] = data & 0xFFFF
+        elif offset == 0x00C:
+            if data & 1:
+                self.turn_armed = 1
         elif 0x100 <= offset <= 0x1FF:
             self.mem.gate[offset & 0xFF] = data & 0xFFFF
         elif 0x200 <= offset <= 0x3FF:
@@ -298,9 +327,16 @@ class Chip:
         elif 0x400 <= offset <= 0x4FF:
             self.mem.int_sum[offset & 0xFF] = data
 
+    def drop_outputs(self, k):
+        """The outputs of partition k from this slot on are sent while its ADC
+        domain is in reset and are dropped; their samples were read before
+        the reset, so they still adapt and update the baselines and PEAK."""
+        self.parts[k].dropping = True
+
     def release_adc(self, k):
         part = self.parts[k]
         part.in_reset = False
+        part.dropping = False
         # pairs written while the domain was held are lost, and so is the
         # first one after the release; the stimulus keeps these pairs zero
         start = self.slot_time(part.reset_from)
@@ -310,7 +346,7 @@ class Chip:
 
     def write_partition(self, part, offset, data):
         if offset == 0x000:
-            part.ctrl = data & 0x7F
+            part.ctrl = data & 0xFF
         elif offset == 0x001:
             part.mu = data & 0xF
         elif offset == 0x002:
@@ -320,6 +356,9 @@ class Chip:
                 part.underflow = 0
             if data >> 5 & 1:
                 part.overflow = 0
+        elif offset == 0x004:
+            part.peak = 0
+            part.peak_bucket = 0
         elif 0x100 <= offset <= 0x1FF:
             part.base[offset & 0xFF] = data
         elif 0x400 <= offset <= 0x7FF:
@@ -345,7 +384,8 @@ class Chip:
             return self.turns_log2
         if offset == 0x005:
             busy = int(self.avg_state != "idle")
-            return self.avg_done | busy << 1 | self.overrange << 2 | self.turn_seen << 3
+            return self.avg_done | busy << 1 | self.overrange << 2 | self.turn_seen << 3 \
+                | self.turn_slip << 4 | self.turn_armed << 5 | self.avg_partial << 6
         if offset == 0x006:
             return self.bucket
         if offset == 0x007:
@@ -369,6 +409,8 @@ class Chip:
             return part.base_shift
         if offset == 0x003:
             return part.status()
+        if offset == 0x004:
+            return part.peak_bucket | part.peak << 8
         if 0x100 <= offset <= 0x1FF:
             return part.base[offset & 0xFF]
         if 0x400 <= offset <= 0x7FF:
@@ -438,6 +480,8 @@ class Chip:
             if self.avg_turn >= 1 << min(self.turns_log2, 12):
                 self.avg_state = "idle"
                 self.avg_done = 1
+        if self.avg_state == "running" and average and fill != 0 and any(o is None for o in outputs):
+            self.avg_partial = 1
         if self.avg_state == "running" and average:
             x = sext(word >> 11, 11)
             y = sext(word, 11)
@@ -451,13 +495,20 @@ class Chip:
                 self.mem.int_sum[bucket] = (self.mem.int_sum[bucket] + sigma) & 0xFFFFFFFF
 
         # slot timer
-        if self.turn_pending:
-            self.bucket = self.turn_offset
-            self.turn_seen = 1
-            self.turn_pending = False
-        elif bucket == self.last_bucket:
+        if bucket == self.last_bucket:
             self.bucket = 0
         else:
             self.bucket = (bucket + 1) & 0xFF
+        if self.turn_pending:
+            self.turn_seen = 1
+            self.turn_pending = False
+            if self.turn_armed:
+                self.bucket = self.turn_offset
+                self.turn_armed = 0
+            else:
+                buckets = self.last_bucket + 1
+                distance = (self.bucket - self.turn_offset) % buckets
+                if 1 < distance < buckets - 1:
+                    self.turn_slip = 1
         self.slot += 1
         return word, sigma, read_values

@@ -45,10 +45,19 @@ def test_pairing_and_pair_shift():
     assert bm.pair_words(words, 1, 1) == [(10, 20), (11, 21), (12, 22)]
 
 
-def partition():
+def partition(primed=True):
     memories = bm.Memories()
     part = bm.Partition(0, memories)
+    if primed:
+        prime(part)
     return part
+
+
+def prime(part, samples=bm.TAPS - 1):
+    """Fills the filter history with zero samples of empty slots, so that
+    the next sample gives an output."""
+    for _ in range(samples):
+        assert part.process((0, 0), 255, 0, 0, 1, (False, False)) is None
 
 
 def test_baseline_subtraction_and_update():
@@ -170,3 +179,191 @@ def test_averager_first_turn_writes():
         chip.step()
     assert memories.pos_sum[0] == 0 and memories.int_sum[0] == 0
     assert chip.avg_done == 1 and chip.avg_state == "idle"
+
+
+def test_first_output_needs_a_full_history():
+    part = partition(primed=False)
+    outputs = [part.process((5, 5), 0, 0, 0, 1, (False, False)) for _ in range(bm.TAPS)]
+    assert outputs[:-1] == [None] * (bm.TAPS - 1)
+    assert outputs[-1] == (20, 20)
+
+
+def test_slot_without_sample_empties_the_history():
+    part = partition()
+    assert part.process((5, 5), 0, 0, 0, 1, (False, False)) is not None
+    assert part.process(None, 0, 0, 0, 1, (False, False)) is None
+    outputs = [part.process((5, 5), 0, 0, 0, 1, (False, False)) for _ in range(bm.TAPS)]
+    assert outputs[:-1] == [None] * (bm.TAPS - 1)
+    assert outputs[-1] is not None
+
+
+def test_no_adaptation_without_output():
+    part = partition(primed=False)
+    part.ctrl = 0x2
+    for _ in range(bm.TAPS - 1):
+        assert adapt_d(part, (7, 100)) is None
+    assert part.taps[2][0] == 0 and part.taps[3][0] == 0
+    # the first output adapts every tap from the full history
+    adapt_d(part, (7, 100))
+    assert part.taps[2][0] == 7 | 7 << 16
+    assert part.taps[3][5] == 7 | 7 << 16
+
+
+def test_samples_without_output_still_update_baseline_peak_and_u_larger():
+    part = partition(primed=False)
+    part.ctrl = 0x4
+    assert part.process((32, -48), 9, 0, 0, 1, (False, False)) is None
+    assert part.base[9] == (0xFFD0 << 16) | 32     # 0 + (16x >>> 4)
+    assert part.peak == 48 and part.peak_bucket == 9
+    assert part.process((40, 30), 4, bm.FILL_A, 0, 1, (False, False)) is None
+    assert part.u_larger == 1
+
+
+def test_peak_keeps_the_first_bucket_that_reaches_it():
+    memories = bm.Memories()
+    chip = bm.Chip(memories)
+    part = chip.parts[1]
+    part.base[6] = 0x0010 << 16                     # d baseline of 1 LSB
+    for bucket, sample in ((3, (-19, 4)), (6, (7, 21)), (8, (20, -20)), (2, (-19, 0))):
+        part.process(sample, bucket, 0, 0, 1, (False, False))
+    assert chip.read(0x2004) == 6 | 20 << 8
+    chip.write(0x2004, 0x12345678)
+    assert chip.read(0x2004) == 0
+    part.process(None, 1, 0, 0, 1, (False, False))
+    part.process((-4095, 0), 1, 0, 0, 1, (False, False))
+    assert chip.read(0x2004) == 1 | 4095 << 8
+
+
+def test_read_delay_starts_at_five_pairs():
+    period = 6666
+    slot = 6 * period
+    reads = {}
+    for delay in (0, 1):
+        part = partition(primed=False)
+        part.ctrl = delay << 7
+        part.pairs = [(slot * i + 20000, (i, -i)) for i in range(12)]
+        reads[delay] = []
+        for n in range(10):
+            part.strobe((6 * n + 3) * period, period, True)
+            reads[delay].append(part.next_sample)
+    assert reads[0][:4] == [None] * 4 and reads[0][4] == (0, 0)
+    assert reads[1][:5] == [None] * 5 and reads[1][5] == (0, 0)
+    assert reads[1][6:] == reads[0][5:9]
+
+
+def test_read_delay_register_bit():
+    chip = bm.Chip(bm.Memories())
+    chip.write(0x3000, 0xFFFFFFFF)
+    assert chip.read(0x3000) == 0xFF
+
+
+def bucket_chip(last_bucket=15, offset=5):
+    chip = bm.Chip(bm.Memories())
+    chip.last_bucket = last_bucket
+    chip.turn_offset = offset
+    return chip
+
+
+def run_slots(chip, count, marker_slots=()):
+    buckets = []
+    for _ in range(count):
+        chip.turn_pending = chip.slot in marker_slots
+        buckets.append(chip.bucket)
+        chip.step()
+    return buckets
+
+
+def test_armed_marker_loads_offset_once():
+    chip = bucket_chip()
+    assert chip.read(0x005) >> 5 & 1 == 1
+    buckets = run_slots(chip, 40, marker_slots=(2, 18, 35))
+    assert buckets[:4] == [0, 1, 2, 5]
+    # later markers in step with the count only check it
+    assert buckets[4:] == [(6 + i) % 16 for i in range(36)]
+    assert chip.read(0x005) & 0x38 == 0x08
+
+
+def test_marker_one_slot_late_or_early_is_no_slip():
+    chip = bucket_chip()
+    run_slots(chip, 4, marker_slots=(2,))
+    # slot 2 + 16k is the marker's slot; take it one slot either way
+    buckets = run_slots(chip, 60, marker_slots=(19, 33, 51))
+    assert buckets == [(6 + i) % 16 for i in range(60)]
+    assert chip.turn_slip == 0
+
+
+def test_marker_two_slots_off_sets_turn_slip():
+    chip = bucket_chip()
+    run_slots(chip, 4, marker_slots=(2,))
+    run_slots(chip, 20, marker_slots=(20,))
+    assert chip.read(0x005) >> 4 & 1 == 1
+    chip.write(0x005, 0x10)
+    assert chip.read(0x005) >> 4 & 1 == 0
+    run_slots(chip, 20, marker_slots=(32,))
+    assert chip.turn_slip == 1
+
+
+def test_turn_slip_compares_modulo_h():
+    chip = bucket_chip(last_bucket=15, offset=0)
+    run_slots(chip, 4, marker_slots=(0,))
+    # next buckets 15 and 1 are within one of 0, modulo 16
+    run_slots(chip, 40, marker_slots=(15, 33))
+    assert chip.turn_slip == 0
+
+
+def test_turn_sync_rearms_the_marker():
+    chip = bucket_chip()
+    run_slots(chip, 4, marker_slots=(2,))
+    chip.write(0x00C, 0)
+    assert chip.turn_armed == 0
+    chip.write(0x00C, 1)
+    assert chip.read(0x005) >> 5 & 1 == 1
+    assert chip.read(0x00C) == 0
+    chip.turn_offset = 12
+    buckets = run_slots(chip, 6, marker_slots=(6,))
+    assert buckets == [6, 7, 8, 12, 13, 14]
+    assert chip.read(0x005) & 0x30 == 0
+
+
+def averaging_chip():
+    memories = bm.Memories()
+    memories.gate[0] = 0x100
+    memories.gate[1] = 0x101
+    chip = bm.Chip(memories)
+    chip.last_bucket = 1
+    chip.run = 1
+    return chip
+
+
+def test_avg_partial_for_a_filled_slot_without_all_outputs():
+    chip = averaging_chip()
+    chip.write(0x004, 1)
+    run_slots(chip, 6)
+    # bucket 1 is filled and no partition gives an output
+    assert chip.read(0x005) >> 6 & 1 == 1
+    chip.write(0x005, 0x40)
+    assert chip.avg_partial == 1
+    chip.write(0x004, 1)
+    assert chip.read(0x005) >> 6 & 1 == 0
+
+
+def test_avg_partial_only_in_the_run_and_filled_slots():
+    chip = averaging_chip()
+    run_slots(chip, 6)
+    assert chip.avg_partial == 0
+    chip.mem.gate[1] = 0x001
+    chip.write(0x004, 1)
+    run_slots(chip, 6)
+    assert chip.avg_state == "idle" and chip.avg_partial == 0
+
+
+def test_outputs_in_flight_at_a_restart_are_dropped_but_adapt():
+    chip = bm.Chip(bm.Memories())
+    part = chip.parts[0]
+    prime(part)
+    part.ctrl = 0x2
+    chip.drop_outputs(0)
+    assert part.process((7, 100), 1, bm.FILL_A, 0, 1, (False, False)) is None
+    assert part.taps[2][0] == 7
+    part.dropping = False
+    assert part.process((7, 100), 1, bm.FILL_A, 0, 1, (False, False)) is not None

@@ -1,8 +1,7 @@
 `timescale 1ns/1ps
 
 module adc_source #(
-  parameter int INDEX = 0,
-  parameter int PHASE = 0
+  parameter int INDEX = 0
 ) (
   output logic       dco,
   output logic [5:0] data
@@ -11,6 +10,7 @@ module adc_source #(
   localparam int ENTRIES = 65536;
 
   logic [39:0] pairs [0:ENTRIES-1];
+  logic [31:0] starts [0:3];
   string test;
   real period_ns = 6.666;
   real half_ns;
@@ -39,6 +39,7 @@ module adc_source #(
       pairs[i] = 40'd0;
     end
     $readmemh($sformatf("tests/cases/%s_adc%0d.hex", test, INDEX), pairs);
+    $readmemh($sformatf("tests/cases/%s_dco.hex", test), starts);
     entry = 0;
     remaining = 0;
     mode = 2'd0;
@@ -46,14 +47,15 @@ module adc_source #(
     word_u = 12'd0;
     word_d = 12'd0;
 
-    // first rising edge PHASE half CORE_CLK periods after 5 ns (PHASE of 3 or
-    // more); data changes 2.5 ns after each DCO edge and is sampled at the next.
+    // first rising edge at the run's start time for this ADC (in ps, 7.5 ns
+    // or later); data changes 2.5 ns after each DCO edge and is sampled at
+    // the next.
     // An entry's count carries the pair's mode in bits 15:14: 1 holds the DCO
     // low for the pair's two periods, 2 runs both periods at one CORE_CLK
     // period each, so that three such pairs take exactly two slots. Mode 3
     // packs a pair into a quarter of a CORE_CLK period, to fill the FIFO
     // between two strobes; its data changes half a DCO phase after the edge.
-    #(5.0 + PHASE * period_ns / 2.0 - half_ns + 2.5);
+    #(starts[INDEX] / 1000.0 - half_ns + 2.5);
     for (longint j = 0; ; j++) begin
       if (j % 2 == 0) begin
         if (remaining == 0 && entry < ENTRIES && pairs[entry][39:24] != 16'd0) begin

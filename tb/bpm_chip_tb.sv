@@ -36,10 +36,10 @@ module bpm_chip_tb;
   logic       spi_miso;
   logic [4:0] scan_out;
 
-  adc_source #(.INDEX(0), .PHASE(6)) u_adc0 (.dco(adc0_dco), .data(adc0_d));
-  adc_source #(.INDEX(1), .PHASE(9)) u_adc1 (.dco(adc1_dco), .data(adc1_d));
-  adc_source #(.INDEX(2), .PHASE(13)) u_adc2 (.dco(adc2_dco), .data(adc2_d));
-  adc_source #(.INDEX(3), .PHASE(16)) u_adc3 (.dco(adc3_dco), .data(adc3_d));
+  adc_source #(.INDEX(0)) u_adc0 (.dco(adc0_dco), .data(adc0_d));
+  adc_source #(.INDEX(1)) u_adc1 (.dco(adc1_dco), .data(adc1_d));
+  adc_source #(.INDEX(2)) u_adc2 (.dco(adc2_dco), .data(adc2_d));
+  adc_source #(.INDEX(3)) u_adc3 (.dco(adc3_dco), .data(adc3_d));
 
   bpm_chip dut (
     .core_clk  (core_clk),

@@ -43,6 +43,7 @@ AVG_ARM = 0x004
 TOP_STATUS = 0x005
 OVERRANGE_COUNT = 0x007
 GAIN = 0x008
+TURN_SYNC = 0x00C
 GATE = 0x100
 POS_SUM = 0x200
 INT_SUM = 0x400
@@ -85,8 +86,10 @@ class Epoch:
         self.phase = [0, 0, 0, 0]
         self.data = {}
         self.check_from = 10 ** 9
+        self.bunch_reference = None
         self.frames_base = 0
         self.turns = []
+        self.armed = True
 
     def slot_of(self, time):
         return (time - self.e2) // SLOT
@@ -116,6 +119,8 @@ class Run:
         self.cursor = 1000 + 2 * SLOT
         self.reads = 0
         self.dco_windows = {k: [] for k in range(4)}
+        self.dco_start = list(DCO_START)
+        self.checks = []
 
     # bench commands
 
@@ -147,7 +152,9 @@ class Run:
         self.command(fall, OP_RESET, low_ps // 1000, epoch.frames_base, -1)
         self.cursor = rise + 100000
 
-    def write(self, address, data, quick=None):
+    def write(self, address, data, quick=None, candidates_from=None):
+        """candidates_from: the write acts in one of the slots from there on,
+        one for each candidate, and the bench keeps the one that matches."""
         start = self.cursor
         issue = start + WRITE_ISSUE
         epoch = self.epoch
@@ -159,9 +166,13 @@ class Run:
                                     bank=offset >> 8 & 3, word=offset & 0xFF, write=True,
                                     data=data, lo=base, hi=base + 3, cand=False))
         else:
+            if address == TURN_SYNC and data & 1:
+                epoch.armed = True
             low, high = write_window(address)
             self.events.append(dict(kind="write", epoch=len(self.epochs) - 1, address=address,
                                     data=data, lo=max(base + low, 0), hi=base + high))
+            if candidates_from is not None:
+                self.events[-1].update(cand=True, lo=base + candidates_from)
         if quick is None:
             self.command(start, OP_WRITE, address, data)
             self.cursor = start + WRITE_LEN
@@ -198,11 +209,18 @@ class Run:
         self.command(self.cursor, OP_ABORT, address, 0xFFFFFFFF, bits)
         self.cursor += 20000 + bits * SCK + 40000
 
-    def turn(self, slot, offset):
+    def turn(self, slot, offset, phase=3 * P // 2):
+        """A marker edge at phase after the start of slot. An edge between
+        three and 4.5 periods into the slot can be taken in the slot or the
+        next, so it must find the marker not armed and the count in step
+        with TURN_OFFSET, where both give the same slots and status."""
         epoch = self.epoch
-        time = epoch.slot_start(slot) + 3 * P // 2
-        self.command(time, OP_TURN)
-        epoch.turns.append((slot, offset))
+        self.command(epoch.slot_start(slot) + phase, OP_TURN)
+        assert phase <= 3 * P or phase >= 9 * P // 2 or not epoch.armed
+        taken = slot if phase <= 3 * P else slot + 1
+        epoch.turns.append((taken, offset, epoch.armed))
+        epoch.armed = False
+        return taken
 
     def discover(self, k, ctrl):
         """The bench reads U_LARGER and sets PAIR_SHIFT so that u is the word
@@ -234,6 +252,13 @@ class Run:
 
 
 # start-up after rst_n
+
+def hold_dc(epoch, first, stop):
+    # DC inputs with a strong d keep the error's sign, so every slot's step is alike
+    for slot in range(first, stop):
+        for j in range(4):
+            epoch.data[(j, slot)] = (500 + 40 * j, 900 + 30 * j)
+
 
 def boot(run, first, phases, gates, taps=None, sets=(0,), settle=40, setup=(), base_words=None):
     """Configures the chip after rst_n, finds PAIR_SHIFT from U_LARGER in a
@@ -307,7 +332,7 @@ def pair_schedule(run, k, duration):
             modes[index] = mode
     times = []
     pair_modes = []
-    edge = DCO_START[k] - DCO // 2
+    edge = run.dco_start[k] - DCO // 2
     while True:
         mode = modes.get(len(times), PAIR_NORMAL)
         half = {PAIR_FAST: P, PAIR_BURST: P / 16}.get(mode, DCO // 2)
@@ -343,7 +368,13 @@ def build_pairs(run, duration):
             for epoch in run.epochs:
                 end = epoch.fall if epoch.fall is not None else duration
                 if epoch.rise <= time < end and mode == PAIR_NORMAL:
-                    slot = sample_slot(epoch, k, time)
+                    if epoch.bunch_reference is None:
+                        slot = sample_slot(epoch, k, time)
+                    else:
+                        # a bunch reaches every ADC at once: the data follows the
+                        # reference ADC's pair of the same bunch
+                        ref = epoch.bunch_reference
+                        slot = sample_slot(epoch, ref, time + run.dco_start[ref] - run.dco_start[k])
                     if slot < epoch.data_from:
                         value = epoch.boot_data(k, slot)
                     else:
@@ -374,18 +405,25 @@ def simulate(run, streams, position, candidate, cancel=True):
                 for slot in range(event["lo"], event["hi"] + 1):
                     by_slot.setdefault(slot, []).append(("snap", event))
                 continue
-            if event["kind"] == "tap" and event["cand"]:
+            if event.get("cand"):
                 slot = event["lo"] + candidate
             else:
                 slot = event["lo"] if position == 0 else event["hi"]
             by_slot.setdefault(slot, []).append(("do", event))
-        turns = set(slot for slot, _offset in epoch.turns)
+            if event["kind"] == "write" and event["address"] == TOP_CTRL:
+                # a restart reaches the outputs of the two slots before it in flight
+                by_slot.setdefault(slot - 2, []).append(("drop", event))
+        turns = set(turn[0] for turn in epoch.turns)
         frames = []
         for slot in range(slots):
             accesses = []
             tap_events = []
             for action, event in by_slot.get(slot, []):
-                if action == "do" and event["kind"] == "write":
+                if action == "drop":
+                    for k in range(4):
+                        if event["data"] >> (4 + k) & 1:
+                            chip.drop_outputs(k)
+                elif action == "do" and event["kind"] == "write":
                     chip.write(event["address"], event["data"])
                 elif action == "do" and event["kind"] == "tap":
                     accesses.append((event["part"], event["bank"], event["word"],
@@ -402,12 +440,14 @@ def simulate(run, streams, position, candidate, cancel=True):
                     reads.setdefault(event["read"], []).append(chip.read(event["address"]) & event["mask"])
         if not hasattr(epoch, "model_frames"):
             epoch.model_frames = {}
+            epoch.read_logs = {}
         epoch.model_frames[(position, candidate)] = ([0] * 8 + frames)[:epoch.frames()]
+        epoch.read_logs[(position, candidate)] = [part.read_log for part in chip.parts]
     return reads
 
 
 def expected(run, streams):
-    uses_candidates = any(e["kind"] == "tap" and e["cand"] for e in run.events)
+    uses_candidates = any(e.get("cand") for e in run.events)
     columns = CANDIDATES if uses_candidates else 1
     reads = {}
     for candidate in range(columns):
@@ -447,7 +487,7 @@ def expected(run, streams):
                 mask &= ~(value ^ seen[0])
             entry.append((mask & 0xFFFFFFFF, seen[0] & mask))
         read_lines.append(tuple(entry))
-    if uses_candidates:
+    if any(e["kind"] == "tap" and e["cand"] for e in run.events):
         # a partition that loses the cancellation must fail some checked read
         lost = simulate(run, streams, 0, 0, cancel=False)
         caught = [read for read, values in lost.items()
@@ -470,6 +510,10 @@ def write_files(run, streams, frame_lines, read_lines):
             if op == OP_RESET:
                 aux = next(epochs).frames()
             handle.write(f"{op:02x}{time:010x}{address:04x}{data:08x}{aux:08x}\n")
+    with open(os.path.join(HERE, f"{run.name}_dco.hex"), "w") as handle:
+        header(handle)
+        for start in run.dco_start:
+            handle.write(f"{start:08x}\n")
     for k in range(4):
         with open(os.path.join(HERE, f"{run.name}_adc{k}.hex"), "w") as handle:
             header(handle)
@@ -519,8 +563,8 @@ def bucket_of(epoch, slot):
     bucket = None
     turns = sorted(epoch.turns)
     current = None
-    for turn_slot, offset in turns:
-        if turn_slot < slot:
+    for turn_slot, offset, load in turns:
+        if turn_slot < slot and load:
             current = (turn_slot + 1, offset)
     if current is None:
         return None
@@ -628,15 +672,16 @@ def run_workload():
     run.read(POS_SUM + 2 * 7)
     run.read(INT_SUM + 7)
 
-    # four turns, with a turn marker that restarts the count at bucket 5
+    # four turns, with a marker armed again that restarts the count at bucket 5
     run.write(SLOT_CFG, 5 << 8 | (H - 1))
+    run.write(TURN_SYNC, 1)
     run.write(AVG_CFG, 2)
     arm = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 8)
     run.at_slot(arm)
     run.write(AVG_ARM, 1)
     run.turn(arm + 2 * H + 3, 5)
     run.wait_slots(7 * H)
-    run.read(TOP_STATUS, mask=0xB)
+    run.read(TOP_STATUS, mask=0x7B)
     for bucket in (0, 3, 4, 5, 6, 14):
         run.read(POS_SUM + 2 * bucket)
         run.read(POS_SUM + 2 * bucket + 1)
@@ -704,11 +749,8 @@ def run_access():
     epoch = run.epoch
     slot = check_from
     for k, bank, word, write in ((1, 2, 0, False), (2, 3, 1, True), (0, 3, 5, False), (3, 2, 4, True)):
-        # DC inputs with a strong d keep the error's sign, so every slot's step is alike
         stop = slot + 400
-        for s_ in range(slot, stop):
-            for j in range(4):
-                epoch.data[(j, s_)] = (500 + 40 * j, 900 + 30 * j)
+        hold_dc(epoch, slot, stop)
         run.cursor = max(run.cursor, epoch.slot_start(slot + 200) - WRITE_ISSUE)
         run.candidates()
         address = part_address(k, 0x400 + bank * 256 + word)
@@ -733,7 +775,8 @@ def run_access():
 
 def run_registers():
     """Every register and memory over SPI, the spi_csn reset and the write
-    whose spi_csn rises right after the last SCK edge."""
+    whose spi_csn rises right after the last SCK edge, then the sticky
+    status bits after rst_n."""
     run = Run("registers", 41)
     gates = [gate_word(0)] * H
     run.reset()
@@ -783,6 +826,15 @@ def run_registers():
             address = part_address(k, 0x400 + bank * 256 + rng.randint(0, 255))
             run.write(address, rng.getrandbits(32))
             run.read(address)
+    # PEAK clears at any write, TURN_SYNC arms the marker with bit 0 alone
+    for k in range(4):
+        run.write(part_address(k, 4), 0xFFFFFFFF)
+        run.read(part_address(k, 4))
+    run.write(TURN_SYNC, 0xFFFFFFFE)
+    run.read(TOP_STATUS, mask=0x20)
+    run.write(TURN_SYNC, 1)
+    run.read(TOP_STATUS, mask=0x20)
+    run.read(TURN_SYNC)
     # spi_csn rising right after the last SCK edge, high for exactly 40 ns
     for lag, address in ((1000, GAIN + 1), (21000, part_address(2, 1)), (2000, GATE + 0x40)):
         value = rng.getrandbits(9)
@@ -797,6 +849,7 @@ def run_registers():
     run.write(part_address(0, 2), 4)
     run.read(part_address(0, 2))
     run.wait_slots(10)
+    status_epoch(run)
     run.end()
     return run
 
@@ -841,9 +894,8 @@ def run_restart():
     return run
 
 
-def run_divider():
+def divider_epoch(run):
     """Overrange: sigma at or below zero, and a difference as large as sigma."""
-    run = Run("divider", 67)
     gates = [gate_word(1, 0)] * 8 + [gate_word(2, 0)] * 4 + [gate_word(0)] * 2 + \
         [gate_word(3, 0, 1), gate_word(3, 0, 0)]
     setup = [(GAIN + k, 0x2000) for k in range(4)]
@@ -875,8 +927,6 @@ def run_divider():
     run.read(TOP_STATUS, mask=0x4)
     run.write(OVERRANGE_COUNT, 0)
     run.read(OVERRANGE_COUNT)
-    run.end()
-    return run
 
 
 def run_resets():
@@ -926,10 +976,9 @@ def run_resets():
     return run
 
 
-def run_status():
+def status_epoch(run):
     """FIFO underflow and overflow, write 1 to clear of every sticky bit, and
     averages of 2^7 and 2^12 turns with one bucket a turn."""
-    run = Run("status", 89)
     gates = [gate_word(0)] * H
     run.reset()
     boot(run, True, PHASES, gates, settle=20)
@@ -971,6 +1020,7 @@ def run_status():
 
     # one bucket a turn; each frame is an overrange of X = Y = +1023
     run.write(SLOT_CFG, 0)
+    run.write(TURN_SYNC, 1)
     run.turn(epoch.slot_of(run.cursor) + 2, 0)
     run.write(GATE + 0, gate_word(1, 0, 0, 1))
     for turns_log2, busy_after, done_after in ((7, 0, 200), (13, 2000, 4300)):
@@ -988,8 +1038,6 @@ def run_status():
     run.read(AVG_CFG)
     run.write(GATE + 0, gate_word(0))
     run.wait_slots(10)
-    run.end()
-    return run
 
 
 def burst_margin(run, k):
@@ -1062,13 +1110,14 @@ def limits_case(phases):
         for bank in range(4):
             run.read(part_address(k, 0x400 + bank * 256))
     run.wait_slots(20)
-    run.end()
+    run.epoch.end = run.cursor
     return run
 
 
 def run_limits():
     """Taps that saturate positive in both filters, U_LARGER with |d| of
-    1024 and more, and a FIFO that fills up between two strobes."""
+    1024 and more and a FIFO that fills up between two strobes, then after
+    rst_n the divider's overrange cases."""
     chosen = [None] * 4
     for phase in range(6):
         run = limits_case([phase] * 4)
@@ -1077,21 +1126,376 @@ def run_limits():
             if chosen[k] is None and margin >= 2000 and one_window:
                 chosen[k] = phase
     assert None not in chosen, "no strobe phase keeps the burst between two strobes"
-    return limits_case(chosen)
+    run = limits_case(chosen)
+    divider_epoch(run)
+    run.end()
+    return run
 
-RUNS = [run_workload, run_taps, run_access, run_registers, run_restart, run_divider, run_resets,
-        run_status, run_limits]
+
+def standard_latency(k, first, last):
+    """Every normal pair that partition k reads between slots first and last
+    of the last epoch is read at the strobe that the start rule gives from
+    its write time."""
+    def check(run, streams):
+        epoch = run.epoch
+        normal = {time for time, mode, _value in streams[k] if mode == PAIR_NORMAL}
+        seen = 0
+        for strobe, time in epoch.read_logs[(0, 0)][k]:
+            slot = strobe // SLOT
+            if first <= slot < last and time + epoch.e2 in normal:
+                assert slot == sample_slot(epoch, k, time + epoch.e2), (run.name, k, slot)
+                seen += 1
+        assert seen > (last - first) // 2, (run.name, seen)
+    return check
+
+
+def run_marker():
+    """A marker edge near a slot boundary, one CORE_CLK period later than
+    the turn before or earlier, markers two slots off, and TURN_SYNC arming
+    the marker for a new TURN_OFFSET."""
+    run = Run("marker", 101)
+    gates = [gate_word(0)] * H
+    for bucket, fill in ((2, 1), (3, 2), (6, 3), (9, 1), (10, 1), (13, 2)):
+        gates[bucket] = gate_word(fill, 0, bucket & 1)
+    taps = random_taps(run.rng, (0,))
+    run.reset()
+    check_from = boot(run, True, PHASES, gates, taps, (0,))
+    epoch = run.epoch
+    # the edge arrives 2.5 to 5.5 periods into the slot of bucket 15, so the
+    # synchronizer takes it in that slot or the next
+    phases = [int(x * P) for x in (2.5, 3.5, 4.5, 5.5, 4.5, 3.5)]
+    marker = first_slot_of_bucket(epoch, check_from + 2, H - 1)
+    for turn in range(12):
+        run.turn(marker + turn * H, 0, phases[turn % len(phases)])
+    for turn in (3, 7):
+        run.at_slot(first_slot_of_bucket(epoch, marker + turn * H, 4), issue=READ_ISSUE, offset=P // 2)
+        run.read(0x006, window=(-1, 2))
+    run.cursor = max(run.cursor, epoch.slot_start(marker + 12 * H))
+    run.read(TOP_STATUS, mask=0x38)
+
+    # two slots late, then two slots early
+    marker += 12 * H + 2
+    run.cursor = max(run.cursor, epoch.slot_start(marker - 4))
+    run.turn(marker, 0)
+    run.wait_slots(6)
+    run.read(TOP_STATUS, mask=0x38)
+    run.write(TOP_STATUS, 0x10)
+    run.read(TOP_STATUS, mask=0x38)
+    marker = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 4, H - 3)
+    run.cursor = max(run.cursor, epoch.slot_start(marker - 4))
+    run.turn(marker, 0)
+    run.wait_slots(6)
+    run.read(TOP_STATUS, mask=0x38)
+    run.write(TOP_STATUS, 0x18)
+    run.read(TOP_STATUS, mask=0x38)
+
+    # armed again, the next marker loads bucket 7 in the slot after it
+    run.write(SLOT_CFG, 7 << 8 | (H - 1))
+    run.write(TURN_SYNC, 1)
+    run.read(TOP_STATUS, mask=0x38)
+    marker = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 4, 10)
+    for turn in range(8):
+        run.turn(marker + turn * H, 7, phases[(turn + 2) % len(phases)])
+    run.cursor = max(run.cursor, epoch.slot_start(marker + 3))
+    run.read(TOP_STATUS, mask=0x38)
+    run.at_slot(first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 20, 12), issue=READ_ISSUE, offset=P // 2)
+    run.read(0x006, window=(-1, 2))
+    run.cursor = max(run.cursor, epoch.slot_start(marker + 8 * H))
+    run.read(TOP_STATUS, mask=0x38)
+    stop = epoch.slot_of(run.cursor) + 20
+    traffic(run, gates, check_from, stop)
+    run.cursor = max(run.cursor, epoch.slot_start(stop))
+    run.end()
+    return run
+
+
+def run_tapwrite():
+    """Writes of tap words 2 and 5 of bank 2 while FIR D adapts in every
+    slot: each written value takes every later step."""
+    run = Run("tapwrite", 103)
+    gates = [gate_word(1, 0)] * H
+    taps = random_taps(run.rng, (0,), scale=1500)
+    setup = []
+    for k in range(4):
+        setup += [(part_address(k, 1), 8), (part_address(k, 0), 0x2 | PHASES[k] << 4)]
+    run.reset()
+    check_from = boot(run, True, PHASES, gates, taps, (0,), setup=setup)
+    epoch = run.epoch
+    k = 1
+    stop = check_from + 500
+    hold_dc(epoch, check_from, stop)
+    run.cursor = max(run.cursor, epoch.slot_start(check_from + 150) - WRITE_ISSUE)
+    run.candidates()
+    written = {2: 0x7A10C3F0, 5: 0x00408001}
+    for word, value in written.items():
+        run.write(part_address(k, 0x400 + 2 * 256 + word), value)
+        run.events[-1]["cand"] = True
+        run.events[-1]["lo"] -= 2
+        run.cursor = max(run.cursor, epoch.slot_start(epoch.slot_of(run.cursor) + 60) - WRITE_ISSUE)
+    run.cursor = max(run.cursor, epoch.slot_start(stop + 40))
+    read_taps(run, k, 0, banks=(2, 3))
+    for j in (0, 2):
+        read_taps(run, j, 0, banks=(2,), words=(2, 5))
+    run.wait_slots(20)
+    run.end()
+
+    def persists(run, streams):
+        # both halves of a written word move on from the value written by the same steps,
+        # but for the slots whose history is partly quiet
+        values = simulate(run, streams, 0, 0)
+        for word, value in written.items():
+            read = [e["read"] for e in run.events if e.get("read") is not None and e["kind"] == "tap"
+                    and e["part"] == k and e["bank"] == 2 and e["word"] == word][0]
+            final = values[read][0]
+            low = bm.sext(final, 16) - bm.sext(value, 16)
+            high = bm.sext(final >> 16, 16) - bm.sext(value >> 16, 16)
+            assert abs(low - high) <= 16 and low > 100, (word, low, high)
+    run.checks.append(persists)
+    return run
+
+
+
+def run_recovery():
+    """Partition 1 recovers from an ADC restart with pairs queued, an
+    underflow and an overflow: no old pair is read, the start rule gives the
+    latency from before, and the first TAPS - 1 samples give no output."""
+    run = Run("recovery", 107)
+    gates = [gate_word(1, 0), gate_word(2, 0), gate_word(3, 0, 1), gate_word(1, 0),
+             gate_word(0), gate_word(3, 0, 0), gate_word(2, 0), gate_word(1, 0)] * 2
+    taps = random_taps(run.rng, (0,))
+    run.reset()
+    check_from = boot(run, True, PHASES, gates, taps, (0,))
+    epoch = run.epoch
+    k = 1
+    status = part_address(k, 3)
+
+    # restart while reading, four pairs queued
+    run.cursor = max(run.cursor, epoch.slot_start(check_from + 30))
+    run.read(status)
+    restart = run.write(TOP_CTRL, 1 | 1 << (4 + k))
+    run.read(status)
+    # no sample while in reset, so PEAK stays cleared
+    run.write(part_address(k, 4), 0)
+    run.read(part_address(k, 4))
+    release = run.write(TOP_CTRL, 1)
+    run.read(status, mask=0x7F)
+    # the pairs around the release may be taken or lost, so they are zero
+    quiet = (release - 6, release + 10)
+    run.wait_slots(40)
+    run.read(status)
+    after_restart = epoch.slot_of(run.cursor)
+
+    # underflow: the DCO stops for six pairs
+    run.dco(k, 6, PAIR_STOPPED)
+    run.wait_slots(50)
+    run.read(status)
+    run.write(status, 0x10)
+    after_underflow = epoch.slot_of(run.cursor)
+
+    # overflow: ten pairs at one CORE_CLK period a word reach a level of
+    # seven at the strobe after the last of them
+    run.dco(k, 10, PAIR_FAST)
+    run.wait_slots(50)
+    run.read(status)
+    run.write(status, 0x20)
+    run.read(status)
+    stop = epoch.slot_of(run.cursor) + 20
+    traffic(run, gates, check_from, quiet[0])
+    traffic(run, gates, quiet[0], quiet[1], quiet=[k])
+    traffic(run, gates, quiet[1], stop)
+    run.cursor = max(run.cursor, epoch.slot_start(stop + 10))
+    run.end()
+    assert restart < release
+    run.checks.append(standard_latency(k, check_from, restart - 8))
+    run.checks.append(standard_latency(k, quiet[1], after_restart))
+    run.checks.append(standard_latency(k, after_restart + 30, after_underflow))
+    run.checks.append(standard_latency(k, after_underflow + 30, stop))
+    return run
+
+
+def run_partial():
+    """Partition 2 restarted while the others run and the averager runs over
+    filled buckets: its frames are not valid, AVG_PARTIAL is set, its taps
+    do not adapt and its baselines follow its own samples alone. A clean run
+    after arming again leaves AVG_PARTIAL at 0."""
+    run = Run("partial", 109)
+    gates = [gate_word(1, 0, 0, 1), gate_word(2, 0, 0, 1), gate_word(3, 0, 1, 1), gate_word(0, 0, 0, 1),
+             gate_word(1, 0, 0, 1), gate_word(0), gate_word(2, 0, 0, 1), gate_word(0),
+             gate_word(3, 0, 0, 1), gate_word(3, 0, 1, 1), gate_word(3, 0, 0, 1), gate_word(3, 0, 1, 1),
+             gate_word(1, 0, 0, 1), gate_word(0), gate_word(2, 0, 0, 1), gate_word(0)]
+    taps = random_taps(run.rng, (0,))
+    setup = []
+    for k in range(4):
+        setup += [(part_address(k, 1), 7), (part_address(k, 2), 3),
+                  (part_address(k, 0), 0x7 | PHASES[k] << 4)]
+    setup += [(AVG_CFG, 4)]
+    run.reset()
+    check_from = boot(run, True, PHASES, gates, taps, (0,), setup=setup)
+    epoch = run.epoch
+    k = 2
+    offsets = [(9, -9), (-5, 5), (14, -14), (-11, 11)]
+
+    # a run of 16 turns with partition 2 restarted in it
+    arm = first_slot_of_bucket(epoch, check_from + 40, 8)
+    run.at_slot(arm)
+    run.write(AVG_ARM, 1)
+    # the bench finds the restart's slots among the candidates, because the
+    # taps of partition 2 adapt from its first output on. Candidate c asserts
+    # the restart in slot c - 1 and releases it in slot c from the issuing
+    # edges. The slots in flight at the assertion adapt but lose their
+    # outputs: the two before it carry both beams, because their number
+    # depends on the cycle of the assertion, and the last one that read a
+    # pair, of bucket 12, adapts FIR D.
+    run.candidates()
+    run.at_slot(first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 11))
+    run.write(TOP_CTRL, 1 | 1 << (4 + k), candidates_from=-1)
+    run.read(TOP_STATUS, mask=0x43)
+    run.at_slot(epoch.slot_of(run.cursor) + 60)
+    release = run.write(TOP_CTRL, 1, candidates_from=0)
+    quiet = (release - 6, release + 10)
+    run.cursor = max(run.cursor, epoch.slot_start(arm + 17 * H + 20))
+    run.read(TOP_STATUS, mask=0x43)
+    for bucket in (0, 2, 3, 6):
+        run.read(POS_SUM + 2 * bucket)
+        run.read(POS_SUM + 2 * bucket + 1)
+        run.read(INT_SUM + bucket)
+
+    # a clean run after arming again
+    arm = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 8)
+    run.at_slot(arm)
+    run.write(AVG_ARM, 1)
+    run.read(TOP_STATUS, mask=0x43)
+    run.cursor = max(run.cursor, epoch.slot_start(arm + 17 * H + 20))
+    run.read(TOP_STATUS, mask=0x43)
+    for bucket in (0, 2, 6):
+        run.read(INT_SUM + bucket)
+
+    # from here every bucket carries both beams, so no slot adapts and no
+    # baseline updates; each word is written half a turn away from its slot
+    for bucket in range(H):
+        if gates[bucket] & 3 != 3:
+            run.at_slot(first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 50, (bucket + 8) % H))
+            run.write(GATE + bucket, gate_word(3))
+    run.wait_slots(10)
+    for j in (k, 0):
+        for bucket in (5, 7):
+            run.read(part_address(j, 0x100 + bucket))
+        read_taps(run, j, 0, words=(0, 3, 5))
+    stop = epoch.slot_of(run.cursor) + 20
+    # the pairs around the release may be taken or lost, so they are zero
+    traffic(run, gates, check_from, quiet[0], offsets=offsets)
+    traffic(run, gates, quiet[0], quiet[1], quiet=[k], offsets=offsets)
+    traffic(run, gates, quiet[1], stop, offsets=offsets)
+    run.cursor = max(run.cursor, epoch.slot_start(stop))
+    run.wait_slots(20)
+    run.end()
+    return run
+
+
+def run_alignment():
+    """Electrode 0 writes each bunch's pair 20 ns before the others, with a
+    strobe between them: PEAK shows it one bucket early until READ_DELAY and
+    an ADC restart align it, and TURN_OFFSET then moves the count onto the
+    bunch."""
+    run = Run("alignment", 113)
+    lone = 6
+    gates = [gate_word(0)] * H
+    gates[lone] = gate_word(1, 0)
+    taps = random_taps(run.rng, (0,), scale=0)
+    run.reset()
+    epoch = run.epoch
+    strobe = 2
+    phases = [strobe] * 4
+
+    # electrode 0 writes 8.3 ns before a counting threshold and electrode 1
+    # one DCO period later, 11.7 ns after it; electrodes 2 and 3 are near 1
+    threshold = (1 + strobe) * P
+    for step in range(3, 40):
+        start = 5000 + 3333 * step
+        first_write = start - DCO // 2 + 2 * DCO
+        if abs((first_write - epoch.e2 - threshold) % SLOT - (SLOT - 8333)) < 10:
+            break
+    run.dco_start = [start, start + DCO, start + DCO + 3333, start + DCO - 3333]
+    for k in range(4):
+        first_write = run.dco_start[k] - DCO // 2 + 2 * DCO
+        offset = (first_write - epoch.e2 - threshold) % SLOT
+        assert P <= offset <= SLOT - P, (k, offset)
+    epoch.bunch_reference = 1
+
+    check_from = boot(run, True, phases, gates, taps, (0,))
+    bunch = first_slot_of_bucket(epoch, check_from, lone - 1)
+    peaks = [part_address(k, 4) for k in range(4)]
+
+    def measure():
+        for address in peaks:
+            run.write(address, 0)
+        run.wait_slots(2 * H)
+        for address in peaks:
+            run.read(address)
+
+    run.cursor = max(run.cursor, epoch.slot_start(check_from))
+    measure()
+
+    # READ_DELAY on the early electrode, then a restart of its ADC domain
+    run.write(part_address(0, 0), 0x80 | strobe << 4)
+    run.read(part_address(0, 0), mask=0xF7)
+    run.write(TOP_CTRL, 1 | 1 << 4)
+    release = run.write(TOP_CTRL, 1)
+    quiet = (release - 6, release + 10)
+    run.wait_slots(40)
+    measure()
+
+    # the common bucket is one short of the gate table's: TURN_OFFSET 1
+    run.write(SLOT_CFG, 1 << 8 | (H - 1))
+    run.write(TURN_SYNC, 1)
+    marker = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 4, H - 1)
+    run.turn(marker, 1)
+    run.cursor = max(run.cursor, epoch.slot_start(marker + 4))
+    measure()
+    aligned = epoch.slot_of(run.cursor)
+    run.wait_slots(4 * H)
+    stop = epoch.slot_of(run.cursor)
+
+    levels = [(700, 90), (520, 60), (480, 70), (640, 80)]
+    for slot in range(check_from, stop + 20):
+        for k in range(4):
+            value = levels[k] if (slot - bunch) % H == 0 else (0, 0)
+            if k == 0 and quiet[0] <= slot < quiet[1]:
+                value = (0, 0)
+            epoch.data[(k, slot)] = value
+    run.cursor = max(run.cursor, epoch.slot_start(stop + 20))
+    run.end()
+
+    def frames_of_aligned_electrodes(run, streams):
+        sigma, delta_x, delta_y = bm.combine([4 * u for u, _d in levels], [0x4000] * 4)
+        x, y, over = bm.position(delta_x, delta_y, sigma)
+        assert not over
+        frames = epoch.model_frames[(0, 0)]
+        seen = 0
+        for slot in range(aligned, stop):
+            if bucket_of(epoch, slot) == lone:
+                assert frames[slot + 8] == bm.frame_word(1, 0, x, y), slot
+                seen += 1
+        assert seen >= 4
+    run.checks.append(frames_of_aligned_electrodes)
+    return run
+
+
+RUNS = [run_workload, run_taps, run_access, run_registers, run_restart, run_resets, run_limits,
+        run_alignment, run_marker, run_tapwrite, run_recovery, run_partial]
 
 
 def main():
     names = sys.argv[1:]
     for make in RUNS:
-        run = make()
-        if names and run.name not in names:
+        if names and make.__name__[4:] not in names:
             continue
+        run = make()
         duration = run.epoch.end + 100000
         streams = build_pairs(run, duration)
         frame_lines, read_lines, dont_care = expected(run, streams)
+        for check in run.checks:
+            check(run, streams)
         write_files(run, streams, frame_lines, read_lines)
         checked = sum(1 for entry in frame_lines if entry[0][0])
         valid = sum(1 for entry in frame_lines if entry[0][0] and entry[0][1] >> 23)
