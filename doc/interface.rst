@@ -668,4 +668,4 @@ Resets
      - SPI bit counter and shift register
      - the held command, address and data of the last complete frame
 
-The core reset is released at the second CORE_CLK rising edge after ``rst_n`` rises. No SPI frame is accepted while ``rst_n`` is low, and a frame may start 100 ns after it rises. While an ADC domain is in reset its partition sends ``smp_valid`` = 0, and register access to the partition works. After ADC_RESTART is cleared, the partition reads again by the start rule of the specification, and gives its first output once T samples have entered its filter history. With ``test_mode`` = 1, every asynchronous reset comes straight from ``rst_n``.
+The core reset is released at the second CORE_CLK rising edge after ``rst_n`` rises, and the partitions' at the third. No SPI frame is accepted while ``rst_n`` is low, and a frame may start 100 ns after it rises. While an ADC domain is in reset its partition sends ``smp_valid`` = 0, and register access to the partition works. After ADC_RESTART is cleared, the partition reads again by the start rule of the specification, and gives its first output once T samples have entered its filter history. With ``test_mode`` = 1, every asynchronous reset comes straight from ``rst_n``.

@@ -127,7 +127,7 @@ The SPI shift register and bit counter run on SCK and are cleared by ``spi_csn``
 Resets
 ------
 
-``rst_n`` asserts every reset of the chip asynchronously. Each domain releases through its own two-stage reset synchronizer: CORE_CLK in the top (released to the partitions as their ``rst_n``), each ADC_DCO in its partition. ADC_RESTART bit K asserts the ADC domain reset of partition K (``adc_rst_n``) from a CORE_CLK register. The reset and test behaviour at the pins is in the interface manual.
+``rst_n`` asserts every reset of the chip asynchronously. Each domain releases through its own two-stage reset synchronizer: CORE_CLK in the top, each ADC_DCO in its partition. The partitions' ``rst_n`` is released one CORE_CLK cycle after the core reset, from a register for each partition, so a partition misses the ``slot_start`` of slot 0, in which nothing is processed because CTRL.RUN is 0 after the reset. ADC_RESTART bit K asserts the ADC domain reset of partition K (``adc_rst_n``) from a CORE_CLK register. The reset and test behaviour at the pins is in the interface manual.
 
 Test
 ----

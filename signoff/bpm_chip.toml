@@ -140,9 +140,9 @@ reason = "synthesis builds the reset multiplexer of the core's reset synchronize
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "u_core.u_core_reset.stage2"]
+from = ["u_core.partition_release*"]
 to = ["u_electrode*.rst_n"]
-reason = "the partitions' rst_n is the core reset, released by the top's synchronizer and timed as a CORE_CLK path into each partition. Each partition releases its ADC domain through its own reset synchronizers, which the partition's sign-off lists and checks."
+reason = "the partitions' rst_n is the core reset, released by the top's synchronizer and then by one CORE_CLK register for each partition, and timed as a CORE_CLK path into each partition. Each partition releases its ADC domain through its own reset synchronizers, which the partition's sign-off lists and checks."
 
 [[crossing]]
 scheme = "other"

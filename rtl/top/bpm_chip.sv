@@ -46,7 +46,7 @@ module bpm_chip (
   logic       spi_miso_core;
   logic [4:0] scan_out_core;
 
-  logic             core_rst_n;
+  logic [3:0]       partition_rst_n;
   logic [3:0]       adc_rst_n;
   logic             slot_start;
   logic [7:0]       slot_bucket;
@@ -136,7 +136,7 @@ module bpm_chip (
     .res_clk     (res_clk_core),
     .res_frame   (res_frame_core),
     .res_d       (res_d_core),
-    .core_rst_n  (core_rst_n),
+    .partition_rst_n (partition_rst_n),
     .adc_rst_n   (adc_rst_n),
     .slot_start  (slot_start),
     .slot_bucket (slot_bucket),
@@ -156,7 +156,7 @@ module bpm_chip (
 
   electrode u_electrode0 (
     .core_clk    (core_clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (partition_rst_n[0]),
     .test_mode   (test_mode_core),
     .scan_en     (scan_en_core),
     .scan_in     (scan_in_core[0]),
@@ -183,7 +183,7 @@ module bpm_chip (
 
   electrode u_electrode1 (
     .core_clk    (core_clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (partition_rst_n[1]),
     .test_mode   (test_mode_core),
     .scan_en     (scan_en_core),
     .scan_in     (scan_in_core[1]),
@@ -210,7 +210,7 @@ module bpm_chip (
 
   electrode u_electrode2 (
     .core_clk    (core_clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (partition_rst_n[2]),
     .test_mode   (test_mode_core),
     .scan_en     (scan_en_core),
     .scan_in     (scan_in_core[2]),
@@ -237,7 +237,7 @@ module bpm_chip (
 
   electrode u_electrode3 (
     .core_clk    (core_clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (partition_rst_n[3]),
     .test_mode   (test_mode_core),
     .scan_en     (scan_en_core),
     .scan_in     (scan_in_core[3]),

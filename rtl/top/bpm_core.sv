@@ -10,7 +10,7 @@ module bpm_core (
   output logic             res_clk,
   output logic             res_frame,
   output logic [7:0]       res_d,
-  output logic             core_rst_n,
+  output logic [3:0]       partition_rst_n,
   output logic [3:0]       adc_rst_n,
   output logic             slot_start,
   output logic [7:0]       slot_bucket,
@@ -98,6 +98,7 @@ module bpm_core (
   logic [7:0]         frame_bucket;
   logic               frame_accumulate;
   logic               frame_first_turn;
+  logic               core_rst_n;
   logic               frame_finish;
   logic               frame_epoch;
   logic               overrange_event;
@@ -110,6 +111,22 @@ module bpm_core (
     .test_rst_n (rst_n),
     .rst_out_n  (core_rst_n)
   );
+
+  // partition resets
+  // Each partition is released one cycle after the core from a register of its own, which
+  // placement puts beside the partition's pin, because the partition leaves the top only a
+  // quarter of the period for the release.
+  (* keep *) logic [3:0] partition_release;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      partition_release <= 4'd0;
+    end else begin
+      partition_release <= 4'hF;
+    end
+  end
+
+  assign partition_rst_n = test_mode ? {4{rst_n}} : partition_release;
 
   // ADC domain resets of the partitions
   always_ff @(posedge core_clk or negedge core_rst_n) begin
