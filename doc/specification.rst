@@ -10,7 +10,7 @@ Slots
 
 CORE_CLK runs at 150.0 MHz, six times the slot rate. The slot timer issues a slot every six cycles, from the first cycle after the core reset, and never skips one. Each slot carries a bucket number b. The bucket number counts 0 to H−1 (H = SLOT_CFG.LAST_BUCKET + 1) and wraps. A rising edge of ``turn_mark`` is synchronized by two CORE_CLK flip-flops. A ``turn_mark`` already high when the core reset ends counts as an edge.
 
-The marker sets the count only when it is armed. The core reset and a write of 1 to TURN_SYNC arm it. If an edge is taken during slot n while the marker is armed, slot n+1 gets bucket TURN_OFFSET instead of the next count, and the marker is disarmed. After that the count wraps at H by itself, and an edge taken during slot n only checks the count: if slot n+1's bucket differs from TURN_OFFSET by more than one, modulo H, STATUS.TURN_SLIP is set. The synchronizer can take an edge near a slot boundary in either of two slots, so a marker that loaded the count at every turn would shift the bucket numbers of some turns by one against the bunches. An edge taken in the cycle of a TURN_SYNC write is judged by the state before the write, and the marker stays armed. TURN_OFFSET must not exceed LAST_BUCKET: with a larger value the bucket numbers and TURN_SLIP are not defined.
+The marker sets the count only when it is armed. The core reset and a write of 1 to TURN_SYNC arm it. If an edge is taken during slot n while the marker is armed, slot n+1 gets bucket TURN_OFFSET instead of the next count, and the marker is disarmed. After that the count wraps at H by itself, and an edge taken during slot n only checks the count: if slot n+1's bucket differs from TURN_OFFSET by more than one, modulo H, STATUS.TURN_SLIP is set. The synchronizer can take an edge near a slot boundary in either of two slots, so a marker that loaded the count at every turn would shift the bucket numbers of some turns by one against the bunches. An edge taken in the cycle of a TURN_SYNC write is judged by the state before the write, and the marker stays armed. TURN_OFFSET must not exceed LAST_BUCKET: with a larger value the bucket numbers and TURN_SLIP are not defined. The count wraps only from LAST_BUCKET itself: if LAST_BUCKET is lowered below the current count, the count runs on to 255 before it wraps to 0, and the gate table and baselines of those buckets are read. Software therefore lowers LAST_BUCKET together with a write to TURN_SYNC, so that the next marker loads the count.
 
 At each slot the gate table is read at b, and the slot's fill, tap set, published beam and averaging enable come from that word.
 

@@ -1018,10 +1018,14 @@ def status_epoch(run):
     run.write(TOP_STATUS, 0x8)
     run.read(TOP_STATUS, mask=0xC)
 
-    # one bucket a turn; each frame is an overrange of X = Y = +1023
-    run.write(SLOT_CFG, 0)
+    # one bucket a turn; each frame is an overrange of X = Y = +1023.
+    # A count above the new LAST_BUCKET runs on to 255 before it wraps, through
+    # gate words and baselines never written. So LAST_BUCKET drops early in the
+    # turn and the armed marker loads bucket 0 right after the write.
     run.write(TURN_SYNC, 1)
-    run.turn(epoch.slot_of(run.cursor) + 2, 0)
+    run.at_slot(first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 2))
+    lowered = run.write(SLOT_CFG, 0)
+    run.turn(lowered + 4, 0)
     run.write(GATE + 0, gate_word(1, 0, 0, 1))
     for turns_log2, busy_after, done_after in ((7, 0, 200), (13, 2000, 4300)):
         run.write(AVG_CFG, turns_log2)
