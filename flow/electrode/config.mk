@@ -67,6 +67,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export REMOVE_ABC_BUFFERS = 1
+# Repair leaves 10% of capacitance in hand, because the SRAM outputs' 64 fF limit was missed by
+# 1.5 fF once the wires were extracted.
+export CAP_MARGIN = 10
 
 # clock tree
 # The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
