@@ -115,7 +115,7 @@ Every pad is 80 x 180 um and each corner cell 180 x 180 um. The platform places 
 
 The south row carries, west to east, one group per electrode (IOVdd, ``adcK_d5`` to ``adcK_d3``, ``adcK_dco``, ``adcK_d2`` to ``adcK_d0``, IOVss), 9 pads or 720 um each, then the result group (IOVdd, ``res_d7`` to ``res_d4``, ``res_clk``, ``res_frame``, ``res_d3`` to ``res_d0``, IOVss), 12 pads or 960 um. These are 48 pads, 3,840 um, and the core is 3,960 um wide, but the groups cannot all sit under their own partitions (finding R8). An electrode group is 720 um wide and partitions repeat every 930 um. Under partition 3 (from x = 2,790 um in core coordinates) the adc3 group and the result group need 21 pads, 1,680 um, where 1,170 um of core remain.
 
-Each electrode group is centred under its partition, 90 um in from its west edge, so every ADC bus has the same length. The result group follows the adc3 group and reaches 610 um beyond the core's east edge, and the die is widened east to hold it. The core supply pads of the south row stand in the 210 um gap between the adc1 and adc2 groups.
+Each electrode group is centred under its partition, 90 um in from its west edge, so every ADC bus has the same length. The result group follows the adc3 group and reaches 610 um beyond the core's east edge, and the die is widened east to hold it. The core supply pads of the south row stand in the 210 um gaps between the ADC groups, one VDD and VSS pair in each.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +372,11 @@ Power
 Grid
 ~~~~
 
-The partition routes signals on Metal1 to Metal5. Its grid has Metal1 rails along the rows, horizontal Metal5 straps that cross the SRAMs' upright Metal4 supply bars (VDD!, VDDARRAY! and VSS!), and vertical TopMetal1 straps, which are the partition's supply pins. The top routes signals up to TopMetal1 and builds its grid and core ring on TopMetal1 and TopMetal2. TopMetal2 straps cross each partition and join its TopMetal1 pins by TopVia2. The top's SRAMs get Metal5 straps over their Metal4 bars, as in the partition.
+The partition routes signals on Metal1 to Metal5. Its grid has Metal1 rails along the rows, horizontal Metal5 straps that cross the SRAMs' upright Metal4 supply bars (VDD!, VDDARRAY! and VSS!), and vertical TopMetal1 straps, which are the partition's supply pins. The top routes signals up to TopMetal1 and builds its grid and core ring on TopMetal1 and TopMetal2. The top's SRAMs get Metal5 straps over their Metal4 bars, as in the partition.
+
+The core ring is 20 um wide on each layer, VDD outside and VSS inside. Horizontal TopMetal2 straps 20 um wide, one pair every 75.6 um, cross the whole core and each partition, and join its TopMetal1 pins by TopVia2. The four partitions draw 4 x 64.2 mW, about 214 mA at 1.2 V, and the core's 22 straps of each net carry about 10 mA each. A strap across the 3,960 um core is 26 Ω at 2.2 um width and 2.9 Ω at 20 um (14.5 mΩ a square), so a strap fed at both ends and loaded evenly drops I R / 8, 33 mV or 3.6 mV. The straps cover 53% of the core on TopMetal2, which is inside the layer's density window of 25 to 70%.
+
+The partitions' pins stop 6 um above the south ring side, where the core grid's own TopMetal1 straps would end without joining anything. That band is kept free of the core grid, and each of the partition's 24 pins is extended down over the ring and joined to its own net's side by TopVia2, so that the south pads feed the partitions from below as well as along the straps.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -437,33 +441,30 @@ SRAM energies are the Liberty's at the typical corner. Cell energies are rounded
 Supply pads
 ~~~~~~~~~~~
 
-Each core supply pad (``sg13g2_IOPadVdd`` or ``sg13g2_IOPadVss``) joins the core ring through a pin 70 um wide on Metal2 to TopMetal2. At the PDK's current densities (2 mA/um on Metal2 to Metal5, 15 on TopMetal1, 16 on TopMetal2) it carries 2.7 A, so the pad's own connection does not set the count. The ring's drop does. With the ring 20 um wide on TopMetal2 (14.5 mΩ a square), the chip's current drawn evenly along its 11,360 um, and pads of one net spaced evenly, the largest drop between two pads at the sizing figure of 0.4 W is as follows.
+Each core supply pad (``sg13g2_IOPadVdd`` or ``sg13g2_IOPadVss``) feeds the supply rails that run through every I/O cell of the ring: vdd on TopMetal2 and TopMetal1 from 23.5 to 38.5 um inside the pads' inner edge, vss on TopMetal1 from 2 to 20 um. At the PDK's current densities (15 mA/um on TopMetal1, 16 on TopMetal2) a 15 um rail carries 225 mA, so the rails do not set the count. The joints between the rails and the core ring do. pdngen joins the rails to the ring only along the west and east rows. Along the north and south rows each supply pad gets two 30 um straps from its own rail to its net's side of the ring: VDD on TopMetal2 into the outer side, VSS on TopMetal1 under the outer side and up into the inner side by TopVia2. Without these straps the south and north pads reach the core only through the rails and around the die's corners, and with four pads a net the rails sagged by up to 29 mV far from the pads.
+
+The east row stands 570 um from the core ring, where the die is widened for the south row, so the east pads feed the ring over 630 um straps of 3 to 13 um and carry little of the current. The other three edges each get three pairs, spread along the edge.
 
 .. list-table::
    :header-rows: 1
 
-   * - pads per net
-     - spacing (um)
-     - ring drop (mV)
-     - share of 1.2 V
-     - current per pad (mA)
-   * - 3
-     - 3,790
-     - 38.1
-     - 3.2%
-     - 111
-   * - 4
-     - 2,840
-     - 21.4
-     - 1.8%
-     - 83
-   * - 6
-     - 1,890
-     - 9.5
-     - 0.8%
-     - 56
+   * - edge
+     - VDD and VSS pairs
+     - positions (pad centre, um)
+   * - south
+     - 3
+     - 1,240 and 1,330, 2,170 and 2,260, 3,100 and 3,190, one pair in each gap between the ADC groups
+   * - west
+     - 3
+     - 600 and 690, 1,040 and 1,130, 2,020 and 2,110
+   * - north
+     - 3
+     - 940 and 1,030, 3,440 and 3,530, 4,190 and 4,280
+   * - east
+     - 1
+     - 600 and 690
 
-The chip has four ``sg13g2_IOPadVdd`` and four ``sg13g2_IOPadVss``, one pair on each edge. At the 0.27 W estimate this bound is 1.2%, and at the 0.4 W sizing figure 1.8%, which leaves little of the top's 2.0% for the straps from the ring to the partitions' pins. The bound takes no credit for the TopMetal2 grid across the core, which carries current beside the ring. If the top's IR-drop check fails, two more pairs go on the north and south edges, which makes six per net and brings the ring to 0.8%.
+The chip has ten ``sg13g2_IOPadVdd`` and ten ``sg13g2_IOPadVss``. At the 0.4 W sizing figure each of the nine pads of a net on the north, south and west edges carries about 37 mA.
 
 Modes
 -----

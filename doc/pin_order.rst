@@ -22,23 +22,14 @@ lower left corner. The bond pad of each pad has the same centre.
 Supply pads
 -----------
 
-The chip draws about 180 mW from VDD at 1.2 V. The sixteen tap banks take about
-100 mW (26 pJ a read on port A in every cycle, 33 pJ a write on port B in up to half
-of the cycles, at 150 MHz), the other seven memories about 7 mW, some 18,000 flip-flops
-with their clock tree about 54 mW and the logic about 15 mW. With a third more for the
-fast corner, the supply is sized for 200 mA in each rail.
-
-The kit's I/O documentation gives no current limit for a supply pad, so the limit is
-taken from the technology LEF's current densities on the joint between pad and core
-ring. The ring is 20 um wide on TopMetal1 (15 mA/um) and TopMetal2 (16 mA/um), so one
-joint carries 300 mA. Two pads a rail would meet that with margin, and the static drop
-sets the count instead. Of the top's share of 2.0% of the supply (24 mV) the ring may
-take 1.0%. For N pads spread evenly along a ring of perimeter P = 11,480 um and
-resistance r = 0.43 mOhm/um (both layers in parallel), a uniformly loaded segment
-between two pads drops at most I r (P/N)^2 / (8 P), which is 123 mV / N^2 at 200 mA.
-Three pads a rail give 13.7 mV (1.1%), too much, and four give 7.7 mV (0.64%). One pad
-of each rail is placed on every edge, so no edge of the grid is fed from a far corner.
-This gives four VDD and four VSS pads.
+The chip has ten VDD and ten VSS pads. The four partitions draw 4 x 64.2 mW from VDD at
+1.2 V in their own runs, and the supply is sized for 0.4 W. Along the north and south
+rows each supply pad has its own straps to the core ring, and the west row is joined to
+the ring by the grid, so three pairs stand on each of these edges, spread along it. The
+east row stands 570 um from the core ring, where the die is widened for the south row,
+and has one pair. On the south edge the pairs stand in the 210 um gaps between the ADC
+groups, so no ADC or result pad moves. The implementation plan derives the count from
+the static IR drop in its section on the supply pads.
 
 The output pads switch 16 mA each. Every edge with pads has at least one IOVDD and
 IOVSS pair, and the result group, with ten outputs, has its own pair beside the pairs
@@ -49,7 +40,7 @@ the rows.
 South edge
 ----------
 
-50 pads, west to east, position in x.
+54 pads, west to east, position in x.
 
 .. list-table::
    :header-rows: 1
@@ -105,206 +96,226 @@ South edge
      - IOVSS
      - 1150.0
    * - 10
+     - ``pad_vdd_south01``
+     - ``sg13g2_IOPadVdd``
+     - VDD
+     - 1240.0
+   * - 11
+     - ``pad_vss_south01``
+     - ``sg13g2_IOPadVss``
+     - VSS
+     - 1330.0
+   * - 12
      - ``pad_iovdd_adc1``
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
      - 1440.0
-   * - 11
+   * - 13
      - ``pad_adc1_d5``
      - ``sg13g2_IOPadIn``
      - ``adc1_d[5]``
      - 1520.0
-   * - 12
+   * - 14
      - ``pad_adc1_d4``
      - ``sg13g2_IOPadIn``
      - ``adc1_d[4]``
      - 1600.0
-   * - 13
+   * - 15
      - ``pad_adc1_d3``
      - ``sg13g2_IOPadIn``
      - ``adc1_d[3]``
      - 1680.0
-   * - 14
+   * - 16
      - ``pad_adc1_dco``
      - ``sg13g2_IOPadIn``
      - ``adc1_dco``
      - 1760.0
-   * - 15
+   * - 17
      - ``pad_adc1_d2``
      - ``sg13g2_IOPadIn``
      - ``adc1_d[2]``
      - 1840.0
-   * - 16
+   * - 18
      - ``pad_adc1_d1``
      - ``sg13g2_IOPadIn``
      - ``adc1_d[1]``
      - 1920.0
-   * - 17
+   * - 19
      - ``pad_adc1_d0``
      - ``sg13g2_IOPadIn``
      - ``adc1_d[0]``
      - 2000.0
-   * - 18
+   * - 20
      - ``pad_iovss_adc1``
      - ``sg13g2_IOPadIOVss``
      - IOVSS
      - 2080.0
-   * - 19
+   * - 21
      - ``pad_vdd_south``
      - ``sg13g2_IOPadVdd``
      - VDD
      - 2170.0
-   * - 20
+   * - 22
      - ``pad_vss_south``
      - ``sg13g2_IOPadVss``
      - VSS
      - 2260.0
-   * - 21
+   * - 23
      - ``pad_iovdd_adc2``
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
      - 2370.0
-   * - 22
+   * - 24
      - ``pad_adc2_d5``
      - ``sg13g2_IOPadIn``
      - ``adc2_d[5]``
      - 2450.0
-   * - 23
+   * - 25
      - ``pad_adc2_d4``
      - ``sg13g2_IOPadIn``
      - ``adc2_d[4]``
      - 2530.0
-   * - 24
+   * - 26
      - ``pad_adc2_d3``
      - ``sg13g2_IOPadIn``
      - ``adc2_d[3]``
      - 2610.0
-   * - 25
+   * - 27
      - ``pad_adc2_dco``
      - ``sg13g2_IOPadIn``
      - ``adc2_dco``
      - 2690.0
-   * - 26
+   * - 28
      - ``pad_adc2_d2``
      - ``sg13g2_IOPadIn``
      - ``adc2_d[2]``
      - 2770.0
-   * - 27
+   * - 29
      - ``pad_adc2_d1``
      - ``sg13g2_IOPadIn``
      - ``adc2_d[1]``
      - 2850.0
-   * - 28
+   * - 30
      - ``pad_adc2_d0``
      - ``sg13g2_IOPadIn``
      - ``adc2_d[0]``
      - 2930.0
-   * - 29
+   * - 31
      - ``pad_iovss_adc2``
      - ``sg13g2_IOPadIOVss``
      - IOVSS
      - 3010.0
-   * - 30
+   * - 32
+     - ``pad_vdd_south23``
+     - ``sg13g2_IOPadVdd``
+     - VDD
+     - 3100.0
+   * - 33
+     - ``pad_vss_south23``
+     - ``sg13g2_IOPadVss``
+     - VSS
+     - 3190.0
+   * - 34
      - ``pad_iovdd_adc3``
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
      - 3300.0
-   * - 31
+   * - 35
      - ``pad_adc3_d5``
      - ``sg13g2_IOPadIn``
      - ``adc3_d[5]``
      - 3380.0
-   * - 32
+   * - 36
      - ``pad_adc3_d4``
      - ``sg13g2_IOPadIn``
      - ``adc3_d[4]``
      - 3460.0
-   * - 33
+   * - 37
      - ``pad_adc3_d3``
      - ``sg13g2_IOPadIn``
      - ``adc3_d[3]``
      - 3540.0
-   * - 34
+   * - 38
      - ``pad_adc3_dco``
      - ``sg13g2_IOPadIn``
      - ``adc3_dco``
      - 3620.0
-   * - 35
+   * - 39
      - ``pad_adc3_d2``
      - ``sg13g2_IOPadIn``
      - ``adc3_d[2]``
      - 3700.0
-   * - 36
+   * - 40
      - ``pad_adc3_d1``
      - ``sg13g2_IOPadIn``
      - ``adc3_d[1]``
      - 3780.0
-   * - 37
+   * - 41
      - ``pad_adc3_d0``
      - ``sg13g2_IOPadIn``
      - ``adc3_d[0]``
      - 3860.0
-   * - 38
+   * - 42
      - ``pad_iovss_adc3``
      - ``sg13g2_IOPadIOVss``
      - IOVSS
      - 3940.0
-   * - 39
+   * - 43
      - ``pad_iovdd_result``
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
      - 4030.0
-   * - 40
+   * - 44
      - ``pad_res_d7``
      - ``sg13g2_IOPadOut16mA``
      - ``res_d[7]``
      - 4110.0
-   * - 41
+   * - 45
      - ``pad_res_d6``
      - ``sg13g2_IOPadOut16mA``
      - ``res_d[6]``
      - 4190.0
-   * - 42
+   * - 46
      - ``pad_res_d5``
      - ``sg13g2_IOPadOut16mA``
      - ``res_d[5]``
      - 4270.0
-   * - 43
+   * - 47
      - ``pad_res_d4``
      - ``sg13g2_IOPadOut16mA``
      - ``res_d[4]``
      - 4350.0
-   * - 44
+   * - 48
      - ``pad_res_clk``
      - ``sg13g2_IOPadOut16mA``
      - ``res_clk``
      - 4430.0
-   * - 45
+   * - 49
      - ``pad_res_frame``
      - ``sg13g2_IOPadOut16mA``
      - ``res_frame``
      - 4510.0
-   * - 46
+   * - 50
      - ``pad_res_d3``
      - ``sg13g2_IOPadOut16mA``
      - ``res_d[3]``
      - 4590.0
-   * - 47
+   * - 51
      - ``pad_res_d2``
      - ``sg13g2_IOPadOut16mA``
      - ``res_d[2]``
      - 4670.0
-   * - 48
+   * - 52
      - ``pad_res_d1``
      - ``sg13g2_IOPadOut16mA``
      - ``res_d[1]``
      - 4750.0
-   * - 49
+   * - 53
      - ``pad_res_d0``
      - ``sg13g2_IOPadOut16mA``
      - ``res_d[0]``
      - 4830.0
-   * - 50
+   * - 54
      - ``pad_iovss_result``
      - ``sg13g2_IOPadIOVss``
      - IOVSS
@@ -407,7 +418,7 @@ East edge
 North edge
 ----------
 
-6 pads, west to east, position in x.
+10 pads, west to east, position in x.
 
 .. list-table::
    :header-rows: 1
@@ -418,40 +429,60 @@ North edge
      - signal
      - position (um)
    * - 1
+     - ``pad_vdd_north0``
+     - ``sg13g2_IOPadVdd``
+     - VDD
+     - 940.0
+   * - 2
+     - ``pad_vss_north0``
+     - ``sg13g2_IOPadVss``
+     - VSS
+     - 1030.0
+   * - 3
      - ``pad_turn_mark``
      - ``sg13g2_IOPadIn``
      - ``turn_mark``
      - 1840.0
-   * - 2
+   * - 4
      - ``pad_iovss_north``
      - ``sg13g2_IOPadIOVss``
      - IOVSS
      - 2270.0
-   * - 3
+   * - 5
      - ``pad_core_clk``
      - ``sg13g2_IOPadIn``
      - ``core_clk``
      - 2360.0
-   * - 4
+   * - 6
      - ``pad_iovdd_north``
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
      - 2450.0
-   * - 5
+   * - 7
      - ``pad_vdd_north``
      - ``sg13g2_IOPadVdd``
      - VDD
      - 3440.0
-   * - 6
+   * - 8
      - ``pad_vss_north``
      - ``sg13g2_IOPadVss``
      - VSS
      - 3530.0
+   * - 9
+     - ``pad_vdd_north2``
+     - ``sg13g2_IOPadVdd``
+     - VDD
+     - 4190.0
+   * - 10
+     - ``pad_vss_north2``
+     - ``sg13g2_IOPadVss``
+     - VSS
+     - 4280.0
 
 West edge
 ---------
 
-9 pads, south to north, position in y.
+13 pads, south to north, position in y.
 
 .. list-table::
    :header-rows: 1
@@ -472,39 +503,59 @@ West edge
      - VSS
      - 690.0
    * - 3
+     - ``pad_vdd_west1``
+     - ``sg13g2_IOPadVdd``
+     - VDD
+     - 1040.0
+   * - 4
+     - ``pad_vss_west1``
+     - ``sg13g2_IOPadVss``
+     - VSS
+     - 1130.0
+   * - 5
      - ``pad_iovss_west``
      - ``sg13g2_IOPadIOVss``
      - IOVSS
      - 1430.0
-   * - 4
+   * - 6
      - ``pad_iovdd_west``
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
      - 1520.0
-   * - 5
+   * - 7
      - ``pad_rst_n``
      - ``sg13g2_IOPadIn``
      - ``rst_n``
      - 1610.0
-   * - 6
+   * - 8
      - ``pad_spi_miso``
      - ``sg13g2_IOPadOut16mA``
      - ``spi_miso``
      - 1690.0
-   * - 7
+   * - 9
      - ``pad_spi_mosi``
      - ``sg13g2_IOPadIn``
      - ``spi_mosi``
      - 1770.0
-   * - 8
+   * - 10
      - ``pad_spi_csn``
      - ``sg13g2_IOPadIn``
      - ``spi_csn``
      - 1850.0
-   * - 9
+   * - 11
      - ``pad_spi_sck``
      - ``sg13g2_IOPadIn``
      - ``spi_sck``
      - 1930.0
+   * - 12
+     - ``pad_vdd_west2``
+     - ``sg13g2_IOPadVdd``
+     - VDD
+     - 2020.0
+   * - 13
+     - ``pad_vss_west2``
+     - ``sg13g2_IOPadVss``
+     - VSS
+     - 2110.0
 
 This document is written by ``flow/bpm_chip/pin_order.py`` from the placed design.

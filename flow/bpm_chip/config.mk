@@ -55,6 +55,7 @@ export MACRO_PLACE_HALO = 15 15
 
 # power
 export PDN_TCL = $(BPM_CHIP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(BPM_CHIP_FLOW)/pdn_feeds.tcl
 
 # scan flip-flops, swapped before the grid is built
 # The enable is the net behind the scan_en pad, and chain 4 is stitched after the first

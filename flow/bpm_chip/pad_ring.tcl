@@ -32,13 +32,16 @@ foreach pad {iovdd_result res_d7 res_d6 res_d5 res_d4 res_clk res_frame
   incr x $pad_pitch
 }
 
-# core supplies between electrodes 1 and 2
-lappend south vdd_south 2130 vss_south 2220
+# core supplies in the gaps between the ADC groups
+lappend south vdd_south01 1200 vss_south01 1290 vdd_south 2130 vss_south 2220 \
+  vdd_south23 3060 vss_south23 3150
 
-set west {vdd_west 560 vss_west 650 iovss_west 1390 iovdd_west 1480
-          rst_n 1570 spi_miso 1650 spi_mosi 1730 spi_csn 1810 spi_sck 1890}
-set north {turn_mark 1800 iovss_north 2230 core_clk 2320 iovdd_north 2410
-           vdd_north 3400 vss_north 3490}
+set west {vdd_west 560 vss_west 650 vdd_west1 1000 vss_west1 1090
+          iovss_west 1390 iovdd_west 1480
+          rst_n 1570 spi_miso 1650 spi_mosi 1730 spi_csn 1810 spi_sck 1890
+          vdd_west2 1980 vss_west2 2070}
+set north {vdd_north0 900 vss_north0 990 turn_mark 1800 iovss_north 2230 core_clk 2320
+           iovdd_north 2410 vdd_north 3400 vss_north 3490 vdd_north2 4150 vss_north2 4240}
 set east {vdd_east 560 vss_east 650 iovdd_east 1000
           scan_out0 1090 scan_out1 1170 scan_out2 1250 scan_out3 1330 scan_out4 1410
           scan_in0 1490 scan_in1 1570 scan_in2 1650 scan_in3 1730 scan_in4 1810

@@ -12,6 +12,17 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The band between the south ring side and each partition is kept free of the core grid's
+# TopMetal1 straps, which would stop short at the partition. pdn_feeds.tcl lifts the blockage
+# and runs the partition's own supply pins down to the ring there.
+set core_bottom [[[ord::get_db_block] getCoreArea] yMin]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "electrode"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer TopMetal1] \
+    [$box xMin] [expr {$core_bottom - [ord::microns_to_dbu 60.0]}] [$box xMax] [$box yMin]
+}
+
 # core grid and ring, fed by the core supply pads on every edge
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {20.0} -spacings {3.0} \
@@ -20,7 +31,7 @@ add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -
   -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 \
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width 20.0 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}

@@ -46,23 +46,14 @@ lower left corner. The bond pad of each pad has the same centre.
 Supply pads
 -----------
 
-The chip draws about 180 mW from VDD at 1.2 V. The sixteen tap banks take about
-100 mW (26 pJ a read on port A in every cycle, 33 pJ a write on port B in up to half
-of the cycles, at 150 MHz), the other seven memories about 7 mW, some 18,000 flip-flops
-with their clock tree about 54 mW and the logic about 15 mW. With a third more for the
-fast corner, the supply is sized for 200 mA in each rail.
-
-The kit's I/O documentation gives no current limit for a supply pad, so the limit is
-taken from the technology LEF's current densities on the joint between pad and core
-ring. The ring is 20 um wide on TopMetal1 (15 mA/um) and TopMetal2 (16 mA/um), so one
-joint carries 300 mA. Two pads a rail would meet that with margin, and the static drop
-sets the count instead. Of the top's share of 2.0% of the supply (24 mV) the ring may
-take 1.0%. For N pads spread evenly along a ring of perimeter P = 11,480 um and
-resistance r = 0.43 mOhm/um (both layers in parallel), a uniformly loaded segment
-between two pads drops at most I r (P/N)^2 / (8 P), which is 123 mV / N^2 at 200 mA.
-Three pads a rail give 13.7 mV (1.1%), too much, and four give 7.7 mV (0.64%). One pad
-of each rail is placed on every edge, so no edge of the grid is fed from a far corner.
-This gives four VDD and four VSS pads.
+The chip has ten VDD and ten VSS pads. The four partitions draw 4 x 64.2 mW from VDD at
+1.2 V in their own runs, and the supply is sized for 0.4 W. Along the north and south
+rows each supply pad has its own straps to the core ring, and the west row is joined to
+the ring by the grid, so three pairs stand on each of these edges, spread along it. The
+east row stands 570 um from the core ring, where the die is widened for the south row,
+and has one pair. On the south edge the pairs stand in the 210 um gaps between the ADC
+groups, so no ADC or result pad moves. The implementation plan derives the count from
+the static IR drop in its section on the supply pads.
 
 The output pads switch 16 mA each. Every edge with pads has at least one IOVDD and
 IOVSS pair, and the result group, with ten outputs, has its own pair beside the pairs
