@@ -45,7 +45,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
    * - R7
      - The platform's 40 um halo around five macros in a 900 x 1,420 um partition leaves 0.50 to 0.65 mm² of rows, so 0.45 mm² of cells is at 69% to 90% instead of 65%.
      - serious
-     - 15 um halos, with banks 1 and 2 abutted. The first outline of 900 x 1,421.28 um held the planned cells at 58%. At RTL freeze its height was set from the measured cell area to 1,451.52 um, 65.0%.
+     - 15 um halos, with banks 1 and 2 back to back. The first outline of 900 x 1,421.28 um held the planned cells at 58%. At RTL freeze its height was set from the measured cell area to 1,451.52 um, 65.0%.
      - The floorplan check (``make check-floorplan``) on the first placed partition and on each later one.
    * - R8
      - Electrode groups are 720 um wide under 900 um partitions, and adc3 with the result pads needs 17 signal slots (1,360 um) east of x = 2,790 um, where the core has 1,170 um left.

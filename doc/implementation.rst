@@ -52,7 +52,7 @@ From north to south the partition contains tap bank 0, the FIR U band, tap banks
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The macros take 4 x 96,267 + 49,488 = 434,555 um² (0.435 mm²). Each has a halo of 15 um on the sides that face rows. Banks 1 and 2 abut with no halo between them, and no halo is needed along the partition's edge. The halos then take 0.070 mm².
+The macros take 4 x 96,267 + 49,488 = 434,555 um² (0.435 mm²). Each has a halo of 15 um on the sides that face rows. Banks 1 and 2 stand back to back with no halo between them, and no halo is needed along the partition's edge. The halos then take 0.070 mm². The two banks are kept one row (3.78 um) apart by a blocked strip, because each macro stops its Metal2 30 nm and its NWell 5 nm short of its unpinned edge, and abutted they leave a 60 nm Metal2 gap and an NWell notch that break M2.b and NW.b1. The strip takes 0.003 mm² from the rows.
 
 The partition is estimated at 23,000 cells and about 0.45 mm² of standard cells after the clock tree and repair (*estimate*, 19.6 um² a cell). At 65% utilization these need 0.45 / 0.65 = 0.692 mm² of rows, so the outline needs 0.692 + 0.435 + 0.070 = 1.197 mm², or 1,330 um of height at 900 um of width. The first outline was 900.00 x 1,421.28 um (1,875 sites of 0.48 um, 376 rows of 3.78 um), 1.279 mm². It left 0.774 mm² of rows, which hold 0.503 mm² of cells at 65%, 12% above the estimate, and the planned 0.45 mm² filled 58% of it. That margin covered the estimate until synthesis measured the cell area, and at RTL freeze the height was set again from the measured area A as (A / 0.65 + 0.505 mm²) / 900 um. The routed partition of the frozen RTL has A = 0.521 mm² (67.3% of the first outline), which gives 1,451.2 um, rounded up to 384 rows. The outline is therefore 900.00 x 1,451.52 um, 1.307 mm², with 0.801 mm² of rows at 65.0%.
 

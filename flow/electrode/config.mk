@@ -37,6 +37,7 @@ export CORNERS = slow fast
 export DIE_AREA = 0 0 900.00 1451.52
 export CORE_AREA = 0 0 900.00 1451.52
 export MACRO_HALO = 15
+export BANK_GAP = 3.78
 # the halos are placement blockages of the macro script, so the macro placer adds none
 export MACRO_PLACE_HALO = 0 0
 export EAST_COLUMN = 180

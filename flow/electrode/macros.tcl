@@ -32,11 +32,15 @@ lassign [macro_size $baseline_bank] baseline_width baseline_height
 # vertical bands
 # From north to south: bank 0, FIR U band, banks 1 and 2 back to back, FIR D band, bank 3,
 # the south gap, then the baseline bank on the south edge. The two FIR bands share what is left.
-set fixed [expr {4 * $bank_height + $baseline_height + 6 * $halo + $::env(SOUTH_GAP)}]
+# Banks 1 and 2 face each other with their unpinned edges, where the macro stops Metal2 30 nm and
+# NWell 5 nm short, so abutted they leave a Metal2 gap and an NWell notch that break M2.b and
+# NW.b1. A blocked strip of BANK_GAP keeps them apart.
+set bank_gap $::env(BANK_GAP)
+set fixed [expr {4 * $bank_height + $baseline_height + 6 * $halo + $bank_gap + $::env(SOUTH_GAP)}]
 set fir_band [expr {($core_top - $fixed) / 2.0}]
 set bank0_y [expr {$core_top - $bank_height}]
 set bank1_y [expr {$bank0_y - 2 * $halo - $fir_band - $bank_height}]
-set bank2_y [expr {$bank1_y - $bank_height}]
+set bank2_y [expr {$bank1_y - $bank_height - $bank_gap}]
 set bank3_y [expr {$bank2_y - 2 * $halo - $fir_band - $bank_height}]
 
 # pins of a macro lie on its bottom edge: R0 faces them south, MX north
@@ -48,8 +52,8 @@ place_macro -macro_name [lindex $tap_banks 3] -location [list 0 $bank3_y] -orien
 place_macro -macro_name $baseline_bank -location {0 0} -orientation MX
 
 # halos
-# Hard blockages 15 um wide on the sides of each macro that face rows. Banks 1 and 2 abut, so
-# their shared edge gets none.
+# Hard blockages 15 um wide on the sides of each macro that face rows. The strip between banks 1
+# and 2 is blocked from bank 1's halo.
 foreach name [concat $tap_banks [list $baseline_bank]] {
   set inst [$block findInst $name]
   set box [$inst getBBox]
@@ -58,7 +62,7 @@ foreach name [concat $tap_banks [list $baseline_bank]] {
   set x1 [expr {min([$box xMax] + $halo * $dbu, [$core xMax])}]
   set y1 [expr {min([$box yMax] + $halo * $dbu, [$core yMax])}]
   if {$name eq [lindex $tap_banks 1]} {
-    set y0 [$box yMin]
+    set y0 [expr {[$box yMin] - round($bank_gap * $dbu)}]
   } elseif {$name eq [lindex $tap_banks 2]} {
     set y1 [$box yMax]
   }
