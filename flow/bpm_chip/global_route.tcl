@@ -27,6 +27,7 @@ proc ::add_diode {block master net x y} {
 }
 set ::diode_index 0
 set pad_nets {}
+set south_nets {}
 
 foreach partition [$block getInsts] {
   if {[[$partition getMaster] getName] ne $::env(PARTITION_MASTER)} continue
@@ -42,10 +43,10 @@ foreach partition [$block getInsts] {
         }
       }
       # A pad's output pin states no diffusion area, so a pad-driven input stays below
-      # TopMetal1, whose long runs between the pad row and the partitions broke the ratio.
+      # TopMetal1, whose long runs between the pad row and the partitions broke the ratio,
+      # and still gets its diode, since its Metal4 and Metal5 runs alone reached a ratio of 243.
       if {!$driven_by_cell} {
         lappend pad_nets [$net getName]
-        continue
       }
 
       # just outside the partition edge that carries the pin
@@ -55,7 +56,12 @@ foreach partition [$block getInsts] {
       if {$y > ([$box yMin] + [$box yMax]) / 2} {
         set y [expr {[$box yMax] + 1000}]
       } else {
+        # No rows lie south of a partition, so the diode lands in a channel far from a south
+        # pin. Kept to Metal2 and Metal3, the net joins the diode before Metal4 is made.
         set y [expr {[$box yMin] - 5000}]
+        if {$driven_by_cell} {
+          lappend south_nets [$net getName]
+        }
       }
       ::add_diode $block $diode_master $net $x $y
       incr diode_count
@@ -72,7 +78,25 @@ foreach partition [$block getInsts] {
   }
 }
 set_net_routing -layers Metal2-Metal5 [get_nets $pad_nets]
+if {[llength $south_nets]} {
+  set_net_routing -layers Metal2-Metal3 [get_nets $south_nets]
+}
 puts "partition edge antennas: $diode_count diodes, [llength $pad_nets] pad nets kept below TopMetal1"
+
+# A repair buffer after global routing would leave the diode on the driver's side of the net
+# (once at a partition's adc_rst_n, ratio 249), so the nets with a diode are not touched again.
+set diode_nets {}
+foreach inst [$block getInsts] {
+  if {![string match partition_diode_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set diode_nets [$net getName] 1
+    }
+  }
+}
+set_dont_touch [get_nets [dict keys $diode_nets]]
+puts "partition edge antennas: [dict size $diode_nets] nets with a diode kept as they are"
 
 global_connect
 detailed_placement
