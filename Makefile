@@ -53,7 +53,7 @@ PLACE_INPUTS = $(SCAN_DEF) $(LAYOUT_INPUTS)
 CTS_INPUTS = $(PLACED_DEF) $(LAYOUT_INPUTS) $(wildcard constraints/$(LEVEL)_*.sdc)
 GRT_INPUTS = $(CTS_DEF) $(LAYOUT_INPUTS)
 ROUTE_INPUTS = $(GRT_DEF) $(LAYOUT_INPUTS)
-FINAL_INPUTS = $(ROUTED_DEF) $(LAYOUT_INPUTS)
+FINAL_INPUTS = $(ROUTED_DEF) $(LAYOUT_INPUTS) $(SEAL_GDS)
 
 # a stage whose report fails is built again
 .DELETE_ON_ERROR:
@@ -96,7 +96,7 @@ $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,route,$(ROUTE_INPUTS),)
 
-$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb $(SEAL_GDS) FORCE
 	$(call stamp,final,$(FINAL_INPUTS),)
 
 # stage helpers
@@ -186,6 +186,16 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call write_def,route,$@,$(ROUTED_DEF))
 	$(call stop_clock,route)
+
+# seal ring from the kit's generator
+# The generator draws its width along y, so it is given the die's height as its width.
+ifdef SEAL_GDS
+$(SEAL_GDS):
+	@mkdir -p $(dir $@) $(BUILD)/logs
+	cd $(dir $@) && PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	  -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) -rd output=$@ > $(BUILD)/logs/seal.log 2>&1
+endif
 
 # final database, DEF, netlist and the merged GDS
 $(FINAL)/$(DESIGN_NAME).gds: $(STAMPS)/final.sha

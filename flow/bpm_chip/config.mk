@@ -118,3 +118,6 @@ export POST_DETAIL_ROUTE_TCL = $(BPM_CHIP_FLOW)/route_repair.tcl
 # Decap cells break M1.b next to routed Metal1, so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
+
+# seal ring, merged into the GDS
+export SEAL_GDS = $(PROJECT)/build/$(DESIGN_NAME)/seal/sealring.gds
