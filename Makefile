@@ -53,7 +53,7 @@ PLACE_INPUTS = $(SCAN_DEF) $(LAYOUT_INPUTS)
 CTS_INPUTS = $(PLACED_DEF) $(LAYOUT_INPUTS) $(wildcard constraints/$(LEVEL)_*.sdc)
 GRT_INPUTS = $(CTS_DEF) $(LAYOUT_INPUTS)
 ROUTE_INPUTS = $(GRT_DEF) $(LAYOUT_INPUTS)
-FINAL_INPUTS = $(ROUTED_DEF) $(LAYOUT_INPUTS) $(SEAL_GDS)
+FINAL_INPUTS = $(ROUTED_DEF) $(LAYOUT_INPUTS) $(SEAL_GDS) $(GDS_FILL_SCRIPT)
 
 # a stage whose report fails is built again
 .DELETE_ON_ERROR:
@@ -197,7 +197,7 @@ $(SEAL_GDS):
 	  -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) -rd output=$@ > $(BUILD)/logs/seal.log 2>&1
 endif
 
-# final database, DEF, netlist and the merged GDS
+# final database, DEF, netlist and the merged GDS, with the level's own fill where it has one
 $(FINAL)/$(DESIGN_NAME).gds: $(STAMPS)/final.sha
 	$(call start_clock,final)
 	$(FLOW) do-finish do-gds
@@ -206,7 +206,8 @@ $(FINAL)/$(DESIGN_NAME).gds: $(STAMPS)/final.sha
 	cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN_NAME).def
 	cp $(RESULTS)/6_final.v $(FINAL)/$(DESIGN_NAME).v
 	cp $(RESULTS)/6_final.sdc $(FINAL)/$(DESIGN_NAME).sdc
-	cp $(RESULTS)/6_final.gds $@
+	$(if $(GDS_FILL_SCRIPT),$(PYTHON) $(GDS_FILL_SCRIPT) $(RESULTS)/6_final.gds $@ > $(BUILD)/logs/gds_fill.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/gds_fill.log; exit 1; },cp $(RESULTS)/6_final.gds $@)
 	$(call report_timing,final,$(FINAL)/$(DESIGN_NAME).odb,extracted,slow fast)
 	$(call stop_clock,final)
 

@@ -119,5 +119,6 @@ export POST_DETAIL_ROUTE_TCL = $(BPM_CHIP_FLOW)/route_repair.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
 
-# seal ring, merged into the GDS
+# seal ring and chip fill in the merged GDS
 export SEAL_GDS = $(PROJECT)/build/$(DESIGN_NAME)/seal/sealring.gds
+GDS_FILL_SCRIPT = $(BPM_CHIP_FLOW)/fill.py
