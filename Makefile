@@ -53,7 +53,7 @@ PLACE_INPUTS = $(SCAN_DEF) $(LAYOUT_INPUTS)
 CTS_INPUTS = $(PLACED_DEF) $(LAYOUT_INPUTS) $(wildcard constraints/$(LEVEL)_*.sdc)
 GRT_INPUTS = $(CTS_DEF) $(LAYOUT_INPUTS)
 ROUTE_INPUTS = $(GRT_DEF) $(LAYOUT_INPUTS)
-FINAL_INPUTS = $(ROUTED_DEF) $(LAYOUT_INPUTS)
+FINAL_INPUTS = $(ROUTED_DEF) $(LAYOUT_INPUTS) $(SEAL_GDS) $(GDS_FILL_SCRIPT)
 
 # a stage whose report fails is built again
 .DELETE_ON_ERROR:
@@ -96,7 +96,7 @@ $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,route,$(ROUTE_INPUTS),)
 
-$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb $(SEAL_GDS) FORCE
 	$(call stamp,final,$(FINAL_INPUTS),)
 
 # stage helpers
@@ -187,7 +187,17 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.sha
 	$(call write_def,route,$@,$(ROUTED_DEF))
 	$(call stop_clock,route)
 
-# final database, DEF, netlist and the merged GDS
+# seal ring from the kit's generator
+# The generator draws its width along y, so it is given the die's height as its width.
+ifdef SEAL_GDS
+$(SEAL_GDS):
+	@mkdir -p $(dir $@) $(BUILD)/logs
+	cd $(dir $@) && PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz \
+	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py \
+	  -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) -rd output=$@ > $(BUILD)/logs/seal.log 2>&1
+endif
+
+# final database, DEF, netlist and the merged GDS, with the level's own fill where it has one
 $(FINAL)/$(DESIGN_NAME).gds: $(STAMPS)/final.sha
 	$(call start_clock,final)
 	$(FLOW) do-finish do-gds
@@ -196,7 +206,8 @@ $(FINAL)/$(DESIGN_NAME).gds: $(STAMPS)/final.sha
 	cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN_NAME).def
 	cp $(RESULTS)/6_final.v $(FINAL)/$(DESIGN_NAME).v
 	cp $(RESULTS)/6_final.sdc $(FINAL)/$(DESIGN_NAME).sdc
-	cp $(RESULTS)/6_final.gds $@
+	$(if $(GDS_FILL_SCRIPT),$(PYTHON) $(GDS_FILL_SCRIPT) $(RESULTS)/6_final.gds $@ > $(BUILD)/logs/gds_fill.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/gds_fill.log; exit 1; },cp $(RESULTS)/6_final.gds $@)
 	$(call report_timing,final,$(FINAL)/$(DESIGN_NAME).odb,extracted,slow fast)
 	$(call stop_clock,final)
 
