@@ -36,7 +36,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - In shift mode a 1 passing through a restart register bit resets an ADC domain on chain 2, and a 0 passing through a reset synchronizer clears its domain, so the chains unload corrupted data.
      - serious
      - With ``test_mode`` = 1 every asynchronous reset comes straight from the ``rst_n`` pad, and ``rst_n`` is held high during shift.
-     - The scan shift simulation (``make scan-shift``) through every chain on the routed netlists, with patterns that set every reset-control flip-flop. Chains 0 to 3 pass; chain 4 shifts one stage short (open, ``runs/skew_schedule.rst`` and the open items).
+     - The scan shift simulation (``make scan-shift``) through every chain on the routed netlists, with patterns that set every reset-control flip-flop. All five chains shift intact on the routed netlists, chain 4 with the partition's stitching order (``runs/bpm_chip_clock.rst``).
    * - R6
      - The input pad rises in 0.13 ns but falls in 0.68 to 1.18 ns as the board edge goes from 0.12 to 1.2 ns at the slow corner. A data bit rising while the DCO falls leaves 0.40 to −0.10 ns of the 1.0 ns minimum for the DCO tree.
      - serious

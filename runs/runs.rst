@@ -116,3 +116,43 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 240,000
      - bpm_chip_routing.rst
+   * - electrode
+     - frozen RTL, outline of 384 rows, 10% capacitance margin, banks 1 and 2 one row apart
+     - sign-off, SIGNOFF PASS
+     - +0.064
+     - 0
+     - +0.106
+     - not recorded
+     - 0
+     - 518,902
+     - electrode_signoff.txt
+   * - bpm_chip
+     - early SRAM and divider branches, chain 4 reordered, 29.76 um channels
+     - sign-off (timing)
+     - +0.376
+     - 0
+     - +0.094
+     - not recorded
+     - 0
+     - not recorded
+     - bpm_chip_clock.rst
+   * - bpm_chip
+     - 20 um TopMetal2 straps, ten supply pads a net
+     - sign-off (ir)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not recorded
+     - bpm_chip_power.rst
+   * - bpm_chip
+     - partition reset release registers, partition diodes on every edge net
+     - sign-off (timing, antenna)
+     - +0.285
+     - 0
+     - +0.099
+     - not recorded
+     - 0
+     - 244,794
+     - bpm_chip_signoff.txt
