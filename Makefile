@@ -244,3 +244,11 @@ clean-level:
 	  $(FINAL) $(BUILD)/views $(STAMPS)
 
 include scripts/ci.mk
+
+# layout picture of the level, committed under runs/; fill shapes are left out
+PICTURE = runs/$(if $(filter bpm_chip,$(LEVEL)),layout,$(LEVEL)_routed).png
+PICTURE_WIDTH = $(if $(filter bpm_chip,$(LEVEL)),1600,700)
+FILL_SHAPES = 1/22,5/22,8/22,10/22,30/22,50/22,67/22,126/22,134/22
+.PHONY: picture
+picture: $(FINAL)/$(DESIGN_NAME).gds
+	$(PYTHON) scripts/layout_picture.py $< $(PICTURE) --width $(PICTURE_WIDTH) --hide $(FILL_SHAPES)
