@@ -145,4 +145,4 @@ Latencies
 Not done yet
 ------------
 
-The design is not signed off. The partition is: its whole sign-off run gives SIGNOFF PASS. The top is routed to GDS with timing met in both modes, but its static IR drop (6.48% on VDD against the top's 2.0% share) and DRC of the merged layout are open, and the project's own checks still miss the top's hold-buffer share, two channel widths, flat functional timing through ``scan_en``, CORE_CLK insertion and skew at the forwarded clock's register, and the length of scan chain 4. ``signoff/pending`` lists each with its figure. The LEF, Liberty and GDS of the partition come from ``make views LEVEL=electrode`` and ``make final LEVEL=electrode``, the top's GDS, netlist and SPEF from ``make final LEVEL=bpm_chip``, and the skew schedule from ``make skew-schedule``. The power and supply pad figures of the implementation plan are estimates; the sign-off run measured 64.2 mW per partition.
+The design is not signed off. The partition is: its whole sign-off run gives SIGNOFF PASS on the frozen RTL. The top is routed to GDS with its seal ring and chip fill, and its whole sign-off run passes every check but drc, whose 42 markers lie in the TopVia2 arrays and one TopMetal1 strap of the supply feeds between the north and south supply pads, the partitions' supply pins and the core ring. The project's own flat timing still fails at the ``spi_miso`` port on the flow's extraction of the bond pad. ``signoff/pending`` lists each with its figure. The LEF, Liberty and GDS of the partition come from ``make views LEVEL=electrode`` and ``make final LEVEL=electrode``, the top's GDS, netlist and SPEF from ``make final LEVEL=bpm_chip``, and the skew schedule from ``make skew-schedule``. The power figures of the implementation plan are estimates; the sign-off runs measured 65.9 mW for each partition and 293.7 mW for the chip.

@@ -156,3 +156,13 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 244,794
      - bpm_chip_signoff.txt
+   * - bpm_chip
+     - seal ring and chip fill, whole run
+     - sign-off, fails drc (TM1.b, TV2.a, TV2.b)
+     - +0.499
+     - 0
+     - +0.101
+     - not recorded
+     - 47
+     - 243,660
+     - bpm_chip_signoff.txt
