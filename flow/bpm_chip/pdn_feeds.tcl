@@ -30,6 +30,60 @@ if {$cut eq "NULL"} {
 set cut_pitch [ord::microns_to_dbu 4.0]
 set cut_margin [ord::microns_to_dbu 1.1]
 
+# TopVia2 columns already on the ring sides, one box each
+# A new column goes in only where it keeps the cut spacing to all of them: where the grid's own
+# strap already joins the ring, a second column would overlap its cuts.
+set topvia2 [$tech findLayer TopVia2]
+set ::cut_space [$topvia2 getSpacing]
+proc via_cuts {via x y} {
+  set cuts {}
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] ne "TopVia2"} continue
+    lappend cuts [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+      [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+  }
+  if {$cuts eq {}} {
+    return {}
+  }
+  lassign [lindex $cuts 0] left bottom right top
+  foreach cut $cuts {
+    lassign $cut x0 y0 x1 y1
+    set left [expr {min($left, $x0)}]
+    set bottom [expr {min($bottom, $y0)}]
+    set right [expr {max($right, $x1)}]
+    set top [expr {max($top, $y1)}]
+  }
+  return [list $left $bottom $right $top]
+}
+set ::ring_cuts {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$box getTechVia]
+      }
+      set column [via_cuts $via {*}[$box getViaXY]]
+      if {$column ne {}} {
+        lappend ::ring_cuts $column
+      }
+    }
+  }
+}
+proc add_cut {swire via x y} {
+  lassign [via_cuts $via $x $y] left bottom right top
+  foreach column $::ring_cuts {
+    lassign $column x0 y0 x1 y1
+    if {$x0 < $right + $::cut_space && $x1 > $left - $::cut_space
+        && $y0 < $top + $::cut_space && $y1 > $bottom - $::cut_space} {
+      return
+    }
+  }
+  odb::dbSBox_create $swire $via $x $y STRIPE
+  lappend ::ring_cuts [list $left $bottom $right $top]
+}
+
 # a pad's supply rail on one layer, the one nearest the core edge at core_y
 proc pad_rail {inst pin_name layer core_y} {
   set transform [$inst getTransform]
@@ -71,8 +125,8 @@ foreach inst [$block getInsts] {
         $transform apply $rect
         odb::dbSBox_create $swire $topmetal1 [$rect xMin] $ring_bottom [$rect xMax] \
           [expr {[$rect yMin] + [ord::microns_to_dbu 2.0]}] STRIPE
-        odb::dbSBox_create $swire $cut [expr {([$rect xMin] + [$rect xMax]) / 2}] \
-          [expr {($ring_bottom + $ring_top) / 2}] STRIPE
+        add_cut $swire $cut [expr {([$rect xMin] + [$rect xMax]) / 2}] \
+          [expr {($ring_bottom + $ring_top) / 2}]
       }
     }
   }
@@ -114,6 +168,34 @@ foreach inst [$block getInsts] {
     set x0 [expr {$x0 + $strap_width + $strap_gap}]
   }
 
+  # A strap of the same net that ends beside a piece is taken into it, to avoid a notch.
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [$shape getTechLayer] ne $layer || [$shape getWireShapeType] eq "RING"} continue
+      if {[$shape yMax] <= $y0 || [$shape yMin] >= $y1} continue
+      set widened {}
+      foreach piece $pieces {
+        lassign $piece left right
+        if {[$shape xMin] < $left && [$shape xMax] > $left - $strap_space && [$shape xMax] < $right} {
+          set left [$shape xMin]
+        }
+        if {[$shape xMax] > $right && [$shape xMin] < $right + $strap_space && [$shape xMin] > $left} {
+          set right [$shape xMax]
+        }
+        lappend widened [list $left $right]
+      }
+      set pieces $widened
+    }
+  }
+
+  # The pad's obstruction covers its whole face, so a strap stays within the rail's width.
+  set clipped {}
+  foreach piece $pieces {
+    lassign $piece left right
+    lappend clipped [list [expr {max($left, $rail_left)}] [expr {min($right, $rail_right)}]]
+  }
+  set pieces $clipped
+
   # Straps of the other net on the same layer cross here: the pieces step around them.
   foreach swire [[$block findNet $other] getSWires] {
     foreach shape [$swire getWires] {
@@ -146,7 +228,7 @@ foreach inst [$block getInsts] {
     if {$net_name eq "VSS"} {
       set y [expr {($ring_bottom + $ring_top) / 2}]
       for {set x [expr {$x0 + $cut_margin}]} {$x <= $x1 - $cut_margin} {incr x $cut_pitch} {
-        odb::dbSBox_create $swire $cut $x $y STRIPE
+        add_cut $swire $cut $x $y
       }
     }
   }
