@@ -31,6 +31,18 @@ GATPOLY = {"size": (5.0, 5.0), "gap": 0.8,
            "keep": {1.1: [(1, 0), (1, 20), (1, 22), (5, 0), (6, 0), (14, 0), (7, 21), (28, 0), (26, 0), (31, 0), (32, 0)],
                     0.8: [(5, 22)], 0.0: [(5, 23)]}}
 
+# Metal fill stays out of the pad ring's cells and bond pads, and out of the SRAMs on the layers
+# they draw. Bond pads keep the kit's 7 um metal exit length (Pad.fR) free around them. The pad
+# cells keep their Metal2 fill, without which the die's Metal2 falls to 31.8%, under MFil.h.
+PAD_CELLS = ("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")
+PAD_FILLED = (10,)
+PAD_MARGIN = 1.0
+BOND_PAD_MARGIN = 7.0
+SRAM_CELLS = "RM_IHPSG13_"
+SRAM_SUFFIX = "_bist"
+SRAM_METALS = (8, 10, 30, 50)
+SRAM_MARGIN = 1.0
+
 # Activ takes every other column of tiles and GatPoly what is left, so that each gets about
 # half of the free area and both density minimums are met.
 ACTIV_COLUMNS = 0
@@ -60,6 +72,8 @@ def tile_fill(job):
     width, height = (round(value / dbu) for value in pattern["size"])
     gap = round(pattern["gap"] / dbu)
     area = free & db.Region(tile)
+    if kind == "metal":
+        area -= STATE["blocked"].get(number, db.Region())
     if area.is_empty():
         return number, [], []
     for spacing, numbers in pattern["keep"].items():
@@ -95,6 +109,7 @@ def start(path, name):
     STATE["layout"] = layout = read(path)
     STATE["top"] = top = layout.cell(name)
     STATE["metal"], STATE["device"] = areas(layout, top)
+    STATE["blocked"] = blocked(layout, top)
 
 
 def areas(layout, top):
@@ -110,6 +125,38 @@ def areas(layout, top):
         for trans in instance.cell_inst.each_cplx_trans():
             outlines.insert(instance.cell.bbox().transformed(trans))
     return inside, inside - outlines.merged()
+
+
+def blocked(layout, top):
+    """Keep-outs for metal fill by layer: pad ring cells and bond pads, and SRAMs on their own metals."""
+    dbu = layout.dbu
+    pads, bond_pads, srams = db.Region(), db.Region(), db.Region()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if not name.startswith(PAD_CELLS):
+            continue
+        bond_pad = name.startswith("bondpad")
+        margin = round((BOND_PAD_MARGIN if bond_pad else PAD_MARGIN) / dbu)
+        for trans in instance.cell_inst.each_cplx_trans():
+            (bond_pads if bond_pad else pads).insert(instance.cell.bbox().transformed(trans).enlarged(margin, margin))
+    macros = [cell.cell_index() for cell in layout.each_cell()
+              if cell.name.startswith(SRAM_CELLS) and cell.name.endswith(SRAM_SUFFIX)]
+    if macros:
+        found = top.begin_instances_rec()
+        found.targets = macros
+        while not found.at_end():
+            box = found.inst_cell().bbox().transformed(found.trans() * found.inst_trans())
+            srams.insert(box.enlarged(round(SRAM_MARGIN / dbu), round(SRAM_MARGIN / dbu)))
+            found.next()
+    ring = (pads + bond_pads).merged()
+    bond_pads.merge()
+    srams.merge()
+    kept = {}
+    for number in METALS:
+        kept[number] = bond_pads.dup() if number in PAD_FILLED else ring.dup()
+        if number in SRAM_METALS:
+            kept[number] += srams
+    return kept
 
 
 def tiles(die, pattern, dbu, column_of=None):
@@ -136,8 +183,12 @@ def main():
     die = top.bbox()
 
     inside, device_area = areas(layout, top)
+    kept_out = blocked(layout, top)
     print(f"fill area {inside.area() * dbu * dbu / 1e6:.3f} mm2 of {die.area() * dbu * dbu / 1e6:.3f}, "
-          f"outside the cells {device_area.area() * dbu * dbu / 1e6:.3f} mm2")
+          f"outside the cells {device_area.area() * dbu * dbu / 1e6:.3f} mm2, "
+          f"pad ring {(kept_out[67] & inside).area() * dbu * dbu / 1e6:.3f} mm2 and SRAMs "
+          f"{((kept_out[8] - kept_out[67]) & inside).area() * dbu * dbu / 1e6:.3f} mm2 without metal fill, "
+          f"bond pads {(kept_out[10] & inside).area() * dbu * dbu / 1e6 - ((kept_out[8] - kept_out[67]) & inside).area() * dbu * dbu / 1e6:.3f} mm2 on Metal2")
 
     jobs = [(number, pattern, tile, "metal") for number, pattern in METALS.items() for tile in tiles(die, pattern, dbu)]
     jobs += [(1, ACTIV, tile, "device") for tile in tiles(die, ACTIV, dbu, ACTIV_COLUMNS)]
