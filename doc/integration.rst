@@ -142,7 +142,7 @@ Latencies
    * - register access to a tap bank
      - At most 4 slots from the request at the partition's pins to the answer.
 
-Not done yet
-------------
+Open items
+----------
 
-The design is not signed off. The partition is: its whole sign-off run gives SIGNOFF PASS on the frozen RTL. The top is routed to GDS with its seal ring and chip fill, and its whole sign-off run passes every check but drc, whose 42 markers lie in the TopVia2 arrays and one TopMetal1 strap of the supply feeds between the north and south supply pads, the partitions' supply pins and the core ring. The project's own flat timing still fails at the ``spi_miso`` port on the flow's extraction of the bond pad. ``signoff/pending`` lists each with its figure. The LEF, Liberty and GDS of the partition come from ``make views LEVEL=electrode`` and ``make final LEVEL=electrode``, the top's GDS, netlist and SPEF from ``make final LEVEL=bpm_chip``, and the skew schedule from ``make skew-schedule``. The power figures of the implementation plan are estimates; the sign-off runs measured 65.9 mW for each partition and 293.7 mW for the chip.
+Both levels give SIGNOFF PASS in their whole sign-off runs on the frozen RTL, the top with its seal ring and chip fill. The project's own flat timing still fails at the ``spi_miso`` port on the flow's extraction of the bond pad, which sign-off's extraction does not share, and ``signoff/pending`` lists it with the flow's own open items. The LEF, Liberty and GDS of the partition come from ``make views LEVEL=electrode`` and ``make final LEVEL=electrode``, the top's GDS, netlist and SPEF from ``make final LEVEL=bpm_chip``, and the skew schedule from ``make skew-schedule``. The power figures of the implementation plan are estimates; the sign-off runs measured 65.9 mW for each partition and 293.7 mW for the chip.

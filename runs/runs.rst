@@ -166,3 +166,13 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 47
      - 243,660
      - bpm_chip_signoff.txt
+   * - bpm_chip
+     - supply feed vias spaced, fill kept out of bond pads and SRAMs, whole run
+     - sign-off, SIGNOFF PASS
+     - +0.499
+     - 0
+     - +0.100
+     - not recorded
+     - 0
+     - 243,658
+     - bpm_chip_signoff.txt
