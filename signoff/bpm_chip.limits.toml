@@ -84,3 +84,7 @@ figure = "core_aspect"
 value = "core_width_um / core_height_um"
 min = 2.2
 max = 2.4
+
+[[goal]]
+figure = "die_area_um2"
+max = 13253000

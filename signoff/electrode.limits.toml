@@ -34,3 +34,7 @@ uncertainty_ns = [0.05, 0.20]
 [[goal]]
 figure = "bench_cycles_per_slot"
 max = 6.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 1306400
