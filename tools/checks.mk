@@ -202,11 +202,11 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DI
   $(foreach macro,$(TOP_SRAMS_ALL),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # $(1) level, $(2) folder: the level's netlist and parasitics from one database
-# The flow's own SPEF serves where it belongs to the final database, else the wires are
+# The final stage's SPEF serves where it belongs to the final database, else the wires are
 # extracted, or estimated from the placement before routing.
 define level_views
 	$(call write_last_netlist,$(call level_results,$(1)),$(2)/$(1).v)
-	@odb=$$(cat $(2)/$(1).v.database); spef=$${odb%.odb}.spef; \
+	@odb=$$(cat $(2)/$(1).v.database); spef=$(PROJECT)/build/$(1)/final/$(1).spef; \
 	if [ "$$(basename $$odb)" = 6_final.odb ] && [ -f $$spef ] && [ ! $$odb -nt $$spef ]; then \
 	  cp $$spef $(2)/$(1).spef; echo "parasitics of $(1): $$spef"; echo extracted > $(2)/$(1).parasitics; \
 	else \
@@ -283,15 +283,18 @@ define ir_analysis
 	  || { tail -20 $(IR_DIR)/ir_$(1).log; echo "FAIL IR analysis of $$odb did not run"; exit 1; }
 endef
 
-# the newest sign-off report of the level that gives the figure
-ir_source = $(or $(firstword $(shell ls -t $(PROJECT)/build/signoff*/$(1)/report.json 2>/dev/null \
+# the newest sign-off run of a level that holds the figures, else the own analysis
+ir_partition_source = $(or $(firstword $(shell ls -t $(PROJECT)/build/signoff*/$(1)/report.json $(PROJECT)/build/signoff-$(1)/report.json 2>/dev/null \
   | xargs -r grep -l ir_drop_pct)),$(IR_DIR)/ir_$(1).log)
+ir_top_source = $(or $(patsubst %/VDD.voltage.csv,%,$(firstword $(shell ls -t $(PROJECT)/build/signoff*/$(1)/ir/VDD.voltage.csv $(PROJECT)/build/signoff-$(1)/ir/VDD.voltage.csv \
+  2>/dev/null))),$(IR_DIR))
 
 ir-drop:
 	@rm -rf $(IR_DIR) && mkdir -p $(IR_DIR)
 	$(call ir_analysis,electrode)
 	$(call ir_analysis,bpm_chip)
-	$(PYTHON) scripts/ir_report.py --level electrode=$(call ir_source,electrode) --level bpm_chip=$(call ir_source,bpm_chip)
+	$(PYTHON) scripts/ir_report.py --partition electrode=$(call ir_partition_source,electrode) \
+	  --top bpm_chip=$(call ir_top_source,bpm_chip)
 
 # make -k runs them all where one fails
 layout-checks: hold-buffers channels utilization flat-timing clock-tree skew-schedule ir-drop
@@ -320,8 +323,8 @@ layout-checks-bad:
 	  $(CHECK_PNR) scripts/partition_channels.tcl,^FAIL channel u_electrode1 to u_electrode2: 40.00 um)
 	$(call expect_rejection,flat-timing-bad,$(PYTHON) scripts/flat_report.py timing $(LAYOUT_BAD_DIR)/flat,^FAIL flat func slow)
 	$(call expect_rejection,clock-tree-bad,$(PYTHON) scripts/flat_report.py clock $(LAYOUT_BAD_DIR)/flat,^FAIL CORE_CLK skew slow: 0.900)
-	$(call expect_rejection,skew-schedule-bad,$(PYTHON) scripts/flat_report.py schedule $(LAYOUT_BAD_DIR)/flat,^FAIL SRAM offsets slow: 1 SRAM)
-	$(call expect_rejection,ir-drop-bad,$(PYTHON) scripts/ir_report.py --level electrode=tests/cases/ir_bad_electrode.json \
-	  --level bpm_chip=tests/cases/ir_bad_bpm_chip.json,^FAIL IR drop VDD over the levels: 3.30%)
+	$(call expect_rejection,skew-schedule-bad,$(PYTHON) scripts/flat_report.py schedule $(LAYOUT_BAD_DIR)/flat,^  miss slow: u_electrode0/u_baseline.u_bank.u_macro/A_CLK offset 0.033 ns)
+	$(call expect_rejection,ir-drop-bad,$(PYTHON) scripts/ir_report.py --partition electrode=tests/cases/ir_bad_electrode.json \
+	  --top bpm_chip=tests/cases/ir_bad_top,^FAIL IR drop VDD at u_electrode1: bpm_chip 1.90% at the supply pins + electrode 1.40% = 3.30%)
 
 .DEFAULT_GOAL := $(checks_default_goal)
