@@ -107,9 +107,11 @@ define write_def
 endef
 
 # $(1) stage, $(2) database, $(3) parasitics, $(4) corners
+REPORT_SDC_func = constraints/func_report.sdc
 define report_timing
 	for corner in $(4); do for mode in $(TIMING_MODES); do \
-	  FLOW_HOME=$(FLOW_HOME) ODB_FILE=$(2) SDC_FILE=constraints/$(LEVEL)_$$mode.sdc CORNER=$$corner PARASITICS=$(3) \
+	  sdc="constraints/$(LEVEL)_$$mode.sdc $$( [ $$mode = func ] && echo $(REPORT_SDC_func) )"; \
+	  FLOW_HOME=$(FLOW_HOME) ODB_FILE=$(2) SDC_FILE="$$sdc" CORNER=$$corner PARASITICS=$(3) SPEF_FILE=$(FINAL)/$(DESIGN_NAME).spef \
 	    REPORT=$(BUILD)/reports/$(1)_timing_$${mode}_$$corner.rpt \
 	    $(PNR_CMD) flow/common/report_timing.tcl > $(BUILD)/logs/$(1)_timing_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(1)_timing_$${mode}_$$corner.log; exit 1; }; \
@@ -197,6 +199,14 @@ $(SEAL_GDS):
 	  -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) -rd output=$@ > $(BUILD)/logs/seal.log 2>&1
 endif
 
+# parasitics of the final database, without Liberty, bond pads from the kit's figures
+define final_parasitics
+	ODB_FILE=$(FINAL)/$(DESIGN_NAME).odb SPEF=$(FINAL)/$(DESIGN_NAME).spef$(if $(BOND_PADS),.raw) PLATFORM_DIR=$(PLATFORM_DIR) LIBS= \
+	  $(PNR_CMD) scripts/level_parasitics.tcl > $(BUILD)/logs/final_parasitics.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/final_parasitics.log; exit 1; }
+	$(if $(BOND_PADS),$(PYTHON) scripts/bond_pad_spef.py $(FINAL)/$(DESIGN_NAME).spef.raw $(FINAL)/$(DESIGN_NAME).spef)
+endef
+
 # final database, DEF, netlist and the merged GDS, with the level's own fill where it has one
 $(FINAL)/$(DESIGN_NAME).gds: $(STAMPS)/final.sha
 	$(call start_clock,final)
@@ -208,7 +218,8 @@ $(FINAL)/$(DESIGN_NAME).gds: $(STAMPS)/final.sha
 	cp $(RESULTS)/6_final.sdc $(FINAL)/$(DESIGN_NAME).sdc
 	$(if $(GDS_FILL_SCRIPT),$(PYTHON) $(GDS_FILL_SCRIPT) $(RESULTS)/6_final.gds $@ > $(BUILD)/logs/gds_fill.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/gds_fill.log; exit 1; },cp $(RESULTS)/6_final.gds $@)
-	$(call report_timing,final,$(FINAL)/$(DESIGN_NAME).odb,extracted,slow fast)
+	$(call final_parasitics)
+	$(call report_timing,final,$(FINAL)/$(DESIGN_NAME).odb,spef,slow fast)
 	$(call stop_clock,final)
 
 # abstract and one timing view per corner, each in a session of its own

@@ -57,24 +57,36 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--stage", required=True, choices=["place", "route"])
-    parser.add_argument("--report", required=True, type=Path)
+    parser.add_argument("--report", required=True, action="append", help="MODE=PATH, once for each mode")
     parser.add_argument("--drc", type=Path, help="the router's violation report, after detailed routing")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     args = parser.parse_args()
 
-    if not args.report.exists():
-        print(f"FAIL flow-{args.level}: no report {args.report}")
-        return 1
-    figures, lists = read_report(args.report)
     needed = ["setup_wns", "setup_tns", "hold_wns", "sdc_warnings", "unconstrained_endpoints", "illegal_macros",
               "unconnected_supplies"]
     if args.stage == "route":
         needed.append("unrouted_nets")
-    missing = [key for key in needed if key not in figures]
-    if missing:
-        print(f"FAIL flow-{args.level}: report lacks {', '.join(missing)}")
-        return 1
-
+    figures = {}
+    lists = {}
+    for entry in args.report:
+        mode, _, path = entry.partition("=")
+        path = Path(path)
+        if not mode or not path.exists():
+            print(f"FAIL flow-{args.level}: no report {entry}")
+            return 1
+        mode_figures, mode_lists = read_report(path)
+        missing = [key for key in needed if key not in mode_figures]
+        if missing:
+            print(f"FAIL flow-{args.level}: {path} lacks {', '.join(missing)}")
+            return 1
+        for key, value in mode_figures.items():
+            if key.endswith(("_wns", "_tns")):
+                figures[key] = min(value, figures.get(key, value))
+            else:
+                figures[key] = figures.get(key, 0.0) + value
+            figures[f"{mode}.{key}"] = value
+        for key, values in mode_lists.items():
+            lists.setdefault(key, []).extend(f"{mode}: {value}" for value in values)
     misses = {
         "setup": figures["setup_wns"] < 0.0,
         "hold": figures["hold_wns"] < 0.0,

@@ -12,6 +12,9 @@ INSERTION_LIMIT = 6.0
 SKEW_LIMIT = 0.8
 OFFSET_LIMIT = 1.5
 SRAM_TARGET = 1.0
+# A branch can be moved by one or two tree buffers, 0.15 to 0.25 ns at the slow corner.
+TOLERANCE = 0.3
+STEP = 0.005
 
 # Registers with a scheduled offset, early positive. The OUT_CLK divider is clocked early so
 # that the result data registers behind it are clocked with the core registers.
@@ -87,6 +90,49 @@ def scheduled_offset(row):
     return 0.0
 
 
+def slack(value, pin, name):
+    try:
+        return float(value)
+    except ValueError:
+        raise Missing(f"{pin} has no {name} slack")
+
+
+# A pin's paths need no more lead than gives the worst of its setup and hold slacks, into and out
+# of it at both corners, this margin. More lead costs insertion and hold out of the pin.
+MARGIN = 0.5
+
+
+# The target is the least offset at which the pin's worst slack reaches MARGIN, or where it is
+# largest if it never does. The ceiling is the largest offset that still keeps MARGIN, within the
+# limit. A lead moved by delta at the slow corner moves by ratio * delta at the fast corner, the
+# ratio of the pin's own offsets. Paths into the pin lose setup and gain hold, paths out of it the
+# reverse.
+def derive_target(pin, entries, offsets):
+    ratio = {"slow": 1.0}
+    ratio["fast"] = min(1.0, max(0.2, offsets["fast"] / offsets["slow"])) if offsets["slow"] > 0.05 else 1.0
+    terms = []
+    for corner in CORNERS:
+        entry = entries[corner]
+        terms.append((slack(entry["setup_in"], pin, f"setup in {corner}"), -ratio[corner]))
+        terms.append((slack(entry["hold_out"], pin, f"hold out {corner}"), -ratio[corner]))
+        terms.append((slack(entry["setup_out"], pin, f"setup out {corner}"), ratio[corner]))
+        terms.append((slack(entry["hold_in"], pin, f"hold in {corner}"), ratio[corner]))
+    low = -offsets["slow"]
+    steps = int(round((OFFSET_LIMIT - offsets["slow"] - low) / STEP))
+    worst = [(low + step * STEP, min(value + sign * (low + step * STEP) for value, sign in terms))
+             for step in range(steps + 1)]
+    enough = [delta for delta, value in worst if value >= MARGIN - 1e-9]
+    if enough:
+        delta, ceiling = min(enough), max(enough)
+    else:
+        delta = max(worst, key=lambda item: item[1])[0]
+        ceiling = delta
+    best = dict(worst)[delta]
+    targets = {corner: offsets[corner] + ratio[corner] * delta for corner in CORNERS}
+    ceilings = {corner: offsets[corner] + ratio[corner] * ceiling for corner in CORNERS}
+    return targets, ceilings, best
+
+
 def core_registers(rows):
     return [row for row in rows.values() if row["kind"] == "register" and row["clock"] == "CORE_CLK"]
 
@@ -125,15 +171,15 @@ def check_schedule(folder):
         means[corner] = {clock: statistics.mean(values) for clock, values in by_clock.items()}
 
     pins = sorted(set(corners["slow"]) | set(corners["fast"]))
-    header = ["pin", "clock", "target"]
+    header = ["pin", "clock", "plan_target"]
     for corner in CORNERS:
-        header += [f"arrival_{corner}", f"offset_{corner}"]
+        header += [f"arrival_{corner}", f"offset_{corner}", f"target_{corner}", f"ceiling_{corner}"]
     for corner in CORNERS:
         header += [f"setup_in_{corner}", f"setup_out_{corner}", f"hold_in_{corner}", f"hold_out_{corner}"]
+    header.append("worst_slack_at_target")
 
     unclocked = []
-    offsets = {corner: [] for corner in CORNERS}
-    scheduled = {corner: [] for corner in CORNERS}
+    scheduled = []
     with (folder / "schedule.csv").open("w", newline="") as target:
         writer = csv.writer(target)
         writer.writerow(header)
@@ -142,44 +188,54 @@ def check_schedule(folder):
             if any(entry is None or entry["kind"] == "unclocked" for entry in entries.values()):
                 unclocked.append(pin)
                 continue
-            kind = entries["slow"]["kind"]
             clock = entries["slow"]["clock"]
-            pin_target = scheduled_offset(entries["slow"])
-            line = [pin, clock, f"{pin_target:.3f}"]
+            plan_target = scheduled_offset(entries["slow"])
+            offsets = {}
             for corner in CORNERS:
-                arrival = entries[corner]["arrival"]
                 mean = means[corner].get(clock)
-                offset = "" if mean is None else f"{mean - arrival:.3f}"
-                if kind == "sram" and offset:
-                    offsets[corner].append((float(offset), pin))
-                elif pin_target != 0.0 and offset:
-                    scheduled[corner].append((float(offset), pin))
-                line += [f"{arrival:.3f}", offset]
+                offsets[corner] = None if mean is None else mean - entries[corner]["arrival"]
+            targets = {corner: 0.0 for corner in CORNERS}
+            ceilings = {corner: 0.0 for corner in CORNERS}
+            worst = ""
+            if plan_target != 0.0:
+                if None in offsets.values():
+                    raise Missing(f"{pin}: clock {clock} has no register mean")
+                targets, ceilings, worst = derive_target(pin, entries, offsets)
+                scheduled.append((pin, offsets, targets, ceilings, worst))
+                worst = f"{worst:.3f}"
+            line = [pin, clock, f"{plan_target:.3f}"]
+            for corner in CORNERS:
+                offset = "" if offsets[corner] is None else f"{offsets[corner]:.3f}"
+                line += [f"{entries[corner]['arrival']:.3f}", offset, f"{targets[corner]:.3f}", f"{ceilings[corner]:.3f}"]
             for corner in CORNERS:
                 entry = entries[corner]
                 line += [entry["setup_in"], entry["setup_out"], entry["hold_in"], entry["hold_out"]]
+            line.append(worst)
             writer.writerow(line)
 
     results = [("schedule pins", not unclocked,
                 f"{len(pins) - len(unclocked)} clock pins scheduled, {len(unclocked)} without a clock arrival"
                 + (f" (first {unclocked[0]})" if unclocked else ""))]
     summary = [f"clock pins: {len(pins) - len(unclocked)} scheduled, {len(unclocked)} without a clock arrival"]
+    if not any(corners["slow"][item[0]]["kind"] == "sram" for item in scheduled):
+        results.append(("SRAM offsets", False, "no SRAM clock pin with an offset"))
     for corner in CORNERS:
-        if not offsets[corner]:
-            results.append((f"SRAM offsets {corner}", False, "no SRAM clock pin with an offset"))
-            continue
-        largest = max(offsets[corner])
-        smallest = min(offsets[corner])
-        farthest = max(offsets[corner], key=lambda entry: abs(entry[0]))
-        ok = abs(farthest[0]) <= OFFSET_LIMIT
-        text = (f"{len(offsets[corner])} SRAM clock pins, offsets {smallest[0]:.3f} to {largest[0]:.3f} ns "
-                f"against a target of {SRAM_TARGET} ns (limit {OFFSET_LIMIT} ns either way, farthest at {farthest[1]})")
-        results.append((f"SRAM offsets {corner}", ok, text))
+        misses = []
+        for pin, offsets, targets, ceilings, worst in scheduled:
+            short = targets[corner] - offsets[corner]
+            over = offsets[corner] - ceilings[corner]
+            if short > TOLERANCE or over > TOLERANCE or abs(offsets[corner]) > OFFSET_LIMIT:
+                misses.append((max(short, over), pin, offsets[corner], targets[corner], ceilings[corner]))
+            summary.append(f"{corner}: {pin} offset {offsets[corner]:.3f} ns, target {targets[corner]:.3f} ns, "
+                           f"ceiling {ceilings[corner]:.3f} ns, worst slack at the target {worst:.3f} ns")
+        shortest = max(scheduled, key=lambda item: item[2][corner] - item[1][corner])
+        text = (f"{len(scheduled)} scheduled clock pins, {len(misses)} outside target - {TOLERANCE} ns to ceiling + "
+                f"{TOLERANCE} ns or beyond {OFFSET_LIMIT} ns; furthest short {shortest[0]} at {shortest[1][corner]:.3f} ns "
+                f"against {shortest[2][corner]:.3f} ns")
+        results.append((f"schedule {corner}", not misses, text))
+        for error, pin, offset, pin_target, ceiling in sorted(misses, reverse=True)[:10]:
+            print(f"  miss {corner}: {pin} offset {offset:.3f} ns, target {pin_target:.3f} ns, ceiling {ceiling:.3f} ns")
         summary.append(f"{corner}: {text}")
-        for offset, pin in scheduled[corner]:
-            text = f"{pin} offset {offset:.3f} ns (limit {OFFSET_LIMIT} ns either way)"
-            results.append((f"register offset {corner}", abs(offset) <= OFFSET_LIMIT, text))
-            summary.append(f"{corner}: {text}")
         for clock, mean in sorted(means[corner].items()):
             summary.append(f"{corner}: mean register arrival of {clock} {mean:.3f} ns")
     (folder / "schedule_summary.txt").write_text("\n".join(summary) + "\n")

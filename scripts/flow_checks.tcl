@@ -4,10 +4,19 @@ foreach lib $::env(LIBS) {
 read_db $::env(ODB_FILE)
 
 # constraints that match nothing
+# Behind the clock tree the port budgets follow it.
+if {$::env(STAGE) == "route"} {
+  set ::clock_tree_built 1
+}
 sta::redirect_string_begin
-read_sdc $::env(SDC_FILE)
+foreach sdc $::env(SDC_FILE) {
+  read_sdc $sdc
+}
 set sdc_log [sta::redirect_string_end]
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+if {$::env(STAGE) == "route"} {
+  set_propagated_clock [all_clocks]
+}
+source [file dirname [file dirname [file normalize [info script]]]]/flow/common/layer_rc.tcl
 if {$::env(STAGE) == "route"} {
   read_spef $::env(SPEF_FILE)
 } else {

@@ -4,7 +4,7 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(ODB_FILE)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [file dirname [file normalize [info script]]]]/flow/common/layer_rc.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -43,5 +43,5 @@ foreach {net pad} $::env(RAILS) {
     }
     lappend options -vsrc $sources
   }
-  analyze_power_grid -net $net {*}$options
+  analyze_power_grid -net $net {*}$options -voltage_file $::env(OUT_DIR)/$net.voltage.csv
 }

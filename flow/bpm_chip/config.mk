@@ -34,6 +34,8 @@ export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_slow
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(ELECTRODE_FAST_LIB)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) $(ELECTRODE_TYP_LIB)
 export CORNERS = slow fast
+# layer and via resistance as sign-off extracts, in every stage
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/common/layer_rc.tcl
 
 # synthesis
 SYNTH_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -118,6 +120,9 @@ export POST_DETAIL_ROUTE_TCL = $(BPM_CHIP_FLOW)/route_repair.tcl
 # Decap cells break M1.b next to routed Metal1, so the rows are filled with plain fill cells.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export USE_FILL = 1
+
+# bond pads join the final SPEF from the kit's figures
+BOND_PADS = 1
 
 # seal ring and chip fill in the merged GDS
 export SEAL_GDS = $(PROJECT)/build/$(DESIGN_NAME)/seal/sealring.gds

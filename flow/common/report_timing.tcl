@@ -12,11 +12,13 @@ read_db $::env(ODB_FILE)
 if {$parasitics ne "placement"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(SDC_FILE)
+foreach sdc $::env(SDC_FILE) {
+  read_sdc $sdc
+}
 if {$parasitics ne "placement"} {
   set_propagated_clock [all_clocks]
 }
-source $platform/setRC.tcl
+source [file dirname [file normalize [info script]]]/layer_rc.tcl
 
 switch $parasitics {
   placement - placement_tree {
@@ -28,6 +30,9 @@ switch $parasitics {
   extracted {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  }
+  spef {
+    read_spef $::env(SPEF_FILE)
   }
 }
 

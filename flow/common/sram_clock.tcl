@@ -38,7 +38,26 @@ foreach inst [$block getInsts] {
   if {$clocks ne [list $::env(SRAM_CLOCK)]} continue
   set arrival [::sram_rise_arrival $pin]
   if {$arrival eq ""} continue
-  lappend drivers [list $inst $arrival]
+  lassign [$inst getLocation] x y
+  lappend drivers [list [$inst getName] [$output getNet] $arrival $x $y]
+}
+
+# the clock's own port net, ahead of the tree's inverting root
+# On a level whose tree is short, no buffer of the tree is early enough for the offset.
+foreach source [get_property [get_clocks $::env(SRAM_CLOCK)] sources] {
+  set bterm [$block findBTerm [get_full_name $source]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+  set arrival ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    set load [::sram_rise_arrival [sta::db_to_sta_pin $iterm]]
+    if {$load ne "" && ($arrival eq "" || $load < $arrival)} {
+      set arrival $load
+    }
+  }
+  if {$arrival eq ""} continue
+  set box [$bterm getBBox]
+  lappend drivers [list [$bterm getName] [$bterm getNet] $arrival \
+    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # the macros' clock pins, and those of the registers named in EARLY_CLOCK_FLOPS
@@ -82,8 +101,7 @@ foreach {inst pins} $early {
   set best ""
   set best_cost 1e9
   foreach pair $drivers {
-    lassign $pair driver arrival
-    lassign [$driver getLocation] dx dy
+    lassign $pair driver driver_net arrival dx dy
     set distance [expr {(abs($dx - $px) + abs($dy - $py)) / double($dbu)}]
     set estimate [expr {$arrival + $::env(SRAM_CLOCK_STAGE_DELAY) + $distance * $::env(SRAM_CLOCK_WIRE_DELAY)}]
     set cost [expr {abs($estimate - $target)}]
@@ -92,13 +110,12 @@ foreach {inst pins} $early {
       set best $pair
     }
   }
-  lassign $best driver arrival
+  lassign $best driver driver_net arrival dx dy
 
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$count]
-  lassign [$driver getLocation] dx dy
   $buffer setLocation $dx $dy
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$driver findITerm X] getNet]
+  [$buffer findITerm A] connect $driver_net
   set net [odb::dbNet_create $block sram_clock_$count]
   $net setSigType CLOCK
   [$buffer findITerm X] connect $net
@@ -106,7 +123,7 @@ foreach {inst pins} $early {
     $iterm disconnect
     $iterm connect $net
   }
-  puts "sram_clock: [$inst getName] from [$driver getName] (arrival [format %.3f $arrival] ns)"
+  puts "sram_clock: [$inst getName] from $driver (arrival [format %.3f $arrival] ns)"
   incr count
 }
 

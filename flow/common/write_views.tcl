@@ -17,7 +17,7 @@ set ::timing_view 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source [file dirname [file normalize [info script]]]/layer_rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 

@@ -26,6 +26,8 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib $(S
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_2P).gds $(SRAM_DIR)/gds/$(SRAM_1P).gds
 export CORNERS = slow fast
+# layer and via resistance as sign-off extracts, in every stage
+export LAYER_PARASITICS_FILE = $(PROJECT)/flow/common/layer_rc.tcl
 
 # floorplan
 # The outline is 900.00 x 1451.52 um (1875 sites of 0.48 um, 384 rows of 3.78 um), 1.307 mm2,
