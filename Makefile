@@ -224,20 +224,33 @@ $(BUILD)/views/$(DESIGN_NAME).lef: $(FINAL)/$(DESIGN_NAME).gds $(VIEW_SDC) flow/
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) --out $(PROJECT)/build/signoff-early/$(LEVEL)
 
-CHECK_FLOORPLAN = SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PYTHON) scripts/check_floorplan.py
+CHECK_FLOORPLAN_electrode = SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PYTHON) scripts/check_floorplan.py
+CHECK_FLOORPLAN_bpm_chip = $(PYTHON) scripts/check_floorplan_top.py
+CHECK_FLOORPLAN = $(CHECK_FLOORPLAN_$(LEVEL))
 
 check-floorplan: $(RESULTS)/3_place.odb
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
 
 # the check must reject a placement that breaks the plan, and name what it breaks
+FLOORPLAN_BAD_electrode = tests/cases/floorplan_bad.def
+FLOORPLAN_BAD_bpm_chip = tests/cases/floorplan_bad_top.def
+FLOORPLAN_BAD_LINES_electrode = "^FAIL macro .* is in R180" "^FAIL pin adc_d\[0\] is not on the south edge"
+FLOORPLAN_BAD_LINES_bpm_chip = "^FAIL south row place 15: adc1_dco, the board's order has adc1_d\[3\]" \
+  "^FAIL edge spi_sck: pad pad_spi_sck is on the north edge" "^FAIL edge turn_mark: pad pad_turn_mark is on the east edge" \
+  "^FAIL channel u_electrode1 to u_electrode2: 49.76 um" "^FAIL group adc2: west edge 70.32 um" \
+  "^FAIL orientation u_electrode3: MX" "^FAIL orientation u_core.u_averager.u_intensity_sums.u_macro (intensity sums): R180" \
+  "^FAIL region u_core.u_slot_timer.u_gate_table.u_memory.u_macro (gate table): .* within the north strip"
+
 check-floorplan-bad:
 	@mkdir -p $(BUILD)/logs
-	@$(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def > $(BUILD)/logs/check_floorplan_bad.log; \
-	  status=$$?; cat $(BUILD)/logs/check_floorplan_bad.log; \
-	  if [ $$status -eq 1 ] && grep -q "^FAIL macro .* is in R180" $(BUILD)/logs/check_floorplan_bad.log \
-	    && grep -q "^FAIL pin adc_d\[0\] is not on the south edge" $(BUILD)/logs/check_floorplan_bad.log; \
-	  then echo "check_floorplan rejected the bad floorplan, as it must"; \
-	  else echo "check_floorplan did not reject the bad floorplan"; exit 1; fi
+	@$(CHECK_FLOORPLAN) --def $(FLOORPLAN_BAD_$(LEVEL)) > $(BUILD)/logs/check_floorplan_bad.log; \
+	  status=$$?; cat $(BUILD)/logs/check_floorplan_bad.log; missing=0; \
+	  for line in $(FLOORPLAN_BAD_LINES_$(LEVEL)); do \
+	    grep -q "$$line" $(BUILD)/logs/check_floorplan_bad.log || { echo "missing: $$line"; missing=1; }; \
+	  done; \
+	  if [ $$status -eq 1 ] && [ $$missing -eq 0 ]; \
+	  then echo "check_floorplan rejected the bad floorplan of $(LEVEL), as it must"; \
+	  else echo "check_floorplan did not reject the bad floorplan of $(LEVEL)"; exit 1; fi
 
 clean-level:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route \

@@ -85,7 +85,7 @@ The platform's default halo of 40 um was rejected (finding R7), as the table sho
 Core
 ~~~~
 
-The four partitions stand 29.76 um apart, the widest channel of whole 0.48 um sites within the 30 um limit, so they take 4 x 900 + 3 x 29.76 = 3,689.28 um. A further channel of about 30 um and the top's east column of 240 um make the core 3,960 um wide. The partitions' 1,451.52 um, a 30 um channel and the north strip of about 270 um make it 1,750 um high. The core is 3,960 x 1,750 um, 6.93 mm², against the limit of 7.0 mm², and its aspect is 2.26, within the limits of 2.2 and 2.4.
+The four partitions stand 29.76 um apart, the widest channel of whole 0.48 um sites within the 30 um limit, so they take 4 x 900 + 3 x 29.76 = 3,689.28 um. The row starts at the core's south-west corner, snapped up to the site and row grids (within 0.48 um east and 3.78 um north of it), and every partition is placed in R0, which keeps its ports on its north edge and its ADC pins on the east half of its south edge. A further channel of about 30 um and the top's east column of 240 um make the core 3,960 um wide. The partitions' 1,451.52 um, a 30 um channel and the north strip of about 270 um make it 1,750 um high. The core is 3,960 x 1,750 um, 6.93 mm², against the limit of 7.0 mm², and its aspect is 2.26, within the limits of 2.2 and 2.4.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +106,7 @@ The four partitions stand 29.76 um apart, the widest channel of whole 0.48 um si
      - 30 wide
      - between partitions, and between the partitions and the top
 
-The top has about 1.41 mm². Its three SRAMs (gate table 236.80 x 118.78 um, position sums 784.48 x 118.78 um, intensity sums 416.64 x 118.78 um) take 0.171 mm² and 1,438 um of the strip's length. Its 22,000 cells take about 0.43 mm² (*estimate*, at the partition's cell size), about 35% of its rows. That room is needed for the wires between the partitions' north pins and the strip.
+The top has about 1.41 mm². Its three SRAMs (gate table 236.80 x 118.78 um, position sums 784.48 x 118.78 um, intensity sums 416.64 x 118.78 um) take 0.171 mm² and 1,438 um of the strip's length. Each stands wholly within the north strip with its north edge less than one row (3.78 um) below the core's, in R0, so that its pins on its bottom edge face the strip's logic below it. Its 22,000 cells take about 0.43 mm² (*estimate*, at the partition's cell size), about 35% of its rows. That room is needed for the wires between the partitions' north pins and the strip.
 
 Pad ring and die
 ~~~~~~~~~~~~~~~~
@@ -115,7 +115,7 @@ Every pad is 80 x 180 um and each corner cell 180 x 180 um. The platform places 
 
 The south row carries, west to east, one group per electrode (IOVdd, ``adcK_d5`` to ``adcK_d3``, ``adcK_dco``, ``adcK_d2`` to ``adcK_d0``, IOVss), 9 pads or 720 um each, then the result group (IOVdd, ``res_d7`` to ``res_d4``, ``res_clk``, ``res_frame``, ``res_d3`` to ``res_d0``, IOVss), 12 pads or 960 um. These are 48 pads, 3,840 um, and the core is 3,960 um wide, but the groups cannot all sit under their own partitions (finding R8). An electrode group is 720 um wide and partitions repeat every 929.76 um. Under partition 3 (from x = 2,789.44 um in core coordinates) the adc3 group and the result group need 21 pads, 1,680 um, where 1,170 um of core remain.
 
-Each electrode group is centred under its partition, 90 um in from its west edge, so every ADC bus has the same length. The partitions snap to the 0.48 um site grid and the pads to a 1 um grid, so a group stands up to 0.44 um off that position. The result group follows the adc3 group and reaches 610 um beyond the core's east edge, and the die is widened east to hold it. The core supply pads of the south row stand in the 210 um gaps between the ADC groups, one VDD and VSS pair in each.
+Each electrode group is centred under its partition, 90 um in from its west edge, so every ADC bus has the same length. The partitions snap to the 0.48 um site grid and the pads to a 1 um grid, so a group stands up to 0.44 um off that position, and the floorplan check allows 0.5 um. The result group follows the adc3 group and reaches 610 um beyond the core's east edge, and the die is widened east to hold it. The core supply pads of the south row stand in the 210 um gaps between the ADC groups, one VDD and VSS pair in each.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +186,7 @@ Clocks
 Core clock tree
 ~~~~~~~~~~~~~~~
 
-The CORE_CLK pad sits at the middle of the north edge. The trunk runs along the strip to the four partitions' clock pins, which lie on their north edges above each partition's own east column. The longest path runs about 2.0 mm from the pad to partition 3's pin and about 2.2 mm inside the partition to its far corner. With repeaters every 300 um and 0.15 to 0.2 ns a stage, the insertion delay from the pad is about 3.5 ns at the slow corner (*estimate*), against the limit of 6.0 ns. The partition's timing view gives its internal latency, and the top's tree delivers the clock to each partition's pin that much earlier than to its own registers.
+The CORE_CLK pad sits on the north edge above the middle of the core, its centre within half a pad pitch (40 um) of it. The trunk runs along the strip to the four partitions' clock pins, which lie on their north edges above each partition's own east column. The longest path runs about 2.0 mm from the pad to partition 3's pin and about 2.2 mm inside the partition to its far corner. With repeaters every 300 um and 0.15 to 0.2 ns a stage, the insertion delay from the pad is about 3.5 ns at the slow corner (*estimate*), against the limit of 6.0 ns. The partition's timing view gives its internal latency, and the top's tree delivers the clock to each partition's pin that much earlier than to its own registers.
 
 Skew is the spread of clock arrival over all registers of both levels, measured flat with the routed netlists and parasitics of both levels. SRAM clock pins and registers with a scheduled offset are left out of it. The limit of 0.8 ns is split as follows.
 

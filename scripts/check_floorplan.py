@@ -6,31 +6,11 @@ import os
 import re
 import sys
 
-ORIENTATIONS = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "E": "R270", "W": "R90", "FE": "MX90", "FW": "MY90"}
+from def_layout import ORIENTATIONS, box_of, read_lef_sizes
+
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SCAN_FLOPS = "sg13g2_sdf*"
 PLAIN_FLOPS = "sg13g2_df*"
-
-
-def read_lef_sizes(paths):
-    sizes = {}
-    blocks = set()
-    for path in paths:
-        macro = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO":
-                    macro = words[1]
-                elif macro and words[0] == "CLASS" and words[1] == "BLOCK":
-                    blocks.add(macro)
-                elif macro and words[0] == "SIZE":
-                    sizes[macro] = (float(words[1]), float(words[3]))
-                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = None
-    return sizes, blocks
 
 
 def def_statements(text, section):
@@ -78,14 +58,6 @@ def read_def(path):
 
     special_layers = set(re.findall(r"\+ (?:ROUTED|NEW|SHIELD) (\w+)", "\n".join(def_statements(text, "SPECIALNETS"))))
     return die, components, pins, blockages, nets, special_layers
-
-
-def box_of(component, sizes):
-    x, y, orient = component["location"]
-    width, height = sizes[component["master"]]
-    if orient in ("E", "W", "FE", "FW"):
-        width, height = height, width
-    return [x, y, x + width, y + height]
 
 
 def overlap(first, second):

@@ -1,5 +1,5 @@
 #!/bin/bash
-# every landing: sign-off of the sources, the flow at full size, early sign-off, equivalence and the floorplan check
+# every landing: sign-off of the sources, the flow at full size, early sign-off, equivalence and the floorplan checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -50,6 +50,8 @@ for level in electrode bpm_chip; do
 done
 step "electrode floorplan check" make --no-print-directory check-floorplan LEVEL=electrode
 step "floorplan check rejects a bad floorplan" make --no-print-directory check-floorplan-bad LEVEL=electrode
+step "bpm_chip floorplan check" make --no-print-directory check-floorplan LEVEL=bpm_chip
+step "floorplan check rejects a bad top floorplan" make --no-print-directory check-floorplan-bad LEVEL=bpm_chip
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
