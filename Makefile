@@ -252,6 +252,36 @@ check-floorplan-bad:
 	  then echo "check_floorplan rejected the bad floorplan of $(LEVEL), as it must"; \
 	  else echo "check_floorplan did not reject the bad floorplan of $(LEVEL)"; exit 1; fi
 
+# pin order table and document of the chip, from its final layout
+PIN_ORDER_DIR = $(BUILD)/pin_order
+PIN_ORDER = $(if $(filter bpm_chip,$(LEVEL)),,$(error the pin order is made for LEVEL=bpm_chip))$(PYTHON) flow/bpm_chip/pin_order.py --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --lef $(ELECTRODE_LEF) --core "$(CORE_AREA)"
+PIN_ORDER_OUT = $(FINAL)/$(DESIGN_NAME).def --csv $(PIN_ORDER_DIR)/bpm_chip_pins.csv --rst $(PIN_ORDER_DIR)/pin_order.rst
+PIN_ORDER_SWAP = pad_adc1_d5 pad_adc1_d4
+
+.PHONY: pin-order pin-order-check pin-order-check-bad
+
+pin-order: $(FINAL)/$(DESIGN_NAME).gds
+	@mkdir -p $(PIN_ORDER_DIR)
+	$(PIN_ORDER) $(PIN_ORDER_OUT)
+
+# the committed table and document must be the ones the final layout gives
+pin-order-check: $(FINAL)/$(DESIGN_NAME).gds
+	@mkdir -p $(PIN_ORDER_DIR)
+	$(PIN_ORDER) $(PIN_ORDER_OUT) --compare-csv views/bpm_chip_pins.csv --compare-rst doc/pin_order.rst
+
+# a final layout with two pads of the south row swapped must fail, on those two rows alone
+pin-order-check-bad: $(FINAL)/$(DESIGN_NAME).gds
+	@mkdir -p $(PIN_ORDER_DIR)/bad
+	sed -e 's/^\( *- \)$(word 1,$(PIN_ORDER_SWAP)) /\1SWAPPED /' -e 's/^\( *- \)$(word 2,$(PIN_ORDER_SWAP)) /\1$(word 1,$(PIN_ORDER_SWAP)) /' \
+	  -e 's/^\( *- \)SWAPPED /\1$(word 2,$(PIN_ORDER_SWAP)) /' $(FINAL)/$(DESIGN_NAME).def > $(PIN_ORDER_DIR)/bad/$(DESIGN_NAME).def
+	@$(PIN_ORDER) $(PIN_ORDER_DIR)/bad/$(DESIGN_NAME).def --compare-csv views/bpm_chip_pins.csv > $(PIN_ORDER_DIR)/bad/compare.log; \
+	  status=$$?; cat $(PIN_ORDER_DIR)/bad/compare.log; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL pin order table: 2 of 93 rows differ" $(PIN_ORDER_DIR)/bad/compare.log \
+	    && grep -q "^FAIL pin order row $(word 1,$(PIN_ORDER_SWAP)): built .*,south,14," $(PIN_ORDER_DIR)/bad/compare.log \
+	    && grep -q "^FAIL pin order row $(word 2,$(PIN_ORDER_SWAP)): built .*,south,13," $(PIN_ORDER_DIR)/bad/compare.log; \
+	  then echo "pin-order-check rejected the swapped pads, as it must"; \
+	  else echo "pin-order-check did not reject the swapped pads"; exit 1; fi
+
 clean-level:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route \
 	  $(FINAL) $(BUILD)/views $(STAMPS)

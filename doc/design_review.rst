@@ -51,7 +51,7 @@ The plan was reviewed before any design work by reviewers who had only the requi
      - Electrode groups are 720 um wide under 900 um partitions, and adc3 with the result pads needs 17 signal slots (1,360 um) east of x = 2,790 um, where the core has 1,170 um left.
      - minor
      - Each electrode group is centred under its partition, and the die is widened east to 5,280 um for the result group. The pin order document gives each pad's position, and the top routes each ADC bus with its DCO matched in the channel below the partitions.
-     - The pin order document, generated from the placed layout by ``flow/bpm_chip/pin_order.py``, and the ADC port timing of R6. A CI check that the document still matches the layout is not written yet.
+     - The top's floorplan check (``make check-floorplan LEVEL=bpm_chip``), which holds the south row to the board's order and each ADC group to its partition. The pin order table and document, written from the final layout by ``flow/bpm_chip/pin_order.py`` and compared with it in CI (``make pin-order-check``). The ADC port timing of R6.
    * - R9
      - E = (30, −10, −10, 30) gives Σ = 40 and ΔX = 80, so X = 2, which an 11-bit fraction wraps to a plausible value marked valid.
      - minor

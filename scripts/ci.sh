@@ -1,5 +1,5 @@
 #!/bin/bash
-# every landing: sign-off of the sources, the flow at full size, early sign-off, equivalence and the floorplan checks
+# every landing: sign-off of the sources, the flow at full size, early sign-off, equivalence, the floorplan checks and the pin order table
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -52,6 +52,8 @@ step "electrode floorplan check" make --no-print-directory check-floorplan LEVEL
 step "floorplan check rejects a bad floorplan" make --no-print-directory check-floorplan-bad LEVEL=electrode
 step "bpm_chip floorplan check" make --no-print-directory check-floorplan LEVEL=bpm_chip
 step "floorplan check rejects a bad top floorplan" make --no-print-directory check-floorplan-bad LEVEL=bpm_chip
+step "pin order table and document match the final layout" make --no-print-directory pin-order-check LEVEL=bpm_chip
+step "pin order check rejects two swapped pads" make --no-print-directory pin-order-check-bad LEVEL=bpm_chip
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
