@@ -224,30 +224,28 @@ $(BUILD)/views/$(DESIGN_NAME).lef: $(FINAL)/$(DESIGN_NAME).gds $(VIEW_SDC) flow/
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) --out $(PROJECT)/build/signoff-early/$(LEVEL)
 
-CHECK_FLOORPLAN_electrode = SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PYTHON) scripts/check_floorplan.py
-CHECK_FLOORPLAN_bpm_chip = $(PYTHON) scripts/check_floorplan_top.py
-CHECK_FLOORPLAN = $(CHECK_FLOORPLAN_$(LEVEL))
+CHECK_FLOORPLAN_electrode = scripts/check_floorplan.py
+CHECK_FLOORPLAN_bpm_chip = scripts/check_floorplan_top.py
+CHECK_FLOORPLAN = SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PYTHON) $(CHECK_FLOORPLAN_$(LEVEL))
 
 check-floorplan: $(RESULTS)/3_place.odb
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
 
-# the check must reject a placement that breaks the plan, and name what it breaks
-FLOORPLAN_BAD_electrode = tests/cases/floorplan_bad.def
-FLOORPLAN_BAD_bpm_chip = tests/cases/floorplan_bad_top.def
-FLOORPLAN_BAD_LINES_electrode = "^FAIL macro .* is in R180" "^FAIL pin adc_d\[0\] is not on the south edge"
-FLOORPLAN_BAD_LINES_bpm_chip = "^FAIL south row place 15: adc1_dco, the board's order has adc1_d\[3\]" \
-  "^FAIL edge spi_sck: pad pad_spi_sck is on the north edge" "^FAIL edge turn_mark: pad pad_turn_mark is on the east edge" \
-  "^FAIL channel u_electrode1 to u_electrode2: 49.76 um" "^FAIL group adc2: west edge 70.32 um" \
-  "^FAIL orientation u_electrode3: MX" "^FAIL orientation u_core.u_averager.u_intensity_sums.u_macro (intensity sums): R180" \
-  "^FAIL region u_core.u_slot_timer.u_gate_table.u_memory.u_macro (gate table): .* within the north strip"
+# the check must reject a placement that breaks the plan, and print a line for each fault
+# The top's case also sets the first plan's core, 30 um lower.
+FLOORPLAN_BAD_electrode = tests/cases/floorplan_bad
+FLOORPLAN_BAD_bpm_chip = tests/cases/floorplan_bad_top
+FLOORPLAN_BAD_SETTINGS_bpm_chip = CORE_AREA="380 380 4340 2100"
+FLOORPLAN_BAD_LINES_bpm_chip = "^FAIL setting CORE_AREA: 380 380 4340 2100"
 
 check-floorplan-bad:
 	@mkdir -p $(BUILD)/logs
-	@$(CHECK_FLOORPLAN) --def $(FLOORPLAN_BAD_$(LEVEL)) > $(BUILD)/logs/check_floorplan_bad.log; \
+	@$(FLOORPLAN_BAD_SETTINGS_$(LEVEL)) $(CHECK_FLOORPLAN) --def $(FLOORPLAN_BAD_$(LEVEL)).def > $(BUILD)/logs/check_floorplan_bad.log; \
 	  status=$$?; cat $(BUILD)/logs/check_floorplan_bad.log; missing=0; \
-	  for line in $(FLOORPLAN_BAD_LINES_$(LEVEL)); do \
-	    grep -q "$$line" $(BUILD)/logs/check_floorplan_bad.log || { echo "missing: $$line"; missing=1; }; \
-	  done; \
+	  { cat $(FLOORPLAN_BAD_$(LEVEL)).expected; for line in $(FLOORPLAN_BAD_LINES_$(LEVEL)); do echo "$$line"; done; } > $(BUILD)/logs/check_floorplan_bad.expected; \
+	  while read -r line; do \
+	    grep -q -- "$$line" $(BUILD)/logs/check_floorplan_bad.log || { echo "missing: $$line"; missing=1; }; \
+	  done < $(BUILD)/logs/check_floorplan_bad.expected; \
 	  if [ $$status -eq 1 ] && [ $$missing -eq 0 ]; \
 	  then echo "check_floorplan rejected the bad floorplan of $(LEVEL), as it must"; \
 	  else echo "check_floorplan did not reject the bad floorplan of $(LEVEL)"; exit 1; fi

@@ -130,7 +130,7 @@ def check_pads(report, pads, partitions):
     for edge, pairs in SUPPLY_PAIRS.items():
         vdd = sum(pad["signal"] == "VDD" for pad in rows[edge])
         vss = sum(pad["signal"] == "VSS" for pad in rows[edge])
-        report.rule(vdd == pairs and vss == pairs, "supply pads %s: %d VDD and %d VSS, the plan's %d pairs" % (edge, vdd, vss, pairs))
+        report.rule(vdd == pairs and vss == pairs, "supply pads %s: %d VDD and %d VSS, the plan's %d pair%s" % (edge, vdd, vss, pairs, "s" * (pairs != 1)))
 
 
 def check_partitions(report, components, sizes):
@@ -189,8 +189,9 @@ def check_srams(report, components, sizes, blocks):
             component["name"], role, *box, *strip))
         report.rule(0 <= CORE[3] - box[3] < ROW, "region %s (%s): north edge %.2f um, within a row below the core's %.2f" % (
             component["name"], role, box[3], CORE[3]))
-    others = sorted(component["name"] for component in macros if component["master"] not in SRAMS.values())
-    report.rule(not others, "macros: %s" % ("no block besides the partitions and the three SRAMs" if not others else "unplanned " + " ".join(others)))
+    count = len(macros) + sum(component["master"] == PARTITION_MASTER for component in components.values())
+    report.rule(count == len(PARTITIONS) + len(SRAMS), "macros: %d block instances, the plan's %d partitions and %d SRAMs" % (
+        count, len(PARTITIONS), len(SRAMS)))
 
 
 def main():
@@ -199,12 +200,12 @@ def main():
     args = parser.parse_args()
 
     # settings as make exports them from the level's config.mk
-    missing = [name for name in ("DIE_AREA", "CORE_AREA", "ADDITIONAL_LEFS") if not os.environ.get(name)]
+    missing = [name for name in ("DIE_AREA", "CORE_AREA", "SC_LEF", "ADDITIONAL_LEFS") if not os.environ.get(name)]
     if missing:
         print("FAIL settings: %s not set" % " ".join(missing))
         return 1
     try:
-        sizes, blocks = read_lef_sizes(os.environ["ADDITIONAL_LEFS"].split())
+        sizes, blocks = read_lef_sizes([os.environ["SC_LEF"]] + os.environ["ADDITIONAL_LEFS"].split())
         layout = read_def(args.def_file)
         pads = read_pads(layout, sizes)
     except (LayoutError, OSError) as error:
@@ -215,6 +216,8 @@ def main():
     die = layout["die"]
     report.rule(tuple(die) == DIE, "die: %.2f x %.2f um, the plan's %.2f x %.2f" % (die[2] - die[0], die[3] - die[1], DIE[2], DIE[3]))
     check_settings(report, os.environ)
+    unknown = sorted({component["master"] for component in layout["components"].values() if component["master"] not in sizes})
+    report.rule(not unknown, "masters: %s" % ("every component's master has a LEF" if not unknown else "no LEF for " + " ".join(unknown)))
     boxes = check_partitions(report, layout["components"], sizes)
     check_pads(report, pads, boxes)
     check_srams(report, layout["components"], sizes, blocks)
