@@ -235,20 +235,61 @@ $(BUILD)/views/$(DESIGN_NAME).lef: $(FINAL)/$(DESIGN_NAME).gds $(VIEW_SDC) flow/
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) --out $(PROJECT)/build/signoff-early/$(LEVEL)
 
-CHECK_FLOORPLAN = SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PYTHON) scripts/check_floorplan.py
+CHECK_FLOORPLAN_electrode = scripts/check_floorplan.py
+CHECK_FLOORPLAN_bpm_chip = scripts/check_floorplan_top.py
+CHECK_FLOORPLAN = SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PYTHON) $(CHECK_FLOORPLAN_$(LEVEL))
 
 check-floorplan: $(RESULTS)/3_place.odb
 	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
 
-# the check must reject a placement that breaks the plan, and name what it breaks
+# the check must reject a placement that breaks the plan, and print a line for each fault
+# The top's case also sets the first plan's core, 30 um lower.
+FLOORPLAN_BAD_electrode = tests/cases/floorplan_bad
+FLOORPLAN_BAD_bpm_chip = tests/cases/floorplan_bad_top
+FLOORPLAN_BAD_SETTINGS_bpm_chip = CORE_AREA="380 380 4340 2100"
+FLOORPLAN_BAD_LINES_bpm_chip = "^FAIL setting CORE_AREA: 380 380 4340 2100"
+
 check-floorplan-bad:
 	@mkdir -p $(BUILD)/logs
-	@$(CHECK_FLOORPLAN) --def tests/cases/floorplan_bad.def > $(BUILD)/logs/check_floorplan_bad.log; \
-	  status=$$?; cat $(BUILD)/logs/check_floorplan_bad.log; \
-	  if [ $$status -eq 1 ] && grep -q "^FAIL macro .* is in R180" $(BUILD)/logs/check_floorplan_bad.log \
-	    && grep -q "^FAIL pin adc_d\[0\] is not on the south edge" $(BUILD)/logs/check_floorplan_bad.log; \
-	  then echo "check_floorplan rejected the bad floorplan, as it must"; \
-	  else echo "check_floorplan did not reject the bad floorplan"; exit 1; fi
+	@$(FLOORPLAN_BAD_SETTINGS_$(LEVEL)) $(CHECK_FLOORPLAN) --def $(FLOORPLAN_BAD_$(LEVEL)).def > $(BUILD)/logs/check_floorplan_bad.log; \
+	  status=$$?; cat $(BUILD)/logs/check_floorplan_bad.log; missing=0; \
+	  { cat $(FLOORPLAN_BAD_$(LEVEL)).expected; for line in $(FLOORPLAN_BAD_LINES_$(LEVEL)); do echo "$$line"; done; } > $(BUILD)/logs/check_floorplan_bad.expected; \
+	  while read -r line; do \
+	    grep -q -- "$$line" $(BUILD)/logs/check_floorplan_bad.log || { echo "missing: $$line"; missing=1; }; \
+	  done < $(BUILD)/logs/check_floorplan_bad.expected; \
+	  if [ $$status -eq 1 ] && [ $$missing -eq 0 ]; \
+	  then echo "check_floorplan rejected the bad floorplan of $(LEVEL), as it must"; \
+	  else echo "check_floorplan did not reject the bad floorplan of $(LEVEL)"; exit 1; fi
+
+# pin order table and document of the chip, from its final layout
+PIN_ORDER_DIR = $(BUILD)/pin_order
+PIN_ORDER = $(if $(filter bpm_chip,$(LEVEL)),,$(error the pin order is made for LEVEL=bpm_chip))$(PYTHON) flow/bpm_chip/pin_order.py --lef $(PLATFORM_DIR)/lef/sg13g2_io.lef --lef $(ELECTRODE_LEF) --core "$(CORE_AREA)"
+PIN_ORDER_OUT = $(FINAL)/$(DESIGN_NAME).def --csv $(PIN_ORDER_DIR)/bpm_chip_pins.csv --rst $(PIN_ORDER_DIR)/pin_order.rst
+PIN_ORDER_SWAP = pad_adc1_d5 pad_adc1_d4
+
+.PHONY: pin-order pin-order-check pin-order-check-bad
+
+pin-order: $(FINAL)/$(DESIGN_NAME).gds
+	@mkdir -p $(PIN_ORDER_DIR)
+	$(PIN_ORDER) $(PIN_ORDER_OUT)
+
+# the committed table and document must be the ones the final layout gives
+pin-order-check: $(FINAL)/$(DESIGN_NAME).gds
+	@mkdir -p $(PIN_ORDER_DIR)
+	$(PIN_ORDER) $(PIN_ORDER_OUT) --compare-csv views/bpm_chip_pins.csv --compare-rst doc/pin_order.rst
+
+# a final layout with two pads of the south row swapped must fail, on those two rows alone
+pin-order-check-bad: $(FINAL)/$(DESIGN_NAME).gds
+	@mkdir -p $(PIN_ORDER_DIR)/bad
+	sed -e 's/^\( *- \)$(word 1,$(PIN_ORDER_SWAP)) /\1SWAPPED /' -e 's/^\( *- \)$(word 2,$(PIN_ORDER_SWAP)) /\1$(word 1,$(PIN_ORDER_SWAP)) /' \
+	  -e 's/^\( *- \)SWAPPED /\1$(word 2,$(PIN_ORDER_SWAP)) /' $(FINAL)/$(DESIGN_NAME).def > $(PIN_ORDER_DIR)/bad/$(DESIGN_NAME).def
+	@$(PIN_ORDER) $(PIN_ORDER_DIR)/bad/$(DESIGN_NAME).def --compare-csv views/bpm_chip_pins.csv > $(PIN_ORDER_DIR)/bad/compare.log; \
+	  status=$$?; cat $(PIN_ORDER_DIR)/bad/compare.log; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL pin order table: 2 of 93 rows differ" $(PIN_ORDER_DIR)/bad/compare.log \
+	    && grep -q "^FAIL pin order row $(word 1,$(PIN_ORDER_SWAP)): built .*,south,14," $(PIN_ORDER_DIR)/bad/compare.log \
+	    && grep -q "^FAIL pin order row $(word 2,$(PIN_ORDER_SWAP)): built .*,south,13," $(PIN_ORDER_DIR)/bad/compare.log; \
+	  then echo "pin-order-check rejected the swapped pads, as it must"; \
+	  else echo "pin-order-check did not reject the swapped pads"; exit 1; fi
 
 clean-level:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route \
