@@ -244,6 +244,7 @@ clean-level:
 	  $(FINAL) $(BUILD)/views $(STAMPS)
 
 include scripts/ci.mk
+include scripts/handoff.mk
 
 # layout picture of the level, committed under runs/; fill shapes are left out
 PICTURE = runs/$(if $(filter bpm_chip,$(LEVEL)),layout,$(LEVEL)_routed).png

@@ -21,12 +21,15 @@ CLEAN_ENV = env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME=$
 ci:
 	$(CLEAN_ENV) bash scripts/ci.sh
 
-# every level from its sources to GDS, the whole sign-off run of each, then the project's own checks
+# every level from its sources to GDS and its hand-off views, the whole sign-off run of each,
+# then the project's own checks
 .PHONY: signoff
 signoff:
 	$(CLEAN_ENV) $(MAKE) --no-print-directory final views LEVEL=electrode
+	$(CLEAN_ENV) $(MAKE) --no-print-directory handoff HANDOFF_LEVELS=electrode
 	$(CLEAN_ENV) signoff run signoff/electrode.toml --out build/signoff/electrode || true
 	$(CLEAN_ENV) $(MAKE) --no-print-directory final LEVEL=bpm_chip
+	$(CLEAN_ENV) $(MAKE) --no-print-directory handoff
 	$(CLEAN_ENV) signoff run signoff/bpm_chip.toml --out build/signoff/bpm_chip || true
 	$(CLEAN_ENV) $(MAKE) --no-print-directory -k checks LEVEL=bpm_chip
 	$(PYTHON) scripts/signoff_summary.py build/signoff/electrode/report.json build/signoff/bpm_chip/report.json
