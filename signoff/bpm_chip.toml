@@ -164,3 +164,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [decks]
 extra_rules = false
+
+[[rebuilt]]
+committed = "views/bpm_chip_func.sdc"
+built = "build/handoff/bpm_chip_func.sdc"
+
+[[rebuilt]]
+committed = "views/bpm_chip_shift.sdc"
+built = "build/handoff/bpm_chip_shift.sdc"
+
+[[rebuilt]]
+committed = "views/bpm_chip_pins.csv"
+built = "build/handoff/bpm_chip_pins.csv"

@@ -134,3 +134,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[rebuilt]]
+committed = "views/electrode.lef"
+built = "build/handoff/electrode.lef"
+
+[[rebuilt]]
+committed = "views/electrode_slow.lib"
+built = "build/handoff/electrode_slow.lib"
+
+[[rebuilt]]
+committed = "views/electrode_typ.lib"
+built = "build/handoff/electrode_typ.lib"
+
+[[rebuilt]]
+committed = "views/electrode_fast.lib"
+built = "build/handoff/electrode_fast.lib"
+
+[[rebuilt]]
+committed = "views/electrode_func.sdc"
+built = "build/handoff/electrode_func.sdc"
+
+[[rebuilt]]
+committed = "views/electrode_shift.sdc"
+built = "build/handoff/electrode_shift.sdc"
