@@ -6,40 +6,49 @@ The bunch separator is delivered as one chip, ``bpm_chip``, with its pad ring. I
 Hand-off views
 --------------
 
-Every view is built under ``build/LEVEL/``, with ``LEVEL`` set to ``electrode`` or ``bpm_chip`` on the make command line.
+``make handoff`` collects the delivered views of both levels in ``build/handoff/``. It takes the final layouts that ``make final`` builds and the partition's views from ``make views``, and writes the rest from each level's final database. ``HANDOFF_LEVELS=electrode`` limits it to the partition. The folder ends with ``manifest.csv``, which gives each file's size, SHA-256 and generator and the commit it was built from, with ``dirty`` where the work tree held uncommitted changes. ``make signoff`` runs ``make handoff`` after each level's final stage and before that level's sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - make target
-     - file
-   * - synthesized netlist
-     - ``make synth LEVEL=...``
-     - ``build/LEVEL/synth/LEVEL.v``
-   * - placed layout
-     - ``make place LEVEL=...``
-     - ``build/LEVEL/place/LEVEL.def``
-   * - partition abstract (LEF)
-     - ``make views LEVEL=electrode``
-     - ``build/electrode/views/electrode.lef``
-   * - partition timing, one Liberty per corner
-     - ``make views LEVEL=electrode``
-     - ``build/electrode/views/electrode_slow.lib``, ``_typ.lib``, ``_fast.lib``
-   * - constraints, one SDC per mode
-     - source files
-     - ``constraints/LEVEL_func.sdc``, ``constraints/LEVEL_shift.sdc``
-   * - routed layout, GDS, final netlist, SPEF per corner
-     - not yet built
-     - ``build/LEVEL/final/``
-   * - pin order
-     - source file
-     - the pin order document
+     - file in ``build/handoff/``
+     - how it is made
+   * - layout
+     - ``electrode.gds``, ``bpm_chip.gds``
+     - The final GDS, the chip's with its seal ring and chip fill. The dates are cleared and the elements of each structure sorted, so that the same layout always gives the same file.
+   * - abstract
+     - ``electrode.lef``, ``bpm_chip.lef``
+     - The partition's from ``make views``, with shapes kept within 3 um of its edges. The chip's is written from its final database.
+   * - timing models
+     - ``electrode_slow.lib``, ``_typ.lib``, ``_fast.lib``, and ``bpm_chip_MODE_CORNER.lib``
+     - One corner a session, so that the fast model keeps its own clock to output. The partition's come from ``make views`` in the functional mode. The chip's are written at its pads for each mode from that mode's hand-off SDC, with the board's driving cells taken out.
+   * - netlist for simulation
+     - ``electrode.v``, ``bpm_chip.v``
+     - Every cell that carries logic. Bond pads, corners, I/O fillers, supply pads, fill cells and antenna diodes are left out, as in the flow's final netlist.
+   * - netlist for LVS
+     - ``electrode_lvs.v``, ``bpm_chip_lvs.v``
+     - Every cell, with its supply pins.
+   * - parasitics
+     - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Extracted with coupling capacitances by the platform's rules. These hold a single model, so the three files of a level are equal.
+   * - constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Each mode's SDC read on the final database with propagated clocks and extracted wires, then written out whole. It sources no file, and is read back in a fresh session that must give no warning and write the same file again.
+   * - pin order table
+     - ``bpm_chip_pins.csv``
+     - ``make pin-order LEVEL=bpm_chip``, copied unchanged.
    * - skew schedule
-     - not yet built
-     -
+     - ``skew_schedule.csv``
+     - ``make skew-schedule LEVEL=bpm_chip``, copied unchanged.
 
-The partition's views are taken from its placed database until it is routed. Each corner's Liberty is written in a session of its own, so that the fast view keeps its own clock to output.
+The pin order table and the skew schedule are taken from the paths in ``PIN_ORDER_CSV`` and ``SKEW_SCHEDULE_CSV``, after their make targets have run. Where either file is missing, ``make handoff`` fails.
+
+The hand-off SDC of a mode differs from the flow's final SDC. It has no source latency on the forwarded clock, which the functional constraints give only before the clock tree, and none of the hold margins and false paths that the flow adds for its own repair. The partition's port delays are given against the register whose clock arrival stays nearest the mean over all three corners.
+
+The timing models of both levels leave out path exceptions given with ``-to`` or ``-through``, such as the chip's 40 ns bound on ``scan_out`` and the hold false paths between clocks, and the writer warns of it. Where such an exception relaxes a path, the model is tighter than the constraints.
+
+The LEF, the three Liberty files and the two SDC files of the partition, the chip's two SDC files and its pin order table are committed under ``views/``. ``make views-commit`` copies them there from ``build/handoff/``, all or none, and sign-off's rebuilt check compares every committed file with the one just built. ``make handoff-bad`` shows each of the hand-off's own checks rejecting a bad input.
 
 Clocks
 ------
