@@ -34,7 +34,7 @@ def main():
     parser.add_argument("--generator", help="what wrote the file, put as its first line")
     args = parser.parse_args()
 
-    with open(args.source or args.target, encoding="utf-8") as file:
+    with open(args.source or args.target, encoding="utf-8", newline="") as file:
         lines = file.read().splitlines(keepends=True)
 
     if args.generator:
@@ -56,7 +56,7 @@ def main():
         return 1
 
     if args.source or args.generator:
-        with open(args.target, "w", encoding="utf-8") as file:
+        with open(args.target, "w", encoding="utf-8", newline="") as file:
             file.writelines(lines)
     return 0
 
