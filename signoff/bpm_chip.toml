@@ -53,7 +53,7 @@ lib = { slow = "build/electrode/views/electrode_slow.lib", typical = "build/elec
 
 [[timing.macro_pin]]
 name = ["pad_res_clk/pad", "pad_res_frame/pad", "pad_res_d0/pad", "pad_res_d1/pad", "pad_res_d2/pad", "pad_res_d3/pad", "pad_res_d4/pad", "pad_res_d5/pad", "pad_res_d6/pad", "pad_res_d7/pad", "pad_spi_miso/pad", "pad_scan_out0/pad", "pad_scan_out1/pad", "pad_scan_out2/pad", "pad_scan_out3/pad", "pad_scan_out4/pad"]
-reason = "the board loads every output with 5 pF, above the output pads' Liberty limit but inside their tables"
+reason = "the board loads every output with 5 pF, 2.4 times the 16 mA output pad's Liberty max_capacitance of 2.10 pF at the slow corner (4.21 pF typical, 6.50 pF fast), the load at which its slower edge reaches 1.2 ns. Its delay tables reach 15 pF, and by them the output timing holds up to 12.2 pF, where spi_miso setup at the slow corner runs out, with edges of 2.1 ns at the board at 5 pF (interface manual, section Pin timing)."
 
 [[timing.offset]]
 name = ["u_core.u_transmitter.res_clk$_DFF_PP0_"]
