@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The bunch separator is delivered as one chip, ``bpm_chip``, with its pad ring. Its partition ``electrode`` is hardened once and placed four times. The Makefile builds the views of both levels from a clean checkout. Pins, registers and frames are in the interface manual, and floorplan, clocks and power in the implementation plan.
+The bunch separator is delivered as one chip, ``bpm_chip``, with its pad ring. Its partition ``electrode`` is hardened once and placed four times. The Makefile builds the views of both levels from a clean checkout. Pins, registers and frames are in the interface manual, the places of the pads in the pin order document, and floorplan, clocks and power in the implementation plan. These notes give what a board and a test team need beyond them.
 
 Hand-off views
 --------------
@@ -20,6 +20,12 @@ Every view is built under ``build/LEVEL/``, with ``LEVEL`` set to ``electrode`` 
    * - placed layout
      - ``make place LEVEL=...``
      - ``build/LEVEL/place/LEVEL.def``
+   * - routed layout, GDS with seal ring and fill (top), final netlist and SDC
+     - ``make final LEVEL=...``
+     - ``build/LEVEL/final/LEVEL.def``, ``.gds``, ``.odb``, ``.v``, ``.sdc``
+   * - the router's own extraction, one SPEF
+     - ``make final LEVEL=...``
+     - ``build/LEVEL/orfs/results/ihp-sg13g2/LEVEL/base/6_final.spef``
    * - partition abstract (LEF)
      - ``make views LEVEL=electrode``
      - ``build/electrode/views/electrode.lef``
@@ -29,17 +35,113 @@ Every view is built under ``build/LEVEL/``, with ``LEVEL`` set to ``electrode`` 
    * - constraints, one SDC per mode
      - source files
      - ``constraints/LEVEL_func.sdc``, ``constraints/LEVEL_shift.sdc``
-   * - routed layout, GDS, final netlist, SPEF per corner
-     - not yet built
-     - ``build/LEVEL/final/``
+   * - skew schedule, one row per clock pin
+     - ``make skew-schedule``
+     - ``build/checks/layout/flat/schedule.csv``
    * - pin order
      - source file
      - the pin order document
-   * - skew schedule
-     - not yet built
-     -
 
-The partition's views are taken from its placed database until it is routed. Each corner's Liberty is written in a session of its own, so that the fast view keeps its own clock to output.
+The partition's views are written from its final database, each corner's Liberty in a session of its own, so that the fast view keeps its own clock to output. Sign-off extracts each level again at each corner and does not use the router's SPEF.
+
+Supplies
+--------
+
+The core runs from VDD and VSS at 1.2 V (1.08 to 1.32 V over the corners), the pad ring from IOVDD and IOVSS at 3.3 V (3.0 to 3.6 V). Every pad is a cell of the kit's I/O library. The pin order document gives each pad's place, and the implementation plan (section Supply pads) derives the core supply count from the static IR drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - VDD (``sg13g2_IOPadVdd``)
+     - VSS (``sg13g2_IOPadVss``)
+     - IOVDD (``sg13g2_IOPadIOVdd``)
+     - IOVSS (``sg13g2_IOPadIOVss``)
+     - signal pads
+   * - south
+     - 3
+     - 3
+     - 5
+     - 5
+     - 28 ADC inputs, 10 result outputs
+   * - west
+     - 3
+     - 3
+     - 1
+     - 1
+     - ``rst_n``, SPI
+   * - north
+     - 3
+     - 3
+     - 1
+     - 1
+     - ``core_clk``, ``turn_mark``
+   * - east
+     - 1
+     - 1
+     - 1
+     - 1
+     - test pins, scan outputs
+   * - chip
+     - 10
+     - 10
+     - 8
+     - 8
+     - 41 inputs, 16 outputs
+
+Each ADC group on the south edge sits between its own IOVDD and IOVSS pads, and the result group has its own pair. The I/O supply ring is continuous through the corners. All ten VDD pads are one net, and so are all ten VSS pads. The final netlist holds the same pads as the pin order document. The top's whole sign-off run (``runs/bpm_chip_signoff.txt``) gives 293.7 mW for the chip in the testbench's workload, 65.9 mW of it in each partition, and a static IR drop of 1.60% on VDD and 1.07% on VSS.
+
+Board loads and input edges
+---------------------------
+
+The timing of both modes takes the board as in the tables below (``constraints/bpm_chip_func.sdc`` and ``constraints/bpm_chip_shift.sdc``). A board that differs from them is outside what was timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - drive or load
+   * - ``adcK_dco``, ``adcK_d[5:0]``
+     - edges of 1.2 ns (10 to 90%)
+   * - ``core_clk``, ``turn_mark``, ``rst_n``, ``spi_sck``, ``spi_csn``, ``spi_mosi``, ``test_mode``, ``scan_en``, ``scan_in[4:0]``
+     - driven as by an ``sg13g2_buf_4`` cell, about 0.3 to 0.4 ns into the pad at the slow corner
+   * - every output
+     - 5 pF
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - reference
+     - budget at the pins
+   * - ``adcK_d[5:0]``
+     - both edges of ``adcK_dco``
+     - changes 1.0 to 4.5 ns after each edge
+   * - ``spi_mosi``, ``spi_csn``
+     - falling edge of ``spi_sck``
+     - changes 0 to 12.0 ns after it, 8 ns before the rising edge at 25 MHz
+   * - ``spi_miso``
+     - falling edge of ``spi_sck``
+     - settles within 8.0 ns
+   * - ``res_d[7:0]``, ``res_frame``
+     - rising edge of ``res_clk`` at the pin
+     - settled 5.0 ns before it, held 1.0 ns after it
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``, shift mode
+     - rising edge of ``core_clk`` at 25 MHz
+     - ``scan_in`` changes 0 to 8.0 ns after it, ``scan_out`` settles 8.0 ns before the next
+   * - ``scan_en``, ``scan_in``, ``scan_out``, functional mode
+     - ``core_clk``
+     - held static by the board, the scan outputs timed to 40 ns only
+   * - ``turn_mark``
+     - asynchronous
+     - high for at least 20 ns, bounded to one CORE_CLK period into its synchronizer
+   * - ``rst_n``
+     - asynchronous
+     - its assertion reaches every reset within 20 ns
+
+In shift mode the tester holds ``spi_csn`` high and ``turn_mark``, ``spi_sck``, ``spi_mosi`` and the ADC pins low. The functional outputs toggle during shift and are timed to 8 ns against ``core_clk``, but carry nothing the tester reads.
+
+The output pads are loaded beyond their Liberty limit, which the interface manual (section Pin timing) derives from the kit's tables: the output timing holds up to 12.2 pF on every pin, and at 5 pF the edges at the board are 2.1 ns at the slow corner. The result bus needs the same load on ``res_clk`` as on its data pins.
 
 Clocks
 ------
@@ -58,7 +160,7 @@ Clocks
    * - ``adc0_dco`` to ``adc3_dco``
      - ADC_DCO0 to ADC_DCO3
      - 50.0 MHz, both edges
-     - asynchronous to CORE_CLK and to each other
+     - locked in frequency to CORE_CLK (three CORE_CLK periods), at any phase, each its own
    * - ``spi_sck``
      - SCK
      - up to 25 MHz
@@ -66,14 +168,32 @@ Clocks
    * - ``res_clk`` (output)
      - OUT_CLK_FWD
      - 75.0 MHz
-     - CORE_CLK divided by 2, rising in the middle of each result beat
+     - CORE_CLK divided by 2, one CORE_CLK period after the result data, so it rises in the middle of each beat
 
-A DCO must run for its ADC domain to leave reset. An ADC whose DCO is stopped keeps its partition's ``smp_valid`` at 0, and every frame is then sent with VALID = 0, because a position needs the samples of all four electrodes.
+The DCOs and ``core_clk`` must come from one reference, as the machine's RF provides, because each partition's FIFO absorbs only a fixed phase between its DCO and CORE_CLK. A DCO that drifts against CORE_CLK moves its pairs against the strobe until the FIFO underflows or overflows, after which the partition reads again by the start rule, possibly a slot off from the others, and the strobe phase and the electrode alignment have to be set again. The testbench runs every DCO at exactly three CORE_CLK periods.
 
-Reset and power-up
-------------------
+OUT_CLK, the internal result clock, is CORE_CLK divided by 2 and clocks the result registers. A DCO must run for its ADC domain to leave reset. An ADC whose DCO is stopped keeps its partition's ``smp_valid`` at 0, and every frame is then sent with VALID = 0, because a position needs the samples of all four electrodes.
 
-``rst_n`` must be held low for at least 100 ns. The core reset is released at the second CORE_CLK rising edge after ``rst_n`` rises, and each ADC domain on its own DCO through its own synchronizer. An SPI frame may start 100 ns after ``rst_n`` rises, and ``spi_csn`` must stay high for at least 40 ns between frames. From the first slot after the core reset the result bus sends a frame every slot. The first eight frames after the reset are empty.
+Resets and power-up
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - released
+   * - ``rst_n`` low
+     - 100 ns
+     - the core at the second CORE_CLK rising edge after ``rst_n`` rises, the partitions at the third, each ADC domain after two edges of its own DCO
+   * - CTRL.ADC_RESTART bit K
+     - one SPI write to set it, the next to clear it
+     - by the write that clears it, through the partition's own synchronizers
+   * - ``spi_csn`` high
+     - 40 ns between frames
+     - at its falling edge
+
+``rst_n`` must be held low for at least 100 ns with ``core_clk`` running, and the DCOs must run for the ADC domains to leave reset. An SPI frame may start 100 ns after ``rst_n`` rises. From the first slot after the core reset the result bus sends a frame every slot, and the first eight frames after the reset are empty. The interface manual (section Resets) gives what each reset clears and what a reset in mid-traffic can leave behind.
 
 The memories have no reset value and keep their contents through every reset. Before CTRL.RUN is set, software must write the following.
 
@@ -94,14 +214,52 @@ The position and intensity sums need no clearing, because the averager writes in
 Start-up after reset
 --------------------
 
-The pairing flip-flops are cleared only by ``rst_n``, so the pair boundary of every ADC is set again after each chip reset. The strobe phase depends on the DCO's phase against CORE_CLK and is set again when that phase changes.
+The pairing flip-flops are cleared only by ``rst_n``, so the pair boundary of every ADC is set again after each chip reset. The strobe phase depends on the DCO's phase against CORE_CLK and is set again when that phase changes. A change of STROBE_PHASE or PAIR_SHIFT while a FIFO is read can move that partition's delay by one slot (interface manual, section Partition registers), so each is followed by a restart of the partition's ADC domain.
 
 1. Write the registers of the top and of each partition and the memories above, then set CTRL.RUN. Each partition starts reading at its own first strobe that sees four pairs (five with READ_DELAY), and gives its first output once TAPS samples have entered its filter history.
-2. Strobe phase, for each partition. With the ADC running, step CTRL.STROBE_PHASE through 0 to 5 and read STATUS.LEVEL several times at each step. A step at which LEVEL changes between reads has the FIFO's pointer change inside the synchronizer window. Set the step three away from it, half a slot, and clear STATUS.UNDERFLOW and STATUS.OVERFLOW by writing 1 to them.
-3. Pairing, for each partition. With the gate table giving beam A alone in some buckets, read STATUS.U_LARGER. A 1 shows the u and d words correctly paired. A 0 shows the boundary one DCO period off, and CTRL.PAIR_SHIFT is then inverted and U_LARGER read again.
-4. Electrode alignment and bucket numbering, by the procedure of the interface manual (Electrode alignment): PEAK shows in which bucket each partition sees a lone bunch, READ_DELAY delays an early partition by one slot, and TURN_OFFSET with TURN_SYNC sets the bucket count against the bunches. STATUS.TURN_SLIP then watches the marker.
+2. Strobe phase, for each partition. With the ADC running, step CTRL.STROBE_PHASE through 0 to 5 and read STATUS.LEVEL several times at each step. A step at which LEVEL changes between reads has the FIFO's pointer change inside the synchronizer window. Set the step three away from it, half a slot, restart the ADC domain (set and clear its ADC_RESTART bit), and clear STATUS.UNDERFLOW and STATUS.OVERFLOW by writing 1 to them.
+3. Pairing, for each partition. With the gate table giving beam A alone in some buckets, read STATUS.U_LARGER. A 1 shows the u and d words correctly paired. A 0 shows the boundary one DCO period off. CTRL.PAIR_SHIFT is then inverted, the ADC domain restarted and U_LARGER read again.
+4. Electrode alignment and bucket numbering, by the procedure of the interface manual (section Electrode alignment). STATUS.TURN_SLIP then watches the marker.
 
 A restart of one ADC domain (CTRL.ADC_RESTART bit K) keeps the pairing, the strobe phase, the baselines and the taps. After the bit is cleared the partition reads again by the start rule, with the same latency from the pins as before while its DCO phase holds, and its frames are not valid until TAPS samples have entered its filter history. The averager flags a run that included such slots in STATUS.AVG_PARTIAL.
+
+ADC buses
+---------
+
+Each ADC delivers one 12-bit word per DCO period, its high half at the rising and its low half at the falling edge, alternating between the u and d channels of its stripline (interface manual, section ADC bus). The board routes each bus with its DCO. Inside the chip each bus runs from its pads to its partition's pins matched to its DCO within 0.2 ns (implementation plan, section ADC clocks and capture). The DCO phases of the four ADCs may differ, so a bunch can reach one partition a slot before another, which the alignment procedure removes with READ_DELAY.
+
+Result bus
+----------
+
+Every slot sends one frame of three beats on ``res_frame`` and ``res_d[7:0]`` (interface manual, section Result bus), with ``res_clk`` rising in the middle of each beat. Both the clock and the data leave through the same pad type from registers of one cluster, so the board should load and route them alike and sample ``res_d`` with the rising edge of ``res_clk``. In the top's sign-off run, with 5 pF on every pin, the data at the pins settled at least 1.51 ns before the required 5.0 ns ahead of each rising edge and changed at least 3.53 ns after the required 1.0 ns behind it, over all three corners. While the core is in reset ``res_frame`` is high, ``res_d`` is 0 and ``res_clk`` is low.
+
+SPI
+---
+
+The SPI slave works in mode 0 at up to 25 MHz, and its frames are in the interface manual (section SPI frame). The master changes ``spi_mosi`` and ``spi_csn`` within 8 ns of a falling SCK edge and samples ``spi_miso`` at the rising edge. In the top's sign-off run ``spi_miso`` settled 6.50 ns after the falling edge at the slow corner into 5 pF, 1.305 ns inside its budget with the timing's 0.20 ns of uncertainty, and this is the output that limits the board load to 12.2 pF. ``spi_csn`` stays high for at least 40 ns between frames. SCK may stop between frames, and a write completes in the core with no further SCK edge. A faster SCK than 25 MHz is not supported, because the register bus relies on the frame rate to serve one access at a time.
+
+Scan test
+---------
+
+With ``test_mode`` = 1 every flip-flop of every domain is clocked by ``core_clk`` through a test clock multiplexer, every clock gate is open and every asynchronous reset comes from ``rst_n``, which the tester holds high. ``scan_en`` = 1 shifts five chains at up to 25 MHz. Each chain ends in a lockup latch, so that its output changes after the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - runs through
+     - length
+     - order
+   * - 0 to 3
+     - ``u_electrode0`` to ``u_electrode3``, in at ``scan_in[K]``, out at ``scan_out[K]``
+     - 4,795 flip-flops each
+     - 4,560 on ``core_clk``, 21 rising and 214 falling on the ADC domain's clock
+   * - 4
+     - the top, in at ``scan_in[4]``, out at ``scan_out[4]``
+     - 1,814 flip-flops
+     - 1,667 on ``core_clk``, 103 rising on the SCK multiplexer, 11 on the OUT_CLK multiplexer, 33 falling on SCK
+
+The lengths are the counts of scan flip-flops in each level's final netlist (``build/electrode/final/electrode.v`` and ``build/bpm_chip/final/bpm_chip.v``, every flip-flop a ``sg13g2_sdfrbpq``), and the stitching logs of the same layouts give the same counts and order. The scan shift simulation (``make scan-shift``) on the final netlists of the layouts in the top's sign-off run measured the same five lengths and shifted 19,205 bits through each partition chain and 22,186 through chain 4 with none wrong or unknown. A full load takes 4,795 shift cycles, 191.8 us at 25 MHz. In normal operation ``test_mode`` and ``scan_en`` must be 0, and the scan inputs are tied.
 
 Modes
 -----
@@ -116,10 +274,8 @@ Modes
      - ``test_mode`` = 0
      - all of the table above
    * - ``shift``
-     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = 1
      - CORE_CLK at 25 MHz (40 ns), which clocks every flip-flop of every domain
-
-In shift mode every asynchronous reset comes from ``rst_n``, which the tester holds high. Chain K (0 to 3) runs through ``u_electrodeK`` and chain 4 through the top. ``test_mode`` must be 0 and ``scan_en`` 0 in normal operation.
 
 Latencies
 ---------
@@ -134,7 +290,7 @@ Latencies
    * - partition input to output
      - ``smp_*`` of the slot whose ``slot_start`` was sampled at edge E change at edge E + 18 and hold for six cycles.
    * - FIFO
-     - The pair read at the strobe of slot n is the sample of slot n+1. The delay from the pins is the same after every restart while the DCO phase holds; READ_DELAY aligns the electrodes to one another.
+     - The pair read at the strobe of slot n is the sample of slot n+1. The delay from the pins is the same after every restart while the DCO phase holds, and READ_DELAY aligns the electrodes to one another.
    * - ``turn_mark``
      - An armed marker edge that reaches the pin at least three CORE_CLK periods before the end of slot n gives slot n+1 the bucket TURN_OFFSET. Later edges only check the count.
    * - SPI read
@@ -142,7 +298,41 @@ Latencies
    * - register access to a tap bank
      - At most 4 slots from the request at the partition's pins to the answer.
 
-Open items
-----------
+Known weaknesses and open items
+-------------------------------
 
-Both levels give SIGNOFF PASS in their whole sign-off runs on the frozen RTL, the top with its seal ring and chip fill. The project's own flat timing still fails at the ``spi_miso`` port on the flow's extraction of the bond pad, which sign-off's extraction does not share, and ``signoff/pending`` lists it with the flow's own open items. The LEF, Liberty and GDS of the partition come from ``make views LEVEL=electrode`` and ``make final LEVEL=electrode``, the top's GDS, netlist and SPEF from ``make final LEVEL=bpm_chip``, and the skew schedule from ``make skew-schedule``. The power figures of the implementation plan are estimates; the sign-off runs measured 65.9 mW for each partition and 293.7 mW for the chip.
+Both levels give SIGNOFF PASS in their whole sign-off runs on the frozen RTL, the top with its seal ring and chip fill (``runs/electrode_signoff.txt``, ``runs/bpm_chip_signoff.txt``). What remains is listed here, with its figures, and ``signoff/pending`` holds the rows of the open checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state and figures
+   * - flat timing at ``spi_miso``
+     - open. The project's flat timing over both levels reads −2.057 ns of setup at the slow corner at this one port, because the router's extraction puts 1.62 pF of bond pad on the pad's net beside the 5 pF board load and the output pad then takes 4.1 ns. Sign-off's extraction leaves that net out and passes the port with 1.305 ns. Every other endpoint meets setup and hold in both modes at both corners. The design is not signed off as a whole until this check passes or is settled.
+   * - the router's own timing of the top
+     - open. It reads −2.057 ns (TNS −211 ns) at the slow corner, because its functional SDC leaves ``scan_en`` free so that shift paths get hold repair, and because of the same bond pad load. It also counts ``res_clk``, the forwarded clock's own port, as unconstrained. Sign-off's constrained check passes both.
+   * - the router's own timing of the partition
+     - open. ``u_adc_running.stage1/D`` is reached only from ``adc_rst_n``, which a maximum delay bounds, and the timer's setup check still counts it as unconstrained. Sign-off's constrained check passes it.
+   * - output pad load
+     - weakness. Every output is timed into the board's 5 pF, 2.4 times the 16 mA pad's Liberty max_capacitance of 2.10 pF at the slow corner and 1.19 times its 4.21 pF at the typical corner (6.50 pF fast). At 5 pF the pad's edges at the board are 2.08 ns rising and 2.02 ns falling at the slow corner and 1.37 and 1.31 ns typical, against the 1.2 ns at which the Liberty sets its limit. The timing holds up to 12.2 pF (``spi_miso`` setup at the slow corner), the result bus up to the tables' 15 pF with equal loads on clock and data. The 30 mA pad's limits (2.63 and 4.53 pF) are also below 5 pF. The board keeps each output's load at or below 5 pF, and the ten result pins alike.
+   * - input edges
+     - weakness. Only the ADC pins are timed with the 1.2 ns board edge. The other inputs are timed with the edge of an ``sg13g2_buf_4`` driver, about 0.4 ns at the slow corner, and a slower board edge on ``core_clk`` or the SPI pins is not timed.
+   * - scan outputs 0 to 3 in shift mode
+     - open. The partition's Liberty gives ``scan_out`` an arc from ``adc_dco`` only, which the shift constraints hold at 0, so the top's shift timing has no path to ``scan_out[0]`` to ``scan_out[3]``. The partition's own shift run times its lockup latch to its pin with 12.4 ns of slack at the slow corner, and the scan shift simulation shifts the chains intact, but the path through the top's output pads is not timed in shift mode.
+   * - scan capture
+     - open. Only shift is timed (``test_mode`` = 1, ``scan_en`` = 1). Capture with ``scan_en`` = 0 in test mode has no constraints and no sign-off, and no test patterns exist yet.
+   * - DCO frequency
+     - requirement on the board. The DCOs must be locked in frequency to ``core_clk`` (section Clocks). A drifting DCO is not supported.
+   * - changing STROBE_PHASE or PAIR_SHIFT while reading
+     - weakness. It can lose or repeat one pair and move the partition's delay by one slot, so start-up restarts the ADC domain after each change (section Start-up after reset).
+   * - reset during traffic
+     - weakness. ``rst_n`` in mid-slot can leave a tap update with only its first words written and lose a baseline update or an accumulation. Software writes the memories again after such a reset.
+   * - baseline during a partition's restart
+     - left as designed (second review, case C5). Baseline updates use the slot's own sample alone, so they continue from a restarted partition's first samples.
+   * - pin order document
+     - its opening gives the die as 5,280 x 2,480 um with a core of 3,960 x 1,720 um, while the layout's die is 5,280 x 2,510 um with a core of 3,960 x 1,750 um. The pad positions agree with the layout. A CI check that the document still matches the layout is not written yet (design review, finding R8).
+   * - power
+     - the implementation plan's power figures are estimates. The sign-off runs measured 65.9 mW for each partition and 293.7 mW for the chip, in the testbench's workload.
+   * - verification
+     - the rules that no bench run checks are listed in the test plan (section Not covered).
