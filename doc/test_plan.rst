@@ -1,0 +1,393 @@
+Test plan
+=========
+
+The bunch separator is verified by one testbench of the whole chip (``tb/bpm_chip_tb.sv``), which drives the pins from a list of timed commands and checks every result frame and every register read against the reference model (``model/bpm_model.py``). ``tests/cases/gen_cases.py`` writes each run's commands, ADC data and expected frames and reads (``tests/cases/*.hex``) from the model. Where the model cannot place an event in one slot, it gives up to four candidate outcomes, and the testbench keeps those that every check so far has matched. Two more benches check the chip alone: ``tb/reset_xprop_tb.sv`` starts it from unknown values (``make reset-xprop``), and ``tb/scan_shift_tb.sv`` shifts the five scan chains of the final netlists (``make scan-shift``).
+
+Runs
+----
+
+The runs of the chip's testbench are listed in ``designs/bpm_chip.json`` and selected by ``+test=NAME``. The partition's sign-off runs the same testbench with every run but ``marker`` (``designs/electrode.json``). Sign-off's gate-level check repeats every run on the synthesized and the final netlist, from three random start states and from all ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it does
+   * - ``workload``
+     - every kind of gate word over 3,400 slots of beam traffic, two averaging runs of 2 and 4 turns over sums holding junk, a marker armed again to restart the count at bucket 5 during a run, baseline updates, a baseline read between two updates of its bucket, tap read-back
+   * - ``taps``
+     - TAPS = 24, consecutive adapting slots on one set and set changes between them, six fast pairs that leave partition 2 reading at a level of six, tap read-back
+   * - ``access``
+     - tap reads and writes over SPI while FIR D adapts in every slot, at four places, and a baseline that takes the corrected sample to 2048 and beyond
+   * - ``registers``
+     - every register and memory written and read, unmapped addresses, reserved bits, PEAK and TURN_SYNC, writes whose ``spi_csn`` rises 1, 2 and 21 ns after the last SCK edge and stays high for 40 ns, frames abandoned after 30 and 47 edges, then after a reset: underflow and overflow of every FIFO, write 1 to clear, LAST_BUCKET = 0 and averaging over 2^7 and 2^12 turns
+   * - ``restart``
+     - each partition's ADC domain restarted alone in mid-traffic, then all four, the release write with ``spi_csn`` high for the minimum 40 ns and a read right after it
+   * - ``resets``
+     - ``rst_n`` alone in mid-traffic, then random register traffic, all four ADC_RESTART bits set, a frame abandoned, ``spi_csn`` high for 40 ns and ``rst_n`` low for 100 ns together
+   * - ``limits``
+     - taps saturating in both filters, U_LARGER with \|d\| of 1024 and more, sixteen pairs between two strobes that overfill the FIFO, then after a reset the divider's overrange and rounding cases
+   * - ``alignment``
+     - one electrode writing each pair 20 ns ahead with a strobe between, PEAK, READ_DELAY with a restart of two consecutive writes, TURN_OFFSET and TURN_SYNC
+   * - ``marker``
+     - twelve marker edges 2.5 to 5.5 CORE_CLK periods into a slot, markers two slots late and early, TURN_SLIP and its clearing, a new TURN_OFFSET armed by TURN_SYNC, BUCKET reads
+   * - ``tapwrite``
+     - two tap writes while FIR D adapts in every slot, with the check that each written value takes every later step
+   * - ``recovery``
+     - partition 1 through an ADC restart with four pairs queued, an underflow and an overflow, with the check that each start gives the latency of the start rule
+   * - ``partial``
+     - partition 2 restarted during a 16-turn averaging run, AVG_PARTIAL, no adaptation without an output, a clean run after arming again
+
+Every run also checks that the result bus sends a frame every slot with no gap and at the right cycle, that the frames of slots −8 to −1 after each reset are empty, and that ``spi_miso`` is low outside read data.
+
+Requirements
+------------
+
+Covered means that the run was read and seen to do what the row says, and that the testbench compares its outcome. Partly names what is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 20 22
+
+   * - section
+     - requirement
+     - runs
+     - state
+   * - Slots
+     - a slot every six cycles from the first cycle after the core reset, never skipped
+     - every run
+     - covered
+   * - Slots
+     - the bucket count runs 0 to H − 1 and wraps
+     - every run (H = 16), ``registers`` (H = 1)
+     - covered
+   * - Slots
+     - an armed marker edge gives the next slot TURN_OFFSET and disarms the marker, the core reset and TURN_SYNC arm it
+     - ``marker``, ``workload``, ``alignment``
+     - covered
+   * - Slots
+     - an edge while not armed only checks the count, TURN_SLIP when it is more than one off
+     - ``marker``
+     - covered
+   * - Slots
+     - an edge in the cycle of a TURN_SYNC write is judged by the state before it, and the marker stays armed
+     - none
+     - not covered
+   * - Slots
+     - ``turn_mark`` already high when the core reset ends counts as an edge
+     - none
+     - not covered
+   * - Slots
+     - an edge at least three CORE_CLK periods before the end of slot n is taken in slot n
+     - ``marker``
+     - covered
+   * - Slots
+     - with LAST_BUCKET lowered below the count, the count runs on to 255 before it wraps
+     - none, ``registers`` lowers it only where the count stays below
+     - not covered
+   * - Slots
+     - TURN_OFFSET above LAST_BUCKET
+     - none
+     - not defined by the specification, not tested
+   * - Slots
+     - the gate word of bucket b gives the slot's fill, set, published beam and averaging
+     - ``workload``, ``taps``, ``partial``
+     - covered
+   * - Slots
+     - latency of eight slots, frames of slots −8 to −1 empty
+     - every run
+     - covered
+   * - Capture and FIFO
+     - one 12-bit word a DCO period, high half at the rising edge, u and d paired, the pair written at the falling edge
+     - every run
+     - covered
+   * - Capture and FIFO
+     - a pair counts in the level at a strobe when written more than 2P + 1 ns before it, and not when less than 2P − 1 ns
+     - every run
+     - partly: every pair is kept at least 1.5 ns from the threshold, the 2 ns window itself is not exercised
+   * - Capture and FIFO
+     - CTRL.RUN = 0 or the ADC domain in reset: no read, the FIFO counts as empty
+     - every run (start-up), ``restart``, ``recovery``
+     - covered
+   * - Capture and FIFO
+     - reading starts at a level of 4 + READ_DELAY
+     - ``recovery`` (latency checked at each start), ``alignment``
+     - covered
+   * - Capture and FIFO
+     - underflow sets UNDERFLOW and stops reading
+     - ``registers``, ``recovery``
+     - covered
+   * - Capture and FIFO
+     - a level of 7 sets OVERFLOW, stops reading and moves the read pointer to the write pointer
+     - ``registers``, ``recovery``, ``limits``
+     - covered
+   * - Capture and FIFO
+     - the write side drops a pair that finds the FIFO full
+     - ``limits``
+     - covered
+   * - Capture and FIFO
+     - after a restart, underflow or overflow no old pair is read and the delay from the pins is the same
+     - ``recovery``
+     - covered
+   * - Capture and FIFO
+     - READ_DELAY delays an early electrode by one slot, PEAK shows the bucket of a lone bunch
+     - ``alignment``
+     - covered
+   * - Capture and FIFO
+     - STROBE_PHASE sets the strobe, 6 and 7 act as 5
+     - ``restart`` (0, 2, 5, 7), every other run (1, 3, 4, 6 and others)
+     - covered
+   * - Capture and FIFO
+     - the pair read at the strobe of slot n is the sample of slot n+1
+     - every run
+     - covered
+   * - Capture and FIFO
+     - PEAK holds the largest magnitude and the first bucket to reach it, a write clears it
+     - ``alignment``, ``registers``, ``recovery``
+     - covered
+   * - Capture and FIFO
+     - a slot compared in the cycle of the PEAK write counts as after it
+     - none
+     - not covered
+   * - Baseline
+     - corrected sample c = x − (B >>> 4)
+     - every run, ``access`` (B of −1100 LSB)
+     - covered
+   * - Baseline
+     - update in empty slots with BASE_UPDATE and a sample, by BASE_SHIFT, written back in the slot
+     - ``workload``, ``partial``
+     - covered
+   * - Crosstalk filters
+     - FIR U and FIR D over TAPS = 24 taps of the slot's set, exact sums
+     - ``workload``, ``taps``, ``access``
+     - covered
+   * - Crosstalk filters
+     - sat16 of the filter outputs
+     - none
+     - not covered: a count of the model's saturations over all twelve runs finds none
+   * - Crosstalk filters
+     - an output only with TAPS consecutive samples, a slot without one empties the history
+     - ``recovery``, ``partial``, ``restart``
+     - covered
+   * - Crosstalk filters
+     - no output while the ADC domain is in reset, the slots in flight dropped but adapting
+     - ``partial``
+     - covered
+   * - Adaptation
+     - FIR D adapts in beam-A-only slots with ADAPT_D, FIR U in beam-B-only slots with ADAPT_U, by the sign of the error
+     - ``taps``, ``workload``, ``access``
+     - covered
+   * - Adaptation
+     - a slot adapts only if it gives an output and no register access to the filter is pending
+     - ``partial``, ``access``, ``tapwrite``
+     - covered
+   * - Adaptation
+     - a slot adapts only with CTRL.RUN = 1
+     - none: no run gives an output from a slot taken with RUN = 0, and sign-off's mutant check left the partition's RUN term of the adaptation (``context_run``) inverted as a survivor
+     - not covered
+   * - Adaptation
+     - taps saturate at each step, steps applied in slot order, the update one slot late
+     - ``taps``, ``limits``
+     - covered
+   * - Adaptation
+     - port A and port B never address one word in one cycle
+     - every run, by the tap bank wrapper's assertion
+     - covered
+   * - Combiner
+     - E_K from the gains, sums and differences, the published beam by fill and PUBLISH_B
+     - ``workload`` (random gains), ``limits``
+     - covered
+   * - Combiner
+     - a position only when all four electrodes give an output
+     - ``restart``, ``partial``
+     - covered
+   * - Divider
+     - Σ ≤ 0 or \|Δ\| ≥ Σ saturates to ±1023, VALID = 0, counted
+     - ``limits``
+     - covered
+   * - Divider
+     - q = floor(\|Δ\|·1024 / Σ) with the sign of Δ
+     - ``limits``, ``workload``
+     - covered
+   * - Result frame
+     - empty, overrange and valid frames, beat format
+     - ``limits``, ``workload``, ``partial``
+     - covered
+   * - Result frame
+     - data at the pins 1.0 ns after and 5.0 ns before the ``res_clk`` edge
+     - every run at zero delay, sign-off's timing at every corner
+     - covered by the timing, the testbench sees no pad delay
+   * - Averager
+     - AVG_ARM sets AVG_BUSY and clears AVG_DONE, the run starts at the next bucket 0 and lasts 2^m turns, the first turn writes
+     - ``workload``, ``registers``
+     - covered
+   * - Averager
+     - TURNS_LOG2 above 12 acts as 12
+     - ``registers`` (13)
+     - covered
+   * - Averager
+     - only buckets with AVERAGE are summed, empty frames add zero
+     - ``workload``
+     - covered
+   * - Averager
+     - AVG_PARTIAL for a slot lacking an electrode's output
+     - ``partial``
+     - covered
+   * - Averager
+     - a marker that restarts the count does not end a turn
+     - ``workload``
+     - covered
+   * - Averager
+     - arming while a run is busy
+     - none
+     - not covered
+   * - SPI
+     - frames, read data timing, ``spi_miso`` low outside read data
+     - every run, ``registers``
+     - covered
+   * - SPI
+     - ``spi_csn`` clears only the bit counter and shift register, the held command completes
+     - ``registers``
+     - covered
+   * - SPI
+     - a frame abandoned before its issuing edge issues nothing
+     - ``registers``, ``resets``
+     - covered for write frames, not for read frames
+   * - SPI
+     - a read abandoned after its issuing edge is still carried out
+     - none
+     - not covered
+   * - SPI
+     - the dummy cycles cover the slowest access
+     - ``access``
+     - covered
+   * - Resets
+     - ``rst_n`` asserts every reset, each domain releases through its own synchronizer, the partitions one cycle after the core
+     - every run, ``resets``, ``reset_xprop_tb``
+     - covered
+   * - Resets
+     - ADC_RESTART bit K resets ADC domain K
+     - ``restart``, ``recovery``, ``partial``, ``alignment``
+     - covered
+   * - Test
+     - with ``test_mode`` = 1 every flip-flop on CORE_CLK and every reset from ``rst_n``, five chains shift
+     - ``scan_shift_tb`` on the final netlists
+     - covered for shift. Capture is not tested.
+   * - Interface
+     - reserved bits read 0, unmapped addresses read 0, access types
+     - ``registers``
+     - covered
+   * - Interface
+     - reset values
+     - ``reset_xprop_tb`` (ID, BASE_SHIFT, the pins in reset), ``resets`` (GAIN1)
+     - partly: every other register is written at start-up before it is read
+   * - Interface
+     - write 1 to clear of every sticky bit
+     - ``registers``, ``marker``, ``limits``
+     - covered
+   * - Interface
+     - an event in the cycle of its clearing write wins
+     - none
+     - not covered
+   * - Interface
+     - OVERRANGE_COUNT saturates at 0xFFFF
+     - none
+     - not covered
+   * - Interface
+     - a tap access during adaptation cancels the update and its value persists
+     - ``access``, ``tapwrite``
+     - covered
+   * - Interface
+     - a baseline read between the read and the update of its bucket
+     - ``workload``
+     - covered
+   * - Interface
+     - a baseline write between the read and the update of its bucket is overwritten
+     - none
+     - not covered
+   * - Interface
+     - a write to the gate table acts from the second slot after it
+     - ``partial``, ``registers``
+     - partly: the model takes such a write in a window of slots, so the exact slot is not checked
+   * - Interface
+     - a write to a sum during an averaging run
+     - none
+     - not covered
+   * - Interface
+     - STROBE_PHASE or PAIR_SHIFT changed while reading
+     - none
+     - not covered
+
+Reset rules
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - rule
+     - reset
+     - runs and state
+   * - alone in mid-traffic
+     - ``rst_n``
+     - ``resets``, first reset, with beam traffic running and the filters' adaptation switched off just before it. Covered. ``rst_n`` during an adapting slot is not covered, and sign-off's mutant check left a baseline access pending over a reset (``access_pending`` never reset) as a survivor.
+   * - alone in mid-traffic
+     - ADC_RESTART
+     - ``restart`` (each partition alone, then all four), ``recovery`` (four pairs queued), ``partial`` (during an averaging run). Covered.
+   * - alone in mid-traffic
+     - ``spi_csn``
+     - ``registers``, write frames abandoned after 30 and 47 edges while the slots run. Covered for write frames, not for read frames.
+   * - alone in mid-traffic
+     - core reset, partition release
+     - they follow ``rst_n`` and cannot be applied alone
+   * - an access in the first cycle after it ends
+     - ``rst_n``
+     - every run starts its first frame 100 ns after ``rst_n`` rises, the earliest the interface allows, and ``reset_xprop_tb`` reads the top and every partition then. Slot 0 and its frame are checked from the release cycle. Covered.
+   * - an access in the first cycle after it ends
+     - ADC_RESTART
+     - ``restart``, the release written with ``spi_csn`` high for 40 ns, then a STATUS read. The first pairs after the release are zero in every run, because the model cannot say whether they are taken. Partly covered.
+   * - an access in the first cycle after it ends
+     - ``spi_csn``
+     - ``registers``, a read 40 ns after the quick writes. Covered.
+   * - minimum length, alone
+     - ``rst_n``, 100 ns
+     - every reset of every run is 100 ns, and ``reset_xprop_tb`` applies exactly 100 ns. Covered.
+   * - minimum length, alone
+     - ``spi_csn``, 40 ns
+     - ``registers``, ``restart``. Covered.
+   * - minimum length, alone
+     - ADC_RESTART, one write to set and the next to clear
+     - ``alignment``, two consecutive write frames. Covered.
+   * - minimum length, together
+     - all three
+     - ``resets``, ADC_RESTART set in all four partitions, then a frame abandoned, ``spi_csn`` high for 40 ns and ``rst_n`` low for 100 ns. Covered.
+   * - from a random start state
+     - ``rst_n``
+     - sign-off's gate-level check runs every run from three random start states and from all ones, on the synthesized and the final netlist, and passed in the top's whole sign-off run. ``reset_xprop_tb`` starts from unknown values and sees no unknown control output after a 100 ns reset (``make reset-xprop``, passing on the frozen RTL). Covered.
+   * - in each cycle of a transfer between clocks
+     - every reset
+     - no run moves a reset across the cycles of a crossing: the SPI request toggle and its synchronizer, the read data handed to SCK, the FIFO's Gray pointers, ADC_RESTART into the DCO domain and the partition release. The restarts of ``restart``, ``recovery`` and ``partial`` each fall in one cycle. Not covered.
+
+Not covered
+-----------
+
+No run checks the following, and none of them is claimed by the runs above:
+
+- a marker edge in the cycle of a TURN_SYNC write, and ``turn_mark`` high when the core reset ends;
+- the count running on to 255 after LAST_BUCKET is lowered below it;
+- pairs within 1 ns of the strobe's counting threshold;
+- PEAK's rule for a slot compared in the cycle of its clearing write, and an event in the cycle of a sticky bit's clearing write;
+- saturation of the filter outputs;
+- the RUN term of the adaptation;
+- arming the averager while a run is busy, and a register write to a sum during a run;
+- a read frame abandoned before or after its issuing edge;
+- a baseline write between the read and the update of its bucket, and the exact slot at which a gate table write acts;
+- a change of STROBE_PHASE or PAIR_SHIFT while the FIFO is read;
+- OVERRANGE_COUNT at 0xFFFF;
+- reset values other than those of ID, BASE_SHIFT, GAIN1 and the pins;
+- ``rst_n`` during an adapting slot or a pending register access;
+- a reset in each cycle of a transfer between clocks;
+- scan capture;
+- the read enable of a tap bank's port B stuck at 1, and the reset of the PAIR_SHIFT synchronizer in the ADC domain, which sign-off's mutant check left as survivors.
+
+Sign-off's mutant check on the top's whole run caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The four survivors, all drawn in partition 2, are the read enable of a tap bank's port B stuck at 1, the RUN term of the adaptation inverted, a baseline access pending over a reset and the PAIR_SHIFT synchronizer's first stage without its reset. Each stands in the list above.
