@@ -141,7 +141,7 @@ The timing of both modes takes the board as in the tables below (``constraints/b
 
 In shift mode the tester holds ``spi_csn`` high and ``turn_mark``, ``spi_sck``, ``spi_mosi`` and the ADC pins low. The functional outputs toggle during shift and are timed to 8 ns against ``core_clk``, but carry nothing the tester reads.
 
-The output pads are loaded beyond their Liberty limit, which the interface manual (section Pin timing) derives from the kit's tables: the output timing holds up to 12.2 pF on every pin, and at 5 pF the edges at the board are 2.1 ns at the slow corner. The result bus needs the same load on ``res_clk`` as on its data pins.
+The output pads are loaded beyond their Liberty limit. From the kit's tables the interface manual (section Pin timing) derives that the output timing holds up to 12.2 pF on every pin and that at 5 pF the edges at the board are 2.1 ns at the slow corner. The result bus needs the same load on ``res_clk`` as on its data pins.
 
 Clocks
 ------

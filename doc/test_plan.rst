@@ -371,23 +371,23 @@ Reset rules
 Not covered
 -----------
 
-No run checks the following, and none of them is claimed by the runs above:
+No run checks the following.
 
-- a marker edge in the cycle of a TURN_SYNC write, and ``turn_mark`` high when the core reset ends;
-- the count running on to 255 after LAST_BUCKET is lowered below it;
-- pairs within 1 ns of the strobe's counting threshold;
-- PEAK's rule for a slot compared in the cycle of its clearing write, and an event in the cycle of a sticky bit's clearing write;
-- saturation of the filter outputs;
-- the RUN term of the adaptation;
-- arming the averager while a run is busy, and a register write to a sum during a run;
-- a read frame abandoned before or after its issuing edge;
-- a baseline write between the read and the update of its bucket, and the exact slot at which a gate table write acts;
-- a change of STROBE_PHASE or PAIR_SHIFT while the FIFO is read;
-- OVERRANGE_COUNT at 0xFFFF;
-- reset values other than those of ID, BASE_SHIFT, GAIN1 and the pins;
-- ``rst_n`` during an adapting slot or a pending register access;
-- a reset in each cycle of a transfer between clocks;
-- scan capture;
-- the read enable of a tap bank's port B stuck at 1, and the reset of the PAIR_SHIFT synchronizer in the ADC domain, which sign-off's mutant check left as survivors.
+- A marker edge in the cycle of a TURN_SYNC write, and ``turn_mark`` high when the core reset ends
+- The count running on to 255 after LAST_BUCKET is lowered below it
+- Pairs within 1.5 ns of the strobe's counting threshold
+- PEAK's rule for a slot compared in the cycle of its clearing write, and an event in the cycle of a sticky bit's clearing write
+- Saturation of the filter outputs
+- The RUN term of the adaptation
+- Arming the averager while a run is busy, and a register write to a sum during a run
+- A read frame abandoned before or after its issuing edge
+- A baseline write between the read and the update of its bucket, and the exact slot at which a gate table write acts
+- A change of STROBE_PHASE or PAIR_SHIFT while the FIFO is read
+- OVERRANGE_COUNT at 0xFFFF
+- Reset values other than those of ID, BASE_SHIFT, GAIN1 and the pins
+- ``rst_n`` during an adapting slot or a pending register access
+- A reset in each cycle of a transfer between clocks
+- Scan capture
+- The read enable of a tap bank's port B stuck at 1, and the reset of the PAIR_SHIFT synchronizer in the ADC domain, which sign-off's mutant check left as survivors
 
 Sign-off's mutant check on the top's whole run caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The four survivors, all drawn in partition 2, are the read enable of a tap bank's port B stuck at 1, the RUN term of the adaptation inverted, a baseline access pending over a reset and the PAIR_SHIFT synchronizer's first stage without its reset. Each stands in the list above.
