@@ -11,7 +11,7 @@ HANDOFF_ODB = $(FINAL)/$(DESIGN_NAME).odb
 # the chip's pin order table and skew schedule, each made by a target of its own
 PIN_ORDER_CSV ?= $(PROJECT)/build/bpm_chip/pin_order/bpm_chip_pins.csv
 PIN_ORDER_GOAL ?= pin-order
-SKEW_SCHEDULE_CSV ?= $(PROJECT)/build/bpm_chip/skew/skew_schedule.csv
+SKEW_SCHEDULE_CSV ?= $(PROJECT)/build/checks/layout/flat/schedule.csv
 SKEW_SCHEDULE_GOAL ?= skew-schedule
 
 # The platform's extraction rules hold a single model, so every corner is extracted with model 0.
