@@ -107,11 +107,9 @@ define write_def
 endef
 
 # $(1) stage, $(2) database, $(3) parasitics, $(4) corners
-REPORT_SDC_func = constraints/func_report.sdc
 define report_timing
 	for corner in $(4); do for mode in $(TIMING_MODES); do \
-	  sdc="constraints/$(LEVEL)_$$mode.sdc $$( [ $$mode = func ] && echo $(REPORT_SDC_func) )"; \
-	  FLOW_HOME=$(FLOW_HOME) ODB_FILE=$(2) SDC_FILE="$$sdc" CORNER=$$corner PARASITICS=$(3) SPEF_FILE=$(FINAL)/$(DESIGN_NAME).spef \
+	  FLOW_HOME=$(FLOW_HOME) ODB_FILE=$(2) SDC_FILE=constraints/$(LEVEL)_$$mode.sdc CORNER=$$corner PARASITICS=$(3) SPEF_FILE=$(FINAL)/$(DESIGN_NAME).spef \
 	    REPORT=$(BUILD)/reports/$(1)_timing_$${mode}_$$corner.rpt \
 	    $(PNR_CMD) flow/common/report_timing.tcl > $(BUILD)/logs/$(1)_timing_$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/$(1)_timing_$${mode}_$$corner.log; exit 1; }; \

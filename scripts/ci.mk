@@ -1,16 +1,16 @@
 # checks of a level's flow results against the CI rules
 CI_STAGE ?= place
 CI_ODB = $(if $(filter route,$(CI_STAGE)),$(RESULTS)/6_final.odb,$(RESULTS)/3_place.odb)
+CI_DRC = $(RESULTS)/../../../../reports/ihp-sg13g2/$(DESIGN_NAME)/base/5_route_drc.rpt
 CI_MODES = func shift
-CI_SDC = constraints/$(LEVEL)_$(1).sdc $(if $(filter func,$(1)),constraints/func_report.sdc)
 
 .PHONY: flow-check ci
 
-# each mode with its own constraints, scan_en held low in func as sign-off holds it
+# each mode with its own constraints, as sign-off times them
 flow-check:
 	@mkdir -p $(BUILD)/reports
 	for mode in $(CI_MODES); do \
-	  LIBS="$(SYNTH_LIBS)" ODB_FILE=$(CI_ODB) SDC_FILE="$(call CI_SDC,$$mode)" SPEF_FILE=$(FINAL)/$(DESIGN_NAME).spef \
+	  LIBS="$(SYNTH_LIBS)" ODB_FILE=$(CI_ODB) SDC_FILE=constraints/$(LEVEL)_$$mode.sdc SPEF_FILE=$(FINAL)/$(DESIGN_NAME).spef \
 	    STAGE=$(CI_STAGE) REPORT=$(BUILD)/reports/flow_checks_$(CI_STAGE)_$$mode.txt FLOW_HOME=$(FLOW_HOME) \
 	    $(PNR_CMD) scripts/flow_checks.tcl > $(BUILD)/logs/flow_checks_$(CI_STAGE)_$$mode.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/flow_checks_$(CI_STAGE)_$$mode.log; exit 1; }; \

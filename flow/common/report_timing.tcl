@@ -110,5 +110,5 @@ if {$parasitics ne "placement"} {
 }
 close $report
 
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $::env(REPORT)
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $::env(REPORT)
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 3 >> $::env(REPORT)
