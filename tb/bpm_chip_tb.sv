@@ -11,6 +11,7 @@ module bpm_chip_tb;
   localparam int OP_DISCOVER = 7;
   localparam int OP_CANDIDATES = 8;
   localparam int OP_END = 9;
+  localparam int OP_TEST_MODE = 11;
   localparam int COMMANDS = 8192;
   localparam int FRAME_LINES = 65536;
   localparam int READS = 2048;
@@ -35,6 +36,7 @@ module bpm_chip_tb;
   logic       spi_mosi;
   logic       spi_miso;
   logic [4:0] scan_out;
+  logic       test_mode;
 
   adc_source #(.INDEX(0)) u_adc0 (.dco(adc0_dco), .data(adc0_d));
   adc_source #(.INDEX(1)) u_adc1 (.dco(adc1_dco), .data(adc1_d));
@@ -60,7 +62,7 @@ module bpm_chip_tb;
     .spi_csn   (spi_csn),
     .spi_mosi  (spi_mosi),
     .spi_miso  (spi_miso),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_en   (1'b0),
     .scan_in   (5'd0),
     .scan_out  (scan_out)
@@ -388,6 +390,7 @@ module bpm_chip_tb;
     // A reset net that starts low never falls in simulation, and registers whose
     // clock stops in reset (OUT_CLK, SCK) would keep their start value.
     rst_n = 1'b1;
+    test_mode = 1'b0;
     spi_sck = 1'b0;
     spi_csn = 1'b0;
     spi_mosi = 1'b0;
@@ -457,6 +460,17 @@ module bpm_chip_tb;
           spi_write(address, data | (value[7] ? 32'd0 : 32'd8));
         end
         OP_CANDIDATES: alive = '1;
+        // scan_en stays low, so the chip runs its function with every domain on CORE_CLK.
+        // The result bus is not checked again before the next reset.
+        OP_TEST_MODE: begin
+          if (in_epoch) begin
+            close_epoch();
+          end
+          test_mode = 1'b1;
+          #(data);
+          test_mode = 1'b0;
+          #100;
+        end
         OP_RESET: begin
           if (in_epoch) begin
             close_epoch();

@@ -34,7 +34,7 @@ PAIR_NORMAL, PAIR_STOPPED, PAIR_FAST, PAIR_BURST = range(4)
 BURST_LAG = 2500 - P / 32
 
 OP_WRITE, OP_READ, OP_WRITE_QUICK, OP_ABORT, OP_TURN, OP_RESET, OP_DISCOVER, \
-    OP_CANDIDATES, OP_END, OP_CSN_GAP = range(1, 11)
+    OP_CANDIDATES, OP_END, OP_CSN_GAP, OP_TEST_MODE = range(1, 12)
 
 TOP_CTRL = 0x001
 SLOT_CFG = 0x002
@@ -121,6 +121,7 @@ class Run:
         self.dco_windows = {k: [] for k in range(4)}
         self.dco_start = list(DCO_START)
         self.checks = []
+        self.fixed = {}
 
     # bench commands
 
@@ -182,8 +183,15 @@ class Run:
             self.cursor = start + 20000 + 47 * SCK + lag + gap
         return base
 
-    def read(self, address, cand=False, window=None, mask=0xFFFFFFFF):
+    def read(self, address, cand=False, window=None, mask=0xFFFFFFFF, expect=None):
         start = self.cursor
+        if expect is not None:
+            # outside what the model runs: the value comes from the specification's rules
+            self.fixed[self.reads] = (mask, expect & mask)
+            self.reads += 1
+            self.command(start, OP_READ, address)
+            self.cursor = start + READ_LEN
+            return None
         issue = start + READ_ISSUE
         epoch = self.epoch
         base = epoch.slot_of(issue)
@@ -204,6 +212,14 @@ class Run:
         self.command(start, OP_READ, address)
         self.cursor = start + READ_LEN
         return base
+
+    def test_mode(self, slots):
+        """test_mode high for a number of slots with scan_en low. The epoch ends
+        where it rises, because the result bus then runs on CORE_CLK, and only
+        reads with a fixed expectation may follow until the next reset."""
+        self.epoch.fall = self.cursor
+        self.command(self.cursor, OP_TEST_MODE, 0, slots * SLOT // 1000)
+        self.cursor += slots * SLOT + 100000
 
     def abort(self, address, bits):
         self.command(self.cursor, OP_ABORT, address, 0xFFFFFFFF, bits)
@@ -487,6 +503,8 @@ def expected(run, streams):
                 mask &= ~(value ^ seen[0])
             entry.append((mask & 0xFFFFFFFF, seen[0] & mask))
         read_lines.append(tuple(entry))
+    for read, (mask, value) in run.fixed.items():
+        read_lines[read] = tuple([(mask, value)] * CANDIDATES)
     if any(e["kind"] == "tap" and e["cand"] for e in run.events):
         # a partition that loses the cancellation must fail some checked read
         lost = simulate(run, streams, 0, 0, cancel=False)
@@ -931,7 +949,7 @@ def divider_epoch(run):
 
 def run_resets():
     """rst_n alone in mid-traffic, then every reset together at its minimum
-    length after random register traffic."""
+    length after random register traffic, and last test_mode with scan_en low."""
     run = Run("resets", 79)
     gates = [gate_word(1, 0, 0, 1), gate_word(2, 0, 0, 1), gate_word(3, 0, 1), gate_word(0),
              gate_word(1, 0), gate_word(3, 0, 0), gate_word(2, 0), gate_word(0)] * 2
@@ -972,6 +990,15 @@ def run_resets():
     run.cursor = max(run.cursor, run.epoch.slot_start(check_from + 420))
     run.read(GAIN + 1)
     run.read(TOP_CTRL)
+
+    # test_mode with scan_en low clocks every ADC domain by CORE_CLK, so each
+    # writes a pair every two periods, three a slot, and every FIFO overflows
+    for k in range(4):
+        run.read(part_address(k, 3), mask=0x20)
+    run.wait_slots(10)
+    run.test_mode(16)
+    for k in range(4):
+        run.read(part_address(k, 3), mask=0x20, expect=0x20)
     run.end()
     return run
 
