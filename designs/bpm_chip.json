@@ -78,7 +78,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 12,
+    "seconds": 13.0,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

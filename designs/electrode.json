@@ -66,7 +66,7 @@
       "tests/cases"
     ],
     "instance": "dut.u_electrode0",
-    "seconds": 15,
+    "seconds": 13.1,
     "plusargs": [
       "+test=workload",
       "+test=taps",
