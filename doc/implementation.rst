@@ -147,6 +147,11 @@ Each electrode group is centred under its partition, 90 um in from its west edge
 
 The south row must reach 380 + 4,570 = 4,950 um from the die's west edge, and it ends 320 um inside the east edge, so the die must be at least 5,270 um wide and is 5,280 um. The die is 5,280 x (1,750 + 2 x 380) = 5,280 x 2,510 um, 13.3 mm², of which the widening costs 560 x 2,510 um (1.4 mm²). The partition's ADC pins lie on the east half of its south edge. The top routes each ADC bus with its DCO, matched in length, in the 60 um channel between the pad row and the partitions. The pin order document gives the position of every pad.
 
+Bond pads
+~~~~~~~~~
+
+Each signal pad has a 70 x 70 um bond pad, a stack of plates on Metal2 to TopMetal2 joined by vias. Only the Metal2 plate faces the substrate: 4,900 um² at the kit's 18.1 aF/um² gives 88.7 fF. The 280 um edge of all six plates at their edge capacitance (44.7, 44.8, 45.0, 43.7, 50.8 and 41.8 aF/um) adds at most 75.8 fF, since the plates above Metal2 are partly shielded by it. Timing takes 0.165 pF for each bond pad, beside the extracted wires and the board load.
+
 Channels
 ~~~~~~~~
 
@@ -244,12 +249,14 @@ An offset of d moves the SRAM's capture edge d earlier, which gives d to the rea
 - At least 0.7 ns at the slow corner, so that hold into the SRAM needs no delay cells. The same clock buffers give about 0.54 times as much at the fast corner, 0.38 ns, above the 0.23 ns needed there.
 - At most 1.5 ns, the limit. Address and control logic into the SRAM then still has 4.1 ns (6.666 less 0.20 uncertainty, 0.45 ns setup on the enables, 0.39 ns clock to output and the offset).
 
-The target is 1.0 ns for every SRAM clock pin. It raises the worst read slack to about 1.36 ns at the slow corner.
+The plan's offset is 1.0 ns for every SRAM clock pin. It raises the worst read slack to about 1.36 ns at the slow corner. The partition's tree is about 1.4 ns deep and begins with inverters, so its SRAM clock buffers hang on the clock port's net ahead of the tree's root, and the top's on the tree buffer nearest the wanted arrival.
 
 Skew schedule
 ~~~~~~~~~~~~~
 
-The skew schedule lists every SRAM clock pin and every register, with its clock, its target offset (1.0 ns for an SRAM and for the OUT_CLK divider register, 0 for every other register) and, at the slow and the fast corner, the achieved arrival and the worst setup and hold slack of the paths into it and out of it. It is written from flat timing of the routed databases of both levels, so it matches the routed layout. It is held to two rules: no achieved offset exceeds 1.5 ns, and the registers' arrivals lie within the skew limit of 0.8 ns.
+The skew schedule lists every SRAM clock pin and every register, with its clock, its target offset and, at the slow and the fast corner, the achieved arrival and offset and the worst setup and hold slack of the paths into it and out of it. It is written from flat timing of the routed databases of both levels, so it matches the routed layout.
+
+A pin with a scheduled offset (the SRAMs and the OUT_CLK divider register) gets its target from its own paths. Moving its clock d earlier at the slow corner moves it r·d earlier at the fast corner, where r is the ratio of the pin's achieved offsets at the two corners. Paths into the pin lose d of setup and gain d of hold, paths out of it the reverse. The target is the least offset at which the worst of these eight slacks (setup and hold, in and out, at both corners) reaches 0.5 ns, or the offset where that worst slack is largest if it never reaches 0.5 ns. More lead buys nothing that the paths need and costs insertion and hold out of the pin. The ceiling is the largest offset that still keeps 0.5 ns, and neither may exceed the 1.5 ns limit. The tolerance is 0.3 ns, one or two buffers of the tree (0.15 to 0.25 ns each at the slow corner), which is the finest step a branch can be moved by. The schedule is met when every scheduled pin lies between its target less 0.3 ns and its ceiling plus 0.3 ns at both corners, and every other register keeps a target of 0 within the skew limit of 0.8 ns.
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +267,14 @@ The skew schedule lists every SRAM clock pin and every register, with its clock,
      - SRAM clock pin or register clock pin, with its instance path
    * - clock
      - CORE_CLK, ADC_DCOK, OUT_CLK or SCK
-   * - target
-     - scheduled offset (ns), early positive
-   * - arrival slow, arrival fast
-     - achieved clock arrival from the clock's pad (ns)
-   * - offset slow, offset fast
-     - achieved offset against the clock's mean register arrival (ns)
+   * - plan target
+     - the plan's offset (ns), early positive: 1.0 for the scheduled pins, 0 for the rest
+   * - arrival, offset, target, ceiling, each at slow and fast
+     - achieved clock arrival from the clock's pad, achieved offset against the clock's mean register arrival, and the target and ceiling derived above (ns)
    * - setup in, setup out, hold in, hold out
      - worst slack of paths ending and starting at the pin (ns), at each corner
+   * - worst slack at the target
+     - the worst of the eight slacks with the pin at its target (ns)
 
 ADC clocks and capture
 ~~~~~~~~~~~~~~~~~~~~~~

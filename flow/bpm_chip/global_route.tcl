@@ -86,29 +86,28 @@ puts "partition edge antennas: $diode_count diodes, [llength $pad_nets] pad nets
 # weak drivers of the scan enable
 # Repair leaves size-1 inverters on the long scan_en nets into the partitions, which the diodes
 # below then freeze. Sign-off times scan_en into each partition's ADC domain in the functional
-# mode, and there one of them took 1.2 ns. The buffers and inverters up to four stages back from
-# each partition's scan_en pin become size 4, up to the first hold buffer. Other inputs keep
-# their repair, since faster ADC and reset paths cost hold buffers.
+# mode, and there one of them took 1.2 ns. The last inverter or buffer before each partition's
+# scan_en pin becomes size 4 where it drives that pin alone. Stages further back also feed the
+# top's scan flip-flops, whose hold repair grew from 218 to 582 cells when they were made faster.
 set resized 0
 foreach partition [$block getInsts] {
   if {![[$partition getMaster] isBlock] || [string match RM_* [[$partition getMaster] getName]]} continue
   set iterm [$partition findITerm scan_en]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
   set net [$iterm getNet]
-  for {set stage 0} {$stage < 4} {incr stage} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    set name [[$inst getMaster] getName]
-    if {[string match hold* [$inst getName]]} break
-    if {![regexp {^sg13g2_(inv|buf)_(\d+)$} $name -> kind size]} break
-    if {$size < 4} {
-      $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_4]
-      incr resized
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set loads 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && ![string match partition_diode_* [[$load getInst] getName]]} {
+      incr loads
     }
-    set input [$inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-    set net [$input getNet]
+  }
+  set inst [$driver getInst]
+  if {$loads != 1 || [string match hold* [$inst getName]]} continue
+  if {[regexp {^sg13g2_(inv|buf)_(\d+)$} [[$inst getMaster] getName] -> kind size] && $size < 4} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_4]
+    incr resized
   }
 }
 puts "scan enable: $resized weak drivers made size 4"
