@@ -1,26 +1,25 @@
-Skew schedule, third version
-============================
+Skew schedule, fourth version
+=============================
 
-``make skew-schedule`` times both levels flat (each level's final netlist, the partition's SPEF for each of its four copies) at the slow and fast corners and writes one row for every clock pin: its clock, the target offset, the achieved arrival and offset at each corner, and setup and hold slack into and out of it. Offsets count from the mean arrival of the clock's registers that have no scheduled offset. This version comes from the layouts of the frozen RTL: the partition at its 384-row outline and the top with its SRAMs and the OUT_CLK divider register on early branches (``runs/bpm_chip_clock.rst``), seal ring and fill, as signed off in ``runs/electrode_signoff.txt`` and ``runs/bpm_chip_signoff.txt``. The file itself (21,033 rows) is built under ``build/checks/layout/flat/schedule.csv`` and handed over with the layouts.
+``make skew-schedule`` times both levels flat (each level's final netlist, the partition's SPEF for each of its four copies) at the slow and fast corners and writes one row for every clock pin: its clock, the plan's offset, the achieved arrival and offset at each corner, the target and ceiling derived from the pin's own paths (implementation plan, section Skew schedule), and setup and hold slack into and out of it. Offsets count from the mean arrival of the clock's registers that have no scheduled offset. This version comes from the layouts of commit 3945128, the release's, in which the partition's SRAM clock buffers hang on its clock port and every stage extracts with sign-off's via resistance (``runs/timing_closure.rst``). The file (21,033 rows) is built under ``build/checks/layout/flat/schedule.csv`` and handed over as ``build/handoff/skew_schedule.csv``.
 
-Summary as printed::
+Summary as printed by ``make -k layout-checks LEVEL=bpm_chip``::
 
     PASS schedule pins: 21033 clock pins scheduled, 0 without a clock arrival
-    PASS SRAM offsets slow: 39 SRAM clock pins, offsets 0.353 to 0.825 ns against a target of 1.0 ns (limit 1.5 ns either way, farthest at u_core.u_averager.u_position_sums.u_macro/A_CLK)
-    PASS register offset slow: u_core.u_transmitter.u_out_divider.clk_out$_DFF_PP1_/CLK offset 0.704 ns (limit 1.5 ns either way)
-    PASS SRAM offsets fast: 39 SRAM clock pins, offsets 0.148 to 0.367 ns against a target of 1.0 ns (limit 1.5 ns either way, farthest at u_core.u_averager.u_position_sums.u_macro/A_CLK)
-    PASS register offset fast: u_core.u_transmitter.u_out_divider.clk_out$_DFF_PP1_/CLK offset 0.334 ns (limit 1.5 ns either way)
+    PASS schedule slow: 40 scheduled clock pins, 0 outside target - 0.3 ns to ceiling + 0.3 ns or beyond 1.5 ns; furthest short u_core.u_averager.u_intensity_sums.u_macro/A_CLK at 1.200 ns against 1.355 ns
+    PASS schedule fast: 40 scheduled clock pins, 0 outside target - 0.3 ns to ceiling + 0.3 ns or beyond 1.5 ns; furthest short u_core.u_averager.u_intensity_sums.u_macro/A_CLK at 0.592 ns against 0.668 ns
 
-Rows of the top's SRAMs and the result transmitter::
+Rows of the top's SRAMs, the result transmitter and three SRAMs of partition 0::
 
-    pin,clock,target,arrival_slow,offset_slow,arrival_fast,offset_fast,setup_in_slow,setup_out_slow,hold_in_slow,hold_out_slow,setup_in_fast,setup_out_fast,hold_in_fast,hold_out_fast
-    u_core.u_averager.u_intensity_sums.u_macro/A_CLK,CORE_CLK,1.000,4.114,0.803,1.755,0.358,0.472,1.181,1.034,4.164,3.913,4.555,0.408,1.475
-    u_core.u_averager.u_position_sums.u_macro/A_CLK,CORE_CLK,1.000,4.092,0.825,1.746,0.367,1.097,1.112,0.989,4.157,4.161,4.523,0.405,1.465
-    u_core.u_slot_timer.u_gate_table.u_memory.u_macro/A_CLK,CORE_CLK,1.000,4.106,0.811,1.759,0.354,0.943,1.045,1.064,4.187,4.206,4.466,0.423,1.489
-    u_core.u_transmitter.res_clk$_DFF_PP0_/CLK,CORE_CLK,0.000,5.397,-0.480,2.265,-0.152,3.052,3.702,0.499,1.019,5.032,5.355,0.202,0.343
-    u_core.u_transmitter.res_d[0]$_DFF_PP0_/CLK,OUT_CLK,0.000,5.176,-0.004,2.177,-0.002,2.888,1.9,0.961,0.798,4.969,1.592,0.347,0.283
-    u_core.u_transmitter.u_out_divider.clk_out$_DFF_PP1_/CLK,CORE_CLK,1.000,4.213,0.704,1.779,0.334,0.933,1.721,0.674,0.499,4.22,1.541,0.243,0.187
+    pin,clock,plan_target,arrival_slow,offset_slow,target_slow,ceiling_slow,arrival_fast,offset_fast,target_fast,ceiling_fast,setup_in_slow,setup_out_slow,hold_in_slow,hold_out_slow,setup_in_fast,setup_out_fast,hold_in_fast,hold_out_fast,worst_slack_at_target
+    u_core.u_averager.u_intensity_sums.u_macro/A_CLK,CORE_CLK,1.000,2.341,1.200,1.355,1.500,1.048,0.592,0.668,0.740,0.834,1.243,1.07,3.794,3.988,4.583,0.425,1.312,0.501
+    u_core.u_averager.u_position_sums.u_macro/A_CLK,CORE_CLK,1.000,2.305,1.236,1.335,1.500,1.036,0.604,0.652,0.733,0.85,1.427,1.083,3.736,4.034,4.657,0.454,1.286,0.502
+    u_core.u_slot_timer.u_gate_table.u_memory.u_macro/A_CLK,CORE_CLK,1.000,2.352,1.189,1.340,1.500,1.062,0.578,0.651,0.729,1.005,1.105,1.089,4.135,4.224,4.519,0.429,1.452,0.502
+    u_core.u_transmitter.res_clk$_DFF_PP0_/CLK,CORE_CLK,0.000,3.887,-0.346,0.000,0.000,1.675,-0.035,0.000,0.000,2.963,4.214,0.457,0.616,4.958,5.524,0.185,0.222,
+    u_core.u_transmitter.res_d[0]$_DFF_PP0_/CLK,OUT_CLK,0.000,3.793,0.000,0.000,0.000,1.642,-0.002,0.000,0.000,2.771,0.695,1.019,1.266,4.875,1.144,0.358,0.465,
+    u_core.u_transmitter.u_out_divider.clk_out$_DFF_PP1_/CLK,CORE_CLK,1.000,2.589,0.952,0.875,0.875,1.141,0.499,0.459,0.459,1.786,0.465,0.736,0.457,4.474,1.053,0.265,0.185,0.224
+    u_electrode0/u_baseline.u_bank.u_macro/A_CLK,CORE_CLK,1.000,2.487,1.054,0.775,1.075,1.187,0.453,0.333,0.462,0.523,0.877,1.596,4.03,3.986,4.381,0.622,1.383,0.502
+    u_electrode0/u_taps.g_bank[0].u_bank.u_macro/A_CLK,CORE_CLK,1.000,2.325,1.216,1.200,1.500,1.068,0.572,0.564,0.706,1.392,0.659,0.98,3.927,4.285,4.437,0.51,1.252,0.502
+    u_electrode0/u_taps.g_bank[3].u_bank.u_macro/A_CLK,CORE_CLK,1.000,2.443,1.098,0.945,1.500,1.151,0.489,0.421,0.668,0.908,0.654,1.799,4.074,4.168,4.384,0.785,1.359,0.501
 
-Every SRAM clock pin of both levels leads the registers, by 0.35 to 0.83 ns at the slow corner, short of the 1.0 ns target. On the taller partition the tree builder offers no buffer early enough for the full offset (the flow's SRAM clock step reports its picks), and the top's three sit 0.80 to 0.83 ns ahead. Every setup and hold slack into and out of them is positive at both corners, the tightest being 0.472 ns of setup into the intensity sums. The ``res_clk`` register is the latest CORE_CLK register, 0.48 ns after the mean, and sets both the insertion of 5.397 ns and the skew of 0.605 ns at the slow corner.
-
-At the fast corner the same branches give about 0.44 times the slow offsets, 0.15 to 0.37 ns.
+Every SRAM clock pin now leads the registers by 0.95 to 1.24 ns at the slow corner and 0.42 to 0.60 ns at the fast corner. The partition's 36 pins lie within 0.28 ns above their targets, and the top's three are 0.10 to 0.16 ns short of theirs, where the intensity sums' setup into the macro (0.834 ns) and hold at the fast corner (0.425 ns) balance. The OUT_CLK divider register is 0.08 ns past its ceiling, within the tolerance. Every setup and hold slack into and out of a scheduled pin is positive at both corners. The ``res_clk`` register is the latest CORE_CLK register, 0.35 ns after the mean, and sets the insertion of 3.887 ns at the slow corner. The skew over the unscheduled registers is 0.491 ns at the slow corner and 0.193 ns at the fast corner.
