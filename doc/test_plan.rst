@@ -24,7 +24,7 @@ The runs of the chip's testbench are listed in ``designs/bpm_chip.json`` and sel
    * - ``restart``
      - each partition's ADC domain restarted alone in mid-traffic, then all four, the release write with ``spi_csn`` high for the minimum 40 ns and a read right after it
    * - ``resets``
-     - ``rst_n`` alone in mid-traffic, then random register traffic, all four ADC_RESTART bits set, a frame abandoned, ``spi_csn`` high for 40 ns and ``rst_n`` low for 100 ns together
+     - ``rst_n`` alone in mid-traffic, then random register traffic, all four ADC_RESTART bits set, a frame abandoned, ``spi_csn`` high for 40 ns and ``rst_n`` low for 100 ns together, then ``test_mode`` high for 16 slots with ``scan_en`` low, after which every partition must report OVERFLOW (each ADC domain runs on CORE_CLK in test mode, three pairs a slot)
    * - ``limits``
      - taps saturating in both filters, U_LARGER with \|d\| of 1024 and more, sixteen pairs between two strobes that overfill the FIFO, then after a reset the divider's overrange and rounding cases
    * - ``alignment``
@@ -388,6 +388,34 @@ No run checks the following.
 - ``rst_n`` during an adapting slot or a pending register access
 - A reset in each cycle of a transfer between clocks
 - Scan capture
-- The read enable of a tap bank's port B stuck at 1, and the reset of the PAIR_SHIFT synchronizer in the ADC domain, which sign-off's mutant check left as survivors
+- The surviving mutants listed below
 
-Sign-off's mutant check on the top's whole run caught 29 of 30 mutants over all modules and 17 of 20 in control logic. The four survivors, all drawn in partition 2, are the read enable of a tap bank's port B stuck at 1, the RUN term of the adaptation inverted, a baseline access pending over a reset and the PAIR_SHIFT synchronizer's first stage without its reset. Each stands in the list above.
+Run time
+--------
+
+Sign-off's bench check reports ``rtl_simulation_s``, the simulator's CPU time summed over the runs without the build, and the ``seconds`` entry of each design file states that figure: 13.1 s for the partition's 11 runs and 13.0 s for the chip's 12 (``signoff run --only bench``). The check runs them in parallel, in about 10 and 12 s of wall time. One after the other with the build, the simulator took 17.0 and 18.0 s on a loaded machine.
+
+Surviving mutants
+-----------------
+
+Sign-off draws 30 mutants at each level. Nine survivors were each applied by hand to a copy of the RTL, and every run passed on each copy, as the reasons below expect. None of them is proven equivalent. A keep entry of sign-off's mutant check names a whole module, and every module below also holds mutants that the bench catches, so none is kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run at the pins sees it
+   * - the FIFO read side's reset synchronizer, first stage never reset
+     - the read side leaves reset one CORE_CLK edge early, which shows only if the write pointer moves within two CORE_CLK periods of the release. The write side needs three and a half DCO periods for its first write, so this needs a DCO period under about 3.8 ns, against the specification's 20 ns.
+   * - the PAIR_SHIFT synchronizer, first stage never reset (partition 2 at the top)
+     - with the DCO running through the 100 ns minimum reset (five DCO periods) the stage takes the cleared value, as the design does. With the DCO stopped through reset it applies PAIR_SHIFT one DCO period early, which the pairing rule of the interface manual allows, so a run that follows the specification cannot fail it.
+   * - the baseline's ``access_pending`` never reset (partition 2)
+     - it clears at the first CORE_CLK edge in reset. With the clock stopped in reset it gives one read of baseline word 0 and an acknowledge that the register bus ignores, since no request can come before 100 ns and 16 SCK cycles after the release.
+   * - the adaptation's ``context_run[1]`` inverted (partition 2), and ``address_word == 5`` stuck at 0
+     - both hold a value that is loaded again at the next window, six cycles later. The slot timer never skips a slot, so the loaded value always arrives in time. The branch at ``address_word == 5`` is also the one that coverage never reaches.
+   * - the write enable of the baseline bank (``~we``) and of a tap bank's port B (``~b_we``) stuck at 1, at both levels
+     - these change only the model's read data in a write cycle (write-through). The registers behind the banks sample read data one edge after a read, before a later write, so no output takes a write-through value.
+   * - the partition's ``smp_status`` update stuck off
+     - the chip leaves the partitions' ``smp_status`` unconnected, and the partition is tested only through the chip's testbench. A bench of the partition alone would see it, and none is written.
+
+The test-mode step of ``resets`` kills the test clock multiplexer mutant (``clk_test`` stuck at 1), which the partition's earlier runs left. With it the partition caught 27 of 30 mutants (90%) and the chip 29 of 30 (``signoff run --only bench,coverage,mutants``).
