@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Give each bond pad node of a SPEF the bond pad's capacitance to ground."""
+"""Give the port node of each net that reaches a bond pad the bond pad's capacitance to ground."""
 import argparse
 import re
 import sys
@@ -35,10 +35,16 @@ def main():
         while not lines[end].startswith("*END"):
             end += 1
         block = lines[index:end + 1]
-        pads = [words[1] for words in (entry.split() for entry in block)
-                if len(words) >= 5 and words[0] == "*I" and words[3] == "*D" and words[4] == BOND_PAD_MASTER]
+        # The bond pad's own node is missing from netlists that leave out physical cells, so the
+        # capacitance goes on the port, which the bond pad is drawn under.
+        words = [entry.split() for entry in block]
+        pads = [word[1] for word in words if len(word) >= 5 and word[0] == "*I" and word[3] == "*D" and word[4] == BOND_PAD_MASTER]
+        ports = [word[1] for word in words if len(word) >= 2 and word[0] == "*P"]
+        if pads and len(ports) != 1:
+            print(f"FAIL {args.spef}: net {block[0].split()[1]} reaches a {BOND_PAD_MASTER} but has {len(ports)} ports")
+            return 1
         if pads:
-            block = add_pad_cap(block, pads, args.cap)
+            block = add_pad_cap(block, ports, args.cap * len(pads))
             nets += 1
         out.extend(block)
         index = end + 1
@@ -47,11 +53,11 @@ def main():
         print(f"FAIL {args.spef}: no net reaches a {BOND_PAD_MASTER}")
         return 1
     open(args.output, "w").write("\n".join(out))
-    print(f"bond pads: {nets} nets given {args.cap:.3f} pF at each {BOND_PAD_MASTER} pin")
+    print(f"bond pads: {nets} nets given {args.cap:.3f} pF at their port for each {BOND_PAD_MASTER}")
     return 0
 
 
-def add_pad_cap(block, pads, cap):
+def add_pad_cap(block, nodes, cap):
     header = block[0].split()
     start = block.index("*CAP")
     end = next(number for number in range(start + 1, len(block)) if block[number].startswith("*"))
@@ -62,14 +68,13 @@ def add_pad_cap(block, pads, cap):
         if len(words) == 3:
             grounded[words[1]] = number
     added = 0.0
-    for pad in pads:
-        if pad in grounded:
-            words = entries[grounded[pad]].split()
-            added += cap - float(words[2])
-            entries[grounded[pad]] = f"{words[0]} {pad} {cap:g}"
+    for node in nodes:
+        if node in grounded:
+            words = entries[grounded[node]].split()
+            entries[grounded[node]] = f"{words[0]} {node} {float(words[2]) + cap:g}"
         else:
-            added += cap
-            entries.append(f"{len(entries) + 1} {pad} {cap:g}")
+            entries.append(f"{len(entries) + 1} {node} {cap:g}")
+        added += cap
     total = float(header[2]) + added
     return [f"*D_NET {header[1]} {total:g}"] + block[1:start + 1] + entries + block[end:]
 

@@ -22,8 +22,10 @@ set ::clock_tree_built 1
 read_sdc $::env(PROJECT)/constraints/bpm_chip_${mode}.sdc
 set_propagated_clock [all_clocks]
 
-# The functional SDC leaves scan_en free, so that the flow repairs the shift paths too. The
-# functional mode is timed as sign-off times it, with scan_en and test_mode held at 0.
+# The functional mode holds scan_en at 0, as the board ties it in normal operation. Sign-off
+# times scan_en into the partitions against their timing views. Flat, with scan_en free, its
+# path into the ADC capture registers' scan enables misses by 0.22 ns, a change that only the
+# tester makes and that the untimed scan capture would need.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
