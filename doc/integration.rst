@@ -307,25 +307,25 @@ Latencies
 Known weaknesses and open items
 -------------------------------
 
-Both levels give SIGNOFF PASS in their whole sign-off runs on the frozen RTL, the top with its seal ring and chip fill (``runs/electrode_signoff.txt``, ``runs/bpm_chip_signoff.txt``). What remains is listed here, with its figures, and ``signoff/pending`` holds the rows of the open checks.
+Release 1.0 is signed off at both levels (README, section Release 1.0). What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - state and figures
-   * - flat timing at ``spi_miso``
-     - open. The project's flat timing over both levels reads −2.057 ns of setup at the slow corner at this one port, because the router's extraction puts 1.62 pF of bond pad on the pad's net beside the 5 pF board load and the output pad then takes 4.1 ns. Sign-off's extraction leaves that net out and passes the port with 1.305 ns. Every other endpoint meets setup and hold in both modes at both corners. The design is not signed off as a whole until this check passes or is settled.
-   * - the router's own timing of the top
-     - open. It reads −2.057 ns (TNS −211 ns) at the slow corner, because its functional SDC leaves ``scan_en`` free so that shift paths get hold repair, and because of the same bond pad load. It also counts ``res_clk``, the forwarded clock's own port, as unconstrained. Sign-off's constrained check passes both.
-   * - the router's own timing of the partition
-     - open. ``u_adc_running.stage1/D`` is reached only from ``adc_rst_n``, which a maximum delay bounds, and the timer's setup check still counts it as unconstrained. Sign-off's constrained check passes it.
+   * - bond pad capacitance
+     - closed. The router's extraction took each bond pad's six stacked plates for wires and put 1.58 pF on every pad net. The final stage now extracts without Liberty and adds the bond pad as 0.165 pF from the kit's figures (implementation plan, section Bond pads). Flat timing over both levels meets setup and hold in both modes at both corners (setup +0.465 ns and hold +0.116 ns, own checks of the release run).
+   * - scan enable in the functional mode
+     - weakness. The board ties ``scan_en`` low in normal operation, and the flat check holds it at 0 there. Sign-off times it into the partitions against their timing views and passes. Timed flat with ``scan_en`` free, its path into the partitions' ADC capture registers misses by 0.22 ns at the slow corner, which matters only when the tester switches ``scan_en`` for a capture (see scan capture).
+   * - the router's own timing
+     - closed for slack: each mode is reported with its own constraints on the final stage's extraction, and both levels meet setup and hold (top +0.465 ns, partition +0.155 ns at the slow corner). The timer's own setup check still counts endpoints as unconstrained that sign-off's constrained check passes: ``u_adc_running.stage1/D`` in the partition, bounded by a maximum delay from ``adc_rst_n``, and at the top ``res_clk`` and, in shift, the partitions' ``adc_dco`` pins and ``scan_out[0]`` to ``scan_out[3]`` (``signoff/pending``).
    * - output pad load
      - weakness. Every output is timed into the board's 5 pF, 2.4 times the 16 mA pad's Liberty max_capacitance of 2.10 pF at the slow corner and 1.19 times its 4.21 pF at the typical corner (6.50 pF fast). At 5 pF the pad's edges at the board are 2.08 ns rising and 2.02 ns falling at the slow corner and 1.37 and 1.31 ns typical, against the 1.2 ns at which the Liberty sets its limit. The timing holds up to 12.2 pF (``spi_miso`` setup at the slow corner), the result bus up to the tables' 15 pF with equal loads on clock and data. The 30 mA pad's limits (2.63 and 4.53 pF) are also below 5 pF. The board keeps each output's load at or below 5 pF, and the ten result pins alike.
    * - input edges
      - weakness. Only the ADC pins are timed with the 1.2 ns board edge. The other inputs are timed with the edge of an ``sg13g2_buf_4`` driver, about 0.4 ns at the slow corner, and a slower board edge on ``core_clk`` or the SPI pins is not timed.
    * - scan outputs 0 to 3 in shift mode
-     - open. The partition's Liberty gives ``scan_out`` an arc from ``adc_dco`` only, which the shift constraints hold at 0, so the top's shift timing has no path to ``scan_out[0]`` to ``scan_out[3]``. The partition's own shift run times its lockup latch to its pin with 12.4 ns of slack at the slow corner, and the scan shift simulation shifts the chains intact, but the path through the top's output pads is not timed in shift mode.
+     - the top's own shift timing has no path to ``scan_out[0]`` to ``scan_out[3]``, because the partition's timing view gives ``scan_out`` an arc from ``adc_dco`` only, which the shift constraints hold at 0. Flat timing over both levels times them in shift, with at least 19.5 ns of slack at the slow corner.
    * - scan capture
      - open. Only shift is timed (``test_mode`` = 1, ``scan_en`` = 1). Capture with ``scan_en`` = 0 in test mode has no constraints and no sign-off, and no test patterns exist yet.
    * - DCO frequency
@@ -336,9 +336,9 @@ Both levels give SIGNOFF PASS in their whole sign-off runs on the frozen RTL, th
      - weakness. ``rst_n`` in mid-slot can leave a tap update with only its first words written and lose a baseline update or an accumulation. Software writes the memories again after such a reset.
    * - baseline during a partition's restart
      - left as designed (second review, case C5). Baseline updates use the slot's own sample alone, so they continue from a restarted partition's first samples.
-   * - pin order document
-     - its opening gives the die as 5,280 x 2,480 um with a core of 3,960 x 1,720 um, while the layout's die is 5,280 x 2,510 um with a core of 3,960 x 1,750 um. The pad positions agree with the layout. A CI check that the document still matches the layout is not written yet (design review, finding R8).
+   * - surviving mutants
+     - nine of sign-off's drawn mutants survive the testbench. The test plan (section Surviving mutants) gives for each why no run at the pins sees it. None is proven equivalent.
    * - power
-     - the implementation plan's power figures are estimates. The sign-off runs measured 65.9 mW for each partition and 293.7 mW for the chip, in the testbench's workload.
+     - the implementation plan's power figures are estimates. The release's sign-off runs measured 65.2 mW for each partition and 290.8 mW for the chip, in the testbench's workload.
    * - verification
      - the rules that no bench run checks are listed in the test plan (section Not covered).
