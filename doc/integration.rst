@@ -95,7 +95,7 @@ The core runs from VDD and VSS at 1.2 V (1.08 to 1.32 V over the corners), the p
      - 8
      - 41 inputs, 16 outputs
 
-Each ADC group on the south edge sits between its own IOVDD and IOVSS pads, and the result group has its own pair. The I/O supply ring is continuous through the corners. All ten VDD pads are one net, and so are all ten VSS pads. The final netlist holds the same pads as the pin order document. The top's whole sign-off run (``runs/bpm_chip_signoff.txt``) gives 293.7 mW for the chip in the testbench's workload, 65.9 mW of it in each partition, and a static IR drop of 1.60% on VDD and 1.07% on VSS.
+Each ADC group on the south edge sits between its own IOVDD and IOVSS pads, and the result group has its own pair. The I/O supply ring is continuous through the corners. All ten VDD pads are one net, and so are all ten VSS pads. The final netlist holds the same pads as the pin order document. The release's sign-off run (``runs/release_signoff.txt``) gives 290.8 mW for the chip in the testbench's workload, 65.2 mW of it in each partition, and a static IR drop of 1.59% on VDD and 1.06% on VSS at the top, 1.79% and 1.20% with the partition's own drop added at its supply pins.
 
 Board loads and input edges
 ---------------------------

@@ -173,7 +173,7 @@ Every output pad is ``sg13g2_IOPadOut16mA``. Its Liberty limits the load (max_ca
 
 The values are interpolated in the kit's tables between the loads of 3 and 7 pF and the input edges of 0.33 and 0.64 ns (slow and typical corners) or 0.17 and 0.33 ns (fast corner). The input edge is that of the ``spi_miso`` pad in the top's sign-off run (``runs/bpm_chip_signoff.txt``), and the edges at the board (10 to 90%) change by less than 0.01 ns over the tables' range of input edges. The timing adds its 5% derate to the delays.
 
-The output timing holds up to 12.2 pF on every output pin. The limit is set by ``spi_miso`` at the slow corner in the functional mode. Its setup slack of 1.305 ns in the same sign-off run allows the pad's rise delay to grow by 1.305 / 1.05 = 1.243 ns, from 3.616 to 4.859 ns, which the table reaches at 12.26 pF. The result bus holds as long as ``res_clk`` and the data pins carry the same load, to the tables' end of 15 pF, because clock and data pass the same pad and only the derate acts on the difference. With ``res_clk`` at 5 pF, a data pin may carry up to 14.6 pF (``res_frame``'s setup slack of 1.714 ns at the slow corner). The scan outputs, and every output in shift mode, have at least 3.70 ns of slack and hold beyond 15 pF. At 12.2 pF the edges at the board are 4.5 ns at the slow corner.
+The output timing holds up to 12.2 pF on every output pin. The limit is set by ``spi_miso`` at the slow corner in the functional mode. Its setup slack of 1.305 ns in that sign-off run (1.558 ns in the release run, so the limit is conservative) allows the pad's rise delay to grow by 1.305 / 1.05 = 1.243 ns, from 3.616 to 4.859 ns, which the table reaches at 12.26 pF. The result bus holds as long as ``res_clk`` and the data pins carry the same load, to the tables' end of 15 pF, because clock and data pass the same pad and only the derate acts on the difference. With ``res_clk`` at 5 pF, a data pin may carry up to 14.6 pF (``res_frame``'s setup slack of 1.714 ns at the slow corner). The scan outputs, and every output in shift mode, have at least 3.70 ns of slack and hold beyond 15 pF. At 12.2 pF the edges at the board are 4.5 ns at the slow corner.
 
 ADC bus
 -------
