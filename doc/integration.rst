@@ -39,7 +39,7 @@ Hand-off views
      - ``bpm_chip_pins.csv``
      - ``make pin-order LEVEL=bpm_chip``, copied unchanged.
    * - skew schedule
-     - ``skew_schedule.csv``
+     - ``schedule.csv``
      - ``make skew-schedule LEVEL=bpm_chip``, copied unchanged.
 
 The pin order table and the skew schedule are taken from the paths in ``PIN_ORDER_CSV`` and ``SKEW_SCHEDULE_CSV``, after their make targets have run. Where either file is missing, ``make handoff`` fails.

@@ -1,7 +1,7 @@
 Skew schedule, fourth version
 =============================
 
-``make skew-schedule`` times both levels flat (each level's final netlist, the partition's SPEF for each of its four copies) at the slow and fast corners and writes one row for every clock pin: its clock, the plan's offset, the achieved arrival and offset at each corner, the target and ceiling derived from the pin's own paths (implementation plan, section Skew schedule), and setup and hold slack into and out of it. Offsets count from the mean arrival of the clock's registers that have no scheduled offset. This version comes from the layouts of commit 3945128, the release's, in which the partition's SRAM clock buffers hang on its clock port and every stage extracts with sign-off's via resistance (``runs/timing_closure.rst``). The file (21,033 rows) is built under ``build/checks/layout/flat/schedule.csv`` and handed over as ``build/handoff/skew_schedule.csv``.
+``make skew-schedule`` times both levels flat (each level's final netlist, the partition's SPEF for each of its four copies) at the slow and fast corners and writes one row for every clock pin: its clock, the plan's offset, the achieved arrival and offset at each corner, the target and ceiling derived from the pin's own paths (implementation plan, section Skew schedule), and setup and hold slack into and out of it. Offsets count from the mean arrival of the clock's registers that have no scheduled offset. This version comes from the layouts of commit 3945128, which the release commit 98fda5d rebuilds unchanged (its run prints the same schedule lines), in which the partition's SRAM clock buffers hang on its clock port and every stage extracts with sign-off's via resistance (``runs/timing_closure.rst``). The file (21,033 rows) is built under ``build/checks/layout/flat/schedule.csv`` and handed over as ``build/handoff/schedule.csv``.
 
 Summary as printed by ``make -k layout-checks LEVEL=bpm_chip``::
 
