@@ -176,3 +176,63 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 243,658
      - bpm_chip_signoff.txt
+   * - electrode
+     - via resistance as sign-off extracts, SRAM clocks from the port, only timing
+     - sign-off, timing
+     - +0.148
+     - 0
+     - +0.127
+     - not recorded
+     - 0
+     - 522,299
+     - timing_closure.rst
+   * - bpm_chip
+     - on that partition, func timed with scan_en free, only timing
+     - sign-off, timing
+     - −0.210
+     - −0.210
+     - +0.106
+     - not recorded
+     - 0
+     - not recorded
+     - timing_closure.rst
+   * - bpm_chip
+     - drivers within four stages of every partition input at size 4
+     - sign-off, timing
+     - +0.561
+     - 0
+     - +0.110
+     - not recorded
+     - 0
+     - 246,985 (hold buffers 3.77%)
+     - timing_closure.rst
+   * - bpm_chip
+     - the scan enable's last driver into each partition at size 4
+     - sign-off, timing
+     - +0.375
+     - 0
+     - +0.112
+     - not recorded
+     - 0
+     - 241,860
+     - timing_closure.rst
+   * - electrode
+     - release 98fda5d, make signoff from a clean checkout
+     - sign-off, SIGNOFF PASS
+     - +0.148
+     - 0
+     - +0.127
+     - not recorded
+     - 0
+     - 522,299
+     - release_signoff.txt
+   * - bpm_chip
+     - release 98fda5d, make signoff from a clean checkout
+     - sign-off, SIGNOFF PASS
+     - +0.375
+     - 0
+     - +0.112
+     - not recorded
+     - 0
+     - 241,860
+     - release_signoff.txt
