@@ -2,6 +2,7 @@
   "top": "bpm_chip",
   "files": [
     "rtl/common/clock_divider.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_1p_256x16.sv",

@@ -1,6 +1,7 @@
 {
   "top": "electrode",
   "files": [
+    "rtl/common/clock_gate.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/reset_sync.sv",
     "rtl/common/sram_1p_256x32.sv",
