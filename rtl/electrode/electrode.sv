@@ -33,6 +33,8 @@ module electrode #(parameter int TAPS = 24) (
   localparam logic [COUNT_WIDTH-1:0] HISTORY_FULL = COUNT_WIDTH'(TAPS - 1);
 
   logic        dco_clk;
+  logic        slot_clock;
+  logic        sample_clock;
   logic        pair_rst_n;
   logic        write_rst_n;
   logic        read_rst_n;
@@ -177,18 +179,29 @@ module electrode #(parameter int TAPS = 24) (
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_pulse[18:2] <= '0;
+    end else begin
+      slot_pulse[18:2] <= slot_pulse[17:1];
+    end
+  end
+
+  clock_gate u_slot_gate (
+    .clk       (core_clk),
+    .enable    (slot_pulse[1]),
+    .test_mode (test_mode),
+    .gclk      (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock or negedge rst_n) begin
+    if (!rst_n) begin
       slot_bucket_held <= '0;
       slot_fill_held   <= '0;
       slot_set_held    <= '0;
       slot_run_held    <= 1'b0;
     end else begin
-      slot_pulse[18:2] <= slot_pulse[17:1];
-      if (slot_pulse[1]) begin
-        slot_bucket_held <= slot_bucket_q;
-        slot_fill_held   <= slot_fill_q;
-        slot_set_held    <= slot_set_q;
-        slot_run_held    <= slot_run_q;
-      end
+      slot_bucket_held <= slot_bucket_q;
+      slot_fill_held   <= slot_fill_q;
+      slot_set_held    <= slot_set_q;
+      slot_run_held    <= slot_run_q;
     end
   end
 
@@ -211,6 +224,7 @@ module electrode #(parameter int TAPS = 24) (
   electrode_fifo_read u_fifo_read (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .read_rst_n      (read_rst_n),
     .strobe          (strobe),
     .run             (slot_run_held),
@@ -230,29 +244,40 @@ module electrode #(parameter int TAPS = 24) (
   // history_count counts the slots just before this one that had a sample without a gap, up to
   // TAPS - 1. A gap leaves the filter history as it is, because no output or update reads it
   // before TAPS new samples have refilled it.
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  clock_gate u_sample_gate (
+    .clk       (core_clk),
+    .enable    (slot_pulse[2]),
+    .test_mode (test_mode),
+    .gclk      (sample_clock)
+  );
+
+  always_ff @(posedge sample_clock or negedge rst_n) begin
     if (!rst_n) begin
       sample         <= '0;
       sample_present <= 1'b0;
       sample_output  <= 1'b0;
       sample_status  <= '0;
       history_count  <= '0;
+    end else begin
+      sample         <= pair;
+      sample_present <= pair_valid;
+      sample_output  <= pair_valid && (history_count == HISTORY_FULL);
+      sample_status  <= {underflow || overflow, reading};
+      if (!pair_valid) begin
+        history_count <= '0;
+      end else if (history_count != HISTORY_FULL) begin
+        history_count <= history_count + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       middle_output  <= 1'b0;
       middle_status  <= '0;
       late_output    <= 1'b0;
       late_status    <= '0;
     end else begin
-      if (slot_pulse[2]) begin
-        sample         <= pair;
-        sample_present <= pair_valid;
-        sample_output  <= pair_valid && (history_count == HISTORY_FULL);
-        sample_status  <= {underflow || overflow, reading};
-        if (!pair_valid) begin
-          history_count <= '0;
-        end else if (history_count != HISTORY_FULL) begin
-          history_count <= history_count + 1'b1;
-        end
-      end
       if (slot_pulse[8]) begin
         middle_output <= sample_output;
         middle_status <= sample_status;
@@ -267,6 +292,7 @@ module electrode #(parameter int TAPS = 24) (
   electrode_baseline u_baseline (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .slot_read         (slot_pulse[1]),
     .slot_bucket       (slot_bucket_q),
     .sample_step       (slot_pulse[3]),
@@ -295,6 +321,7 @@ module electrode #(parameter int TAPS = 24) (
   electrode_taps #(.TAPS(TAPS)) u_taps (
     .clk               (core_clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .window_start      (slot_pulse[3]),
     .slot_set          (slot_set_held),
     .slot_fill         (slot_fill_held),
@@ -320,6 +347,7 @@ module electrode #(parameter int TAPS = 24) (
   electrode_regs u_regs (
     .clk             (core_clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .request         (reg_req_q),
     .write           (reg_we_q),
     .address         (reg_addr_q),

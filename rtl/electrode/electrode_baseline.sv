@@ -1,6 +1,7 @@
 module electrode_baseline (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic               slot_read,
   input  logic [7:0]         slot_bucket,
   input  logic               sample_step,
@@ -62,6 +63,9 @@ module electrode_baseline (
   logic [7:0]         bucket_held;
   logic [12:0]        magnitude_u;
   logic [12:0]        magnitude_d;
+  logic               step_clock;
+  logic               update_clock;
+  logic               access_clock;
 
   // bank port: slot read, update write, register access in the other cycles
   assign access_go      = access_pending && !slot_read && !write_pending;
@@ -103,7 +107,14 @@ module electrode_baseline (
   assign magnitude_u = corrected_u[12] ? 13'(-corrected_u) : 13'(corrected_u);
   assign magnitude_d = corrected_d[12] ? 13'(-corrected_d) : 13'(corrected_d);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_step_gate (
+    .clk       (clk),
+    .enable    (sample_step),
+    .test_mode (test_mode),
+    .gclk      (step_clock)
+  );
+
+  always_ff @(posedge step_clock or negedge rst_n) begin
     if (!rst_n) begin
       corrected_u       <= '0;
       corrected_d       <= '0;
@@ -114,7 +125,7 @@ module electrode_baseline (
       base_d_held       <= '0;
       update_held       <= 1'b0;
       bucket_held       <= '0;
-    end else if (sample_step) begin
+    end else begin
       corrected_u       <= next_u;
       corrected_d       <= next_d;
       corrected_present <= sample_present;
@@ -131,51 +142,67 @@ module electrode_baseline (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
-      write_address <= '0;
-      write_data    <= '0;
       u_larger      <= 1'b0;
+      peak_valid    <= 1'b0;
     end else begin
       if (update_step && corrected_present && (fill == 2'b01)) begin
         u_larger <= (magnitude_u > magnitude_d);
       end
       write_pending <= update_step && update_held;
-      if (update_step) begin
-        write_address <= bucket_held;
-        write_data    <= {sum_d, sum_u};
-      end
+      peak_valid    <= update_step && corrected_present;
     end
   end
 
-  // larger magnitude of the slot, for the peak register
-  always_ff @(posedge clk or negedge rst_n) begin
+  // write data, and the larger magnitude of the slot for the peak register
+  clock_gate u_update_gate (
+    .clk       (clk),
+    .enable    (update_step),
+    .test_mode (test_mode),
+    .gclk      (update_clock)
+  );
+
+  always_ff @(posedge update_clock or negedge rst_n) begin
     if (!rst_n) begin
-      peak_valid     <= 1'b0;
+      write_address  <= '0;
+      write_data     <= '0;
       peak_magnitude <= '0;
       peak_bucket    <= '0;
     end else begin
-      peak_valid <= update_step && corrected_present;
-      if (update_step) begin
-        peak_magnitude <= (magnitude_u > magnitude_d) ? magnitude_u : magnitude_d;
-        peak_bucket    <= bucket_held;
-      end
+      write_address  <= bucket_held;
+      write_data     <= {sum_d, sum_u};
+      peak_magnitude <= (magnitude_u > magnitude_d) ? magnitude_u : magnitude_d;
+      peak_bucket    <= bucket_held;
     end
   end
 
   // register access
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (access_request),
+    .test_mode (test_mode),
+    .gclk      (access_clock)
+  );
+
+  always_ff @(posedge access_clock or negedge rst_n) begin
     if (!rst_n) begin
-      access_pending      <= 1'b0;
       access_write_held   <= 1'b0;
       access_address_held <= '0;
       access_wdata_held   <= '0;
-      access_issued       <= 1'b0;
-      access_ack          <= 1'b0;
+    end else begin
+      access_write_held   <= access_write;
+      access_address_held <= access_address;
+      access_wdata_held   <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_pending <= 1'b0;
+      access_issued  <= 1'b0;
+      access_ack     <= 1'b0;
     end else begin
       if (access_request) begin
-        access_pending      <= 1'b1;
-        access_write_held   <= access_write;
-        access_address_held <= access_address;
-        access_wdata_held   <= access_wdata;
+        access_pending <= 1'b1;
       end else if (access_go) begin
         access_pending <= 1'b0;
       end

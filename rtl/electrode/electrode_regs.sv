@@ -1,6 +1,7 @@
 module electrode_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        request,
   input  logic        write,
   input  logic [11:0] address,
@@ -42,6 +43,8 @@ module electrode_regs (
   logic [12:0] largest_floor;
   logic [12:0] largest_magnitude;
   logic [7:0]  largest_bucket;
+  logic        largest_load;
+  logic        largest_clock;
 
   assign local_select = !base_select && !tap_select;
   assign base_select  = (address[11:8] == 4'h1);
@@ -102,14 +105,23 @@ module electrode_regs (
   assign peak_clear    = local_ack && write && (address == 12'h004);
   assign largest_floor = peak_clear ? 13'd0 : largest_magnitude;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign largest_load = peak_valid && (peak_magnitude > largest_floor);
+
+  clock_gate u_largest_gate (
+    .clk       (clk),
+    .enable    (largest_load || peak_clear),
+    .test_mode (test_mode),
+    .gclk      (largest_clock)
+  );
+
+  always_ff @(posedge largest_clock or negedge rst_n) begin
     if (!rst_n) begin
       largest_magnitude <= '0;
       largest_bucket    <= '0;
-    end else if (peak_valid && (peak_magnitude > largest_floor)) begin
+    end else if (largest_load) begin
       largest_magnitude <= peak_magnitude;
       largest_bucket    <= peak_bucket;
-    end else if (peak_clear) begin
+    end else begin
       largest_magnitude <= '0;
       largest_bucket    <= '0;
     end

@@ -1,6 +1,7 @@
 module electrode_taps #(parameter int TAPS = 24) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                test_mode,
   input  logic                window_start,
   input  logic [4:0]          slot_set,
   input  logic [1:0]          slot_fill,
@@ -26,8 +27,10 @@ module electrode_taps #(parameter int TAPS = 24) (
   localparam int WORDS = TAPS / 4;
   localparam int DELAY = 7;
 
+  // adapt: the slot may adapt that filter, so its taps and steps travel down the delay
   typedef struct packed {
     logic       live;
+    logic [1:0] adapt;
     logic [4:0] set;
     logic [2:0] word;
   } tag_t;
@@ -44,6 +47,7 @@ module electrode_taps #(parameter int TAPS = 24) (
   logic [4:0]  address_set;
   logic [2:0]  address_word;
   logic        address_live;
+  logic [1:0]  address_adapt;
   tag_t        address_tag;
   tag_t        tag [1:10];
 
@@ -89,6 +93,13 @@ module electrode_taps #(parameter int TAPS = 24) (
   logic        bypass_hit [4];
   logic [31:0] port_b_rdata_held [4];
 
+  logic        history_clock;
+  logic        delay_clock [2][DELAY];
+  logic        sum_clock [2];
+  logic        port_b_clock [2];
+  logic        rdata_clock;
+  logic        access_clock;
+
   logic first_word;
   logic final_word;
   logic output_word;
@@ -110,13 +121,16 @@ module electrode_taps #(parameter int TAPS = 24) (
   // window address, word w in window cycle w
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      address_live <= 1'b0;
-      address_set  <= '0;
-      address_word <= '0;
+      address_live  <= 1'b0;
+      address_adapt <= '0;
+      address_set   <= '0;
+      address_word  <= '0;
     end else if (window_start) begin
-      address_live <= 1'b1;
-      address_set  <= slot_set;
-      address_word <= '0;
+      address_live  <= 1'b1;
+      address_adapt <= {slot_output && slot_run && (slot_fill == 2'b01),
+                        slot_output && slot_run && (slot_fill == 2'b10)};
+      address_set   <= slot_set;
+      address_word  <= '0;
     end else if (address_live) begin
       if (address_word == 3'd5) begin
         address_live <= 1'b0;
@@ -127,7 +141,7 @@ module electrode_taps #(parameter int TAPS = 24) (
   end
 
   assign port_a_enable = address_live && (address_word < 3'(WORDS));
-  assign address_tag   = '{live: address_live, set: address_set, word: address_word};
+  assign address_tag   = '{live: address_live, adapt: address_adapt & {2{address_live}}, set: address_set, word: address_word};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -165,13 +179,20 @@ module electrode_taps #(parameter int TAPS = 24) (
   end
 
   // sample history, newest first
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_history_gate (
+    .clk       (clk),
+    .enable    (history_step && corrected_present),
+    .test_mode (test_mode),
+    .gclk      (history_clock)
+  );
+
+  always_ff @(posedge history_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int position = 0; position < TAPS; position++) begin
         history_u[position] <= '0;
         history_d[position] <= '0;
       end
-    end else if (history_step && corrected_present) begin
+    end else begin
       history_u[0] <= corrected_u;
       history_d[0] <= corrected_d;
       for (int position = 1; position < TAPS; position++) begin
@@ -293,48 +314,80 @@ module electrode_taps #(parameter int TAPS = 24) (
   end
 
   // tap and step delay from the multiply to the update
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int filter = 0; filter < 2; filter++) begin
-        for (int stage = 0; stage < DELAY; stage++) begin
-          tap_delay[filter][stage]  <= '0;
-          step_delay[filter][stage] <= '0;
-        end
-      end
-    end else begin
-      for (int filter = 0; filter < 2; filter++) begin
-        tap_delay[filter][0]  <= read_word[filter];
-        step_delay[filter][0] <= step_shifted[filter];
-        for (int stage = 1; stage < DELAY; stage++) begin
-          tap_delay[filter][stage]  <= tap_delay[filter][stage - 1];
-          step_delay[filter][stage] <= step_delay[filter][stage - 1];
-        end
-        for (int half = 0; half < 2; half++) begin
-          if (bypass_hit[2*filter + half]) begin
-            tap_delay[filter][3][32*half +: 32] <= port_b_wdata[2*filter + half];
-          end
-        end
-      end
-    end
-  end
+  // Stage s holds the word of tag[s + 3] and loads only words of slots that may adapt its filter:
+  // no other word reaches an update.
+  for (genvar filter = 0; filter < 2; filter++) begin : g_delay
+    for (genvar stage = 0; stage < DELAY; stage++) begin : g_stage
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (tag[stage + 2].adapt[filter]),
+        .test_mode (test_mode),
+        .gclk      (delay_clock[filter][stage])
+      );
 
-  // both candidate sums one cycle ahead, so the update only chooses and saturates
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int filter = 0; filter < 2; filter++) begin
-        tap_keep[filter]  <= '0;
-        tap_plus[filter]  <= '0;
-        tap_minus[filter] <= '0;
+      logic [63:0] tap_in;
+      logic [51:0] step_in;
+
+      if (stage == 0) begin : g_first
+        assign tap_in  = read_word[filter];
+        assign step_in = step_shifted[filter];
+      end else if (stage == 3) begin : g_bypass
+        // a word written to port B while this one moves takes its place
+        for (genvar half = 0; half < 2; half++) begin : g_half
+          assign tap_in[32*half +: 32] = bypass_hit[2*filter + half] ? port_b_wdata[2*filter + half] : tap_delay[filter][stage - 1][32*half +: 32];
+        end
+        assign step_in = step_delay[filter][stage - 1];
+      end else begin : g_next
+        assign tap_in  = tap_delay[filter][stage - 1];
+        assign step_in = step_delay[filter][stage - 1];
       end
-    end else begin
-      for (int filter = 0; filter < 2; filter++) begin
-        tap_keep[filter] <= tap_delay[filter][DELAY - 1];
+
+      logic [63:0] tap_stage;
+      logic [51:0] step_stage;
+
+      always_ff @(posedge delay_clock[filter][stage] or negedge rst_n) begin
+        if (!rst_n) begin
+          tap_stage  <= '0;
+          step_stage <= '0;
+        end else begin
+          tap_stage  <= tap_in;
+          step_stage <= step_in;
+        end
+      end
+
+      assign tap_delay[filter][stage]  = tap_stage;
+      assign step_delay[filter][stage] = step_stage;
+    end
+
+    // both candidate sums one cycle ahead, so the update only chooses and saturates
+    clock_gate u_sum_gate (
+      .clk       (clk),
+      .enable    (tag[9].adapt[filter]),
+      .test_mode (test_mode),
+      .gclk      (sum_clock[filter])
+    );
+
+    logic [63:0] keep_word;
+    logic [67:0] plus_word;
+    logic [67:0] minus_word;
+
+    always_ff @(posedge sum_clock[filter] or negedge rst_n) begin
+      if (!rst_n) begin
+        keep_word  <= '0;
+        plus_word  <= '0;
+        minus_word <= '0;
+      end else begin
+        keep_word <= tap_delay[filter][DELAY - 1];
         for (int tap = 0; tap < 4; tap++) begin
-          tap_plus[filter][17*tap +: 17]  <= 17'($signed(tap_delay[filter][DELAY - 1][16*tap +: 16])) + 17'($signed(step_delay[filter][DELAY - 1][13*tap +: 13]));
-          tap_minus[filter][17*tap +: 17] <= 17'($signed(tap_delay[filter][DELAY - 1][16*tap +: 16])) - 17'($signed(step_delay[filter][DELAY - 1][13*tap +: 13]));
+          plus_word[17*tap +: 17]  <= 17'($signed(tap_delay[filter][DELAY - 1][16*tap +: 16])) + 17'($signed(step_delay[filter][DELAY - 1][13*tap +: 13]));
+          minus_word[17*tap +: 17] <= 17'($signed(tap_delay[filter][DELAY - 1][16*tap +: 16])) - 17'($signed(step_delay[filter][DELAY - 1][13*tap +: 13]));
         end
       end
     end
+
+    assign tap_keep[filter]  = keep_word;
+    assign tap_plus[filter]  = plus_word;
+    assign tap_minus[filter] = minus_word;
   end
 
   // the next slot read this word before the write, so the written word replaces its copy
@@ -363,33 +416,25 @@ module electrode_taps #(parameter int TAPS = 24) (
   // register access takes the port B cycle of its word in the cancelled update, words 6 and 7 those of words 0 and 1
   assign access_cycle = (access_address_held[2:0] > 3'd5) ? access_address_held[2:0] - 3'd6 : access_address_held[2:0];
 
+  // port B controls in every cycle, write data and address only for an update or an access
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int bank = 0; bank < 4; bank++) begin
         port_b_enable[bank] <= 1'b0;
         port_b_write[bank]  <= 1'b0;
-        port_b_wdata[bank]  <= '0;
       end
-      port_b_address[0] <= '0;
-      port_b_address[1] <= '0;
     end else begin
       for (int filter = 0; filter < 2; filter++) begin
         if (update_now[filter]) begin
-          port_b_address[filter]       <= {tag[10].set, tag[10].word};
           port_b_enable[2*filter]      <= 1'b1;
           port_b_enable[2*filter + 1]  <= 1'b1;
           port_b_write[2*filter]       <= 1'b1;
           port_b_write[2*filter + 1]   <= 1'b1;
-          port_b_wdata[2*filter]       <= new_taps[filter][31:0];
-          port_b_wdata[2*filter + 1]   <= new_taps[filter][63:32];
         end else if (access_now[filter]) begin
-          port_b_address[filter]       <= access_address_held[7:0];
           port_b_enable[2*filter]      <= !access_address_held[8];
           port_b_enable[2*filter + 1]  <= access_address_held[8];
           port_b_write[2*filter]       <= access_write_held;
           port_b_write[2*filter + 1]   <= access_write_held;
-          port_b_wdata[2*filter]       <= access_wdata_held;
-          port_b_wdata[2*filter + 1]   <= access_wdata_held;
         end else begin
           port_b_enable[2*filter]      <= 1'b0;
           port_b_enable[2*filter + 1]  <= 1'b0;
@@ -400,23 +445,65 @@ module electrode_taps #(parameter int TAPS = 24) (
     end
   end
 
+  for (genvar filter = 0; filter < 2; filter++) begin : g_port_b
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (update_now[filter] || access_now[filter]),
+      .test_mode (test_mode),
+      .gclk      (port_b_clock[filter])
+    );
+
+    logic [7:0]  write_address;
+    logic [63:0] write_data;
+
+    always_ff @(posedge port_b_clock[filter] or negedge rst_n) begin
+      if (!rst_n) begin
+        write_address <= '0;
+        write_data    <= '0;
+      end else if (update_now[filter]) begin
+        write_address <= {tag[10].set, tag[10].word};
+        write_data    <= new_taps[filter];
+      end else begin
+        write_address <= access_address_held[7:0];
+        write_data    <= {2{access_wdata_held}};
+      end
+    end
+
+    assign port_b_address[filter]     = write_address;
+    assign port_b_wdata[2*filter]     = write_data[31:0];
+    assign port_b_wdata[2*filter + 1] = write_data[63:32];
+  end
+
   // register access to the tap banks
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (access_request),
+    .test_mode (test_mode),
+    .gclk      (access_clock)
+  );
+
+  always_ff @(posedge access_clock or negedge rst_n) begin
     if (!rst_n) begin
-      access_pending[0]   <= 1'b0;
-      access_pending[1]   <= 1'b0;
       access_write_held   <= 1'b0;
       access_address_held <= '0;
       access_wdata_held   <= '0;
-      access_active       <= 1'b0;
-      access_wait         <= 1'b0;
-      access_ack          <= 1'b0;
+    end else begin
+      access_write_held   <= access_write;
+      access_address_held <= access_address;
+      access_wdata_held   <= access_wdata;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_pending[0] <= 1'b0;
+      access_pending[1] <= 1'b0;
+      access_active     <= 1'b0;
+      access_wait       <= 1'b0;
+      access_ack        <= 1'b0;
     end else begin
       if (access_request) begin
         access_pending[access_address[9]] <= 1'b1;
-        access_write_held                 <= access_write;
-        access_address_held               <= access_address;
-        access_wdata_held                 <= access_wdata;
       end else if (final_word) begin
         access_pending[0] <= 1'b0;
         access_pending[1] <= 1'b0;
@@ -429,7 +516,15 @@ module electrode_taps #(parameter int TAPS = 24) (
 
   assign access_rdata = access_write_held ? 32'd0 : port_b_rdata_held[access_address_held[9:8]];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // port B read data, held from the cycle that an access reads it
+  clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (access_wait),
+    .test_mode (test_mode),
+    .gclk      (rdata_clock)
+  );
+
+  always_ff @(posedge rdata_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int bank = 0; bank < 4; bank++) begin
         port_b_rdata_held[bank] <= '0;
