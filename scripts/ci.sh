@@ -1,5 +1,5 @@
 #!/bin/bash
-# every landing: sign-off of the sources, the flow at full size, early sign-off, equivalence, the floorplan checks and the pin order table
+# every landing: sign-off of the sources, the flow at full size, early sign-off, equivalence, the floorplan checks, the pin order table and the SPEF scaling's bad input
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -54,6 +54,7 @@ step "bpm_chip floorplan check" make --no-print-directory check-floorplan LEVEL=
 step "floorplan check rejects a bad top floorplan" make --no-print-directory check-floorplan-bad LEVEL=bpm_chip
 step "pin order table and document match the final layout" make --no-print-directory pin-order-check LEVEL=bpm_chip
 step "pin order check rejects two swapped pads" make --no-print-directory pin-order-check-bad LEVEL=bpm_chip
+step "SPEF scaling rejects a bad SPEF" make --no-print-directory spef-scale-bad
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -25,7 +25,7 @@ COMMITTED_VIEWS ?= electrode.lef $(foreach corner,$(HANDOFF_CORNERS),electrode_$
 HANDOFF_ARGS = PIN_ORDER_CSV=$(PIN_ORDER_CSV) PIN_ORDER_GOAL=$(PIN_ORDER_GOAL) \
   SKEW_SCHEDULE_CSV=$(SKEW_SCHEDULE_CSV) SKEW_SCHEDULE_GOAL=$(SKEW_SCHEDULE_GOAL)
 
-.PHONY: handoff handoff-level handoff-bad views-commit
+.PHONY: handoff handoff-level handoff-bad spef-scale-bad views-commit
 
 # each level in a make of its own, then the manifest over the whole folder
 handoff:
@@ -184,7 +184,7 @@ HANDOFF_BAD_DIR = $(PROJECT)/build/handoff-bad
 PARTITION_WORK = $(PROJECT)/build/electrode/handoff
 
 handoff-bad: LAYOUT_BAD_DIR = $(HANDOFF_BAD_DIR)
-handoff-bad:
+handoff-bad: spef-scale-bad
 	@[ -f $(HANDOFF)/electrode_func.sdc ] && [ -f $(HANDOFF)/electrode.gds ] \
 	  || { echo "FAIL the bad inputs are made from the partition's hand-off files (make handoff HANDOFF_LEVELS=electrode)"; exit 1; }
 	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)/records $(HANDOFF_BAD_DIR)/folder
@@ -208,6 +208,17 @@ handoff-bad:
 	$(call expect_rejection,pin-order-missing,$(CLEAN_ENV) $(MAKE) --no-print-directory \
 	  $(HANDOFF_BAD_DIR)/folder/$(notdir $(PIN_ORDER_CSV)) LEVEL=bpm_chip HANDOFF=$(HANDOFF_BAD_DIR)/folder \
 	  PIN_ORDER_CSV=$(HANDOFF_BAD_DIR)/none/$(notdir $(PIN_ORDER_CSV)) PIN_ORDER_GOAL=,^FAIL .*$(notdir $(PIN_ORDER_CSV)) is missing)
+
+# the SPEF scaling must reject a file it cannot read, on each fault, and leave no output behind
+SPEF_SCALE_BAD_DIR = $(PROJECT)/build/spef-scale-bad
+SPEF_SCALE_BAD = $(PYTHON) scripts/spef_scale.py tests/cases/spef_scale_bad.spef $(SPEF_SCALE_BAD_DIR)/scaled.spef --capacitance 1.12
+
+spef-scale-bad: LAYOUT_BAD_DIR = $(SPEF_SCALE_BAD_DIR)
+spef-scale-bad:
+	@rm -rf $(SPEF_SCALE_BAD_DIR) && mkdir -p $(SPEF_SCALE_BAD_DIR)
+	$(call expect_rejection,spef-scale-unit,$(SPEF_SCALE_BAD),^FAIL .*spef_scale_bad.spef: line 12: unknown \*C_UNIT 1 NF)
+	$(call expect_rejection,spef-scale-cap,$(SPEF_SCALE_BAD),^FAIL .*spef_scale_bad.spef: line 31: malformed \*CAP line)
+	@if ls $(SPEF_SCALE_BAD_DIR)/scaled.spef* 2> /dev/null; then echo "spef-scale-bad: FAIL a rejected file left the output above"; exit 1; fi
 
 # the readback of one SDC, for the rejections above
 .PHONY: handoff-sdc-readback
