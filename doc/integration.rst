@@ -30,8 +30,8 @@ Hand-off views
      - ``electrode_lvs.v``, ``bpm_chip_lvs.v``
      - Every cell, with its supply pins.
    * - parasitics
-     - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
-     - Extracted with coupling capacitances by the platform's rules. These hold a single model, so the three files of a level are equal.
+     - ``LEVEL_typ.spef``, ``_slow.spef``, ``_fast.spef``
+     - The typical file is the nominal extraction with coupling capacitances by the platform's rules, which hold a single nominal model. The slow and fast files are copies of it with every capacitance scaled as sign-off scales it (see below).
    * - constraints
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - Each mode's SDC read on the final database with propagated clocks and extracted wires, then written out whole. It sources no file, and is read back in a fresh session that must give no warning and write the same file again.
@@ -44,7 +44,35 @@ Hand-off views
 
 The pin order table and the skew schedule are taken from the paths in ``PIN_ORDER_CSV`` and ``SKEW_SCHEDULE_CSV``, after their make targets have run. Where either file is missing, ``make handoff`` fails.
 
+Sign-off extracts the nominal rules once and takes max RC at the slow corner and min RC at the fast corner as their capacitance times 1.12 and 0.88. Its three SPEF files of a level differ only in the unit line (``*C_UNIT 1.12 PF``, ``1 PF`` and ``0.88 PF``), so ground and coupling capacitances and each net's total are scaled alike and resistances are not. The hand-off gives the same three corners with the values themselves scaled and the unit kept at 1 PF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - capacitance
+     - resistance
+     - sign-off corner
+   * - ``LEVEL_slow.spef``
+     - nominal times 1.12
+     - nominal
+     - slow, max RC
+   * - ``LEVEL_typ.spef``
+     - nominal
+     - nominal
+     - typical, nominal RC
+   * - ``LEVEL_fast.spef``
+     - nominal times 0.88
+     - nominal
+     - fast, min RC
+
+``scripts/spef_scale.py`` writes the slow and fast files from the typical one. Every line but the capacitance values is copied byte for byte, and each value is written to six significant digits. The copy is read back, and the numbers of nets, capacitances and resistances must be unchanged and the total capacitance scaled within that rounding. A file that the script cannot read, such as one with an unknown ``*C_UNIT``, a unit that is already scaled or a malformed ``*CAP`` line, gives no output, and ``make spef-scale-bad`` shows it rejecting one. The manifest names the scale of each SPEF in its generator column.
+
+The nominal extraction is the router's own, while sign-off extracts the layout again with the same rules. The two differ net by net. On the release's partition, sign-off's typical corner holds 286.00 pF over all 28,336 nets against the hand-off's 291.07 pF, and on nets above 1 fF sign-off's total lies between 0.62 and 1.08 times the hand-off's (median 0.94). The chip gives 204.38 against 214.75 pF on the 15,125 nets that both hold. The hand-off's 57 further nets are the board side of the signal pads, which sign-off does not annotate. These figures compare the release's ``build/handoff/`` with the parasitics of its ``signoff run --release`` at each level. The slow and fast files therefore carry sign-off's scaling, though not its value for each net.
+
 The hand-off SDC of a mode differs from the flow's final SDC. It has no source latency on the forwarded clock, which the functional constraints give only before the clock tree, and none of the hold margins and false paths that the flow adds for its own repair. The partition's port delays are given against the register whose clock arrival stays nearest the mean over all three corners.
+
+The timing models of all three corners are written on the nominal extraction, without sign-off's scaling of the wire capacitance. Sign-off's slow corner therefore has 12% more wire capacitance than the slow model, and its fast corner 12% less than the fast model. The effect on the models' delays was not measured.
 
 The timing models of both levels leave out path exceptions given with ``-to`` or ``-through``, such as the chip's 40 ns bound on ``scan_out`` and the hold false paths between clocks, and the writer warns of it. Where such an exception relaxes a path, the model is tighter than the constraints.
 
@@ -320,6 +348,8 @@ Release 1.0 is signed off at both levels (README, section Release 1.0). What rem
      - weakness. The board ties ``scan_en`` low in normal operation, and the flat check holds it at 0 there. Sign-off times it into the partitions against their timing views and passes. Timed flat with ``scan_en`` free, its path into the partitions' ADC capture registers misses by 0.22 ns at the slow corner, which matters only when the tester switches ``scan_en`` for a capture (see scan capture).
    * - the router's own timing
      - closed for slack: each mode is reported with its own constraints on the final stage's extraction, and both levels meet setup and hold (top +0.465 ns, partition +0.155 ns at the slow corner). The timer's own setup check still counts endpoints as unconstrained that sign-off's constrained check passes: ``u_adc_running.stage1/D`` in the partition, bounded by a maximum delay from ``adc_rst_n``, and at the top ``res_clk`` and, in shift, the partitions' ``adc_dco`` pins and ``scan_out[0]`` to ``scan_out[3]`` (``signoff/pending``).
+   * - hand-off parasitics and timing models
+     - weakness. The hand-off's SPEF is the router's extraction, which differs net by net from sign-off's own. On the release's partition sign-off gives a net 0.62 to 1.08 times the hand-off's capacitance (median 0.94). Its slow and fast files carry sign-off's scaling of 1.12 and 0.88. The timing models of every corner are written on the nominal wires (section Hand-off views).
    * - output pad load
      - weakness. Every output is timed into the board's 5 pF, 2.4 times the 16 mA pad's Liberty max_capacitance of 2.10 pF at the slow corner and 1.19 times its 4.21 pF at the typical corner (6.50 pF fast). At 5 pF the pad's edges at the board are 2.08 ns rising and 2.02 ns falling at the slow corner and 1.37 and 1.31 ns typical, against the 1.2 ns at which the Liberty sets its limit. The timing holds up to 12.2 pF (``spi_miso`` setup at the slow corner), the result bus up to the tables' 15 pF with equal loads on clock and data. The 30 mA pad's limits (2.63 and 4.53 pF) are also below 5 pF. The board keeps each output's load at or below 5 pF, and the ten result pins alike.
    * - input edges

@@ -14,9 +14,14 @@ PIN_ORDER_GOAL ?= pin-order
 SKEW_SCHEDULE_CSV ?= $(PROJECT)/build/checks/layout/flat/schedule.csv
 SKEW_SCHEDULE_GOAL ?= skew-schedule
 
-# The platform's extraction rules hold a single model, so every corner is extracted with model 0.
-RC_MODELS = slow 0 typ 0 fast 0
-RC_NOTE = model 0 of rcx_patterns.rules of the platform (its only model: the SPEF of the three corners are equal)
+# The platform's extraction rules hold a single, nominal model. Sign-off takes max and min RC as
+# its capacitance times 1.12 and 0.88 with resistance unchanged, so the slow and fast SPEF are the
+# nominal one scaled alike.
+RC_MODELS = typ 0
+RC_NOTE = model 0 of rcx_patterns.rules of the platform (its only model and nominal: wire capacitance not scaled for the corner)
+SPEF_CAPACITANCE_slow = 1.12
+SPEF_CAPACITANCE_fast = 0.88
+SCALED_CORNERS = slow fast
 
 # the small text views that are committed under views/
 COMMITTED_VIEWS ?= electrode.lef $(foreach corner,$(HANDOFF_CORNERS),electrode_$(corner).lib) \
@@ -77,13 +82,10 @@ $(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(FINAL)/$(DESIGN_NAME).gds constraints/$(LEVEL
 	  with clocks propagated and wires extracted and the $(HANDOFF_CORNERS) libraries loaded. Read back by \
 	  scripts/handoff_sdc_check.tcl without a message and written again unchanged)
 
-# netlists, SPEF per corner and, for a level without views of its own, its abstract
-HANDOFF_LAYOUT = $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME)_lvs.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef)
+# netlists, the nominal SPEF and, for a level without views of its own, its abstract
+HANDOFF_LAYOUT = $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME)_lvs.v $(HANDOFF)/$(DESIGN_NAME)_typ.spef
+HANDOFF_SCALED_SPEF = $(foreach corner,$(SCALED_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef)
 HANDOFF_LEF_SOURCE = $(if $(VIEW_SDC),$(BUILD)/views/$(DESIGN_NAME).lef,$(HANDOFF_WORK)/$(DESIGN_NAME).lef)
-
-spef_made_by = make handoff: scripts/handoff_layout.tcl (extract_parasitics with couplings and write_spef) \
-  from the final database. The $(1) corner is extracted with $(RC_NOTE)
 
 $(HANDOFF_LAYOUT) &: $(FINAL)/$(DESIGN_NAME).gds scripts/handoff_layout.tcl scripts/handoff_text.py
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
@@ -96,9 +98,16 @@ $(HANDOFF_LAYOUT) &: $(FINAL)/$(DESIGN_NAME).gds scripts/handoff_layout.tcl scri
 	  without the cells that carry no logic: $(PHYSICAL_CELLS) sg13g2_antennanp)
 	$(call made_by,$(DESIGN_NAME)_lvs.v,make handoff: scripts/handoff_layout.tcl (write_verilog -include_pwr_gnd) \
 	  from the final database with every cell and its supply pins)
-	@for corner in $(HANDOFF_CORNERS); do \
-	  printf '%s\n' "$(call spef_made_by,$$corner)" > $(MADE_BY)/$(DESIGN_NAME)_$$corner.spef; \
-	done
+	$(call made_by,$(DESIGN_NAME)_typ.spef,make handoff: scripts/handoff_layout.tcl (extract_parasitics with couplings and write_spef) \
+	  from the final database with model 0 of rcx_patterns.rules of the platform (its only model). Nominal RC unscaled \
+	  as sign-off takes it at the typical corner. $(DESIGN_NAME)_slow.spef and $(DESIGN_NAME)_fast.spef are scaled from this file)
+
+# slow and fast corners: the nominal SPEF with every capacitance scaled as sign-off scales it
+$(HANDOFF_SCALED_SPEF): $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(HANDOFF)/$(DESIGN_NAME)_typ.spef scripts/spef_scale.py
+	$(PYTHON) scripts/spef_scale.py $< $@ --capacitance $(SPEF_CAPACITANCE_$*)
+	$(call made_by,$@,make handoff: scripts/spef_scale.py from $(notdir $<) with every capacitance (ground and coupling \
+	  and each net's total) times $(SPEF_CAPACITANCE_$*) and resistances unchanged. This is sign-off's $* corner \
+	  ($(if $(filter slow,$*),max,min) RC: the nominal rules' capacitance times $(SPEF_CAPACITANCE_$*)))
 
 ifneq ($(VIEW_SDC),)
 
@@ -167,7 +176,7 @@ HANDOFF_FILES = $(HANDOFF)/$(DESIGN_NAME).lef \
 
 endif
 
-HANDOFF_FILES += $(HANDOFF)/$(DESIGN_NAME).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc) $(HANDOFF_LAYOUT)
+HANDOFF_FILES += $(HANDOFF)/$(DESIGN_NAME).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc) $(HANDOFF_LAYOUT) $(HANDOFF_SCALED_SPEF)
 
 handoff-level: $(HANDOFF_FILES)
 
