@@ -14,9 +14,14 @@ PIN_ORDER_GOAL ?= pin-order
 SKEW_SCHEDULE_CSV ?= $(PROJECT)/build/checks/layout/flat/schedule.csv
 SKEW_SCHEDULE_GOAL ?= skew-schedule
 
-# The platform's extraction rules hold a single model, so every corner is extracted with model 0.
-RC_MODELS = slow 0 typ 0 fast 0
-RC_NOTE = model 0 of rcx_patterns.rules of the platform (its only model: the SPEF of the three corners are equal)
+# The platform's extraction rules hold a single, nominal model. Sign-off takes max and min RC as
+# its capacitance times 1.12 and 0.88 with resistance unchanged, so the slow and fast SPEF are the
+# nominal one scaled alike.
+RC_MODELS = typ 0
+RC_NOTE = model 0 of rcx_patterns.rules of the platform (its only model and nominal: wire capacitance not scaled for the corner)
+SPEF_CAPACITANCE_slow = 1.12
+SPEF_CAPACITANCE_fast = 0.88
+SCALED_CORNERS = slow fast
 
 # the small text views that are committed under views/
 COMMITTED_VIEWS ?= electrode.lef $(foreach corner,$(HANDOFF_CORNERS),electrode_$(corner).lib) \
@@ -25,7 +30,7 @@ COMMITTED_VIEWS ?= electrode.lef $(foreach corner,$(HANDOFF_CORNERS),electrode_$
 HANDOFF_ARGS = PIN_ORDER_CSV=$(PIN_ORDER_CSV) PIN_ORDER_GOAL=$(PIN_ORDER_GOAL) \
   SKEW_SCHEDULE_CSV=$(SKEW_SCHEDULE_CSV) SKEW_SCHEDULE_GOAL=$(SKEW_SCHEDULE_GOAL)
 
-.PHONY: handoff handoff-level handoff-bad views-commit
+.PHONY: handoff handoff-level handoff-bad spef-scale-bad views-commit
 
 # each level in a make of its own, then the manifest over the whole folder
 handoff:
@@ -77,13 +82,10 @@ $(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(FINAL)/$(DESIGN_NAME).gds constraints/$(LEVEL
 	  with clocks propagated and wires extracted and the $(HANDOFF_CORNERS) libraries loaded. Read back by \
 	  scripts/handoff_sdc_check.tcl without a message and written again unchanged)
 
-# netlists, SPEF per corner and, for a level without views of its own, its abstract
-HANDOFF_LAYOUT = $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME)_lvs.v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef)
+# netlists, the nominal SPEF and, for a level without views of its own, its abstract
+HANDOFF_LAYOUT = $(HANDOFF)/$(DESIGN_NAME).v $(HANDOFF)/$(DESIGN_NAME)_lvs.v $(HANDOFF)/$(DESIGN_NAME)_typ.spef
+HANDOFF_SCALED_SPEF = $(foreach corner,$(SCALED_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).spef)
 HANDOFF_LEF_SOURCE = $(if $(VIEW_SDC),$(BUILD)/views/$(DESIGN_NAME).lef,$(HANDOFF_WORK)/$(DESIGN_NAME).lef)
-
-spef_made_by = make handoff: scripts/handoff_layout.tcl (extract_parasitics with couplings and write_spef) \
-  from the final database. The $(1) corner is extracted with $(RC_NOTE)
 
 $(HANDOFF_LAYOUT) &: $(FINAL)/$(DESIGN_NAME).gds scripts/handoff_layout.tcl scripts/handoff_text.py
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
@@ -96,9 +98,16 @@ $(HANDOFF_LAYOUT) &: $(FINAL)/$(DESIGN_NAME).gds scripts/handoff_layout.tcl scri
 	  without the cells that carry no logic: $(PHYSICAL_CELLS) sg13g2_antennanp)
 	$(call made_by,$(DESIGN_NAME)_lvs.v,make handoff: scripts/handoff_layout.tcl (write_verilog -include_pwr_gnd) \
 	  from the final database with every cell and its supply pins)
-	@for corner in $(HANDOFF_CORNERS); do \
-	  printf '%s\n' "$(call spef_made_by,$$corner)" > $(MADE_BY)/$(DESIGN_NAME)_$$corner.spef; \
-	done
+	$(call made_by,$(DESIGN_NAME)_typ.spef,make handoff: scripts/handoff_layout.tcl (extract_parasitics with couplings and write_spef) \
+	  from the final database with model 0 of rcx_patterns.rules of the platform (its only model). Nominal RC unscaled \
+	  as sign-off takes it at the typical corner. $(DESIGN_NAME)_slow.spef and $(DESIGN_NAME)_fast.spef are scaled from this file)
+
+# slow and fast corners: the nominal SPEF with every capacitance scaled as sign-off scales it
+$(HANDOFF_SCALED_SPEF): $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(HANDOFF)/$(DESIGN_NAME)_typ.spef scripts/spef_scale.py
+	$(PYTHON) scripts/spef_scale.py $< $@ --capacitance $(SPEF_CAPACITANCE_$*)
+	$(call made_by,$@,make handoff: scripts/spef_scale.py from $(notdir $<) with every capacitance (ground and coupling \
+	  and each net's total) times $(SPEF_CAPACITANCE_$*) and resistances unchanged. This is sign-off's $* corner \
+	  ($(if $(filter slow,$*),max,min) RC: the nominal rules' capacitance times $(SPEF_CAPACITANCE_$*)))
 
 ifneq ($(VIEW_SDC),)
 
@@ -167,7 +176,7 @@ HANDOFF_FILES = $(HANDOFF)/$(DESIGN_NAME).lef \
 
 endif
 
-HANDOFF_FILES += $(HANDOFF)/$(DESIGN_NAME).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc) $(HANDOFF_LAYOUT)
+HANDOFF_FILES += $(HANDOFF)/$(DESIGN_NAME).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc) $(HANDOFF_LAYOUT) $(HANDOFF_SCALED_SPEF)
 
 handoff-level: $(HANDOFF_FILES)
 
@@ -184,7 +193,7 @@ HANDOFF_BAD_DIR = $(PROJECT)/build/handoff-bad
 PARTITION_WORK = $(PROJECT)/build/electrode/handoff
 
 handoff-bad: LAYOUT_BAD_DIR = $(HANDOFF_BAD_DIR)
-handoff-bad:
+handoff-bad: spef-scale-bad
 	@[ -f $(HANDOFF)/electrode_func.sdc ] && [ -f $(HANDOFF)/electrode.gds ] \
 	  || { echo "FAIL the bad inputs are made from the partition's hand-off files (make handoff HANDOFF_LEVELS=electrode)"; exit 1; }
 	@rm -rf $(HANDOFF_BAD_DIR) && mkdir -p $(HANDOFF_BAD_DIR)/records $(HANDOFF_BAD_DIR)/folder
@@ -208,6 +217,17 @@ handoff-bad:
 	$(call expect_rejection,pin-order-missing,$(CLEAN_ENV) $(MAKE) --no-print-directory \
 	  $(HANDOFF_BAD_DIR)/folder/$(notdir $(PIN_ORDER_CSV)) LEVEL=bpm_chip HANDOFF=$(HANDOFF_BAD_DIR)/folder \
 	  PIN_ORDER_CSV=$(HANDOFF_BAD_DIR)/none/$(notdir $(PIN_ORDER_CSV)) PIN_ORDER_GOAL=,^FAIL .*$(notdir $(PIN_ORDER_CSV)) is missing)
+
+# the SPEF scaling must reject a file it cannot read, on each fault, and leave no output behind
+SPEF_SCALE_BAD_DIR = $(PROJECT)/build/spef-scale-bad
+SPEF_SCALE_BAD = $(PYTHON) scripts/spef_scale.py tests/cases/spef_scale_bad.spef $(SPEF_SCALE_BAD_DIR)/scaled.spef --capacitance 1.12
+
+spef-scale-bad: LAYOUT_BAD_DIR = $(SPEF_SCALE_BAD_DIR)
+spef-scale-bad:
+	@rm -rf $(SPEF_SCALE_BAD_DIR) && mkdir -p $(SPEF_SCALE_BAD_DIR)
+	$(call expect_rejection,spef-scale-unit,$(SPEF_SCALE_BAD),^FAIL .*spef_scale_bad.spef: line 12: unknown \*C_UNIT 1 NF)
+	$(call expect_rejection,spef-scale-cap,$(SPEF_SCALE_BAD),^FAIL .*spef_scale_bad.spef: line 31: malformed \*CAP line)
+	@if ls $(SPEF_SCALE_BAD_DIR)/scaled.spef* 2> /dev/null; then echo "spef-scale-bad: FAIL a rejected file left the output above"; exit 1; fi
 
 # the readback of one SDC, for the rejections above
 .PHONY: handoff-sdc-readback
