@@ -475,6 +475,121 @@ The east row stands 570 um from the core ring, where the die is widened for the 
 
 The chip has ten ``sg13g2_IOPadVdd`` and ten ``sg13g2_IOPadVss``. At the 0.4 W sizing figure each of the nine pads of a net on the north, south and west edges carries about 37 mA.
 
+Clock gating
+------------
+
+Release 1.0 had no clock gate. In its sign-off power run (release 1.0, ``signoff run --release``, typical corner, the testbench's workload) the partition drew 65.24 mW: flip-flops 34.41 mW, clock tree 10.88 mW, SRAMs 16.17 mW and logic 3.78 mW. Each scan flip-flop drew 5 to 9 uW, about 6 uW of it at the clock pin whatever its data did, because every register with a load condition recirculated its output through a hold multiplexer and was clocked in every CORE_CLK cycle. The chip drew 290.82 mW, of which 261.25 mW were the four partitions and the top's three SRAMs, 13.22 mW the pads and 16.35 mW the top's own cells (flip-flops 10.38 mW, clock tree 5.00 mW).
+
+Rule
+~~~~
+
+A register group is a set of flip-flops in one module that load under one condition. A group is gated when it holds at least 16 flip-flops and loads in at most half of the cycles of the workload. Smaller groups would not pay for the gate, whose own clock pin draws about as much as a flip-flop's. Each gated group has one ``clock_gate`` (the kit's ``sg13g2_slgcp_1``, latch and AND with a test enable) in its own module, with the load condition as its enable. The gate replaces the load enable, so no hold multiplexer stays behind it, and an enable stuck at 1 changes what the group holds. ``test_mode`` drives every gate's test enable, so in both test modes every gate is open, as the specification requires. Enables are register outputs or a few gates after them, because the gate's clock pin sits about 1 ns ahead of its group's registers, which takes that much from the enable's path.
+
+Partition
+~~~~~~~~~
+
+The tap loop's delay lines shift in every cycle of the six-word schedule, but a word reaches an update only if its slot adapts that filter. Whether a slot may adapt is known when its window starts: it must give an output, run, and be a beam-B-only slot for FIR U or a beam-A-only slot for FIR D. The window register takes these two bits with the slot's set, and they travel with the word's tag. Stage s of a delay line loads only when the word entering it carries its filter's bit. The adapt decision of the error (CTRL.ADAPT_U or ADAPT_D, no pending access) can only clear the bit, so every word that is written back has passed every stage. A slot whose bit is clear leaves stale words in the stages, which no update reads. The workload's gate table has 4 of 16 buckets beam-B-only and 6 beam-A-only, so FIR U's stages load in a quarter of the cycles and FIR D's in three eighths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - flip-flops
+     - gates
+     - enable
+     - load rate
+     - release 1.0 (mW)
+     - expected (mW)
+   * - tap and step delay, stages 0 to 6 of both filters
+     - 1,624
+     - 14
+     - tag bit of the word entering the stage
+     - 1/4 (U), 3/8 (D)
+     - 13.23
+     - 4.14
+   * - candidate sums (keep, plus, minus)
+     - 400
+     - 2
+     - tag[9] bit
+     - 1/4, 3/8
+     - 3.55
+     - 1.11
+   * - sample history, both filters
+     - 624
+     - 1
+     - slot cycle 4 with a corrected sample
+     - 1/6
+     - 3.89
+     - 0.65
+   * - port B write data and address
+     - 144
+     - 2
+     - update or register access of the filter
+     - 1/4, 3/8
+     - 0.96
+     - 0.30
+   * - port B read data
+     - 128
+     - 1
+     - cycle in which an access's read data arrives
+     - below 0.01
+     - 0.84
+     - 0.01
+   * - tap and baseline access registers
+     - 84
+     - 2
+     - register request
+     - below 0.01
+     - 0.52
+     - 0.00
+   * - baseline step and update registers
+     - 161
+     - 2
+     - slot cycles 3 and 4
+     - 1/6
+     - 1.01
+     - 0.16
+   * - slot, sample and FIFO pair registers
+     - 73
+     - 3
+     - slot cycles 1 and 2, strobe with a pair
+     - 1/6
+     - 0.45
+     - 0.07
+   * - largest peak
+     - 21
+     - 1
+     - larger peak or clear
+     - below 0.05
+     - 0.13
+     - 0.01
+   * - total gated
+     - 3,259
+     - 28
+     -
+     -
+     - 24.58
+     - 6.45
+
+These stay on the free clock:
+
+- the multiplier stages, read words, sample words, tags and accumulators (992 flip-flops, 7.4 mW), which load in every cycle of the schedule;
+- the input and output pin registers (131), which sample every cycle or hold for six cycles, and stay on the free tree so that their clock arrival stays with the other port registers;
+- the baseline bank's read data (32), loaded every cycle, and groups below 16 flip-flops (the configuration registers, slot pulses, status and synchronizers);
+- the ADC domain's FIFO entries (192 flip-flops at 2 uW, 0.38 mW), which are written on the falling edge of ADC_DCO. The kit's integrated gates pass rising edges only, and the saving is below 1% of the partition.
+
+The tree below the gates toggles at their groups' rates. Taking half of the release's tree power as its leaf level, which follows the clock edges that reach the registers (48% of them after gating), the tree is expected to draw 8.1 mW. With the flip-flops at 16.3 mW, unchanged SRAMs and about 3.6 mW of logic, the partition is expected at 44 mW, 32% below release 1.0.
+
+ADC and SCK domains
+~~~~~~~~~~~~~~~~~~~
+
+The partition's ADC domain has no group that qualifies besides the FIFO entries above. The top's SPI domain runs at up to 25 MHz while a transfer lasts and stops between transfers, so its registers draw about 1 uW each, and it is left ungated.
+
+Gates and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder treats each gate as a sink of the CORE_CLK tree and builds a tree of its own below it, and the placer puts each gate beside its group, whose registers pull it there. The gate's enable is timed at the gate's clock pin at both corners in both modes (the Liberty's setup and hold on its GATE and SCE pins). In shift mode ``test_mode`` holds every gate open, so the scan chains and shift timing are those of the free tree. The skew budget of the section Core clock tree holds for gated and free registers alike, measured flat from the port.
+
 Modes
 -----
 

@@ -30,14 +30,15 @@ export CORNERS = slow fast
 export LAYER_PARASITICS_FILE = $(PROJECT)/flow/common/layer_rc.tcl
 
 # floorplan
-# The outline is 900.00 x 1451.52 um (1875 sites of 0.48 um, 384 rows of 3.78 um), 1.307 mm2,
-# set at RTL freeze from the measured cell area. The macros (4 x 702.83 x 136.97 + 416.64 x
-# 118.78 um = 0.435 mm2) and their 15 um halos on the sides that face rows block 0.505 mm2,
-# which leaves 0.801 mm2. The routed cells at TAPS = 24 of the frozen RTL, scan flip-flops,
-# clock tree and repair buffers included, took 0.521 mm2, 65.0% of it. The width is the
-# banks, two halos and the 180 um column.
-export DIE_AREA = 0 0 900.00 1451.52
-export CORE_AREA = 0 0 900.00 1451.52
+# The outline is 900.00 x 1436.40 um (1875 sites of 0.48 um, 380 rows of 3.78 um), 1.293 mm2,
+# set again by the plan's rule once clock gating took the hold multiplexers out: height =
+# (A / 0.65 + 0.508 mm2) / 900 um, rounded up to whole rows. The macros, their halos on the sides
+# that face rows and the south gap block 0.508 mm2. The routed cells of the gated RTL on the
+# release 1.0 outline, scan flip-flops, clock tree and repair buffers included, took
+# A = 0.508 mm2 (63.6%), which gives 1432.6 um. The width is the banks, two halos and the
+# 180 um column.
+export DIE_AREA = 0 0 900.00 1436.40
+export CORE_AREA = 0 0 900.00 1436.40
 export MACRO_HALO = 15
 export BANK_GAP = 3.78
 # the halos are placement blockages of the macro script, so the macro placer adds none
