@@ -115,10 +115,13 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v \
   $(foreach macro,1P_256x16 1P_256x32 1P_256x64 2P_256x32,$(SRAM_MODELS)/RM_IHPSG13_$(macro)_c2_bm_bist.v) \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
+# the clock gate cell has no model among the kit's, so its model from Liberty stands in
+GATE_MODEL = $(PROJECT)/tests/models/sg13g2_slgcp_1.v
+
 # $(1) folder that holds rtl/, $(2) work folder
 define xprop_sim
 	@mkdir -p $(2)
-	printf '%s\n' -DFUNCTIONAL $(KIT_MODELS) \
+	printf '%s\n' -DFUNCTIONAL $(KIT_MODELS) $(GATE_MODEL) \
 	  $(addprefix $(1)/,$(shell $(PYTHON) $(PROJECT)/scripts/design_info.py $(PROJECT)/designs/bpm_chip.json files)) \
 	  $(PROJECT)/tb/reset_xprop_tb.sv > $(2)/files.f
 	{ $(CHECK_SIM) -f $(2)/files.f --top reset_xprop_tb --seed 1 --cache $(2)/cache \
