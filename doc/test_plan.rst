@@ -417,5 +417,9 @@ Sign-off draws 30 mutants at each level. Nine survivors were each applied by han
      - these change only the model's read data in a write cycle (write-through). The registers behind the banks sample read data one edge after a read, before a later write, so no output takes a write-through value.
    * - the partition's ``smp_status`` update stuck off
      - the chip leaves the partitions' ``smp_status`` unconnected, and the partition is tested only through the chip's testbench. A bench of the partition alone would see it, and none is written.
+   * - the clock pin of GAIN2's clock gate inverted (``u_core.u_registers.g_gain[2].u_gain_gate``)
+     - the gate then passes the falling edge inside the write cycle, so GAIN2 is loaded half a cycle early and the combiner's products take the new gain one cycle early. A frame differs only when the write lands in the cycle of the slot that decides which gain its products see, and none of the bench's GAIN writes does.
+   * - the slot timer's ``candidate_load`` stuck at 1
+     - the next bucket's candidates are then loaded in every cycle instead of in phase 0. They differ only after a SLOT_CFG write in the middle of a slot that changes the next bucket, which then takes effect one slot early, and none of the bench's SLOT_CFG writes does so.
 
-The test-mode step of ``resets`` kills the test clock multiplexer mutant (``clk_test`` stuck at 1), which the partition's earlier runs left. With it the partition caught 27 of 30 mutants (90%) and the chip 29 of 30 (``signoff run --only bench,coverage,mutants``).
+The test-mode step of ``resets`` kills the test clock multiplexer mutant (``clk_test`` stuck at 1), which the partition's earlier runs left. With it the partition caught 27 of 30 mutants (90%) and the chip 29 of 30 (``signoff run --only bench,coverage,mutants``). With the clock gates of the top's register groups the chip's draw changes, and the chip catches 28 of 30 (93.3%) and 16 of 20 in control logic (80%) with the last two survivors above, on each of which every run passed (``signoff run --only coverage,mutants``).

@@ -1,6 +1,7 @@
 module averager (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic [2:0]         phase,
   input  logic               slot_end,
   input  logic               arm,
@@ -68,6 +69,8 @@ module averager (
   logic [7:0]  int_addr;
   logic [31:0] int_wdata;
   logic [31:0] int_rdata;
+  logic        old_load;
+  logic        old_clk;
 
   // turn counting at the slot timer, tags travel with the slot
   assign turns_next   = turns + 13'd1;
@@ -210,11 +213,18 @@ module averager (
   );
 
   // one read register per memory, loaded for the accumulation and for the register bus
-  always_ff @(posedge clk) begin
-    if (phase == 3'd1 || phase == 3'd4) begin
-      pos_old <= pos_rdata;
-      int_old <= int_rdata;
-    end
+  assign old_load = (phase == 3'd1) | (phase == 3'd4);
+
+  clock_gate u_old_gate (
+    .clk       (clk),
+    .enable    (old_load),
+    .test_mode (test_mode),
+    .gclk      (old_clk)
+  );
+
+  always_ff @(posedge old_clk) begin
+    pos_old <= pos_rdata;
+    int_old <= int_rdata;
   end
 
   // register access, a position write merges its half into the word read in phase 3

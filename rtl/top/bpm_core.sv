@@ -158,6 +158,7 @@ module bpm_core (
   register_bus u_register_bus (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .test_mode      (test_mode),
     .held_write     (held_write),
     .held_addr      (held_addr),
     .held_wdata     (held_wdata),
@@ -181,6 +182,7 @@ module bpm_core (
   top_registers u_registers (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .req             (top_req),
     .we              (bus_we),
     .addr            (bus_addr),
@@ -216,6 +218,7 @@ module bpm_core (
   slot_timer u_slot_timer (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .test_mode    (test_mode),
     .turn_mark    (turn_mark),
     .run          (run),
     .last_bucket  (last_bucket),
@@ -247,11 +250,12 @@ module bpm_core (
   assign tags_start = {tag_epoch, tag_finish, tag_first_turn, tag_accumulate, slot_word[7], slot_word[1:0], slot_bucket};
 
   slot_delay #(.WIDTH(15), .DEPTH(3)) u_tags_capture (
-    .clk      (core_clk),
-    .rst_n    (core_rst_n),
-    .advance  (slot_end),
-    .data_in  (tags_start),
-    .data_out (tags_capture)
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .advance   (slot_end),
+    .data_in   (tags_start),
+    .data_out  (tags_capture)
   );
 
   assign capture_beam_b  = (tags_capture[9:8] == 2'b10) | ((tags_capture[9:8] == 2'b11) & tags_capture[10]);
@@ -260,26 +264,28 @@ module bpm_core (
   assign tags_late       = {capture_full, tags_capture};
 
   slot_delay #(.WIDTH(16), .DEPTH(4)) u_tags_frame (
-    .clk      (core_clk),
-    .rst_n    (core_rst_n),
-    .advance  (slot_end),
-    .data_in  (tags_late),
-    .data_out (tags_frame)
+    .clk       (core_clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .advance   (slot_end),
+    .data_in   (tags_late),
+    .data_out  (tags_frame)
   );
 
   assign frame_beam_b = (tags_frame[9:8] == 2'b10) | ((tags_frame[9:8] == 2'b11) & tags_frame[10]);
 
   // combiner and divider, X enters in phase 2 and Y in phase 3
   combiner u_combiner (
-    .clk     (core_clk),
-    .capture (slot_end),
-    .beam_b  (capture_beam_b),
-    .smp_u   (smp_u),
-    .smp_d   (smp_d),
-    .gain    (gain),
-    .sigma   (sigma),
-    .delta_x (delta_x),
-    .delta_y (delta_y)
+    .clk       (core_clk),
+    .test_mode (test_mode),
+    .capture   (slot_end),
+    .beam_b    (capture_beam_b),
+    .smp_u     (smp_u),
+    .smp_d     (smp_d),
+    .gain      (gain),
+    .sigma     (sigma),
+    .delta_x   (delta_x),
+    .delta_y   (delta_y)
   );
 
   assign dividend = (phase == 3'd2) ? delta_x : delta_y;
@@ -296,6 +302,7 @@ module bpm_core (
   frame_builder u_frame_builder (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .phase            (phase),
     .quotient         (quotient),
     .overrange        (overrange),
@@ -324,6 +331,7 @@ module bpm_core (
   averager u_averager (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
+    .test_mode        (test_mode),
     .phase            (phase),
     .slot_end         (slot_end),
     .arm              (avg_arm),

@@ -1,5 +1,6 @@
 module combiner (
   input  logic               clk,
+  input  logic               test_mode,
   input  logic               capture,
   input  logic               beam_b,
   input  logic [3:0][15:0]   smp_u,
@@ -19,13 +20,19 @@ module combiner (
   logic signed [18:0] sum_12;
   logic signed [18:0] sum_01;
   logic signed [18:0] sum_23;
+  logic               sample_clk;
 
-  // sample of the published beam
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      for (int k = 0; k < 4; k++) begin
-        sample[k] <= beam_b ? $signed(smp_d[k]) : $signed(smp_u[k]);
-      end
+  // sample of the published beam, once a slot
+  clock_gate u_sample_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .test_mode (test_mode),
+    .gclk      (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    for (int k = 0; k < 4; k++) begin
+      sample[k] <= beam_b ? $signed(smp_d[k]) : $signed(smp_u[k]);
     end
   end
 

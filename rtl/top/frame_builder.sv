@@ -1,6 +1,7 @@
 module frame_builder (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_mode,
   input  logic [2:0]         phase,
   input  logic signed [10:0] quotient,
   input  logic               overrange,
@@ -28,6 +29,8 @@ module frame_builder (
   logic [10:0] x_quotient;
   logic        x_overrange;
   logic        frame_overrange;
+  logic        frame_load;
+  logic        frame_clk;
 
   // the divider delivers X in phase 3 and Y in phase 4
   always_ff @(posedge clk) begin
@@ -39,7 +42,17 @@ module frame_builder (
 
   assign frame_overrange = full & (x_overrange | overrange);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // frame registers, loaded in phase 4
+  assign frame_load = (phase == 3'd4);
+
+  clock_gate u_frame_gate (
+    .clk       (clk),
+    .enable    (frame_load),
+    .test_mode (test_mode),
+    .gclk      (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_valid      <= 1'b0;
       frame_beam       <= 1'b0;
@@ -51,21 +64,25 @@ module frame_builder (
       frame_first_turn <= 1'b0;
       frame_finish     <= 1'b0;
       frame_epoch      <= 1'b0;
-      overrange_event  <= 1'b0;
     end else begin
-      overrange_event <= (phase == 3'd4) & frame_overrange;
-      if (phase == 3'd4) begin
-        frame_valid      <= full & ~frame_overrange;
-        frame_beam       <= full & beam_b;
-        frame_x          <= full ? x_quotient : 11'd0;
-        frame_y          <= full ? quotient : 11'd0;
-        frame_sigma      <= full ? sigma : 20'sd0;
-        frame_bucket     <= bucket;
-        frame_accumulate <= accumulate;
-        frame_first_turn <= first_turn;
-        frame_finish     <= finish;
-        frame_epoch      <= epoch;
-      end
+      frame_valid      <= full & ~frame_overrange;
+      frame_beam       <= full & beam_b;
+      frame_x          <= full ? x_quotient : 11'd0;
+      frame_y          <= full ? quotient : 11'd0;
+      frame_sigma      <= full ? sigma : 20'sd0;
+      frame_bucket     <= bucket;
+      frame_accumulate <= accumulate;
+      frame_first_turn <= first_turn;
+      frame_finish     <= finish;
+      frame_epoch      <= epoch;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrange_event <= 1'b0;
+    end else begin
+      overrange_event <= frame_load & frame_overrange;
     end
   end
 

@@ -1,6 +1,7 @@
 module gate_table (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic [2:0]  phase,
   input  logic [7:0]  count_bucket,
   input  logic [7:0]  offset_bucket,
@@ -22,6 +23,8 @@ module gate_table (
   logic [7:0]  memory_addr;
   logic [15:0] memory_wdata;
   logic [15:0] memory_rdata;
+  logic        read_load;
+  logic        read_clk;
 
   // phase 1 reads the counted bucket, phase 2 the turn offset, phase 3 serves the register bus
   assign access = pending & (phase == 3'd3);
@@ -60,9 +63,20 @@ module gate_table (
     if (phase == 3'd3) begin
       offset_word <= memory_rdata[8:0];
     end
-    if (active && phase == 3'd4) begin
-      rdata <= memory_rdata;
-    end
+  end
+
+  // register read data
+  assign read_load = active & (phase == 3'd4);
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_load),
+    .test_mode (test_mode),
+    .gclk      (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= memory_rdata;
   end
 
   // register access

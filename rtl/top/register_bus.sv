@@ -1,6 +1,7 @@
 module register_bus (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
   input  logic            held_write,
   input  logic [14:0]     held_addr,
   input  logic [31:0]     held_wdata,
@@ -26,6 +27,9 @@ module register_bus (
   logic        answer_landed;
   logic [31:0] answer_data_landed;
   logic [2:0]  unit;
+  logic        command_clk;
+  logic        read_load;
+  logic        read_clk;
 
   // the held command is stable for many cycles before its toggle is seen here
   sync_bit u_request_sync (
@@ -82,11 +86,6 @@ module register_bus (
     if (!rst_n) begin
       request_seen <= 1'b0;
       waiting      <= 1'b0;
-      read_data    <= 32'd0;
-      bus_we       <= 1'b0;
-      bus_addr     <= 12'd0;
-      unit         <= 3'd0;
-      bus_wdata    <= 32'd0;
       top_req      <= 1'b0;
       part_req     <= 4'd0;
     end else begin
@@ -94,24 +93,54 @@ module register_bus (
       top_req      <= 1'b0;
       part_req     <= 4'd0;
       if (start) begin
-        bus_we    <= held_write;
-        bus_addr  <= held_addr[11:0];
-        unit      <= held_addr[14:12];
-        bus_wdata <= held_wdata;
-        waiting   <= (held_addr[14:12] <= 3'd4);
-        top_req   <= (held_addr[14:12] == 3'd0);
+        waiting <= (held_addr[14:12] <= 3'd4);
+        top_req <= (held_addr[14:12] == 3'd0);
         for (int k = 0; k < 4; k++) begin
           part_req[k] <= (held_addr[14:12] == 3'(k + 1));
         end
-        if (held_addr[14:12] > 3'd4 && !held_write) begin
-          read_data <= 32'd0;
-        end
       end else if (waiting && answer_landed) begin
         waiting <= 1'b0;
-        if (!bus_we) begin
-          read_data <= answer_data_landed;
-        end
       end
+    end
+  end
+
+  // command, taken at the start of each request
+  clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (start),
+    .test_mode (test_mode),
+    .gclk      (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_we    <= 1'b0;
+      bus_addr  <= 12'd0;
+      unit      <= 3'd0;
+      bus_wdata <= 32'd0;
+    end else begin
+      bus_we    <= held_write;
+      bus_addr  <= held_addr[11:0];
+      unit      <= held_addr[14:12];
+      bus_wdata <= held_wdata;
+    end
+  end
+
+  // read data, cleared at the start of a read outside the units, else the landed answer
+  assign read_load = start ? ((held_addr[14:12] > 3'd4) & ~held_write) : (waiting & answer_landed & ~bus_we);
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_load),
+    .test_mode (test_mode),
+    .gclk      (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= 32'd0;
+    end else begin
+      read_data <= start ? 32'd0 : answer_data_landed;
     end
   end
 

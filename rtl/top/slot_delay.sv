@@ -4,17 +4,26 @@ module slot_delay #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             advance,
   input  logic [WIDTH-1:0] data_in,
   output logic [WIDTH-1:0] data_out
 );
 
   logic [DEPTH-1:0][WIDTH-1:0] stage;
+  logic                        stage_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_stage_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .test_mode (test_mode),
+    .gclk      (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= '0;
-    end else if (advance) begin
+    end else begin
       stage[0] <= data_in;
       for (int i = 1; i < DEPTH; i++) begin
         stage[i] <= stage[i-1];

@@ -1,6 +1,7 @@
 module slot_timer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        turn_mark,
   input  logic        run,
   input  logic [7:0]  last_bucket,
@@ -40,6 +41,9 @@ module slot_timer (
   logic [8:0] count_word;
   logic [8:0] offset_word;
   logic [8:0] next_word;
+  logic       candidate_load;
+  logic       candidate_clk;
+  logic       slot_clk;
 
   // slot phase
   assign slot_end = (phase == 3'd5);
@@ -98,11 +102,20 @@ module slot_timer (
   assign turn_slip     = slot_end & turn_check & ~turn_load & ~count_near;
 
   // both candidates for the next slot are read, so a marker taken in phase 5 still gets its gate word
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign candidate_load = (phase == 3'd0);
+
+  clock_gate u_candidate_gate (
+    .clk       (clk),
+    .enable    (candidate_load),
+    .test_mode (test_mode),
+    .gclk      (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_bucket  <= 8'd0;
       offset_bucket <= 8'd0;
-    end else if (phase == 3'd0) begin
+    end else begin
       count_bucket  <= (bucket == last_bucket) ? 8'd0 : bucket + 8'd1;
       offset_bucket <= turn_offset;
     end
@@ -111,6 +124,7 @@ module slot_timer (
   gate_table u_gate_table (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .phase         (phase),
     .count_bucket  (count_bucket),
     .offset_bucket (offset_bucket),
@@ -132,16 +146,27 @@ module slot_timer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_start <= 1'b1;
-      bucket     <= 8'd0;
-      word       <= 8'd0;
-      slot_run   <= 1'b0;
     end else begin
       slot_start <= slot_end;
-      if (slot_end) begin
-        bucket   <= next_bucket;
-        word     <= next_word[7:0];
-        slot_run <= run;
-      end
+    end
+  end
+
+  clock_gate u_slot_gate (
+    .clk       (clk),
+    .enable    (slot_end),
+    .test_mode (test_mode),
+    .gclk      (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bucket   <= 8'd0;
+      word     <= 8'd0;
+      slot_run <= 1'b0;
+    end else begin
+      bucket   <= next_bucket;
+      word     <= next_word[7:0];
+      slot_run <= run;
     end
   end
 

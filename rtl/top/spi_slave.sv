@@ -21,6 +21,10 @@ module spi_slave (
   logic        frame_read;
   logic [31:0] shift_out;
   logic        read_phase;
+  logic        issue_read;
+  logic        issue_write;
+  logic        command_clk;
+  logic        write_data_clk;
 
   clock_mux u_sck_mux (
     .clk_func  (spi_sck),
@@ -52,21 +56,40 @@ module spi_slave (
   end
 
   // issue, a read at rising edge 16 and a write at rising edge 48
-  always_ff @(posedge sck or negedge rst_n) begin
+  assign issue_read  = (bit_count == 6'd15) & received[15];
+  assign issue_write = (bit_count == 6'd47) & ~received[47];
+
+  clock_gate u_command_gate (
+    .clk       (sck),
+    .enable    (issue_read | issue_write),
+    .test_mode (test_mode),
+    .gclk      (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       held_write     <= 1'b0;
       held_addr      <= 15'd0;
-      held_wdata     <= 32'd0;
       request_toggle <= 1'b0;
-    end else if (bit_count == 6'd15 && received[15]) begin
-      held_write     <= 1'b0;
-      held_addr      <= received[14:0];
+    end else begin
+      held_write     <= ~issue_read;
+      held_addr      <= issue_read ? received[14:0] : received[46:32];
       request_toggle <= ~request_toggle;
-    end else if (bit_count == 6'd47 && !received[47]) begin
-      held_write     <= 1'b1;
-      held_addr      <= received[46:32];
-      held_wdata     <= received[31:0];
-      request_toggle <= ~request_toggle;
+    end
+  end
+
+  clock_gate u_write_data_gate (
+    .clk       (sck),
+    .enable    (issue_write),
+    .test_mode (test_mode),
+    .gclk      (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_wdata <= 32'd0;
+    end else begin
+      held_wdata <= received[31:0];
     end
   end
 

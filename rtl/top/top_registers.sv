@@ -1,6 +1,7 @@
 module top_registers (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             req,
   input  logic             we,
   input  logic [11:0]      addr,
@@ -46,6 +47,13 @@ module top_registers (
   logic        local_ack;
   logic [31:0] local_rdata;
   logic [31:0] read_value;
+  logic        slot_config_write;
+  logic        slot_config_clk;
+  logic [3:0]  gain_write;
+  logic [3:0]  gain_clk;
+  logic        count_write;
+  logic        count_load;
+  logic        count_clk;
 
   // address decode
   assign register_space = (addr[11:4] == 8'h00);
@@ -59,40 +67,68 @@ module top_registers (
     if (!rst_n) begin
       run         <= 1'b0;
       adc_restart <= 4'd0;
-      last_bucket <= 8'hFF;
-      turn_offset <= 8'h00;
       turns_log2  <= 4'd0;
-      gain        <= {4{16'h4000}};
     end else if (write) begin
       case (addr[3:0])
         4'h1: begin
           run         <= wdata[0];
           adc_restart <= wdata[7:4];
         end
-        4'h2: begin
-          last_bucket <= wdata[7:0];
-          turn_offset <= wdata[15:8];
-        end
         4'h3: turns_log2 <= wdata[3:0];
-        4'h8: gain[0] <= wdata[15:0];
-        4'h9: gain[1] <= wdata[15:0];
-        4'hA: gain[2] <= wdata[15:0];
-        4'hB: gain[3] <= wdata[15:0];
         default: begin
         end
       endcase
     end
   end
 
+  // slot configuration
+  assign slot_config_write = write & (addr[3:0] == 4'h2);
+
+  clock_gate u_slot_config_gate (
+    .clk       (clk),
+    .enable    (slot_config_write),
+    .test_mode (test_mode),
+    .gclk      (slot_config_clk)
+  );
+
+  always_ff @(posedge slot_config_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_bucket <= 8'hFF;
+      turn_offset <= 8'h00;
+    end else begin
+      last_bucket <= wdata[7:0];
+      turn_offset <= wdata[15:8];
+    end
+  end
+
+  // gains, one gate per electrode
+  for (genvar k = 0; k < 4; k++) begin : g_gain
+    assign gain_write[k] = write & (addr[3:0] == 4'(8 + k));
+
+    clock_gate u_gain_gate (
+      .clk       (clk),
+      .enable    (gain_write[k]),
+      .test_mode (test_mode),
+      .gclk      (gain_clk[k])
+    );
+
+    always_ff @(posedge gain_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        gain[k] <= 16'h4000;
+      end else begin
+        gain[k] <= wdata[15:0];
+      end
+    end
+  end
+
   // status and counters, an event wins over a clear in the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      avg_arm         <= 1'b0;
-      turn_arm        <= 1'b0;
-      overrange_seen  <= 1'b0;
-      turn_seen       <= 1'b0;
-      turn_slip_seen  <= 1'b0;
-      overrange_count <= 16'd0;
+      avg_arm        <= 1'b0;
+      turn_arm       <= 1'b0;
+      overrange_seen <= 1'b0;
+      turn_seen      <= 1'b0;
+      turn_slip_seen <= 1'b0;
     end else begin
       avg_arm  <= write & (addr[3:0] == 4'h4) & wdata[0];
       turn_arm <= write & (addr[3:0] == 4'hC) & wdata[0];
@@ -111,11 +147,25 @@ module top_registers (
       end else if (write && addr[3:0] == 4'h5 && wdata[4]) begin
         turn_slip_seen <= 1'b0;
       end
-      if (write && addr[3:0] == 4'h7) begin
-        overrange_count <= {15'd0, overrange_event};
-      end else if (overrange_event && overrange_count != 16'hFFFF) begin
-        overrange_count <= overrange_count + 16'd1;
-      end
+    end
+  end
+
+  // overrange counter, saturating
+  assign count_write = write & (addr[3:0] == 4'h7);
+  assign count_load  = count_write | (overrange_event & (overrange_count != 16'hFFFF));
+
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (count_load),
+    .test_mode (test_mode),
+    .gclk      (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overrange_count <= 16'd0;
+    end else begin
+      overrange_count <= count_write ? {15'd0, overrange_event} : overrange_count + 16'd1;
     end
   end
 
