@@ -167,7 +167,7 @@ define scan_sim
 	  if [ "$$plain" != 0 ]; then echo "FAIL $$plain flip-flops of $$level are not scan flip-flops"; exit 1; fi; \
 	  echo "$$level: $$(grep '^ sg13g2_sdf' $(1)/$$level.v | grep -c '_reset\.stage\|restart') reset control flip-flops on its chain"; \
 	done
-	printf '%s\n' -DFUNCTIONAL $(SCAN_DIR)/cells.v $(KIT_MODELS) $(1)/electrode.v $(1)/bpm_chip.v \
+	printf '%s\n' -DFUNCTIONAL $(SCAN_DIR)/cells.v $(KIT_MODELS) $(GATE_MODEL) $(1)/electrode.v $(1)/bpm_chip.v \
 	  $(PROJECT)/tb/scan_shift_tb.sv > $(1)/files.f
 	{ $(CHECK_SIM) -f $(1)/files.f --top scan_shift_tb --seed 1 --cache $(SCAN_DIR)/cache \
 	  -nospecify +electrode_length=$$(grep -c '^ sg13g2_sdf' $(1)/electrode.v) \
