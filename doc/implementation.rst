@@ -447,99 +447,6 @@ The chip's power is about 0.27 W at the typical corner (1.2 V, 25 °C) in contin
 
 SRAM energies are the Liberty's at the typical corner. Cell energies are rounded from the Liberty's internal energies and input capacitance. Leakage is below 1 mW. The supply is sized for 0.4 W, which is the estimate with 46% margin, or 333 mA at 1.2 V. The sustained workload of the testbench gives the activity for the measured figure at sign-off.
 
-Clock gating
-~~~~~~~~~~~~
-
-A register group of the top that holds at least 16 flip-flops and loads in at most half of its clock's cycles is clocked through a clock gate of its own (``clock_gate``, the kit's ``sg13g2_slgcp_1``). The gate's enable is the group's load condition, and the group's flip-flops have no hold multiplexer. Every enable comes from registers through a few gates, because the gate sits at the root of its group's subtree and so has about 1 ns less than a path between flip-flops. ``test_mode`` holds every gate open. The 18 gates cover 599 flip-flops, 550 of them in the CORE_CLK domain.
-
-The release run gave the top's own cells 10.4 mW of sequential power over 1,815 flip-flops, nearly all of it clock-pin power, or 5.7 uW a flip-flop that is clocked in every cycle. Weighted by the cycles in which each group is not loaded, the CORE_CLK groups save about 2.7 mW of it (*estimate*), and the clock tree behind the gates saves its share of the 5.0 mW of the top's tree.
-
-.. list-table::
-   :header-rows: 1
-
-   * - instance
-     - registers
-     - flip-flops
-     - clock
-     - enable
-   * - ``u_core.u_spi``
-     - ``held_write``, ``held_addr``, ``request_toggle``
-     - 17
-     - SCK
-     - issue of a read or a write
-   * - ``u_core.u_spi``
-     - ``held_wdata``
-     - 32
-     - SCK
-     - issue of a write
-   * - ``u_core.u_register_bus``
-     - ``bus_we``, ``bus_addr``, ``unit``, ``bus_wdata``
-     - 48
-     - CORE_CLK
-     - start of a request
-   * - ``u_core.u_register_bus``
-     - ``read_data``
-     - 32
-     - CORE_CLK
-     - read answer, or a read outside the units
-   * - ``u_core.u_registers``
-     - ``gain`` (one gate per word)
-     - 4 x 16
-     - CORE_CLK
-     - write of that GAIN register
-   * - ``u_core.u_registers``
-     - ``last_bucket``, ``turn_offset``
-     - 16
-     - CORE_CLK
-     - write of SLOT_CFG
-   * - ``u_core.u_registers``
-     - ``overrange_count``
-     - 16
-     - CORE_CLK
-     - write of OVERRANGE_COUNT, or an overrange below saturation
-   * - ``u_core.u_slot_timer``
-     - ``count_bucket``, ``offset_bucket``
-     - 16
-     - CORE_CLK
-     - phase 0
-   * - ``u_core.u_slot_timer``
-     - ``bucket``, ``word``, ``slot_run``
-     - 17
-     - CORE_CLK
-     - phase 5
-   * - ``u_core.u_slot_timer.u_gate_table``
-     - ``rdata``
-     - 16
-     - CORE_CLK
-     - phase 4 of a register access
-   * - ``u_core.u_tags_capture``
-     - ``stage``
-     - 45
-     - CORE_CLK
-     - phase 5
-   * - ``u_core.u_tags_frame``
-     - ``stage``
-     - 64
-     - CORE_CLK
-     - phase 5
-   * - ``u_core.u_combiner``
-     - ``sample``
-     - 64
-     - CORE_CLK
-     - phase 5
-   * - ``u_core.u_frame_builder``
-     - ``frame_valid`` to ``frame_epoch``
-     - 56
-     - CORE_CLK
-     - phase 4
-   * - ``u_core.u_averager``
-     - ``pos_old``, ``int_old``
-     - 96
-     - CORE_CLK
-     - phases 1 and 4
-
-The pipelines that load in every cycle stay on the free-running clock: the combiner's products, electrode values, sums and outputs, the divider, the landed answer of the register bus, the read register of the top registers and the SPI receive shift register. The combiner's products follow a GAIN write in the next cycles, so loading them once a slot would change the results of a slot in which GAIN is written. The SPI transmit register loads or shifts on more than half of the falling edges of a read frame and stays ungated.
-
 Supply pads
 ~~~~~~~~~~~
 
@@ -673,10 +580,103 @@ These stay on the free clock:
 
 The tree below the gates toggles at their groups' rates. Taking half of the release's tree power as its leaf level, which follows the clock edges that reach the registers (48% of them after gating), the tree is expected to draw 8.1 mW. With the flip-flops at 16.3 mW, unchanged SRAMs and about 3.6 mW of logic, the partition is expected at 44 mW, 32% below release 1.0.
 
+Top level
+~~~~~~~~~
+
+The top's 18 gates cover 599 flip-flops, 550 of them in the CORE_CLK domain.
+
+The release run gave the top's own cells 10.4 mW of sequential power over 1,815 flip-flops, nearly all of it clock-pin power, or 5.7 uW a flip-flop that is clocked in every cycle. Weighted by the cycles in which each group is not loaded, the CORE_CLK groups save about 2.7 mW of it (*estimate*), and the clock tree behind the gates saves its share of the 5.0 mW of the top's tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - registers
+     - flip-flops
+     - clock
+     - enable
+   * - ``u_core.u_spi``
+     - ``held_write``, ``held_addr``, ``request_toggle``
+     - 17
+     - SCK
+     - issue of a read or a write
+   * - ``u_core.u_spi``
+     - ``held_wdata``
+     - 32
+     - SCK
+     - issue of a write
+   * - ``u_core.u_register_bus``
+     - ``bus_we``, ``bus_addr``, ``unit``, ``bus_wdata``
+     - 48
+     - CORE_CLK
+     - start of a request
+   * - ``u_core.u_register_bus``
+     - ``read_data``
+     - 32
+     - CORE_CLK
+     - read answer, or a read outside the units
+   * - ``u_core.u_registers``
+     - ``gain`` (one gate per word)
+     - 4 x 16
+     - CORE_CLK
+     - write of that GAIN register
+   * - ``u_core.u_registers``
+     - ``last_bucket``, ``turn_offset``
+     - 16
+     - CORE_CLK
+     - write of SLOT_CFG
+   * - ``u_core.u_registers``
+     - ``overrange_count``
+     - 16
+     - CORE_CLK
+     - write of OVERRANGE_COUNT, or an overrange below saturation
+   * - ``u_core.u_slot_timer``
+     - ``count_bucket``, ``offset_bucket``
+     - 16
+     - CORE_CLK
+     - phase 0
+   * - ``u_core.u_slot_timer``
+     - ``bucket``, ``word``, ``slot_run``
+     - 17
+     - CORE_CLK
+     - phase 5
+   * - ``u_core.u_slot_timer.u_gate_table``
+     - ``rdata``
+     - 16
+     - CORE_CLK
+     - phase 4 of a register access
+   * - ``u_core.u_tags_capture``
+     - ``stage``
+     - 45
+     - CORE_CLK
+     - phase 5
+   * - ``u_core.u_tags_frame``
+     - ``stage``
+     - 64
+     - CORE_CLK
+     - phase 5
+   * - ``u_core.u_combiner``
+     - ``sample``
+     - 64
+     - CORE_CLK
+     - phase 5
+   * - ``u_core.u_frame_builder``
+     - ``frame_valid`` to ``frame_epoch``
+     - 56
+     - CORE_CLK
+     - phase 4
+   * - ``u_core.u_averager``
+     - ``pos_old``, ``int_old``
+     - 96
+     - CORE_CLK
+     - phases 1 and 4
+
+The pipelines that load in every cycle stay on the free-running clock: the combiner's products, electrode values, sums and outputs, the divider, the landed answer of the register bus, the read register of the top registers and the SPI receive shift register. The combiner's products follow a GAIN write in the next cycles, so loading them once a slot would change the results of a slot in which GAIN is written. The SPI transmit register loads or shifts on more than half of the falling edges of a read frame and stays ungated.
+
 ADC and SCK domains
 ~~~~~~~~~~~~~~~~~~~
 
-The partition's ADC domain has no group that qualifies besides the FIFO entries above. The top's SPI domain runs at up to 25 MHz while a transfer lasts and stops between transfers, so its registers draw about 1 uW each, and it is left ungated.
+The partition's ADC domain has no group that qualifies besides the FIFO entries above. In the top's SPI domain the held command, address and write data (49 flip-flops) load once a transfer and are gated on SCK, while the receive and transmit shift registers shift on most edges of a transfer and stay on the free clock.
 
 Gates and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
