@@ -224,7 +224,6 @@ module electrode #(parameter int TAPS = 24) (
   electrode_fifo_read u_fifo_read (
     .clk             (core_clk),
     .rst_n           (rst_n),
-    .test_mode       (test_mode),
     .read_rst_n      (read_rst_n),
     .strobe          (strobe),
     .run             (slot_run_held),

@@ -1,7 +1,6 @@
 module electrode_fifo_read (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         test_mode,
   input  logic         read_rst_n,
   input  logic         strobe,
   input  logic         run,
@@ -24,7 +23,6 @@ module electrode_fifo_read (
   logic [3:0] fill_level;
   logic [3:0] start_level;
   logic       take_pair;
-  logic       pair_clock;
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_write_sync
     sync_bit u_write_sync (
@@ -79,28 +77,19 @@ module electrode_fifo_read (
     end
   end
 
+  // take_pair follows registers that an ADC restart clears at any time, so it stays a load enable
+  // and never gates a clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pair       <= '0;
       pair_valid <= 1'b0;
       level      <= '0;
     end else if (strobe) begin
       level      <= fill_level;
       pair_valid <= take_pair;
-    end
-  end
-
-  clock_gate u_pair_gate (
-    .clk       (clk),
-    .enable    (strobe && take_pair),
-    .test_mode (test_mode),
-    .gclk      (pair_clock)
-  );
-
-  always_ff @(posedge pair_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      pair <= '0;
-    end else begin
-      pair <= fifo_data[24*read_bin[2:0] +: 24];
+      if (take_pair) begin
+        pair <= fifo_data[24*read_bin[2:0] +: 24];
+      end
     end
   end
 

@@ -99,6 +99,7 @@ module electrode_taps #(parameter int TAPS = 24) (
   logic        port_b_clock [2];
   logic        rdata_clock;
   logic        access_clock;
+  logic        output_clock;
 
   logic first_word;
   logic final_word;
@@ -303,11 +304,18 @@ module electrode_taps #(parameter int TAPS = 24) (
   end
 
   // filter outputs, window cycle 10
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (output_word),
+    .test_mode (test_mode),
+    .gclk      (output_clock)
+  );
+
+  always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
       filtered_u <= '0;
       filtered_d <= '0;
-    end else if (output_word) begin
+    end else begin
       filtered_u <= saturate(accumulator[0][33:13]);
       filtered_d <= saturate(accumulator[1][33:13]);
     end
