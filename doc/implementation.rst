@@ -54,7 +54,7 @@ Partition outline
 
 The macros take 4 x 96,267 + 49,488 = 434,555 um² (0.435 mm²). Each has a halo of 15 um on the sides that face rows. Banks 1 and 2 stand back to back with no halo between them, and no halo is needed along the partition's edge. The halos then take 0.070 mm². The two banks are kept one row (3.78 um) apart by a blocked strip, because each macro stops its Metal2 30 nm and its NWell 5 nm short of its unpinned edge, and abutted they leave a 60 nm Metal2 gap and an NWell notch that break M2.b and NW.b1. The strip takes 0.003 mm² from the rows.
 
-The partition is estimated at 23,000 cells and about 0.45 mm² of standard cells after the clock tree and repair (*estimate*, 19.6 um² a cell). At 65% utilization these need 0.45 / 0.65 = 0.692 mm² of rows, so the outline needs 0.692 + 0.435 + 0.070 = 1.197 mm², or 1,330 um of height at 900 um of width. The first outline was 900.00 x 1,421.28 um (1,875 sites of 0.48 um, 376 rows of 3.78 um), 1.279 mm². It left 0.774 mm² of rows, which hold 0.503 mm² of cells at 65%, 12% above the estimate, and the planned 0.45 mm² filled 58% of it. That margin covered the estimate until synthesis measured the cell area, and at RTL freeze the height was set again from the measured area A as (A / 0.65 + 0.505 mm²) / 900 um. The routed partition of the frozen RTL has A = 0.521 mm² (67.3% of the first outline), which gives 1,451.2 um, rounded up to 384 rows. The outline is therefore 900.00 x 1,451.52 um, 1.307 mm², with 0.801 mm² of rows at 65.0%.
+The partition is estimated at 23,000 cells and about 0.45 mm² of standard cells after the clock tree and repair (*estimate*, 19.6 um² a cell). At 65% utilization these need 0.45 / 0.65 = 0.692 mm² of rows, so the outline needs 0.692 + 0.435 + 0.070 = 1.197 mm², or 1,330 um of height at 900 um of width. The first outline was 900.00 x 1,421.28 um (1,875 sites of 0.48 um, 376 rows of 3.78 um), 1.279 mm². It left 0.774 mm² of rows, which hold 0.503 mm² of cells at 65%, 12% above the estimate, and the planned 0.45 mm² filled 58% of it. That margin covered the estimate until synthesis measured the cell area, and at RTL freeze the height was set again from the measured area A as (A / 0.65 + 0.505 mm²) / 900 um. The routed partition of the frozen RTL has A = 0.521 mm² (67.3% of the first outline), which gives 1,451.2 um, rounded up to 384 rows. The outline is therefore 900.00 x 1,451.52 um, 1.307 mm², with 0.801 mm² of rows at 65.0%. Clock gating took the hold multiplexers out of the gated groups (section Clock gating), and the routed gated partition on that outline had A = 0.508 mm², 63.6%, more than a point below the target. The same rule with the blocked area as measured, 0.508 mm², gives 1,432.6 um, rounded up to 380 rows. The outline is now 900.00 x 1,436.40 um, 1.293 mm², with 0.785 mm² of rows, and the routed partition fills 64.4% of them.
 
 The platform's default halo of 40 um was rejected (finding R7), as the table shows for the first outline and 0.45 mm² of cells.
 
@@ -85,7 +85,7 @@ The platform's default halo of 40 um was rejected (finding R7), as the table sho
 Core
 ~~~~
 
-The four partitions stand 29.76 um apart, the widest channel of whole 0.48 um sites within the 30 um limit, so they take 4 x 900 + 3 x 29.76 = 3,689.28 um. The row starts at the core's south-west corner, snapped up to the site and row grids (within 0.48 um east and 3.78 um north of it), and every partition is placed in R0, which keeps its ports on its north edge and its ADC pins on the east half of its south edge. A further channel of about 30 um and the top's east column of 240 um make the core 3,960 um wide. The partitions' 1,451.52 um, a 30 um channel and the north strip of about 270 um make it 1,750 um high. The core is 3,960 x 1,750 um, 6.93 mm², against the limit of 7.0 mm², and its aspect is 2.26, within the limits of 2.2 and 2.4.
+The four partitions stand 29.76 um apart, the widest channel of whole 0.48 um sites within the 30 um limit, so they take 4 x 900 + 3 x 29.76 = 3,689.28 um. The row starts at the core's south-west corner, snapped up to the site and row grids (within 0.48 um east and 3.78 um north of it), and every partition is placed in R0, which keeps its ports on its north edge and its ADC pins on the east half of its south edge. A further channel of about 30 um and the top's east column of 240 um make the core 3,960 um wide. The partitions' 1,451.52 um of release 1.0, a 30 um channel and the north strip of about 270 um make it 1,750 um high. The core was kept when the partitions became 15.12 um lower in release 1.1, and the north strip grew by that much. The core is 3,960 x 1,750 um, 6.93 mm², against the limit of 7.0 mm², and its aspect is 2.26, within the limits of 2.2 and 2.4.
 
 .. list-table::
    :header-rows: 1
@@ -94,10 +94,10 @@ The four partitions stand 29.76 um apart, the widest channel of whole 0.48 um si
      - size (um)
      - contents
    * - partitions
-     - 4 x 900 x 1,451.52
+     - 4 x 900 x 1,436.40
      - ``u_electrode0`` to ``u_electrode3``, west to east
    * - north strip
-     - 3,960 x 268.48
+     - 3,960 x 283.60
      - SPI and reset logic at the west end, slot timer and gate table, combiner, divider and averager in the middle and east, the three SRAMs
    * - east column
      - 240 x 1,481.52
@@ -483,7 +483,9 @@ Release 1.0 had no clock gate. In its sign-off power run (release 1.0, ``signoff
 Rule
 ~~~~
 
-A register group is a set of flip-flops in one module that load under one condition. A group is gated when it holds at least 16 flip-flops and loads in at most half of the cycles of the workload. Smaller groups would not pay for the gate, whose own clock pin draws about as much as a flip-flop's. Each gated group has one ``clock_gate`` (the kit's ``sg13g2_slgcp_1``, latch and AND with a test enable) in its own module, with the load condition as its enable. The gate replaces the load enable, so no hold multiplexer stays behind it, and an enable stuck at 1 changes what the group holds. ``test_mode`` drives every gate's test enable, so in both test modes every gate is open, as the specification requires. Enables are register outputs or a few gates after them, because the gate's clock pin sits about 1 ns ahead of its group's registers, which takes that much from the enable's path.
+A register group is a set of flip-flops in one module that load under one condition. A group is gated when it holds at least 16 flip-flops and loads in at most half of the cycles of the workload. Smaller groups would not pay for the gate, whose own clock pin draws about as much as a flip-flop's. Each gated group has one ``clock_gate`` (the kit's ``sg13g2_slgcp_1``, latch and AND with a test enable) in its own module, with the load condition as its enable. The gate replaces the load enable, so no hold multiplexer stays behind it, and an enable stuck at 1 changes what the group holds. ``test_mode`` drives every gate's test enable, so in both test modes every gate is open, as the specification requires. Enables are register outputs or short logic after them, because the gate's clock pin sits ahead of its group's registers (0.4 to 0.9 ns in the partition), which takes that much from the enable's path. The deepest enables are those of the largest peak (a 13-bit compare after the register address decode, about 20 cells) and of the port B write data (the access cycle match, about 9 cells), with about 1 ns of setup slack at the slow corner.
+
+For the delay stages, candidate sums, port B write data and the slot, sample and baseline groups, a gate held open changes only what the group holds between loads, which no output reads, so such a fault is seen in the power figures and not at the pins. The other groups hold a value that a later cycle reads, and a gate held open there changes an output.
 
 Partition
 ~~~~~~~~~
@@ -549,13 +551,20 @@ The tap loop's delay lines shift in every cycle of the six-word schedule, but a 
      - 1/6
      - 1.01
      - 0.16
-   * - slot, sample and FIFO pair registers
-     - 73
-     - 3
-     - slot cycles 1 and 2, strobe with a pair
+   * - slot and sample registers
+     - 49
+     - 2
+     - slot cycles 1 and 2
      - 1/6
-     - 0.45
-     - 0.07
+     - 0.30
+     - 0.05
+   * - filter outputs
+     - 32
+     - 1
+     - window cycle 10
+     - 1/6
+     - 0.19
+     - 0.03
    * - largest peak
      - 21
      - 1
@@ -564,19 +573,20 @@ The tap loop's delay lines shift in every cycle of the six-word schedule, but a 
      - 0.13
      - 0.01
    * - total gated
-     - 3,259
+     - 3,267
      - 28
      -
      -
-     - 24.58
-     - 6.45
+     - 24.62
+     - 6.46
 
 These stay on the free clock:
 
 - the multiplier stages, read words, sample words, tags and accumulators (992 flip-flops, 7.4 mW), which load in every cycle of the schedule;
 - the input and output pin registers (131), which sample every cycle or hold for six cycles, and stay on the free tree so that their clock arrival stays with the other port registers;
 - the baseline bank's read data (32), loaded every cycle, and groups below 16 flip-flops (the configuration registers, slot pulses, status and synchronizers);
-- the ADC domain's FIFO entries (192 flip-flops at 2 uW, 0.38 mW), which are written on the falling edge of ADC_DCO. The kit's integrated gates pass rising edges only, and the saving is below 1% of the partition.
+- the FIFO read side's ``pair`` (24), whose load condition follows the read pointer and level, which an ADC restart clears at any time. As a gate enable it could change within a cycle and cut a clock pulse short, so it stays a load enable, where such a change gives at most a value that ``pair_valid`` marks as absent;
+- the ADC domain's FIFO entries (192 flip-flops at 2 uW, 0.38 mW), which are written on the falling edge of ADC_DCO. A gate would have to settle its enable within the preceding half period, and the saving is below 1% of the partition.
 
 The tree below the gates toggles at their groups' rates. Taking half of the release's tree power as its leaf level, which follows the clock edges that reach the registers (48% of them after gating), the tree is expected to draw 8.1 mW. With the flip-flops at 16.3 mW, unchanged SRAMs and about 3.6 mW of logic, the partition is expected at 44 mW, 32% below release 1.0.
 

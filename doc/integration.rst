@@ -357,7 +357,7 @@ Release 1.0 is signed off at both levels (README, section Release 1.0). What rem
    * - scan outputs 0 to 3 in shift mode
      - the top's own shift timing has no path to ``scan_out[0]`` to ``scan_out[3]``, because the partition's timing view gives ``scan_out`` an arc from ``adc_dco`` only, which the shift constraints hold at 0. Flat timing over both levels times them in shift, with at least 19.5 ns of slack at the slow corner.
    * - scan capture
-     - open. Only shift is timed (``test_mode`` = 1, ``scan_en`` = 1). Capture with ``scan_en`` = 0 in test mode has no constraints and no sign-off, and no test patterns exist yet.
+     - open. Only shift is timed (``test_mode`` = 1, ``scan_en`` = 1). Capture with ``scan_en`` = 0 in test mode has no constraints and no sign-off, and no test patterns exist yet. Since release 1.1 ``test_mode`` holds every clock gate open, so in test mode every gated group loads in every cycle (the peak register clears, the access registers follow the bus, the history shifts). The chip does not work as specified in test mode with ``scan_en`` = 0, and capture cannot test the gates' enables.
    * - DCO frequency
      - requirement on the board. The DCOs must be locked in frequency to ``core_clk`` (section Clocks). A drifting DCO is not supported.
    * - changing STROBE_PHASE or PAIR_SHIFT while reading

@@ -15,6 +15,26 @@ from collections import defaultdict
 # name, pattern of the register (indices and suffixes removed), load condition, load rate in the
 # workload, and the rates that the plan expects the gated group to run at (None: not gated)
 GROUPS = {
+    "bpm_chip": [
+        ("SPI held command", r"u_core\.u_spi\.(held_write|held_addr|request_toggle)", "issue of a read or a write (SCK)", "below 0.01", (0.01,)),
+        ("SPI held write data", r"u_core\.u_spi\.held_wdata", "issue of a write (SCK)", "below 0.01", (0.01,)),
+        ("register bus request", r"u_core\.u_register_bus\.(bus_we|bus_addr|unit|bus_wdata)", "start of a request", "below 0.01", (0.01,)),
+        ("register bus read data", r"u_core\.u_register_bus\.read_data", "read answer", "below 0.01", (0.01,)),
+        ("gains", r"u_core\.u_registers\.gain", "write of that GAIN register", "below 0.01", (0.01,)),
+        ("slot configuration", r"u_core\.u_registers\.(last_bucket|turn_offset)", "write of SLOT_CFG", "below 0.01", (0.01,)),
+        ("overrange count", r"u_core\.u_registers\.overrange_count", "write, or an overrange below saturation", "below 1/6", (1 / 6,)),
+        ("next-bucket candidates", r"u_core\.u_slot_timer\.(count_bucket|offset_bucket)", "phase 0", "1/6", (1 / 6,)),
+        ("slot registers", r"u_core\.u_slot_timer\.(bucket|word|slot_run)", "phase 5", "1/6", (1 / 6,)),
+        ("gate table read data", r"u_core\.u_slot_timer\.u_gate_table\.rdata", "phase 4 of an access", "below 0.01", (0.01,)),
+        ("slot tags", r"u_core\.u_tags_(capture|frame)\.stage", "phase 5", "1/6", (1 / 6,)),
+        ("combiner samples", r"u_core\.u_combiner\.sample", "phase 5", "1/6", (1 / 6,)),
+        ("frame", r"u_core\.u_frame_builder\.frame_[a-z_]+", "phase 4", "1/6", (1 / 6,)),
+        ("averager old sums", r"u_core\.u_averager\.(pos_old|int_old)", "phases 1 and 4", "1/3", (1 / 3,)),
+        ("divider", r"u_core\.u_divider\..*", "every cycle", "1", None),
+        ("combiner pipeline", r"u_core\.u_combiner\.(product_high|product_low|electrode|sum_[0-9]+|sigma|delta_x|delta_y)", "every cycle", "1", None),
+        ("SPI shift registers", r"u_core\.u_spi\.(shift_in|shift_out|bit_count|frame_read|spi_miso)", "SCK edges of a transfer", "most edges", None),
+        ("landing and read registers", r"u_core\.(u_register_bus\.answer_data_landed|u_registers\.local_rdata)", "every cycle", "1", None),
+    ],
     "electrode": [
         ("tap delay", r"u_taps\.(tap_delay|g_delay\.g_stage\.tap_stage)", "tag adapt bit of the word entering the stage", "0.25 (U), 0.375 (D)", (0.25, 0.375)),
         ("step delay", r"u_taps\.(step_delay|g_delay\.g_stage\.step_stage)", "as the tap delay", "0.25, 0.375", (0.25, 0.375)),
@@ -28,13 +48,14 @@ GROUPS = {
         ("baseline access", r"u_baseline\.access_(write|address|wdata)_held", "register request", "below 0.01", (0.01,)),
         ("slot registers", r"slot_(bucket|fill|set|run)_held", "slot pulse 1", "1/6", (1 / 6,)),
         ("sample", r"(sample|sample_present|sample_output|sample_status|history_count)", "slot pulse 2", "1/6", (1 / 6,)),
-        ("FIFO pair", r"u_fifo_read\.pair", "strobe with a pair", "1/6", (1 / 6,)),
+        ("filter outputs", r"u_taps\.filtered_[ud]", "window cycle 10", "1/6", (1 / 6,)),
         ("peak", r"u_regs\.largest_(magnitude|bucket)", "larger peak or clear", "below 0.05", (0.05,)),
         ("multiplier", r"u_taps\.g_filter\.u_word\.(stage_word|code|word_sum)", "every cycle", "1", None),
         ("tap read and samples", r"u_taps\.(read_word|sample_word|tag|accumulator)", "every cycle", "1", None),
         ("FIFO entries", r"u_capture\.entry", "ADC falling edge, one entry a pair", "1/8", None),
         ("pin registers", r"(reg_(req|we|addr|wdata)_q|slot_(start|bucket|fill|set|run)_q|reg_ack|reg_rdata|smp_(valid|u|d|status))", "every cycle, or slot pulse 18 at the outputs", "1, or 1/6", None),
         ("baseline read data", r"u_baseline\.read_data", "every cycle", "1", None),
+        ("FIFO pair", r"u_fifo_read\.pair", "strobe with a pair, a load enable", "1/6", None),
     ],
 }
 
