@@ -97,3 +97,48 @@ A second reading of the plan and the requirements, with nothing run, gave five c
      - fixed in part
      - Frames were already sent with VALID = 0 unless all four partitions give an output. A slot without a sample now empties the filter history, and a partition gives no output and adapts no filter until TAPS samples have entered it again. The averager adds zeros for such a slot, as for an empty one, and sets STATUS.AVG_PARTIAL. Baseline updates use only the slot's own sample and were left as they are.
      - Bench run ``partial``.
+
+Clock gating
+------------
+
+The clock gating of release 1.1 (implementation plan, section Clock gating) was reviewed by a reviewer who had no part in it, with the requirements, the plan section, the partition's gated RTL and its first routed layout. The reviewer worked test mode and shift, each reset alone and in mid-traffic, ADC restarts, enables against clock domains, gate setup and hold at both corners on that layout, the tree through the gates and the adapt tag of the tap delay lines. No case broke the adapt tag: a CTRL write or a pending access before the decision can only clear an update, windows are never shorter than six cycles, the bypass into stage 3 loads under the next slot's tag, and with TAPS below 24 the extra words pass the stages but are never written. Skew over the partition's 4,580 CORE_CLK registers was 0.192 ns, no SRAM clock pin hung below a gate, and the port B paths into the banks kept +2.04 ns of setup and +0.16 ns of hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The FIFO pair's gate had the enable ``strobe && take_pair``, and ``take_pair`` follows registers that ``adc_rst_n`` clears asynchronously through the read side's reset. An ADC restart in a strobe cycle could change the enable within the cycle and cut the gated clock pulse short, where the load enable of release 1.0 could only load a wrong value.
+     - minor
+     - ``pair`` keeps its load enable and is not gated (24 flip-flops, 0.15 mW).
+     - Bench run ``restart``. Sign-off's crossings check, which takes ``pair`` as qualified by the pointer synchronizers.
+   * - G2
+     - A gate held open on the delay stages, the candidate sums, the port B write data or the slot, sample and baseline groups changes only what the group holds between loads. No output shows it, and the mutant that inverts the test pin of one delay stage's gate survives.
+     - minor
+     - The plan states which gates are pure power enables. Such faults are seen in the power of each group, not at the pins.
+     - The per-group power of the release 1.1 power run in the power record (``runs/power.rst``). An own check of each gate's clock-edge rate in the workload was proposed and is not written.
+   * - G3
+     - The plan said that every enable was a register output or a few gates after it, with the gate 1 ns ahead. The largest peak's enable is about 20 cells deep and the port B enable about 9, and the gates lead their registers by 0.4 to 0.87 ns (setup slack about +0.96 ns at the slow corner).
+     - note
+     - The plan names the deepest enables and the measured lead.
+     - Sign-off's slack check (setup and hold at every gate's enable, both modes, both corners).
+   * - G4
+     - ``filtered_u`` and ``filtered_d`` (32 flip-flops) load once a slot and met the rule, but were neither gated nor listed.
+     - minor
+     - They are gated by ``output_word``.
+     - Bench runs ``workload`` and ``taps``.
+   * - G5
+     - The plan left the FIFO entries ungated because the kit's gate passes rising edges only. The gate passes the whole clock pulse, so a falling-edge register behind it works if the enable settles before the rising edge.
+     - note
+     - The reason is the saving below 1% of the partition, and the half-period enable path.
+     -
+   * - G6
+     - With ``test_mode`` = 1 and ``scan_en`` = 0 every gate is open, so every gated group loads in every cycle: the peak register clears, the access registers follow the bus and the history shifts. Capture cannot test the gates' enables.
+     - note
+     - The integration notes state that the chip does not work as specified in test mode with ``scan_en`` = 0. A test pin from ``scan_en`` would change the specification's rule that test mode opens every gate, and is not made.
+     - Not covered: scan capture is untimed and has no patterns (integration notes, open items).

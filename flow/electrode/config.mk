@@ -78,6 +78,9 @@ export CAP_MARGIN = 10
 # clock tree
 # The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
 export CTS_CLUSTER_SIZE = 8
+# The tree builder spends skew on timing unless it is bounded, and between the gates of
+# neighbouring delay stages that cost 351 hold cells on the shift paths (2.24% of the area).
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -max_skew 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/common/cts_repair.tcl
 export FLOW_SDC = $(SDC_FILE)
