@@ -51,11 +51,17 @@ foreach inst [$block getInsts] {
 }
 
 # a clock straight from a port or from an input pad counts as the port's
+# A clock gate's group keeps its own place in the chain, next to the groups of the clock
+# ahead of the gate, so that the chain leaves the port's clock only once.
 set ports {}
 set others {}
 foreach key [dict keys $groups] {
   lassign $key source edge
   set inst [$block findInst $source]
+  while {$inst ne "NULL" && [string match *lgcp* [[$inst getMaster] getName]]} {
+    set source [lindex [::scan_clock_source [$inst findITerm CLK]] 0]
+    set inst [$block findInst $source]
+  }
   if {[$block findBTerm $source] ne "NULL" || ($inst ne "NULL" && [string match PAD* [[$inst getMaster] getType]])} {
     lappend ports $key
   } else {
