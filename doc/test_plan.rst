@@ -398,7 +398,7 @@ Sign-off's bench check reports ``rtl_simulation_s``, the simulator's CPU time su
 Surviving mutants
 -----------------
 
-Sign-off draws 30 mutants at each level. Nine survivors were each applied by hand to a copy of the RTL, and every run passed on each copy, as the reasons below expect. None of them is proven equivalent. A keep entry of sign-off's mutant check names a whole module, and every module below also holds mutants that the bench catches, so none is kept.
+Sign-off draws 30 mutants at each level. The nine survivors of release 1.0 were each applied by hand to a copy of the RTL, and every run passed on each copy, as the reasons below expect. The four partition survivors that came with release 1.1's clock gating were read from sign-off's mutant runs, which name the runs that passed with each, and were not applied by hand. None of them is proven equivalent. A keep entry of sign-off's mutant check names a whole module, and every module below also holds mutants that the bench catches, so none is kept.
 
 .. list-table::
    :header-rows: 1
@@ -417,9 +417,20 @@ Sign-off draws 30 mutants at each level. Nine survivors were each applied by han
      - these change only the model's read data in a write cycle (write-through). The registers behind the banks sample read data one edge after a read, before a later write, so no output takes a write-through value.
    * - the partition's ``smp_status`` update stuck off
      - the chip leaves the partitions' ``smp_status`` unconnected, and the partition is tested only through the chip's testbench. A bench of the partition alone would see it, and none is written.
+   * - the test pin of one tap delay stage's clock gate inverted (``u_taps.g_delay[1].g_stage[1]``, partition)
+     - the gate is then open in functional mode, so the stage loads in every cycle as in release 1.0. The words it takes in slots that may not adapt its filter are never written back, so no output changes. Sign-off's proof left it undecided. No test at the pins can catch it; a count of the stage's clock edges in the workload would.
+   * - the tap tags never reset (``u_taps.tag``, partition)
+     - after a reset in mid-traffic a stale tag can open delay-stage gates for up to ten cycles, but the adapt decisions and access flags are reset, so none of those words is written back. Release 1.0 had this mutant proved equivalent; with the adapt bits in the tag sign-off's bounded proof stops at eight cycles undecided. No test at the pins can catch it.
+   * - ``slot_bucket_held`` bit 6 stuck at 0 (partition)
+     - the testbench runs 16 buckets, so bit 6 of the bucket is never 1. A run with LAST_BUCKET of 64 or more, with baseline updates in buckets 64 and up, would catch it, and the locked testbench has none. A miss of release 1.1.
+   * - the peak register cleared on a read of PEAK (``u_regs.write`` stuck at 1 in ``peak_clear``, partition, control draw)
+     - a read of PEAK then clears it like a write, and no run of the testbench sees the difference (every run passed with it). A run that reads PEAK twice with new peaks between, the second read expecting the larger of both, would catch it, and the locked testbench has none. A miss of release 1.1.
    * - the clock pin of GAIN2's clock gate inverted (``u_core.u_registers.g_gain[2].u_gain_gate``)
      - the gate then passes the falling edge inside the write cycle, so GAIN2 is loaded half a cycle early and the combiner's products take the new gain one cycle early. A frame differs only when the write lands in the cycle of the slot that decides which gain its products see, and none of the bench's GAIN writes does.
    * - the slot timer's ``candidate_load`` stuck at 1
      - the next bucket's candidates are then loaded in every cycle instead of in phase 0. They differ only after a SLOT_CFG write in the middle of a slot that changes the next bucket, which then takes effect one slot early, and none of the bench's SLOT_CFG writes does so.
 
 The test-mode step of ``resets`` kills the test clock multiplexer mutant (``clk_test`` stuck at 1), which the partition's earlier runs left. With it the partition caught 27 of 30 mutants (90%) and the chip 29 of 30 (``signoff run --only bench,coverage,mutants``). With the clock gates of the top's register groups the chip's draw changes, and the chip catches 28 of 30 (93.3%) and 16 of 20 in control logic (80%) with the last two survivors above, on each of which every run passed (``signoff run --only coverage,mutants``).
+
+Release 1.1 keeps the testbench of release 1.0 unchanged, so its clock gating is judged by the same runs. Its edits moved sign-off's draw at the partition: 24 of 30 (80%) and 17 of 20 in control logic are caught, below the bar of 85% for all mutants. Of the six survivors in the full draw, three are those of release 1.0 (the read reset synchronizer's first stage, the baseline bank's write enable, ``address_word == 5``) and three are new (above). The partition's mutant check stands open in the pending list for this release.
+

@@ -51,8 +51,8 @@ foreach inst [$block getInsts] {
 }
 
 # a clock straight from a port or from an input pad counts as the port's
-# A clock gate's group keeps its own place in the chain, next to the groups of the clock
-# ahead of the gate, so that the chain leaves the port's clock only once.
+# A clock gate's group sorts with the groups of the clock ahead of the gate, so that the chain
+# passes each clock's groups in one run.
 set ports {}
 set others {}
 foreach key [dict keys $groups] {
@@ -62,10 +62,11 @@ foreach key [dict keys $groups] {
     set source [lindex [::scan_clock_source [$inst findITerm CLK]] 0]
     set inst [$block findInst $source]
   }
+  set entry [list $source [lindex $key 0] $key]
   if {[$block findBTerm $source] ne "NULL" || ($inst ne "NULL" && [string match PAD* [[$inst getMaster] getType]])} {
-    lappend ports $key
+    lappend ports $entry
   } else {
-    lappend others $key
+    lappend others $entry
   }
 }
 # Rising-edge groups of the port's clock come first, then those behind the test clock
@@ -73,7 +74,8 @@ foreach key [dict keys $groups] {
 # flip-flop to a rising-edge one.
 set order {}
 foreach edge {0 1} {
-  foreach key [concat [lsort $ports] [lsort $others]] {
+  foreach entry [concat [lsort $ports] [lsort $others]] {
+    set key [lindex $entry 2]
     if {[lindex $key 1] == $edge} {
       lappend order $key
     }
