@@ -15,16 +15,16 @@ bpm_chip,synth_cells,11734
 bpm_chip,timed_endpoints,10567
 bpm_chip,wire_length_um,1.2818e+06
 electrode,bench_cycles_per_slot,6
-electrode,cell_area_um2,518902
-electrode,core_area_um2,1.30637e+06
-electrode,die_area_um2,1.30637e+06
+electrode,cell_area_um2,507252
+electrode,core_area_um2,1.29276e+06
+electrode,die_area_um2,1.29276e+06
 electrode,excepted_endpoints,568
 electrode,exceptions,9
-electrode,hold_slack_ns,0.10623
+electrode,hold_slack_ns,0.112731
 electrode,max_delays_ns,6
 electrode,period_ns,6.666
-electrode,power_mw,65.9016
-electrode,setup_slack_ns,0.063718
-electrode,synth_cells,21860
-electrode,timed_endpoints,34151
-electrode,wire_length_um,1.80336e+06
+electrode,power_mw,41.8034
+electrode,setup_slack_ns,0.461315
+electrode,synth_cells,19837
+electrode,timed_endpoints,34347
+electrode,wire_length_um,1.85562e+06

@@ -36,7 +36,7 @@ def main():
         sys.exit(f"FAIL no report for {', '.join(sorted(wanted))}")
 
     with open(args.output, "w", newline="") as table:
-        writer = csv.writer(table)
+        writer = csv.writer(table, lineterminator="\n")
         writer.writerow(["name", "figure", "value"])
         writer.writerows(sorted(rows))
 
