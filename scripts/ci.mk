@@ -28,12 +28,13 @@ ci:
 # every level from its sources to GDS and its hand-off views, the whole sign-off run of each,
 # then the project's own checks
 .PHONY: signoff
+# SIGNOFF_ARGS=--release holds both runs to the release bars
 signoff:
 	$(CLEAN_ENV) $(MAKE) --no-print-directory final views LEVEL=electrode
 	$(CLEAN_ENV) $(MAKE) --no-print-directory handoff HANDOFF_LEVELS=electrode
-	$(CLEAN_ENV) signoff run signoff/electrode.toml --out build/signoff/electrode || true
+	$(CLEAN_ENV) signoff run signoff/electrode.toml $(SIGNOFF_ARGS) --out build/signoff/electrode || true
 	$(CLEAN_ENV) $(MAKE) --no-print-directory final LEVEL=bpm_chip
 	$(CLEAN_ENV) $(MAKE) --no-print-directory handoff
-	$(CLEAN_ENV) signoff run signoff/bpm_chip.toml --out build/signoff/bpm_chip || true
+	$(CLEAN_ENV) signoff run signoff/bpm_chip.toml $(SIGNOFF_ARGS) --out build/signoff/bpm_chip || true
 	$(CLEAN_ENV) $(MAKE) --no-print-directory -k checks LEVEL=bpm_chip
 	$(PYTHON) scripts/signoff_summary.py build/signoff/electrode/report.json build/signoff/bpm_chip/report.json
