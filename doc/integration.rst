@@ -286,12 +286,12 @@ With ``test_mode`` = 1 every flip-flop of every domain is clocked by ``core_clk`
      - order
    * - 0 to 3
      - ``u_electrode0`` to ``u_electrode3``, in at ``scan_in[K]``, out at ``scan_out[K]``
-     - 4,795 flip-flops each
-     - 4,560 on ``core_clk``, 21 rising and 214 falling on the ADC domain's clock
+     - 4,815 flip-flops each
+     - 4,580 on ``core_clk`` (3,267 of them behind the partition's 28 clock gates, each gate's group in one run), 21 rising and 214 falling on the ADC domain's clock
    * - 4
      - the top, in at ``scan_in[4]``, out at ``scan_out[4]``
      - 1,814 flip-flops
-     - 1,667 on ``core_clk``, 103 rising on the SCK multiplexer, 11 on the OUT_CLK multiplexer, 33 falling on SCK
+     - 1,667 on ``core_clk`` (550 behind 16 clock gates), 103 rising on the SCK multiplexer (49 behind 2 clock gates), 11 on the OUT_CLK multiplexer, 33 falling on SCK
 
 The lengths are the counts of scan flip-flops in each level's final netlist (``build/electrode/final/electrode.v`` and ``build/bpm_chip/final/bpm_chip.v``, every flip-flop a ``sg13g2_sdfrbpq``), and the stitching logs of the same layouts give the same counts and order. The scan shift simulation (``make scan-shift``) on the final netlists of the layouts in the top's sign-off run measured the same five lengths and shifted 19,205 bits through each partition chain and 22,186 through chain 4 with none wrong or unknown. A full load takes 4,795 shift cycles, 191.8 us at 25 MHz. In normal operation ``test_mode`` and ``scan_en`` must be 0, and the scan inputs are tied.
 
@@ -335,7 +335,7 @@ Latencies
 Known weaknesses and open items
 -------------------------------
 
-Release 1.0 is signed off at both levels (README, section Release 1.0). What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
+Release 1.1 adds clock gating (README, section Release 1.1). What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
 
 .. list-table::
    :header-rows: 1
@@ -367,8 +367,8 @@ Release 1.0 is signed off at both levels (README, section Release 1.0). What rem
    * - baseline during a partition's restart
      - left as designed (second review, case C5). Baseline updates use the slot's own sample alone, so they continue from a restarted partition's first samples.
    * - surviving mutants
-     - nine of sign-off's drawn mutants survive the testbench. The test plan (section Surviving mutants) gives for each why no run at the pins sees it. None is proven equivalent.
+     - open at the partition. With the testbench of release 1.0 unchanged, sign-off's draw for release 1.1 catches 24 of 30 at the partition (80%, bar 85%) and 28 of 30 at the chip. Three partition survivors came with the clock gating: two that no run at the pins can see (a delay stage's gate held open, the tap tags not reset) and one that the testbench's 16 buckets cannot reach (bucket bit 6). The test plan (section Surviving mutants) gives each survivor with its reason and the test that would catch it. None is proven equivalent.
    * - power
-     - the implementation plan's power figures are estimates. The release's sign-off runs measured 65.2 mW for each partition and 290.8 mW for the chip, in the testbench's workload.
+     - measured by sign-off in the testbench's workload at the typical corner: 41.80 mW for each partition and 193.6 mW for the chip in release 1.1, against 65.24 and 290.82 mW in release 1.0 (``runs/power.rst``). The supply sizing of the implementation plan (0.4 W) is unchanged.
    * - verification
      - the rules that no bench run checks are listed in the test plan (section Not covered).

@@ -38,3 +38,13 @@ signoff:
 	$(CLEAN_ENV) signoff run signoff/bpm_chip.toml $(SIGNOFF_ARGS) --out build/signoff/bpm_chip || true
 	$(CLEAN_ENV) $(MAKE) --no-print-directory -k checks LEVEL=bpm_chip
 	$(PYTHON) scripts/signoff_summary.py build/signoff/electrode/report.json build/signoff/bpm_chip/report.json
+
+# the power breakdown must reject a table with a value it cannot read
+power-breakdown-bad:
+	@rm -rf build/power-breakdown-bad && mkdir -p build/power-breakdown-bad
+	@if $(PYTHON) scripts/power_breakdown.py --level electrode --before tests/cases/power_bad.tsv \
+	  --after tests/cases/power_bad.tsv --runs a,b -o build/power-breakdown-bad/out.rst > build/power-breakdown-bad/log 2>&1; \
+	then echo "power-breakdown-bad: FAIL the bad table was read"; exit 1; \
+	elif grep -q "^FAIL tests/cases/power_bad.tsv: line 3: unreadable power" build/power-breakdown-bad/log; \
+	then grep "^FAIL" build/power-breakdown-bad/log; echo "power-breakdown-bad: the bad table was rejected, as it must be"; \
+	else cat build/power-breakdown-bad/log; echo "power-breakdown-bad: FAIL rejected for another reason"; exit 1; fi

@@ -55,6 +55,7 @@ step "floorplan check rejects a bad top floorplan" make --no-print-directory che
 step "pin order table and document match the final layout" make --no-print-directory pin-order-check LEVEL=bpm_chip
 step "pin order check rejects two swapped pads" make --no-print-directory pin-order-check-bad LEVEL=bpm_chip
 step "SPEF scaling rejects a bad SPEF" make --no-print-directory spef-scale-bad
+step "power breakdown rejects a bad power table" make --no-print-directory power-breakdown-bad
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
