@@ -393,7 +393,7 @@ No run checks the following.
 Run time
 --------
 
-Sign-off's bench check reports ``rtl_simulation_s``, the simulator's CPU time summed over the runs without the build, and the ``seconds`` entry of each design file states that figure: 13.1 s for the partition's 11 runs and 13.0 s for the chip's 12 (``signoff run --only bench``). The check runs them in parallel, in about 10 and 12 s of wall time. One after the other with the build, the simulator took 17.0 and 18.0 s on a loaded machine.
+Sign-off's bench check reports ``rtl_simulation_s``, the simulator's CPU time summed over the runs without the build, and the ``seconds`` entry of each design file states that figure: 13.1 s for the partition's 11 runs and 13.0 s for the chip's 12 (``signoff run --only bench``). The check runs them in parallel, in about 10 and 12 s of wall time. One after the other with the build, the simulator took 17.0 and 18.0 s on a loaded machine. With the clock gates of release 1.1 the simulator evaluates 46 gated clocks at every edge, and the partition's runs took 35.7 s of CPU time in the release 1.1 run (``make signoff SIGNOFF_ARGS=--release``), under the bench's limit of 40 s but close to it. The design files still state release 1.0's 13.1 and 13.0 s, because the release 1.1 runs were made with them.
 
 Surviving mutants
 -----------------
