@@ -236,3 +236,33 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 241,860
      - release_signoff.txt
+   * - electrode
+     - clock gates on the release 1.0 outline
+     - GDS, flow
+     - +0.496 (flow)
+     - 0
+     - +0.236 (flow, slow)
+     - not recorded
+     - 0
+     - 508,101 (63.6% of the rows)
+     - clock_gating.rst
+   * - electrode
+     - outline 900.00 x 1,436.40 um, no skew bound
+     - GDS, flow
+     - +0.488 (flow)
+     - 0
+     - +0.107 (flow)
+     - not recorded
+     - 0
+     - 513,586 (hold buffers 2.24%)
+     - clock_gating.rst
+   * - electrode
+     - tree skew bounded at 0.1 ns, gate groups in one run of the chain
+     - GDS, flow
+     - +0.529 (flow)
+     - 0
+     - +0.099 (flow)
+     - not recorded
+     - 0
+     - 507,252 (hold buffers 1.49%)
+     - clock_gating.rst
