@@ -335,7 +335,7 @@ Latencies
 Known weaknesses and open items
 -------------------------------
 
-Release 1.1 adds clock gating (README, section Release 1.1). What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
+Release 1.1 adds clock gating (README, section Release 1.1). Figures below come from release 1.0's runs unless they name release 1.1, and were not measured again on the release 1.1 layouts except where stated. What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
 
 .. list-table::
    :header-rows: 1
