@@ -11,7 +11,7 @@ Release 1.1 gates the clocks of every register group that holds 16 or more flip-
    * - 1.0
      - ``signoff run --release`` at commit 98fda5d, release 1.0 (``runs/release_bars.txt``)
    * - 1.1
-     - the release 1.1 layouts: the partition's whole sign-off run and the chip's ``signoff run --only slack,clocks,electrical,power,...`` on the same layouts that ``make signoff SIGNOFF_ARGS=--release`` rebuilt from a clean checkout (``runs/release11_signoff.txt``), which gave the same power figures
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of commit 49bb8e8, release 1.1 (``runs/release11_signoff.txt``)
 
 .. list-table::
    :header-rows: 1

@@ -266,3 +266,23 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 507,252 (hold buffers 1.49%)
      - clock_gating.rst
+   * - electrode
+     - release 49bb8e8, make signoff SIGNOFF_ARGS=--release from a clean checkout
+     - sign-off, FAIL on mutants only
+     - +0.461
+     - 0
+     - +0.113
+     - not recorded
+     - 0
+     - 507,252
+     - release11_signoff.txt
+   * - bpm_chip
+     - release 49bb8e8, make signoff SIGNOFF_ARGS=--release from a clean checkout
+     - sign-off, FAIL on levels only
+     - +0.036
+     - 0
+     - +0.092
+     - not recorded
+     - 0
+     - 229,496
+     - release11_signoff.txt
