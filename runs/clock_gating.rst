@@ -60,3 +60,49 @@ Result
 ------
 
 On the release 1.1 layouts the partition's sign-off slack is +0.461 ns setup and +0.113 ns hold, and the top's +0.036 ns setup (the recovery check of the core reset synchronizer into the register bus's landing registers) and +0.092 ns hold. Flat over both levels, CORE_CLK insertion is 4.192 ns and skew 0.700 ns at the slow corner, 1.815 and 0.207 ns at the fast corner. The top's setup margin is the thinnest of either release, and it sits on the reset tree, not on a gated path.
+
+Gate enables
+------------
+
+Sign-off times each gate's enable and test pins as setup and hold checks of the Liberty, inside its slack items, which pass in both modes at all three corners. ``scripts/gate_slack.tcl`` reports the worst of them alone, on the release 1.1 run's final databases with the flow's final SPEF (not sign-off's own extraction). On the release 1.0 partition, which has no gate, it stops with ``FAIL no clock gate in the design``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode
+     - setup slow (ns)
+     - setup fast (ns)
+     - hold slow (ns)
+     - hold fast (ns)
+     - worst setup at
+     - worst hold at
+   * - electrode, func
+     - +1.217
+     - +4.298
+     - +0.857
+     - +0.328
+     - ``u_regs.u_largest_gate``
+     - ``u_taps.g_delay[0].g_stage[2].u_gate``
+   * - electrode, shift
+     - +34.551
+     - +37.632
+     - +0.857
+     - +0.328
+     - ``u_regs.u_largest_gate``
+     - ``u_taps.g_delay[0].g_stage[2].u_gate``
+   * - bpm_chip, func
+     - +2.296
+     - +4.861
+     - +0.940
+     - +0.336
+     - ``u_core.u_register_bus.u_read_gate``
+     - ``u_core.u_slot_timer.u_candidate_gate``
+   * - bpm_chip, shift
+     - +34.209
+     - +37.488
+     - +0.940
+     - +0.336
+     - ``u_core.u_registers.g_gain[3].u_gain_gate``
+     - ``u_core.u_slot_timer.u_candidate_gate``
+
+In shift mode ``test_mode`` holds every gate open, so the enable's slack there does not bind.
