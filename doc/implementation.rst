@@ -588,7 +588,7 @@ These stay on the free clock:
 - the FIFO read side's ``pair`` (24), whose load condition follows the read pointer and level, which an ADC restart clears at any time. As a gate enable it could change within a cycle and cut a clock pulse short, so it stays a load enable, where such a change gives at most a value that ``pair_valid`` marks as absent;
 - the ADC domain's FIFO entries (192 flip-flops at 2 uW, 0.38 mW), which are written on the falling edge of ADC_DCO. A gate would have to settle its enable within the preceding half period, and the saving is below 1% of the partition.
 
-The tree below the gates toggles at their groups' rates. Taking half of the release's tree power as its leaf level, which follows the clock edges that reach the registers (48% of them after gating), the tree is expected to draw 8.1 mW. With the flip-flops at 16.3 mW, unchanged SRAMs and about 3.6 mW of logic, the partition is expected at 44 mW, 32% below release 1.0.
+The tree below the gates toggles at their groups' rates. Taking half of the release's tree power as its leaf level, which follows the clock edges that reach the registers (48% of them after gating), the tree is expected to draw 8.1 mW. With the flip-flops at 16.3 mW, unchanged SRAMs and about 3.6 mW of logic, the partition is expected at 44 mW, 32% below release 1.0. The release 1.1 run measured 41.80 mW, with 6.21 mW in the tree (``runs/power.rst``).
 
 Top level
 ~~~~~~~~~
