@@ -23,3 +23,8 @@ Rows of the top's SRAMs, the result transmitter and three SRAMs of partition 0::
     u_electrode0/u_taps.g_bank[3].u_bank.u_macro/A_CLK,CORE_CLK,1.000,2.443,1.098,0.945,1.500,1.151,0.489,0.421,0.668,0.908,0.654,1.799,4.074,4.168,4.384,0.785,1.359,0.501
 
 Every SRAM clock pin now leads the registers by 0.95 to 1.24 ns at the slow corner and 0.42 to 0.60 ns at the fast corner. The partition's 36 pins lie within 0.28 ns above their targets, and the top's three are 0.10 to 0.16 ns short of theirs, where the intensity sums' setup into the macro (0.834 ns) and hold at the fast corner (0.425 ns) balance. The OUT_CLK divider register is 0.08 ns past its ceiling, within the tolerance. Every setup and hold slack into and out of a scheduled pin is positive at both corners. The ``res_clk`` register is the latest CORE_CLK register, 0.35 ns after the mean, and sets the insertion of 3.887 ns at the slow corner. The skew over the unscheduled registers is 0.491 ns at the slow corner and 0.193 ns at the fast corner.
+
+Release 1.1
+-----------
+
+The schedule was derived again from the release 1.1 layouts, whose clock trees run through the clock gates (``make signoff SIGNOFF_ARGS=--release`` from a clean checkout, ``runs/release11_signoff.txt``). All 40 scheduled pins lie within tolerance of their derived targets at both corners: the SRAM clock pins lead by 1.01 to 1.35 ns at the slow corner and 0.43 to 0.64 ns at the fast corner, and the OUT_CLK divider by 0.99 and 0.53 ns. No SRAM clock pin hangs below a clock gate. The hand-off's schedule file is written from the same run.
