@@ -356,6 +356,18 @@ Addresses 0x00D to 0x0FF and 0x500 to 0xFFF of the top are unmapped.
      - R
      - 0
      - a slot of the current or last averaging run had AVERAGE set, was not empty and lacked an electrode's output. Cleared by arming.
+   * -
+     -
+     - 11:8 READING0 to READING3
+     - R
+     - 0
+     - bit 8 + K is partition K's READING, as its ``smp_status`` gave it for the last slot the top took
+   * -
+     -
+     - 15:12 FIFO_FAULT0 to FIFO_FAULT3
+     - R
+     - 0
+     - bit 12 + K is 1 while partition K's UNDERFLOW or OVERFLOW is set, from the same slot. It has no clear of its own and follows the partition's STATUS.
    * - 0x006
      - BUCKET
      - 7:0
@@ -398,6 +410,8 @@ Addresses 0x00D to 0x0FF and 0x500 to 0xFFF of the top are unmapped.
      - RW
      - none
      - intensity sum of bucket b
+
+STATUS bits 15:8 are taken from the partitions' ``smp_status`` with the samples of each slot, so they lag the partitions' own STATUS. A change at the strobe of slot n shows from chip cycle 6(n + 5). A change that a register write or an ADC restart makes in slot m shows from chip cycle 6(m + 4) when it is made before the edge that ends chip cycle 6m + 2, and from 6(m + 5) otherwise. A write of 1 to a partition's UNDERFLOW or OVERFLOW therefore clears FIFO_FAULTK four or five slots later, once both are clear.
 
 Memories have no reset value. Their contents survive every reset, except for an update that a reset cuts short (see Resets).
 
@@ -759,7 +773,7 @@ Every port but clocks, resets, ADC pins and scan is registered inside the partit
      - out
      - 2
      - CORE_CLK
-     - bit 0 READING, bit 1 UNDERFLOW or OVERFLOW sticky
+     - bit 0 READING, bit 1 UNDERFLOW or OVERFLOW sticky, shown in the top's STATUS
      - 0
 
 ``smp_valid``, ``smp_u``, ``smp_d`` and ``smp_status`` of the slot whose ``slot_start`` was sampled at edge E change at edge E + 18, the edge that samples ``slot_start`` three slots later, and hold for six cycles. A new ``reg_req`` comes only after the ``reg_ack`` of the one before.
