@@ -7,6 +7,9 @@ FIFO_DEPTH = 8
 FILL_A = 1
 FILL_B = 2
 CHIP_ID = 0x42504D31
+# the top takes a slot's smp_status with its samples, three slots after the
+# slot, and shows it in STATUS from the slot after that
+STATUS_LAG = 4
 
 
 def sext(value, bits):
@@ -273,6 +276,7 @@ class Chip:
         self.turn_pending = False
         self.samples = [None] * 4
         self.slot = 0
+        self.smp_status = []
 
     # registers
 
@@ -385,7 +389,8 @@ class Chip:
         if offset == 0x005:
             busy = int(self.avg_state != "idle")
             return self.avg_done | busy << 1 | self.overrange << 2 | self.turn_seen << 3 \
-                | self.turn_slip << 4 | self.turn_armed << 5 | self.avg_partial << 6
+                | self.turn_slip << 4 | self.turn_armed << 5 | self.avg_partial << 6 \
+                | self.partition_status() << 8
         if offset == 0x006:
             return self.bucket
         if offset == 0x007:
@@ -417,6 +422,12 @@ class Chip:
             return part.taps[offset >> 8 & 3][offset & 0xFF]
         return 0
 
+    def partition_status(self):
+        """STATUS bits 15:8 in the slot that ran last: READING of partition
+        K in bit K, UNDERFLOW or OVERFLOW in bit 4 + K."""
+        slot = self.slot - 1 - STATUS_LAG
+        return self.smp_status[slot] if slot >= 0 else 0
+
     # timing
 
     def slot_time(self, slot):
@@ -434,6 +445,12 @@ class Chip:
         (an optional sixth item False leaves the update, to show that a
         check would see a lost cancellation).
         Returns (frame word, published sigma, tap read values)."""
+        # the partitions' status as the slot's sample is taken, after the last strobe
+        status = 0
+        for k, part in enumerate(self.parts):
+            status |= part.reading << k | (part.underflow | part.overflow) << (4 + k)
+        self.smp_status.append(status)
+
         n = self.slot
         bucket = self.bucket
         gate = self.mem.gate[bucket]

@@ -367,3 +367,38 @@ def test_outputs_in_flight_at_a_restart_are_dropped_but_adapt():
     assert part.taps[2][0] == 7
     part.dropping = False
     assert part.process((7, 100), 1, bm.FILL_A, 0, 1, (False, False)) is not None
+
+
+def test_status_shows_the_partitions_status_four_slots_late():
+    chip = bm.Chip(bm.Memories())
+    chip.run = 1
+    slot = 6 * chip.period
+    chip.parts[1].pairs = [(slot * i + 20000, (i, -i)) for i in range(6)]
+    mirrored = []
+    for _ in range(20):
+        chip.step()
+        mirrored.append(chip.read(0x005) >> 8 & 0xFF)
+    # partition 1 reads at the strobes of slots 4 to 9 and underflows at that of slot 10
+    assert chip.parts[1].underflow == 1
+    assert mirrored[:9] == [0] * 9
+    assert mirrored[9:15] == [0x02] * 6
+    assert mirrored[15:] == [0x20] * 5
+    # a clear made in slot 20 shows from slot 24
+    chip.write(0x2003, 0x10)
+    assert chip.read(0x2003) >> 4 & 1 == 0
+    for _ in range(4):
+        chip.step()
+        assert chip.read(0x005) >> 8 & 0xFF == 0x20
+    chip.step()
+    assert chip.read(0x005) >> 8 & 0xFF == 0
+
+
+def test_status_partition_bits_ignore_writes():
+    chip = bm.Chip(bm.Memories())
+    chip.parts[2].overflow = 1
+    chip.parts[3].reading = 1
+    for _ in range(bm.STATUS_LAG + 1):
+        chip.step()
+    assert chip.read(0x005) >> 8 & 0xFF == 0x48
+    chip.write(0x005, 0xFF00)
+    assert chip.read(0x005) >> 8 & 0xFF == 0x48
