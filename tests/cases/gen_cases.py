@@ -41,6 +41,7 @@ SLOT_CFG = 0x002
 AVG_CFG = 0x003
 AVG_ARM = 0x004
 TOP_STATUS = 0x005
+PARTITION_STATUS = 0xFF00
 OVERRANGE_COUNT = 0x007
 GAIN = 0x008
 TURN_SYNC = 0x00C
@@ -183,8 +184,13 @@ class Run:
             self.cursor = start + 20000 + 47 * SCK + lag + gap
         return base
 
-    def read(self, address, cand=False, window=None, mask=0xFFFFFFFF, expect=None):
+    def read(self, address, cand=False, window=None, mask=0xFFFFFFFF, expect=None, require=0):
+        """require: bits that must stay checked, the same in every slot of the
+        read's window."""
         start = self.cursor
+        if address == TOP_STATUS:
+            # every STATUS read also checks the partitions' status bits
+            mask |= PARTITION_STATUS
         if expect is not None:
             # outside what the model runs: the value comes from the specification's rules
             self.fixed[self.reads] = (mask, expect & mask)
@@ -207,7 +213,7 @@ class Run:
             low, high = window if window else (-8, 7)
             self.events.append(dict(kind="read", epoch=len(self.epochs) - 1, address=address,
                                     lo=max(base + low, 0), hi=base + high, read=self.reads,
-                                    mask=mask))
+                                    mask=mask, require=require))
         self.reads += 1
         self.command(start, OP_READ, address)
         self.cursor = start + READ_LEN
@@ -505,6 +511,10 @@ def expected(run, streams):
         read_lines.append(tuple(entry))
     for read, (mask, value) in run.fixed.items():
         read_lines[read] = tuple([(mask, value)] * CANDIDATES)
+    for event in run.events:
+        if event.get("require"):
+            for mask, _value in read_lines[event["read"]]:
+                assert mask & event["require"] == event["require"], (run.name, event["read"], f"{mask:08x}")
     if any(e["kind"] == "tap" and e["cand"] for e in run.events):
         # a partition that loses the cancellation must fail some checked read
         lost = simulate(run, streams, 0, 0, cancel=False)
@@ -895,6 +905,7 @@ def run_restart():
         run.cursor = max(run.cursor, epoch.slot_start(assert_slot) + 3 * P - WRITE_ISSUE)
         run.write(TOP_CTRL, 1 | mask << 4)
         run.read(part_address(quiet[0], 3))
+        run.read(TOP_STATUS, require=PARTITION_STATUS)
         release = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 7)
         run.at_slot(release)
         # the first access after the restart ends, at the minimum spi_csn high time
@@ -906,6 +917,7 @@ def run_restart():
         run.cursor = max(run.cursor, epoch.slot_start(resume + 500))
         for k in range(4):
             run.read(part_address(k, 3))
+        run.read(TOP_STATUS, require=PARTITION_STATUS)
         slot = resume + 700
         run.cursor = max(run.cursor, epoch.slot_start(slot - 20))
     run.end()
@@ -1320,6 +1332,7 @@ def run_recovery():
     run.dco(k, 6, PAIR_STOPPED)
     run.wait_slots(50)
     run.read(status)
+    run.read(TOP_STATUS, require=PARTITION_STATUS)
     run.write(status, 0x10)
     after_underflow = epoch.slot_of(run.cursor)
 
@@ -1328,8 +1341,10 @@ def run_recovery():
     run.dco(k, 10, PAIR_FAST)
     run.wait_slots(50)
     run.read(status)
+    run.read(TOP_STATUS, require=PARTITION_STATUS)
     run.write(status, 0x20)
     run.read(status)
+    run.read(TOP_STATUS, require=PARTITION_STATUS)
     stop = epoch.slot_of(run.cursor) + 20
     traffic(run, gates, check_from, quiet[0])
     traffic(run, gates, quiet[0], quiet[1], quiet=[k])
