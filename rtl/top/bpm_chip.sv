@@ -62,6 +62,7 @@ module bpm_chip (
   logic [3:0]       smp_valid;
   logic [3:0][15:0] smp_u;
   logic [3:0][15:0] smp_d;
+  logic [3:0][1:0]  smp_status;
 
   // input pads
   (* keep *) sg13g2_IOPadIn pad_core_clk (.pad(core_clk), .p2c(core_clk_core));
@@ -151,7 +152,8 @@ module bpm_chip (
     .reg_rdata   (reg_rdata),
     .smp_valid   (smp_valid),
     .smp_u       (smp_u),
-    .smp_d       (smp_d)
+    .smp_d       (smp_d),
+    .smp_status  (smp_status)
   );
 
   electrode u_electrode0 (
@@ -178,7 +180,7 @@ module bpm_chip (
     .smp_valid   (smp_valid[0]),
     .smp_u       (smp_u[0]),
     .smp_d       (smp_d[0]),
-    .smp_status  ()
+    .smp_status  (smp_status[0])
   );
 
   electrode u_electrode1 (
@@ -205,7 +207,7 @@ module bpm_chip (
     .smp_valid   (smp_valid[1]),
     .smp_u       (smp_u[1]),
     .smp_d       (smp_d[1]),
-    .smp_status  ()
+    .smp_status  (smp_status[1])
   );
 
   electrode u_electrode2 (
@@ -232,7 +234,7 @@ module bpm_chip (
     .smp_valid   (smp_valid[2]),
     .smp_u       (smp_u[2]),
     .smp_d       (smp_d[2]),
-    .smp_status  ()
+    .smp_status  (smp_status[2])
   );
 
   electrode u_electrode3 (
@@ -259,7 +261,7 @@ module bpm_chip (
     .smp_valid   (smp_valid[3]),
     .smp_u       (smp_u[3]),
     .smp_d       (smp_d[3]),
-    .smp_status  ()
+    .smp_status  (smp_status[3])
   );
 
   // chain 4 is stitched through the core by the scan insertion

@@ -25,7 +25,8 @@ module bpm_core (
   input  logic [3:0][31:0] reg_rdata,
   input  logic [3:0]       smp_valid,
   input  logic [3:0][15:0] smp_u,
-  input  logic [3:0][15:0] smp_d
+  input  logic [3:0][15:0] smp_d,
+  input  logic [3:0][1:0]  smp_status
 );
 
   logic               held_write;
@@ -81,6 +82,7 @@ module bpm_core (
   logic               capture_full;
   logic               capture_partial;
   logic               frame_beam_b;
+  logic [3:0][1:0]    partition_status;
 
   logic signed [19:0] sigma;
   logic signed [19:0] delta_x;
@@ -197,6 +199,7 @@ module bpm_core (
     .turn_event      (turn_event),
     .turn_slip       (turn_slip),
     .turn_armed      (turn_armed),
+    .partition_status (partition_status),
     .run             (run),
     .adc_restart     (adc_restart),
     .last_bucket     (last_bucket),
@@ -262,6 +265,15 @@ module bpm_core (
   assign capture_full    = (tags_capture[9:8] != 2'b00) & (&smp_valid);
   assign capture_partial = tags_capture[11] & (tags_capture[9:8] != 2'b00) & ~(&smp_valid);
   assign tags_late       = {capture_full, tags_capture};
+
+  // partition status, taken with the samples
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      partition_status <= '0;
+    end else if (slot_end) begin
+      partition_status <= smp_status;
+    end
+  end
 
   slot_delay #(.WIDTH(16), .DEPTH(4)) u_tags_frame (
     .clk       (core_clk),

@@ -16,6 +16,7 @@ module top_registers (
   input  logic             turn_event,
   input  logic             turn_slip,
   input  logic             turn_armed,
+  input  logic [3:0][1:0]  partition_status,
   output logic             run,
   output logic [3:0]       adc_restart,
   output logic [7:0]       last_bucket,
@@ -54,6 +55,8 @@ module top_registers (
   logic        count_write;
   logic        count_load;
   logic        count_clk;
+  logic [3:0]  partition_reading;
+  logic [3:0]  partition_fault;
 
   // address decode
   assign register_space = (addr[11:4] == 8'h00);
@@ -170,6 +173,11 @@ module top_registers (
   end
 
   // read multiplexer
+  for (genvar k = 0; k < 4; k++) begin : g_partition_status
+    assign partition_reading[k] = partition_status[k][0];
+    assign partition_fault[k]   = partition_status[k][1];
+  end
+
   always_comb begin
     read_value = 32'd0;
     case (addr[3:0])
@@ -177,7 +185,8 @@ module top_registers (
       4'h1: read_value = {24'd0, adc_restart, 3'd0, run};
       4'h2: read_value = {16'd0, turn_offset, last_bucket};
       4'h3: read_value = {28'd0, turns_log2};
-      4'h5: read_value = {25'd0, avg_partial, turn_armed, turn_slip_seen, turn_seen, overrange_seen, avg_busy, avg_done};
+      4'h5: read_value = {16'd0, partition_fault, partition_reading, 1'b0, avg_partial, turn_armed, turn_slip_seen,
+                          turn_seen, overrange_seen, avg_busy, avg_done};
       4'h6: read_value = {24'd0, bucket};
       4'h7: read_value = {16'd0, overrange_count};
       4'h8: read_value = {16'd0, gain[0]};
