@@ -1145,6 +1145,7 @@ def limits_case(phases):
     run.wait_slots(60)
     for k in range(4):
         run.read(part_address(k, 3), mask=0x30)
+    run.read(TOP_STATUS, require=PARTITION_STATUS)
     for k in range(4):
         run.read(part_address(k, 3), mask=0x80)
     assert epoch.slot_of(run.cursor) < stop
