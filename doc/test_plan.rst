@@ -22,11 +22,11 @@ The runs of the chip's testbench are listed in ``designs/bpm_chip.json`` and sel
    * - ``registers``
      - every register and memory written and read, unmapped addresses, reserved bits, PEAK and TURN_SYNC, writes whose ``spi_csn`` rises 1, 2 and 21 ns after the last SCK edge and stays high for 40 ns, frames abandoned after 30 and 47 edges, then after a reset: underflow and overflow of every FIFO, write 1 to clear, LAST_BUCKET = 0 and averaging over 2^7 and 2^12 turns
    * - ``restart``
-     - each partition's ADC domain restarted alone in mid-traffic, then all four, the release write with ``spi_csn`` high for the minimum 40 ns and a read right after it
+     - each partition's ADC domain restarted alone in mid-traffic, then all four, the release write with ``spi_csn`` high for the minimum 40 ns and a read right after it, the top's READING bits during each restart and after it
    * - ``resets``
      - ``rst_n`` alone in mid-traffic, then random register traffic, all four ADC_RESTART bits set, a frame abandoned, ``spi_csn`` high for 40 ns and ``rst_n`` low for 100 ns together, then ``test_mode`` high for 16 slots with ``scan_en`` low, after which every partition must report OVERFLOW (each ADC domain runs on CORE_CLK in test mode, three pairs a slot)
    * - ``limits``
-     - taps saturating in both filters, U_LARGER with \|d\| of 1024 and more, sixteen pairs between two strobes that overfill the FIFO, then after a reset the divider's overrange and rounding cases
+     - taps saturating in both filters, U_LARGER with \|d\| of 1024 and more, sixteen pairs between two strobes that overfill the FIFO and set every FIFO_FAULT bit of the top, then after a reset the divider's overrange and rounding cases
    * - ``alignment``
      - one electrode writing each pair 20 ns ahead with a strobe between, PEAK, READ_DELAY with a restart of two consecutive writes, TURN_OFFSET and TURN_SYNC
    * - ``marker``
@@ -34,7 +34,7 @@ The runs of the chip's testbench are listed in ``designs/bpm_chip.json`` and sel
    * - ``tapwrite``
      - two tap writes while FIR D adapts in every slot, with the check that each written value takes every later step
    * - ``recovery``
-     - partition 1 through an ADC restart with four pairs queued, an underflow and an overflow, with the check that each start gives the latency of the start rule
+     - partition 1 through an ADC restart with four pairs queued, an underflow and an overflow, with the check that each start gives the latency of the start rule, the top's FIFO_FAULT1 after the underflow, after the overflow and after both are cleared
    * - ``partial``
      - partition 2 restarted during a 16-turn averaging run, AVG_PARTIAL, no adaptation without an output, a clean run after arming again
 
@@ -282,6 +282,10 @@ Covered means that the run was read and seen to do what the row says, and that t
      - ``reset_xprop_tb`` (ID, BASE_SHIFT, the pins in reset), ``resets`` (GAIN1)
      - partly: every other register is written at start-up before it is read
    * - Interface
+     - STATUS bits 15:8 show each partition's READING and UNDERFLOW or OVERFLOW, four or five slots after its own STATUS
+     - ``restart``, ``partial`` (READING at 0), ``recovery``, ``limits`` (FIFO_FAULT at 1), every STATUS read
+     - partly: a read is checked against the model over a window of slots, so the slot in which each bit follows is not checked
+   * - Interface
      - write 1 to clear of every sticky bit
      - ``registers``, ``marker``, ``limits``
      - covered
@@ -415,8 +419,6 @@ Sign-off draws 30 mutants at each level. The nine survivors of release 1.0 were 
      - both hold a value that is loaded again at the next window, six cycles later. The slot timer never skips a slot, so the loaded value always arrives in time. The branch at ``address_word == 5`` is also the one that coverage never reaches.
    * - the write enable of the baseline bank (``~we``) and of a tap bank's port B (``~b_we``) stuck at 1, at both levels
      - these change only the model's read data in a write cycle (write-through). The registers behind the banks sample read data one edge after a read, before a later write, so no output takes a write-through value.
-   * - the partition's ``smp_status`` update stuck off
-     - the chip leaves the partitions' ``smp_status`` unconnected, and the partition is tested only through the chip's testbench. A bench of the partition alone would see it, and none is written.
    * - the test pin of one tap delay stage's clock gate inverted (``u_taps.g_delay[1].g_stage[1]``, partition)
      - the gate is then open in functional mode, so the stage loads in every cycle as in release 1.0. The words it takes in slots that may not adapt its filter are never written back, so no output changes. Sign-off's proof left it undecided. No test at the pins can catch it; a count of the stage's clock edges in the workload would.
    * - the tap tags never reset (``u_taps.tag``, partition)
@@ -429,6 +431,8 @@ Sign-off draws 30 mutants at each level. The nine survivors of release 1.0 were 
      - the gate then passes the falling edge inside the write cycle, so GAIN2 is loaded half a cycle early and the combiner's products take the new gain one cycle early. A frame differs only when the write lands in the cycle of the slot that decides which gain its products see, and none of the bench's GAIN writes does.
    * - the slot timer's ``candidate_load`` stuck at 1
      - the next bucket's candidates are then loaded in every cycle instead of in phase 0. They differ only after a SLOT_CFG write in the middle of a slot that changes the next bucket, which then takes effect one slot early, and none of the bench's SLOT_CFG writes does so.
+
+The partition's ``smp_status`` update stuck off, a survivor of release 1.0, is caught from release 1.2 on, where the top shows ``smp_status`` in STATUS bits 15:8. Applied to a copy of the RTL (the output register of ``smp_status`` never loaded), it fails ``workload``, ``registers``, ``restart``, ``limits``, ``marker``, ``recovery`` and ``partial`` of the chip's testbench. Sign-off's mutant check has not been run on release 1.2.
 
 The test-mode step of ``resets`` kills the test clock multiplexer mutant (``clk_test`` stuck at 1), which the partition's earlier runs left. With it the partition caught 27 of 30 mutants (90%) and the chip 29 of 30 (``signoff run --only bench,coverage,mutants``). With the clock gates of the top's register groups the chip's draw changes, and the chip catches 28 of 30 (93.3%) and 16 of 20 in control logic (80%) with the last two survivors above, on each of which every run passed (``signoff run --only coverage,mutants``).
 
