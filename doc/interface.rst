@@ -373,7 +373,7 @@ Addresses 0x00D to 0x0FF and 0x500 to 0xFFF of the top are unmapped.
      - 15:0
      - RW
      - 0x4000
-     - gain of electrode K, unsigned Q2.14 (0x4000 is 1.0), taken by the next slot combined
+     - gain of electrode K, unsigned Q2.14 (0x4000 is 1.0), taken by the next slot combined (see Register access timing)
    * - 0x00C
      - TURN_SYNC
      - 0
@@ -526,7 +526,7 @@ Offsets within the partition's 4096 words. Offsets 0x005 to 0x0FF, 0x200 to 0x3F
      - 7:0 BUCKET, 20:8 MAGNITUDE
      - R, WC
      - 0
-     - largest \|c_u\| or \|c_d\| since the last write, and the bucket of the first slot that reached it
+     - largest \|c_u\| or \|c_d\| since the last write, and the bucket of the first slot that reached it. A read leaves both unchanged.
    * - 0x100 to 0x1FF
      - BASE[b]
      - 31:16 d, 15:0 u
@@ -561,6 +561,8 @@ Register access timing
 
 The top serves one register access at a time and sends it to one unit. A frame is issued at least 16 SCK periods and 40 ns after the one before, 680 ns at 25 MHz, and the slowest access takes at most 34 CORE_CLK cycles (227 ns), so two accesses never meet, neither in one unit nor in two partitions. At a faster SCK this no longer holds. An access can meet the data path, or an event, at the places below, with the outcome given. Where the table says a request is taken at a slot boundary, the slot is never split between the old and the new value.
 
+A write to a top register is held in it from the fourth CORE_CLK rising edge after the issuing SCK edge, the first rising edge after the issuing edge counting as the first. The request passes a two-stage synchronizer, so an issuing edge that comes shortly before a CORE_CLK rising edge can be taken one edge later. The cycles given below for SLOT_CFG and GAIN count from the first chip cycle in which the register holds the new value.
+
 .. list-table::
    :header-rows: 1
 
@@ -581,7 +583,7 @@ The top serves one register access at a time and sends it to one unit. A frame i
      - The access is done after the slot's accumulation, within one slot, so a read returns the sum of every slot accumulated so far. A write replaces the sum so far, the following turns of the run add to it, and a run's first turn overwrites it. A position write changes only its 32-bit half.
    * - CTRL, SLOT_CFG, GAIN, partition registers
      - a write and the slot in progress
-     - RUN and the gate word are taken at a slot start, TURN_OFFSET and LAST_BUCKET at the next slot start for the buckets from the slot after it, GAIN by the next slot combined, the partition's fields as given under Partition registers.
+     - RUN and the gate word are taken at a slot start, TURN_OFFSET and LAST_BUCKET at the next slot start for the buckets from the slot after it, GAIN by the next slot combined, the partition's fields as given under Partition registers. LAST_BUCKET and TURN_OFFSET as held in chip cycle 6n, the first cycle of slot n, decide the bucket of slot n + 1, so a value held from chip cycle 6n + 1 on acts first on the bucket of slot n + 2. The X of slot n, with the Σ it is divided by, takes the GAIN held in chip cycle 6n + 28, and its Y the GAIN held in chip cycle 6n + 29. A GAIN write first held in chip cycle 6n + 29 therefore gives slot n an X from the old gain and a Y from the new one.
    * - sticky status bits (OVERRANGE, TURN_SEEN, TURN_SLIP, UNDERFLOW, OVERFLOW)
      - a write of 1 and the event in the same cycle
      - The event wins and the bit stays set.
