@@ -90,6 +90,8 @@ class Epoch:
         self.frames_base = 0
         self.turns = []
         self.armed = True
+        self.last_buckets = []
+        self.bucket_memo = {}
 
     def slot_of(self, time):
         return (time - self.e2) // SLOT
@@ -182,6 +184,29 @@ class Run:
             self.command(start, OP_WRITE_QUICK, address, data, lag << 16 | gap)
             self.cursor = start + 20000 + 47 * SCK + lag + gap
         return base
+
+    def write_landing(self, address, data, cycle):
+        """A write of SLOT_CFG or a GAIN that its register holds from chip cycle
+        cycle on. The issuing edge comes half a period before the CORE_CLK edge
+        that the request's synchronizer samples it at, so the landing is defined."""
+        epoch = self.epoch
+        self.at(epoch.e2 + (cycle - 3) * P - P // 2 - WRITE_ISSUE)
+        self.write(address, data)
+        if address == SLOT_CFG:
+            # the value held in the first cycle of slot n decides the bucket of slot n + 1
+            slot = -(-cycle // 6)
+            epoch.last_buckets.append((slot, data & 0xFF))
+        else:
+            assert GAIN <= address < GAIN + 4
+            # slot n's X takes the gain held in chip cycle 6n + 28, its Y and
+            # sigma the gain held in 6n + 29
+            slot = -(-(cycle - 28) // 6)
+            first_y = -(-(cycle - 29) // 6)
+            if first_y < slot:
+                self.events.append(dict(kind="gain_y", epoch=len(self.epochs) - 1,
+                                        part=address - GAIN, data=data, lo=first_y, hi=first_y))
+        self.events[-2 if self.events[-1]["kind"] == "gain_y" else -1].update(lo=slot, hi=slot)
+        return slot
 
     def read(self, address, cand=False, window=None, mask=0xFFFFFFFF, expect=None):
         start = self.cursor
@@ -441,6 +466,8 @@ def simulate(run, streams, position, candidate, cancel=True):
                             chip.drop_outputs(k)
                 elif action == "do" and event["kind"] == "write":
                     chip.write(event["address"], event["data"])
+                elif action == "do" and event["kind"] == "gain_y":
+                    chip.write_gain_y(event["part"], event["data"])
                 elif action == "do" and event["kind"] == "tap":
                     accesses.append((event["part"], event["bank"], event["word"],
                                      event["write"], event["data"], cancel or not event["cand"]))
@@ -577,8 +604,8 @@ def write_files(run, streams, frame_lines, read_lines):
 # stimulus helpers
 
 def bucket_of(epoch, slot):
-    """Bucket of a slot after the first turn marker of the epoch."""
-    bucket = None
+    """Bucket of a slot after the first turn marker of the epoch. A LAST_BUCKET
+    written with write_landing acts from the wrap after its slot."""
     turns = sorted(epoch.turns)
     current = None
     for turn_slot, offset, load in turns:
@@ -587,9 +614,17 @@ def bucket_of(epoch, slot):
     if current is None:
         return None
     first, bucket = current
-    for _ in range(slot - first):
-        bucket = 0 if bucket == H - 1 else bucket + 1
-    return bucket
+    changes = sorted(epoch.last_buckets)
+    key = (first, bucket, tuple(changes))
+    buckets = epoch.bucket_memo.setdefault(key, [bucket])
+    while len(buckets) <= slot - first:
+        step = first + len(buckets) - 1
+        last = H - 1
+        for change, value in changes:
+            if change <= step:
+                last = value
+        buckets.append(0 if buckets[-1] == last else (buckets[-1] + 1) & 0xFF)
+    return buckets[slot - first]
 
 
 def random_taps(rng, sets, scale=3000):
@@ -1188,6 +1223,9 @@ def run_marker():
     gates = [gate_word(0)] * H
     for bucket, fill in ((2, 1), (3, 2), (6, 3), (9, 1), (10, 1), (13, 2)):
         gates[bucket] = gate_word(fill, 0, bucket & 1)
+    # buckets 16 to 31 for the LAST_BUCKET writes; bucket 16 is full where bucket 0 is empty
+    for fill in (1, 2, 0, 1, 3, 2, 0, 0, 1, 2, 1, 0, 3, 0, 2, 1):
+        gates.append(gate_word(fill, 0, len(gates) & 1))
     taps = random_taps(run.rng, (0,))
     run.reset()
     check_from = boot(run, True, PHASES, gates, taps, (0,))
@@ -1233,11 +1271,36 @@ def run_marker():
     run.read(0x006, window=(-1, 2))
     run.cursor = max(run.cursor, epoch.slot_start(marker + 8 * H))
     run.read(TOP_STATUS, mask=0x38)
+    slot_boundary_writes(run, gates)
     stop = epoch.slot_of(run.cursor) + 20
     traffic(run, gates, check_from, stop)
     run.cursor = max(run.cursor, epoch.slot_start(stop))
     run.end()
     return run
+
+
+def slot_boundary_writes(run, gates):
+    """SLOT_CFG and GAIN2 writes that land in the cycle before, in and after
+    the cycle that decides the next slot's bucket or a slot's gain."""
+    epoch = run.epoch
+    for bucket in range(H, 2 * H):
+        run.write(GATE + bucket, gates[bucket])
+    offset = 7 << 8
+
+    # LAST_BUCKET 31 held from the first cycle of a slot of bucket 15 gives the
+    # next slot bucket 16, held from the second cycle on it gives bucket 0
+    for lead in (-1, 0, 1, 3, 5):
+        slot = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, H - 1)
+        run.write_landing(SLOT_CFG, offset | (2 * H - 1), 6 * slot + lead)
+        # back to 16 buckets early in a turn of either length
+        slot = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 4)
+        run.write_landing(SLOT_CFG, offset | (H - 1), 6 * slot + 3)
+
+    # GAIN2 held from chip cycle 6n + 28 on reaches the X of slot n, from 6n + 29
+    # on its Y alone; n is a slot of bucket 9, and bucket 10 follows with beam A
+    for lead, gain in ((27, 0x2C00), (28, 0x5400), (29, 0x3000), (30, 0x4C00), (31, 0x3800)):
+        slot = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 9)
+        run.write_landing(GAIN + 2, gain, 6 * slot + lead)
 
 
 def run_tapwrite():
