@@ -1486,6 +1486,38 @@ def run_partial():
     return run
 
 
+def peak_reads(run, first, bunch, levels):
+    """PEAK read twice with smaller samples between, then twice more with a
+    larger peak and a second slot as large before the first of them and zeros
+    between. A read that cleared PEAK would fail the second and the fourth."""
+    epoch = run.epoch
+    for k in range(4):
+        run.write(part_address(k, 4), 0)
+    run.wait_slots(2 * H)
+    reads = []
+    for _round in range(4):
+        reads.append([run.read(part_address(k, 4)) for k in range(4)])
+        run.wait_slots(2 * H)
+    end = epoch.slot_of(run.cursor)
+    for k in range(4):
+        level = max(levels[k])
+        # phases of partition k, each edge 10 slots off its own reads
+        smaller = reads[0][k] - 10
+        larger = reads[1][k] + 10
+        zeros = reads[2][k] - 10
+        for slot in range(first, end + 20):
+            place = (slot - bunch) % H
+            value = (0, 0)
+            if slot < smaller:
+                value = levels[k] if place == 0 else (0, 0)
+            elif slot < larger:
+                value = {0: (level // 2, 40), 3: (-(3 * level) // 4, 20)}.get(place, (0, 0))
+            elif slot < zeros:
+                value = {0: levels[k], 5: (90, 5 * level // 4), 7: (-(5 * level) // 4, 30)}.get(place, (0, 0))
+            epoch.data[(k, slot)] = value
+    return end
+
+
 def run_alignment():
     """Electrode 0 writes each bunch's pair 20 ns before the others, with a
     strobe between them: PEAK shows it one bucket early until READ_DELAY and
@@ -1551,13 +1583,14 @@ def run_alignment():
     stop = epoch.slot_of(run.cursor)
 
     levels = [(700, 90), (520, 60), (480, 70), (640, 80)]
-    for slot in range(check_from, stop + 20):
+    for slot in range(check_from, stop):
         for k in range(4):
             value = levels[k] if (slot - bunch) % H == 0 else (0, 0)
             if k == 0 and quiet[0] <= slot < quiet[1]:
                 value = (0, 0)
             epoch.data[(k, slot)] = value
-    run.cursor = max(run.cursor, epoch.slot_start(stop + 20))
+    end = peak_reads(run, stop, bunch, levels)
+    run.cursor = max(run.cursor, epoch.slot_start(end + 20))
     run.end()
 
     def frames_of_aligned_electrodes(run, streams):
