@@ -1482,8 +1482,94 @@ def run_partial():
     traffic(run, gates, quiet[1], stop, offsets=offsets)
     run.cursor = max(run.cursor, epoch.slot_start(stop))
     run.wait_slots(20)
+    end = full_range(run)
+    run.cursor = max(run.cursor, epoch.slot_start(end))
     run.end()
     return run
+
+
+def write_away(run, address, data, bucket, low=-2, high=4):
+    """Writes once no slot of bucket falls in the write's window, so the slot
+    that takes the write changes nothing."""
+    epoch = run.epoch
+    while True:
+        base = epoch.slot_of(run.cursor + WRITE_ISSUE)
+        if all(bucket_of(epoch, slot) != bucket for slot in range(base + low, base + high + 1)):
+            return run.write(address, data)
+        run.cursor += SLOT
+
+
+def read_away(run, address, bucket):
+    epoch = run.epoch
+    while True:
+        base = epoch.slot_of(run.cursor + READ_ISSUE)
+        if all(bucket_of(epoch, slot) != bucket for slot in range(base - 9, base + 9)):
+            return run.read(address)
+        run.cursor += SLOT
+
+
+def full_range(run):
+    """LAST_BUCKET = 255 with beam-A-only and beam-B-only buckets from 64 up,
+    baseline updates in the empty buckets between them and averages over two
+    turns. Every gate word is written before the count reaches it, and one
+    visit with BASE_SHIFT = 0 sets every baseline to 16 times its bucket's
+    offset, whatever the memories held."""
+    epoch = run.epoch
+    rng = run.rng
+    top = 255
+    offsets = {(k, bucket): (rng.randint(-50, 50), rng.randint(-50, 50))
+               for k in range(4) for bucket in range(top + 1)}
+
+    # every bucket carries both beams here, so no baseline moves while BASE_SHIFT changes
+    for k in range(4):
+        run.write(part_address(k, 2), 0)
+    start = epoch.slot_of(run.cursor)
+    for bucket in range(H):
+        write_away(run, GATE + bucket, gate_word(0), bucket)
+    for bucket in range(H, top + 1):
+        run.write(GATE + bucket, gate_word(0))
+    raised = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 4)
+    run.write_landing(SLOT_CFG, top, 6 * raised + 3)
+
+    # the inputs of the empty buckets hold their offsets until BASE_SHIFT is
+    # back at 3, so its slot changes no baseline
+    run.cursor = max(run.cursor, epoch.slot_start(raised + top + 30))
+    for k in range(4):
+        run.write(part_address(k, 2), 3)
+    noisy_from = epoch.slot_of(run.cursor) + 5
+    fills = {20: 1, 40: 2, 64: 1, 65: 1, 66: 1, 67: 1, 68: 2, 69: 2, 70: 2, 71: 2, 100: 1, 101: 2,
+             128: 3, 129: 0, 130: 1, 131: 2, 192: 2, 193: 1, 200: 1, 201: 1, 202: 2, 203: 2,
+             250: 3, 254: 1, 255: 2}
+    since = {}
+    for bucket, fill in fills.items():
+        since[bucket] = write_away(run, GATE + bucket, gate_word(fill, 0, bucket & 1, 1), bucket) + 5
+    for k in range(4):
+        run.write(part_address(k, 4), 0)
+    run.write(AVG_CFG, 1)
+    arm = write_away(run, AVG_ARM, 1, 0, -8, 5)
+    run.cursor = max(run.cursor, epoch.slot_start(first_slot_of_bucket(epoch, arm, 0) + 2 * (top + 1) + 20))
+
+    run.read(TOP_STATUS, mask=0x43)
+    for bucket in (40, 64, 67, 69, 71, 101, 128, 129, 193, 202, 255):
+        run.read(POS_SUM + 2 * bucket)
+        run.read(POS_SUM + 2 * bucket + 1)
+        run.read(INT_SUM + bucket)
+    for k in (0, 2):
+        for bucket in (66, 70, 90, 150, 199, 253):
+            read_away(run, part_address(k, 0x100 + bucket), bucket)
+    end = epoch.slot_of(run.cursor) + 20
+
+    for slot in range(start, end):
+        bucket = bucket_of(epoch, slot)
+        for k in range(4):
+            offset = offsets[(k, bucket)]
+            if slot >= since.get(bucket, end):
+                epoch.data[(k, slot)] = beam_sample(rng, fills[bucket], k, 600, offset)
+            elif slot >= noisy_from:
+                epoch.data[(k, slot)] = (offset[0] + rng.randint(-8, 8), offset[1] + rng.randint(-8, 8))
+            else:
+                epoch.data[(k, slot)] = offset
+    return end
 
 
 def peak_reads(run, first, bunch, levels):
