@@ -28,15 +28,15 @@ The runs of the chip's testbench are listed in ``designs/bpm_chip.json`` and sel
    * - ``limits``
      - taps saturating in both filters, U_LARGER with \|d\| of 1024 and more, sixteen pairs between two strobes that overfill the FIFO, then after a reset the divider's overrange and rounding cases
    * - ``alignment``
-     - one electrode writing each pair 20 ns ahead with a strobe between, PEAK, READ_DELAY with a restart of two consecutive writes, TURN_OFFSET and TURN_SYNC
+     - one electrode writing each pair 20 ns ahead with a strobe between, PEAK, READ_DELAY with a restart of two consecutive writes, TURN_OFFSET and TURN_SYNC, then PEAK read twice with smaller samples between and twice with a larger peak, a tie and zeros between, so that a read that clears PEAK fails
    * - ``marker``
-     - twelve marker edges 2.5 to 5.5 CORE_CLK periods into a slot, markers two slots late and early, TURN_SLIP and its clearing, a new TURN_OFFSET armed by TURN_SYNC, BUCKET reads
+     - twelve marker edges 2.5 to 5.5 CORE_CLK periods into a slot, markers two slots late and early, TURN_SLIP and its clearing, a new TURN_OFFSET armed by TURN_SYNC, BUCKET reads, then LAST_BUCKET raised to 31 by writes held from one cycle before to five cycles after the first cycle of a slot of bucket 15, and GAIN2 writes held from chip cycle 6n + 27 to 6n + 31 for a slot n with beam A, which place X and Y on either side of the write
    * - ``tapwrite``
      - two tap writes while FIR D adapts in every slot, with the check that each written value takes every later step
    * - ``recovery``
      - partition 1 through an ADC restart with four pairs queued, an underflow and an overflow, with the check that each start gives the latency of the start rule
    * - ``partial``
-     - partition 2 restarted during a 16-turn averaging run, AVG_PARTIAL, no adaptation without an output, a clean run after arming again
+     - partition 2 restarted during a 16-turn averaging run, AVG_PARTIAL, no adaptation without an output, a clean run after arming again, then the full bucket range: all 256 gate words written, LAST_BUCKET = 255, every baseline set by one update with BASE_SHIFT = 0, beam-A-only and beam-B-only buckets from 64 up with baseline updates between them, a two-turn average and reads of sums and baselines above bucket 63
 
 Every run also checks that the result bus sends a frame every slot with no gap and at the right cycle, that the frames of slots −8 to −1 after each reset are empty, and that ``spi_miso`` is low outside read data.
 
@@ -59,7 +59,7 @@ Covered means that the run was read and seen to do what the row says, and that t
      - covered
    * - Slots
      - the bucket count runs 0 to H − 1 and wraps
-     - every run (H = 16), ``registers`` (H = 1)
+     - every run (H = 16), ``registers`` (H = 1), ``partial`` and ``marker`` (H = 256 and 32)
      - covered
    * - Slots
      - an armed marker edge gives the next slot TURN_OFFSET and disarms the marker, the core reset and TURN_SYNC arm it
