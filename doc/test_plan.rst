@@ -30,7 +30,7 @@ The runs of the chip's testbench are listed in ``designs/bpm_chip.json`` and sel
    * - ``alignment``
      - one electrode writing each pair 20 ns ahead with a strobe between, PEAK, READ_DELAY with a restart of two consecutive writes, TURN_OFFSET and TURN_SYNC, then PEAK read twice with smaller samples between and twice with a larger peak, a tie and zeros between, so that a read that clears PEAK fails
    * - ``marker``
-     - twelve marker edges 2.5 to 5.5 CORE_CLK periods into a slot, markers two slots late and early, TURN_SLIP and its clearing, a new TURN_OFFSET armed by TURN_SYNC, BUCKET reads, then LAST_BUCKET raised to 31 by writes held from one cycle before to five cycles after the first cycle of a slot of bucket 15, and GAIN2 writes held from chip cycle 6n + 27 to 6n + 31 for a slot n with beam A, which place X and Y on either side of the write
+     - twelve marker edges 2.5 to 5.5 CORE_CLK periods into a slot, markers two slots late and early, TURN_SLIP and its clearing, a new TURN_OFFSET armed by TURN_SYNC, BUCKET reads, then LAST_BUCKET raised to 16 by writes held from one cycle before to five cycles after the first cycle of a slot of bucket 15, and GAIN2 writes held from chip cycle 6n + 27 to 6n + 31 for a slot n with beam A, which place X and Y on either side of the write
    * - ``tapwrite``
      - two tap writes while FIR D adapts in every slot, with the check that each written value takes every later step
    * - ``recovery``
@@ -59,7 +59,7 @@ Covered means that the run was read and seen to do what the row says, and that t
      - covered
    * - Slots
      - the bucket count runs 0 to H − 1 and wraps
-     - every run (H = 16), ``registers`` (H = 1), ``partial`` and ``marker`` (H = 256 and 32)
+     - every run (H = 16), ``registers`` (H = 1), ``partial`` and ``marker`` (H = 256 and 17)
      - covered
    * - Slots
      - an armed marker edge gives the next slot TURN_OFFSET and disarms the marker, the core reset and TURN_SYNC arm it

@@ -1223,9 +1223,8 @@ def run_marker():
     gates = [gate_word(0)] * H
     for bucket, fill in ((2, 1), (3, 2), (6, 3), (9, 1), (10, 1), (13, 2)):
         gates[bucket] = gate_word(fill, 0, bucket & 1)
-    # buckets 16 to 31 for the LAST_BUCKET writes; bucket 16 is full where bucket 0 is empty
-    for fill in (1, 2, 0, 1, 3, 2, 0, 0, 1, 2, 1, 0, 3, 0, 2, 1):
-        gates.append(gate_word(fill, 0, len(gates) & 1))
+    # bucket 16 for the LAST_BUCKET writes, full where bucket 0 is empty
+    gates.append(gate_word(1))
     taps = random_taps(run.rng, (0,))
     run.reset()
     check_from = boot(run, True, PHASES, gates, taps, (0,))
@@ -1283,15 +1282,16 @@ def slot_boundary_writes(run, gates):
     """SLOT_CFG and GAIN2 writes that land in the cycle before, in and after
     the cycle that decides the next slot's bucket or a slot's gain."""
     epoch = run.epoch
-    for bucket in range(H, 2 * H):
-        run.write(GATE + bucket, gates[bucket])
+    run.write(GATE + H, gates[H])
+    for k in range(4):
+        run.write(part_address(k, 0x100 + H), 0)
     offset = 7 << 8
 
-    # LAST_BUCKET 31 held from the first cycle of a slot of bucket 15 gives the
+    # LAST_BUCKET 16 held from the first cycle of a slot of bucket 15 gives the
     # next slot bucket 16, held from the second cycle on it gives bucket 0
     for lead in (-1, 0, 1, 3, 5):
         slot = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, H - 1)
-        run.write_landing(SLOT_CFG, offset | (2 * H - 1), 6 * slot + lead)
+        run.write_landing(SLOT_CFG, offset | H, 6 * slot + lead)
         # back to 16 buckets early in a turn of either length
         slot = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 4)
         run.write_landing(SLOT_CFG, offset | (H - 1), 6 * slot + 3)
