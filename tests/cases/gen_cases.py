@@ -91,6 +91,8 @@ class Epoch:
         self.frames_base = 0
         self.turns = []
         self.armed = True
+        self.last_buckets = []
+        self.bucket_memo = {}
 
     def slot_of(self, time):
         return (time - self.e2) // SLOT
@@ -183,6 +185,29 @@ class Run:
             self.command(start, OP_WRITE_QUICK, address, data, lag << 16 | gap)
             self.cursor = start + 20000 + 47 * SCK + lag + gap
         return base
+
+    def write_landing(self, address, data, cycle):
+        """A write of SLOT_CFG or a GAIN that its register holds from chip cycle
+        cycle on. The issuing edge comes half a period before the CORE_CLK edge
+        that the request's synchronizer samples it at, so the landing is defined."""
+        epoch = self.epoch
+        self.at(epoch.e2 + (cycle - 3) * P - P // 2 - WRITE_ISSUE)
+        self.write(address, data)
+        if address == SLOT_CFG:
+            # the value held in the first cycle of slot n decides the bucket of slot n + 1
+            slot = -(-cycle // 6)
+            epoch.last_buckets.append((slot, data & 0xFF))
+        else:
+            assert GAIN <= address < GAIN + 4
+            # slot n's X takes the gain held in chip cycle 6n + 28, its Y and
+            # sigma the gain held in 6n + 29
+            slot = -(-(cycle - 28) // 6)
+            first_y = -(-(cycle - 29) // 6)
+            if first_y < slot:
+                self.events.append(dict(kind="gain_y", epoch=len(self.epochs) - 1,
+                                        part=address - GAIN, data=data, lo=first_y, hi=first_y))
+        self.events[-2 if self.events[-1]["kind"] == "gain_y" else -1].update(lo=slot, hi=slot)
+        return slot
 
     def read(self, address, cand=False, window=None, mask=0xFFFFFFFF, expect=None, require=0):
         """require: bits that must stay checked, the same in every slot of the
@@ -447,6 +472,8 @@ def simulate(run, streams, position, candidate, cancel=True):
                             chip.drop_outputs(k)
                 elif action == "do" and event["kind"] == "write":
                     chip.write(event["address"], event["data"])
+                elif action == "do" and event["kind"] == "gain_y":
+                    chip.write_gain_y(event["part"], event["data"])
                 elif action == "do" and event["kind"] == "tap":
                     accesses.append((event["part"], event["bank"], event["word"],
                                      event["write"], event["data"], cancel or not event["cand"]))
@@ -587,8 +614,8 @@ def write_files(run, streams, frame_lines, read_lines):
 # stimulus helpers
 
 def bucket_of(epoch, slot):
-    """Bucket of a slot after the first turn marker of the epoch."""
-    bucket = None
+    """Bucket of a slot after the first turn marker of the epoch. A LAST_BUCKET
+    written with write_landing acts from the wrap after its slot."""
     turns = sorted(epoch.turns)
     current = None
     for turn_slot, offset, load in turns:
@@ -597,9 +624,17 @@ def bucket_of(epoch, slot):
     if current is None:
         return None
     first, bucket = current
-    for _ in range(slot - first):
-        bucket = 0 if bucket == H - 1 else bucket + 1
-    return bucket
+    changes = sorted(epoch.last_buckets)
+    key = (first, bucket, tuple(changes))
+    buckets = epoch.bucket_memo.setdefault(key, [bucket])
+    while len(buckets) <= slot - first:
+        step = first + len(buckets) - 1
+        last = H - 1
+        for change, value in changes:
+            if change <= step:
+                last = value
+        buckets.append(0 if buckets[-1] == last else (buckets[-1] + 1) & 0xFF)
+    return buckets[slot - first]
 
 
 def random_taps(rng, sets, scale=3000):
@@ -1201,6 +1236,8 @@ def run_marker():
     gates = [gate_word(0)] * H
     for bucket, fill in ((2, 1), (3, 2), (6, 3), (9, 1), (10, 1), (13, 2)):
         gates[bucket] = gate_word(fill, 0, bucket & 1)
+    # bucket 16 for the LAST_BUCKET writes, full where bucket 0 is empty
+    gates.append(gate_word(1))
     taps = random_taps(run.rng, (0,))
     run.reset()
     check_from = boot(run, True, PHASES, gates, taps, (0,))
@@ -1246,11 +1283,37 @@ def run_marker():
     run.read(0x006, window=(-1, 2))
     run.cursor = max(run.cursor, epoch.slot_start(marker + 8 * H))
     run.read(TOP_STATUS, mask=0x38)
+    slot_boundary_writes(run, gates)
     stop = epoch.slot_of(run.cursor) + 20
     traffic(run, gates, check_from, stop)
     run.cursor = max(run.cursor, epoch.slot_start(stop))
     run.end()
     return run
+
+
+def slot_boundary_writes(run, gates):
+    """SLOT_CFG and GAIN2 writes that land in the cycle before, in and after
+    the cycle that decides the next slot's bucket or a slot's gain."""
+    epoch = run.epoch
+    run.write(GATE + H, gates[H])
+    for k in range(4):
+        run.write(part_address(k, 0x100 + H), 0)
+    offset = 7 << 8
+
+    # LAST_BUCKET 16 held from the first cycle of a slot of bucket 15 gives the
+    # next slot bucket 16, held from the second cycle on it gives bucket 0
+    for lead in (-1, 0, 1, 3, 5):
+        slot = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, H - 1)
+        run.write_landing(SLOT_CFG, offset | H, 6 * slot + lead)
+        # back to 16 buckets early in a turn of either length
+        slot = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 4)
+        run.write_landing(SLOT_CFG, offset | (H - 1), 6 * slot + 3)
+
+    # GAIN2 held from chip cycle 6n + 28 on reaches the X of slot n, from 6n + 29
+    # on its Y alone; n is a slot of bucket 9, and bucket 10 follows with beam A
+    for lead, gain in ((27, 0x2C00), (28, 0x5400), (29, 0x3000), (30, 0x4C00), (31, 0x3800)):
+        slot = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 9)
+        run.write_landing(GAIN + 2, gain, 6 * slot + lead)
 
 
 def run_tapwrite():
@@ -1435,8 +1498,126 @@ def run_partial():
     traffic(run, gates, quiet[1], stop, offsets=offsets)
     run.cursor = max(run.cursor, epoch.slot_start(stop))
     run.wait_slots(20)
+    end = full_range(run)
+    run.cursor = max(run.cursor, epoch.slot_start(end))
     run.end()
     return run
+
+
+def write_away(run, address, data, bucket, low=-2, high=4):
+    """Writes once no slot of bucket falls in the write's window, so the slot
+    that takes the write changes nothing."""
+    epoch = run.epoch
+    while True:
+        base = epoch.slot_of(run.cursor + WRITE_ISSUE)
+        if all(bucket_of(epoch, slot) != bucket for slot in range(base + low, base + high + 1)):
+            return run.write(address, data)
+        run.cursor += SLOT
+
+
+def read_away(run, address, bucket):
+    epoch = run.epoch
+    while True:
+        base = epoch.slot_of(run.cursor + READ_ISSUE)
+        if all(bucket_of(epoch, slot) != bucket for slot in range(base - 9, base + 9)):
+            return run.read(address)
+        run.cursor += SLOT
+
+
+def full_range(run):
+    """LAST_BUCKET = 255 with beam-A-only and beam-B-only buckets from 64 up,
+    baseline updates in the empty buckets between them and averages over two
+    turns. Every gate word is written before the count reaches it, and one
+    visit with BASE_SHIFT = 0 sets every baseline to 16 times its bucket's
+    offset, whatever the memories held."""
+    epoch = run.epoch
+    rng = run.rng
+    top = 255
+    offsets = {(k, bucket): (rng.randint(-50, 50), rng.randint(-50, 50))
+               for k in range(4) for bucket in range(top + 1)}
+
+    # every bucket carries both beams here, so no baseline moves while BASE_SHIFT changes
+    for k in range(4):
+        run.write(part_address(k, 2), 0)
+    start = epoch.slot_of(run.cursor)
+    for bucket in range(H):
+        write_away(run, GATE + bucket, gate_word(0), bucket)
+    for bucket in range(H, top + 1):
+        run.write(GATE + bucket, gate_word(0))
+    raised = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 4)
+    run.write_landing(SLOT_CFG, top, 6 * raised + 3)
+
+    # the inputs of the empty buckets hold their offsets until BASE_SHIFT is
+    # back at 3, so its slot changes no baseline
+    run.cursor = max(run.cursor, epoch.slot_start(raised + top + 30))
+    for k in range(4):
+        run.write(part_address(k, 2), 3)
+    noisy_from = epoch.slot_of(run.cursor) + 5
+    fills = {20: 1, 40: 2, 64: 1, 65: 1, 66: 1, 67: 1, 68: 2, 69: 2, 70: 2, 71: 2, 100: 1, 101: 2,
+             128: 3, 129: 0, 130: 1, 131: 2, 192: 2, 193: 1, 200: 1, 201: 1, 202: 2, 203: 2,
+             250: 3, 254: 1, 255: 2}
+    since = {}
+    for bucket, fill in fills.items():
+        since[bucket] = write_away(run, GATE + bucket, gate_word(fill, 0, bucket & 1, 1), bucket) + 5
+    for k in range(4):
+        run.write(part_address(k, 4), 0)
+    run.write(AVG_CFG, 1)
+    arm = write_away(run, AVG_ARM, 1, 0, -8, 5)
+    run.cursor = max(run.cursor, epoch.slot_start(first_slot_of_bucket(epoch, arm, 0) + 2 * (top + 1) + 20))
+
+    run.read(TOP_STATUS, mask=0x43)
+    for bucket in (40, 64, 67, 69, 71, 101, 128, 129, 193, 202, 255):
+        run.read(POS_SUM + 2 * bucket)
+        run.read(POS_SUM + 2 * bucket + 1)
+        run.read(INT_SUM + bucket)
+    for k in (0, 2):
+        for bucket in (66, 70, 90, 150, 199, 253):
+            read_away(run, part_address(k, 0x100 + bucket), bucket)
+    end = epoch.slot_of(run.cursor) + 20
+
+    for slot in range(start, end):
+        bucket = bucket_of(epoch, slot)
+        for k in range(4):
+            offset = offsets[(k, bucket)]
+            if slot >= since.get(bucket, end):
+                epoch.data[(k, slot)] = beam_sample(rng, fills[bucket], k, 600, offset)
+            elif slot >= noisy_from:
+                epoch.data[(k, slot)] = (offset[0] + rng.randint(-8, 8), offset[1] + rng.randint(-8, 8))
+            else:
+                epoch.data[(k, slot)] = offset
+    return end
+
+
+def peak_reads(run, first, bunch, levels):
+    """PEAK read twice with smaller samples between, then twice more with a
+    larger peak and a second slot as large before the first of them and zeros
+    between. A read that cleared PEAK would fail the second and the fourth."""
+    epoch = run.epoch
+    for k in range(4):
+        run.write(part_address(k, 4), 0)
+    run.wait_slots(2 * H)
+    reads = []
+    for _round in range(4):
+        reads.append([run.read(part_address(k, 4)) for k in range(4)])
+        run.wait_slots(2 * H)
+    end = epoch.slot_of(run.cursor)
+    for k in range(4):
+        level = max(levels[k])
+        # phases of partition k, each edge 10 slots off its own reads
+        smaller = reads[0][k] - 10
+        larger = reads[1][k] + 10
+        zeros = reads[2][k] - 10
+        for slot in range(first, end + 20):
+            place = (slot - bunch) % H
+            value = (0, 0)
+            if slot < smaller:
+                value = levels[k] if place == 0 else (0, 0)
+            elif slot < larger:
+                value = {0: (level // 2, 40), 3: (-(3 * level) // 4, 20)}.get(place, (0, 0))
+            elif slot < zeros:
+                value = {0: levels[k], 5: (90, 5 * level // 4), 7: (-(5 * level) // 4, 30)}.get(place, (0, 0))
+            epoch.data[(k, slot)] = value
+    return end
 
 
 def run_alignment():
@@ -1504,13 +1685,14 @@ def run_alignment():
     stop = epoch.slot_of(run.cursor)
 
     levels = [(700, 90), (520, 60), (480, 70), (640, 80)]
-    for slot in range(check_from, stop + 20):
+    for slot in range(check_from, stop):
         for k in range(4):
             value = levels[k] if (slot - bunch) % H == 0 else (0, 0)
             if k == 0 and quiet[0] <= slot < quiet[1]:
                 value = (0, 0)
             epoch.data[(k, slot)] = value
-    run.cursor = max(run.cursor, epoch.slot_start(stop + 20))
+    end = peak_reads(run, stop, bunch, levels)
+    run.cursor = max(run.cursor, epoch.slot_start(end + 20))
     run.end()
 
     def frames_of_aligned_electrodes(run, streams):
