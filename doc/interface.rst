@@ -597,7 +597,7 @@ A write to a top register is held in it from the fourth CORE_CLK rising edge aft
      - The access is done after the slot's accumulation, within one slot, so a read returns the sum of every slot accumulated so far. A write replaces the sum so far, the following turns of the run add to it, and a run's first turn overwrites it. A position write changes only its 32-bit half.
    * - CTRL, SLOT_CFG, GAIN, partition registers
      - a write and the slot in progress
-     - RUN and the gate word are taken at a slot start, TURN_OFFSET and LAST_BUCKET at the next slot start for the buckets from the slot after it, GAIN by the next slot combined, the partition's fields as given under Partition registers. LAST_BUCKET and TURN_OFFSET as held in chip cycle 6n, the first cycle of slot n, decide the bucket of slot n + 1, so a value held from chip cycle 6n + 1 on acts first on the bucket of slot n + 2. The X of slot n, with the Σ it is divided by, takes the GAIN held in chip cycle 6n + 28, and its Y the GAIN held in chip cycle 6n + 29. A GAIN write first held in chip cycle 6n + 29 therefore gives slot n an X from the old gain and a Y from the new one.
+     - RUN and the gate word are taken at a slot start, TURN_OFFSET and LAST_BUCKET at the next slot start for the buckets from the slot after it, GAIN by the next slot combined, the partition's fields as given under Partition registers. LAST_BUCKET and TURN_OFFSET as held in chip cycle 6n, the first cycle of slot n, decide the bucket of slot n + 1, so a value held from chip cycle 6n + 1 on acts first on the bucket of slot n + 2. Slot n takes the GAIN held in chip cycle 6n + 28 for its Σ, X and Y alike, so a GAIN write first held in chip cycle 6n + 29 acts first on slot n + 1.
    * - sticky status bits (OVERRANGE, TURN_SEEN, TURN_SLIP, UNDERFLOW, OVERFLOW)
      - a write of 1 and the event in the same cycle
      - The event wins and the bit stays set.

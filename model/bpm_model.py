@@ -263,9 +263,6 @@ class Chip:
         self.turn_offset = 0
         self.turns_log2 = 0
         self.gains = [0x4000] * 4
-        # the divider takes Y one cycle after X, so for one landing cycle of a
-        # GAIN write a slot's Y and published sigma see the new gain and its X the old
-        self.gains_y = [0x4000] * 4
         self.overrange = 0
         self.turn_seen = 0
         self.turn_slip = 0
@@ -324,7 +321,6 @@ class Chip:
             self.overrange_count = 0
         elif 0x008 <= offset <= 0x00B:
             self.gains[offset - 8] = data & 0xFFFF
-            self.gains_y[offset - 8] = data & 0xFFFF
         elif offset == 0x00C:
             if data & 1:
                 self.turn_armed = 1
@@ -334,10 +330,6 @@ class Chip:
             self.mem.pos_sum[offset & 0x1FF] = data
         elif 0x400 <= offset <= 0x4FF:
             self.mem.int_sum[offset & 0xFF] = data
-
-    def write_gain_y(self, k, data):
-        """A GAIN write that this slot's Y takes and its X does not."""
-        self.gains_y[k] = data & 0xFFFF
 
     def drop_outputs(self, k):
         """The outputs of partition k from this slot on are sent while its ADC
@@ -489,11 +481,8 @@ class Chip:
         else:
             beam = 0 if fill == FILL_A else 1 if fill == FILL_B else publish_b
             chosen = [o[beam] for o in outputs]
-            sigma_x, delta_x, _delta_y = combine(chosen, self.gains)
-            sigma, _delta_x, delta_y = combine(chosen, self.gains_y)
-            x, over_x = divide(delta_x, sigma_x)
-            y, over_y = divide(delta_y, sigma)
-            over = over_x or over_y
+            sigma, delta_x, delta_y = combine(chosen, self.gains)
+            x, y, over = position(delta_x, delta_y, sigma)
             word = frame_word(int(not over), beam, x, y)
             if over:
                 self.overrange = 1

@@ -286,18 +286,19 @@ module bpm_core (
 
   assign frame_beam_b = (tags_frame[9:8] == 2'b10) | ((tags_frame[9:8] == 2'b11) & tags_frame[10]);
 
-  // combiner and divider, X enters in phase 2 and Y in phase 3
+  // combiner and divider, products in phase 4, X enters in phase 2 and Y in phase 3
   combiner u_combiner (
-    .clk       (core_clk),
-    .test_mode (test_mode),
-    .capture   (slot_end),
-    .beam_b    (capture_beam_b),
-    .smp_u     (smp_u),
-    .smp_d     (smp_d),
-    .gain      (gain),
-    .sigma     (sigma),
-    .delta_x   (delta_x),
-    .delta_y   (delta_y)
+    .clk          (core_clk),
+    .test_mode    (test_mode),
+    .capture      (slot_end),
+    .product_load (phase == 3'd4),
+    .beam_b       (capture_beam_b),
+    .smp_u        (smp_u),
+    .smp_d        (smp_d),
+    .gain         (gain),
+    .sigma        (sigma),
+    .delta_x      (delta_x),
+    .delta_y      (delta_y)
   );
 
   assign dividend = (phase == 3'd2) ? delta_x : delta_y;

@@ -2,6 +2,7 @@ module combiner (
   input  logic               clk,
   input  logic               test_mode,
   input  logic               capture,
+  input  logic               product_load,
   input  logic               beam_b,
   input  logic [3:0][15:0]   smp_u,
   input  logic [3:0][15:0]   smp_d,
@@ -21,6 +22,7 @@ module combiner (
   logic signed [18:0] sum_01;
   logic signed [18:0] sum_23;
   logic               sample_clk;
+  logic               product_clk;
 
   // sample of the published beam, once a slot
   clock_gate u_sample_gate (
@@ -44,7 +46,16 @@ module combiner (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The products take the gains once a slot, four cycles ahead of the divider's X.
+  // The divider takes X and Y in two cycles, and both must see the same gains.
+  clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (product_load),
+    .test_mode (test_mode),
+    .gclk      (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     for (int k = 0; k < 4; k++) begin
       product_high[k] <= sample[k] * $signed({1'b0, gain[k][15:8]});
       product_low[k]  <= low_full[k][23:8];

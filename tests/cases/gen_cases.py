@@ -199,14 +199,9 @@ class Run:
             epoch.last_buckets.append((slot, data & 0xFF))
         else:
             assert GAIN <= address < GAIN + 4
-            # slot n's X takes the gain held in chip cycle 6n + 28, its Y and
-            # sigma the gain held in 6n + 29
+            # slot n takes the gain held in chip cycle 6n + 28, for X, Y and sigma alike
             slot = -(-(cycle - 28) // 6)
-            first_y = -(-(cycle - 29) // 6)
-            if first_y < slot:
-                self.events.append(dict(kind="gain_y", epoch=len(self.epochs) - 1,
-                                        part=address - GAIN, data=data, lo=first_y, hi=first_y))
-        self.events[-2 if self.events[-1]["kind"] == "gain_y" else -1].update(lo=slot, hi=slot)
+        self.events[-1].update(lo=slot, hi=slot)
         return slot
 
     def read(self, address, cand=False, window=None, mask=0xFFFFFFFF, expect=None, require=0):
@@ -472,8 +467,6 @@ def simulate(run, streams, position, candidate, cancel=True):
                             chip.drop_outputs(k)
                 elif action == "do" and event["kind"] == "write":
                     chip.write(event["address"], event["data"])
-                elif action == "do" and event["kind"] == "gain_y":
-                    chip.write_gain_y(event["part"], event["data"])
                 elif action == "do" and event["kind"] == "tap":
                     accesses.append((event["part"], event["bank"], event["word"],
                                      event["write"], event["data"], cancel or not event["cand"]))
@@ -1309,8 +1302,8 @@ def slot_boundary_writes(run, gates):
         slot = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 4)
         run.write_landing(SLOT_CFG, offset | (H - 1), 6 * slot + 3)
 
-    # GAIN2 held from chip cycle 6n + 28 on reaches the X of slot n, from 6n + 29
-    # on its Y alone; n is a slot of bucket 9, and bucket 10 follows with beam A
+    # GAIN2 held from chip cycle 6n + 28 on reaches slot n, from 6n + 29 on only
+    # slot n + 1; n is a slot of bucket 9, and bucket 10 follows with beam A
     for lead, gain in ((27, 0x2C00), (28, 0x5400), (29, 0x3000), (30, 0x4C00), (31, 0x3800)):
         slot = first_slot_of_bucket(epoch, epoch.slot_of(run.cursor) + 60, 9)
         run.write_landing(GAIN + 2, gain, 6 * slot + lead)
