@@ -14,4 +14,8 @@ module clock_gate (
     .GCLK (gclk)
   );
 
+  // The latch takes the enable as the property samples it, just before the rising edge. Four-state
+  // runs start with unknown enables, so the check waits until the enable is known.
+  gated_edge_enabled: assert property (@(posedge gclk) test_mode || $isunknown(enable) || enable);
+
 endmodule
