@@ -191,6 +191,9 @@ module electrode #(parameter int TAPS = 24) (
     .gclk      (slot_clock)
   );
 
+  // no gated group loads in reset, an unknown reset before the first one aside
+  slot_idle_in_reset: assert property (@(posedge slot_clock) test_mode || rst_n !== 1'b0);
+
   always_ff @(posedge slot_clock or negedge rst_n) begin
     if (!rst_n) begin
       slot_bucket_held <= '0;
@@ -249,6 +252,8 @@ module electrode #(parameter int TAPS = 24) (
     .test_mode (test_mode),
     .gclk      (sample_clock)
   );
+
+  sample_idle_in_reset: assert property (@(posedge sample_clock) test_mode || rst_n !== 1'b0);
 
   always_ff @(posedge sample_clock or negedge rst_n) begin
     if (!rst_n) begin

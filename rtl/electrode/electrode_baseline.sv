@@ -114,6 +114,9 @@ module electrode_baseline (
     .gclk      (step_clock)
   );
 
+  // no gated group loads in reset, an unknown reset before the first one aside
+  step_idle_in_reset: assert property (@(posedge step_clock) test_mode || rst_n !== 1'b0);
+
   always_ff @(posedge step_clock or negedge rst_n) begin
     if (!rst_n) begin
       corrected_u       <= '0;
@@ -161,6 +164,8 @@ module electrode_baseline (
     .gclk      (update_clock)
   );
 
+  update_idle_in_reset: assert property (@(posedge update_clock) test_mode || rst_n !== 1'b0);
+
   always_ff @(posedge update_clock or negedge rst_n) begin
     if (!rst_n) begin
       write_address  <= '0;
@@ -182,6 +187,8 @@ module electrode_baseline (
     .test_mode (test_mode),
     .gclk      (access_clock)
   );
+
+  access_idle_in_reset: assert property (@(posedge access_clock) test_mode || rst_n !== 1'b0);
 
   always_ff @(posedge access_clock or negedge rst_n) begin
     if (!rst_n) begin

@@ -114,6 +114,9 @@ module electrode_regs (
     .gclk      (largest_clock)
   );
 
+  // no gated group loads in reset, an unknown reset before the first one aside
+  largest_idle_in_reset: assert property (@(posedge largest_clock) test_mode || rst_n !== 1'b0);
+
   always_ff @(posedge largest_clock or negedge rst_n) begin
     if (!rst_n) begin
       largest_magnitude <= '0;

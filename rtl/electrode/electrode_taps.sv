@@ -187,6 +187,9 @@ module electrode_taps #(parameter int TAPS = 24) (
     .gclk      (history_clock)
   );
 
+  // no gated group loads in reset, an unknown reset before the first one aside
+  history_idle_in_reset: assert property (@(posedge history_clock) test_mode || rst_n !== 1'b0);
+
   always_ff @(posedge history_clock or negedge rst_n) begin
     if (!rst_n) begin
       for (int position = 0; position < TAPS; position++) begin
@@ -311,6 +314,8 @@ module electrode_taps #(parameter int TAPS = 24) (
     .gclk      (output_clock)
   );
 
+  output_idle_in_reset: assert property (@(posedge output_clock) test_mode || rst_n !== 1'b0);
+
   always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
       filtered_u <= '0;
@@ -332,6 +337,9 @@ module electrode_taps #(parameter int TAPS = 24) (
         .test_mode (test_mode),
         .gclk      (delay_clock[filter][stage])
       );
+
+      // a stale tag must not open the stage while the partition is in reset
+      stage_idle_in_reset: assert property (@(posedge delay_clock[filter][stage]) test_mode || rst_n !== 1'b0);
 
       logic [63:0] tap_in;
       logic [51:0] step_in;
@@ -374,6 +382,8 @@ module electrode_taps #(parameter int TAPS = 24) (
       .test_mode (test_mode),
       .gclk      (sum_clock[filter])
     );
+
+    sum_idle_in_reset: assert property (@(posedge sum_clock[filter]) test_mode || rst_n !== 1'b0);
 
     logic [63:0] keep_word;
     logic [67:0] plus_word;
@@ -461,6 +471,8 @@ module electrode_taps #(parameter int TAPS = 24) (
       .gclk      (port_b_clock[filter])
     );
 
+    write_idle_in_reset: assert property (@(posedge port_b_clock[filter]) test_mode || rst_n !== 1'b0);
+
     logic [7:0]  write_address;
     logic [63:0] write_data;
 
@@ -489,6 +501,8 @@ module electrode_taps #(parameter int TAPS = 24) (
     .test_mode (test_mode),
     .gclk      (access_clock)
   );
+
+  access_idle_in_reset: assert property (@(posedge access_clock) test_mode || rst_n !== 1'b0);
 
   always_ff @(posedge access_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -531,6 +545,8 @@ module electrode_taps #(parameter int TAPS = 24) (
     .test_mode (test_mode),
     .gclk      (rdata_clock)
   );
+
+  rdata_idle_in_reset: assert property (@(posedge rdata_clock) test_mode || rst_n !== 1'b0);
 
   always_ff @(posedge rdata_clock or negedge rst_n) begin
     if (!rst_n) begin
