@@ -27,4 +27,7 @@ module sram_1p_256x16 (
     .A_BIST_BM   (16'd0)
   );
 
+  // a plain write keeps the last read data, checked once that data is known
+  write_keeps_rdata: assert property (@(posedge clk) en && we && !$isunknown(rdata) |=> $stable(rdata));
+
 endmodule

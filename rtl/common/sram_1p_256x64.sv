@@ -27,4 +27,7 @@ module sram_1p_256x64 (
     .A_BIST_BM   (64'd0)
   );
 
+  // a plain write keeps the last read data, checked once that data is known
+  write_keeps_rdata: assert property (@(posedge clk) en && we && !$isunknown(rdata) |=> $stable(rdata));
+
 endmodule

@@ -55,4 +55,7 @@ module sram_2p_256x32 (
     .B_BIST_BM   (32'd0)
   );
 
+  // a plain write on port B keeps its last read data, checked once that data is known
+  write_keeps_rdata: assert property (@(posedge clk) b_en && b_we && !$isunknown(b_rdata) |=> $stable(b_rdata));
+
 endmodule
