@@ -487,6 +487,8 @@ A register group is a set of flip-flops in one module that load under one condit
 
 For the delay stages, candidate sums, port B write data and the slot, sample and baseline groups, a gate held open changes only what the group holds between loads, which no output reads, so such a fault is seen in the power figures and not at the pins. The other groups hold a value that a later cycle reads, and a gate held open there changes an output.
 
+The gates carry assertions for the testbench, so that such a fault fails a run although no output shows it. The gate wrapper checks that a rising edge of the gated clock in functional mode comes with the enable high, and each partition gate that no edge passes while the partition's reset is low, since ``rst_n`` clears every enable.
+
 Partition
 ~~~~~~~~~
 

@@ -40,6 +40,56 @@ The runs of the chip's testbench are listed in ``designs/bpm_chip.json`` and sel
 
 Every run also checks that the result bus sends a frame every slot with no gap and at the right cycle, that the frames of slots −8 to −1 after each reset are empty, and that ``spi_miso`` is low outside read data.
 
+Assertions
+----------
+
+The RTL holds concurrent assertions for faults that no output shows. They run in every run of the testbench and in ``reset_xprop_tb``, and a run in which one fails does not pass. In four-state runs an enable, reset or read data that is still unknown passes, because every register is unknown until the first reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - module
+     - checks
+   * - ``gated_edge_enabled``
+     - ``clock_gate``
+     - a rising edge of the gated clock with ``test_mode`` low comes with the enable high, as the gate's latch sampled it
+   * - ``*_idle_in_reset``, one per gate
+     - ``electrode``, ``electrode_baseline``, ``electrode_regs``, ``electrode_taps``
+     - no edge of any of the partition's 28 gated clocks while its ``rst_n`` is low with ``test_mode`` low, since ``rst_n`` clears every gate's enable
+   * - ``write_keeps_rdata``
+     - the four SRAM wrappers (port B of the tap banks)
+     - a write leaves the read data of the last read, so the wrappers never write through
+   * - collision check
+     - ``sram_2p_256x32``
+     - port A and port B never address one word in one cycle
+
+Each of the following was applied by hand to a copy of the RTL and run in the partition's eleven runs (sign-off's bench build, repeated from its command files). Sign-off's mutant check was not run with the assertions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - failing runs
+     - first failed assertion
+   * - test pin inverted at the SCE pin of ``u_taps.g_delay[1].g_stage[1].u_gate``
+     - all
+     - ``gated_edge_enabled`` of that gate at the first clock edge
+   * - ``u_taps.tag`` never reset
+     - ``resets``
+     - ``stage_idle_in_reset`` of ``g_delay[0].g_stage[0]`` one cycle after the first mid-traffic ``rst_n`` (439.079 us), then FIR U's other stages and candidate sums in all four partitions
+   * - the baseline bank's ``~we`` stuck at 1 (``sram_1p_256x32``)
+     - ``access``, ``partial``, ``registers``, ``workload``
+     - ``write_keeps_rdata`` of ``u_electrode2.u_baseline.u_bank`` (``access``), of the top's ``u_intensity_sums`` (``registers``, ``workload``)
+   * - a tap bank's ``~b_we`` stuck at 1 (``sram_2p_256x32``)
+     - all but ``alignment``
+     - ``write_keeps_rdata`` of ``u_taps.g_bank[0].u_bank``
+   * - enable stuck at 1 at ``u_taps.g_delay[0].g_stage[2].u_gate`` or at ``u_slot_gate``
+     - all
+     - ``stage_idle_in_reset`` or ``slot_idle_in_reset`` at the first edge and in every reset
+
+The tags carry a slot's adapt bits whatever CTRL.ADAPT_U and ADAPT_D say, so the first reset of ``resets`` finds FIR U's bits in flight although adaptation is switched off before it. Its later resets come with every ADC domain restarted and no output, and no adapt bit is in flight. The tag fault is therefore caught at one reset of one run. The simulator of sign-off's bench starts every register at zero, so the top's reset synchronizer holds the partition in reset from the first edge, and a gate that is open then fails at once.
+
 Requirements
 ------------
 
@@ -394,6 +444,8 @@ Run time
 --------
 
 Sign-off's bench check reports ``rtl_simulation_s``, the simulator's CPU time summed over the runs without the build, and the ``seconds`` entry of each design file states that figure: 13.1 s for the partition's 11 runs and 13.0 s for the chip's 12 (``signoff run --only bench``). The check runs them in parallel, in about 10 and 12 s of wall time. One after the other with the build, the simulator took 17.0 and 18.0 s on a loaded machine. With the clock gates of release 1.1 the simulator evaluates 46 gated clocks at every edge, and the partition's runs took 35.7 s of CPU time in the release 1.1 run (``make signoff SIGNOFF_ARGS=--release``), under the bench's limit of 40 s but close to it. The design files still state release 1.0's 13.1 and 13.0 s, because the release 1.1 runs were made with them.
+
+The assertions add to that time, most of it for ``gated_edge_enabled``. In four pairs of partition bench checks on a loaded machine (``signoff run --only design,bench``, the RTL with and without the assertions in turn), ``rtl_simulation_s`` was 28.6 to 40.4 s without them and 42.9 to 47.0 s with them. Run one at a time on the built benches, ``workload``, ``registers``, ``limits`` and ``access`` took 11.7 s without and 13.8 s with them (best of three), 18% more.
 
 Surviving mutants
 -----------------
