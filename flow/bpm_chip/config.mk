@@ -89,6 +89,19 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BPM_CHIP_FLOW)/cts_repair.tcl
 export TOP_SDC = $(SDC_FILE)
 
+# clock gates
+# A gated register more than one tree stage from the rest of its group is moved to them, and
+# every gate whose group arrives off the ungated registers' mean is fed from a tree net that
+# brings it onto the mean.
+export CLOCK_GATE_CELLS = sg13g2_slgcp_*
+export PRE_CTS_TCL = $(BPM_CHIP_FLOW)/gated_registers.tcl
+export GATED_REGISTER_REACH = 200
+export GATE_TAP_CLOCK = CORE_CLK
+export GATE_TAP_TOLERANCE = 0.05
+export GATE_TAP_BUFFER = sg13g2_buf_4
+export GATE_TAP_STAGE_DELAY = 0.15
+export GATE_TAP_WIRE_DELAY = 0.0003
+
 # SRAM clock pins and the OUT_CLK divider are fed 1.0 ns ahead of the registers. The divider's
 # lead brings the result data registers, behind it and the test clock multiplexer, back to
 # about the core registers' arrival, so that res_clk needs little delay to stay with them.

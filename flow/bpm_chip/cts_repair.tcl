@@ -8,6 +8,9 @@ set_propagated_clock [all_clocks]
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 estimate_parasitics -placement
 
+# gated groups onto the ungated registers' mean, ahead of the early branches that count from it
+source $::env(PROJECT)/flow/bpm_chip/gate_taps.tcl
+
 # SRAM clock pins and the OUT_CLK divider on early branches
 set ::sram_clock_pins {}
 source $::env(PROJECT)/flow/common/sram_clock.tcl
