@@ -122,6 +122,11 @@ export FORWARDED_DATA_FLOPS = u_core.u_transmitter.res_d* u_core.u_transmitter.r
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off times the slow corner with 1.12 times the extracted wire capacitance, which the
+# flow's extraction leaves out. The register bus's long nets read 0.29 to 0.36 ns worse there,
+# so every setup repair keeps 0.3 ns in hand.
+export SETUP_SLACK_MARGIN = 0.3
+export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
 export PRE_GLOBAL_ROUTE_TCL = $(BPM_CHIP_FLOW)/global_route.tcl
 export PARTITION_MASTER = electrode
 export PARTITION_DIODE = sg13g2_antennanp
