@@ -286,3 +286,43 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 229,496
      - release11_signoff.txt
+   * - bpm_chip
+     - release 1.1 rebuilt from commit 260ccb5, only slack and clocks
+     - sign-off, slack and clocks
+     - +0.036
+     - 0
+     - +0.106
+     - not recorded
+     - not recorded
+     - 229,496 (hold buffers 1.15%)
+     - top_margin.rst
+   * - bpm_chip
+     - gated registers moved to their group, gates fed from the estimate's best tap
+     - sign-off, slack and clocks
+     - +0.524
+     - 0
+     - +0.084
+     - not recorded
+     - not recorded
+     - 229,768 (hold buffers 1.31%)
+     - top_margin.rst
+   * - bpm_chip
+     - gates fed from the best of the tried taps
+     - sign-off, slack and clocks
+     - −0.068
+     - −0.068
+     - +0.084
+     - not recorded
+     - not recorded
+     - 228,930 (hold buffers 1.11%)
+     - top_margin.rst
+   * - bpm_chip
+     - every setup repair keeps 0.3 ns in hand
+     - sign-off, slack and clocks
+     - +0.201
+     - 0
+     - +0.094
+     - not recorded
+     - 0
+     - 229,088 (hold buffers 1.47%)
+     - top_margin.rst

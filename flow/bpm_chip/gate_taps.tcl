@@ -1,5 +1,5 @@
 # The tree builder balances the subtrees behind clock gates coarsely, and at the top it left
-# most gated groups 0.1 to 0.3 ns after the ungated registers. The register bus's command
+# every gated group 0.06 to 0.24 ns after the ungated registers. The register bus's command
 # registers are among them, and they launch into the SRAMs on their early branch. Each gate
 # whose registers arrive off the ungated registers' mean by more than GATE_TAP_TOLERANCE is
 # fed, through a buffer of its own at the tap's driver, from the tree net that brings them
