@@ -37,4 +37,4 @@ The schedule was derived again after the top's clock gates were brought onto the
     PASS schedule slow: 40 scheduled clock pins, 0 outside target - 0.3 ns to ceiling + 0.3 ns or beyond 1.5 ns; furthest short u_core.u_slot_timer.u_gate_table.u_memory.u_macro/A_CLK at 1.139 ns against 1.250 ns
     PASS schedule fast: 40 scheduled clock pins, 0 outside target - 0.3 ns to ceiling + 0.3 ns or beyond 1.5 ns; furthest short u_core.u_slot_timer.u_gate_table.u_memory.u_macro/A_CLK at 0.569 ns against 0.625 ns
 
-The top's SRAM clock pins lead the registers by 1.006 to 1.139 ns at the slow corner and 0.509 to 0.569 ns at the fast corner (release 1.1: 1.160 to 1.349 and 0.570 to 0.641 ns), and the OUT_CLK divider by 1.027 and 0.543 ns. The intensity sums SRAM's derived target falls to 0.920 ns at the slow corner, since its write data now leave the command registers at the mean, and its offset lies 0.086 ns above that ceiling. The partitions' SRAM pins lead by 1.06 to 1.32 ns at the slow corner. The mean register arrival of CORE_CLK is 3.516 ns at the slow corner and 1.643 ns at the fast corner.
+The top's SRAM clock pins lead the registers by 1.006 to 1.139 ns at the slow corner and 0.509 to 0.569 ns at the fast corner (release 1.1: 1.160 to 1.349 and 0.570 to 0.641 ns), and the OUT_CLK divider by 1.027 and 0.543 ns. The intensity sums SRAM's derived target falls to 0.920 ns at the slow corner, since its write data now leave the command registers at the mean, and its offset lies 0.086 ns above that ceiling. The partitions' SRAM pins lead by 1.03 to 1.32 ns at the slow corner and 0.44 to 0.63 ns at the fast corner. The mean register arrival of CORE_CLK is 3.516 ns at the slow corner and 1.643 ns at the fast corner.

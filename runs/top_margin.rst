@@ -1,7 +1,7 @@
 Top setup margin and CORE_CLK skew after clock gating
 =====================================================
 
-Release 1.1 put 18 clock gates into the top, 16 of them on CORE_CLK. Its sign-off setup slack at the top fell from +0.375 ns (release 1.0) to +0.036 ns, and the flat CORE_CLK skew at the slow corner rose from 0.491 to 0.700 ns. Both came from the top's clock tree behind the gates. The runs below rebuild the top from synthesis on the partition's release 1.1 views, which are unchanged.
+Release 1.1 put 18 clock gates into the top, 16 of them on CORE_CLK. Its sign-off setup slack at the top fell from +0.375 ns (release 1.0) to +0.036 ns, and the flat CORE_CLK skew at the slow corner rose from 0.491 to 0.700 ns. Both came from the top's clock tree behind the gates. The runs below rebuild the top from synthesis on the partition's release 1.1 views, which are unchanged. The last run was made again at commit 96e8dd3, whose only change to the flow is a comment, and gave the same final DEF and the same sign-off figures (``build/so_slack``).
 
 Cause
 -----
@@ -11,7 +11,7 @@ The worst setup path at sign-off is not the reset's recovery check. The flow's o
     setup/func/slow_1p08V_125C     0.036352 ns, u_core.u_register_bus.bus_wdata[14]$_DFF_PP0_/Q to u_core.u_averager.u_intensity_sums.u_macro/A_DIN[14]
     recovery/func/slow_1p08V_125C  1.1511 ns, u_core.u_core_reset.stage2$_DFF_PN0_/Q to u_core.u_register_bus.answer_data_landed[25]$_DFF_PP0_/RESET_B
 
-``bus_wdata`` is one of the register bus's command registers, which release 1.1 put behind ``u_command_gate``, and the intensity sums SRAM is clocked on its early branch. The path's clock lines at sign-off::
+``bus_wdata`` is one of the register bus's command registers, which release 1.1 put behind ``u_command_gate``, and the intensity sums SRAM is clocked on its early branch. The path's lines at the gate, the launching register and the macro, at sign-off::
 
      1    5.9181    0.0572    0.1600    2.5504 ^ u_core.u_register_bus.u_command_gate.u_cell/GCLK (sg13g2_slgcp_1)
                     0.0702    0.0015    3.6394 ^ u_core.u_register_bus.bus_wdata[14]$_DFF_PP0_/CLK (sg13g2_sdfrbpq_2)
@@ -39,7 +39,7 @@ Two steps were added to the top's clock tree stage, and one margin to its repair
 
 A tree bound of ``-max_skew 0.2`` was tried first, judged at the tree. The builder reserved 278 ps for routing and could not meet it. It delayed the whole tree by 0.35 ns (mean register arrival 3.380 to 3.726 ns in the tree stage's report), and the command group stayed 0.216 ns late, so the bound stays at 0.4 ns.
 
-The gate taps alone gave +0.524 ns at sign-off in a first version that took the estimate's best tap without trying it. That version left four gates 0.11 to 0.19 ns off the mean. The tried taps then balanced the gates, but with a different placement of repair cells sign-off found ``bus_addr[2]`` to ``local_rdata[8]`` at −0.068 ns, which the flow read at +0.291 ns. That path showed that the flow's margin against sign-off on these nets is about 0.36 ns, so the repair margin was added.
+The two tree steps gave +0.524 ns at sign-off with a first version of the taps, which took the estimate's best tap without trying it. That version left four gates 0.11 to 0.19 ns off the mean. The tried taps then balanced the gates, but with a different placement of repair cells sign-off found ``bus_addr[2]`` to ``local_rdata[8]`` at −0.068 ns, which the flow read at +0.291 ns. That path showed that the flow's margin against sign-off on these nets is about 0.36 ns, so the repair margin was added.
 
 Results
 -------
