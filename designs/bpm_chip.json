@@ -79,7 +79,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 13.0,
+    "seconds": 39.4,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

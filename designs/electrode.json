@@ -67,7 +67,7 @@
       "tests/cases"
     ],
     "instance": "dut.u_electrode0",
-    "seconds": 13.1,
+    "seconds": 43.3,
     "plusargs": [
       "+test=workload",
       "+test=taps",

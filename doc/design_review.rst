@@ -121,7 +121,7 @@ The clock gating of release 1.1 (implementation plan, section Clock gating) was 
      - A gate held open on the delay stages, the candidate sums, the port B write data or the slot, sample and baseline groups changes only what the group holds between loads. No output shows it, and the mutant that inverts the test pin of one delay stage's gate survives.
      - minor
      - The plan states which gates are pure power enables. Such faults are seen in the power of each group, not at the pins.
-     - The per-group power of the release 1.1 power run in the power record (``runs/power.rst``). An own check of each gate's clock-edge rate in the workload was proposed and is not written.
+     - The per-group power of the release 1.1 power run in the power record (``runs/power.rst``). From release 1.2 the assertions ``gated_edge_enabled`` (every gate) and ``*_idle_in_reset`` (the partition's 28 gates) fail any run in which a gate passes an edge that its enable or the reset forbids (test plan, section Assertions). They catch the inverted test pin in every run. The proposed count of each gate's edges in the workload is not written.
    * - G3
      - The plan said that every enable was a register output or a few gates after it, with the gate 1 ns ahead. The largest peak's enable is about 20 cells deep and the port B enable about 9, and the gates lead their registers by 0.4 to 0.87 ns (setup slack about +0.96 ns at the slow corner).
      - note
@@ -142,3 +142,58 @@ The clock gating of release 1.1 (implementation plan, section Clock gating) was 
      - note
      - The integration notes state that the chip does not work as specified in test mode with ``scan_en`` = 0. A test pin from ``scan_en`` would change the specification's rule that test mode opens every gate, and is not made.
      - Not covered: scan capture is untimed and has no patterns (integration notes, open items).
+
+Release 1.2
+-----------
+
+The release 1.1 sign-off run, the test plan's list of surviving mutants and the top's timing reports of that run gave the findings below. Each was answered by a test written from the specification and the interface manual, or by a layout run, and each test was seen to fail on the fault it targets, applied by hand to a copy of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - No run left the first 16 buckets, so bit 6 and 7 of the partition's bucket could be stuck and every run would pass (``slot_bucket_held[6]`` stuck at 0 survived).
+     - minor
+     - A phase with LAST_BUCKET = 255, both fill patterns, baseline updates and averages in buckets 64 and up.
+     - Bench run ``partial`` (fails with bit 6 stuck at 0).
+   * - R2
+     - No run read PEAK twice, so a read that cleared PEAK like a write passed every run.
+     - minor
+     - The interface manual states that a read leaves PEAK unchanged. Four reads with smaller, larger and no samples between.
+     - Bench run ``alignment`` (fails with ``write`` stuck at 1 in ``peak_clear``).
+   * - R3
+     - The interface manual did not say in which cycle a GAIN write decides a slot's gain. A write first held in chip cycle 6n + 29 gave slot n an X from the old gain and a Y from the new one, since the divider takes Y one cycle after X from products that were computed in every cycle. The manual says that a slot is never split between an old and a new value.
+     - major
+     - The combiner's products load once a slot, in phase 4, through a clock gate of their own. The manual gives the landing cycle of a top register write and the deciding cycle 6n + 28.
+     - Bench run ``marker``, writes held from 6n + 27 to 6n + 31 (failed at 6n + 29 before the fix; fails with GAIN2's gate on the inverted clock).
+   * - R4
+     - No SLOT_CFG write landed in mid-slot, so loading the next bucket's candidates in every cycle survived.
+     - minor
+     - The manual gives chip cycle 6n as the one that decides slot n + 1's bucket.
+     - Bench run ``marker``, writes held from one cycle before to five after (fails with ``candidate_load`` stuck at 1).
+   * - R5
+     - A gate held open or opened in reset changes only what its group holds between loads (review finding G2). The inverted test pin of a delay stage's gate and tap tags that are never reset survived.
+     - minor
+     - Assertions at every gate and at the partition's gates in reset.
+     - Every run (test plan, section Assertions). The tag fault fails ``resets``.
+   * - R6
+     - The SRAM wrappers' write enables were tested only through outputs, and write-through in a write cycle reaches no output (``~we`` and ``~b_we`` stuck at 1 survived).
+     - minor
+     - An assertion in each wrapper that a write leaves the read data unchanged, as the macros' datasheet gives for a write without read enable.
+     - Runs ``access``, ``partial``, ``registers``, ``workload`` (baseline bank) and all but ``alignment`` (tap banks).
+   * - R7
+     - The partition drove ``smp_status`` and the chip left it open, so no test saw its logic, although the plan sends the FIFO status to the top with the samples.
+     - minor
+     - The top takes it with the samples and shows READING and FIFO_FAULT of each partition in STATUS bits 15:8.
+     - Bench runs ``restart``, ``recovery`` and ``limits``; every STATUS read checks the bits.
+   * - R8
+     - The top's sign-off setup fell from +0.375 ns in release 1.0 to +0.036 ns, and flat CORE_CLK skew at the slow corner rose from 0.491 to 0.700 ns. The worst path was the register bus's command registers, behind a gate, into the intensity sums SRAM. The tree builder had left every gated group 0.06 to 0.24 ns after the free registers, and one register far from its gate's group on a branch of its own.
+     - minor
+     - Lone gated registers are moved to their group before the tree, each gate is fed from the tree net that puts its group on the free registers' mean, and the top's setup repairs keep 0.3 ns in hand against sign-off's slow-corner wires (``runs/top_margin.rst``).
+     - Sign-off's slack and clocks checks and the own clock tree and skew schedule checks of the release 1.2 run.

@@ -595,7 +595,7 @@ The tree below the gates toggles at their groups' rates. Taking half of the rele
 Top level
 ~~~~~~~~~
 
-The top's 18 gates cover 599 flip-flops, 550 of them in the CORE_CLK domain.
+The top's 19 gates cover 759 flip-flops, 710 of them in the CORE_CLK domain. Release 1.1 had 18 gates over 599 flip-flops; release 1.2 adds the gate of the combiner's products.
 
 The release run gave the top's own cells 10.4 mW of sequential power over 1,815 flip-flops, nearly all of it clock-pin power, or 5.7 uW a flip-flop that is clocked in every cycle. Weighted by the cycles in which each group is not loaded, the CORE_CLK groups save about 2.7 mW of it (*estimate*), and the clock tree behind the gates saves its share of the 5.0 mW of the top's tree.
 
@@ -672,6 +672,11 @@ The release run gave the top's own cells 10.4 mW of sequential power over 1,815 
      - 64
      - CORE_CLK
      - phase 5
+   * - ``u_core.u_combiner``
+     - ``product_high``, ``product_low``
+     - 160
+     - CORE_CLK
+     - phase 4
    * - ``u_core.u_frame_builder``
      - ``frame_valid`` to ``frame_epoch``
      - 56
@@ -683,7 +688,7 @@ The release run gave the top's own cells 10.4 mW of sequential power over 1,815 
      - CORE_CLK
      - phases 1 and 4
 
-The pipelines that load in every cycle stay on the free-running clock: the combiner's products, electrode values, sums and outputs, the divider, the landed answer of the register bus, the read register of the top registers and the SPI receive shift register. The combiner's products follow a GAIN write in the next cycles, so loading them once a slot would change the results of a slot in which GAIN is written. The SPI transmit register loads or shifts on more than half of the falling edges of a read frame and stays ungated.
+The pipelines that load in every cycle stay on the free-running clock: the combiner's electrode values, sums and outputs, the divider, the landed answer of the register bus, the read register of the top registers and the SPI receive shift register. In release 1.1 the combiner's products also loaded in every cycle, so a GAIN write that landed between the divider's X and Y cycles gave one slot two gains. From release 1.2 they load in phase 4 only, the cycle whose products X takes, and Y takes the same ones (interface manual, section Register access timing). The SPI transmit register loads or shifts on more than half of the falling edges of a read frame and stays ungated.
 
 ADC and SCK domains
 ~~~~~~~~~~~~~~~~~~~

@@ -206,7 +206,7 @@ Clocks
 
 The DCOs and ``core_clk`` must come from one reference, as the machine's RF provides, because each partition's FIFO absorbs only a fixed phase between its DCO and CORE_CLK. A DCO that drifts against CORE_CLK moves its pairs against the strobe until the FIFO underflows or overflows, after which the partition reads again by the start rule, possibly a slot off from the others, and the strobe phase and the electrode alignment have to be set again. The testbench runs every DCO at exactly three CORE_CLK periods.
 
-OUT_CLK, the internal result clock, is CORE_CLK divided by 2 and clocks the result registers. A DCO must run for its ADC domain to leave reset. An ADC whose DCO is stopped keeps its partition's ``smp_valid`` at 0, and every frame is then sent with VALID = 0, because a position needs the samples of all four electrodes.
+OUT_CLK, the internal result clock, is CORE_CLK divided by 2 and clocks the result registers. A DCO must run for its ADC domain to leave reset. An ADC whose DCO is stopped keeps its partition's ``smp_valid`` at 0, and every frame is then sent with VALID = 0, because a position needs the samples of all four electrodes. The top's STATUS shows each partition's READING bit and a FIFO fault bit (bits 11:8 and 15:12, interface manual, section Top registers), so one read tells which electrode stopped.
 
 Resets and power-up
 -------------------
@@ -335,7 +335,7 @@ Latencies
 Known weaknesses and open items
 -------------------------------
 
-Release 1.1 adds clock gating (README, section Release 1.1). Figures below come from release 1.0's runs unless they name release 1.1, and were not measured again on the release 1.1 layouts except where stated. What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
+Release 1.1 adds clock gating and release 1.2 its tests (README, sections Release 1.1 and Release 1.2). Figures below come from release 1.0's runs unless they name a later release, and were not measured again on the later layouts except where stated. What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +367,7 @@ Release 1.1 adds clock gating (README, section Release 1.1). Figures below come 
    * - baseline during a partition's restart
      - left as designed (second review, case C5). Baseline updates use the slot's own sample alone, so they continue from a restarted partition's first samples.
    * - surviving mutants
-     - open at the partition. With the testbench of release 1.0 unchanged, sign-off's draw for release 1.1 catches 24 of 30 at the partition (80%, bar 85%) and 28 of 30 at the chip. Three partition survivors came with the clock gating: two that no run at the pins can see (a delay stage's gate held open, the tap tags not reset) and one that the testbench's 16 buckets cannot reach (bucket bit 6). The test plan (section Surviving mutants) gives each survivor with its reason and the test that would catch it. None is proven equivalent.
+     - open at the partition. Sign-off's draw for release 1.2 catches 25 of 30 at the partition (83.3%, bar 85%) and 29 of 30 at the chip (96.7%). The five partition survivors change nothing at the pins in any run that the specification allows (a reset synchronizer stage that needs a DCO faster than allowed, a branch that waits for a window start the slot timer never skips, the baseline bank's write-through, a delay stage's gate held open and the tap tags not reset). The last three fail RTL assertions in every testbench run that meets them, which sign-off's mutant runs leave out. The test plan (section Surviving mutants) gives each with its reason. None is proven equivalent.
    * - power
      - measured by sign-off in the testbench's workload at the typical corner: 41.80 mW for each partition and 193.6 mW for the chip in release 1.1, against 65.24 and 290.82 mW in release 1.0 (``runs/power.rst``). The supply sizing of the implementation plan (0.4 W) is unchanged.
    * - verification

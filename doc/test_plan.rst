@@ -64,7 +64,7 @@ The RTL holds concurrent assertions for faults that no output shows. They run in
      - ``sram_2p_256x32``
      - port A and port B never address one word in one cycle
 
-Each of the following was applied by hand to a copy of the RTL and run in the partition's eleven runs (sign-off's bench build, repeated from its command files). Sign-off's mutant check was not run with the assertions.
+Each of the following was applied by hand to a copy of the RTL and run in the partition's eleven runs (sign-off's bench build, repeated from its command files). Sign-off's mutant runs read the RTL without its assertions, so these faults count there only where an output changes (section Surviving mutants).
 
 .. list-table::
    :header-rows: 1
@@ -442,51 +442,64 @@ No run checks the following.
 - ``rst_n`` during an adapting slot or a pending register access
 - A reset in each cycle of a transfer between clocks
 - Scan capture
-- The surviving mutants listed below
+- The surviving mutants listed below, and the assertions' faults in sign-off's mutant runs, which leave assertions out
 
 Run time
 --------
 
-Sign-off's bench check reports ``rtl_simulation_s``, the simulator's CPU time summed over the runs without the build, and the ``seconds`` entry of each design file states that figure: 13.1 s for the partition's 11 runs and 13.0 s for the chip's 12 (``signoff run --only bench``). The check runs them in parallel, in about 10 and 12 s of wall time. One after the other with the build, the simulator took 17.0 and 18.0 s on a loaded machine. With the clock gates of release 1.1 the simulator evaluates 46 gated clocks at every edge, and the partition's runs took 35.7 s of CPU time in the release 1.1 run (``make signoff SIGNOFF_ARGS=--release``), under the bench's limit of 40 s but close to it. The design files still state release 1.0's 13.1 and 13.0 s, because the release 1.1 runs were made with them.
-
-The assertions add to that time, most of it for ``gated_edge_enabled``. In four pairs of partition bench checks on a loaded machine (``signoff run --only design,bench``, the RTL with and without the assertions in turn), ``rtl_simulation_s`` was 28.6 to 40.4 s without them and 42.9 to 47.0 s with them. Run one at a time on the built benches, ``workload``, ``registers``, ``limits`` and ``access`` took 11.7 s without and 13.8 s with them (best of three), 18% more.
+Sign-off's bench check reports ``rtl_simulation_s``, the simulator's CPU time summed over the runs without the build, and the ``seconds`` entry of each design file states it. The check runs the runs in parallel. Release 1.0 took 13.1 s for the partition's 11 runs and 13.0 s for the chip's 12. With the 46 gated clocks of release 1.1 the partition's runs took 35.7 s in the release 1.1 run. Release 1.2 adds the assertions, most of the cost in ``gated_edge_enabled`` (18% on four runs taken one at a time, best of three), and the full bucket range, which doubles the simulated time of ``partial`` to 1.32 ms. On an idle machine (``signoff run --only bench`` at each level, one after the other) the runs took 43.3 s at the partition and 39.4 s at the chip, the figures that the design files state. Sign-off notes that more than 40 s makes its gate-level and mutant checks slow. Both of those run without the assertions.
 
 Surviving mutants
 -----------------
 
-Sign-off draws 30 mutants at each level. The nine survivors of release 1.0 were each applied by hand to a copy of the RTL, and every run passed on each copy, as the reasons below expect. The four partition survivors that came with release 1.1's clock gating were read from sign-off's mutant runs, which name the runs that passed with each, and were not applied by hand. None of them is proven equivalent. A keep entry of sign-off's mutant check names a whole module, and every module below also holds mutants that the bench catches, so none is kept.
+Sign-off draws 30 mutants at each level, and 20 more in control logic. Its mutant runs simulate the RTL as synthesis reads it, without the assertions, so only a run that fails at the chip's pins catches a mutant. In the runs of release 1.2 (``signoff run --only design,bench,coverage,mutants`` at each level, before the release run), the partition catches 25 of 30 (83.3%, bar 85%) and 19 of 20 in control logic (95%), and the chip 29 of 30 (96.7%) and 17 of 20 (85%). Coverage is 99.65% of lines and 99.01% of branches at the partition, 99.82% and 99.52% at the chip.
+
+The survivors below change nothing at the pins in any run that the specification allows. Those of release 1.0 were each applied by hand to a copy of the RTL, and every run passed on each copy. The rest were read from sign-off's mutant runs. None is proven equivalent: sign-off's bounded proof, with the macros cut out, finds a difference for some and stops undecided at eight cycles for ``u_taps.tag`` and ``address_word == 5``. A keep entry of sign-off's mutant check names a whole module, and every module below also holds mutants that the bench catches, so none is kept.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no run at the pins sees it
-   * - the FIFO read side's reset synchronizer, first stage never reset
+   * - the FIFO read side's reset synchronizer, first stage never reset (partition)
      - the read side leaves reset one CORE_CLK edge early, which shows only if the write pointer moves within two CORE_CLK periods of the release. The write side needs three and a half DCO periods for its first write, so this needs a DCO period under about 3.8 ns, against the specification's 20 ns.
-   * - the PAIR_SHIFT synchronizer, first stage never reset (partition 2 at the top)
-     - with the DCO running through the 100 ns minimum reset (five DCO periods) the stage takes the cleared value, as the design does. With the DCO stopped through reset it applies PAIR_SHIFT one DCO period early, which the pairing rule of the interface manual allows, so a run that follows the specification cannot fail it.
-   * - the baseline's ``access_pending`` never reset (partition 2)
-     - it clears at the first CORE_CLK edge in reset. With the clock stopped in reset it gives one read of baseline word 0 and an acknowledge that the register bus ignores, since no request can come before 100 ns and 16 SCK cycles after the release.
-   * - the adaptation's ``context_run[1]`` inverted (partition 2), and ``address_word == 5`` stuck at 0
+   * - ``address_word == 5`` stuck at 0 (partition), and the adaptation's ``context_run[1]`` inverted (partition 2 at the chip, control draw)
      - both hold a value that is loaded again at the next window, six cycles later. The slot timer never skips a slot, so the loaded value always arrives in time. The branch at ``address_word == 5`` is also the one that coverage never reaches.
-   * - the write enable of the baseline bank (``~we``) and of a tap bank's port B (``~b_we``) stuck at 1, at both levels
-     - these change only the model's read data in a write cycle (write-through). The registers behind the banks sample read data one edge after a read, before a later write, so no output takes a write-through value.
+   * - the write enable of the baseline bank (``~we``, partition) and of a tap bank's port B (``~b_we``, both levels) stuck at 1
+     - these give write-through, which changes only the read data in a write cycle. The registers behind the banks sample read data one edge after a read, before a later write, so no output takes a write-through value. The assertion ``write_keeps_rdata`` fails every run that writes the bank (section Assertions).
    * - the test pin of one tap delay stage's clock gate inverted (``u_taps.g_delay[1].g_stage[1]``, partition)
-     - the gate is then open in functional mode, so the stage loads in every cycle as in release 1.0. The words it takes in slots that may not adapt its filter are never written back, so no output changes. Sign-off's proof left it undecided. No test at the pins can catch it; a count of the stage's clock edges in the workload would.
+     - the gate is then open in functional mode, and the stage loads in every cycle as in release 1.0. The words it takes in slots that may not adapt its filter are never written back. ``gated_edge_enabled`` fails every run with it.
    * - the tap tags never reset (``u_taps.tag``, partition)
-     - after a reset in mid-traffic a stale tag can open delay-stage gates for up to ten cycles, but the adapt decisions and access flags are reset, so none of those words is written back. Release 1.0 had this mutant proved equivalent; with the adapt bits in the tag sign-off's bounded proof stops at eight cycles undecided. No test at the pins can catch it.
+     - after a reset in mid-traffic a stale tag can open delay-stage gates for up to ten cycles, but the adapt decisions and access flags are reset, so none of those words is written back. ``stage_idle_in_reset`` fails ``resets`` with it.
+   * - the PAIR_SHIFT synchronizer, first stage never reset (partition 2 at the chip, control draw)
+     - with the DCO running through the 100 ns minimum reset (five DCO periods) the stage takes the cleared value, as the design does. With the DCO stopped through reset it applies PAIR_SHIFT one DCO period early, which the pairing rule of the interface manual allows, so a run that follows the specification cannot fail it.
+   * - the baseline's ``access_pending`` never reset (partition 2 at the chip, control draw)
+     - it clears at the first CORE_CLK edge in reset. With the clock stopped in reset it gives one read of baseline word 0 and an acknowledge that the register bus ignores, since no request can come before 100 ns and 16 SCK cycles after the release.
+
+With five such survivors in the partition's draw of 30, the best the partition's testbench can reach is 25 of 30, one short of the bar. The partition's mutant check stands open in the pending list, and with it the chip's ``levels`` check.
+
+Release 1.2 catches the other survivors of release 1.1, each with a test written from the specification or the interface manual and seen to fail on its mutant applied by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - run that fails
+     - first error
    * - ``slot_bucket_held`` bit 6 stuck at 0 (partition)
-     - the testbench runs 16 buckets, so bit 6 of the bucket is never 1. A run with LAST_BUCKET of 64 or more, with baseline updates in buckets 64 and up, would catch it, and the locked testbench has none. A miss of release 1.1.
-   * - the peak register cleared on a read of PEAK (``u_regs.write`` stuck at 1 in ``peak_clear``, partition, control draw)
-     - a read of PEAK then clears it like a write, and no run of the testbench sees the difference (every run passed with it). A run that reads PEAK twice with new peaks between, the second read expecting the larger of both, would catch it, and the locked testbench has none. A miss of release 1.1.
-   * - the clock pin of GAIN2's clock gate inverted (``u_core.u_registers.g_gain[2].u_gain_gate``)
-     - the gate then passes the falling edge inside the write cycle, so GAIN2 is loaded half a cycle early and the combiner's products take the new gain one cycle early. A frame differs only when the write lands in the cycle of the slot that decides which gain its products see, and none of the bench's GAIN writes does.
-   * - the slot timer's ``candidate_load`` stuck at 1
-     - the next bucket's candidates are then loaded in every cycle instead of in phase 0. They differ only after a SLOT_CFG write in the middle of a slot that changes the next bucket, which then takes effect one slot early, and none of the bench's SLOT_CFG writes does so.
+     - ``partial``, full bucket range
+     - frame 28482 (slot 28474): X 189 Y 49, expected X 150 Y 26
+   * - ``u_regs.write`` stuck at 1 in ``peak_clear`` (partition, control draw)
+     - ``alignment``, PEAK reads
+     - the second read of 0x1004 gave 0x00020d09, expected 0x0002bc06
+   * - the clock pin of GAIN2's clock gate inverted (chip)
+     - ``marker``, GAIN2 writes from 6n + 27 to 6n + 31
+     - frame 12162 (slot 12154): X 190, expected 56
+   * - the slot timer's ``candidate_load`` stuck at 1 (chip)
+     - ``marker``, SLOT_CFG writes around chip cycle 6n
+     - frame 11567 (slot 11559): VALID 0, expected VALID 1
+   * - the partition's ``smp_status`` update stuck off (release 1.0)
+     - ``workload``, ``registers``, ``restart``, ``limits``, ``marker``, ``recovery``, ``partial``
+     - a STATUS read without the partition's READING and FIFO_FAULT bits
 
-The partition's ``smp_status`` update stuck off, a survivor of release 1.0, is caught from release 1.2 on, where the top shows ``smp_status`` in STATUS bits 15:8. Applied to a copy of the RTL (the output register of ``smp_status`` never loaded), it fails ``workload``, ``registers``, ``restart``, ``limits``, ``marker``, ``recovery`` and ``partial`` of the chip's testbench. Sign-off's mutant check has not been run on release 1.2.
-
-The test-mode step of ``resets`` kills the test clock multiplexer mutant (``clk_test`` stuck at 1), which the partition's earlier runs left. With it the partition caught 27 of 30 mutants (90%) and the chip 29 of 30 (``signoff run --only bench,coverage,mutants``). With the clock gates of the top's register groups the chip's draw changes, and the chip catches 28 of 30 (93.3%) and 16 of 20 in control logic (80%) with the last two survivors above, on each of which every run passed (``signoff run --only coverage,mutants``).
-
-Release 1.1 keeps the testbench of release 1.0 unchanged, so its clock gating is judged by the same runs. Its edits moved sign-off's draw at the partition: 24 of 30 (80%) and 17 of 20 in control logic are caught, below the bar of 85% for all mutants. Of the six survivors in the full draw, three are those of release 1.0 (the read reset synchronizer's first stage, the baseline bank's write enable, ``address_word == 5``) and three are new (above). The partition's mutant check stands open in the pending list for this release.
-
+The GAIN2 result is from the RTL with the combiner's products loaded in phase 4, the others from the RTL before that change, which does not touch their paths.
