@@ -700,6 +700,8 @@ Gates and the clock tree
 
 The tree builder treats each gate as a sink of the CORE_CLK tree and builds a tree of its own below it, and the placer puts each gate beside its group, whose registers pull it there. The gate's enable is timed at the gate's clock pin at both corners in both modes (the Liberty's setup and hold on its GATE and SCE pins). In shift mode ``test_mode`` holds every gate open, so the scan chains and shift timing are those of the free tree. The skew budget of the section Core clock tree holds for gated and free registers alike, measured flat from the port.
 
+The builder balances the trees below the gates coarsely. At the top it left every CORE_CLK group 0.06 to 0.24 ns after the free registers, and a register placed far from its group on a branch of its own (``runs/top_margin.rst``). The top's flow therefore moves a gated register that stands more than 200 um from the rest of its group beside it before the tree is built, and after the tree feeds each gate from the tree net that brings its group within 0.05 ns of the free registers' mean. The partition's tree is bounded at 0.1 ns of skew instead (section Clock gating).
+
 Modes
 -----
 

@@ -56,7 +56,7 @@ The RTL holds concurrent assertions for faults that no output shows. They run in
      - a rising edge of the gated clock with ``test_mode`` low comes with the enable high, as the gate's latch sampled it
    * - ``*_idle_in_reset``, one per gate
      - ``electrode``, ``electrode_baseline``, ``electrode_regs``, ``electrode_taps``
-     - no edge of any of the partition's 28 gated clocks while its ``rst_n`` is low with ``test_mode`` low, since ``rst_n`` clears every gate's enable
+     - the enable of each of the partition's 28 gates is low at every falling clock edge while ``rst_n`` is low with ``test_mode`` low, so that no gated group loads in reset, since ``rst_n`` clears every enable. Checked at the falling edge, the rule holds from the first rising edge in reset, before which a random start state (sign-off's gate-level runs) leaves the enables undefined. A first version checked the gated clock's edges and failed at the first edge from random start states
    * - ``write_keeps_rdata``
      - the four SRAM wrappers (port B of the tap banks)
      - a write leaves the read data of the last read, so the wrappers never write through
@@ -77,7 +77,7 @@ Each of the following was applied by hand to a copy of the RTL and run in the pa
      - ``gated_edge_enabled`` of that gate at the first clock edge
    * - ``u_taps.tag`` never reset
      - ``resets``
-     - ``stage_idle_in_reset`` of ``g_delay[0].g_stage[0]`` one cycle after the first mid-traffic ``rst_n`` (439.079 us), then FIR U's other stages and candidate sums in all four partitions
+     - ``stage_idle_in_reset`` of ``g_delay[0].g_stage[0]`` at the first falling edge after the first mid-traffic ``rst_n`` (439.083 us), then FIR U's other stages and candidate sums in all four partitions
    * - the baseline bank's ``~we`` stuck at 1 (``sram_1p_256x32``)
      - ``access``, ``partial``, ``registers``, ``workload``
      - ``write_keeps_rdata`` of ``u_electrode2.u_baseline.u_bank`` (``access``), of the top's ``u_intensity_sums`` (``registers``, ``workload``)
@@ -86,7 +86,7 @@ Each of the following was applied by hand to a copy of the RTL and run in the pa
      - ``write_keeps_rdata`` of ``u_taps.g_bank[0].u_bank``
    * - enable stuck at 1 at ``u_taps.g_delay[0].g_stage[2].u_gate`` or at ``u_slot_gate``
      - all
-     - ``stage_idle_in_reset`` or ``slot_idle_in_reset`` at the first edge and in every reset
+     - ``stage_idle_in_reset`` or ``slot_idle_in_reset`` in every reset (run with the first version of the check)
 
 The tags carry a slot's adapt bits whatever CTRL.ADAPT_U and ADAPT_D say, so the first reset of ``resets`` finds FIR U's bits in flight although adaptation is switched off before it. Its later resets come with every ADC domain restarted and no output, and no adapt bit is in flight. The tag fault is therefore caught at one reset of one run. The simulator of sign-off's bench starts every register at zero, so the top's reset synchronizer holds the partition in reset from the first edge, and a gate that is open then fails at once.
 

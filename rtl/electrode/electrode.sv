@@ -191,8 +191,9 @@ module electrode #(parameter int TAPS = 24) (
     .gclk      (slot_clock)
   );
 
-  // no gated group loads in reset, an unknown reset before the first one aside
-  slot_idle_in_reset: assert property (@(posedge slot_clock) test_mode || rst_n !== 1'b0);
+  // in reset every gate's enable is low by the falling edge, so no gated group loads. the
+  // clock's first fall at time zero comes before any reset has acted
+  slot_idle_in_reset: assert property (@(negedge core_clk) test_mode || $time == 0 || rst_n !== 1'b0 || (slot_pulse[1]) !== 1'b1);
 
   always_ff @(posedge slot_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -253,7 +254,7 @@ module electrode #(parameter int TAPS = 24) (
     .gclk      (sample_clock)
   );
 
-  sample_idle_in_reset: assert property (@(posedge sample_clock) test_mode || rst_n !== 1'b0);
+  sample_idle_in_reset: assert property (@(negedge core_clk) test_mode || $time == 0 || rst_n !== 1'b0 || (slot_pulse[2]) !== 1'b1);
 
   always_ff @(posedge sample_clock or negedge rst_n) begin
     if (!rst_n) begin

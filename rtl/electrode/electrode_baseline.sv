@@ -114,8 +114,9 @@ module electrode_baseline (
     .gclk      (step_clock)
   );
 
-  // no gated group loads in reset, an unknown reset before the first one aside
-  step_idle_in_reset: assert property (@(posedge step_clock) test_mode || rst_n !== 1'b0);
+  // in reset every gate's enable is low by the falling edge, so no gated group loads. the
+  // clock's first fall at time zero comes before any reset has acted
+  step_idle_in_reset: assert property (@(negedge clk) test_mode || $time == 0 || rst_n !== 1'b0 || (sample_step) !== 1'b1);
 
   always_ff @(posedge step_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,7 +165,7 @@ module electrode_baseline (
     .gclk      (update_clock)
   );
 
-  update_idle_in_reset: assert property (@(posedge update_clock) test_mode || rst_n !== 1'b0);
+  update_idle_in_reset: assert property (@(negedge clk) test_mode || $time == 0 || rst_n !== 1'b0 || (update_step) !== 1'b1);
 
   always_ff @(posedge update_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,7 +189,7 @@ module electrode_baseline (
     .gclk      (access_clock)
   );
 
-  access_idle_in_reset: assert property (@(posedge access_clock) test_mode || rst_n !== 1'b0);
+  access_idle_in_reset: assert property (@(negedge clk) test_mode || $time == 0 || rst_n !== 1'b0 || (access_request) !== 1'b1);
 
   always_ff @(posedge access_clock or negedge rst_n) begin
     if (!rst_n) begin

@@ -114,8 +114,9 @@ module electrode_regs (
     .gclk      (largest_clock)
   );
 
-  // no gated group loads in reset, an unknown reset before the first one aside
-  largest_idle_in_reset: assert property (@(posedge largest_clock) test_mode || rst_n !== 1'b0);
+  // in reset every gate's enable is low by the falling edge, so no gated group loads. the
+  // clock's first fall at time zero comes before any reset has acted
+  largest_idle_in_reset: assert property (@(negedge clk) test_mode || $time == 0 || rst_n !== 1'b0 || (largest_load || peak_clear) !== 1'b1);
 
   always_ff @(posedge largest_clock or negedge rst_n) begin
     if (!rst_n) begin

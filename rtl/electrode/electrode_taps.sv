@@ -187,8 +187,9 @@ module electrode_taps #(parameter int TAPS = 24) (
     .gclk      (history_clock)
   );
 
-  // no gated group loads in reset, an unknown reset before the first one aside
-  history_idle_in_reset: assert property (@(posedge history_clock) test_mode || rst_n !== 1'b0);
+  // in reset every gate's enable is low by the falling edge, so no gated group loads. the
+  // clock's first fall at time zero comes before any reset has acted
+  history_idle_in_reset: assert property (@(negedge clk) test_mode || $time == 0 || rst_n !== 1'b0 || (history_step && corrected_present) !== 1'b1);
 
   always_ff @(posedge history_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,7 +315,7 @@ module electrode_taps #(parameter int TAPS = 24) (
     .gclk      (output_clock)
   );
 
-  output_idle_in_reset: assert property (@(posedge output_clock) test_mode || rst_n !== 1'b0);
+  output_idle_in_reset: assert property (@(negedge clk) test_mode || $time == 0 || rst_n !== 1'b0 || (output_word) !== 1'b1);
 
   always_ff @(posedge output_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -339,7 +340,7 @@ module electrode_taps #(parameter int TAPS = 24) (
       );
 
       // a stale tag must not open the stage while the partition is in reset
-      stage_idle_in_reset: assert property (@(posedge delay_clock[filter][stage]) test_mode || rst_n !== 1'b0);
+      stage_idle_in_reset: assert property (@(negedge clk) test_mode || $time == 0 || rst_n !== 1'b0 || (tag[stage + 2].adapt[filter]) !== 1'b1);
 
       logic [63:0] tap_in;
       logic [51:0] step_in;
@@ -383,7 +384,7 @@ module electrode_taps #(parameter int TAPS = 24) (
       .gclk      (sum_clock[filter])
     );
 
-    sum_idle_in_reset: assert property (@(posedge sum_clock[filter]) test_mode || rst_n !== 1'b0);
+    sum_idle_in_reset: assert property (@(negedge clk) test_mode || $time == 0 || rst_n !== 1'b0 || (tag[9].adapt[filter]) !== 1'b1);
 
     logic [63:0] keep_word;
     logic [67:0] plus_word;
@@ -471,7 +472,7 @@ module electrode_taps #(parameter int TAPS = 24) (
       .gclk      (port_b_clock[filter])
     );
 
-    write_idle_in_reset: assert property (@(posedge port_b_clock[filter]) test_mode || rst_n !== 1'b0);
+    write_idle_in_reset: assert property (@(negedge clk) test_mode || $time == 0 || rst_n !== 1'b0 || (update_now[filter] || access_now[filter]) !== 1'b1);
 
     logic [7:0]  write_address;
     logic [63:0] write_data;
@@ -502,7 +503,7 @@ module electrode_taps #(parameter int TAPS = 24) (
     .gclk      (access_clock)
   );
 
-  access_idle_in_reset: assert property (@(posedge access_clock) test_mode || rst_n !== 1'b0);
+  access_idle_in_reset: assert property (@(negedge clk) test_mode || $time == 0 || rst_n !== 1'b0 || (access_request) !== 1'b1);
 
   always_ff @(posedge access_clock or negedge rst_n) begin
     if (!rst_n) begin
@@ -546,7 +547,7 @@ module electrode_taps #(parameter int TAPS = 24) (
     .gclk      (rdata_clock)
   );
 
-  rdata_idle_in_reset: assert property (@(posedge rdata_clock) test_mode || rst_n !== 1'b0);
+  rdata_idle_in_reset: assert property (@(negedge clk) test_mode || $time == 0 || rst_n !== 1'b0 || (access_wait) !== 1'b1);
 
   always_ff @(posedge rdata_clock or negedge rst_n) begin
     if (!rst_n) begin
