@@ -326,3 +326,23 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 229,088 (hold buffers 1.47%)
      - top_margin.rst
+   * - electrode
+     - release 1.2, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of edda569
+     - sign-off, whole run
+     - +0.461
+     - 0
+     - +0.113
+     - not recorded
+     - 0
+     - 507,252 (hold buffers 1.49%)
+     - release12_signoff.txt
+   * - bpm_chip
+     - release 1.2, the same run, with the STATUS mirror and the combiner's product gate
+     - sign-off, whole run
+     - +0.276
+     - 0
+     - +0.053
+     - not recorded
+     - 0
+     - 234,297 (hold buffers 1.72%)
+     - release12_signoff.txt
