@@ -327,7 +327,7 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 229,088 (hold buffers 1.47%)
      - top_margin.rst
    * - electrode
-     - release 1.2, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of edda569
+     - release 1.2, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of d072e01
      - sign-off, whole run
      - +0.461
      - 0
