@@ -39,6 +39,7 @@ module electrode #(parameter int TAPS = 24) (
   logic        write_rst_n;
   logic        read_rst_n;
   logic        adc_running;
+  logic        gate_test;
 
   logic        slot_start_q;
   logic [7:0]  slot_bucket_q;
@@ -184,10 +185,15 @@ module electrode #(parameter int TAPS = 24) (
     end
   end
 
+  // clock gates' test pin, formed once for the partition
+  // Scan shift (test_mode and scan_en) opens every gate. In capture (test_mode alone) a gate
+  // follows its enable as in the functional mode, and with test_mode low the pin stays at 0.
+  assign gate_test = test_mode & scan_en;
+
   clock_gate u_slot_gate (
     .clk       (core_clk),
     .enable    (slot_pulse[1]),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (slot_clock)
   );
 
@@ -250,7 +256,7 @@ module electrode #(parameter int TAPS = 24) (
   clock_gate u_sample_gate (
     .clk       (core_clk),
     .enable    (slot_pulse[2]),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (sample_clock)
   );
 
@@ -298,6 +304,7 @@ module electrode #(parameter int TAPS = 24) (
     .clk               (core_clk),
     .rst_n             (rst_n),
     .test_mode         (test_mode),
+    .gate_test         (gate_test),
     .slot_read         (slot_pulse[1]),
     .slot_bucket       (slot_bucket_q),
     .sample_step       (slot_pulse[3]),
@@ -327,6 +334,7 @@ module electrode #(parameter int TAPS = 24) (
     .clk               (core_clk),
     .rst_n             (rst_n),
     .test_mode         (test_mode),
+    .gate_test         (gate_test),
     .window_start      (slot_pulse[3]),
     .slot_set          (slot_set_held),
     .slot_fill         (slot_fill_held),
@@ -353,6 +361,7 @@ module electrode #(parameter int TAPS = 24) (
     .clk             (core_clk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
+    .gate_test       (gate_test),
     .request         (reg_req_q),
     .write           (reg_we_q),
     .address         (reg_addr_q),

@@ -2,6 +2,7 @@ module electrode_baseline (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               test_mode,
+  input  logic               gate_test,
   input  logic               slot_read,
   input  logic [7:0]         slot_bucket,
   input  logic               sample_step,
@@ -110,7 +111,7 @@ module electrode_baseline (
   clock_gate u_step_gate (
     .clk       (clk),
     .enable    (sample_step),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (step_clock)
   );
 
@@ -161,7 +162,7 @@ module electrode_baseline (
   clock_gate u_update_gate (
     .clk       (clk),
     .enable    (update_step),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (update_clock)
   );
 
@@ -185,7 +186,7 @@ module electrode_baseline (
   clock_gate u_access_gate (
     .clk       (clk),
     .enable    (access_request),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (access_clock)
   );
 

@@ -2,6 +2,7 @@ module electrode_regs (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        gate_test,
   input  logic        request,
   input  logic        write,
   input  logic [11:0] address,
@@ -110,7 +111,7 @@ module electrode_regs (
   clock_gate u_largest_gate (
     .clk       (clk),
     .enable    (largest_load || peak_clear),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (largest_clock)
   );
 

@@ -2,6 +2,7 @@ module electrode_taps #(parameter int TAPS = 24) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                test_mode,
+  input  logic                gate_test,
   input  logic                window_start,
   input  logic [4:0]          slot_set,
   input  logic [1:0]          slot_fill,
@@ -183,7 +184,7 @@ module electrode_taps #(parameter int TAPS = 24) (
   clock_gate u_history_gate (
     .clk       (clk),
     .enable    (history_step && corrected_present),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (history_clock)
   );
 
@@ -311,7 +312,7 @@ module electrode_taps #(parameter int TAPS = 24) (
   clock_gate u_output_gate (
     .clk       (clk),
     .enable    (output_word),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (output_clock)
   );
 
@@ -335,7 +336,7 @@ module electrode_taps #(parameter int TAPS = 24) (
       clock_gate u_gate (
         .clk       (clk),
         .enable    (tag[stage + 2].adapt[filter]),
-        .test_mode (test_mode),
+        .test_en   (gate_test),
         .gclk      (delay_clock[filter][stage])
       );
 
@@ -380,7 +381,7 @@ module electrode_taps #(parameter int TAPS = 24) (
     clock_gate u_sum_gate (
       .clk       (clk),
       .enable    (tag[9].adapt[filter]),
-      .test_mode (test_mode),
+      .test_en   (gate_test),
       .gclk      (sum_clock[filter])
     );
 
@@ -468,7 +469,7 @@ module electrode_taps #(parameter int TAPS = 24) (
     clock_gate u_gate (
       .clk       (clk),
       .enable    (update_now[filter] || access_now[filter]),
-      .test_mode (test_mode),
+      .test_en   (gate_test),
       .gclk      (port_b_clock[filter])
     );
 
@@ -499,7 +500,7 @@ module electrode_taps #(parameter int TAPS = 24) (
   clock_gate u_access_gate (
     .clk       (clk),
     .enable    (access_request),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (access_clock)
   );
 
@@ -543,7 +544,7 @@ module electrode_taps #(parameter int TAPS = 24) (
   clock_gate u_rdata_gate (
     .clk       (clk),
     .enable    (access_wait),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (rdata_clock)
   );
 

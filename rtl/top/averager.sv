@@ -1,7 +1,7 @@
 module averager (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic               gate_test,
   input  logic [2:0]         phase,
   input  logic               slot_end,
   input  logic               arm,
@@ -218,7 +218,7 @@ module averager (
   clock_gate u_old_gate (
     .clk       (clk),
     .enable    (old_load),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (old_clk)
   );
 

@@ -130,6 +130,7 @@ module bpm_chip (
     .rst_n       (rst_n_core),
     .turn_mark   (turn_mark_core),
     .test_mode   (test_mode_core),
+    .scan_en     (scan_en_core),
     .spi_sck     (spi_sck_core),
     .spi_csn     (spi_csn_core),
     .spi_mosi    (spi_mosi_core),

@@ -3,6 +3,7 @@ module bpm_core (
   input  logic             rst_n,
   input  logic             turn_mark,
   input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             spi_sck,
   input  logic             spi_csn,
   input  logic             spi_mosi,
@@ -104,6 +105,12 @@ module bpm_core (
   logic               frame_finish;
   logic               frame_epoch;
   logic               overrange_event;
+  logic               gate_test;
+
+  // clock gates' test pin, formed once for the top
+  // Scan shift (test_mode and scan_en) opens every gate. In capture (test_mode alone) a gate
+  // follows its enable as in the functional mode, and with test_mode low the pin stays at 0.
+  assign gate_test = test_mode & scan_en;
 
   // core reset
   reset_sync u_core_reset (
@@ -146,6 +153,7 @@ module bpm_core (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
     .test_mode      (test_mode),
+    .gate_test      (gate_test),
     .spi_sck        (spi_sck),
     .spi_csn        (spi_csn),
     .spi_mosi       (spi_mosi),
@@ -160,7 +168,7 @@ module bpm_core (
   register_bus u_register_bus (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
-    .test_mode      (test_mode),
+    .gate_test      (gate_test),
     .held_write     (held_write),
     .held_addr      (held_addr),
     .held_wdata     (held_wdata),
@@ -184,7 +192,7 @@ module bpm_core (
   top_registers u_registers (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
-    .test_mode       (test_mode),
+    .gate_test       (gate_test),
     .req             (top_req),
     .we              (bus_we),
     .addr            (bus_addr),
@@ -221,7 +229,7 @@ module bpm_core (
   slot_timer u_slot_timer (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
-    .test_mode    (test_mode),
+    .gate_test    (gate_test),
     .turn_mark    (turn_mark),
     .run          (run),
     .last_bucket  (last_bucket),
@@ -255,7 +263,7 @@ module bpm_core (
   slot_delay #(.WIDTH(15), .DEPTH(3)) u_tags_capture (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
+    .gate_test (gate_test),
     .advance   (slot_end),
     .data_in   (tags_start),
     .data_out  (tags_capture)
@@ -278,7 +286,7 @@ module bpm_core (
   slot_delay #(.WIDTH(16), .DEPTH(4)) u_tags_frame (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
-    .test_mode (test_mode),
+    .gate_test (gate_test),
     .advance   (slot_end),
     .data_in   (tags_late),
     .data_out  (tags_frame)
@@ -289,7 +297,7 @@ module bpm_core (
   // combiner and divider, products in phase 4, X enters in phase 2 and Y in phase 3
   combiner u_combiner (
     .clk          (core_clk),
-    .test_mode    (test_mode),
+    .gate_test    (gate_test),
     .capture      (slot_end),
     .product_load (phase == 3'd4),
     .beam_b       (capture_beam_b),
@@ -315,7 +323,7 @@ module bpm_core (
   frame_builder u_frame_builder (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .test_mode        (test_mode),
+    .gate_test        (gate_test),
     .phase            (phase),
     .quotient         (quotient),
     .overrange        (overrange),
@@ -344,7 +352,7 @@ module bpm_core (
   averager u_averager (
     .clk              (core_clk),
     .rst_n            (core_rst_n),
-    .test_mode        (test_mode),
+    .gate_test        (gate_test),
     .phase            (phase),
     .slot_end         (slot_end),
     .arm              (avg_arm),

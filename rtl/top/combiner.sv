@@ -1,6 +1,6 @@
 module combiner (
   input  logic               clk,
-  input  logic               test_mode,
+  input  logic               gate_test,
   input  logic               capture,
   input  logic               product_load,
   input  logic               beam_b,
@@ -28,7 +28,7 @@ module combiner (
   clock_gate u_sample_gate (
     .clk       (clk),
     .enable    (capture),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (sample_clk)
   );
 
@@ -51,7 +51,7 @@ module combiner (
   clock_gate u_product_gate (
     .clk       (clk),
     .enable    (product_load),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (product_clk)
   );
 

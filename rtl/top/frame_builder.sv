@@ -1,7 +1,7 @@
 module frame_builder (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic               test_mode,
+  input  logic               gate_test,
   input  logic [2:0]         phase,
   input  logic signed [10:0] quotient,
   input  logic               overrange,
@@ -48,7 +48,7 @@ module frame_builder (
   clock_gate u_frame_gate (
     .clk       (clk),
     .enable    (frame_load),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (frame_clk)
   );
 

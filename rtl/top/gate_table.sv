@@ -1,7 +1,7 @@
 module gate_table (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        gate_test,
   input  logic [2:0]  phase,
   input  logic [7:0]  count_bucket,
   input  logic [7:0]  offset_bucket,
@@ -71,7 +71,7 @@ module gate_table (
   clock_gate u_read_gate (
     .clk       (clk),
     .enable    (read_load),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (read_clk)
   );
 

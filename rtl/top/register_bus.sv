@@ -1,7 +1,7 @@
 module register_bus (
   input  logic            clk,
   input  logic            rst_n,
-  input  logic            test_mode,
+  input  logic            gate_test,
   input  logic            held_write,
   input  logic [14:0]     held_addr,
   input  logic [31:0]     held_wdata,
@@ -108,7 +108,7 @@ module register_bus (
   clock_gate u_command_gate (
     .clk       (clk),
     .enable    (start),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (command_clk)
   );
 
@@ -132,7 +132,7 @@ module register_bus (
   clock_gate u_read_gate (
     .clk       (clk),
     .enable    (read_load),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (read_clk)
   );
 

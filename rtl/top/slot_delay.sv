@@ -4,7 +4,7 @@ module slot_delay #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             gate_test,
   input  logic             advance,
   input  logic [WIDTH-1:0] data_in,
   output logic [WIDTH-1:0] data_out
@@ -16,7 +16,7 @@ module slot_delay #(
   clock_gate u_stage_gate (
     .clk       (clk),
     .enable    (advance),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (stage_clk)
   );
 

@@ -1,7 +1,7 @@
 module slot_timer (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        gate_test,
   input  logic        turn_mark,
   input  logic        run,
   input  logic [7:0]  last_bucket,
@@ -107,7 +107,7 @@ module slot_timer (
   clock_gate u_candidate_gate (
     .clk       (clk),
     .enable    (candidate_load),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (candidate_clk)
   );
 
@@ -124,7 +124,7 @@ module slot_timer (
   gate_table u_gate_table (
     .clk           (clk),
     .rst_n         (rst_n),
-    .test_mode     (test_mode),
+    .gate_test     (gate_test),
     .phase         (phase),
     .count_bucket  (count_bucket),
     .offset_bucket (offset_bucket),
@@ -154,7 +154,7 @@ module slot_timer (
   clock_gate u_slot_gate (
     .clk       (clk),
     .enable    (slot_end),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (slot_clk)
   );
 

@@ -2,6 +2,7 @@ module spi_slave (
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        gate_test,
   input  logic        spi_sck,
   input  logic        spi_csn,
   input  logic        spi_mosi,
@@ -62,7 +63,7 @@ module spi_slave (
   clock_gate u_command_gate (
     .clk       (sck),
     .enable    (issue_read | issue_write),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (command_clk)
   );
 
@@ -81,7 +82,7 @@ module spi_slave (
   clock_gate u_write_data_gate (
     .clk       (sck),
     .enable    (issue_write),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (write_data_clk)
   );
 

@@ -1,7 +1,7 @@
 module top_registers (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             gate_test,
   input  logic             req,
   input  logic             we,
   input  logic [11:0]      addr,
@@ -90,7 +90,7 @@ module top_registers (
   clock_gate u_slot_config_gate (
     .clk       (clk),
     .enable    (slot_config_write),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (slot_config_clk)
   );
 
@@ -111,7 +111,7 @@ module top_registers (
     clock_gate u_gain_gate (
       .clk       (clk),
       .enable    (gain_write[k]),
-      .test_mode (test_mode),
+      .test_en   (gate_test),
       .gclk      (gain_clk[k])
     );
 
@@ -160,7 +160,7 @@ module top_registers (
   clock_gate u_count_gate (
     .clk       (clk),
     .enable    (count_load),
-    .test_mode (test_mode),
+    .test_en   (gate_test),
     .gclk      (count_clk)
   );
 
