@@ -10,6 +10,7 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # functional mode: the ADC domain runs on adc_dco and the reset synchronizers are in use
 set_case_analysis 0 [get_ports test_mode]
 
+set adc_reset_asynchronous 1
 source constraints/electrode_ports.sdc
 
 # adc bus, both dco edges

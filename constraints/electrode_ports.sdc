@@ -40,7 +40,14 @@ set_input_delay {*}$core_outside -min $input_min $core_controls
 
 # adc reset
 set adc_reset [get_ports adc_rst_n]
-# adc_rst_n is asynchronous and only enters the reset synchronizers of the ADC domain, so its
-# path is bounded rather than timed against a clock, and hold is not checked.
-set_max_delay 6.0 -ignore_clock_latency -from $adc_reset
-set_false_path -hold -from $adc_reset
+if {$adc_reset_asynchronous} {
+  # adc_rst_n is asynchronous and only enters the reset synchronizers of the ADC domain, so its
+  # path is bounded rather than timed against a clock, and hold is not checked.
+  set_max_delay 6.0 -ignore_clock_latency -from $adc_reset
+  set_false_path -hold -from $adc_reset
+} else {
+  # In capture the top drives adc_rst_n from rst_n, which the tester changes in its window, so
+  # it takes rst_n's budget and its recovery and removal are timed.
+  set_input_delay {*}$core_outside -max [expr {$control_share * $core_period}] $adc_reset
+  set_input_delay {*}$core_outside -min $input_min $adc_reset
+}

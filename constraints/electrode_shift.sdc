@@ -10,6 +10,7 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+set adc_reset_asynchronous 1
 source constraints/electrode_ports.sdc
 
 # adc bus

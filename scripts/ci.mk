@@ -2,7 +2,7 @@
 CI_STAGE ?= place
 CI_ODB = $(if $(filter route,$(CI_STAGE)),$(RESULTS)/6_final.odb,$(RESULTS)/3_place.odb)
 CI_DRC = $(RESULTS)/../../../../reports/ihp-sg13g2/$(DESIGN_NAME)/base/5_route_drc.rpt
-CI_MODES = func shift
+CI_MODES = func shift capture
 
 .PHONY: flow-check ci
 

@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 CORNERS = ("slow", "fast")
-MODES = ("func", "shift")
+MODES = ("func", "shift", "capture")
 INSERTION_LIMIT = 6.0
 SKEW_LIMIT = 0.8
 OFFSET_LIMIT = 1.5

@@ -3,7 +3,7 @@
 HANDOFF = $(PROJECT)/build/handoff
 HANDOFF_LEVELS ?= electrode bpm_chip
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func shift capture
 HANDOFF_WORK = $(BUILD)/handoff
 MADE_BY = $(HANDOFF_WORK)/made_by
 HANDOFF_ODB = $(FINAL)/$(DESIGN_NAME).odb

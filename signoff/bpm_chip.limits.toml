@@ -25,6 +25,12 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.20]
 
 [[timing.clock]]
+name = "CORE_CLK"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.20]
+
+[[timing.clock]]
 name = "OUT_CLK*"
 modes = ["func"]
 period_ns = 13.332

@@ -33,6 +33,10 @@ sdc = ["constraints/bpm_chip_func.sdc"]
 name = "shift"
 sdc = ["constraints/bpm_chip_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/bpm_chip_capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -83,6 +87,26 @@ name = ["res_clk", "res_frame", "res_d", "spi_miso"]
 modes = ["shift"]
 output_ns = [0.0, 8.0]
 
+# The tester changes scan_en and rst_n 4 to 12 ns after a rising CORE_CLK edge at the pin
+# (specification, section Test): from 4 ns, hold and removal keep a margin over the fast
+# corner's insertion delay of about 2.0 ns, and by 12 ns plus the pad and the wire both have
+# settled before the falling edge, 20 ns after the rising one, at which the falling-edge
+# registers capture. Scan and functional pins are strobed as in shift.
+[[timing.port]]
+name = ["scan_en", "rst_n"]
+modes = ["capture"]
+input_ns = [4.0, 12.0]
+
+[[timing.port]]
+name = ["scan_in"]
+modes = ["capture"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = ["scan_out", "res_clk", "res_frame", "res_d", "spi_miso"]
+modes = ["capture"]
+output_ns = [0.0, 8.0]
+
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
@@ -122,33 +146,44 @@ reason = "read data waits in a CORE_CLK register that the core writes within 34 
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_n"]
 to = ["u_core.u_core_reset.stage1", "u_core.u_core_reset.stage2"]
 reason = "rst_n clears the core's reset synchronizer, which releases the CORE_CLK domain at the second rising edge after rst_n rises"
 
 [[crossing]]
 scheme = "other"
+modes = ["func"]
 from = ["rst_n"]
 to = ["u_core.u_spi.*"]
 reason = "the SPI registers are cleared straight from rst_n, because SCK has no clock to release them on during reset. The interface manual allows a frame to start only 100 ns after rst_n rises, so the release never meets an SCK edge."
 
 [[crossing]]
 scheme = "other"
+modes = ["func"]
 from = ["rst_n"]
 to = ["u_core.*"]
 reason = "synthesis builds the reset multiplexer of the core's reset synchronizer with a hazard term (stage2 and rst_n), through which rst_n reaches every CORE_CLK clear beside stage2. rst_n clears stage2 itself, so the term is low whenever rst_n rises and the release comes from stage2 alone."
 
 [[crossing]]
 scheme = "other"
+modes = ["func"]
 from = ["u_core.partition_release*"]
 to = ["u_electrode*.rst_n"]
 reason = "the partitions' rst_n is the core reset, released by the top's synchronizer and then by one CORE_CLK register for each partition, and timed as a CORE_CLK path into each partition. Each partition releases its ADC domain through its own reset synchronizers, which the partition's sign-off lists and checks."
 
 [[crossing]]
 scheme = "other"
+modes = ["func"]
 from = ["u_core.adc_enable"]
 to = ["u_electrode*.adc_rst_n"]
 reason = "ADC_RESTART drives each partition's adc_rst_n from a CORE_CLK register. The end is a partition pin, which the reset scheme can't take, and inside the partition adc_rst_n reaches only the reset synchronizers of its write and read sides and the status synchronizer, as the partition's sign-off checks."
+
+[[crossing]]
+scheme = "other"
+modes = ["capture"]
+from = ["rst_n"]
+reason = "capture: every asynchronous reset, the partitions' rst_n and adc_rst_n included, comes straight from rst_n through the reset bypass, and every flip-flop is on CORE_CLK. The tester changes rst_n only in its window after a rising CORE_CLK edge (specification, section Test), and capture times recovery and removal as CORE_CLK paths; in shift the tester holds rst_n high."
 
 [[crossing]]
 scheme = "other"
@@ -172,6 +207,10 @@ built = "build/handoff/bpm_chip_func.sdc"
 [[rebuilt]]
 committed = "views/bpm_chip_shift.sdc"
 built = "build/handoff/bpm_chip_shift.sdc"
+
+[[rebuilt]]
+committed = "views/bpm_chip_capture.sdc"
+built = "build/handoff/bpm_chip_capture.sdc"
 
 [[rebuilt]]
 committed = "views/bpm_chip_pins.csv"

@@ -22,6 +22,12 @@ period_ns = 40.0
 uncertainty_ns = [0.05, 0.20]
 
 [[timing.clock]]
+name = "CORE_CLK"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.20]
+
+[[timing.clock]]
 name = "ADC_DCO*"
 modes = ["func"]
 period_ns = 20.0

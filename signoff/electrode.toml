@@ -14,6 +14,10 @@ sdc = ["constraints/electrode_func.sdc"]
 name = "shift"
 sdc = ["constraints/electrode_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/electrode_capture.sdc"]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -73,6 +77,32 @@ modes = ["shift"]
 input_ns = [0.1, 10.0]
 driver = "sg13g2_buf_4"
 
+# The tester changes scan_en and rst_n 4 to 12 ns after a rising CORE_CLK edge at the chip's
+# pin, and the top drives adc_rst_n from rst_n in test mode. From the partition's mean clock
+# arrival that is about 2.0 ns later at the least (4 ns less the chip's fast insertion of
+# 2.0 ns) and at most 12 ns less the slow insertion of 4.3 ns plus the top's pad and wire,
+# held under 2.3 ns: inside the 0.1 to 10.0 ns that the other modes give rst_n.
+[[timing.port]]
+name = ["rst_n", "adc_rst_n", "scan_en"]
+modes = ["capture"]
+input_ns = [0.1, 10.0]
+driver = "sg13g2_buf_4"
+
+# as in shift: the data pins count against CORE_CLK at both edges, so half the shift budget
+[[timing.port]]
+name = "adc_d*"
+modes = ["capture"]
+input_ns = [0.1, 13.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [0.1, 26.0]
+output_ns = [0.0, 26.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -101,21 +131,30 @@ reason = "Gray-coded FIFO pointers and the pair_shift control bit, each bit thro
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["adc_rst_n"]
 to = ["u_read_reset.stage1", "u_read_reset.stage2", "u_write_reset.stage1", "u_write_reset.stage2"]
 reason = "ADC restart, released to each domain through its own reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["rst_n"]
 to = ["u_pair_reset.stage1", "u_pair_reset.stage2", "u_write_reset.stage1", "u_write_reset.stage2"]
 reason = "core reset, released to the ADC domain through its reset synchronizers"
 
 [[crossing]]
 scheme = "reset"
+modes = ["func"]
 from = ["adc_rst_n"]
 to = ["u_adc_running.stage1"]
 reason = "adc_rst_n is read as a status bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["rst_n", "adc_rst_n"]
+reason = "test mode: every asynchronous reset comes straight from rst_n through the reset bypass of each reset synchronizer, and adc_rst_n, which the top then drives from rst_n, reaches only the synchronizers' own clears and the status synchronizer's first stage. Every flip-flop is then on CORE_CLK. The tester changes rst_n only in its window after a rising CORE_CLK edge (specification, section Test), and capture times recovery, removal and the status bit as CORE_CLK inputs; in shift the tester holds rst_n high."
 
 [[crossing]]
 scheme = "qualified"
@@ -158,3 +197,7 @@ built = "build/handoff/electrode_func.sdc"
 [[rebuilt]]
 committed = "views/electrode_shift.sdc"
 built = "build/handoff/electrode_shift.sdc"
+
+[[rebuilt]]
+committed = "views/electrode_capture.sdc"
+built = "build/handoff/electrode_capture.sdc"
