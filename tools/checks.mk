@@ -228,7 +228,7 @@ flat-views:
 
 # one session for each mode and corner
 flat-sessions: flat-views
-	@for mode in func shift; do for corner in slow fast; do \
+	@for mode in func shift capture; do for corner in slow fast; do \
 	  CORNER=$$corner MODE=$$mode OUT_DIR=$(FLAT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT=$(PROJECT) \
 	  SRAM_MACROS="$(TOP_SRAMS_ALL)" BLOCK_NAME=electrode \
 	  BLOCK_NETLIST=$(FLAT_DIR)/electrode.v BLOCK_SPEF=$(FLAT_DIR)/electrode.spef \
