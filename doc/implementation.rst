@@ -483,7 +483,7 @@ Release 1.0 had no clock gate. In its sign-off power run (release 1.0, ``signoff
 Rule
 ~~~~
 
-A register group is a set of flip-flops in one module that load under one condition. A group is gated when it holds at least 16 flip-flops and loads in at most half of the cycles of the workload. Smaller groups would not pay for the gate, whose own clock pin draws about as much as a flip-flop's. Each gated group has one ``clock_gate`` (the kit's ``sg13g2_slgcp_1``, latch and AND with a test enable) in its own module, with the load condition as its enable. The gate replaces the load enable, so no hold multiplexer stays behind it, and an enable stuck at 1 changes what the group holds. ``test_mode`` drives every gate's test enable, so in both test modes every gate is open, as the specification requires. Enables are register outputs or short logic after them, because the gate's clock pin sits ahead of its group's registers (0.4 to 0.9 ns in the partition), which takes that much from the enable's path. The deepest enables are those of the largest peak (a 13-bit compare after the register address decode, about 20 cells) and of the port B write data (the access cycle match, about 9 cells), with about 1 ns of setup slack at the slow corner.
+A register group is a set of flip-flops in one module that load under one condition. A group is gated when it holds at least 16 flip-flops and loads in at most half of the cycles of the workload. Smaller groups would not pay for the gate, whose own clock pin draws about as much as a flip-flop's. Each gated group has one ``clock_gate`` (the kit's ``sg13g2_slgcp_1``, latch and AND with a test enable) in its own module, with the load condition as its enable. The gate replaces the load enable, so no hold multiplexer stays behind it, and an enable stuck at 1 changes what the group holds. Every gate's test enable is ``test_mode`` AND ``scan_en``, so shift opens every gate and capture leaves each gate to its enable, as the specification's section Test requires. Enables are register outputs or short logic after them, because the gate's clock pin sits ahead of its group's registers (0.4 to 0.9 ns in the partition), which takes that much from the enable's path. The deepest enables are those of the largest peak (a 13-bit compare after the register address decode, about 20 cells) and of the port B write data (the access cycle match, about 9 cells), with about 1 ns of setup slack at the slow corner.
 
 For the delay stages, candidate sums, port B write data and the slot, sample and baseline groups, a gate held open changes only what the group holds between loads, which no output reads, so such a fault is seen in the power figures and not at the pins. The other groups hold a value that a later cycle reads, and a gate held open there changes an output.
 
@@ -698,7 +698,7 @@ The partition's ADC domain has no group that qualifies besides the FIFO entries 
 Gates and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree builder treats each gate as a sink of the CORE_CLK tree and builds a tree of its own below it, and the placer puts each gate beside its group, whose registers pull it there. The gate's enable is timed at the gate's clock pin at both corners in both modes (the Liberty's setup and hold on its GATE and SCE pins). In shift mode ``test_mode`` holds every gate open, so the scan chains and shift timing are those of the free tree. The skew budget of the section Core clock tree holds for gated and free registers alike, measured flat from the port.
+The tree builder treats each gate as a sink of the CORE_CLK tree and builds a tree of its own below it, and the placer puts each gate beside its group, whose registers pull it there. The gate's enable and test enable are timed at the gate's clock pin at both corners in all three modes (the Liberty's setup and hold on its GATE and SCE pins). In shift mode ``test_mode`` AND ``scan_en`` holds every gate open, so the scan chains and shift timing are those of the free tree. In capture the gates follow their enables, as in the functional mode. The skew budget of the section Core clock tree holds for gated and free registers alike, measured flat from the port.
 
 The builder balances the trees below the gates coarsely. At the top it left every CORE_CLK group 0.06 to 0.24 ns after the free registers, and a register placed far from its group on a branch of its own (``runs/top_margin.rst``). The top's flow therefore moves a gated register that stands more than 200 um from the rest of its group beside it before the tree is built, and after the tree feeds each gate from the tree net that brings its group within 0.05 ns of the free registers' mean. The partition's tree is bounded at 0.1 ns of skew instead (section Clock gating).
 
@@ -720,5 +720,165 @@ Modes
      - CORE_CLK 40.0 ns (25 MHz)
      - ``test_mode`` = 1, ``scan_en`` = 1
      - the scan chains, setup and hold
+   * - ``capture``
+     - CORE_CLK 40.0 ns (25 MHz)
+     - ``test_mode`` = 1
+     - every path on CORE_CLK with ``scan_en`` and ``rst_n`` in the tester's window, setup, hold, recovery and removal
 
 In shift mode every flip-flop of every domain is clocked by CORE_CLK through a test clock multiplexer, every clock gate is open and every asynchronous reset comes straight from ``rst_n``. Five chains are shifted. Chain K (0 to 3) runs through ``u_electrodeK`` and chain 4 through the top. Each chain takes the rising-edge flip-flops of the clock port or pad first, then those behind the test clock multiplexers, then the falling-edge ones, and a lockup latch follows the last falling-edge flip-flop, so that every flip-flop is one stage of the shift. With about 3,800 flip-flops a chain (*estimate*), one load takes 152 us at 25 MHz. At 40 ns setup has ample room. Shift mode is signed off at both corners, and its concern is hold at the fast corner, where CORE_CLK reaches the ADC domain's flip-flops through the test multiplexer.
+
+Test modes
+----------
+
+Both test modes hand every domain to CORE_CLK through the test clock multiplexers and take each asynchronous reset from ``rst_n`` through the reset bypass (specification, section Test). They differ in ``scan_en``, which shift holds at 1 and which the tester lowers for each capture cycle. This section gives what each mode's constraints hold fixed and what they time, and derives the tester's window at both levels.
+
+Gate test pin
+~~~~~~~~~~~~~
+
+Each clock gate takes its enable on GATE and ``gate_test`` = ``test_mode`` AND ``scan_en`` on SCE. The AND is formed once at each level, in the partition and in ``bpm_core``, and ``gate_test`` is distributed from it to every gate of that level, the SPI's two gates on the SCK multiplexer included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``gate_test``
+     - clock gates
+   * - ``func``
+     - 0
+     - 0, tied by the board
+     - 0
+     - follow their enables
+   * - ``shift``
+     - 1
+     - 1
+     - 1
+     - open
+   * - ``capture``
+     - 1
+     - 0 in the capture cycle
+     - 0
+     - follow their enables
+
+In the functional mode the case analysis on ``test_mode`` makes ``gate_test`` a constant 0, so the functional timing sees no path from ``scan_en`` into a gate. Release 1.2 drove SCE from ``test_mode`` alone, which is constant in that mode as well, so neither the partition's timing views nor the functional timing into the gates change. A test pin taken from ``scan_en`` alone would have put a path into every SCE pin in the functional mode, which times ``scan_en`` as an input. In capture ``gate_test`` follows ``scan_en``, and its changes are timed at each gate's clock pin against the Liberty's setup and hold on SCE.
+
+Mode constraints
+~~~~~~~~~~~~~~~~
+
+Each level is timed in the three modes, each with constraints of its own. The test modes define CORE_CLK alone, at 40.0 ns, and no path exception beyond shift's bound on the partition's ``adc_rst_n``. Capture differs from shift only in the signals that the tester changes in its window, ``scan_en`` and ``rst_n`` and, at the partition, ``adc_rst_n``, which capture times as inputs. The board ties ``scan_en`` low in the functional mode, so its changes are timed in capture, where the tester makes them. The board's drivers, loads and ADC edges are those of the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pins or ports
+     - ``shift``
+     - ``capture``
+   * - chip
+     - ``test_mode``
+     - 1 by case analysis
+     - 1 by case analysis
+   * - chip
+     - ``scan_en``, ``rst_n``
+     - 1 by case analysis
+     - inputs, 4.0 to 12.0 ns after the rising CORE_CLK edge at the pin
+   * - chip
+     - ``spi_csn``
+     - 1 by case analysis
+     - 1 by case analysis
+   * - chip
+     - ``turn_mark``, ``spi_sck``, ``spi_mosi``, ``adcK_dco``, ``adcK_d[5:0]``
+     - 0 by case analysis
+     - 0 by case analysis
+   * - chip
+     - ``scan_in[4:0]``
+     - inputs, 0 to 8.0 ns after the rising edge
+     - as in shift
+   * - chip
+     - ``scan_out[4:0]``, ``res_clk``, ``res_frame``, ``res_d[7:0]``, ``spi_miso``
+     - outputs, settled 8.0 ns before the next rising edge and held past it
+     - as in shift
+   * - partition
+     - ``test_mode``
+     - 1 by case analysis
+     - 1 by case analysis
+   * - partition
+     - ``scan_en``
+     - 1 by case analysis
+     - input, 0.1 to 10.0 ns
+   * - partition
+     - ``rst_n``
+     - input, 0.1 to 10.0 ns
+     - input, 0.1 to 10.0 ns
+   * - partition
+     - ``adc_rst_n``
+     - asynchronous, bounded to 6.0 ns without a hold check
+     - input, 0.1 to 10.0 ns, as ``rst_n``
+   * - partition
+     - ``adc_d``
+     - inputs on CORE_CLK, up to 13.0 ns (65% of half the period, for registers of both edges)
+     - as in shift
+   * - partition
+     - other ports
+     - inputs and outputs, up to 26.0 ns (65% of the period, the functional mode's share)
+     - as in shift
+
+The partition's delays count from its mean clock arrival, the chip's from the clock at the pin.
+
+Tester window
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signals
+     - earliest change (ns)
+     - latest change (ns)
+     - counted from
+   * - chip
+     - ``scan_en``, ``rst_n``
+     - 4.0
+     - 12.0
+     - the rising CORE_CLK edge at the pin
+   * - partition
+     - ``scan_en``, ``rst_n``, ``adc_rst_n``
+     - 0.1
+     - 10.0
+     - the partition's mean clock arrival
+
+The lower end of the chip's window keeps hold and removal at the registers, whose clock arrives about 2.0 ns after the pin at the fast corner. Counted from the partition's clock, a change then reaches the partition's pins at least 4.0 − 2.0 = 2.0 ns after it, well above the partition's 0.1 ns. The upper end leaves the change settled before the falling edge half a period later. At the slow corner the clock's insertion is about 4.3 ns, and the top's pad and wire from the pin to the partition's pins must stay under 2.3 ns (*target*, held by the flat timing), so a change reaches the partition at most 12.0 − 4.3 + 2.3 = 10.0 ns after its clock. That is the partition's control budget of 25% of the period, which ``rst_n`` and ``scan_en`` have in every mode. ``adc_rst_n`` takes the same budget in capture, because the top then drives it from ``rst_n``.
+
+The insertion figures are the flat CORE_CLK insertion of the release 1.2 sign-off run, 1.988 ns at the fast corner and 4.291 ns at the slow corner, each at the latest register. The partitions' mean arrival lies somewhat earlier, and at the fast corner the pad and wire shrink with the tree, so the partition's budget approximates the window rather than bounds it. The flat timing of both levels in capture times the window itself at both corners.
+
+Capture timing
+~~~~~~~~~~~~~~
+
+The falling-edge registers are the 214 of each partition's ADC domain (FIFO entries, write pointer, held u word and pairing flip-flop) and the 33 of the SPI's transmit side. They capture at the falling edge half a period after the rising one, which reaches them about 23.7 ns after the rising edge at the pin at the slow corner (*estimate*). A change at the end of the window therefore has about 11.7 ns for the pad, the wire, the buffer trees and the setup or recovery of these registers. The rising-edge registers and the gates' SCE pins have the whole period.
+
+Test mode puts the former domains on one clock. The following paths, which the functional mode bounds without a hold check, are then ordinary CORE_CLK paths, timed for setup and hold with no false path between the former domains:
+
+- the FIFO entries, written at the falling edge, into the read side's ``pair`` at the rising edge, in half a period;
+- the Gray write pointer into the read side's synchronizer in half a period, and the read pointer into the write side's synchronizer in a whole period;
+- the inputs of the other synchronizers, ``pair_shift`` into the ADC domain and ``adc_rst_n`` into the status synchronizer;
+- the SPI's held command, address, data and request toggle into the register bus, in a whole period, and the read data into the falling-edge transmit register, in half a period.
+
+The result registers behind the OUT_CLK multiplexer load at every rising CORE_CLK edge in test mode, so the frame builder's paths into them are timed at the whole period. In capture ``rst_n`` reaches every clear straight through the bypass, and its recovery and removal are timed from the window. Hold is the concern on these paths at the fast corner, because the ADC domain and the SPI are clocked through the test multiplexers on trees of their own, and no hold between them and the core is checked in the functional mode.
+
+Crossings
+~~~~~~~~~
+
+Sign-off's crossings check names the modes in which each listed crossing holds. The functional entries (each domain's reset synchronizers, the SPI's clears straight from ``rst_n``, the partition release and ADC_RESTART into ``adc_rst_n``) hold in the functional mode alone, because in test mode every flip-flop is on CORE_CLK and the bypass takes each reset straight from ``rst_n``. The test modes have one entry at each level, which takes ``rst_n`` straight to every clear, and at the partition ``adc_rst_n`` as well, which the top then drives from ``rst_n``. Both entries give the tester's window as their reason. In shift the tester holds ``rst_n`` high, and in capture its recovery and removal are timed as CORE_CLK paths.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold repair after the clock tree and after routing sees the three modes at both corners, each with its own constraints. The paths between the former domains have a hold check in the test modes only, and a delay cell on one of them also lies on a path that the functional mode bounds (6.0 ns between CORE_CLK and ADC_DCO, one CORE_CLK period between CORE_CLK and SCK). Repair in the functional mode alone would not see the hold check, and repair in a test mode alone would not see the bound.
+
+Checks
+~~~~~~
+
+The equivalence checker proves each level's final netlist equal to its RTL twice, with ``test_mode`` and ``scan_en`` held at 0 for the functional mode and with ``test_mode`` at 1 and ``scan_en`` at 0 for capture. The capture proof takes in the test clock multiplexers, the reset bypass and the gates with ``gate_test`` low, and shows that scan insertion leaves each register loading in capture what the RTL's register loads.
+
+The scan bench adds capture cycles to its shifts of the final netlists. Between a load and an unload of the five chains it drives the tester's sequence, with ``scan_en`` and ``rst_n`` changed in their windows. The test plan gives what these runs check and their results, and the closure record gives the measured slacks of each mode.

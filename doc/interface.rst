@@ -93,13 +93,13 @@ All signal pins pass through the kit's pad cells. Inputs use ``sg13g2_IOPadIn``,
      - in
      - static
      - east
-     - 0 in normal operation
+     - test mode, 0 in normal operation. 1 clocks every domain from ``core_clk`` and takes every asynchronous reset straight from ``rst_n`` (specification, section Test). It opens no clock gate by itself.
      -
    * - ``scan_en``
      - in
      - CORE_CLK
      - east
-     - scan shift enable, 0 in normal operation
+     - scan enable, 0 in normal operation. 1 selects the scan path of every scan flip-flop. With ``test_mode`` = 1 it also opens every clock gate (shift), and 0 leaves each gate to its enable (capture).
      -
    * - ``scan_in[4:0]``
      - in
@@ -135,6 +135,9 @@ Pin timing
    * - scan, shift mode
      - rising edge of ``core_clk`` at 25 MHz
      - the tester changes ``scan_in`` at most 8 ns after the edge, and ``scan_out`` settles 8 ns before the next edge and holds past it
+   * - scan, capture mode
+     - rising edge of ``core_clk`` at 25 MHz
+     - the tester changes ``scan_en`` and ``rst_n`` 4 to 12 ns after the edge. ``scan_in`` and ``scan_out`` are as in shift mode, and the functional outputs settle 8 ns before the next edge and hold past it, as ``scan_out`` does.
    * - ``turn_mark``, ``rst_n``
      - none
      - asynchronous, see Resets and the specification's section Slots
@@ -174,6 +177,63 @@ Every output pad is ``sg13g2_IOPadOut16mA``. Its Liberty limits the load (max_ca
 The values are interpolated in the kit's tables between the loads of 3 and 7 pF and the input edges of 0.33 and 0.64 ns (slow and typical corners) or 0.17 and 0.33 ns (fast corner). The input edge is that of the ``spi_miso`` pad in the top's sign-off run (``runs/bpm_chip_signoff.txt``), and the edges at the board (10 to 90%) change by less than 0.01 ns over the tables' range of input edges. The timing adds its 5% derate to the delays.
 
 The output timing holds up to 12.2 pF on every output pin. The limit is set by ``spi_miso`` at the slow corner in the functional mode. Its setup slack of 1.305 ns in that sign-off run (1.558 ns in the release run, so the limit is conservative) allows the pad's rise delay to grow by 1.305 / 1.05 = 1.243 ns, from 3.616 to 4.859 ns, which the table reaches at 12.26 pF. The result bus holds as long as ``res_clk`` and the data pins carry the same load, to the tables' end of 15 pF, because clock and data pass the same pad and only the derate acts on the difference. With ``res_clk`` at 5 pF, a data pin may carry up to 14.6 pF (``res_frame``'s setup slack of 1.714 ns at the slow corner). The scan outputs, and every output in shift mode, have at least 3.70 ns of slack and hold beyond 15 pF. At 12.2 pF the edges at the board are 4.5 ns at the slow corner.
+
+Pin states by mode
+------------------
+
+The tester drives and reads the pins as below in the three modes of the specification, section Test. In shift and capture the functional inputs are held at the idle levels of a deselected SPI and a quiet ADC bus. The functional outputs leave scan flip-flops in both test modes. A strobed output settles 8 ns before the next rising ``core_clk`` edge and holds past it (section Pin timing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - functional
+     - shift
+     - capture
+   * - ``core_clk``
+     - 150.0 MHz
+     - 25 MHz
+     - 25 MHz
+   * - ``rst_n``
+     - chip reset, asynchronous
+     - held 1
+     - 1, or low to clear the registers. Changed 4 to 12 ns after a rising ``core_clk`` edge.
+   * - ``turn_mark``
+     - functional
+     - held 0
+     - held 0
+   * - ``adcK_dco``, ``adcK_d[5:0]`` (K = 0 to 3)
+     - functional
+     - held 0
+     - held 0
+   * - ``spi_sck``, ``spi_mosi``
+     - functional
+     - held 0
+     - held 0
+   * - ``spi_csn``
+     - functional
+     - held 1
+     - held 1
+   * - ``res_clk``, ``res_frame``, ``res_d[7:0]``, ``spi_miso``
+     - functional outputs
+     - ignored, timed as strobed
+     - strobed
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0 for the capture cycle. Falls and rises 4 to 12 ns after a rising ``core_clk`` edge.
+   * - ``scan_in[4:0]``
+     - tied low
+     - shift data, changed at most 8 ns after a rising ``core_clk`` edge
+     - not read, changed at most 8 ns after a rising ``core_clk`` edge
+   * - ``scan_out[4:0]``
+     - not defined, ignored
+     - shift data, strobed
+     - the last flip-flop of each chain, strobed
 
 ADC bus
 -------
@@ -667,7 +727,7 @@ Every port but clocks, resets, ADC pins and scan is registered inside the partit
      - in
      - 1
      - CORE_CLK
-     - scan
+     - scan. ``scan_en`` selects the scan path, and with ``test_mode`` = 1 it opens every clock gate of the partition.
      -
    * - ``scan_out``
      - out

@@ -132,4 +132,12 @@ Resets
 Test
 ----
 
-With ``test_mode`` = 1, every flip-flop of every domain is clocked by CORE_CLK through a test clock multiplexer, every clock gate is open, every asynchronous reset comes straight from ``rst_n`` and ``rst_n`` is held high by the tester during shift. ``scan_en`` = 1 shifts five chains: chain K (0 to 3) through ``u_electrodeK``, chain 4 through the top.
+Two pins select the test logic. ``test_mode`` = 1 selects the test clock multiplexers, which clock the ADC_DCO domain of each partition and the SCK and OUT_CLK domains of the top from CORE_CLK, and the reset bypass, which takes each asynchronous reset straight from ``rst_n``. The top then drives the partitions' ``rst_n`` and ``adc_rst_n`` from ``rst_n`` as well. ``test_mode`` opens no clock gate by itself. ``scan_en`` = 1 selects the scan input of each scan flip-flop. The test enable of each clock gate is ``test_mode`` AND ``scan_en``, which gives three modes.
+
+- In the functional mode (``test_mode`` = 0) ``scan_en`` has no effect on the gates. It still selects the scan path, so it must be 0 in normal operation.
+- In shift (``test_mode`` = 1, ``scan_en`` = 1) every gate is open, and five chains shift on CORE_CLK at up to 25 MHz, chain K (0 to 3) through ``u_electrodeK`` and chain 4 through the top.
+- In capture (``test_mode`` = 1, ``scan_en`` = 0) the logic of all domains runs on CORE_CLK at up to 25 MHz, and a gated register loads only when its enable is true, as in the functional mode.
+
+The tester changes ``scan_en`` and ``rst_n`` only 4 to 12 ns after a rising CORE_CLK edge at the pin. A capture cycle begins when ``scan_en`` falls in that window after the last rising shift edge. The falling-edge registers (the FIFO write side and pairing flip-flop of each partition, and the SPI's transmit registers) capture at the following falling edge, and the rising-edge registers at the rising edge after it. ``scan_en`` then rises in its window, and the next falling and rising edges shift. In capture every path is timed on CORE_CLK at the 40 ns period, so any number of capture cycles may follow each other.
+
+In both test modes ``rst_n`` low clears each register with a reset, in every domain, asynchronously through the bypass and with no synchronizer. Its release is timed against CORE_CLK, so in capture the tester changes it only in its window, and in shift it holds ``rst_n`` high. The functional inputs are held at their idle levels in shift and capture (interface manual, section Pin states by mode).
