@@ -335,7 +335,7 @@ Latencies
 Known weaknesses and open items
 -------------------------------
 
-Release 1.1 adds clock gating and release 1.2 its tests (README, sections Release 1.1 and Release 1.2). Figures below come from release 1.0's runs unless they name a later release, and were not measured again on the later layouts except where stated. What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
+Release 1.1 adds clock gating and release 1.2 its tests (release notes, sections Release 1.1 and Release 1.2). Figures below come from release 1.0's runs unless they name a later release, and were not measured again on the later layouts except where stated. What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
 
 .. list-table::
    :header-rows: 1

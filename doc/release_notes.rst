@@ -1,0 +1,268 @@
+Release notes
+=============
+
+Each release of the bunch separator is one commit, rebuilt from the RTL to GDS by ``make signoff`` in a clean checkout and judged by the runs given in its section below, newest first.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit @@. It makes scan capture a third mode beside the functional mode and scan shift, specified, constrained and checked at both levels. The clock gates' test pin is test_mode AND scan_en, formed once in the partition and once in ``bpm_core``, so scan shift still opens every gate and capture follows the enables as the functional mode does, while with test_mode low the pin stays 0 and functional timing keeps its arcs. Each level has a capture SDC, hold repair sees all three modes, the equivalence checker proves the netlists in test mode, and the scan bench runs capture cycles. The partition's mutant check stays open as in release 1.2, and with it the chip's ``levels`` check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - record
+   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of @@ with an empty build folder, at ``electrode``
+     - @@
+     - @@
+   * - the same run at ``bpm_chip``
+     - @@
+     - @@
+   * - the project's own checks in the same run
+     - @@
+     - @@
+   * - the hand-off folder of the same run
+     - @@
+     - @@
+   * - ``.ci/run`` (``make ci``) in a clean clone of @@, empty HOME
+     - @@
+     - @@
+   * - power in the workload, typical corner
+     - @@
+     - @@
+
+Release 1.2
+-----------
+
+Release 1.2 is commit d072e01 and is not signed off at either level. ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of it rebuilds it. The commit records the figures of a first release run from edda569, one commit earlier, whose ``record`` check had failed against release 1.1's figures. Release 1.2 changes release 1.1 in these ways:
+
+- New bench steps, each written from the specification and the interface manual and seen to fail on its mutant: the full bucket range with LAST_BUCKET = 255 (run ``partial``), PEAK read twice with and without new peaks between (``alignment``), GAIN and SLOT_CFG writes at the cycles that decide a slot's gain and its next bucket (``marker``), and every STATUS read with the partitions' status bits. The interface manual now gives the cycle in which a top register write lands, the deciding cycles and that a PEAK read leaves PEAK unchanged. The ``workload`` run's stimulus is unchanged, so its power stays comparable with releases 1.0 and 1.1.
+- Assertions at every clock gate (no gated edge without its enable), at the partition's gates in reset and at the SRAM wrappers (a write leaves the read data), which fail every testbench run that meets a fault at a gate or write-through (test plan, section Assertions, review finding G2).
+- RTL: the top shows each partition's ``smp_status`` in STATUS bits 15:8, and the combiner's products load once a slot so that a GAIN write can no longer give one slot two gains (section RTL freeze, review findings R3 and R7).
+- The top's clock tree brings each gated group onto the free registers' mean, and its repairs keep 0.3 ns of setup in hand (``runs/top_margin.rst``). The top's setup at sign-off went from +0.036 to +0.276 ns and the flat CORE_CLK skew at the slow corner from 0.700 to 0.555 ns (0.491 ns in release 1.0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - record
+   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of d072e01 with an empty build folder, at ``electrode``
+     - 30 checks passed, mutants failed (25 of 30, 83.3%, against 85%; control 19 of 20); SIGNOFF FAIL. The kit's extra DRC rules are not run on a release of over 10,000 cells
+     - ``runs/release12_signoff.txt``
+   * - the same run at ``bpm_chip``
+     - 31 checks passed, levels failed because the partition's run fails; SIGNOFF FAIL. The run from edda569 had also failed record against release 1.1's recorded figures
+     - ``runs/release12_signoff.txt``
+   * - the project's own checks in the same run
+     - all pass: equivalence, reset X-propagation, scan shift through five chains, hold buffers, channels, utilization, flat timing, clock tree, skew schedule, IR drop
+     - ``runs/release12_signoff.txt``
+   * - the hand-off folder of the same run
+     - 29 files with their checksums, commit d072e01 and a clean work tree; SPEF for each corner as in release 1.1
+     - ``runs/release12_handoff.txt``
+   * - ``.ci/run`` (``make ci``) in a clean clone of f467f6d, empty HOME
+     - 20 passed, 0 failed
+     - CI
+   * - power in the workload, typical corner
+     - electrode 41.80 mW, chip 193.0 mW (release 1.1: 41.80 and 193.6 mW)
+     - ``runs/release12_signoff.txt``
+
+The release's targets and its measured results are these. Every figure comes from the release run (``runs/release12_signoff.txt``) and its own checks unless the table names another, and every own check passes in it.
+
+.. list-table:: Targets and measured results of release 1.2
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - setup at the slow corner, func, 150.0 MHz
+     - ≥ 0 ns
+     - electrode +0.461 ns, bpm_chip +0.276 ns (release 1.1: +0.036 ns); flat over both levels +0.601 ns
+     - release 1.2 run; flat: its own checks
+   * - setup at the slow corner, shift, 25 MHz
+     - ≥ 0 ns
+     - electrode +2.244 ns, bpm_chip +3.470 ns, flat +3.061 ns
+     - release 1.2 run
+   * - hold, every corner, both modes
+     - ≥ 0 ns
+     - electrode +0.113 ns, bpm_chip +0.053 ns, flat +0.107 ns (fast)
+     - release 1.2 run
+   * - uncertainty setup / hold, 5% OCV
+     - 0.20 / 0.05 ns
+     - in every mode's SDC; sign-off's sdc check passes at both levels
+     - release 1.2 run
+   * - CORE_CLK insertion from the pad
+     - ≤ 6.0 ns
+     - 4.291 ns slow, 1.988 ns fast (flat)
+     - own checks of the release 1.2 run
+   * - CORE_CLK skew, scheduled offsets aside
+     - ≤ 0.8 ns
+     - 0.555 ns slow, 0.292 ns fast (flat), gated and free registers alike (release 1.1: 0.700 and 0.207 ns)
+     - own checks of the release 1.2 run
+   * - scheduled clock offsets
+     - ≤ 1.5 ns, within 0.3 ns of each pin's derived target and ceiling
+     - 40 pins within tolerance at both corners, the furthest short 1.302 ns against 1.490 ns (slow)
+     - own checks of the release 1.2 run (schedule regenerated from its layouts)
+   * - hold buffers
+     - ≤ 2% of cell area
+     - electrode 1.49%, bpm_chip 1.72%
+     - own checks of the release 1.2 run
+   * - die area (goal)
+     - electrode ≤ 1,306,400 um², bpm_chip ≤ 13,253,000 um²
+     - 1,292,760 um² (900.00 x 1,436.40 um) and 13,252,800 um² (5,280 x 2,510 um)
+     - release 1.2 run
+   * - core area, aspect
+     - ≤ 7.0 mm², 2.2 to 2.4
+     - 6.91 mm², 2.27
+     - release 1.2 run
+   * - partition utilization
+     - 65%
+     - 64.6% of the rows left by macros and halos
+     - own checks of the release 1.2 run
+   * - channels between partitions
+     - ≤ 30 um
+     - 29.76 um each
+     - own checks of the release 1.2 run
+   * - routing layers
+     - partition Metal1 to Metal5, top to TopMetal1
+     - sign-off's routing check passes at both levels, no router violation
+     - release 1.2 run
+   * - static IR drop per rail
+     - ≤ 1.0% partition, 2.0% top, 3% over both
+     - VDD: partition 0.21%, top 1.02%, 1.23% at u_electrode0's supply pins; VSS: 0.16%, 0.74%, 0.89% at u_electrode2
+     - release 1.2 run; sums: its own checks
+   * - throughput
+     - 6.0 cycles per slot
+     - 6.0 (bench workload)
+     - release 1.2 run
+   * - mutants caught
+     - ≥ 85%, control ≥ 70%
+     - electrode 83.3% and 95%, missed (five survivors that no run at the pins reaches; 1.1: 80% and 85%); bpm_chip 96.7% and 85% (1.1: 93.3% and 80%)
+     - release 1.2 run
+   * - coverage, lines and branches
+     - ≥ 90%, and not below release 1.1
+     - electrode 99.65% and 99.01%, bpm_chip 99.82% and 99.52%
+     - release 1.2 run
+   * - power, testbench workload, typical corner
+     - 15% below release 1.0: electrode ≤ 55.4 mW, bpm_chip ≤ 247 mW
+     - electrode 41.80 mW, bpm_chip 193.0 mW (1.1: 41.80 and 193.6 mW; 1.0: 65.24 and 290.82 mW)
+     - release 1.2 run; the breakdown by group of release 1.1 in ``runs/power.rst``
+   * - cells
+     - 23,000 partition, 22,000 top (estimates)
+     - synthesis 19,837 and 10,523; placed 25,451 and 14,017, 115,821 in the chip with 23 SRAMs
+     - release 1.2 run
+
+The partition's mutant check is the one item of sign-off that stays open, and with it the chip's ``levels`` check. Its five survivors are the FIFO read side's first reset stage (it needs a DCO period under about 3.8 ns), ``address_word == 5`` stuck at 0 (the slot timer never skips the window that the branch waits for), the baseline bank's write-through (no register samples the read data in a write cycle), a delay stage's gate held open and the tap tags not reset (both load only words that no update reads). The last three fail the RTL's assertions in the testbench, but sign-off's mutant runs read the RTL without assertions. With 25 of 30 reachable, the bar of 26 cannot be met by a test at the pins, and the design and the draw stay as they are. ``signoff/pending`` holds that row. Its two other rows are waivers of the project's own CI flow check (the timer's unconstrained endpoints), which sign-off does not read.
+
+The thinnest margin of the release is the chip's hold slack of +0.053 ns at the fast corner, from the register bus's write data into partition 0's ``reg_wdata``. The bench now takes 43.3 s of simulator time at the partition and 39.4 s at the chip on an idle machine, over sign-off's guide of 40 s (test plan, section Run time).
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 49bb8e8, and ``git checkout 49bb8e8`` followed by ``make signoff SIGNOFF_ARGS=--release`` rebuilds it. It changes the frozen RTL for clock gating (section RTL freeze) and is otherwise release 1.0's design, with the partition's outline set again by the plan's rule, the partition's clock tree bounded at 0.1 ns of skew, the scan stitcher keeping each clock gate's group with its clock, and hand-off SPEF for each corner (``runs/clock_gating.rst``, integration notes, section Hand-off views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - record
+   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout with an empty build folder, at ``electrode``
+     - 30 checks passed, mutants failed (24 of 30, 80%, against 85%); SIGNOFF FAIL. The kit's extra DRC rules are not run on a release of over 10,000 cells
+     - ``runs/release11_signoff.txt``
+   * - the same run at ``bpm_chip``
+     - 31 checks passed, levels failed because the partition's run fails; SIGNOFF FAIL
+     - ``runs/release11_signoff.txt``
+   * - the project's own checks in the same run
+     - all pass
+     - ``runs/release11_signoff.txt``
+   * - the hand-off folder of the same run
+     - 29 files with their checksums, commit 49bb8e8 and a clean work tree; SPEF for each corner, the slow and fast files scaled from the typical extraction by 1.12 and 0.88
+     - ``runs/release11_handoff.txt``
+   * - ``.ci/run`` (``make ci``) in a clean clone of 22336c5, empty HOME
+     - 20 passed, 0 failed
+     - CI
+   * - power in the workload, typical corner
+     - electrode 41.80 mW (−35.9%), chip 193.6 mW (−33.4%), against 65.24 and 290.82 mW in release 1.0 and targets of 55.4 and 247 mW
+     - ``runs/power.rst``
+
+The partition's mutant check is the one item that keeps release 1.1 from sign-off at both levels. The testbench and its cases are those of release 1.0 and stay unchanged, so that the power is measured in the same workload and the change is judged by the same runs. The gating's edits moved sign-off's draw, and three new survivors are out of the testbench's reach: two change only what a gated group holds between loads, which no output reads, and one needs more than 64 buckets. The test plan (section Surviving mutants) lists each with the test that would catch it, and ``signoff/pending`` holds the row. The bar is met again once the testbench gains those runs.
+
+The thinnest margin of the release is the top's setup slack of +0.036 ns at the slow corner, from the register bus's command registers into the intensity sums SRAM. This section first named the core reset's recovery check into the register bus's landing registers, which the flow's report prints first and which keeps more than 1.1 ns (``runs/top_margin.rst``).
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 98fda5d, and ``make signoff`` in a clean checkout of it rebuilds it. Its RTL is the frozen RTL of commit 149a400; its layouts carry the timing closure recorded in ``runs/timing_closure.rst`` (via resistance as sign-off extracts, bond pads from the kit's figures, the partition's SRAM clocks from its clock port, per-pin targets of the skew schedule).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - record
+   * - ``make signoff`` from a clean checkout with an empty build folder
+     - both levels rebuilt from the RTL, SIGNOFF PASS at ``electrode`` (30 checks) and ``bpm_chip`` (31 checks), every own check passing; the hand-off folder built with a clean manifest
+     - ``runs/release_signoff.txt``, ``runs/release_handoff.txt``
+   * - ``signoff run --release`` at ``electrode``
+     - SIGNOFF PASS, 31 checks; the kit's extra DRC rules are not run on a release of over 10,000 cells
+     - ``runs/release_bars.txt``
+   * - ``signoff run --release`` at ``bpm_chip``
+     - SIGNOFF PASS, 32 checks; the kit's extra DRC rules are likewise not run
+     - ``runs/release_bars.txt``
+   * - ``make ci`` in a clean clone
+     - 18 passed, 0 failed
+     - CI
+
+The clean run's output agrees with the figures of the release but for two points. Its ``lock`` check was not applicable, since the clean checkout had no locked limits beside it; the ``--release`` runs compared them and passed. Its record check passed against ``runs/signoff.csv`` as recorded before the closure, since ``make signoff`` does not record.
+
+Open items and known weaknesses, with their figures, are listed in the integration notes (section Known weaknesses and open items). In short:
+
+- The timer's own setup check counts a few endpoints as unconstrained that sign-off's constrained check passes (``signoff/pending``).
+- Every output pad is timed into 5 pF, above the 16 mA pad's Liberty limit of 2.10 pF at the slow corner; the timing holds up to 12.2 pF and the edges at the board are 2.1 ns.
+- Scan capture is not timed and no test patterns exist; timed flat with ``scan_en`` free, its path into the partitions' ADC capture registers misses by 0.22 ns.
+- Nine of sign-off's drawn mutants survive, each with its reason in the test plan (section Surviving mutants).
+- The partition's worst setup path is ADC data bit 0 into the capture (+0.148 ns), where hold repair at the fast corner placed six delay cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 149a400, after the changes that the first full pass and the second review called for (electrode alignment, the armed turn marker, outputs only with a full filter history, the averager's partial flag, and a release register for each partition's reset). A later RTL change needs a reason from a report, a review finding or a failing test, and coverage is collected in CI on every landing. The figures below are from the layouts of that RTL (``make final`` at both levels).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - placed cells
+     - standard-cell area
+     - macros
+     - halos
+     - outline
+   * - ``electrode``
+     - 21,865
+     - 27,084
+     - 0.519 mm²
+     - 5 SRAMs, 0.435 mm²
+     - 0.070 mm²
+     - 900.00 x 1,451.52 um, 65.0% of the rows left by macros and halos (65% target)
+   * - ``bpm_chip``
+     - 11,741
+     - 15,497
+     - 0.245 mm²
+     - 3 SRAMs, 0.171 mm², and 4 partitions, 5.225 mm²
+     - 0.034 mm²
+     - core 3,960 x 1,750 um (6.93 mm²), die 5,280 x 2,510 um
+
+The release's layouts place 27,998 and 15,269 cells, after the timing closure (``runs/timing_closure.rst``) added repair and hold buffers. The partition's outline follows from its measured cell area A as (A / 0.65 + 0.505 mm²) / 900 um, rounded up to whole rows (implementation plan, section Partition outline). The chip holds 4 x 27,084 + 15,497 = 123,833 placed standard cells and 23 SRAMs.
+
+Release 1.1 changes the frozen RTL for clock gating. The release 1.0 power run showed every register with a load condition clocked in every cycle through a hold multiplexer, 34.4 of the partition's 65.2 mW in flip-flops, and the specification's test mode names clock gates that release 1.0 did not build. Each register group that holds 16 or more flip-flops and loads in at most half of the cycles now has a clock gate in place of its load enable (implementation plan, section Clock gating): 28 gates in the partition and 18 in the top. Nothing else in the RTL changed, and the locked testbench judges the change. The partition's outline was set again by the same rule, since the gated RTL's cell area fell by more than a point of utilization: 900.00 x 1,436.40 um.
+
+Release 1.2 changes the RTL in three places, each after a failing test. The top takes the partitions' ``smp_status`` with their samples and shows READING and FIFO_FAULT of each in STATUS bits 15:8 (seven runs failed on the STATUS reads that expect them). The combiner's products load once a slot, in phase 4, through a gate of their own, so that X and Y of a slot take the same gains (``marker`` failed with a GAIN2 write first held in chip cycle 6n + 29, which gave one slot two gains). Assertions at every clock gate and SRAM wrapper check what no output shows, and synthesis leaves them out: the partition's synthesized netlist is the same as release 1.1's.
+
+Sizing
+------
+
+The partition's sizing parameter TAPS is 24, the top of its accepted range. Synthesis gives 21,865 cells at TAPS = 24 against the plan's estimate of 23,000; TAPS = 8 gives about 1,500 fewer, because the six-word filter schedule keeps the whole multiplier pipeline. The top gives 11,741 cells against its estimate of 22,000. No logic was added to reach either estimate.
