@@ -16,18 +16,56 @@ space := $(empty) $(empty)
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
 design_info = $(shell $(PYTHON) $(PROJECT)/scripts/design_info.py $(PROJECT)/designs/$(LEVEL).json $(1))
 
-.PHONY: checks checks-bad equiv equiv-bad reset-xprop reset-xprop-bad scan-shift scan-shift-bad \
+.PHONY: checks checks-bad equiv equiv-bad check-stage-bad reset-xprop reset-xprop-bad scan-shift scan-shift-bad \
   flat-views flat-sessions flat-timing clock-tree skew-schedule hold-buffers channels utilization \
   ir-drop layout-checks layout-checks-bad
 
 checks: equiv reset-xprop scan-shift layout-checks
-checks-bad: equiv-bad reset-xprop-bad scan-shift-bad layout-checks-bad
+checks-bad: equiv-bad check-stage-bad reset-xprop-bad scan-shift-bad layout-checks-bad
+
+# stage that the checks read
+# The database is chosen by its stage's name and never by file date, because a synthesis rerun
+# that gives the same netlist leaves 1_synth.odb newer than every later database. CHECK_STAGE
+# takes a database's name (4_cts) or the make target of its stage (cts).
+STAGE_NAMES = synth:1_synth floorplan:2_floorplan place:3_place cts:4_cts grt:5_1_grt route:5_route final:6_final
+FLOW_STAGES = $(foreach name,$(STAGE_NAMES),$(lastword $(subst :, ,$(name))))
+CHECK_STAGE ?= 6_final
+stage_named = $(or $(patsubst $(CHECK_STAGE):%,%,$(filter $(CHECK_STAGE):%,$(STAGE_NAMES))),$(CHECK_STAGE))
+check_database = $(if $(and $(filter 1,$(words $(stage_named))),$(filter $(stage_named),$(FLOW_STAGES))),$(stage_named),\
+  $(error CHECK_STAGE=$(CHECK_STAGE) names none of the stages $(STAGE_NAMES)))
+
+# $(1) results folder, sets odb in the shell to the named database or fails
+stage_database = odb=$(1)/$(check_database).odb; \
+  if [ ! -f "$$odb" ]; then echo "FAIL no database of stage $(CHECK_STAGE): $$odb"; exit 1; fi
+
+# $(1) results folder, $(2) netlist to write, $(3) edit of the database, $(4) settings of the edit
+define write_stage_netlist
+	@$(call stage_database,$(1)); \
+	echo "netlist of $$odb"; echo "$$odb" > $(2).database; \
+	$(4) ODB_FILE=$$odb NETLIST=$(2) PHYSICAL_CELLS="$(PHYSICAL_CELLS)" NETLIST_EDIT=$(3) \
+	  $(CHECK_PNR) $(PROJECT)/scripts/write_netlist.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; echo "FAIL the netlist of $$odb could not be written"; exit 1; }
+endef
+
+# a synthesized database newer than the named one must not be read, and a missing one must fail
+STAGE_BAD_DIR = $(CHECKS)/stage_bad
+
+check-stage-bad:
+	@rm -rf $(STAGE_BAD_DIR) && mkdir -p $(STAGE_BAD_DIR)
+	@for stage in $(FLOW_STAGES); do touch -d '1 hour ago' $(STAGE_BAD_DIR)/$$stage.odb; done; \
+	touch $(STAGE_BAD_DIR)/1_synth.odb
+	@chosen=$$( $(call stage_database,$(STAGE_BAD_DIR)); echo $$odb ); \
+	if [ "$$chosen" != $(STAGE_BAD_DIR)/$(check_database).odb ]; then \
+	  echo "check-stage-bad: FAIL $$chosen was chosen for stage $(CHECK_STAGE)"; exit 1; fi; \
+	echo "$(check_database).odb chosen beside a newer 1_synth.odb"
+	@rm $(STAGE_BAD_DIR)/$(check_database).odb; \
+	missing=$$( $(call stage_database,$(STAGE_BAD_DIR)); echo "chose $$odb" ); \
+	if [ $$? = 0 ] || ! echo "$$missing" | grep -q "^FAIL no database"; then \
+	  echo "check-stage-bad: FAIL a missing $(check_database).odb gave: $$missing"; exit 1; fi; \
+	echo "$$missing"; echo "check-stage-bad: the missing database was found, as it must be"
 
 # equivalence
 
-# the most advanced database of a level's flow that is newer than every stage before it
-FLOW_STAGES = 1_synth 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final
-EQUIV_ODB ?=
 EQUIV_DIR = $(CHECK_DIR)/equiv
 EQUIV_LIBS = $(filter-out $(foreach level,$(HARDENED_LEVELS),%/$(level)_slow.lib),$(SYNTH_LIBS))
 PHYSICAL_CELLS = bondpad_* sg13g2_Corner sg13g2_Filler* sg13g2_IOPadVdd sg13g2_IOPadVss \
@@ -67,28 +105,9 @@ define equiv_prove
 	@grep -h "Verdict" $(2)/eqcheck.out | sed 's/^.*\] //' || echo "no verdict in $(2)/eqcheck.out"
 endef
 
-# $(1) results folder, $(2) netlist to write, $(3) edit of the database, $(4) database taken as it is
-define write_last_netlist
-	@odb="$(4)"; \
-	if [ -z "$$odb" ]; then \
-	  previous=0; \
-	  for stage in $(FLOW_STAGES); do \
-	    [ -f $(1)/$$stage.odb ] || continue; \
-	    written=$$(stat -c %Y $(1)/$$stage.odb); \
-	    if [ $$written -lt $$previous ]; then echo "note: $$stage.odb is older than the stage before it, so it is left out"; break; fi; \
-	    odb=$(1)/$$stage.odb; previous=$$written; \
-	  done; \
-	fi; \
-	if [ -z "$$odb" ] || [ ! -f "$$odb" ]; then echo "FAIL no database under $(1)"; exit 1; fi; \
-	echo "netlist of $$odb"; echo "$$odb" > $(2).database; \
-	ODB_FILE=$$odb NETLIST=$(2) PHYSICAL_CELLS="$(PHYSICAL_CELLS)" NETLIST_EDIT=$(3) \
-	  $(CHECK_PNR) $(PROJECT)/scripts/write_netlist.tcl > $(2).log 2>&1 \
-	  || { tail -20 $(2).log; echo "FAIL the netlist of $$odb could not be written"; exit 1; }
-endef
-
 equiv:
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(call write_last_netlist,$(RESULTS),$(EQUIV_DIR)/netlist.v,,$(EQUIV_ODB))
+	$(call write_stage_netlist,$(RESULTS),$(EQUIV_DIR)/netlist.v)
 	$(PYTHON) scripts/prepare_netlist.py $(EQUIV_DIR)/netlist.v $(EQUIV_DIR)/in/net.v --top $(DESIGN_NAME) \
 	  --remove-port scan_out $(addprefix --wire-cell ,$(EQUIV_WIRE_CELLS))
 	$(call equiv_prove,$(PROJECT),$(EQUIV_DIR))
@@ -178,8 +197,8 @@ endef
 
 scan-shift: $(SCAN_DIR)/cells.v
 	@rm -rf $(SCAN_DIR)/run && mkdir -p $(SCAN_DIR)/run
-	$(call write_last_netlist,$(call level_results,electrode),$(SCAN_DIR)/run/electrode.v)
-	$(call write_last_netlist,$(call level_results,bpm_chip),$(SCAN_DIR)/run/bpm_chip.v)
+	$(call write_stage_netlist,$(call level_results,electrode),$(SCAN_DIR)/run/electrode.v)
+	$(call write_stage_netlist,$(call level_results,bpm_chip),$(SCAN_DIR)/run/bpm_chip.v)
 	$(call scan_sim,$(SCAN_DIR)/run)
 	@if [ "$$(cat $(SCAN_DIR)/run/sim.status)" = 0 ] && grep -q "^PASS scan_shift_tb" $(SCAN_DIR)/run/sim.log; \
 	then echo "scan-shift: PASS"; else echo "scan-shift: FAIL"; exit 1; fi
@@ -187,15 +206,15 @@ scan-shift: $(SCAN_DIR)/cells.v
 # the partition's netlist with one flip-flop cut out of its chain must fail chains 0 to 3
 scan-shift-bad: $(SCAN_DIR)/cells.v
 	@rm -rf $(SCAN_DIR)/bad && mkdir -p $(SCAN_DIR)/bad
-	$(call write_last_netlist,$(call level_results,electrode),$(SCAN_DIR)/bad/electrode.v,$(PROJECT)/$(SCAN_BAD_EDIT))
-	$(call write_last_netlist,$(call level_results,bpm_chip),$(SCAN_DIR)/bad/bpm_chip.v)
+	$(call write_stage_netlist,$(call level_results,electrode),$(SCAN_DIR)/bad/electrode.v,$(PROJECT)/$(SCAN_BAD_EDIT))
+	$(call write_stage_netlist,$(call level_results,bpm_chip),$(SCAN_DIR)/bad/bpm_chip.v)
 	$(call scan_sim,$(SCAN_DIR)/bad)
 	@broken=$$(grep -E '^chain [0-3]:' $(SCAN_DIR)/bad/sim.log | grep -vc ' 0 wrong, 0 unknown,'); \
 	if [ "$$(cat $(SCAN_DIR)/bad/sim.status)" != 0 ] && [ "$$broken" = 4 ]; \
 	then echo "scan-shift-bad: the four cut chains were found, as they must be"; \
 	else echo "scan-shift-bad: FAIL the cut chains went unseen"; exit 1; fi
 
-# layout checks on each level's last database
+# layout checks on each level's database of the named stage
 
 LAYOUT_DIR = $(CHECKS)/layout
 FLAT_DIR = $(LAYOUT_DIR)/flat
@@ -208,7 +227,7 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DI
 # The final stage's SPEF serves where it belongs to the final database, else the wires are
 # extracted, or estimated from the placement before routing.
 define level_views
-	$(call write_last_netlist,$(call level_results,$(1)),$(2)/$(1).v)
+	$(call write_stage_netlist,$(call level_results,$(1)),$(2)/$(1).v)
 	@odb=$$(cat $(2)/$(1).v.database); spef=$(PROJECT)/build/$(1)/final/$(1).spef; \
 	if [ "$$(basename $$odb)" = 6_final.odb ] && [ -f $$spef ] && [ ! $$odb -nt $$spef ]; then \
 	  cp $$spef $(2)/$(1).spef; echo "parasitics of $(1): $$spef"; echo extracted > $(2)/$(1).parasitics; \
@@ -250,7 +269,7 @@ skew-schedule: flat-sessions
 # $(1) level, $(2) script, $(3) more settings
 define layout_script
 	@mkdir -p $(LAYOUT_DIR)
-	$(call write_last_netlist,$(call level_results,$(1)),$(LAYOUT_DIR)/$(1).v)
+	$(call write_stage_netlist,$(call level_results,$(1)),$(LAYOUT_DIR)/$(1).v)
 	@ODB_FILE=$$(cat $(LAYOUT_DIR)/$(1).v.database) $(3) $(CHECK_PNR) $(PROJECT)/scripts/$(2) \
 	  > $(LAYOUT_DIR)/$(basename $(2))_$(1).log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL) " $(LAYOUT_DIR)/$(basename $(2))_$(1).log \
@@ -278,7 +297,7 @@ IR_RAILS_bpm_chip = VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss
 
 # $(1) level
 define ir_analysis
-	$(call write_last_netlist,$(call level_results,$(1)),$(IR_DIR)/$(1).v)
+	$(call write_stage_netlist,$(call level_results,$(1)),$(IR_DIR)/$(1).v)
 	@odb=$$(cat $(IR_DIR)/$(1).v.database); \
 	LIBS="$(TYP_LIBS) $(SLOW_LIBS)" ODB_FILE=$$odb SDC_FILE=$${odb%.odb}.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	RAILS="$(IR_RAILS_$(1))" OUT_DIR=$(IR_DIR) SUPPLY_VOLTAGE=1.2 \
