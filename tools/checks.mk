@@ -16,12 +16,13 @@ space := $(empty) $(empty)
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
 design_info = $(shell $(PYTHON) $(PROJECT)/scripts/design_info.py $(PROJECT)/designs/$(LEVEL).json $(1))
 
-.PHONY: checks checks-bad equiv equiv-bad check-stage-bad reset-xprop reset-xprop-bad scan-shift scan-shift-bad \
+.PHONY: checks checks-bad equiv equiv-bad equiv-capture equiv-capture-bad check-stage-bad \
+  reset-xprop reset-xprop-bad scan-shift scan-shift-bad \
   flat-views flat-sessions flat-timing clock-tree skew-schedule hold-buffers channels utilization \
   ir-drop layout-checks layout-checks-bad
 
-checks: equiv reset-xprop scan-shift layout-checks
-checks-bad: equiv-bad check-stage-bad reset-xprop-bad scan-shift-bad layout-checks-bad
+checks: equiv equiv-capture reset-xprop scan-shift layout-checks
+checks-bad: equiv-bad equiv-capture-bad check-stage-bad reset-xprop-bad scan-shift-bad layout-checks-bad
 
 # stage that the checks read
 # The database is chosen by its stage's name and never by file date, because a synthesis rerun
@@ -76,7 +77,26 @@ EQUIV_BAD_PATCH = tests/cases/equiv_$(LEVEL).patch
 # at the pads. Both sides therefore get each signal pad as a wire from its outside to its inside.
 EQUIV_WIRE_CELLS = sg13g2_IOPadIn:pad:p2c sg13g2_IOPadOut16mA:c2p:pad
 
-# $(1) folder that holds rtl/, $(2) work folder whose in/net.v holds the netlist
+# modes of the proofs
+EQUIV_CONSTANTS_func = {scan_en: 0, test_mode: 0}
+EQUIV_CLOCKS_func = $(call design_info,clocks)
+
+# In capture every domain runs on core_clk through its test clock multiplexer, falling-edge
+# registers included, so core_clk is the only clock. The DCO and SCK pins stay free inputs, and
+# a register that still follows one of them is found. No reset is named, so that every state
+# that shift can load is a start.
+EQUIV_CONSTANTS_capture = {scan_en: 0, test_mode: 1}
+EQUIV_CLOCKS_capture = core_clk
+
+# $(1) work folder, $(2) edit of the database, $(3) settings of the edit
+define equiv_netlist
+	@rm -rf $(1) && mkdir -p $(1)/in
+	$(call write_stage_netlist,$(RESULTS),$(1)/netlist.v,$(2),$(3))
+	$(PYTHON) $(PROJECT)/scripts/prepare_netlist.py $(1)/netlist.v $(1)/in/net.v --top $(DESIGN_NAME) \
+	  --remove-port scan_out $(addprefix --wire-cell ,$(EQUIV_WIRE_CELLS))
+endef
+
+# $(1) folder that holds rtl/, $(2) work folder whose in/net.v holds the netlist, $(3) mode
 define equiv_prove
 	cd $(2) && $(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  $(addprefix --blackbox ,$(HARDENED_LEVELS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
@@ -94,25 +114,28 @@ define equiv_prove
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: $(call yaml_list,$(call design_info,clocks))" \
+	  "clock: $(call yaml_list,$(EQUIV_CLOCKS_$(3)))" \
 	  "control_rule: off" \
-	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "constants: $(EQUIV_CONSTANTS_$(3))" \
 	  "threads: $(CHECK_THREADS)" \
 	  "budget_wall_s: 1800" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(2)/job.yaml
-	cd $(2) && { $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; echo $$? > eqcheck.status; }
-	@grep -h "Verdict" $(2)/eqcheck.out | sed 's/^.*\] //' || echo "no verdict in $(2)/eqcheck.out"
+	cd $(2) && { start=$$(date +%s); $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; echo $$? > eqcheck.status; \
+	  echo "$$(( $$(date +%s) - start )) s" > eqcheck.time; }
+	@grep -h "Verdict\|Found difference for" $(2)/eqcheck.out | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' || echo "no verdict in $(2)/eqcheck.out"
+endef
+
+# $(1) work folder, $(2) the exit that passes, $(3) line for a pass, $(4) line for a failure
+define equiv_expect
+	@status=$$(cat $(1)/eqcheck.status); \
+	if [ "$$status" = $(2) ]; then echo "$(3) ($$(cat $(1)/eqcheck.time))"; else echo "$(4), exit $$status"; exit 1; fi
 endef
 
 equiv:
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(call write_stage_netlist,$(RESULTS),$(EQUIV_DIR)/netlist.v)
-	$(PYTHON) scripts/prepare_netlist.py $(EQUIV_DIR)/netlist.v $(EQUIV_DIR)/in/net.v --top $(DESIGN_NAME) \
-	  --remove-port scan_out $(addprefix --wire-cell ,$(EQUIV_WIRE_CELLS))
-	$(call equiv_prove,$(PROJECT),$(EQUIV_DIR))
-	@status=$$(cat $(EQUIV_DIR)/eqcheck.status); \
-	if [ "$$status" = 0 ]; then echo "equiv: PASS $(LEVEL)"; else echo "equiv: FAIL $(LEVEL), exit $$status"; exit 1; fi
+	$(call equiv_netlist,$(EQUIV_DIR))
+	$(call equiv_prove,$(PROJECT),$(EQUIV_DIR),func)
+	$(call equiv_expect,$(EQUIV_DIR),0,equiv: PASS $(LEVEL),equiv: FAIL $(LEVEL))
 
 # a copy of the RTL with one patched operator must be found unequal (exit 1) to the same netlist
 equiv-bad: equiv
@@ -120,10 +143,41 @@ equiv-bad: equiv
 	cp -r rtl $(EQUIV_DIR)_bad/rtl
 	patch -s -p1 -d $(EQUIV_DIR)_bad < $(EQUIV_BAD_PATCH)
 	cp $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)_bad/in/net.v
-	$(call equiv_prove,$(EQUIV_DIR)_bad,$(EQUIV_DIR)_bad)
-	@status=$$(cat $(EQUIV_DIR)_bad/eqcheck.status); \
-	if [ "$$status" = 1 ]; then echo "equiv-bad: the patched RTL was found unequal, as it must be"; \
-	else echo "equiv-bad: FAIL the patched RTL gave exit $$status, not 1"; exit 1; fi
+	$(call equiv_prove,$(EQUIV_DIR)_bad,$(EQUIV_DIR)_bad,func)
+	$(call equiv_expect,$(EQUIV_DIR)_bad,1,equiv-bad: the patched RTL was found unequal$(comma) as it must be,equiv-bad: FAIL the patched RTL)
+
+# capture in test mode, for the level and for each partition that its proof boxes
+CAPTURE_DIR = $(CHECK_DIR)/equiv_capture
+# a partition's proof starts from a clean environment, so that none of this level's exported
+# settings leak into it
+CHECK_ENV = env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME=$(FLOW_HOME) TMPDIR="$${TMPDIR:-/tmp}"
+CHECK_LEVEL = $(CHECK_ENV) $(MAKE) --no-print-directory $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) \
+  CHECK_STAGE=$(CHECK_STAGE) CHECK_THREADS=$(CHECK_THREADS) LEVEL=
+
+equiv-capture:
+	$(if $(HARDENED_LEVELS),$(foreach level,$(HARDENED_LEVELS),$(CHECK_LEVEL)$(level) equiv-capture &&) true)
+	$(call equiv_netlist,$(CAPTURE_DIR))
+	$(call equiv_prove,$(PROJECT),$(CAPTURE_DIR),capture)
+	$(call equiv_expect,$(CAPTURE_DIR),0,equiv-capture: PASS $(LEVEL),equiv-capture: FAIL $(LEVEL))
+
+# One clock gate's test pin tied to test_mode, as release 1.2 built every gate, must be found
+# unequal in capture while the functional proof of the same netlist passes. The slot gate is
+# tied because its group shows at the pins within a few cycles. A delay stage of the taps that
+# loads in every cycle changes no pin, so its gate tied leaves no difference to find.
+CAPTURE_BAD_GATE_electrode = u_slot_gate.u_cell
+CAPTURE_BAD_GATE_bpm_chip = u_core.u_slot_timer.u_slot_gate.u_cell
+CAPTURE_BAD_EDIT = $(PROJECT)/tests/cases/gate_test_tied.tcl
+
+equiv-capture-bad:
+	$(if $(HARDENED_LEVELS),$(foreach level,$(HARDENED_LEVELS),$(CHECK_LEVEL)$(level) equiv-capture-bad &&) true)
+	@rm -rf $(CAPTURE_DIR)_bad
+	$(call equiv_netlist,$(CAPTURE_DIR)_bad/capture,$(CAPTURE_BAD_EDIT),TIED_GATE=$(CAPTURE_BAD_GATE_$(LEVEL)))
+	@grep "^gate_test_tied:" $(CAPTURE_DIR)_bad/capture/netlist.v.log
+	@mkdir -p $(CAPTURE_DIR)_bad/func/in && cp $(CAPTURE_DIR)_bad/capture/in/net.v $(CAPTURE_DIR)_bad/func/in/net.v
+	$(call equiv_prove,$(PROJECT),$(CAPTURE_DIR)_bad/capture,capture)
+	$(call equiv_prove,$(PROJECT),$(CAPTURE_DIR)_bad/func,func)
+	$(call equiv_expect,$(CAPTURE_DIR)_bad/func,0,equiv-capture-bad: the functional proof of the tied gate passes,equiv-capture-bad: FAIL the functional proof)
+	$(call equiv_expect,$(CAPTURE_DIR)_bad/capture,1,equiv-capture-bad: the tied gate was found unequal in capture$(comma) as it must be,equiv-capture-bad: FAIL the capture proof)
 
 # four-state reset simulation of the chip
 
