@@ -370,7 +370,7 @@ Release 1.1 adds clock gating and release 1.2 its tests (README, sections Releas
      - open at the partition. Sign-off's draw for release 1.2 catches 25 of 30 at the partition (83.3%, bar 85%) and 29 of 30 at the chip (96.7%). The five partition survivors change nothing at the pins in any run that the specification allows (a reset synchronizer stage that needs a DCO faster than allowed, a branch that waits for a window start the slot timer never skips, the baseline bank's write-through, a delay stage's gate held open and the tap tags not reset). The last three fail RTL assertions in every testbench run that meets them, which sign-off's mutant runs leave out. The test plan (section Surviving mutants) gives each with its reason. None is proven equivalent.
    * - power
      - measured by sign-off in the testbench's workload at the typical corner: 41.80 mW for each partition and 193.0 mW for the chip in release 1.2 (193.6 mW in release 1.1), against 65.24 and 290.82 mW in release 1.0 (``runs/release12_signoff.txt``, breakdown of release 1.1 in ``runs/power.rst``). The supply sizing of the implementation plan (0.4 W) is unchanged.
-   * - layout checks after an unchanged synthesis
-     - weakness of the build. A stage reruns when its inputs' content changes, so a synthesis that gives the same netlist leaves the later stages' databases older than its own. The own layout checks take the newest database whose stage is not older than the one before it, and then read the synthesized one with estimated wires: flat timing stopped on an empty partition SPEF in such a build. A build from an empty folder, as ``make signoff`` does, is not affected.
+   * - own checks after an unchanged synthesis
+     - closed. A stage reruns when its inputs' content changes, so a synthesis that gives the same netlist leaves the later stages' databases older than its own. The own checks took the newest database whose stage was not older than the one before it, and so read the synthesized one. They now read the database of the stage that ``CHECK_STAGE`` names (``6_final`` unless given, or an earlier stage such as ``4_cts`` or ``cts``) and fail where it is missing. With each level's ``1_synth.odb`` touched to be its newest database, ``make hold-buffers`` and ``make equiv`` read ``6_final.odb``. Before the change they read ``1_synth.odb``, and the hold buffer check passed on 0 cells. ``make check-stage-bad`` repeats the case on empty files and fails on a choice by date. The name does not show that a database belongs to the current sources, so a run that stops before the final stage must name its stage, or the checks read the final database of an earlier build where one is left. CI builds both levels to the final stage, which the default names.
    * - verification
      - the rules that no bench run checks are listed in the test plan (section Not covered).

@@ -422,6 +422,55 @@ Reset rules
      - every reset
      - no run moves a reset across the cycles of a crossing: the SPI request toggle and its synchronizer, the read data handed to SCK, the FIFO's Gray pointers, ADC_RESTART into the DCO domain and the partition release. The restarts of ``restart``, ``recovery`` and ``partial`` each fall in one cycle. Not covered.
 
+Equivalence
+-----------
+
+The equivalence checker proves the netlist of each level equal to its RTL, with the partitions and the SRAMs compared at their pins. The netlist is written from the database of the stage that ``CHECK_STAGE`` names, the final stage unless another is given. Each level is proved in two modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - mode
+     - inputs held
+     - clocks
+   * - ``make equiv``
+     - functional
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - every clock of the design file
+   * - ``make equiv-capture``
+     - capture
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - CORE_CLK
+
+In capture every domain runs on CORE_CLK through its test clock multiplexer, the falling-edge registers included, and every asynchronous reset comes from ``rst_n`` through its reset bypass. The DCO and SCK pins are free inputs there, so a register that still follows one of them is found. No reset is named and the registers may start in any state, so the proof holds from every state that shift can load. The chip's proof takes the partition as a box, and ``make equiv-capture LEVEL=bpm_chip`` proves the partition first. Only a proof of equality passes, and an undecided proof fails. Glitches on clocks and resets are not looked for, and capture timing is not checked.
+
+``make equiv-bad`` patches one operator in a copy of the RTL, which must be found unequal to the netlist. ``make equiv-capture-bad`` writes each level's netlist with one clock gate's test pin tied to ``test_mode``, as release 1.2 built every gate (``tests/cases/gate_test_tied.tcl``). The tied gate is the slot gate in the partition and the slot timer's slot gate at the top. The functional proof of that netlist must pass, because ``test_mode`` is 0 there, and the capture proof must find it unequal. A tap delay stage's gate would make no bad input. The words that the stage takes with its gate held open are never written back (section Surviving mutants), and a proof by hand with ``rst_n`` named as the reset found that netlist equal in capture.
+
+The runs below were made at 4 threads on the layouts of commit 9bf5593, with ``make equiv-bad`` at each level and ``make equiv-capture`` and ``make equiv-capture-bad`` at ``LEVEL=bpm_chip``. Times are the checker's wall-clock seconds alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - ``electrode``
+     - ``bpm_chip``
+   * - functional, final netlist
+     - equal, 2 s
+     - equal, 2 s
+   * - functional, patched RTL
+     - unequal, 28 s
+     - unequal, 14 s
+   * - capture, final netlist
+     - equal, 1 s
+     - equal, 2 s
+   * - functional, slot gate tied
+     - equal, 2 s
+     - equal, 2 s
+   * - capture, slot gate tied
+     - unequal, 4 s
+     - unequal, 4 s
+
 Not covered
 -----------
 
