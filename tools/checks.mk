@@ -16,18 +16,57 @@ space := $(empty) $(empty)
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
 design_info = $(shell $(PYTHON) $(PROJECT)/scripts/design_info.py $(PROJECT)/designs/$(LEVEL).json $(1))
 
-.PHONY: checks checks-bad equiv equiv-bad reset-xprop reset-xprop-bad scan-shift scan-shift-bad \
+.PHONY: checks checks-bad equiv equiv-bad equiv-capture equiv-capture-bad check-stage-bad \
+  reset-xprop reset-xprop-bad scan-shift scan-shift-bad \
   flat-views flat-sessions flat-timing clock-tree skew-schedule hold-buffers channels utilization \
   ir-drop layout-checks layout-checks-bad
 
-checks: equiv reset-xprop scan-shift layout-checks
-checks-bad: equiv-bad reset-xprop-bad scan-shift-bad layout-checks-bad
+checks: equiv equiv-capture reset-xprop scan-shift layout-checks
+checks-bad: equiv-bad equiv-capture-bad check-stage-bad reset-xprop-bad scan-shift-bad layout-checks-bad
+
+# stage that the checks read
+# The database is chosen by its stage's name and never by file date, because a synthesis rerun
+# that gives the same netlist leaves 1_synth.odb newer than every later database. CHECK_STAGE
+# takes a database's name (4_cts) or the make target of its stage (cts).
+STAGE_NAMES = synth:1_synth floorplan:2_floorplan place:3_place cts:4_cts grt:5_1_grt route:5_route final:6_final
+FLOW_STAGES = $(foreach name,$(STAGE_NAMES),$(lastword $(subst :, ,$(name))))
+CHECK_STAGE ?= 6_final
+stage_named = $(or $(patsubst $(CHECK_STAGE):%,%,$(filter $(CHECK_STAGE):%,$(STAGE_NAMES))),$(CHECK_STAGE))
+check_database = $(if $(and $(filter 1,$(words $(stage_named))),$(filter $(stage_named),$(FLOW_STAGES))),$(stage_named),\
+  $(error CHECK_STAGE=$(CHECK_STAGE) names none of the stages $(STAGE_NAMES)))
+
+# $(1) results folder, sets odb in the shell to the named database or fails
+stage_database = odb=$(1)/$(check_database).odb; \
+  if [ ! -f "$$odb" ]; then echo "FAIL no database of stage $(CHECK_STAGE): $$odb"; exit 1; fi
+
+# $(1) results folder, $(2) netlist to write, $(3) edit of the database, $(4) settings of the edit
+define write_stage_netlist
+	@$(call stage_database,$(1)); \
+	echo "netlist of $$odb"; echo "$$odb" > $(2).database; \
+	$(4) ODB_FILE=$$odb NETLIST=$(2) PHYSICAL_CELLS="$(PHYSICAL_CELLS)" NETLIST_EDIT=$(3) \
+	  $(CHECK_PNR) $(PROJECT)/scripts/write_netlist.tcl > $(2).log 2>&1 \
+	  || { tail -20 $(2).log; echo "FAIL the netlist of $$odb could not be written"; exit 1; }
+endef
+
+# a synthesized database newer than the named one must not be read, and a missing one must fail
+STAGE_BAD_DIR = $(CHECKS)/stage_bad
+
+check-stage-bad:
+	@rm -rf $(STAGE_BAD_DIR) && mkdir -p $(STAGE_BAD_DIR)
+	@for stage in $(FLOW_STAGES); do touch -d '1 hour ago' $(STAGE_BAD_DIR)/$$stage.odb; done; \
+	touch $(STAGE_BAD_DIR)/1_synth.odb
+	@chosen=$$( $(call stage_database,$(STAGE_BAD_DIR)); echo $$odb ); \
+	if [ "$$chosen" != $(STAGE_BAD_DIR)/$(check_database).odb ]; then \
+	  echo "check-stage-bad: FAIL $$chosen was chosen for stage $(CHECK_STAGE)"; exit 1; fi; \
+	echo "$(check_database).odb chosen beside a newer 1_synth.odb"
+	@rm $(STAGE_BAD_DIR)/$(check_database).odb; \
+	missing=$$( $(call stage_database,$(STAGE_BAD_DIR)); echo "chose $$odb" ); \
+	if [ $$? = 0 ] || ! echo "$$missing" | grep -q "^FAIL no database"; then \
+	  echo "check-stage-bad: FAIL a missing $(check_database).odb gave: $$missing"; exit 1; fi; \
+	echo "$$missing"; echo "check-stage-bad: the missing database was found, as it must be"
 
 # equivalence
 
-# the most advanced database of a level's flow that is newer than every stage before it
-FLOW_STAGES = 1_synth 2_floorplan 3_place 4_cts 5_1_grt 5_route 6_final
-EQUIV_ODB ?=
 EQUIV_DIR = $(CHECK_DIR)/equiv
 EQUIV_LIBS = $(filter-out $(foreach level,$(HARDENED_LEVELS),%/$(level)_slow.lib),$(SYNTH_LIBS))
 PHYSICAL_CELLS = bondpad_* sg13g2_Corner sg13g2_Filler* sg13g2_IOPadVdd sg13g2_IOPadVss \
@@ -38,7 +77,26 @@ EQUIV_BAD_PATCH = tests/cases/equiv_$(LEVEL).patch
 # at the pads. Both sides therefore get each signal pad as a wire from its outside to its inside.
 EQUIV_WIRE_CELLS = sg13g2_IOPadIn:pad:p2c sg13g2_IOPadOut16mA:c2p:pad
 
-# $(1) folder that holds rtl/, $(2) work folder whose in/net.v holds the netlist
+# modes of the proofs
+EQUIV_CONSTANTS_func = {scan_en: 0, test_mode: 0}
+EQUIV_CLOCKS_func = $(call design_info,clocks)
+
+# In capture every domain runs on core_clk through its test clock multiplexer, falling-edge
+# registers included, so core_clk is the only clock. The DCO and SCK pins stay free inputs, and
+# a register that still follows one of them is found. No reset is named, so that every state
+# that shift can load is a start.
+EQUIV_CONSTANTS_capture = {scan_en: 0, test_mode: 1}
+EQUIV_CLOCKS_capture = core_clk
+
+# $(1) work folder, $(2) edit of the database, $(3) settings of the edit
+define equiv_netlist
+	@rm -rf $(1) && mkdir -p $(1)/in
+	$(call write_stage_netlist,$(RESULTS),$(1)/netlist.v,$(2),$(3))
+	$(PYTHON) $(PROJECT)/scripts/prepare_netlist.py $(1)/netlist.v $(1)/in/net.v --top $(DESIGN_NAME) \
+	  --remove-port scan_out $(addprefix --wire-cell ,$(EQUIV_WIRE_CELLS))
+endef
+
+# $(1) folder that holds rtl/, $(2) work folder whose in/net.v holds the netlist, $(3) mode
 define equiv_prove
 	cd $(2) && $(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  $(addprefix --blackbox ,$(HARDENED_LEVELS)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
@@ -56,44 +114,28 @@ define equiv_prove
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
-	  "clock: $(call yaml_list,$(call design_info,clocks))" \
+	  "clock: $(call yaml_list,$(EQUIV_CLOCKS_$(3)))" \
 	  "control_rule: off" \
-	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "constants: $(EQUIV_CONSTANTS_$(3))" \
 	  "threads: $(CHECK_THREADS)" \
 	  "budget_wall_s: 1800" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(2)/job.yaml
-	cd $(2) && { $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; echo $$? > eqcheck.status; }
-	@grep -h "Verdict" $(2)/eqcheck.out | sed 's/^.*\] //' || echo "no verdict in $(2)/eqcheck.out"
+	cd $(2) && { start=$$(date +%s); $(EQUIV_EXE) --config job.yaml > eqcheck.out 2>&1; echo $$? > eqcheck.status; \
+	  echo "$$(( $$(date +%s) - start )) s" > eqcheck.time; }
+	@grep -h "Verdict\|Found difference for" $(2)/eqcheck.out | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //' || echo "no verdict in $(2)/eqcheck.out"
 endef
 
-# $(1) results folder, $(2) netlist to write, $(3) edit of the database, $(4) database taken as it is
-define write_last_netlist
-	@odb="$(4)"; \
-	if [ -z "$$odb" ]; then \
-	  previous=0; \
-	  for stage in $(FLOW_STAGES); do \
-	    [ -f $(1)/$$stage.odb ] || continue; \
-	    written=$$(stat -c %Y $(1)/$$stage.odb); \
-	    if [ $$written -lt $$previous ]; then echo "note: $$stage.odb is older than the stage before it, so it is left out"; break; fi; \
-	    odb=$(1)/$$stage.odb; previous=$$written; \
-	  done; \
-	fi; \
-	if [ -z "$$odb" ] || [ ! -f "$$odb" ]; then echo "FAIL no database under $(1)"; exit 1; fi; \
-	echo "netlist of $$odb"; echo "$$odb" > $(2).database; \
-	ODB_FILE=$$odb NETLIST=$(2) PHYSICAL_CELLS="$(PHYSICAL_CELLS)" NETLIST_EDIT=$(3) \
-	  $(CHECK_PNR) $(PROJECT)/scripts/write_netlist.tcl > $(2).log 2>&1 \
-	  || { tail -20 $(2).log; echo "FAIL the netlist of $$odb could not be written"; exit 1; }
+# $(1) work folder, $(2) the exit that passes, $(3) line for a pass, $(4) line for a failure
+define equiv_expect
+	@status=$$(cat $(1)/eqcheck.status); \
+	if [ "$$status" = $(2) ]; then echo "$(3) ($$(cat $(1)/eqcheck.time))"; else echo "$(4), exit $$status"; exit 1; fi
 endef
 
 equiv:
-	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(call write_last_netlist,$(RESULTS),$(EQUIV_DIR)/netlist.v,,$(EQUIV_ODB))
-	$(PYTHON) scripts/prepare_netlist.py $(EQUIV_DIR)/netlist.v $(EQUIV_DIR)/in/net.v --top $(DESIGN_NAME) \
-	  --remove-port scan_out $(addprefix --wire-cell ,$(EQUIV_WIRE_CELLS))
-	$(call equiv_prove,$(PROJECT),$(EQUIV_DIR))
-	@status=$$(cat $(EQUIV_DIR)/eqcheck.status); \
-	if [ "$$status" = 0 ]; then echo "equiv: PASS $(LEVEL)"; else echo "equiv: FAIL $(LEVEL), exit $$status"; exit 1; fi
+	$(call equiv_netlist,$(EQUIV_DIR))
+	$(call equiv_prove,$(PROJECT),$(EQUIV_DIR),func)
+	$(call equiv_expect,$(EQUIV_DIR),0,equiv: PASS $(LEVEL),equiv: FAIL $(LEVEL))
 
 # a copy of the RTL with one patched operator must be found unequal (exit 1) to the same netlist
 equiv-bad: equiv
@@ -101,10 +143,41 @@ equiv-bad: equiv
 	cp -r rtl $(EQUIV_DIR)_bad/rtl
 	patch -s -p1 -d $(EQUIV_DIR)_bad < $(EQUIV_BAD_PATCH)
 	cp $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)_bad/in/net.v
-	$(call equiv_prove,$(EQUIV_DIR)_bad,$(EQUIV_DIR)_bad)
-	@status=$$(cat $(EQUIV_DIR)_bad/eqcheck.status); \
-	if [ "$$status" = 1 ]; then echo "equiv-bad: the patched RTL was found unequal, as it must be"; \
-	else echo "equiv-bad: FAIL the patched RTL gave exit $$status, not 1"; exit 1; fi
+	$(call equiv_prove,$(EQUIV_DIR)_bad,$(EQUIV_DIR)_bad,func)
+	$(call equiv_expect,$(EQUIV_DIR)_bad,1,equiv-bad: the patched RTL was found unequal$(comma) as it must be,equiv-bad: FAIL the patched RTL)
+
+# capture in test mode, for the level and for each partition that its proof boxes
+CAPTURE_DIR = $(CHECK_DIR)/equiv_capture
+# a partition's proof starts from a clean environment, so that none of this level's exported
+# settings leak into it
+CHECK_ENV = env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME=$(FLOW_HOME) TMPDIR="$${TMPDIR:-/tmp}"
+CHECK_LEVEL = $(CHECK_ENV) $(MAKE) --no-print-directory $(if $(findstring n,$(firstword -$(MAKEFLAGS))),-n) \
+  CHECK_STAGE=$(CHECK_STAGE) CHECK_THREADS=$(CHECK_THREADS) LEVEL=
+
+equiv-capture:
+	$(if $(HARDENED_LEVELS),$(foreach level,$(HARDENED_LEVELS),$(CHECK_LEVEL)$(level) equiv-capture &&) true)
+	$(call equiv_netlist,$(CAPTURE_DIR))
+	$(call equiv_prove,$(PROJECT),$(CAPTURE_DIR),capture)
+	$(call equiv_expect,$(CAPTURE_DIR),0,equiv-capture: PASS $(LEVEL),equiv-capture: FAIL $(LEVEL))
+
+# One clock gate's test pin tied to test_mode, as release 1.2 built every gate, must be found
+# unequal in capture while the functional proof of the same netlist passes. The slot gate is
+# tied because its group shows at the pins within a few cycles. A delay stage of the taps that
+# loads in every cycle changes no pin, so its gate tied leaves no difference to find.
+CAPTURE_BAD_GATE_electrode = u_slot_gate.u_cell
+CAPTURE_BAD_GATE_bpm_chip = u_core.u_slot_timer.u_slot_gate.u_cell
+CAPTURE_BAD_EDIT = $(PROJECT)/tests/cases/gate_test_tied.tcl
+
+equiv-capture-bad:
+	$(if $(HARDENED_LEVELS),$(foreach level,$(HARDENED_LEVELS),$(CHECK_LEVEL)$(level) equiv-capture-bad &&) true)
+	@rm -rf $(CAPTURE_DIR)_bad
+	$(call equiv_netlist,$(CAPTURE_DIR)_bad/capture,$(CAPTURE_BAD_EDIT),TIED_GATE=$(CAPTURE_BAD_GATE_$(LEVEL)))
+	@grep "^gate_test_tied:" $(CAPTURE_DIR)_bad/capture/netlist.v.log
+	@mkdir -p $(CAPTURE_DIR)_bad/func/in && cp $(CAPTURE_DIR)_bad/capture/in/net.v $(CAPTURE_DIR)_bad/func/in/net.v
+	$(call equiv_prove,$(PROJECT),$(CAPTURE_DIR)_bad/capture,capture)
+	$(call equiv_prove,$(PROJECT),$(CAPTURE_DIR)_bad/func,func)
+	$(call equiv_expect,$(CAPTURE_DIR)_bad/func,0,equiv-capture-bad: the functional proof of the tied gate passes,equiv-capture-bad: FAIL the functional proof)
+	$(call equiv_expect,$(CAPTURE_DIR)_bad/capture,1,equiv-capture-bad: the tied gate was found unequal in capture$(comma) as it must be,equiv-capture-bad: FAIL the capture proof)
 
 # four-state reset simulation of the chip
 
@@ -178,8 +251,8 @@ endef
 
 scan-shift: $(SCAN_DIR)/cells.v
 	@rm -rf $(SCAN_DIR)/run && mkdir -p $(SCAN_DIR)/run
-	$(call write_last_netlist,$(call level_results,electrode),$(SCAN_DIR)/run/electrode.v)
-	$(call write_last_netlist,$(call level_results,bpm_chip),$(SCAN_DIR)/run/bpm_chip.v)
+	$(call write_stage_netlist,$(call level_results,electrode),$(SCAN_DIR)/run/electrode.v)
+	$(call write_stage_netlist,$(call level_results,bpm_chip),$(SCAN_DIR)/run/bpm_chip.v)
 	$(call scan_sim,$(SCAN_DIR)/run)
 	@if [ "$$(cat $(SCAN_DIR)/run/sim.status)" = 0 ] && grep -q "^PASS scan_shift_tb" $(SCAN_DIR)/run/sim.log; \
 	then echo "scan-shift: PASS"; else echo "scan-shift: FAIL"; exit 1; fi
@@ -187,15 +260,15 @@ scan-shift: $(SCAN_DIR)/cells.v
 # the partition's netlist with one flip-flop cut out of its chain must fail chains 0 to 3
 scan-shift-bad: $(SCAN_DIR)/cells.v
 	@rm -rf $(SCAN_DIR)/bad && mkdir -p $(SCAN_DIR)/bad
-	$(call write_last_netlist,$(call level_results,electrode),$(SCAN_DIR)/bad/electrode.v,$(PROJECT)/$(SCAN_BAD_EDIT))
-	$(call write_last_netlist,$(call level_results,bpm_chip),$(SCAN_DIR)/bad/bpm_chip.v)
+	$(call write_stage_netlist,$(call level_results,electrode),$(SCAN_DIR)/bad/electrode.v,$(PROJECT)/$(SCAN_BAD_EDIT))
+	$(call write_stage_netlist,$(call level_results,bpm_chip),$(SCAN_DIR)/bad/bpm_chip.v)
 	$(call scan_sim,$(SCAN_DIR)/bad)
 	@broken=$$(grep -E '^chain [0-3]:' $(SCAN_DIR)/bad/sim.log | grep -vc ' 0 wrong, 0 unknown,'); \
 	if [ "$$(cat $(SCAN_DIR)/bad/sim.status)" != 0 ] && [ "$$broken" = 4 ]; \
 	then echo "scan-shift-bad: the four cut chains were found, as they must be"; \
 	else echo "scan-shift-bad: FAIL the cut chains went unseen"; exit 1; fi
 
-# layout checks on each level's last database
+# layout checks on each level's database of the named stage
 
 LAYOUT_DIR = $(CHECKS)/layout
 FLAT_DIR = $(LAYOUT_DIR)/flat
@@ -208,7 +281,7 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM_DI
 # The final stage's SPEF serves where it belongs to the final database, else the wires are
 # extracted, or estimated from the placement before routing.
 define level_views
-	$(call write_last_netlist,$(call level_results,$(1)),$(2)/$(1).v)
+	$(call write_stage_netlist,$(call level_results,$(1)),$(2)/$(1).v)
 	@odb=$$(cat $(2)/$(1).v.database); spef=$(PROJECT)/build/$(1)/final/$(1).spef; \
 	if [ "$$(basename $$odb)" = 6_final.odb ] && [ -f $$spef ] && [ ! $$odb -nt $$spef ]; then \
 	  cp $$spef $(2)/$(1).spef; echo "parasitics of $(1): $$spef"; echo extracted > $(2)/$(1).parasitics; \
@@ -250,7 +323,7 @@ skew-schedule: flat-sessions
 # $(1) level, $(2) script, $(3) more settings
 define layout_script
 	@mkdir -p $(LAYOUT_DIR)
-	$(call write_last_netlist,$(call level_results,$(1)),$(LAYOUT_DIR)/$(1).v)
+	$(call write_stage_netlist,$(call level_results,$(1)),$(LAYOUT_DIR)/$(1).v)
 	@ODB_FILE=$$(cat $(LAYOUT_DIR)/$(1).v.database) $(3) $(CHECK_PNR) $(PROJECT)/scripts/$(2) \
 	  > $(LAYOUT_DIR)/$(basename $(2))_$(1).log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL) " $(LAYOUT_DIR)/$(basename $(2))_$(1).log \
@@ -278,7 +351,7 @@ IR_RAILS_bpm_chip = VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss
 
 # $(1) level
 define ir_analysis
-	$(call write_last_netlist,$(call level_results,$(1)),$(IR_DIR)/$(1).v)
+	$(call write_stage_netlist,$(call level_results,$(1)),$(IR_DIR)/$(1).v)
 	@odb=$$(cat $(IR_DIR)/$(1).v.database); \
 	LIBS="$(TYP_LIBS) $(SLOW_LIBS)" ODB_FILE=$$odb SDC_FILE=$${odb%.odb}.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	RAILS="$(IR_RAILS_$(1))" OUT_DIR=$(IR_DIR) SUPPLY_VOLTAGE=1.2 \
