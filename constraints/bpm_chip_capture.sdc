@@ -28,18 +28,22 @@ set_input_transition 1.2 $adc_inputs
 set_load 5.0 [all_outputs]
 
 # tester window
-# The tester changes scan_en and rst_n 4 to 12 ns after a rising CORE_CLK edge at the pin
-# (specification, section Test). The lower end keeps their hold and removal at the
-# registers, whose clock arrives about 2.0 ns after the pin at the fast corner. The upper
-# end leaves scan_en settled before the falling edge half a period later, at which the
-# falling-edge FIFO and SPI registers capture (about 23.7 ns at the slow corner).
-set tester_controls [get_ports {scan_en rst_n}]
-set_input_delay -clock CORE_CLK -max 12.0 $tester_controls
-set_input_delay -clock CORE_CLK -min 4.0 $tester_controls
+# The tester changes scan_in 6 to 8 ns, scan_en 6 to 12 ns and rst_n 6 to 8 ns after a rising
+# CORE_CLK edge at the pin (specification, section Test). From 6 ns on, hold and removal
+# keep a margin over the clock's insertion delay at the slow corner, about 4.3 ns at the
+# latest register. scan_en's upper end leaves it settled before the falling edge half a
+# period later, at which the falling-edge FIFO and SPI registers capture (about 23.7 ns at
+# the slow corner). rst_n's is earlier, because a reset asserted in a capture cycle also
+# reaches those registers' data through the registers that it clears, which the flat timing
+# over both levels times.
+set_input_delay -clock CORE_CLK -max 12.0 [get_ports scan_en]
+set_input_delay -clock CORE_CLK -min 6.0 [get_ports scan_en]
+set_input_delay -clock CORE_CLK -max 8.0 [get_ports rst_n]
+set_input_delay -clock CORE_CLK -min 6.0 [get_ports rst_n]
 
 # scan chains, as in shift
 set_input_delay -clock CORE_CLK -max 8.0 [get_ports scan_in[*]]
-set_input_delay -clock CORE_CLK -min 0.0 [get_ports scan_in[*]]
+set_input_delay -clock CORE_CLK -min 6.0 [get_ports scan_in[*]]
 set_output_delay -clock CORE_CLK -max 8.0 [get_ports scan_out[*]]
 set_output_delay -clock CORE_CLK -min 0.0 [get_ports scan_out[*]]
 

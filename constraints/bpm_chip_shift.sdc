@@ -27,8 +27,11 @@ set_input_transition 1.2 $adc_inputs
 set_load 5.0 [all_outputs]
 
 # scan chains
+# The tester changes scan_in 6 to 8 ns after the rising edge at the pin, after the clock has
+# reached every register at the slow corner, so that the chains' first flip-flops need no
+# delay cells for hold.
 set_input_delay -clock CORE_CLK -max 8.0 [get_ports scan_in[*]]
-set_input_delay -clock CORE_CLK -min 0.0 [get_ports scan_in[*]]
+set_input_delay -clock CORE_CLK -min 6.0 [get_ports scan_in[*]]
 set_output_delay -clock CORE_CLK -max 8.0 [get_ports scan_out[*]]
 set_output_delay -clock CORE_CLK -min 0.0 [get_ports scan_out[*]]
 

@@ -18,15 +18,21 @@ set_case_analysis 1 [get_ports test_mode]
 set adc_reset_asynchronous 0
 source constraints/electrode_ports.sdc
 
-# scan enable and resets
-# The tester changes scan_en and rst_n 4 to 12 ns after a rising CORE_CLK edge at the chip's
-# pin (specification, section Test). Counted from the partition's mean clock arrival, that is
-# at least 4 ns less the chip's fast-corner insertion delay of about 2.0 ns, and at most 12 ns
-# less its slow-corner insertion of about 4.3 ns plus the top's pad and wire, which the chip's
-# flat timing holds under 2.3 ns. The window therefore lies inside the budget that
-# electrode_ports.sdc sets for rst_n and scan_en in every mode, 0.1 ns to 25% of the period
-# (10 ns). That covers scan_en's fall before the falling-edge registers' capture edge, half a
-# period after the rising edge, and its rise before the shift edge that follows.
+# tester window at the partition pins
+# The tester changes scan_en 6 to 12 ns and rst_n 6 to 8 ns after a rising CORE_CLK edge at
+# the chip's pin (specification, section Test), and the top passes rst_n on to adc_rst_n.
+# The partition's registers are clocked about 3.9 ns (slow) and 1.9 ns (fast) after the
+# chip's pin on their mean, and the top's pad and its wire to the farthest partition take up
+# to about 3.3 ns at the slow corner and 1.5 ns at the fast one. scan_en then arrives no
+# earlier than about 2.5 ns and no later than about 11.6 ns after the mean arrival, the
+# resets no later than about 7.6 ns. scan_en's 12.5 ns still leave 7.5 ns to the falling
+# edge at which the FIFO's write side captures, and the flat timing over both levels checks
+# the chip's window itself.
+set tester_resets [get_ports {rst_n adc_rst_n}]
+set_input_delay {*}$core_outside -max 12.5 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 1.0 [get_ports scan_en]
+set_input_delay {*}$core_outside -max 10.0 $tester_resets
+set_input_delay {*}$core_outside -min 1.0 $tester_resets
 
 # adc bus
 # adc_dco is deselected by test_mode, so the data pins count against CORE_CLK. Registers of

@@ -46,7 +46,7 @@ for level in electrode bpm_chip; do
   step "$level flow to $stage" make --no-print-directory "$stage" LEVEL="$level"
   step "$level flow checks at $stage" make --no-print-directory flow-check LEVEL="$level" CI_STAGE="$check"
   step "$level early sign-off" early "$level"
-  step "$level equivalence" make --no-print-directory equiv LEVEL="$level"
+  step "$level equivalence" make --no-print-directory equiv LEVEL="$level" CHECK_STAGE="$stage"
 done
 step "electrode floorplan check" make --no-print-directory check-floorplan LEVEL=electrode
 step "floorplan check rejects a bad floorplan" make --no-print-directory check-floorplan-bad LEVEL=electrode

@@ -23,11 +23,16 @@ read_sdc $::env(PROJECT)/constraints/bpm_chip_${mode}.sdc
 set_propagated_clock [all_clocks]
 
 # The functional mode holds scan_en at 0, as the board ties it in normal operation. Sign-off
-# times scan_en into the partitions against their timing views. Flat, with scan_en free, its
-# path into the ADC capture registers' scan enables misses by 0.22 ns, a change that only the
-# tester makes and that the untimed scan capture would need.
+# times scan_en into the partitions against their timing views. Only the tester changes it,
+# in the window that the capture mode times.
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# In capture the tester may pulse rst_n, and a clear then reaches the data of registers that
+# capture in the same cycle, so paths through clears are timed as well.
+if {$mode eq "capture"} {
+  set ::sta_preset_clear_arcs_enabled 1
 }
 
 read_spef $::env(TOP_SPEF)

@@ -75,7 +75,7 @@ input_ns = [0.0, 0.0]
 [[timing.port]]
 name = ["scan_in"]
 modes = ["shift"]
-input_ns = [0.0, 8.0]
+input_ns = [6.0, 8.0]
 
 [[timing.port]]
 name = ["scan_out"]
@@ -87,20 +87,25 @@ name = ["res_clk", "res_frame", "res_d", "spi_miso"]
 modes = ["shift"]
 output_ns = [0.0, 8.0]
 
-# The tester changes scan_en and rst_n 4 to 12 ns after a rising CORE_CLK edge at the pin
-# (specification, section Test): from 4 ns, hold and removal keep a margin over the fast
-# corner's insertion delay of about 2.0 ns, and by 12 ns plus the pad and the wire both have
-# settled before the falling edge, 20 ns after the rising one, at which the falling-edge
-# registers capture. Scan and functional pins are strobed as in shift.
+# The tester changes scan_in 6 to 8 ns, scan_en 6 to 12 ns and rst_n 6 to 8 ns after a rising
+# CORE_CLK edge at the pin (specification, section Test): from 6 ns on, hold and removal keep a
+# margin over the slow corner's insertion delay of about 4.3 ns, and by the upper ends plus the
+# pad and the wire scan_en and rst_n have settled before the falling edge, 20 ns after the
+# rising one, at which the falling-edge registers capture. Outputs are strobed as in shift.
 [[timing.port]]
-name = ["scan_en", "rst_n"]
+name = ["scan_en"]
 modes = ["capture"]
-input_ns = [4.0, 12.0]
+input_ns = [6.0, 12.0]
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["capture"]
+input_ns = [6.0, 8.0]
 
 [[timing.port]]
 name = ["scan_in"]
 modes = ["capture"]
-input_ns = [0.0, 8.0]
+input_ns = [6.0, 8.0]
 
 [[timing.port]]
 name = ["scan_out", "res_clk", "res_frame", "res_d", "spi_miso"]

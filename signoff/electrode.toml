@@ -77,15 +77,21 @@ modes = ["shift"]
 input_ns = [0.1, 10.0]
 driver = "sg13g2_buf_4"
 
-# The tester changes scan_en and rst_n 4 to 12 ns after a rising CORE_CLK edge at the chip's
-# pin, and the top drives adc_rst_n from rst_n in test mode. From the partition's mean clock
-# arrival that is about 2.0 ns later at the least (4 ns less the chip's fast insertion of
-# 2.0 ns) and at most 12 ns less the slow insertion of 4.3 ns plus the top's pad and wire,
-# held under 2.3 ns: inside the 0.1 to 10.0 ns that the other modes give rst_n.
+# The tester changes scan_en 6 to 12 ns and rst_n 6 to 8 ns after a rising CORE_CLK edge at
+# the chip's pin, and the top drives adc_rst_n from rst_n in test mode. Against the
+# partition's mean clock arrival (about 3.9 ns slow, 1.9 ns fast after the chip's pin) and the
+# top's pad and wire (up to 3.3 ns slow, 1.5 ns fast), scan_en reaches the partition 2.5 to
+# 11.6 ns and the resets up to 7.6 ns after its mean arrival.
 [[timing.port]]
-name = ["rst_n", "adc_rst_n", "scan_en"]
+name = "scan_en"
 modes = ["capture"]
-input_ns = [0.1, 10.0]
+input_ns = [1.0, 12.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["rst_n", "adc_rst_n"]
+modes = ["capture"]
+input_ns = [1.0, 10.0]
 driver = "sg13g2_buf_4"
 
 # as in shift: the data pins count against CORE_CLK at both edges, so half the shift budget
