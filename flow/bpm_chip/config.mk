@@ -127,6 +127,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # so every setup repair keeps 0.3 ns in hand.
 export SETUP_SLACK_MARGIN = 0.3
 export ROUTED_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+# repair sees the test modes beside the functional one
+export TEST_MODES = shift capture
 export PRE_GLOBAL_ROUTE_TCL = $(BPM_CHIP_FLOW)/global_route.tcl
 export PARTITION_MASTER = electrode
 export PARTITION_DIODE = sg13g2_antennanp

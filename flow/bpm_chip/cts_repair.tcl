@@ -74,6 +74,7 @@ puts "forwarded clock: $count delay cells, register at [::late_arrival $forwarde
 # slow data, which shows a false miss of 4 ns. The result outputs are therefore left out of
 # repair here and judged one corner at a time.
 set_false_path -to [get_ports {res_d[*] res_frame}]
+source $::env(PROJECT)/flow/common/test_modes.tcl
 
 repair_timing_helper
 detailed_placement

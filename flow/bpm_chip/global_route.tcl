@@ -129,3 +129,6 @@ puts "partition edge antennas: [dict size $diode_nets] nets with a diode kept as
 
 global_connect
 detailed_placement
+
+# repair after global routing sees every mode
+source $::env(PROJECT)/flow/common/test_modes.tcl

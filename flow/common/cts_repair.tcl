@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set_clock_uncertainty -hold [expr {0.05 + $::env(SRAM_HOLD_MARGIN)}] $::sram_clock_pins
+source $::env(PROJECT)/flow/common/test_modes.tcl
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -70,6 +70,14 @@ export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
+# Sign-off times the slow corner with 1.12 times the extracted wire capacitance, which the
+# flow's extraction leaves out. The register read multiplexer's long nets into the reg_rdata
+# registers read 0.39 to 0.41 ns worse there, so setup repairs keep 0.3 ns in hand and the
+# repair on the routed wires 0.5 ns.
+export SETUP_SLACK_MARGIN = 0.3
+export ROUTED_SETUP_MARGIN = 0.5
+# repair sees the test modes beside the functional one
+export TEST_MODES = shift capture
 export REMOVE_ABC_BUFFERS = 1
 # Repair leaves 10% of capacitance in hand, because the SRAM outputs' 64 fF limit was missed by
 # 1.5 fF once the wires were extracted.
