@@ -197,3 +197,105 @@ The release 1.1 sign-off run, the test plan's list of surviving mutants and the 
      - minor
      - Lone gated registers are moved to their group before the tree, each gate is fed from the tree net that puts its group on the free registers' mean, and the top's setup repairs keep 0.3 ns in hand against sign-off's slow-corner wires (``runs/top_margin.rst``).
      - Sign-off's slack and clocks checks and the own clock tree and skew schedule checks of the release 1.2 run.
+
+Test modes
+----------
+
+The plan for the test modes of release 1.3 was reviewed by two reviewers who had no part in it and got only the requirements and the plan (implementation plan, section Test modes, specification, section Test, and the interface manual). They worked five cases through it: a gated register in capture, ``scan_en`` falling before and rising after the capture edge at the falling-edge FIFO and SPI registers, a reset in test mode, a path between former domains at the fast corner, and the top timing the partitions in capture. Findings P1 to P5 came from a first reading of the plan and R1 to R12 from the reviewers' cases, one finding where both found the same fault. Finding G6 of the clock gating review, that capture could not test the gates' enables, is answered by P3 and R3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A capture proof of the chip alone takes the four partitions as boxes, so their gates, DCO multiplexer, reset bypass and falling-edge FIFO registers go unproved in test mode.
+     - serious
+     - A capture proof of the partition beside the chip's. ``make equiv-capture`` proves the partition, then the chip.
+     - ``make equiv-capture LEVEL=bpm_chip``, and ``make equiv-capture-bad``, which ties the slot gate's test pin to ``test_mode``. The functional proof of that netlist passes, and the capture proof finds it unequal (exit 1).
+   * - P2
+     - No mode times a change of ``scan_en``, which the functional mode holds at 0 and shift at 1. A late fall leaves the 214 falling-edge FIFO registers of each partition and the 33 SPI registers shifting in the capture cycle.
+     - serious
+     - The tester's window in the specification (section Test), and ``scan_en`` timed as an input in capture at both levels.
+     - Sign-off's slack check in capture at both levels (setup and hold, slow and fast corners), and the flat capture timing (``make flat-timing``).
+   * - P3
+     - A test pin driven straight from ``scan_en`` changes the functional timing. The gates' clock pins lead their registers by 0.40 to 0.87 ns, so the partition's timing views would ask for ``scan_en`` earlier.
+     - serious
+     - The test pin is ``test_mode`` AND ``scan_en``, formed once at each level and constant 0 in the functional mode. This finding is the reason for the RTL change after the RTL freeze.
+     - Sign-off's functional timing at both levels, the functional proof (``make equiv``), and the testbench, whose runs pass unchanged.
+   * - P4
+     - The crossings check fails in capture. The reset entries of the crossings list name no modes, and the reset bypass fails them.
+     - minor
+     - The reset entries hold in the functional mode only, and the test modes have entries of their own.
+     - Sign-off's crossings check at both levels.
+   * - P5
+     - The documents' gate count is stale. Release 1.2 added the combiner's product gate, which makes 19 gates at the top by a count of the RTL.
+     - minor
+     - Counts are taken from the netlist and used in every document, and the product gate is checked in its chain.
+     - ``make scan-capture``, whose capture cycles take the gates from the netlist.
+   * - R1
+     - The tester's input windows opened before the clock reached the registers at the slow corner. With ``scan_in`` changing 0 to 8 ns after the edge, hold at each chain's first flip-flop in the partitions is about −3.3 ns at the slow corner and −1.6 ns at the fast corner. ``scan_en`` and ``rst_n`` at 4.0 ns lay below the slow corner's insertion of 4.29 ns. The flow had padded each partition's ``scan_in`` with delay cells for this (14 on chain 3).
+     - serious
+     - The earliest change is 6 ns for all three: ``scan_in`` 6 to 8 ns, ``scan_en`` 6 to 12 ns and ``rst_n`` 6 to 8 ns after the rising edge at the pin.
+     - Sign-off's shift and capture hold at both levels and both corners, and ``make flat-timing``.
+   * - R2
+     - In the test modes the top reads the partitions through their functional timing views. ``scan_out[0:3]`` is launched by ``adc_dco`` in the view and unclocked at the top, the gates' test pins have no arcs in the view, and the partition's capture budgets are never compared with what the top delivers.
+     - serious
+     - The flat timing over both levels' netlists in shift and capture at the slow and fast corners times these paths (``scan_out``, ``scan_en`` and the resets into the partitions, the ADC domain). Views for each test mode are not built (integration notes, section Known weaknesses and open items).
+     - ``make flat-timing`` (capture and shift, slow and fast corners), and the timing closure record.
+   * - R3
+     - Nothing checks that a gated register follows its enable in capture. With release 1.2's wiring in the RTL and the netlist alike, the capture proof would pass.
+     - serious
+     - Capture cycles in the gate-level scan bench, with expected values from the specification (enable low keeps, enable high loads), and a bad input that ties a gate's test pin to ``test_mode``.
+     - ``make scan-capture`` and ``make scan-capture-bad``.
+   * - R4
+     - The test clock's waveform is not given. A short high time makes the falling-edge registers shift or capture twice.
+     - minor
+     - The interface manual gives CORE_CLK in test mode as 40 ns, high for 20 ns within 1 ns. The constraints time a high time of 20 ns, and the paths between the two clock edges keep @@ ns of setup slack at the slow corner.
+     - Sign-off's capture setup at the slow corner, on the paths between the two clock edges.
+   * - R5
+     - The partition's budget for ``scan_en`` and ``rst_n`` (0.1 to 10 ns) did not bound what the top delivers. ``scan_en``'s pad stands at the east edge, with up to 3.3 ns of pad and wire to partition 0, and the plan took the latest register's insertion instead of the partition's mean.
+     - minor
+     - The budgets are recomputed from the partition's mean arrival at each corner: ``scan_en`` 1.0 to 12.5 ns, the resets 1.0 to 10.0 ns (implementation plan, section Tester window).
+     - Sign-off's capture timing of the partition, and the flat capture timing.
+   * - R6
+     - ``rst_n`` falling in a capture cycle reaches the data of falling-edge registers through the registers that it clears, and no check timed that, because paths through clears are off by default. With ``rst_n`` falling at 12 ns the FIFO entries missed by 1.26 ns (flat, slow corner). The documents disagreed on which registers the reset clears.
+     - minor
+     - ``rst_n``'s window is 6 to 8 ns, and the flat capture timing times paths through clears. The specification says that ``rst_n`` clears every register that has a reset and lists those without one (section Resets).
+     - ``make flat-timing``, capture at the slow and fast corners with paths through clears.
+   * - R7
+     - In the test modes the SRAM clocks run and their inputs come from scan flip-flops, so shift writes and reads them. The registers behind their read data capture values that depend on the shift history.
+     - minor
+     - The specification, the integration notes and the test plan list these registers as unknown sources that patterns mask. No SRAM bypass is built (integration notes, section Known weaknesses and open items).
+     - The masks of the scan bench's capture cycles.
+   * - R8
+     - The lockup latch's phase is not given, so the strobe at which ``scan_out`` shows each position is ambiguous.
+     - minor
+     - The interface manual says that the lockup latch after the falling-edge flip-flops is transparent while CORE_CLK is high, so ``scan_out`` changes after the rising edge, and gives the strobe (section Pin states by mode).
+     - ``make scan-shift``, which measures each chain's length at ``scan_out``.
+   * - R9
+     - It is not stated that the SPI's ``spi_csn`` clear is bypassed in test mode. With ``spi_csn`` held at 1, the SPI's bit counter and shift registers would be held clear.
+     - minor
+     - The specification says that in test mode their clear comes from ``rst_n`` alone, as the RTL's frame reset does with ``test_mode`` = 1.
+     - ``make scan-shift``, whose chain 4 passes through these registers with ``spi_csn`` = 1. The capture proof leaves ``spi_csn`` free and shows only that the netlist keeps the RTL's bypass.
+   * - R10
+     - Where each test multiplexer takes CORE_CLK is not stated, and the hold cells for the paths between former domains are not budgeted.
+     - minor
+     - The implementation plan states the multiplexers' test inputs and the arrivals of the SCK, OUT_CLK and ADC domains against the core in capture (section Test clock multiplexers). Hold repair sees all three modes, and the hold buffer check counts every cell that it inserts.
+     - The flat capture hold at the fast corner, and ``make hold-buffers``.
+   * - R11
+     - The chain lengths and the load time were understated.
+     - minor
+     - The lengths are taken from the netlists.
+     - ``make scan-shift``, which measures them.
+   * - R12
+     - The shortest ``rst_n`` pulse in test mode is not defined.
+     - minor
+     - The specification gives one capture cycle, ``rst_n`` low across at least one rising edge and changed within its window at both ends.
+     - Not covered (test plan, section Not covered).
+
+The other cases worked out. A gated register in capture keeps its bit with its enable low and loads with it high. ``scan_en`` at the end of its window leaves 11.7 ns to the falling edge at the falling-edge registers at the slow corner, by the plan's estimate of that edge. A reset released in capture has its recovery and removal timed. In test mode the OUT_CLK result registers lead the core by about 0.4 ns, which eases hold on the paths from the core into them.

@@ -170,7 +170,7 @@ Clocks
    * - CORE_CLK, 150.0 MHz
      - pad ``core_clk``, north edge, middle
      - trunk along the north strip to each partition's clock pin, then the partition's own tree
-     - every register of both levels, every SRAM, the partitions' ADC domains in shift mode
+     - every register of both levels, every SRAM, and in shift and capture the partitions' ADC domains and the top's SCK and OUT_CLK domains through the test clock multiplexers
    * - ADC_DCO0 to ADC_DCO3, 50.0 MHz, both edges
      - pads ``adcK_dco``, south edge
      - matched route to the partition's ``adc_dco`` pin, then a shallow tree inside it
@@ -374,6 +374,12 @@ Hold buffers must stay within 2% of standard-cell area, 9,000 um² per partition
    * - partition ports
      - few
      - registered on both sides, minimum input delay 0.1 ns
+   * - ``scan_in`` into each chain's first flip-flop
+     - none
+     - the tester changes ``scan_in`` 6 ns or more after the edge, after the clock has reached every register
+   * - paths between the former domains, test modes only
+     - @@
+     - hold at the fast corner through the test clock multiplexers (section Test clock multiplexers)
 
 Power
 -----
@@ -487,7 +493,7 @@ A register group is a set of flip-flops in one module that load under one condit
 
 For the delay stages, candidate sums, port B write data and the slot, sample and baseline groups, a gate held open changes only what the group holds between loads, which no output reads, so such a fault is seen in the power figures and not at the pins. The other groups hold a value that a later cycle reads, and a gate held open there changes an output.
 
-The gates carry assertions for the testbench, so that such a fault fails a run although no output shows it. The gate wrapper checks that a rising edge of the gated clock in functional mode comes with the enable high, and each partition gate that no edge passes while the partition's reset is low, since ``rst_n`` clears every enable.
+The gates carry assertions for the testbench, so that such a fault fails a run although no output shows it. The gate wrapper checks that a rising edge of the gated clock comes with the enable high, so that an edge without its enable is an error in every mode except shift, where the test enable holds the gate open. Each partition gate also checks that no edge passes while the partition's reset is low in the functional mode, since ``rst_n`` clears every enable.
 
 Partition
 ~~~~~~~~~
@@ -718,14 +724,14 @@ Modes
      - every functional path, the port budgets and the bounded crossings
    * - ``shift``
      - CORE_CLK 40.0 ns (25 MHz)
-     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = 1, functional inputs at their idle levels
      - the scan chains, setup and hold
    * - ``capture``
      - CORE_CLK 40.0 ns (25 MHz)
-     - ``test_mode`` = 1
+     - ``test_mode`` = 1, functional inputs at their idle levels
      - every path on CORE_CLK with ``scan_en`` and ``rst_n`` in the tester's window, setup, hold, recovery and removal
 
-In shift mode every flip-flop of every domain is clocked by CORE_CLK through a test clock multiplexer, every clock gate is open and every asynchronous reset comes straight from ``rst_n``. Five chains are shifted. Chain K (0 to 3) runs through ``u_electrodeK`` and chain 4 through the top. Each chain takes the rising-edge flip-flops of the clock port or pad first, then those behind the test clock multiplexers, then the falling-edge ones, and a lockup latch follows the last falling-edge flip-flop, so that every flip-flop is one stage of the shift. With about 3,800 flip-flops a chain (*estimate*), one load takes 152 us at 25 MHz. At 40 ns setup has ample room. Shift mode is signed off at both corners, and its concern is hold at the fast corner, where CORE_CLK reaches the ADC domain's flip-flops through the test multiplexer.
+In shift mode every flip-flop of every domain is clocked by CORE_CLK through a test clock multiplexer, every clock gate is open and every asynchronous reset comes straight from ``rst_n``. Five chains are shifted. Chain K (0 to 3) runs through ``u_electrodeK`` and chain 4 through the top. Each chain takes the rising-edge flip-flops of the clock port or pad first, then those behind the test clock multiplexers, then the falling-edge ones, and a lockup latch follows the last falling-edge flip-flop, so that every flip-flop is one stage of the shift. The longest chains are the partitions', 4,815 flip-flops each in the partition's final netlist, so one load takes 4,815 shift cycles, 192.6 us at 25 MHz. At 40 ns setup has ample room. Shift mode is signed off at both corners, and its concern is hold at the fast corner, where CORE_CLK reaches the ADC domain's flip-flops through the test multiplexer.
 
 Test modes
 ----------
@@ -780,9 +786,13 @@ Each level is timed in the three modes, each with constraints of its own. The te
      - 1 by case analysis
      - 1 by case analysis
    * - chip
-     - ``scan_en``, ``rst_n``
+     - ``scan_en``
      - 1 by case analysis
-     - inputs, 4.0 to 12.0 ns after the rising CORE_CLK edge at the pin
+     - input, 6.0 to 12.0 ns after the rising CORE_CLK edge at the pin
+   * - chip
+     - ``rst_n``
+     - 1 by case analysis
+     - input, 6.0 to 8.0 ns after the rising CORE_CLK edge at the pin
    * - chip
      - ``spi_csn``
      - 1 by case analysis
@@ -793,7 +803,7 @@ Each level is timed in the three modes, each with constraints of its own. The te
      - 0 by case analysis
    * - chip
      - ``scan_in[4:0]``
-     - inputs, 0 to 8.0 ns after the rising edge
+     - inputs, 6.0 to 8.0 ns after the rising edge
      - as in shift
    * - chip
      - ``scan_out[4:0]``, ``res_clk``, ``res_frame``, ``res_d[7:0]``, ``spi_miso``
@@ -806,15 +816,15 @@ Each level is timed in the three modes, each with constraints of its own. The te
    * - partition
      - ``scan_en``
      - 1 by case analysis
-     - input, 0.1 to 10.0 ns
+     - input, 1.0 to 12.5 ns
    * - partition
      - ``rst_n``
      - input, 0.1 to 10.0 ns
-     - input, 0.1 to 10.0 ns
+     - input, 1.0 to 10.0 ns
    * - partition
      - ``adc_rst_n``
      - asynchronous, bounded to 6.0 ns without a hold check
-     - input, 0.1 to 10.0 ns, as ``rst_n``
+     - input, 1.0 to 10.0 ns, as ``rst_n``
    * - partition
      - ``adc_d``
      - inputs on CORE_CLK, up to 13.0 ns (65% of half the period, for registers of both edges)
@@ -838,24 +848,43 @@ Tester window
      - latest change (ns)
      - counted from
    * - chip
-     - ``scan_en``, ``rst_n``
-     - 4.0
+     - ``scan_in``
+     - 6.0
+     - 8.0
+     - the rising CORE_CLK edge at the pin
+   * - chip
+     - ``scan_en``
+     - 6.0
      - 12.0
      - the rising CORE_CLK edge at the pin
+   * - chip
+     - ``rst_n``
+     - 6.0
+     - 8.0
+     - the rising CORE_CLK edge at the pin
    * - partition
-     - ``scan_en``, ``rst_n``, ``adc_rst_n``
-     - 0.1
+     - ``scan_en``
+     - 1.0
+     - 12.5
+     - the partition's mean clock arrival
+   * - partition
+     - ``rst_n``, ``adc_rst_n``
+     - 1.0
      - 10.0
      - the partition's mean clock arrival
 
-The lower end of the chip's window keeps hold and removal at the registers, whose clock arrives about 2.0 ns after the pin at the fast corner. Counted from the partition's clock, a change then reaches the partition's pins at least 4.0 − 2.0 = 2.0 ns after it, well above the partition's 0.1 ns. The upper end leaves the change settled before the falling edge half a period later. At the slow corner the clock's insertion is about 4.3 ns, and the top's pad and wire from the pin to the partition's pins must stay under 2.3 ns (*target*, held by the flat timing), so a change reaches the partition at most 12.0 − 4.3 + 2.3 = 10.0 ns after its clock. That is the partition's control budget of 25% of the period, which ``rst_n`` and ``scan_en`` have in every mode. ``adc_rst_n`` takes the same budget in capture, because the top then drives it from ``rst_n``.
+The lower end of the chip's window lies above the clock's insertion at the slow corner, 4.291 ns at the latest register in the flat timing of the release 1.2 sign-off run, so that no change reaches a register before the edge that it follows. A window that opened earlier would need hold delay. With ``scan_in`` free from 0 ns the hold at each chain's first flip-flop in the partitions was about −3.3 ns at the slow corner and −1.6 ns at the fast corner, and the flow padded each partition's ``scan_in`` with delay cells (14 on chain 3). ``scan_en`` and ``rst_n`` at 4.0 ns lay below the slow corner's insertion as well (design review, section Test modes, finding R1).
 
-The insertion figures are the flat CORE_CLK insertion of the release 1.2 sign-off run, 1.988 ns at the fast corner and 4.291 ns at the slow corner, each at the latest register. The partitions' mean arrival lies somewhat earlier, and at the fast corner the pad and wire shrink with the tree, so the partition's budget approximates the window rather than bounds it. The flat timing of both levels in capture times the window itself at both corners.
+The upper end of ``scan_en`` leaves it settled at the falling-edge registers before the falling edge half a period later (section Capture timing). ``rst_n`` ends earlier, at 8.0 ns, because a reset asserted in a capture cycle also reaches the data of the falling-edge registers through the registers that it clears. In the flat capture timing with paths through clears, ``rst_n`` falling at 12 ns missed the FIFO entries by 1.26 ns at the slow corner (design review, section Test modes, finding R6).
+
+The partition's budgets count from its mean clock arrival, about 3.9 ns after the chip's pin at the slow corner and 1.9 ns at the fast corner (design review, section Test modes, finding R5). The top's pad and wire to the partition's pins take up to about 3.3 ns at the slow corner and 1.5 ns at the fast corner, the most for ``scan_en`` into partition 0, since its pad stands at the east edge. ``scan_en`` therefore reaches a partition about 2.5 to 11.6 ns after its mean arrival, and ``rst_n`` and ``adc_rst_n`` at most about 7.6 ns after it. The budgets of 1.0 to 12.5 ns for ``scan_en`` and 1.0 to 10.0 ns for the resets hold these with margin, and 12.5 ns still leaves 7.5 ns to the falling edge at which the FIFO's write side captures. ``adc_rst_n`` takes ``rst_n``'s budget in capture, because the top then drives it from ``rst_n``. These arrivals approximate the window rather than bound it, so the flat timing over both levels in capture times the chip's window itself at both corners.
 
 Capture timing
 ~~~~~~~~~~~~~~
 
-The falling-edge registers are the 214 of each partition's ADC domain (FIFO entries, write pointer, held u word and pairing flip-flop) and the 33 of the SPI's transmit side. They capture at the falling edge half a period after the rising one, which reaches them about 23.7 ns after the rising edge at the pin at the slow corner (*estimate*). A change at the end of the window therefore has about 11.7 ns for the pad, the wire, the buffer trees and the setup or recovery of these registers. The rising-edge registers and the gates' SCE pins have the whole period.
+The falling-edge registers are the 214 of each partition's ADC domain (FIFO entries, write pointer, held u word and pairing flip-flop) and the 33 of the SPI's transmit side. They capture at the falling edge half a period after the rising one, which reaches them about 23.7 ns after the rising edge at the pin at the slow corner (*estimate*). ``scan_en`` at the end of its window therefore has about 11.7 ns, and ``rst_n`` about 15.7 ns, for the pad, the wire, the buffer trees and the setup or recovery of these registers. The rising-edge registers and the gates' SCE pins have the whole period.
+
+The constraints time CORE_CLK with a high time of exactly 20 ns. The interface manual allows 20 ns within 1 ns, so a path between the two edges of the clock can lose up to 1 ns against its timing. The worst setup slack of those paths at the slow corner is @@ ns. A much shorter high time would let the falling-edge registers shift or capture twice.
 
 Test mode puts the former domains on one clock. The following paths, which the functional mode bounds without a hold check, are then ordinary CORE_CLK paths, timed for setup and hold with no false path between the former domains:
 
@@ -864,7 +893,38 @@ Test mode puts the former domains on one clock. The following paths, which the f
 - the inputs of the other synchronizers, ``pair_shift`` into the ADC domain and ``adc_rst_n`` into the status synchronizer;
 - the SPI's held command, address, data and request toggle into the register bus, in a whole period, and the read data into the falling-edge transmit register, in half a period.
 
-The result registers behind the OUT_CLK multiplexer load at every rising CORE_CLK edge in test mode, so the frame builder's paths into them are timed at the whole period. In capture ``rst_n`` reaches every clear straight through the bypass, and its recovery and removal are timed from the window. Hold is the concern on these paths at the fast corner, because the ADC domain and the SPI are clocked through the test multiplexers on trees of their own, and no hold between them and the core is checked in the functional mode.
+The result registers behind the OUT_CLK multiplexer load at every rising CORE_CLK edge in test mode, so the frame builder's paths into them are timed at the whole period. In capture ``rst_n`` reaches every clear straight through the bypass, and its recovery and removal are timed from the window. The flat capture timing also times the paths through the clears, from ``rst_n`` into the registers fed by the registers that it clears. Hold is the concern on these paths at the fast corner, because the ADC domain and the SPI are clocked through the test multiplexers on trees of their own, and no hold between them and the core is checked in the functional mode.
+
+Test clock multiplexers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each test clock multiplexer takes CORE_CLK on its test input from its own level's ``core_clk``, which is the clock port in the partition and the clock that ``bpm_core`` takes from the pad at the top. The tree builder treats the multiplexer as a sink of that level's CORE_CLK tree, so its test input hangs on a leaf of the tree, and builds the domain's own tree below the multiplexer's output. In test mode a domain's registers are therefore clocked through a CORE_CLK leaf, the multiplexer and a tree that is not balanced against the core's registers. The table gives the arrival of each domain's registers in capture against the mean arrival of the CORE_CLK registers of its level, early negative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - multiplexer
+     - functional clock
+     - registers behind it
+     - arrival against the core, slow (ns)
+     - arrival against the core, fast (ns)
+   * - ``u_dco_mux`` (partition)
+     - ``adc_dco``
+     - ADC domain, 21 rising-edge and 214 falling-edge
+     - @@
+     - @@
+   * - ``u_core.u_spi.u_sck_mux``
+     - ``spi_sck``
+     - SCK domain, 103 rising-edge (49 of them behind two gates) and 33 falling-edge
+     - @@
+     - @@
+   * - ``u_core.u_transmitter.u_out_mux``
+     - the OUT_CLK divider
+     - result data and frame registers, 11
+     - @@
+     - @@
+
+A domain that arrives late against the core makes hold the concern on the paths from the core into it, and one that arrives early on the paths out of it, at the fast corner. The flat capture timing times both at both corners.
 
 Crossings
 ~~~~~~~~~
@@ -874,7 +934,7 @@ Sign-off's crossings check names the modes in which each listed crossing holds. 
 Hold repair
 ~~~~~~~~~~~
 
-Hold repair after the clock tree and after routing sees the three modes at both corners, each with its own constraints. The paths between the former domains have a hold check in the test modes only, and a delay cell on one of them also lies on a path that the functional mode bounds (6.0 ns between CORE_CLK and ADC_DCO, one CORE_CLK period between CORE_CLK and SCK). Repair in the functional mode alone would not see the hold check, and repair in a test mode alone would not see the bound.
+Hold repair after the clock tree and after routing sees the three modes at both corners, each with its own constraints, and the hold buffer check counts every cell that it inserts, in any mode, against the 2% limit (section Hold buffers). The paths between the former domains have a hold check in the test modes only, and a delay cell on one of them also lies on a path that the functional mode bounds (6.0 ns between CORE_CLK and ADC_DCO, one CORE_CLK period between CORE_CLK and SCK). Repair in the functional mode alone would not see the hold check, and repair in a test mode alone would not see the bound.
 
 Checks
 ~~~~~~

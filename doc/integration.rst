@@ -33,7 +33,7 @@ Hand-off views
      - ``LEVEL_typ.spef``, ``_slow.spef``, ``_fast.spef``
      - The typical file is the nominal extraction with coupling capacitances by the platform's rules, which hold a single nominal model. The slow and fast files are copies of it with every capacitance scaled as sign-off scales it (see below).
    * - constraints
-     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_capture.sdc``
      - Each mode's SDC read on the final database with propagated clocks and extracted wires, then written out whole. It sources no file, and is read back in a fresh session that must give no warning and write the same file again.
    * - pin order table
      - ``bpm_chip_pins.csv``
@@ -76,7 +76,7 @@ The timing models of all three corners are written on the nominal extraction, wi
 
 The timing models of both levels leave out path exceptions given with ``-to`` or ``-through``, such as the chip's 40 ns bound on ``scan_out`` and the hold false paths between clocks, and the writer warns of it. Where such an exception relaxes a path, the model is tighter than the constraints.
 
-The LEF, the three Liberty files and the two SDC files of the partition, the chip's two SDC files and its pin order table are committed under ``views/``. ``make views-commit`` copies them there from ``build/handoff/``, all or none, and sign-off's rebuilt check compares every committed file with the one just built. ``make handoff-bad`` shows each of the hand-off's own checks rejecting a bad input.
+The LEF, the three Liberty files and the SDC file of each mode of the partition, the chip's SDC file of each mode and its pin order table are committed under ``views/``. ``make views-commit`` copies them there from ``build/handoff/``, all or none, and sign-off's rebuilt check compares every committed file with the one just built. ``make handoff-bad`` shows each of the hand-off's own checks rejecting a bad input.
 
 Supplies
 --------
@@ -128,7 +128,7 @@ Each ADC group on the south edge sits between its own IOVDD and IOVSS pads, and 
 Board loads and input edges
 ---------------------------
 
-The timing of both modes takes the board as in the tables below (``constraints/bpm_chip_func.sdc`` and ``constraints/bpm_chip_shift.sdc``). A board that differs from them is outside what was timed.
+The timing of every mode takes the board as in the tables below. A board that differs from them is outside what was timed.
 
 .. list-table::
    :header-rows: 1
@@ -160,20 +160,26 @@ The timing of both modes takes the board as in the tables below (``constraints/b
    * - ``res_d[7:0]``, ``res_frame``
      - rising edge of ``res_clk`` at the pin
      - settled 5.0 ns before it, held 1.0 ns after it
-   * - ``scan_in[4:0]``, ``scan_out[4:0]``, shift mode
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``, shift and capture modes
      - rising edge of ``core_clk`` at 25 MHz
-     - ``scan_in`` changes 0 to 8.0 ns after it, ``scan_out`` settles 8.0 ns before the next
+     - ``scan_in`` changes 6.0 to 8.0 ns after it, ``scan_out`` settles 8.0 ns before the next
+   * - ``scan_en``, capture mode
+     - rising edge of ``core_clk`` at 25 MHz
+     - changes 6.0 to 12.0 ns after it
+   * - ``rst_n``, capture mode
+     - rising edge of ``core_clk`` at 25 MHz
+     - changes 6.0 to 8.0 ns after it
    * - ``scan_en``, ``scan_in``, ``scan_out``, functional mode
      - ``core_clk``
      - held static by the board, the scan outputs timed to 40 ns only
    * - ``turn_mark``
      - asynchronous
      - high for at least 20 ns, bounded to one CORE_CLK period into its synchronizer
-   * - ``rst_n``
+   * - ``rst_n``, functional mode
      - asynchronous
      - its assertion reaches every reset within 20 ns
 
-In shift mode the tester holds ``spi_csn`` high and ``turn_mark``, ``spi_sck``, ``spi_mosi`` and the ADC pins low. The functional outputs toggle during shift and are timed to 8 ns against ``core_clk``, but carry nothing the tester reads.
+In shift and capture the tester holds ``spi_csn`` high and ``turn_mark``, ``spi_sck``, ``spi_mosi`` and the ADC pins low. The functional outputs are timed to 8 ns against ``core_clk`` in both test modes. They toggle during shift and carry nothing the tester reads there, and in capture they show the state of their registers.
 
 The output pads are loaded beyond their Liberty limit. From the kit's tables the interface manual (section Pin timing) derives that the output timing holds up to 12.2 pF on every pin and that at 5 pF the edges at the board are 2.1 ns at the slow corner. The result bus needs the same load on ``res_clk`` as on its data pins.
 
@@ -275,7 +281,7 @@ The SPI slave works in mode 0 at up to 25 MHz, and its frames are in the interfa
 Scan test
 ---------
 
-With ``test_mode`` = 1 every flip-flop of every domain is clocked by ``core_clk`` through a test clock multiplexer, every clock gate is open and every asynchronous reset comes from ``rst_n``, which the tester holds high. ``scan_en`` = 1 shifts five chains at up to 25 MHz. Each chain ends in a lockup latch, so that its output changes after the rising edge.
+With ``test_mode`` = 1 every flip-flop of every domain is clocked by ``core_clk`` through a test clock multiplexer, and every asynchronous reset comes from ``rst_n``. ``scan_en`` = 1 selects shift, in which every clock gate is open and five chains shift at 25 MHz with ``rst_n`` held high. ``scan_en`` = 0 selects capture, in which each clock gate follows its enable, as in the functional mode, and every domain's logic runs on ``core_clk`` (specification, section Test). Each chain ends in a lockup latch, so that its output changes after the rising edge (interface manual, section Pin states by mode).
 
 .. list-table::
    :header-rows: 1
@@ -290,10 +296,46 @@ With ``test_mode`` = 1 every flip-flop of every domain is clocked by ``core_clk`
      - 4,580 on ``core_clk`` (3,267 of them behind the partition's 28 clock gates, each gate's group in one run), 21 rising and 214 falling on the ADC domain's clock
    * - 4
      - the top, in at ``scan_in[4]``, out at ``scan_out[4]``
-     - 1,814 flip-flops
-     - 1,667 on ``core_clk`` (550 behind 16 clock gates), 103 rising on the SCK multiplexer (49 behind 2 clock gates), 11 on the OUT_CLK multiplexer, 33 falling on SCK
+     - 1,822 flip-flops
+     - 1,675 on ``core_clk`` (710 behind 17 clock gates), 103 rising on the SCK multiplexer (49 behind 2 clock gates), 11 on the OUT_CLK multiplexer, 33 falling on SCK
 
-The lengths are the counts of scan flip-flops in each level's final netlist (``build/electrode/final/electrode.v`` and ``build/bpm_chip/final/bpm_chip.v``, every flip-flop a ``sg13g2_sdfrbpq``), and the stitching logs of the same layouts give the same counts and order. The scan shift simulation (``make scan-shift``) on the final netlists of the layouts in the top's sign-off run measured the same five lengths and shifted 19,205 bits through each partition chain and 22,186 through chain 4 with none wrong or unknown. A full load takes 4,795 shift cycles, 191.8 us at 25 MHz. In normal operation ``test_mode`` and ``scan_en`` must be 0, and the scan inputs are tied.
+The lengths and gate counts are those of each level's final netlist, in which every flip-flop is a ``sg13g2_sdfrbpq`` and every clock gate a ``sg13g2_slgcp_1``. The top's netlist holds 19 clock gates, 17 on ``core_clk`` and 2 on the SCK multiplexer, besides the 28 of each partition. In the release 1.2 run the scan shift simulation (``make scan-shift``) measured the same five lengths and compared 19,285 bits of each partition chain and 22,278 of chain 4 with none wrong or unknown. In the release 1.3 run it measured @@. A full load takes 4,815 shift cycles, 192.6 us at 25 MHz. In normal operation ``test_mode`` and ``scan_en`` must be 0, and the scan inputs are tied.
+
+The tester sees the three modes as below. The pin timing of each mode is in the interface manual, sections Pin timing and Pin states by mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - ``core_clk``
+     - functional inputs
+     - outputs show
+   * - functional
+     - 0
+     - 0
+     - chip reset, at least 100 ns
+     - 150.0 MHz
+     - driven by the board
+     - result frames and SPI read data, ``scan_out`` not defined
+   * - shift
+     - 1
+     - 1
+     - held 1
+     - 25 MHz, high for 20 ns within 1 ns
+     - held at their idle levels
+     - ``scan_out`` one chain bit a cycle, the functional outputs nothing
+   * - capture
+     - 1
+     - 0 in the capture cycle, changed 6 to 12 ns after a rising edge
+     - 1, or low for at least one capture cycle, changed 6 to 8 ns after a rising edge
+     - 25 MHz, high for 20 ns within 1 ns
+     - held at their idle levels
+     - ``scan_out`` the last flip-flop of each chain, the functional outputs the state of their registers
+
+The SRAMs are written and read during shift, so the registers behind their read data hold unknown values after a capture, and patterns must mask them. They are the tap banks' and the baseline bank's read registers in each partition and the gate table's and the averager's at the top, listed in the specification, section Test.
 
 Modes
 -----
@@ -308,7 +350,10 @@ Modes
      - ``test_mode`` = 0
      - all of the table above
    * - ``shift``
-     - ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = 1
+     - ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = 1, functional inputs at their idle levels
+     - CORE_CLK at 25 MHz (40 ns), which clocks every flip-flop of every domain
+   * - ``capture``
+     - ``test_mode`` = 1, functional inputs at their idle levels, ``scan_en`` and ``rst_n`` timed in the tester's window
      - CORE_CLK at 25 MHz (40 ns), which clocks every flip-flop of every domain
 
 Latencies
@@ -335,7 +380,7 @@ Latencies
 Known weaknesses and open items
 -------------------------------
 
-Release 1.1 adds clock gating and release 1.2 its tests (release notes, sections Release 1.1 and Release 1.2). Figures below come from release 1.0's runs unless they name a later release, and were not measured again on the later layouts except where stated. What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
+Release 1.1 adds clock gating, release 1.2 its tests and release 1.3 scan capture (release notes, sections Release 1.1 to Release 1.3). Figures below come from release 1.0's runs unless they name a later release, and were not measured again on the later layouts except where stated. What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +390,7 @@ Release 1.1 adds clock gating and release 1.2 its tests (release notes, sections
    * - bond pad capacitance
      - closed. The router's extraction took each bond pad's six stacked plates for wires and put 1.58 pF on every pad net. The final stage now extracts without Liberty and adds the bond pad as 0.165 pF from the kit's figures (implementation plan, section Bond pads). Flat timing over both levels meets setup and hold in both modes at both corners (setup +0.465 ns and hold +0.116 ns, own checks of the release run).
    * - scan enable in the functional mode
-     - weakness. The board ties ``scan_en`` low in normal operation, and the flat check holds it at 0 there. Sign-off times it into the partitions against their timing views and passes. Timed flat with ``scan_en`` free, its path into the partitions' ADC capture registers misses by 0.22 ns at the slow corner, which matters only when the tester switches ``scan_en`` for a capture (see scan capture).
+     - requirement on the board. The board ties ``scan_en`` low in normal operation, and the flat check holds it at 0 there. Sign-off times it into the partitions against their timing views and passes. A change of ``scan_en`` at 150 MHz is not timed, and flat with ``scan_en`` free its path into the partitions' ADC capture registers misses by 0.22 ns at the slow corner. Only the tester changes it, in test mode at 25 MHz, where the capture mode times it in its window at both levels and flat.
    * - the router's own timing
      - closed for slack: each mode is reported with its own constraints on the final stage's extraction, and both levels meet setup and hold (top +0.465 ns, partition +0.155 ns at the slow corner). The timer's own setup check still counts endpoints as unconstrained that sign-off's constrained check passes: ``u_adc_running.stage1/D`` in the partition, bounded by a maximum delay from ``adc_rst_n``, and at the top ``res_clk`` and, in shift, the partitions' ``adc_dco`` pins and ``scan_out[0]`` to ``scan_out[3]`` (``signoff/pending``).
    * - hand-off parasitics and timing models
@@ -357,7 +402,7 @@ Release 1.1 adds clock gating and release 1.2 its tests (release notes, sections
    * - scan outputs 0 to 3 in shift mode
      - the top's own shift timing has no path to ``scan_out[0]`` to ``scan_out[3]``, because the partition's timing view gives ``scan_out`` an arc from ``adc_dco`` only, which the shift constraints hold at 0. Flat timing over both levels times them in shift, with at least 19.5 ns of slack at the slow corner.
    * - scan capture
-     - open. Only shift is timed (``test_mode`` = 1, ``scan_en`` = 1). Capture with ``scan_en`` = 0 in test mode has no constraints and no sign-off, and no test patterns exist yet. Since release 1.1 ``test_mode`` holds every clock gate open, so in test mode every gated group loads in every cycle (the peak register clears, the access registers follow the bus, the history shifts). The chip does not work as specified in test mode with ``scan_en`` = 0, and capture cannot test the gates' enables.
+     - open in part. From release 1.3 capture is a specified, constrained and checked mode (specification, section Test, implementation plan, section Test modes). Each clock gate's test pin is ``test_mode`` AND ``scan_en``, so in capture the gates follow their enables. Sign-off times capture at both levels, the flat timing over both levels times it at the slow and fast corners, the equivalence checker proves both levels in it, and the scan bench runs capture cycles. Three items remain open. No test patterns (ATPG) exist. The partitions' timing views are written in the functional mode only, and no view for each test mode is built, so the top's own test-mode timing sees the partitions through functional views and the flat timing covers the boundary (``scan_out``, ``scan_en`` and the resets into the partitions, the ADC domain). SRAM read data is unknown in capture, and the registers behind it must be masked (section Scan test). No SRAM bypass is built.
    * - DCO frequency
      - requirement on the board. The DCOs must be locked in frequency to ``core_clk`` (section Clocks). A drifting DCO is not supported.
    * - changing STROBE_PHASE or PAIR_SHIFT while reading

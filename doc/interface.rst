@@ -21,7 +21,7 @@ All signal pins pass through the kit's pad cells. Inputs use ``sg13g2_IOPadIn``,
      - in
      - CORE_CLK
      - north
-     - 150.0 MHz core clock
+     - 150.0 MHz core clock, 25 MHz in the test modes (section Pin timing)
      -
    * - ``turn_mark``
      - in
@@ -33,7 +33,7 @@ All signal pins pass through the kit's pad cells. Inputs use ``sg13g2_IOPadIn``,
      - in
      - asynchronous
      - west
-     - chip reset, active low, at least 100 ns
+     - chip reset, active low, at least 100 ns, in capture at least one capture cycle (section Resets)
      -
    * - ``adcK_dco`` (K = 0 to 3)
      - in
@@ -132,17 +132,20 @@ Pin timing
    * - SPI
      - falling edge of ``spi_sck``
      - mode 0. The master changes ``spi_mosi`` and ``spi_csn`` at most 8 ns after the falling edge. ``spi_miso`` changes after the falling edge and settles within 8 ns of it.
+   * - ``core_clk``, shift and capture modes
+     - none
+     - period 40 ns (25 MHz), high for 20 ns within 1 ns
    * - scan, shift mode
-     - rising edge of ``core_clk`` at 25 MHz
-     - the tester changes ``scan_in`` at most 8 ns after the edge, and ``scan_out`` settles 8 ns before the next edge and holds past it
+     - rising edge of ``core_clk``
+     - the tester changes ``scan_in`` 6 to 8 ns after the edge and holds ``scan_en`` and ``rst_n`` at 1. ``scan_out`` settles 8 ns before the next edge and holds past it.
    * - scan, capture mode
-     - rising edge of ``core_clk`` at 25 MHz
-     - the tester changes ``scan_en`` and ``rst_n`` 4 to 12 ns after the edge. ``scan_in`` and ``scan_out`` are as in shift mode, and the functional outputs settle 8 ns before the next edge and hold past it, as ``scan_out`` does.
-   * - ``turn_mark``, ``rst_n``
+     - rising edge of ``core_clk``
+     - the tester changes ``scan_in`` 6 to 8 ns, ``scan_en`` 6 to 12 ns and ``rst_n`` 6 to 8 ns after the edge. ``scan_out`` and the functional outputs settle 8 ns before the next edge and hold past it.
+   * - ``turn_mark``, ``rst_n``, functional mode
      - none
      - asynchronous, see Resets and the specification's section Slots
 
-The timing of both modes takes the board as follows. Every output drives 5 pF. The ADC pins see edges of up to 1.2 ns (10 to 90%). Every other input is driven as by the kit's ``sg13g2_buf_4`` cell, about 0.3 to 0.4 ns into the pad at the slow corner. Slower edges on those inputs are not timed.
+The timing of every mode takes the board as follows. Every output drives 5 pF. The ADC pins see edges of up to 1.2 ns (10 to 90%). Every other input is driven as by the kit's ``sg13g2_buf_4`` cell, about 0.3 to 0.4 ns into the pad at the slow corner. Slower edges on those inputs are not timed.
 
 Every output pad is ``sg13g2_IOPadOut16mA``. Its Liberty limits the load (max_capacitance) to 2.10 pF at the slow corner, 4.21 pF at the typical and 6.50 pF at the fast corner, which at each corner is the load at which the slower of its edges reaches 1.2 ns. Its delay tables reach 15 pF. The board's 5 pF is therefore beyond the pad's limit at the slow and typical corners, and the timing uses the tables there. The pad's delays and edges into 5 pF are:
 
@@ -192,12 +195,12 @@ The tester drives and reads the pins as below in the three modes of the specific
      - capture
    * - ``core_clk``
      - 150.0 MHz
-     - 25 MHz
-     - 25 MHz
+     - 25 MHz, high for 20 ns within 1 ns
+     - 25 MHz, high for 20 ns within 1 ns
    * - ``rst_n``
      - chip reset, asynchronous
      - held 1
-     - 1, or low to clear the registers. Changed 4 to 12 ns after a rising ``core_clk`` edge.
+     - 1, or low for at least one capture cycle to clear the registers that have a reset. Changed 6 to 8 ns after a rising ``core_clk`` edge.
    * - ``turn_mark``
      - functional
      - held 0
@@ -225,15 +228,17 @@ The tester drives and reads the pins as below in the three modes of the specific
    * - ``scan_en``
      - 0
      - 1
-     - 0 for the capture cycle. Falls and rises 4 to 12 ns after a rising ``core_clk`` edge.
+     - 0 for the capture cycle. Falls and rises 6 to 12 ns after a rising ``core_clk`` edge.
    * - ``scan_in[4:0]``
      - tied low
-     - shift data, changed at most 8 ns after a rising ``core_clk`` edge
-     - not read, changed at most 8 ns after a rising ``core_clk`` edge
+     - shift data, changed 6 to 8 ns after a rising ``core_clk`` edge
+     - not taken by the capture edges, changed 6 to 8 ns after a rising ``core_clk`` edge
    * - ``scan_out[4:0]``
      - not defined, ignored
      - shift data, strobed
      - the last flip-flop of each chain, strobed
+
+Each chain ends in its falling-edge flip-flops and a lockup latch (``sg13g2_dlhq_1``) behind them. The latch is clocked by the same multiplexed clock as those flip-flops, which is CORE_CLK in test mode, and is transparent while CORE_CLK is high. The last flip-flop takes its bit at the falling edge, and the latch passes that bit to ``scan_out`` at the next rising edge, so ``scan_out`` changes only after rising edges. A chain of L flip-flops therefore shifts at the pins as L rising-edge stages. The bit that ``scan_in[k]`` holds at rising edge 1 of a shift appears at ``scan_out[k]`` after rising edge L and is strobed in the 8 ns before rising edge L + 1. Before the first shift edge, ``scan_out`` shows the chain's last flip-flop as loaded or captured.
 
 ADC bus
 -------
@@ -727,7 +732,7 @@ Every port but clocks, resets, ADC pins and scan is registered inside the partit
      - in
      - 1
      - CORE_CLK
-     - scan. ``scan_en`` selects the scan path, and with ``test_mode`` = 1 it opens every clock gate of the partition.
+     - scan. ``scan_en`` selects the scan path. With ``test_mode`` = 1, 1 opens every clock gate of the partition (shift) and 0 leaves each gate to its enable (capture).
      -
    * - ``scan_out``
      - out
@@ -852,9 +857,9 @@ Resets
      - clears
      - keeps
    * - ``rst_n`` low
-     - 100 ns
-     - every register of every domain, the pairing flip-flops, the SPI's held command
-     - memory contents
+     - 100 ns, in capture one capture cycle (specification, section Test)
+     - every register that has a reset, in every domain, the pairing flip-flops and the SPI's held command included
+     - memory contents. The top's data path and read data registers without a reset (specification, section Resets) are not cleared.
    * - CTRL.ADC_RESTART bit K
      - one SPI write to set it, the next to clear it
      - ADC domain K (capture, FIFO write side) and the FIFO read side of partition K, which stops reading
@@ -864,7 +869,7 @@ Resets
      - SPI bit counter and shift register
      - the held command, address and data of the last complete frame
 
-The core reset is released at the second CORE_CLK rising edge after ``rst_n`` rises, and the partitions' at the third. Slot 0 starts at the core's release. No SPI frame is accepted while ``rst_n`` is low, and a frame may start 100 ns after it rises. A frame in progress when ``rst_n`` falls is lost, and the master starts it again. While an ADC domain is in reset its partition sends ``smp_valid`` = 0, and register access to the partition works. After ADC_RESTART is cleared, the partition reads again by the start rule of the specification, and gives its first output once T samples have entered its filter history. With ``test_mode`` = 1, every asynchronous reset comes straight from ``rst_n``.
+The core reset is released at the second CORE_CLK rising edge after ``rst_n`` rises, and the partitions' at the third. Slot 0 starts at the core's release. No SPI frame is accepted while ``rst_n`` is low, and a frame may start 100 ns after it rises. A frame in progress when ``rst_n`` falls is lost, and the master starts it again. While an ADC domain is in reset its partition sends ``smp_valid`` = 0, and register access to the partition works. After ADC_RESTART is cleared, the partition reads again by the start rule of the specification, and gives its first output once T samples have entered its filter history. With ``test_mode`` = 1, every asynchronous reset comes straight from ``rst_n``, and ``spi_csn`` no longer clears the SPI's bit counter and shift registers.
 
 ``rst_n`` stops every memory update at once. A reset in the middle of a slot can leave a tap update with only its first words written, and can lose a baseline update, an accumulation of the averager and a register access that was not yet answered. The memories keep every word that was written before the reset, so software that needs known taps, baselines or sums writes them again after a reset that fell during traffic.
 

@@ -129,15 +129,103 @@ Resets
 
 ``rst_n`` asserts every reset of the chip asynchronously. Each domain releases through its own two-stage reset synchronizer: CORE_CLK in the top, each ADC_DCO in its partition. The partitions' ``rst_n`` is released one CORE_CLK cycle after the core reset, from a register for each partition, so a partition misses the ``slot_start`` of slot 0, in which nothing is processed because CTRL.RUN is 0 after the reset. ADC_RESTART bit K asserts the ADC domain reset of partition K (``adc_rst_n``) from a CORE_CLK register. The reset and test behaviour at the pins is in the interface manual.
 
+Every register of the partition has a reset. At the top the data path registers and read data registers below have none. They keep loading on their clocks while ``rst_n`` is low, and they hold no defined value until the data path loads them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - registers without a reset
+     - flip-flops
+   * - ``u_core.u_combiner``
+     - every register: ``sample``, ``product_high``, ``product_low``, ``electrode``, ``sum_03``, ``sum_12``, ``sum_01``, ``sum_23``, ``sigma``, ``delta_x``, ``delta_y``
+     - 432
+   * - ``u_core.u_divider``
+     - every register
+     - 570
+   * - ``u_core.u_frame_builder``
+     - ``x_quotient``, ``x_overrange``
+     - 12
+   * - ``u_core.u_slot_timer.u_gate_table``
+     - ``count_word``, ``offset_word`` (gate words), ``rdata`` (register read data)
+     - 34
+   * - ``u_core.u_averager``
+     - ``pos_old``, ``int_old``
+     - 96
+   * - total
+     -
+     - 1,144 of the top's 1,822
+
 Test
 ----
 
-Two pins select the test logic. ``test_mode`` = 1 selects the test clock multiplexers, which clock the ADC_DCO domain of each partition and the SCK and OUT_CLK domains of the top from CORE_CLK, and the reset bypass, which takes each asynchronous reset straight from ``rst_n``. The top then drives the partitions' ``rst_n`` and ``adc_rst_n`` from ``rst_n`` as well. ``test_mode`` opens no clock gate by itself. ``scan_en`` = 1 selects the scan input of each scan flip-flop. The test enable of each clock gate is ``test_mode`` AND ``scan_en``, which gives three modes.
+Two pins select the test logic. ``test_mode`` = 1 selects the test clock multiplexers, which clock the ADC_DCO domain of each partition and the SCK and OUT_CLK domains of the top from CORE_CLK, and the reset bypass, which takes each asynchronous reset straight from ``rst_n``. The top then drives the partitions' ``rst_n`` and ``adc_rst_n`` from ``rst_n`` as well. The SPI's bit counter, shift registers and ``spi_miso`` register are then cleared by ``rst_n`` alone, because the tester holds ``spi_csn`` high, which would otherwise hold them clear. ``test_mode`` opens no clock gate by itself. ``scan_en`` = 1 selects the scan input of each scan flip-flop. The test enable of each clock gate is ``test_mode`` AND ``scan_en``, which gives three modes.
 
-- In the functional mode (``test_mode`` = 0) ``scan_en`` has no effect on the gates. It still selects the scan path, so it must be 0 in normal operation.
-- In shift (``test_mode`` = 1, ``scan_en`` = 1) every gate is open, and five chains shift on CORE_CLK at up to 25 MHz, chain K (0 to 3) through ``u_electrodeK`` and chain 4 through the top.
-- In capture (``test_mode`` = 1, ``scan_en`` = 0) the logic of all domains runs on CORE_CLK at up to 25 MHz, and a gated register loads only when its enable is true, as in the functional mode.
+.. list-table::
+   :header-rows: 1
 
-The tester changes ``scan_en`` and ``rst_n`` only 4 to 12 ns after a rising CORE_CLK edge at the pin. A capture cycle begins when ``scan_en`` falls in that window after the last rising shift edge. The falling-edge registers (the FIFO write side and pairing flip-flop of each partition, and the SPI's transmit registers) capture at the following falling edge, and the rising-edge registers at the rising edge after it. ``scan_en`` then rises in its window, and the next falling and rising edges shift. In capture every path is timed on CORE_CLK at the 40 ns period, so any number of capture cycles may follow each other.
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clock gates
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - follow their enables
+     - each domain its own
+   * - shift
+     - 1
+     - 1
+     - open
+     - CORE_CLK for every domain, 25 MHz
+   * - capture
+     - 1
+     - 0
+     - follow their enables
+     - CORE_CLK for every domain, 25 MHz
 
-In both test modes ``rst_n`` low clears each register with a reset, in every domain, asynchronously through the bypass and with no synchronizer. Its release is timed against CORE_CLK, so in capture the tester changes it only in its window, and in shift it holds ``rst_n`` high. The functional inputs are held at their idle levels in shift and capture (interface manual, section Pin states by mode).
+In the functional mode ``scan_en`` has no effect on the gates. It still selects the scan path, so it must be 0 in normal operation. In shift five chains shift on CORE_CLK, chain K (0 to 3) through ``u_electrodeK`` and chain 4 through the top. Each chain ends in a lockup latch after its falling-edge flip-flops, so that ``scan_out`` changes only after a rising edge (interface manual, section Pin states by mode). In capture the logic of all domains runs on CORE_CLK, and a gated register loads only when its enable is true, as in the functional mode. The CORE_CLK waveform in both test modes is given in the interface manual, section Pin timing.
+
+The tester changes its inputs only in the windows below, counted from a rising CORE_CLK edge at the pin. The functional inputs are held at their idle levels in shift and capture (interface manual, section Pin states by mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - shift
+     - capture
+   * - ``scan_in``
+     - 6 to 8 ns after the edge
+     - 6 to 8 ns after the edge
+   * - ``scan_en``
+     - held 1
+     - 6 to 12 ns after the edge
+   * - ``rst_n``
+     - held 1
+     - 6 to 8 ns after the edge
+
+A capture cycle begins when ``scan_en`` falls in its window after the last rising shift edge. The falling-edge registers (the FIFO write side and pairing flip-flop of each partition, and the SPI's transmit registers) capture at the following falling edge, and the rising-edge registers at the rising edge after it. ``scan_en`` then rises in its window, and the next falling and rising edges shift. In capture every path is timed on CORE_CLK at the 40 ns period, so any number of capture cycles may follow each other.
+
+In both test modes ``rst_n`` low clears every register that has a reset, in every domain, asynchronously through the bypass and with no synchronizer. The registers without a reset (section Resets) go on loading while ``rst_n`` is low. In shift the tester holds ``rst_n`` high. In capture it may pulse ``rst_n`` low to test the clears. The shortest pulse is one capture cycle, in which ``rst_n`` falls in its window after one rising edge, stays low across at least the next rising edge, and rises in its window after a later one. Its assertion and release are timed against CORE_CLK, and so are the paths from the clears into registers that capture in the same cycle.
+
+The SRAMs are clocked by CORE_CLK in every mode, and in test mode their inputs come from scan flip-flops, so shift writes and reads them at random. Their contents after a test are not defined, and in capture the registers that take their read data capture values that depend on the shift history. Patterns must treat these registers as unknown. No SRAM bypass is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instance
+     - registers behind SRAM read data
+   * - partition
+     - ``u_taps``
+     - ``read_word`` (port A of the tap banks), ``port_b_rdata_held`` (port B)
+   * - partition
+     - ``u_baseline``
+     - ``read_data``
+   * - top
+     - ``u_core.u_slot_timer.u_gate_table``
+     - ``count_word``, ``offset_word``, ``rdata``
+   * - top
+     - ``u_core.u_averager``
+     - ``pos_old``, ``int_old``

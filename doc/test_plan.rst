@@ -53,7 +53,7 @@ The RTL holds concurrent assertions for faults that no output shows. They run in
      - checks
    * - ``gated_edge_enabled``
      - ``clock_gate``
-     - a rising edge of the gated clock with ``test_mode`` low comes with the enable high, as the gate's latch sampled it
+     - a rising edge of the gated clock comes with the enable high, as the gate's latch sampled it, in every mode but shift, where the test enable (``test_mode`` AND ``scan_en``) holds the gate open
    * - ``*_idle_in_reset``, one per gate
      - ``electrode``, ``electrode_baseline``, ``electrode_regs``, ``electrode_taps``
      - the enable of each of the partition's 28 gates is low at every falling clock edge while ``rst_n`` is low with ``test_mode`` low, so that no gated group loads in reset, since ``rst_n`` clears every enable. Checked at the falling edge, the rule holds from the first rising edge in reset, before which a random start state (sign-off's gate-level runs) leaves the enables undefined. A first version checked the gated clock's edges and failed at the first edge from random start states
@@ -321,8 +321,24 @@ Covered means that the run was read and seen to do what the row says, and that t
      - covered
    * - Test
      - with ``test_mode`` = 1 every flip-flop on CORE_CLK and every reset from ``rst_n``, five chains shift
-     - ``scan_shift_tb`` on the final netlists
-     - covered for shift. Capture is not tested.
+     - ``scan_shift_tb`` on the final netlists (``make scan-shift``)
+     - covered
+   * - Test
+     - in capture every domain runs on CORE_CLK, each gate follows its enable, and each register loads what the RTL's register loads
+     - the capture proof of each level (``make equiv-capture``, section Equivalence), the scan bench's capture cycles (section Scan)
+     - partly: the capture proof shows each register loading what the RTL's loads, and the scan bench's capture cycles check the gates against the specification (@@)
+   * - Test
+     - in test mode ``spi_csn`` held high does not clear the SPI's bit counter and shift registers
+     - ``scan_shift_tb``, whose chain 4 passes through them with ``spi_csn`` = 1
+     - covered
+   * - Test
+     - the tester's window for ``scan_in``, ``scan_en`` and ``rst_n``, and CORE_CLK at 40 ns with a high time of 20 ns within 1 ns
+     - sign-off's timing in shift and capture at both levels, ``make flat-timing``
+     - partly: the timing takes a high time of exactly 20 ns, and the benches see no pad delay
+   * - Test
+     - the shortest ``rst_n`` pulse in test mode, one capture cycle
+     - none
+     - not covered
    * - Interface
      - reserved bits read 0, unmapped addresses read 0, access types
      - ``registers``
@@ -471,6 +487,13 @@ The runs below were made at 4 threads on the layouts of commit 9bf5593, with ``m
      - unequal, 4 s
      - unequal, 4 s
 
+Scan
+----
+
+The scan bench (``tb/scan_shift_tb.sv``) runs on the final netlists of both levels with ``test_mode`` = 1, ``spi_csn`` = 1 and the other functional inputs at 0. ``make scan-shift`` shifts patterns through the five chains, measures each chain's length at ``scan_out`` and compares every bit that leaves it. ``make scan-shift-bad`` cuts one flip-flop out of the partition's chain, and the four partition chains must then fail.
+
+The scan bench's capture cycles drive the tester's sequence between a load and an unload, with ``scan_en`` and ``rst_n`` changed in their windows, and compare the unloaded state with the values that the specification gives. A gated register keeps its bit with its enable low and loads with its enable high. The gates are taken from the netlist, and a bad input ties one gate's test pin to ``test_mode``, as release 1.2 built every gate. The registers behind SRAM read data hold unknown values after a capture (specification, section Test) and are masked: ``u_taps.read_word``, ``u_taps.port_b_rdata_held`` and ``u_baseline.read_data`` in each partition, and at the top the gate table's ``count_word``, ``offset_word`` and ``rdata`` and the averager's ``pos_old`` and ``int_old``. Their results in the release run are @@.
+
 Not covered
 -----------
 
@@ -490,7 +513,8 @@ No run checks the following.
 - Reset values other than those of ID, BASE_SHIFT, GAIN1 and the pins
 - ``rst_n`` during an adapting slot or a pending register access
 - A reset in each cycle of a transfer between clocks
-- Scan capture
+- The shortest ``rst_n`` pulse in test mode, and a CORE_CLK high time other than 20 ns in the test modes
+- Test patterns in capture, since no ATPG patterns exist
 - The surviving mutants listed below, and the assertions' faults in sign-off's mutant runs, which leave assertions out
 
 Run time
