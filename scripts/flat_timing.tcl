@@ -56,6 +56,73 @@ set paths $out/paths_${mode}_${corner}.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 3 > $paths
 report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 3 >> $paths
 
+# test clock multiplexers in capture
+# Mean clock arrival of each former domain's registers against the core's, and the worst
+# setup slack of the paths between the two clock edges, for the closure record.
+if {$mode eq "capture"} {
+  set groups {
+    sck {u_core.u_spi.*}
+    out {u_core.u_transmitter.beat* u_core.u_transmitter.res_d* u_core.u_transmitter.res_frame*}
+    adc {u_electrode*/u_capture.*}
+  }
+  set domain_pins {}
+  foreach {name patterns} $groups {
+    set pins {}
+    foreach pattern $patterns {
+      foreach cell [get_cells -quiet $pattern] {
+        if {![get_property $cell is_sequential]} continue
+        lappend pins {*}[get_pins -of_objects $cell -filter "is_clock"]
+      }
+    }
+    dict set domain_pins $name $pins
+  }
+  set core_pins {}
+  set taken [dict create]
+  foreach {name pins} $domain_pins {
+    foreach pin $pins {
+      dict set taken [get_full_name $pin] 1
+    }
+  }
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    if {![dict exists $taken [get_full_name $pin]]} {
+      lappend core_pins $pin
+    }
+  }
+  # A falling-edge register's clock pin rises half a period late, which is not latency.
+  set half_period [expr {[get_property [get_clocks CORE_CLK] period] / 2.0}]
+  proc ::mean_rise {pins half_period} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+      set value [get_property $pin arrival_max_rise]
+      if {[string is double -strict $value] && abs($value) < 1e6} {
+        if {$value > $half_period} {
+          set value [expr {$value - $half_period}]
+        }
+        set sum [expr {$sum + $value}]
+        incr count
+      }
+    }
+    return [expr {$count ? $sum / $count : "none"}]
+  }
+  set core_mean [::mean_rise $core_pins $half_period]
+  puts [format "capture %s: core registers %d at %.3f ns" $corner [llength $core_pins] $core_mean]
+  foreach {name pins} $domain_pins {
+    set mean [::mean_rise $pins $half_period]
+    if {$mean eq "none"} {
+      puts "capture $corner: $name registers have no clock arrival"
+      continue
+    }
+    puts [format "capture %s: %s registers %d at %.3f ns, %+.3f ns against the core" $corner $name [llength $pins] $mean [expr {$mean - $core_mean}]]
+  }
+  foreach {label edge} {"falling to rising edge" -fall_from "rising to falling edge" -fall_to} {
+    set paths [find_timing_paths -path_delay max {*}[list $edge [get_clocks CORE_CLK]] -group_path_count 1]
+    foreach path $paths {
+      puts [format "capture %s: %s, worst setup slack %.3f ns at %s" $corner $label [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+
 # the clock schedule is read in the functional mode alone
 if {$mode ne "func"} {
   exit 0
