@@ -42,9 +42,9 @@ foreach partition [$block getInsts] {
           set driven_by_cell 1
         }
       }
-      # A pad's output pin states no diffusion area, so a pad-driven input stays below
-      # TopMetal1, whose long runs between the pad row and the partitions broke the ratio,
-      # and still gets its diode, since its Metal4 and Metal5 runs alone reached a ratio of 243.
+      # A pad's output pin states no diffusion area, so a pad-driven input gets its diode and
+      # stays on the lowest metals. Long TopMetal1 runs between the pad row and the partitions
+      # broke the ratio, and Metal4 and Metal5 runs alone reached 243.
       if {!$driven_by_cell} {
         lappend pad_nets [$net getName]
       }
@@ -77,11 +77,15 @@ foreach partition [$block getInsts] {
     }
   }
 }
-set_net_routing -layers Metal2-Metal5 [get_nets $pad_nets]
+# The pad nets run from the south pad row straight into the partitions' south pins. With
+# Metal4 and Metal5 open to them, two ADC data nets reached cumulative ratios of 244 and 272
+# on Metal4, so like the other south nets they stay on Metal2 and Metal3, where they meet
+# their diodes before any upper metal is made.
+set_net_routing -layers Metal2-Metal3 [get_nets $pad_nets]
 if {[llength $south_nets]} {
   set_net_routing -layers Metal2-Metal3 [get_nets $south_nets]
 }
-puts "partition edge antennas: $diode_count diodes, [llength $pad_nets] pad nets kept below TopMetal1"
+puts "partition edge antennas: $diode_count diodes, [llength $pad_nets] pad nets kept on Metal2 and Metal3"
 
 # weak drivers of the scan enable
 # Repair leaves size-1 inverters on the long scan_en nets into the partitions, which the diodes
