@@ -548,6 +548,10 @@ The survivors below change nothing at the pins in any run that the specification
      - with the DCO running through the 100 ns minimum reset (five DCO periods) the stage takes the cleared value, as the design does. With the DCO stopped through reset it applies PAIR_SHIFT one DCO period early, which the pairing rule of the interface manual allows, so a run that follows the specification cannot fail it.
    * - the baseline's ``access_pending`` never reset (partition 2 at the chip, control draw)
      - it clears at the first CORE_CLK edge in reset. With the clock stopped in reset it gives one read of baseline word 0 and an acknowledge that the register bus ignores, since no request can come before 100 ns and 16 SCK cycles after the release.
+   * - ``test_mode`` inverted in ``test_mode & scan_en``, the partition's gate test pin (partition, control draw of release 1.3)
+     - every testbench run is in the functional mode with ``scan_en`` at 0, so the gates' test pin stays 0 with the mutant as without it. Only the tester raises ``scan_en``, and the scan bench and the capture proof, which exercise that logic, read the netlist and not sign-off's mutated RTL.
+
+The test pin of release 1.3 left the partition's draw of 30 as it was in release 1.2: sign-off's mutant run on the RTL of commit 9bf5593 caught the same 25 and left the same five survivors. Its control draw gained the last row above.
 
 With five such survivors in the partition's draw of 30, the best the partition's testbench can reach is 25 of 30, one short of the bar. The partition's mutant check stands open in the pending list, and with it the chip's ``levels`` check.
 
