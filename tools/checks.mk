@@ -21,8 +21,8 @@ design_info = $(shell $(PYTHON) $(PROJECT)/scripts/design_info.py $(PROJECT)/des
   flat-views flat-sessions flat-timing clock-tree skew-schedule hold-buffers channels utilization \
   ir-drop layout-checks layout-checks-bad
 
-checks: equiv equiv-capture reset-xprop scan-shift layout-checks
-checks-bad: equiv-bad equiv-capture-bad check-stage-bad reset-xprop-bad scan-shift-bad layout-checks-bad
+checks: equiv equiv-capture reset-xprop scan-shift scan-capture layout-checks
+checks-bad: equiv-bad equiv-capture-bad check-stage-bad reset-xprop-bad scan-shift-bad scan-capture-bad layout-checks-bad
 
 # stage that the checks read
 # The database is chosen by its stage's name and never by file date, because a synthesis rerun
@@ -267,6 +267,66 @@ scan-shift-bad: $(SCAN_DIR)/cells.v
 	if [ "$$(cat $(SCAN_DIR)/bad/sim.status)" != 0 ] && [ "$$broken" = 4 ]; \
 	then echo "scan-shift-bad: the four cut chains were found, as they must be"; \
 	else echo "scan-shift-bad: FAIL the cut chains went unseen"; exit 1; fi
+
+# scan capture: load, one capture pulse with scan_en low, unload
+
+.PHONY: scan-capture scan-capture-bad
+
+SCAN_CAPTURE_LOADS ?= 3
+SCAN_CAPTURE_BAD_EDIT = tests/cases/gate_test_tied.tcl
+
+# $(1) work folder with electrode.v and bpm_chip.v
+define capture_sim
+	@for level in electrode bpm_chip; do \
+	  plain=$$(grep -c '^ sg13g2_df' $(1)/$$level.v); \
+	  if [ "$$plain" != 0 ]; then echo "FAIL $$plain flip-flops of $$level are not scan flip-flops"; exit 1; fi; \
+	  echo "$$level: $$(grep -c '^ sg13g2_sdf' $(1)/$$level.v) scan flip-flops, $$(grep -c '^ sg13g2_slgcp_1 ' $(1)/$$level.v) clock gates"; \
+	done
+	printf '%s\n' -DFUNCTIONAL $(SCAN_DIR)/cells.v $(KIT_MODELS) $(GATE_MODEL) $(1)/electrode.v $(1)/bpm_chip.v \
+	  $(PROJECT)/tb/scan_capture_tb.sv > $(1)/files.f
+	{ $(CHECK_SIM) -f $(1)/files.f --top scan_capture_tb --seed 1 --cache $(SCAN_DIR)/cache -nospecify \
+	  +electrode_length=$$(grep -c '^ sg13g2_sdf' $(1)/electrode.v) +top_length=$$(grep -c '^ sg13g2_sdf' $(1)/bpm_chip.v) \
+	  +electrode_gates=$$(grep -c '^ sg13g2_slgcp_1 ' $(1)/electrode.v) +top_gates=$$(grep -c '^ sg13g2_slgcp_1 ' $(1)/bpm_chip.v) \
+	  +loads=$(SCAN_CAPTURE_LOADS) > $(1)/sim.log 2>&1; echo $$? > $(1)/sim.status; }
+	@grep -E "^(clocks|load|capture|chains|electrode gates|bpm_chip gates|FAIL|PASS)|^  " $(1)/sim.log \
+	  || echo "scan_capture_tb: no verdict in $(1)/sim.log"
+endef
+
+# every capture and every unload must have reported, one capture more than there are loads
+define capture_complete
+	captures=$$(grep -c '^capture [0-9]*: load' $(1)/sim.log); \
+	unloads=$$(grep -c '^chains 0 to 4 after capture' $(1)/sim.log); \
+	[ "$$captures" = $$(($(SCAN_CAPTURE_LOADS) + 1)) ] && [ "$$unloads" = "$$captures" ] \
+	  && [ "$$(grep -c '^\(electrode\|bpm_chip\) gates:' $(1)/sim.log)" = 2 ]
+endef
+
+scan-capture: $(SCAN_DIR)/cells.v
+	@rm -rf $(SCAN_DIR)/capture && mkdir -p $(SCAN_DIR)/capture
+	$(call write_stage_netlist,$(call level_results,electrode),$(SCAN_DIR)/capture/electrode.v)
+	$(call write_stage_netlist,$(call level_results,bpm_chip),$(SCAN_DIR)/capture/bpm_chip.v)
+	$(call capture_sim,$(SCAN_DIR)/capture)
+	@if [ "$$(cat $(SCAN_DIR)/capture/sim.status)" = 0 ] && grep -q "^PASS scan_capture_tb" $(SCAN_DIR)/capture/sim.log \
+	  && { $(call capture_complete,$(SCAN_DIR)/capture); }; \
+	then echo "scan-capture: PASS"; else echo "scan-capture: FAIL"; exit 1; fi
+
+# One clock gate of the partition takes test_mode alone on its test pin, as in release 1.2, so it
+# stays open in capture. Every copy of it, and no other gate, must fail, and the chains must show it.
+scan-capture-bad: $(SCAN_DIR)/cells.v
+	@rm -rf $(SCAN_DIR)/capture_bad && mkdir -p $(SCAN_DIR)/capture_bad
+	$(call write_stage_netlist,$(call level_results,electrode),$(SCAN_DIR)/capture_bad/electrode.v,$(PROJECT)/$(SCAN_CAPTURE_BAD_EDIT))
+	$(call write_stage_netlist,$(call level_results,bpm_chip),$(SCAN_DIR)/capture_bad/bpm_chip.v)
+	@grep "^gate_test_tied:" $(SCAN_DIR)/capture_bad/electrode.v.log \
+	  || { echo "scan-capture-bad: FAIL the netlist edit named no gate"; exit 1; }
+	$(call capture_sim,$(SCAN_DIR)/capture_bad)
+	@log=$(SCAN_DIR)/capture_bad/sim.log; \
+	gate=$$(sed -n 's/^gate_test_tied: \(.*\) takes test_mode on SCE$$/\1/p' $(SCAN_DIR)/capture_bad/electrode.v.log | tr -d '\\'); \
+	copies=0; for k in 0 1 2 3; do grep -qF "FAIL gate u_electrode$$k.$$gate:" $$log && copies=$$((copies + 1)); done; \
+	others=$$(grep '^FAIL gate ' $$log | grep -vcF ".$$gate:"); \
+	seen=$$(grep '^chains 0 to 4 after capture' $$log | grep -vc ':\( 0 0 of [0-9]*,\)\{4\}'); \
+	if [ "$$(cat $(SCAN_DIR)/capture_bad/sim.status)" != 0 ] && grep -q "^FAIL scan_capture_tb" $$log \
+	  && { $(call capture_complete,$(SCAN_DIR)/capture_bad); } && [ "$$copies" = 4 ] && [ "$$others" = 0 ] && [ "$$seen" != 0 ]; \
+	then echo "scan-capture-bad: $$gate was found open in capture in all four partitions, and in $$seen unloads, as it must be"; \
+	else echo "scan-capture-bad: FAIL the open gate $$gate went unseen ($$copies copies failed, $$others other gates, $$seen unloads)"; exit 1; fi
 
 # layout checks on each level's database of the named stage
 
