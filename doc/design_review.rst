@@ -255,7 +255,7 @@ The plan for the test modes of release 1.3 was reviewed by two reviewers who had
    * - R4
      - The test clock's waveform is not given. A short high time makes the falling-edge registers shift or capture twice.
      - minor
-     - The interface manual gives CORE_CLK in test mode as 40 ns, high for 20 ns within 1 ns. The constraints time a high time of 20 ns, and the paths between the two clock edges keep 3.309 ns of setup slack at the slow corner (flat capture timing of the release layouts).
+     - The interface manual gives CORE_CLK in test mode as 40 ns, high for 20 ns within 1 ns. The constraints time a high time of 20 ns, and the paths between the two clock edges keep 3.300 ns of setup slack at the slow corner (flat capture timing of the release 1.3 run).
      - Sign-off's capture setup at the slow corner, on the paths between the two clock edges.
    * - R5
      - The partition's budget for ``scan_en`` and ``rst_n`` (0.1 to 10 ns) did not bound what the top delivers. ``scan_en``'s pad stands at the east edge, with up to 3.3 ns of pad and wire to partition 0, and the plan took the latest register's insertion instead of the partition's mean.

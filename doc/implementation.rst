@@ -884,7 +884,7 @@ Capture timing
 
 The falling-edge registers are the 214 of each partition's ADC domain (FIFO entries, write pointer, held u word and pairing flip-flop) and the 33 of the SPI's transmit side. They capture at the falling edge half a period after the rising one, which reaches them about 23.7 ns after the rising edge at the pin at the slow corner (*estimate*). ``scan_en`` at the end of its window therefore has about 11.7 ns, and ``rst_n`` about 15.7 ns, for the pad, the wire, the buffer trees and the setup or recovery of these registers. The rising-edge registers and the gates' SCE pins have the whole period.
 
-The constraints time CORE_CLK with a high time of exactly 20 ns. The interface manual allows 20 ns within 1 ns, so a path between the two edges of the clock can lose up to 1 ns against its timing. The worst setup slack of those paths at the slow corner is 3.309 ns, into the ``spi_miso`` output from the falling-edge register behind it, in the flat capture timing of the release layouts. A much shorter high time would let the falling-edge registers shift or capture twice.
+The constraints time CORE_CLK with a high time of exactly 20 ns. The interface manual allows 20 ns within 1 ns, so a path between the two edges of the clock can lose up to 1 ns against its timing. The worst setup slack of those paths at the slow corner is 3.300 ns, into the ``spi_miso`` output from the falling-edge register behind it, in the flat capture timing of the release 1.3 run. A much shorter high time would let the falling-edge registers shift or capture twice.
 
 Test mode puts the former domains on one clock. The following paths, which the functional mode bounds without a hold check, are then ordinary CORE_CLK paths, timed for setup and hold with no false path between the former domains:
 
@@ -898,7 +898,7 @@ The result registers behind the OUT_CLK multiplexer load at every rising CORE_CL
 Test clock multiplexers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each test clock multiplexer takes CORE_CLK on its test input from its own level's ``core_clk``, which is the clock port in the partition and the clock that ``bpm_core`` takes from the pad at the top. The tree builder treats the multiplexer as a sink of that level's CORE_CLK tree, so its test input hangs on a leaf of the tree, and builds the domain's own tree below the multiplexer's output. In test mode a domain's registers are therefore clocked through a CORE_CLK leaf, the multiplexer and a tree that is not balanced against the core's registers. The table gives the mean arrival of each domain's registers in capture against the mean of every other register of the chip, from the flat capture timing of the release layouts (its log), early negative.
+Each test clock multiplexer takes CORE_CLK on its test input from its own level's ``core_clk``, which is the clock port in the partition and the clock that ``bpm_core`` takes from the pad at the top. The tree builder treats the multiplexer as a sink of that level's CORE_CLK tree, so its test input hangs on a leaf of the tree, and builds the domain's own tree below the multiplexer's output. In test mode a domain's registers are therefore clocked through a CORE_CLK leaf, the multiplexer and a tree that is not balanced against the core's registers. The table gives the mean arrival of each domain's registers in capture against the mean of every other register of the chip, from the flat capture timing of the release 1.3 run (its log), early negative.
 
 .. list-table::
    :header-rows: 1
@@ -916,13 +916,13 @@ Each test clock multiplexer takes CORE_CLK on its test input from its own level'
    * - ``u_core.u_spi.u_sck_mux``
      - ``spi_sck``
      - SCK domain, 103 rising-edge (49 of them behind two gates) and 33 falling-edge (the flat figure takes all 138 registers of ``u_core.u_spi``)
-     - +0.168
-     - +0.005
+     - +0.169
+     - +0.007
    * - ``u_core.u_transmitter.u_out_mux``
      - the OUT_CLK divider
      - result data and frame registers, 11
-     - −0.013
-     - −0.113
+     - −0.017
+     - −0.115
 
 A domain that arrives late against the core makes hold the concern on the paths from the core into it, and one that arrives early on the paths out of it, at the fast corner. The flat capture timing times both at both corners.
 

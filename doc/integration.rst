@@ -299,7 +299,7 @@ With ``test_mode`` = 1 every flip-flop of every domain is clocked by ``core_clk`
      - 1,822 flip-flops
      - 1,675 on ``core_clk`` (710 behind 17 clock gates), 103 rising on the SCK multiplexer (49 behind 2 clock gates), 11 on the OUT_CLK multiplexer, 33 falling on SCK
 
-The lengths and gate counts are those of each level's final netlist, in which every flip-flop is a ``sg13g2_sdfrbpq`` and every clock gate a ``sg13g2_slgcp_1``. The top's netlist holds 19 clock gates, 17 on ``core_clk`` and 2 on the SCK multiplexer, besides the 28 of each partition. In the release 1.2 run the scan shift simulation (``make scan-shift``) measured the same five lengths and compared 19,285 bits of each partition chain and 22,278 of chain 4 with none wrong or unknown. In the release 1.3 run it measured @@. A full load takes 4,815 shift cycles, 192.6 us at 25 MHz. In normal operation ``test_mode`` and ``scan_en`` must be 0, and the scan inputs are tied.
+The lengths and gate counts are those of each level's final netlist, in which every flip-flop is a ``sg13g2_sdfrbpq`` and every clock gate a ``sg13g2_slgcp_1``. The top's netlist holds 19 clock gates, 17 on ``core_clk`` and 2 on the SCK multiplexer, besides the 28 of each partition. In the release 1.2 run the scan shift simulation (``make scan-shift``) measured the same five lengths and compared 19,285 bits of each partition chain and 22,278 of chain 4 with none wrong or unknown. In the release 1.3 run it measured the same lengths and again found no bit wrong or unknown. A full load takes 4,815 shift cycles, 192.6 us at 25 MHz. In normal operation ``test_mode`` and ``scan_en`` must be 0, and the scan inputs are tied.
 
 The tester sees the three modes as below. The pin timing of each mode is in the interface manual, sections Pin timing and Pin states by mode.
 

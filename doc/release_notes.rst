@@ -6,7 +6,14 @@ Each release of the bunch separator is one commit, rebuilt from the RTL to GDS b
 Release 1.3
 -----------
 
-Release 1.3 is commit @@. It makes scan capture a third mode beside the functional mode and scan shift, specified, constrained and checked at both levels. The clock gates' test pin is test_mode AND scan_en, formed once in the partition and once in ``bpm_core``, so scan shift still opens every gate and capture follows the enables as the functional mode does, while with test_mode low the pin stays 0 and functional timing keeps its arcs. Each level has a capture SDC, hold repair sees all three modes, the equivalence checker proves the netlists in test mode, and the scan bench runs capture cycles. The partition's mutant check stays open as in release 1.2, and with it the chip's ``levels`` check.
+Release 1.3 is commit 69d9ffa and is not signed off at either level. ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of it rebuilds it. It makes scan capture a third mode beside the functional mode and scan shift, specified, constrained and checked at both levels. It changes release 1.2 in these ways:
+
+- RTL: each clock gate's test pin is ``test_mode`` AND ``scan_en``, formed once in the partition and once in ``bpm_core``. Scan shift still opens every gate, capture follows the enables as the functional mode does, and with ``test_mode`` low the pin stays 0, so functional timing and the partition's views keep their arcs (design review, section Test modes, finding P3, the reason for this change after the RTL freeze). The gate assertion allows an edge without its enable only in shift.
+- Specification and interface manual: a test section with what ``test_mode`` and ``scan_en`` each select, the three modes, the tester's window (``scan_in`` 6 to 8 ns, ``scan_en`` 6 to 12 ns, ``rst_n`` 6 to 8 ns after the rising edge at the pin), CORE_CLK's 20 ns high time in test mode, the resets in test mode and every pin's state in each mode. The plan's new test section was reviewed by reviewers who had no part in it (design review, section Test modes, findings P1 to P5 and R1 to R12).
+- Constraints: a capture SDC at each level (CORE_CLK 40.0 ns, ``test_mode`` by case analysis, ``scan_en`` and ``rst_n`` timed in the window), the mode in both sign-off configurations with its port budgets, reset crossings limited to the functional mode with entries of their own for the test modes. No exception was added for the paths that test mode puts on CORE_CLK.
+- Flow: repair after the clock tree, after global routing and on the routed wires sees all three modes, the partition's repair on routed wires keeps 0.5 ns of setup, and the top's pad-driven partition inputs stay on Metal2 and Metal3 (``runs/capture_closure.rst``).
+- Checks: capture proofs of each level's netlist beside the functional ones (``make equiv-capture``), capture cycles in the gate-level scan bench (``make scan-capture``), each with a bad input that ties one gate's test pin to ``test_mode`` as release 1.2 built it; the flat timing over both levels in capture at both corners, with paths through clears; the own checks read the database of the stage that ``CHECK_STAGE`` names (``6_final`` by default) instead of the newest file.
+- Hand-off: each level's capture SDC and the chip's capture timing models; README, release notes and integration notes give the tester's view of the three modes.
 
 .. list-table::
    :header-rows: 1
@@ -14,24 +21,26 @@ Release 1.3 is commit @@. It makes scan capture a third mode beside the function
    * - run
      - result
      - record
-   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of @@ with an empty build folder, at ``electrode``
-     - @@
-     - @@
+   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 69d9ffa with an empty build folder, at ``electrode``
+     - 30 checks passed, mutants failed (25 of 30, 83.3%, against 85%; control 18 of 20); SIGNOFF FAIL. The kit's extra DRC rules are not run on a release of over 10,000 cells
+     - ``runs/release13_signoff.txt``
    * - the same run at ``bpm_chip``
-     - @@
-     - @@
+     - 31 checks passed, levels failed because the partition's run fails; SIGNOFF FAIL
+     - ``runs/release13_signoff.txt``
    * - the project's own checks in the same run
-     - @@
-     - @@
+     - all pass: equivalence in the functional mode and in capture at both levels, reset X-propagation, scan shift through five chains, scan capture (28 of 28 partition gates and 15 of 19 top gates seen with their enable low and high), hold buffers, channels, utilization, flat timing in three modes, clock tree, skew schedule, IR drop
+     - ``runs/release13_signoff.txt``
    * - the hand-off folder of the same run
-     - @@
-     - @@
-   * - ``.ci/run`` (``make ci``) in a clean clone of @@, empty HOME
-     - @@
-     - @@
+     - 34 files with their checksums, commit 69d9ffa and a clean work tree; each level's capture SDC and the chip's capture timing models new
+     - ``runs/release13_handoff.txt``
+   * - ``.ci/run`` (``make ci``) in a clean clone of 69d9ffa, empty HOME
+     - 20 passed, 0 failed
+     - CI
    * - power in the workload, typical corner
-     - @@
-     - @@
+     - electrode 41.74 mW, chip 192.5 mW (release 1.2: 41.80 and 193.0 mW)
+     - ``runs/release13_signoff.txt``
+
+The partition's mutant check stays open with the same five survivors as in release 1.2, and with it the chip's ``levels`` check (test plan, section Surviving mutants). The partition's functional setup slack fell from +0.461 to +0.406 ns, 0.055 ns, with its reason in the closure record (``runs/capture_closure.rst``). The thinnest margin of the release is the chip's hold slack of +0.090 ns at the fast corner, the same in every mode. In the scan capture bench of this release, four of the top's register-write and candidate gates are not seen with their enable high (test plan, section Scan).
 
 Release 1.2
 -----------

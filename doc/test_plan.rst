@@ -326,7 +326,7 @@ Covered means that the run was read and seen to do what the row says, and that t
    * - Test
      - in capture every domain runs on CORE_CLK, each gate follows its enable, and each register loads what the RTL's register loads
      - the capture proof of each level (``make equiv-capture``, section Equivalence), the scan bench's capture cycles (section Scan)
-     - partly: the capture proof shows each register loading what the RTL's loads, and the scan bench's capture cycles check the gates against the specification (@@)
+     - partly: the capture proof shows each register loading what the RTL's loads, and the scan bench's capture cycles check the gates against the specification (all 28 of the partition's gates and 15 of the top's 19 seen with their enable low and high in the release 1.3 run)
    * - Test
      - in test mode ``spi_csn`` held high does not clear the SPI's bit counter and shift registers
      - ``scan_shift_tb``, whose chain 4 passes through them with ``spi_csn`` = 1
@@ -492,7 +492,11 @@ Scan
 
 The scan bench (``tb/scan_shift_tb.sv``) runs on the final netlists of both levels with ``test_mode`` = 1, ``spi_csn`` = 1 and the other functional inputs at 0. ``make scan-shift`` shifts patterns through the five chains, measures each chain's length at ``scan_out`` and compares every bit that leaves it. ``make scan-shift-bad`` cuts one flip-flop out of the partition's chain, and the four partition chains must then fail.
 
-The scan bench's capture cycles drive the tester's sequence between a load and an unload, with ``scan_en`` and ``rst_n`` changed in their windows, and compare the unloaded state with the values that the specification gives. A gated register keeps its bit with its enable low and loads with its enable high. The gates are taken from the netlist, and a bad input ties one gate's test pin to ``test_mode``, as release 1.2 built every gate. The registers behind SRAM read data hold unknown values after a capture (specification, section Test) and are masked: ``u_taps.read_word``, ``u_taps.port_b_rdata_held`` and ``u_baseline.read_data`` in each partition, and at the top the gate table's ``count_word``, ``offset_word`` and ``rdata`` and the averager's ``pos_old`` and ``int_old``. Their results in the release run are @@.
+The capture bench (``tb/scan_capture_tb.sv``, ``make scan-capture``) runs on the same netlists. It shifts a planned load into all five chains, lowers ``scan_en``, applies one falling and one rising CORE_CLK edge, raises ``scan_en`` and shifts the result out while the next load goes in. ``rst_n`` stays high and every functional input idle. Probes bound into every scan flip-flop and clock gate find, before the first load, which flip-flops each gate clocks, and record D, Q, the clock pin and the gate's enable around each capture edge. The expected result follows the specification's rule, not the RTL: a flip-flop behind a gate whose enable is low keeps its bit and gets no clock pulse, and every other flip-flop loads D and gets one pulse. It is checked on each flip-flop's output and clock pin and on every bit shifted out. The logic in front of D is left to the capture proof. The first load is captured twice, with ``scan_en`` changing at the early edge of its window (6 ns after the rising edge) and then at the late one (12 ns), and every flip-flop that saw the same inputs must capture the same value. Later loads use the mixed pairs. Loads after the first are planned to set the enable values that no capture has shown yet. A value that depends on SRAM read data, which shift leaves unknown, is expected unknown and not compared.
+
+``make scan-capture-bad`` writes the partition's netlist with one gate's test pin tied to ``test_mode``, as release 1.2 built every gate (``u_taps.g_delay[1].g_stage[0].u_gate``), and requires every copy of that gate, and no other, to fail, with wrong bits shifted out.
+
+In the release 1.3 run (``runs/release13_signoff.txt``) the bench captured three loads four times, 21,082 flip-flops each, with none captured or clocked wrongly and no wrong bit in any chain. It saw all 28 of the partition's gates and 15 of the top's 19 with their enable both low and high. The four not seen high are the top's GAIN2, GAIN3 and SLOT_CFG write gates and the slot timer's candidate gate, each of which opens only for one register address or one slot phase. On the same layouts ``make scan-capture-bad`` failed all four copies of the tied gate and no other, with 55 to 59 wrong bits in each partition chain.
 
 Not covered
 -----------

@@ -1,7 +1,7 @@
 Scan capture closure
 ====================
 
-Release 1.3 gives each clock gate the test pin ``test_mode`` AND ``scan_en`` and adds the capture mode to both levels (CORE_CLK at 40.0 ns, ``test_mode`` = 1 by case analysis, ``scan_en`` and ``rst_n`` timed in the tester's window). This record follows the layouts from the first build of the new RTL with release 1.2's flow to the layouts that the release is built from. Every run rebuilds both levels from synthesis (``make final views LEVEL=electrode`` and ``make final LEVEL=bpm_chip``). Sign-off figures come from ``signoff run signoff/LEVEL.toml --only timing,crossings``, flat figures from ``make flat-timing clock-tree skew-schedule hold-buffers LEVEL=bpm_chip``.
+Release 1.3 gives each clock gate the test pin ``test_mode`` AND ``scan_en`` and adds the capture mode to both levels (CORE_CLK at 40.0 ns, ``test_mode`` = 1 by case analysis, ``scan_en`` and ``rst_n`` timed in the tester's window). This record follows the layouts from the first build of the new RTL with release 1.2's flow to the layouts that the release is built from. Every run rebuilds both levels from synthesis (``make final views LEVEL=electrode`` and ``make final LEVEL=bpm_chip``). Sign-off figures come from ``signoff run signoff/LEVEL.toml --only timing,crossings``, flat figures from ``make flat-timing clock-tree skew-schedule hold-buffers LEVEL=bpm_chip``, and the last column from the release 1.3 run (``runs/release13_signoff.txt``). Between the layouts of 5a90b44 and the release, the top's pad-driven partition inputs were kept on Metal2 and Metal3 for sign-off's antenna check, which moved the top's functional setup from +0.535 to +0.437 ns and its hold from +0.094 to +0.090 ns.
 
 Before
 ------
@@ -40,53 +40,53 @@ Results
      - release 1.2
      - first layouts (9bf5593, 289e28e)
      - three modes repaired, no wires in the new scenes, partition margin 0.3 ns
-     - release layouts (5a90b44, 98c8008)
+     - release 1.3 (69d9ffa, release run)
    * - sign-off setup, func slow, electrode / bpm_chip (ns)
      - +0.461 / +0.276
      - −0.087 / +0.301
      - +0.001 / +0.309
-     - +0.406 / +0.535
+     - +0.406 / +0.437
    * - sign-off setup, shift slow (ns)
      - +2.244 / +3.470
      - +3.093 / +3.693
      - +3.087 / +3.663
-     - +3.087 / +3.713
+     - +3.087 / +3.700
    * - sign-off setup, capture slow (ns)
      - no mode
      - +3.093 / +3.693
      - +3.087 / +3.663
-     - +3.087 / +3.713
+     - +3.087 / +3.700
    * - sign-off hold, fast, every mode (ns)
      - +0.113 / +0.053
      - +0.120 / +0.108
      - +0.114 / +0.109
-     - +0.114 / +0.094
+     - +0.114 / +0.090
    * - flat hold, capture fast (ns)
      - no mode
      - +0.087
      - +0.107
-     - +0.101
+     - +0.102
    * - hold cells, electrode / bpm_chip
      - 1.49% / 1.72%
      - 1.56% / not measured
      - 1.51% / 3.92%
-     - 1.51% / 1.59%
+     - 1.51% / 1.56%
 
-The partition's functional setup is 0.055 ns below release 1.2's. Its worst path is now ``u_taps.port_b_write[3]`` into a tap delay stage (+0.406 ns), not the read multiplexer, and the limit of the release is 0.05 ns. It is left as it is: the figure is that of a new placement, every mode keeps more than 0.09 ns of hold, and a further setup margin would add cells to every partition for a figure that no check bounds.
+The partition's functional setup is 0.055 ns below release 1.2's. Its worst path is now ``u_taps.port_b_write[3]`` into a tap delay stage (+0.406 ns), not the read multiplexer, and the limit of the release is 0.05 ns. It is left as it is: the figure is that of a new placement, every mode keeps at least 0.11 ns of hold in the partition, and a further setup margin would add cells to every partition for a figure that no check bounds.
 
-In capture on the release layouts the former domains' registers are clocked, on their mean, against the core registers' mean (flat timing's log)::
+In capture in the release run the former domains' registers are clocked, on their mean, against the core registers' mean (flat timing's log)::
 
-    capture slow: sck registers 138 at 3.843 ns, +0.168 ns against the core
-    capture slow: out registers 11 at 3.662 ns, -0.013 ns against the core
-    capture slow: adc registers 924 at 4.444 ns, +0.769 ns against the core
-    capture fast: sck registers 138 at 1.704 ns, +0.005 ns against the core
-    capture fast: out registers 11 at 1.585 ns, -0.113 ns against the core
-    capture fast: adc registers 924 at 2.027 ns, +0.328 ns against the core
-    capture slow: falling to rising edge, worst setup slack 3.309 ns at spi_miso
-    capture slow: rising to falling edge, worst setup slack 8.867 ns at u_electrode1/u_capture.entry[3][20]$_DFFE_NP0P_/RESET_B
+    capture slow: sck registers 138 at 3.851 ns, +0.169 ns against the core
+    capture slow: out registers 11 at 3.665 ns, -0.017 ns against the core
+    capture slow: adc registers 924 at 4.452 ns, +0.769 ns against the core
+    capture fast: sck registers 138 at 1.708 ns, +0.007 ns against the core
+    capture fast: out registers 11 at 1.587 ns, -0.115 ns against the core
+    capture fast: adc registers 924 at 2.030 ns, +0.328 ns against the core
+    capture slow: falling to rising edge, worst setup slack 3.300 ns at spi_miso
+    capture slow: rising to falling edge, worst setup slack 8.534 ns at u_electrode1/u_capture.entry[3][20]$_DFFE_NP0P_/RESET_B
 
-Each test clock multiplexer takes the level's ``core_clk`` on a leaf of the CORE_CLK tree, and the tree below it lands within 0.17 ns of the core at the slow corner for SCK and the result registers. The ADC domain lands 0.77 ns late, which only its half-period paths see. No tap was moved. The flat capture setup reads 0.000 ns at the slow corner because the lockup latch of chain 4 borrows time from the path through ``spi_miso``'s clear. The latch's own path to ``scan_out4`` is the real check, and shift and capture time it with 3.713 ns to spare at sign-off.
+Each test clock multiplexer takes the level's ``core_clk`` on a leaf of the CORE_CLK tree, and the tree below it lands within 0.17 ns of the core at the slow corner for SCK and the result registers. The ADC domain lands 0.77 ns late, which only its half-period paths see. No tap was moved. The flat capture setup reads 0.000 ns at the slow corner because the lockup latch of chain 4 borrows time from the path through ``spi_miso``'s clear. The latch's own path to ``scan_out4`` is the real check, and shift and capture time it with 3.700 ns to spare at sign-off.
 
-The flat CORE_CLK figures of the release layouts, in the functional mode, are an insertion delay of 3.941 ns slow and 1.820 ns fast, and a skew of 0.434 ns slow and 0.266 ns fast. The skew schedule holds all 40 scheduled pins within tolerance at both corners.
+The flat CORE_CLK figures of the release run, in the functional mode, are an insertion delay of 3.960 ns slow and 1.827 ns fast, and a skew of 0.447 ns slow and 0.269 ns fast. The skew schedule holds all 40 scheduled pins within tolerance at both corners.
 
 What was not done: the partition's timing views are written in the functional mode only, so the top's capture run reads the boundary through functional arcs. The flat timing over both levels' netlists covers the boundary in shift and capture at the slow and fast corners. The ADC domain's tree was not re-tapped.

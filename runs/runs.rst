@@ -346,3 +346,53 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 234,297 (hold buffers 1.72%)
      - release12_signoff.txt
+   * - electrode
+     - release 1.3 RTL (gate test pin test_mode AND scan_en) on release 1.2's flow, with the capture constraints
+     - sign-off, timing and crossings
+     - −0.087
+     - −0.087
+     - +0.120
+     - not recorded
+     - 0
+     - not recorded
+     - capture_closure.rst
+   * - bpm_chip
+     - the same
+     - sign-off, timing and crossings
+     - +0.301
+     - 0
+     - +0.108
+     - not recorded
+     - 0
+     - not recorded
+     - capture_closure.rst
+   * - bpm_chip
+     - repair in all three modes, the new scenes without wires
+     - sign-off, timing; own hold-buffer check
+     - +0.309
+     - 0
+     - +0.109
+     - not recorded
+     - 0
+     - 243,004 (hold buffers 3.92%)
+     - capture_closure.rst
+   * - electrode
+     - release 1.3, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 69d9ffa
+     - sign-off, whole run
+     - +0.406
+     - 0
+     - +0.114
+     - not recorded
+     - 0
+     - 509,620 (hold buffers 1.51%)
+     - release13_signoff.txt
+   * - bpm_chip
+     - release 1.3, the same run, with repair in three modes and the pad nets on Metal2 and Metal3
+     - sign-off, whole run
+     - +0.437
+     - 0
+     - +0.090
+     - not recorded
+     - 0
+     - 231,214 (hold buffers 1.56%)
+     - release13_signoff.txt
