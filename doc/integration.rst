@@ -412,10 +412,16 @@ Release 1.1 adds clock gating, release 1.2 its tests and release 1.3 scan captur
    * - baseline during a partition's restart
      - left as designed (second review, case C5). Baseline updates use the slot's own sample alone, so they continue from a restarted partition's first samples.
    * - surviving mutants
-     - open at the partition. Sign-off's draw for release 1.2 catches 25 of 30 at the partition (83.3%, bar 85%) and 29 of 30 at the chip (96.7%). The five partition survivors change nothing at the pins in any run that the specification allows (a reset synchronizer stage that needs a DCO faster than allowed, a branch that waits for a window start the slot timer never skips, the baseline bank's write-through, a delay stage's gate held open and the tap tags not reset). The last three fail RTL assertions in every testbench run that meets them, which sign-off's mutant runs leave out. The test plan (section Surviving mutants) gives each with its reason. None is proven equivalent.
+     - open at the partition. Sign-off's draw for release 1.2 catches 25 of 30 at the partition (83.3%, bar 85%) and 29 of 30 at the chip (96.7%), and release 1.3's the same. The five partition survivors change nothing at the pins in any run that the specification allows (a reset synchronizer stage that needs a DCO faster than allowed, a branch that waits for a window start the slot timer never skips, the baseline bank's write-through, a delay stage's gate held open and the tap tags not reset). The last three fail RTL assertions in every testbench run that meets them, which sign-off's mutant runs leave out. The test plan (section Surviving mutants) gives each with its reason. None is proven equivalent.
    * - power
-     - measured by sign-off in the testbench's workload at the typical corner: 41.80 mW for each partition and 193.0 mW for the chip in release 1.2 (193.6 mW in release 1.1), against 65.24 and 290.82 mW in release 1.0 (``runs/release12_signoff.txt``, breakdown of release 1.1 in ``runs/power.rst``). The supply sizing of the implementation plan (0.4 W) is unchanged.
+     - measured by sign-off in the testbench's workload at the typical corner: 41.74 mW for each partition and 192.5 mW for the chip in release 1.3 (41.80 and 193.0 mW in release 1.2, 193.6 mW for the chip in release 1.1), against 65.24 and 290.82 mW in release 1.0 (``runs/release12_signoff.txt``, breakdown of release 1.1 in ``runs/power.rst``). The supply sizing of the implementation plan (0.4 W) is unchanged.
    * - own checks after an unchanged synthesis
      - closed. A stage reruns when its inputs' content changes, so a synthesis that gives the same netlist leaves the later stages' databases older than its own. The own checks took the newest database whose stage was not older than the one before it, and so read the synthesized one. They now read the database of the stage that ``CHECK_STAGE`` names (``6_final`` unless given, or an earlier stage such as ``4_cts`` or ``cts``) and fail where it is missing. With each level's ``1_synth.odb`` touched to be its newest database, ``make hold-buffers`` and ``make equiv`` read ``6_final.odb``. Before the change they read ``1_synth.odb``, and the hold buffer check passed on 0 cells. ``make check-stage-bad`` repeats the case on empty files and fails on a choice by date. The name does not show that a database belongs to the current sources, so a run that stops before the final stage must name its stage, or the checks read the final database of an earlier build where one is left. CI builds both levels to the final stage, which the default names.
+   * - own IR analysis of the partition
+     - weakness. Where no sign-off report holds the partition's drop, the IR check falls back to the project's own analysis, which on the release 1.3 layout reads 1.01% on VDD and 1.04% on VSS against sign-off's 0.21% and 0.15%, and so fails a limit that sign-off passes. The release run takes sign-off's figures. The two analyses were not reconciled.
+   * - flat capture setup at the lockup latch
+     - the flat capture timing reports a setup slack of 0.000 ns at both corners, at chain 4's lockup latch, which borrows time from the path through ``spi_miso``'s clear (paths through clears are enabled in capture). The path after the latch to ``scan_out4`` is timed at sign-off with 3.700 ns to spare. The worst path that borrows nothing has 3.300 ns at the slow corner in the release 1.3 run.
+   * - scan capture bench
+     - its run takes about ten minutes of simulator time at four threads on a loaded machine and up to 21 GB of memory, against under a minute for scan shift. In the release 1.3 run it saw four of the top's 19 gates only with their enable low (GAIN2, GAIN3, SLOT_CFG and the slot timer's candidate gate).
    * - verification
      - the rules that no bench run checks are listed in the test plan (section Not covered).
