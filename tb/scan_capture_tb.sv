@@ -1,30 +1,72 @@
 `timescale 1ns / 1ps
 
-// pins of every scan flip-flop and clock gate, reached through probes bound into the cells
+// pins of every scan flip-flop and clock gate, sampled by probes bound into the cells
 package capture_probes;
 
-  virtual class flop_pins;
-    string  name;
-    longint arrival = -1;
-    pure virtual function logic clock();
-    pure virtual function logic data();
-    pure virtual function logic state();
-    pure virtual function logic scan_enable();
-    pure virtual task hold(logic value);
-    pure virtual task free();
-  endclass
+  localparam int MOST_FLOPS = 1 << 16;
 
-  virtual class gate_pins;
-    string name;
-    pure virtual function logic clock();
-    pure virtual function logic enable();
-    pure virtual task hold_low();
-    pure virtual task free();
-  endclass
+  typedef enum int {CLOCK_HIGH, CLOCK_LOW, BEFORE_FALL, BEFORE_RISE, AFTER_RISE, NOW} sample_t;
 
-  flop_pins flops [$];
-  gate_pins gates [$];
-  event     marker_armed;
+  event    sample;
+  sample_t kind;
+  event    marker_armed;
+  event    gate_sample;
+  event    gate_update;
+  int      held_gate = -1;
+
+  // a flop's output is held at 0, 1 or unknown, and released with z
+  event    flop_update [MOST_FLOPS];
+  logic    flop_hold [MOST_FLOPS];
+
+  string   flop_name [$];
+  longint  flop_arrival [$];
+  logic    clock_high [$];
+  logic    clock_low [$];
+  logic    clock_after [$];
+  logic    d_fall [$];
+  logic    q_fall [$];
+  logic    scan_fall [$];
+  logic    d_rise [$];
+  logic    q_rise [$];
+  logic    scan_rise [$];
+  logic    q_after [$];
+  logic    d_now [$];
+  logic    q_now [$];
+
+  string   gate_name [$];
+  logic    gate_clock_high [$];
+  logic    gate_clock_low [$];
+  logic    enable_fall [$];
+  logic    enable_rise [$];
+  logic    enable_now [$];
+
+  function automatic int add_flop(string name);
+    flop_name.push_back(name);
+    flop_arrival.push_back(-1);
+    clock_high.push_back(1'bx);
+    clock_low.push_back(1'bx);
+    clock_after.push_back(1'bx);
+    d_fall.push_back(1'bx);
+    q_fall.push_back(1'bx);
+    scan_fall.push_back(1'bx);
+    d_rise.push_back(1'bx);
+    q_rise.push_back(1'bx);
+    scan_rise.push_back(1'bx);
+    q_after.push_back(1'bx);
+    d_now.push_back(1'bx);
+    q_now.push_back(1'bx);
+    return flop_name.size() - 1;
+  endfunction
+
+  function automatic int add_gate(string name);
+    gate_name.push_back(name);
+    gate_clock_high.push_back(1'bx);
+    gate_clock_low.push_back(1'bx);
+    enable_fall.push_back(1'bx);
+    enable_rise.push_back(1'bx);
+    enable_now.push_back(1'bx);
+    return gate_name.size() - 1;
+  endfunction
 
 endpackage
 
@@ -35,42 +77,55 @@ module capture_flop_probe (
   input wire SCE
 );
 
-  // Forcing the probe's port forces the flop's output net, which the simulator shares with it.
-  class pins extends capture_probes::flop_pins;
-    virtual function logic clock();
-      return CLK;
-    endfunction
-    virtual function logic data();
-      return D;
-    endfunction
-    virtual function logic state();
-      return Q;
-    endfunction
-    virtual function logic scan_enable();
-      return SCE;
-    endfunction
-    virtual task hold(logic value);
-      case (value)
+  import capture_probes::*;
+
+  int id;
+
+  always @(sample) begin
+    case (kind)
+      CLOCK_HIGH:  clock_high[id] = CLK;
+      CLOCK_LOW:   clock_low[id] = CLK;
+      BEFORE_FALL: begin
+        d_fall[id]    = D;
+        q_fall[id]    = Q;
+        scan_fall[id] = SCE;
+      end
+      BEFORE_RISE: begin
+        d_rise[id]    = D;
+        q_rise[id]    = Q;
+        scan_rise[id] = SCE;
+      end
+      AFTER_RISE: begin
+        q_after[id]     = Q;
+        clock_after[id] = CLK;
+      end
+      NOW: begin
+        d_now[id] = D;
+        q_now[id] = Q;
+      end
+    endcase
+  end
+
+  // The chain holds zeros when the marker is sent, so the first rise of Q is the marker. Forcing
+  // the probe's port forces the flop's output net, which the simulator shares with it.
+  initial begin
+    id = add_flop($sformatf("%m"));
+    fork
+      begin
+        @(marker_armed);
+        @(posedge Q);
+        flop_arrival[id] = $time;
+      end
+    join_none
+    forever begin
+      @(flop_update[id]);
+      case (flop_hold[id])
         1'b0:    force Q = 1'b0;
         1'b1:    force Q = 1'b1;
-        default: force Q = 1'bx;
+        1'bx:    force Q = 1'bx;
+        default: release Q;
       endcase
-    endtask
-    virtual task free();
-      release Q;
-    endtask
-  endclass
-
-  pins self;
-
-  // the chain holds zeros when the marker is sent, so the first rise of Q is the marker
-  initial begin
-    self = new();
-    self.name = $sformatf("%m");
-    capture_probes::flops.push_back(self);
-    @(capture_probes::marker_armed);
-    @(posedge Q);
-    self.arrival = $time;
+    end
   end
 
 endmodule
@@ -80,27 +135,34 @@ module capture_gate_probe (
   input wire GATE
 );
 
-  class pins extends capture_probes::gate_pins;
-    virtual function logic clock();
-      return CLK;
-    endfunction
-    virtual function logic enable();
-      return GATE;
-    endfunction
-    virtual task hold_low();
+  import capture_probes::*;
+
+  int id;
+  bit held;
+
+  initial id = add_gate($sformatf("%m"));
+
+  always @(sample) begin
+    case (kind)
+      CLOCK_HIGH:  gate_clock_high[id] = CLK;
+      CLOCK_LOW:   gate_clock_low[id] = CLK;
+      BEFORE_FALL: enable_fall[id] = GATE;
+      BEFORE_RISE: enable_rise[id] = GATE;
+      default: ;
+    endcase
+  end
+
+  always @(gate_sample) enable_now[id] = GATE;
+
+  // the upward name reaches the cell that this probe is bound into
+  always @(gate_update) begin
+    if (held_gate == id) begin
       force sg13g2_slgcp_1.GCLK = 1'b0;
-    endtask
-    virtual task free();
+      held = 1'b1;
+    end else if (held) begin
       release sg13g2_slgcp_1.GCLK;
-    endtask
-  endclass
-
-  pins self;
-
-  initial begin
-    self = new();
-    self.name = $sformatf("%m");
-    capture_probes::gates.push_back(self);
+      held = 1'b0;
+    end
   end
 
 endmodule
@@ -121,8 +183,6 @@ module scan_capture_tb;
   localparam int FIRST_RISE = PERIOD / 2;
   localparam int FILLS = 4;
   localparam string DUT = "scan_capture_tb.dut.";
-
-  typedef enum int {CLOCK_HIGH, CLOCK_LOW, BEFORE_FALL, BEFORE_RISE, AFTER_RISE} sample_t;
 
   logic              core_clk = 1'b0;
   logic              rst_n = 1'b1;
@@ -178,22 +238,6 @@ module scan_capture_tb;
   // scan_en falls and rises at the tester window's edges, 6 and 12 ns after the rising edge
   int    fall_after [4] = '{6, 12, 6, 12};
   int    rise_after [4] = '{6, 12, 12, 6};
-
-  // samples of one capture
-  logic  clock_high [];
-  logic  clock_low [];
-  logic  clock_after [];
-  logic  d_fall [];
-  logic  q_fall [];
-  logic  scan_fall [];
-  logic  d_rise [];
-  logic  q_rise [];
-  logic  scan_rise [];
-  logic  q_after [];
-  logic  gate_clock_high [];
-  logic  gate_clock_low [];
-  logic  enable_fall [];
-  logic  enable_rise [];
 
   // expected and earlier results
   logic  expected_out [CHAINS][];
@@ -251,35 +295,19 @@ module scan_capture_tb;
   endfunction
 
   task automatic take(sample_t what);
-    foreach (flops[f]) begin
-      case (what)
-        CLOCK_HIGH:  clock_high[f] = flops[f].clock();
-        CLOCK_LOW:   clock_low[f] = flops[f].clock();
-        BEFORE_FALL: begin
-          d_fall[f]    = flops[f].data();
-          q_fall[f]    = flops[f].state();
-          scan_fall[f] = flops[f].scan_enable();
-        end
-        BEFORE_RISE: begin
-          d_rise[f]    = flops[f].data();
-          q_rise[f]    = flops[f].state();
-          scan_rise[f] = flops[f].scan_enable();
-        end
-        AFTER_RISE: begin
-          q_after[f]     = flops[f].state();
-          clock_after[f] = flops[f].clock();
-        end
-      endcase
-    end
-    foreach (gates[g]) begin
-      case (what)
-        CLOCK_HIGH:  gate_clock_high[g] = gates[g].clock();
-        CLOCK_LOW:   gate_clock_low[g] = gates[g].clock();
-        BEFORE_FALL: enable_fall[g] = gates[g].enable();
-        BEFORE_RISE: enable_rise[g] = gates[g].enable();
-        default: ;
-      endcase
-    end
+    kind = what;
+    -> sample;
+    #0;
+  endtask
+
+  task automatic hold(int f, logic value);
+    flop_hold[f] = value;
+    -> flop_update[f];
+  endtask
+
+  task automatic read_enables();
+    -> gate_sample;
+    #0;
   endtask
 
   task automatic tick(input logic [CHAINS-1:0] bits, output logic [CHAINS-1:0] seen_out);
@@ -293,31 +321,31 @@ module scan_capture_tb;
   task automatic find_gates();
     @(posedge core_clk);
     #30;
-    for (int step = -1; step < gates.size(); step++) begin
-      if (step > 0) gates[step - 1].free();
-      if (step >= 0) gates[step].hold_low();
+    for (int step = -1; step < gate_name.size(); step++) begin
+      held_gate = step;
+      -> gate_update;
       @(posedge core_clk);
       #10 take(CLOCK_HIGH);
       #20 take(CLOCK_LOW);
       if (step < 0) begin
-        foreach (flops[f]) begin
+        foreach (flop_name[f]) begin
           if (clock_high[f] === 1'b1 && clock_low[f] === 1'b0) falling[f] = 1'b0;
           else if (clock_high[f] === 1'b0 && clock_low[f] === 1'b1) falling[f] = 1'b1;
           else begin
             structure_errors++;
-            $error("flip-flop %s has no clock in scan shift", short_name(flops[f].name));
+            $error("flip-flop %s has no clock in scan shift", short_name(flop_name[f]));
           end
         end
-        foreach (gates[g]) begin
+        foreach (gate_name[g]) begin
           if (gate_clock_high[g] === 1'b1 && gate_clock_low[g] === 1'b0) gate_falling[g] = 1'b0;
           else if (gate_clock_high[g] === 1'b0 && gate_clock_low[g] === 1'b1) gate_falling[g] = 1'b1;
           else begin
             structure_errors++;
-            $error("clock gate %s has no clock in scan shift", short_name(gates[g].name));
+            $error("clock gate %s has no clock in scan shift", short_name(gate_name[g]));
           end
         end
       end else begin
-        foreach (flops[f]) begin
+        foreach (flop_name[f]) begin
           if (clock_high[f] === clock_low[f]) begin
             gates_of[f].push_back(step);
             gate_flops[step]++;
@@ -325,20 +353,22 @@ module scan_capture_tb;
         end
       end
     end
-    gates[gates.size() - 1].free();
+    held_gate = -1;
+    -> gate_update;
+    #0;
 
-    foreach (gates[g]) begin
+    foreach (gate_name[g]) begin
       if (gate_flops[g] == 0) begin
         structure_errors++;
-        $error("clock gate %s drives no flip-flop", short_name(gates[g].name));
+        $error("clock gate %s drives no flip-flop", short_name(gate_name[g]));
       end
     end
-    foreach (flops[f]) begin
+    foreach (flop_name[f]) begin
       for (int i = 0; i < gates_of[f].size(); i++) begin
         if (gate_falling[gates_of[f][i]] != falling[f]) begin
           structure_errors++;
-          $error("flip-flop %s takes the other clock edge than its gate %s", short_name(flops[f].name),
-                 short_name(gates[gates_of[f][i]].name));
+          $error("flip-flop %s takes the other clock edge than its gate %s", short_name(flop_name[f]),
+                 short_name(gate_name[gates_of[f][i]]));
         end
       end
     end
@@ -354,12 +384,12 @@ module scan_capture_tb;
       last[k] = -1;
       count[k] = 0;
     end
-    foreach (flops[f]) begin
-      if (flops[f].arrival < 0) begin
+    foreach (flop_name[f]) begin
+      if (flop_arrival[f] < 0) begin
         structure_errors++;
-        $error("flip-flop %s never took the marker", short_name(flops[f].name));
-      end else if (flops[f].arrival > last[chain_of[f]]) begin
-        last[chain_of[f]] = flops[f].arrival;
+        $error("flip-flop %s never took the marker", short_name(flop_name[f]));
+      end else if (flop_arrival[f] > last[chain_of[f]]) begin
+        last[chain_of[f]] = flop_arrival[f];
       end
       count[chain_of[f]]++;
     end
@@ -373,13 +403,13 @@ module scan_capture_tb;
       flop_at[k] = new [expected_length[k]];
       expected_out[k] = new [expected_length[k]];
     end
-    foreach (flops[f]) begin
+    foreach (flop_name[f]) begin
       int k = chain_of[f];
-      int n = flops[f].arrival < 0 ? -1 : int'((last[k] - flops[f].arrival) / PERIOD);
+      int n = flop_arrival[f] < 0 ? -1 : int'((last[k] - flop_arrival[f]) / PERIOD);
       position_of[f] = n;
       if (n < 0 || n >= expected_length[k] || taken[k][n]) begin
         structure_errors++;
-        $error("chain %0d: flip-flop %s has no place of its own (%0d)", k, short_name(flops[f].name), n);
+        $error("chain %0d: flip-flop %s has no place of its own (%0d)", k, short_name(flop_name[f]), n);
       end else begin
         taken[k][n] = 1'b1;
         flop_at[k][n] = f;
@@ -425,7 +455,7 @@ module scan_capture_tb;
     string missed = "";
     logic  d, q, open, enable, pulse, expected;
 
-    foreach (flops[f]) begin
+    foreach (flop_name[f]) begin
       d = falling[f] ? d_fall[f] : d_rise[f];
       q = falling[f] ? q_fall[f] : q_rise[f];
       open = 1'b1;
@@ -451,10 +481,10 @@ module scan_capture_tb;
       if ((!$isunknown(open) && pulse !== open) || q_after[f] !== expected) begin
         if (!$isunknown(open) && pulse !== open) wrong_clock++;
         if (q_after[f] !== expected) wrong_data++;
-        for (int i = 0; i < gates_of[f].size(); i++) failed_gate[short_name(gates[gates_of[f][i]].name)]++;
+        for (int i = 0; i < gates_of[f].size(); i++) failed_gate[short_name(gate_name[gates_of[f][i]])]++;
         if (gates_of[f].size() == 0) failed_gate["(none)"]++;
         if (listed++ < 10) begin
-          $display("  %s: D %b, Q %b, clock %s, pulsed %b, captured %b", short_name(flops[f].name), d, q,
+          $display("  %s: D %b, Q %b, clock %s, pulsed %b, captured %b", short_name(flop_name[f]), d, q,
                    open === 1'b1 ? "enabled" : open === 1'b0 ? "disabled" : "unknown", pulse, q_after[f]);
         end
       end
@@ -475,7 +505,7 @@ module scan_capture_tb;
     end
 
     $display("capture %0d: load %0d, scan_en falls %0d ns and rises %0d ns after the edge, %0d flip-flops, %0d loaded, %0d held, %0d expected unknown, %0d captured wrongly, %0d clocked wrongly, %0d with scan enable not low",
-             captures, load, fall, rise, flops.size(), loaded, held, unknown, wrong_data, wrong_clock, scan_high);
+             captures, load, fall, rise, flop_name.size(), loaded, held, unknown, wrong_data, wrong_clock, scan_high);
     if (wrong_data != 0 || wrong_clock != 0 || scan_high != 0) begin
       errors++;
       $error("capture %0d does not follow the clock gates' enables", captures);
@@ -543,19 +573,21 @@ module scan_capture_tb;
   // are forced in zero time and released, so the loaded state stays as it was.
   task automatic learn_enables();
     logic enable;
-    foreach (flops[f]) flops[f].hold(1'bx);
+    foreach (flop_name[f]) hold(f, 1'bx);
     #0;
-    foreach (gates[g]) begin
-      free_enable[g] = gates[g].enable();
+    read_enables();
+    foreach (gate_name[g]) begin
+      free_enable[g] = enable_now[g];
       if (!$isunknown(free_enable[g])) fixed[target(g, !free_enable[g])] = 1'b1;
     end
-    foreach (flops[f]) begin
+    foreach (flop_name[f]) begin
       for (int value = 0; value < 2; value++) begin
-        flops[f].hold(value[0]);
+        hold(f, value[0]);
         #0;
-        foreach (gates[g]) begin
+        read_enables();
+        foreach (gate_name[g]) begin
           if ($isunknown(free_enable[g])) begin
-            enable = gates[g].enable();
+            enable = enable_now[g];
             if (enable === 1'b0) begin
               low_flop[g].push_back(f);
               low_value[g].push_back(value[0]);
@@ -566,28 +598,28 @@ module scan_capture_tb;
           end
         end
       end
-      flops[f].hold(1'bx);
+      hold(f, 1'bx);
     end
-    foreach (flops[f]) flops[f].free();
+    foreach (flop_name[f]) hold(f, 1'bz);
     #0;
   endtask
 
   // the enables in a loaded state after the falling-edge flops have captured
   task automatic try_state(input logic state [$], output logic enables [$]);
-    logic captured [$];
-    foreach (flops[f]) flops[f].hold(state[f]);
+    foreach (flop_name[f]) hold(f, state[f]);
     #0;
-    enables.delete();
-    foreach (gates[g]) enables.push_back(gates[g].enable());
-    foreach (flops[f]) begin
+    read_enables();
+    take(NOW);
+    enables = enable_now;
+    foreach (flop_name[f]) begin
       logic open = 1'b1;
       for (int i = 0; i < gates_of[f].size(); i++) open = open & enables[gates_of[f][i]];
-      captured.push_back(falling[f] && open === 1'b1 ? flops[f].data() : state[f]);
+      if (falling[f] && open === 1'b1) hold(f, d_now[f]);
     end
-    foreach (flops[f]) if (falling[f]) flops[f].hold(captured[f]);
     #0;
-    foreach (gates[g]) if (!gate_falling[g]) enables[g] = gates[g].enable();
-    foreach (flops[f]) flops[f].free();
+    read_enables();
+    foreach (gate_name[g]) if (!gate_falling[g]) enables[g] = enable_now[g];
+    foreach (flop_name[f]) hold(f, 1'bz);
     #0;
   endtask
 
@@ -606,14 +638,14 @@ module scan_capture_tb;
     bit   best_reached [string];
     string missed = "";
 
-    foreach (flops[f]) plan.push_back(1'bx);
-    foreach (gates[g]) begin
+    foreach (flop_name[f]) plan.push_back(1'bx);
+    foreach (gate_name[g]) begin
       for (int value = 1; value >= 0; value--) begin
         int   need_flop [$];
         logic need_value [$];
         bit   fits = 1'b1;
         string name = target(g, value[0]);
-        if (seen.exists(name) || fixed.exists(name) || wanted.exists(name) && partition_of(short_name(gates[g].name)) == 4) continue;
+        if (seen.exists(name) || fixed.exists(name) || wanted.exists(name) && partition_of(short_name(gate_name[g])) == 4) continue;
         if (value == 1 && high_flop[g].size() == 0) begin
           for (int i = 0; i < low_flop[g].size(); i++) begin
             need_flop.push_back(low_flop[g][i]);
@@ -653,7 +685,7 @@ module scan_capture_tb;
         end
       end
       state.delete();
-      foreach (flops[f]) state.push_back(stream[position_of[f] + longest - expected_length[chain_of[f]]][chain_of[f]]);
+      foreach (flop_name[f]) state.push_back(stream[position_of[f] + longest - expected_length[chain_of[f]]][chain_of[f]]);
       try_state(state, enables);
       foreach (wanted_gate[i]) if (enables[wanted_gate[i]] === wanted_value[i]) reached[target(wanted_gate[i], wanted_value[i])] = 1'b1;
       if (fill == 0 || reached.num() > best_reached.num()) begin
@@ -670,10 +702,10 @@ module scan_capture_tb;
 
   function automatic void report_coverage(input int level, input int total);
     string names [$];
-    int    low = 0, high = 0, both = 0, shown_both = 0;
+    int    low = 0, high = 0, both = 0, shown_both = 0, held = 0;
     string missing = "";
-    foreach (gates[g]) begin
-      if ((partition_of(short_name(gates[g].name)) < 4) == (level == 0) && !(gate_key[g] inside {names})) begin
+    foreach (gate_name[g]) begin
+      if ((partition_of(short_name(gate_name[g])) < 4) == (level == 0) && !(gate_key[g] inside {names})) begin
         names.push_back(gate_key[g]);
       end
     end
@@ -686,6 +718,7 @@ module scan_capture_tb;
       if (shown.exists(low_name) && shown.exists(high_name)) begin
         shown_both++;
       end else begin
+        if ((shown.exists(low_name) || fixed.exists(low_name)) && (shown.exists(high_name) || fixed.exists(high_name))) held++;
         missing = {missing, "\n  ", names[i], ":"};
         if (!shown.exists(low_name)) missing = {missing, seen.exists(low_name) ? " low only where D equals Q" :
                                                 fixed.exists(low_name) ? " never low, held by the idle inputs" : " never low"};
@@ -698,6 +731,11 @@ module scan_capture_tb;
     if (names.size() != total) begin
       errors++;
       $error("%0d gates found at %s, the netlist has %0d", names.size(), level == 0 ? "electrode" : "bpm_chip", total);
+    end
+    if (shown_both + held != names.size()) begin
+      errors++;
+      $error("%0d gates at %s were not seen with enable low and high, each with a flip-flop whose D differs from Q",
+             names.size() - shown_both - held, level == 0 ? "electrode" : "bpm_chip");
     end
   endfunction
 
@@ -718,14 +756,14 @@ module scan_capture_tb;
         || !$value$plusargs("top_gates=%d", expected_gates[1])) begin
       $fatal(1, "scan_capture_tb needs +electrode_length, +top_length, +electrode_gates and +top_gates");
     end
-    if (!$value$plusargs("loads=%d", loads)) loads = 3;
+    if (!$value$plusargs("loads=%d", loads)) loads = 6;
     if (loads < 1) $fatal(1, "+loads must be 1 or more");
     for (int k = 0; k < CHAINS; k++) expected_length[k] = k < 4 ? electrode_length : top_length;
     longest = electrode_length > top_length ? electrode_length : top_length;
     #1;
 
-    foreach (flops[f]) begin
-      chain_of.push_back(partition_of(short_name(flops[f].name)));
+    foreach (flop_name[f]) begin
+      chain_of.push_back(partition_of(short_name(flop_name[f])));
       position_of.push_back(-1);
       falling.push_back(1'b0);
       gates_of.push_back({});
@@ -734,51 +772,50 @@ module scan_capture_tb;
       previous_q.push_back(1'bx);
       previous_open.push_back(1'bx);
     end
-    clock_high = new [flops.size()];
-    clock_low = new [flops.size()];
-    clock_after = new [flops.size()];
-    d_fall = new [flops.size()];
-    q_fall = new [flops.size()];
-    scan_fall = new [flops.size()];
-    d_rise = new [flops.size()];
-    q_rise = new [flops.size()];
-    scan_rise = new [flops.size()];
-    q_after = new [flops.size()];
-    gate_clock_high = new [gates.size()];
-    gate_clock_low = new [gates.size()];
-    enable_fall = new [gates.size()];
-    enable_rise = new [gates.size()];
-    foreach (gates[g]) begin
+    foreach (gate_name[g]) begin
       gate_falling.push_back(1'b0);
       gate_flops.push_back(0);
-      gate_key.push_back(level_name(short_name(gates[g].name)));
+      gate_key.push_back(level_name(short_name(gate_name[g])));
       free_enable.push_back(1'bx);
       low_flop.push_back({});
       low_value.push_back({});
       high_flop.push_back({});
       high_value.push_back({});
     end
-    $display("probes: %0d flip-flops, %0d clock gates", flops.size(), gates.size());
+    $display("probes: %0d flip-flops, %0d clock gates", flop_name.size(), gate_name.size());
+    if (flop_name.size() > MOST_FLOPS) $fatal(1, "more than %0d flip-flops", MOST_FLOPS);
 
     find_gates();
     begin
       int gated, edge_fall;
       gated = 0;
       edge_fall = 0;
-      foreach (flops[f]) begin
+      foreach (flop_name[f]) begin
         if (gates_of[f].size() != 0) gated++;
         if (falling[f]) edge_fall++;
       end
       $display("clocks: %0d flip-flops behind a clock gate, %0d ungated, %0d on the falling edge", gated,
-               flops.size() - gated, edge_fall);
+               flop_name.size() - gated, edge_fall);
     end
 
-    // zeros into every chain, then the first load, led by a marker that places each flop
-    for (int n = 0; n < longest + 8; n++) begin
-      tick('0, seen_out);
-      zeros.push_back('0);
+    // Every flop's output is held at 0 for one shift cycle, so that each takes 0 from the one
+    // before it. The chains then hold zeros without a full shift, ready for the marker.
+    foreach (flop_name[f]) hold(f, 1'b0);
+    @(posedge core_clk);
+    #30;
+    foreach (flop_name[f]) hold(f, 1'bz);
+    #0;
+    take(NOW);
+    foreach (flop_name[f]) begin
+      if (q_now[f] !== 1'b0) begin
+        structure_errors++;
+        $error("flip-flop %s did not take 0 from the one before it", short_name(flop_name[f]));
+      end
     end
+
+    // the first load, led by a marker that places each flop
     for (int n = 0; n < longest; n++) begin
+      zeros.push_back('0);
       bits.push_back('1);
       if (n > 0) bits[n] = $urandom;
     end
@@ -806,11 +843,11 @@ module scan_capture_tb;
 
     report_coverage(0, expected_gates[0]);
     report_coverage(1, expected_gates[1]);
-    foreach (failed_gate[name]) $display("FAIL gate %s: %0d flip-flops behind it captured or clocked wrongly", name, failed_gate[name]);
+    foreach (failed_gate[name]) $display("FAIL gate %s: %0d wrong captures of the flip-flops behind it", name, failed_gate[name]);
     errors += structure_errors;
     if (errors == 0) begin
       $display("PASS scan_capture_tb: %0d captures of %0d loads, %0d flip-flops, %0d clock gates", captures, loads,
-               flops.size(), gates.size());
+               flop_name.size(), gate_name.size());
     end else begin
       $display("FAIL scan_capture_tb: %0d errors in %0d captures", errors, captures);
     end
