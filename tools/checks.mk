@@ -272,7 +272,7 @@ scan-shift-bad: $(SCAN_DIR)/cells.v
 
 .PHONY: scan-capture scan-capture-bad
 
-SCAN_CAPTURE_LOADS ?= 3
+SCAN_CAPTURE_LOADS ?= 6
 SCAN_CAPTURE_BAD_EDIT = tests/cases/gate_test_tied.tcl
 
 # $(1) work folder with electrode.v and bpm_chip.v
