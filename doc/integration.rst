@@ -422,6 +422,6 @@ Release 1.1 adds clock gating, release 1.2 its tests and release 1.3 scan captur
    * - flat capture setup at the lockup latch
      - the flat capture timing reports a setup slack of 0.000 ns at both corners, at chain 4's lockup latch, which borrows time from the path through ``spi_miso``'s clear (paths through clears are enabled in capture). The path after the latch to ``scan_out4`` is timed at sign-off with 3.700 ns to spare. The worst path that borrows nothing has 3.300 ns at the slow corner in the release 1.3 run.
    * - scan capture bench
-     - its run takes about ten minutes of simulator time at four threads on a loaded machine and up to 21 GB of memory, against under a minute for scan shift. In the release 1.3 run it saw four of the top's 19 gates only with their enable low (GAIN2, GAIN3, SLOT_CFG and the slot timer's candidate gate).
+     - its run takes about two minutes at four threads on an idle machine and about ten on a loaded one, and up to 21 GB of memory, against under a minute for scan shift. In the release 1.3 run it saw four of the top's 19 gates only with their enable low (GAIN2, GAIN3, SLOT_CFG and the slot timer's candidate gate). After the release it plans six loads and sees every gate both ways (test plan, section Scan).
    * - verification
      - the rules that no bench run checks are listed in the test plan (section Not covered).

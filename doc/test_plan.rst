@@ -498,6 +498,8 @@ The capture bench (``tb/scan_capture_tb.sv``, ``make scan-capture``) runs on the
 
 In the release 1.3 run (``runs/release13_signoff.txt``) the bench captured three loads four times, 21,082 flip-flops each, with none captured or clocked wrongly and no wrong bit in any chain. It saw all 28 of the partition's gates and 15 of the top's 19 with their enable both low and high. The four not seen high are the top's GAIN2, GAIN3 and SLOT_CFG write gates and the slot timer's candidate gate, each of which opens only for one register address or one slot phase. On the same layouts ``make scan-capture-bad`` failed all four copies of the tied gate and no other, with 55 to 59 wrong bits in each partition chain.
 
+After release 1.3 the bench plans six loads by default (``SCAN_CAPTURE_LOADS``), since each of the top's register-write gates needs its own address, and it fails unless every gate of both levels is seen with its enable low and high. On the release 1.3 layouts (rebuilt unchanged, the same DEF at both levels) ``make scan-capture`` captured seven times with none wrong and saw all 28 partition gates and all 19 top gates both ways, and ``make scan-capture-bad`` failed all four copies of the tied gate and no other, with wrong bits in three unloads. Each run took about two minutes at four threads on an otherwise idle machine.
+
 Not covered
 -----------
 
