@@ -409,11 +409,11 @@ TYP_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(PLATFORM_DIR)/
 IR_RAILS_electrode = VDD straps VSS straps
 IR_RAILS_bpm_chip = VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss
 
-# $(1) level
+# $(1) level; the typical libraries come last, since the last one read gives a cell's power
 define ir_analysis
 	$(call write_stage_netlist,$(call level_results,$(1)),$(IR_DIR)/$(1).v)
 	@odb=$$(cat $(IR_DIR)/$(1).v.database); \
-	LIBS="$(TYP_LIBS) $(SLOW_LIBS)" ODB_FILE=$$odb SDC_FILE=$${odb%.odb}.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIBS="$(SLOW_LIBS) $(TYP_LIBS)" ODB_FILE=$$odb SDC_FILE=$${odb%.odb}.sdc TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef \
 	RAILS="$(IR_RAILS_$(1))" OUT_DIR=$(IR_DIR) SUPPLY_VOLTAGE=1.2 \
 	  $(CHECK_PNR) $(PROJECT)/scripts/ir_drop.tcl > $(IR_DIR)/ir_$(1).log 2>&1 \
 	  || { tail -20 $(IR_DIR)/ir_$(1).log; echo "FAIL IR analysis of $$odb did not run"; exit 1; }
