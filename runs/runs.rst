@@ -396,3 +396,13 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 231,214 (hold buffers 1.56%)
      - release13_signoff.txt
+   * - electrode
+     - own IR analysis on the release 1.3 database, with the kit's resistances and TopMetal1 feed (VDD 0.40%, VSS 0.41%)
+     - own IR analysis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - electrode_ir.rst
