@@ -45,7 +45,7 @@ endef
 VIEW_INPUTS = $(SYNTH_LIBS) $(ADDITIONAL_LEFS) $(ADDITIONAL_SLOW_LIBS) $(ADDITIONAL_FAST_LIBS)
 SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) $(DESIGN_CONFIG) tools/synth.tcl tools/tools.mk $(wildcard constraints/$(LEVEL)_*.sdc) $(VIEW_INPUTS)
 # the report and view scripts change no layout
-FLOW_SCRIPTS = $(filter-out flow/common/report_timing.tcl flow/common/write_views.tcl,$(wildcard flow/common/*.tcl flow/$(LEVEL)/*.tcl))
+FLOW_SCRIPTS = $(filter-out flow/common/report_timing.tcl flow/common/write_views.tcl,$(wildcard flow/common/*.tcl flow/common/*.mk flow/$(LEVEL)/*.tcl))
 FLOORPLAN_INPUTS = $(NETLIST) $(DESIGN_CONFIG) $(FLOW_SCRIPTS) $(wildcard constraints/$(LEVEL)_*.sdc) $(VIEW_INPUTS)
 LAYOUT_INPUTS = $(DESIGN_CONFIG) $(FLOW_SCRIPTS) $(VIEW_INPUTS)
 SCAN_INPUTS = $(FLOORPLAN_DEF) $(LAYOUT_INPUTS)
@@ -53,7 +53,7 @@ PLACE_INPUTS = $(SCAN_DEF) $(LAYOUT_INPUTS)
 CTS_INPUTS = $(PLACED_DEF) $(LAYOUT_INPUTS) $(wildcard constraints/$(LEVEL)_*.sdc)
 GRT_INPUTS = $(CTS_DEF) $(LAYOUT_INPUTS)
 ROUTE_INPUTS = $(GRT_DEF) $(LAYOUT_INPUTS)
-FINAL_INPUTS = $(ROUTED_DEF) $(LAYOUT_INPUTS) $(SEAL_GDS) $(GDS_FILL_SCRIPT)
+FINAL_INPUTS = $(ROUTED_DEF) $(LAYOUT_INPUTS) $(SEAL_GDS) $(GDS_FILL_SCRIPT) scripts/gds_dates.py
 
 # a stage whose report fails is built again
 .DELETE_ON_ERROR:
@@ -216,6 +216,7 @@ $(FINAL)/$(DESIGN_NAME).gds: $(STAMPS)/final.sha
 	cp $(RESULTS)/6_final.sdc $(FINAL)/$(DESIGN_NAME).sdc
 	$(if $(GDS_FILL_SCRIPT),$(PYTHON) $(GDS_FILL_SCRIPT) $(RESULTS)/6_final.gds $@ > $(BUILD)/logs/gds_fill.log 2>&1 \
 	  || { tail -20 $(BUILD)/logs/gds_fill.log; exit 1; },cp $(RESULTS)/6_final.gds $@)
+	$(PYTHON) scripts/gds_dates.py $@
 	$(call final_parasitics)
 	$(call report_timing,final,$(FINAL)/$(DESIGN_NAME).odb,spef,slow fast)
 	$(call stop_clock,final)

@@ -1,5 +1,5 @@
 # The flow sources this inside a procedure, so what the procedures below share is global.
-global row_y free group_rows group_width row_height min_span row_origin row_site reach uncovered
+global db tie_fanout row_y free group_rows group_width row_height min_span row_origin row_site reach uncovered
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -13,7 +13,8 @@ set channels_allowed $::env(SPARE_IN_CHANNELS)
 
 # clock and scan enable of the design's own ungated flip-flops
 # The spare flip-flop hangs on the clock's root net, so the tree builder gives it an ungated
-# leaf. Its scan enable is whatever the flip-flops on that net already use.
+# leaf. Its scan enable is whatever the scan flip-flops on that net already use; a clock gate's
+# test pin, on the same net, carries test_mode AND scan_en instead.
 if {[string first / $::env(SPARE_CLOCK)] >= 0} {
   lassign [split $::env(SPARE_CLOCK) /] clock_inst clock_pin
   set clock_net [[[$block findInst $clock_inst] findITerm $clock_pin] getNet]
@@ -22,6 +23,7 @@ if {[string first / $::env(SPARE_CLOCK)] >= 0} {
 }
 set scan_enable NULL
 foreach iterm [$clock_net getITerms] {
+  if {![string match $::env(SCAN_FLOP_CELLS) [[[$iterm getInst] getMaster] getName]]} continue
   set sce [[$iterm getInst] findITerm SCE]
   if {$sce ne "NULL" && [$sce getNet] ne "NULL"} {
     set scan_enable [$sce getNet]
@@ -33,65 +35,76 @@ if {$scan_enable eq "NULL"} {
 }
 
 # group contents, widest first, packed into rows of the group's width
-set members {}
-foreach entry $::env(SPARE_GROUP) {
-  lassign [split $entry :] role name
-  set master [$db findMaster $name]
-  if {$master eq "NULL"} {
-    error "spare_cells: no cell $name"
-  }
-  lappend members [list $role $master [$master getWidth]]
-}
-set tie_low_loads 0
-set tie_high_loads 0
-foreach member $members {
-  lassign $member role master
-  if {[string match diode* $role]} continue
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
-    set pin [$mterm getName]
-    if {$pin in {CLK SCE SCD}} continue
-    if {$pin in $::env(SPARE_TIE_HIGH_PINS)} {
-      incr tie_high_loads
-    } else {
-      incr tie_low_loads
+# group contents, widest first, packed into rows of the group's width
+# A group in a channel leaves out SPARE_CHANNEL_LEAVE_OUT: at the top a flip-flop there would
+# take a clock branch far from the strip's tree, and the tree would delay every register by it.
+proc ::spare_packing {leave_out} {
+  global db group_width tie_fanout
+  set members {}
+  foreach entry $::env(SPARE_GROUP) {
+    lassign [split $entry :] role name
+    if {$role in $leave_out} continue
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      error "spare_cells: no cell $name"
     }
+    lappend members [list $role $master [$master getWidth]]
   }
-}
-set tie_low [$db findMaster $::env(SPARE_TIE_LOW)]
-set tie_high [$db findMaster $::env(SPARE_TIE_HIGH)]
-for {set index 0} {$index * $tie_fanout < $tie_low_loads} {incr index} {
-  lappend members [list tie_low$index $tie_low [$tie_low getWidth]]
-}
-for {set index 0} {$index * $tie_fanout < $tie_high_loads} {incr index} {
-  lappend members [list tie_high$index $tie_high [$tie_high getWidth]]
-}
-set members [lsort -integer -decreasing -index 2 $members]
 
-set packing {}
-set fill {}
-foreach member $members {
-  set width [lindex $member 2]
-  set placed 0
-  for {set row 0} {$row < [llength $fill]} {incr row} {
-    if {[lindex $fill $row] + $width <= $group_width} {
-      lappend packing [list {*}$member $row [lindex $fill $row]]
-      lset fill $row [expr {[lindex $fill $row] + $width}]
-      set placed 1
-      break
+  set tie_low_loads 0
+  set tie_high_loads 0
+  foreach member $members {
+    lassign $member role master
+    if {[string match diode* $role]} continue
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+      set pin [$mterm getName]
+      if {$pin in {CLK SCE SCD}} continue
+      if {$pin in $::env(SPARE_TIE_HIGH_PINS)} {
+        incr tie_high_loads
+      } else {
+        incr tie_low_loads
+      }
     }
   }
-  if {!$placed} {
-    lappend packing [list {*}$member [llength $fill] 0]
-    lappend fill $width
+  set tie_low [$db findMaster $::env(SPARE_TIE_LOW)]
+  set tie_high [$db findMaster $::env(SPARE_TIE_HIGH)]
+  for {set index 0} {$index * $tie_fanout < $tie_low_loads} {incr index} {
+    lappend members [list tie_low$index $tie_low [$tie_low getWidth]]
   }
+  for {set index 0} {$index * $tie_fanout < $tie_high_loads} {incr index} {
+    lappend members [list tie_high$index $tie_high [$tie_high getWidth]]
+  }
+  set members [lsort -integer -decreasing -index 2 $members]
+
+  set packing {}
+  set fill {}
+  set area 0
+  foreach member $members {
+    lassign $member role master width
+    set area [expr {$area + $width * [$master getHeight]}]
+    set placed 0
+    for {set row 0} {$row < [llength $fill]} {incr row} {
+      if {[lindex $fill $row] + $width <= $group_width} {
+        lappend packing [list {*}$member $row [lindex $fill $row]]
+        lset fill $row [expr {[lindex $fill $row] + $width}]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend packing [list {*}$member [llength $fill] 0]
+      lappend fill $width
+    }
+  }
+  return [list $packing [llength $fill] [tcl::mathfunc::max {*}$fill] $area]
 }
-set group_rows [llength $fill]
-set group_width [tcl::mathfunc::max {*}$fill]
-set group_area 0
-foreach member $members {
-  set master [lindex $member 1]
-  set group_area [expr {$group_area + [$master getWidth] * [$master getHeight]}]
+
+lassign [::spare_packing {}] packing group_rows group_width group_area
+set leave_out [expr {[info exists ::env(SPARE_CHANNEL_LEAVE_OUT)] ? $::env(SPARE_CHANNEL_LEAVE_OUT) : ""}]
+lassign [::spare_packing $leave_out] channel_packing channel_rows channel_width channel_area
+if {$channel_rows > $group_rows || $channel_width > $group_width} {
+  error "spare_cells: a channel group does not fit the footprint of a full group"
 }
 
 # free stretches of each row
@@ -344,7 +357,8 @@ foreach footprint $groups {
   lassign $footprint index x channel
   set prefix [format "spare_%02d" $number]
   set insts {}
-  foreach entry $packing {
+  set kind [expr {$channel ? "channel" : "full"}]
+  foreach entry [expr {$channel ? $channel_packing : $packing}] {
     lassign $entry role master width row offset
     set y [lindex $row_y [expr {$index + $row}]]
     set inst [odb::dbInst_create $block $master ${prefix}_$role]
@@ -352,8 +366,8 @@ foreach footprint $groups {
     $inst setLocation [expr {$x + $offset}] $y
     $inst setPlacementStatus FIRM
     dict set insts $role $inst
-    puts $report [format "%s %s %d %.2f %.2f" ${prefix}_$role [$master getName] $number \
-      [expr {($x + $offset) / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts $report [format "%s %s %d %.2f %.2f %s" ${prefix}_$role [$master getName] $number \
+      [expr {($x + $offset) / double($dbu)}] [expr {$y / double($dbu)}] $kind]
   }
 
   set low_nets {}

@@ -58,25 +58,13 @@ export TARGET_UTILIZATION = 65
 export UTILIZATION_TOLERANCE = 5
 export SCAN_CHAINS = 1
 
-# spare groups, inserted after the first global placement and ahead of the chain
-# A group holds what a small patch needs (an enable or select term, a compare bit, a status
-# bit, a hold fix), 210.5 um2 with its ties. Implementation plan, section Spare cells.
-export SPARE_GROUP = flop:sg13g2_sdfrbpq_1 mux:sg13g2_mux2_1 delay:sg13g2_dlygate4sd3_1 \
-  xor:sg13g2_xor2_1 aoi:sg13g2_a21oi_1 buf:sg13g2_buf_2 nand0:sg13g2_nand2_1 nand1:sg13g2_nand2_1 \
-  nor0:sg13g2_nor2_1 nor1:sg13g2_nor2_1 inv0:sg13g2_inv_1 inv1:sg13g2_inv_1 \
-  diode0:sg13g2_antennanp diode1:sg13g2_antennanp
-export SPARE_TIE_LOW = sg13g2_tielo
-export SPARE_TIE_HIGH = sg13g2_tiehi
-export SPARE_TIE_HIGH_PINS = RESET_B
-export SPARE_TIE_FANOUT = 8
-export SPARE_MIN_SPAN = 40
+include $(PROJECT)/flow/common/spares.mk
 # every cell within 150 um of a group: a 130 um grid, and 140 um reach from any row
 export SPARE_PITCH = 130
 export SPARE_REACH = 140
 export SPARE_GROUP_WIDTH = 30
 export SPARE_IN_CHANNELS = 0
 export SPARE_CLOCK = core_clk
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT)/flow/common/spares_and_chain.tcl
 
 # scan chain, stitched after global placement
 export SCAN_FLOP_CELLS = sg13g2_sdf*
@@ -91,10 +79,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 # Sign-off times the slow corner with 1.12 times the extracted wire capacitance, which the
 # flow's extraction leaves out. The register read multiplexer's long nets into the reg_rdata
-# registers read 0.39 to 0.41 ns worse there, so setup repairs keep 0.3 ns in hand and the
-# repair on the routed wires 0.5 ns.
+# registers read 0.39 to 0.41 ns worse there, so setup repairs keep 0.3 ns in hand. The repair
+# on the routed wires keeps 0.7 ns, since on the first layout with spare cells the flow's
+# worst 0.69 ns left 0.35 ns at sign-off on a read path into reg_rdata.
 export SETUP_SLACK_MARGIN = 0.3
-export ROUTED_SETUP_MARGIN = 0.5
+export ROUTED_SETUP_MARGIN = 0.7
 # repair sees the test modes beside the functional one
 export TEST_MODES = shift capture
 export REMOVE_ABC_BUFFERS = 1
