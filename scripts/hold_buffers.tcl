@@ -10,18 +10,25 @@ if {[info exists ::env(DEF_FILE)]} {
 set limit 2.0
 
 # Hold repair names its buffers hold*. Fillers, decaps, taps, pads and blocks do not count
-# as standard cells.
+# as standard cells, and the spare groups (spare_*) are left out too, since they carry no logic.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
+set spare_area 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
   if {![string match CORE* $type] || $type eq "CORE_SPACER" || $type eq "CORE_WELLTAP"} continue
   if {[string match sg13g2_decap_* [$master getName]] || [string match sg13g2_fill_* [$master getName]]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_count
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   if {[string match hold* [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
@@ -35,8 +42,10 @@ if {$cell_area == 0.0} {
 
 set share [expr {100.0 * $hold_area / $cell_area}]
 set verdict [expr {$share <= $limit ? "PASS" : "FAIL"}]
-puts [format "%s hold buffers %s: %d cells, %.1f um2 of %.1f um2 of standard cells, %.2f%% (limit %.1f%%)" \
+puts [format "%s hold buffers %s: %d cells, %.1f um2 of %.1f um2 of standard cells without spares, %.2f%% (limit %.1f%%)" \
   $verdict [$block getName] $hold_count $hold_area $cell_area $share $limit]
+puts [format "  spare cells left out: %d cells, %.1f um2 (with them the share would read %.2f%%)" \
+  $spare_count $spare_area [expr {100.0 * $hold_area / ($cell_area + $spare_area)}]]
 if {$verdict eq "FAIL"} {
   exit 1
 }

@@ -21,18 +21,27 @@ foreach blockage [$block getBlockages] {
   set blocked_area [expr {$blocked_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
 }
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
   if {![string match CORE* $type] || $type eq "CORE_SPACER" || $type eq "CORE_WELLTAP"} continue
   if {[string match sg13g2_decap_* [$master getName]] || [string match sg13g2_fill_* [$master getName]]} continue
-  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
 set free_area [expr {$core_area - $blocked_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 set ok [expr {abs($utilization - $target) <= $tolerance}]
-puts [format "%s utilization %s: %.1f%% (%.0f um2 of cells in %.0f um2 left by macros and halos, target %.0f%% within %.0f points)" \
+# judged without the spare groups, which the target leaves out
+puts [format "%s utilization %s: %.1f%% without spares (%.0f um2 of cells in %.0f um2 left by macros and halos, target %.0f%% within %.0f points)" \
   [expr {$ok ? "PASS" : "FAIL"}] [$block getName] $utilization $cell_area $free_area $target $tolerance]
+puts [format "  utilization with spares: %.1f%% (%.0f um2 of spare cells more), not judged" \
+  [expr {100.0 * ($cell_area + $spare_area) / $free_area}] $spare_area]
 if {!$ok} {
   exit 1
 }
