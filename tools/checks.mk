@@ -19,7 +19,7 @@ design_info = $(shell $(PYTHON) $(PROJECT)/scripts/design_info.py $(PROJECT)/des
 .PHONY: checks checks-bad equiv equiv-bad equiv-capture equiv-capture-bad check-stage-bad \
   reset-xprop reset-xprop-bad scan-shift scan-shift-bad \
   flat-views flat-sessions flat-timing clock-tree skew-schedule hold-buffers channels utilization \
-  ir-drop layout-checks layout-checks-bad
+  ir-drop layout-checks layout-checks-bad spare-cells spare-cells-level spare-cells-bad
 
 checks: equiv equiv-capture reset-xprop scan-shift scan-capture layout-checks
 checks-bad: equiv-bad equiv-capture-bad check-stage-bad reset-xprop-bad scan-shift-bad scan-capture-bad layout-checks-bad
@@ -380,13 +380,13 @@ skew-schedule: flat-sessions
 	$(PYTHON) scripts/flat_report.py schedule $(FLAT_DIR)
 	@echo "schedule: $(FLAT_DIR)/schedule.csv"
 
-# $(1) level, $(2) script, $(3) more settings
+# $(1) level, $(2) script, $(3) more settings; the verdicts and the indented figures are shown
 define layout_script
 	@mkdir -p $(LAYOUT_DIR)
 	$(call write_stage_netlist,$(call level_results,$(1)),$(LAYOUT_DIR)/$(1).v)
 	@ODB_FILE=$$(cat $(LAYOUT_DIR)/$(1).v.database) $(3) $(CHECK_PNR) $(PROJECT)/scripts/$(2) \
 	  > $(LAYOUT_DIR)/$(basename $(2))_$(1).log 2>&1; status=$$?; \
-	grep -E "^(PASS|FAIL) " $(LAYOUT_DIR)/$(basename $(2))_$(1).log \
+	grep -E "^(PASS|FAIL) |^  " $(LAYOUT_DIR)/$(basename $(2))_$(1).log \
 	  || { tail -5 $(LAYOUT_DIR)/$(basename $(2))_$(1).log; echo "FAIL $(2) gave no verdict"; exit 1; }; \
 	exit $$status
 endef
@@ -400,6 +400,25 @@ channels:
 
 utilization:
 	$(call layout_script,electrode,partition_utilization.tcl)
+
+# spare groups: complete, tied off within the group, on the clock, scan enable and chain, and
+# within reach of every standard cell
+# Each level runs in a make of its own, because a group's contents are the level's own
+# settings (SPARE_GROUP, SPARE_TIE_*, SPARE_CLOCK), which its config exports.
+SPARE_DISTANCE_electrode = 150
+SPARE_DISTANCE_bpm_chip = 250
+SPARE_SCAN_ENABLE_electrode = scan_en
+SPARE_SCAN_ENABLE_bpm_chip = pad_scan_en/p2c
+level_reports = $(PROJECT)/build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
+spare_settings = SPARE_DISTANCE=$(SPARE_DISTANCE_$(1)) SPARE_SCAN_ENABLE=$(SPARE_SCAN_ENABLE_$(1)) \
+  SPARE_REPORT=$(call level_reports,$(1))/spare_cells.txt
+
+spare-cells:
+	@$(CHECK_LEVEL)electrode spare-cells-level; status=$$?; \
+	$(CHECK_LEVEL)bpm_chip spare-cells-level && exit $$status
+
+spare-cells-level:
+	$(call layout_script,$(LEVEL),spare_cells.tcl,$(call spare_settings,$(LEVEL)))
 
 # static IR drop, from the sign-off report where it has the figure, else from an own analysis
 IR_DIR = $(LAYOUT_DIR)/ir
@@ -433,7 +452,7 @@ ir-drop:
 	  --top bpm_chip=$(call ir_top_source,bpm_chip)
 
 # make -k runs them all where one fails
-layout-checks: hold-buffers channels utilization flat-timing clock-tree skew-schedule ir-drop
+layout-checks: hold-buffers channels utilization spare-cells flat-timing clock-tree skew-schedule ir-drop
 
 # each layout check must reject its bad input, and say why
 LAYOUT_BAD_DIR = $(LAYOUT_DIR)/bad
@@ -452,6 +471,8 @@ layout-checks-bad:
 	@cp -r tests/cases/flat_bad $(LAYOUT_BAD_DIR)/flat
 	$(call expect_rejection,hold-buffers-bad,DEF_FILE=tests/cases/layout_bad.def LEF_FILES="$(BAD_LEFS)" \
 	  $(CHECK_PNR) scripts/hold_buffers.tcl,^FAIL hold buffers layout_bad)
+	$(call expect_rejection,hold-buffers-spares-bad,DEF_FILE=tests/cases/hold_spares_bad.def LEF_FILES="$(BAD_LEFS)" \
+	  $(CHECK_PNR) scripts/hold_buffers.tcl,^FAIL hold buffers hold_spares_bad: 1 cells.* 2.10%)
 	$(call expect_rejection,utilization-bad,DEF_FILE=tests/cases/layout_bad.def LEF_FILES="$(BAD_LEFS)" \
 	  $(CHECK_PNR) scripts/partition_utilization.tcl,^FAIL utilization layout_bad)
 	$(call expect_rejection,channels-bad,DEF_FILE=tests/cases/channels_bad.def BLOCK_NAME=electrode \
@@ -462,5 +483,28 @@ layout-checks-bad:
 	$(call expect_rejection,skew-schedule-bad,$(PYTHON) scripts/flat_report.py schedule $(LAYOUT_BAD_DIR)/flat,^  miss slow: u_electrode0/u_baseline.u_bank.u_macro/A_CLK offset 0.033 ns)
 	$(call expect_rejection,ir-drop-bad,$(PYTHON) scripts/ir_report.py --partition electrode=tests/cases/ir_bad_electrode.json \
 	  --top bpm_chip=tests/cases/ir_bad_top,^FAIL IR drop VDD at u_electrode1: bpm_chip 1.90% at the supply pins + electrode 1.40% = 3.30%)
+	@$(CHECK_LEVEL)electrode spare-cells-bad
+
+# the partition's final database with one group removed, and with one spare input left floating
+SPARE_BAD_GROUP = 21
+SPARE_BAD_INPUT = spare_30_nand1/B
+SPARE_BAD_EDIT = $(PROJECT)/tests/cases/spare_bad.tcl
+
+# $(1) fault for the edit, $(2) database to write
+define spare_bad_database
+	@$(call stage_database,$(call level_results,$(LEVEL))); \
+	ODB_FILE=$$odb SPARE_BAD=$(1) OUT_ODB=$(2) $(CHECK_PNR) $(SPARE_BAD_EDIT) > $(2).log 2>&1 \
+	  || { tail -5 $(2).log; echo "FAIL the bad database $(2) could not be written"; exit 1; }; \
+	grep "^spare_bad:" $(2).log
+endef
+
+spare-cells-bad:
+	@mkdir -p $(LAYOUT_BAD_DIR)
+	$(call spare_bad_database,group:$(SPARE_BAD_GROUP),$(LAYOUT_BAD_DIR)/spare_group.odb)
+	$(call spare_bad_database,floating:$(SPARE_BAD_INPUT),$(LAYOUT_BAD_DIR)/spare_floating.odb)
+	$(call expect_rejection,spare-cells-group-bad,ODB_FILE=$(LAYOUT_BAD_DIR)/spare_group.odb $(call spare_settings,$(LEVEL)) \
+	  $(CHECK_PNR) scripts/spare_cells.tcl,^FAIL spare_$(SPARE_BAD_GROUP): the whole group is missing)
+	$(call expect_rejection,spare-cells-floating-bad,ODB_FILE=$(LAYOUT_BAD_DIR)/spare_floating.odb $(call spare_settings,$(LEVEL)) \
+	  $(CHECK_PNR) scripts/spare_cells.tcl,^FAIL $(SPARE_BAD_INPUT): input left floating)
 
 .DEFAULT_GOAL := $(checks_default_goal)
