@@ -109,6 +109,16 @@ $(HANDOFF_SCALED_SPEF): $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(HANDOFF)/$(DESIGN_NA
 	  and each net's total) times $(SPEF_CAPACITANCE_$*) and resistances unchanged. This is sign-off's $* corner \
 	  ($(if $(filter slow,$*),max,min) RC: the nominal rules' capacitance times $(SPEF_CAPACITANCE_$*)))
 
+# spare cells, for a later change in the metal layers alone
+$(HANDOFF)/$(DESIGN_NAME)_spares.csv: $(FINAL)/$(DESIGN_NAME).gds scripts/handoff_spares.tcl scripts/handoff_text.py
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	ODB_FILE=$(HANDOFF_ODB) OUT_CSV=$(HANDOFF_WORK)/$(DESIGN_NAME)_spares.csv \
+	  $(PNR_CMD) scripts/handoff_spares.tcl > $(HANDOFF_WORK)/spares.log 2>&1 \
+	  || $(call session_failed,$(HANDOFF_WORK)/spares.log,the spare cells of $(LEVEL) could not be written)
+	$(PYTHON) scripts/handoff_text.py $@ --source $(HANDOFF_WORK)/$(DESIGN_NAME)_spares.csv
+	$(call made_by,$@,make handoff: scripts/handoff_spares.tcl from the final database. Every spare cell (spare_*) \
+	  with its role and master and group and its placement origin in um and orientation)
+
 ifneq ($(VIEW_SDC),)
 
 # partition: its abstract and timing views from make views
@@ -176,7 +186,8 @@ HANDOFF_FILES = $(HANDOFF)/$(DESIGN_NAME).lef \
 
 endif
 
-HANDOFF_FILES += $(HANDOFF)/$(DESIGN_NAME).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc) $(HANDOFF_LAYOUT) $(HANDOFF_SCALED_SPEF)
+HANDOFF_FILES += $(HANDOFF)/$(DESIGN_NAME).gds $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc) $(HANDOFF_LAYOUT) $(HANDOFF_SCALED_SPEF) \
+  $(HANDOFF)/$(DESIGN_NAME)_spares.csv
 
 handoff-level: $(HANDOFF_FILES)
 
