@@ -300,6 +300,11 @@ include scripts/handoff.mk
 PICTURE = runs/$(if $(filter bpm_chip,$(LEVEL)),layout,$(LEVEL)_routed).png
 PICTURE_WIDTH = $(if $(filter bpm_chip,$(LEVEL)),1600,700)
 FILL_SHAPES = 1/22,5/22,8/22,10/22,30/22,50/22,67/22,126/22,134/22
-.PHONY: picture
+.PHONY: picture picture-spares
 picture: $(FINAL)/$(DESIGN_NAME).gds
 	$(PYTHON) scripts/layout_picture.py $< $(PICTURE) --width $(PICTURE_WIDTH) --hide $(FILL_SHAPES)
+
+# the same with each spare group outlined, from the hand-off's spare cell report
+picture-spares: $(FINAL)/$(DESIGN_NAME).gds $(HANDOFF)/$(DESIGN_NAME)_spares.csv
+	$(PYTHON) scripts/layout_picture.py $< runs/layout_spares_$(LEVEL).png --width $(PICTURE_WIDTH) --hide $(FILL_SHAPES) \
+	  --spares $(HANDOFF)/$(DESIGN_NAME)_spares.csv
