@@ -25,35 +25,55 @@ proc fault {message} {
 # expected roles and masters
 # The ties are counted as the insertion counts them: every data input of a gate is a load,
 # on the tie-high cells if its pin is named in SPARE_TIE_HIGH_PINS, else on the tie-low cells.
-set expected {}
-set tie_low_loads 0
-set tie_high_loads 0
-foreach entry $::env(SPARE_GROUP) {
-  lassign [split $entry :] role name
-  set master [$db findMaster $name]
-  if {$master eq "NULL"} {
-    puts "FAIL spare cells: SPARE_GROUP names $name, which no library holds"
-    exit 1
-  }
-  dict set expected $role $name
-  if {[string match diode* $role]} continue
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
-    set pin [$mterm getName]
-    if {$pin in {CLK SCE SCD}} continue
-    if {$pin in $::env(SPARE_TIE_HIGH_PINS)} {
-      incr tie_high_loads
-    } else {
-      incr tie_low_loads
+# A group in a channel leaves out the roles in SPARE_CHANNEL_LEAVE_OUT, and the ties they loaded.
+proc expected_roles {leave_out} {
+  global db
+  set expected {}
+  set tie_low_loads 0
+  set tie_high_loads 0
+  foreach entry $::env(SPARE_GROUP) {
+    lassign [split $entry :] role name
+    set master [$db findMaster $name]
+    if {$master eq "NULL"} {
+      puts "FAIL spare cells: SPARE_GROUP names $name, which no library holds"
+      exit 1
+    }
+    if {$role in $leave_out} continue
+    dict set expected $role $name
+    if {[string match diode* $role]} continue
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} continue
+      set pin [$mterm getName]
+      if {$pin in {CLK SCE SCD}} continue
+      if {$pin in $::env(SPARE_TIE_HIGH_PINS)} {
+        incr tie_high_loads
+      } else {
+        incr tie_low_loads
+      }
     }
   }
+  for {set index 0} {$index * $::env(SPARE_TIE_FANOUT) < $tie_low_loads} {incr index} {
+    dict set expected tie_low$index $::env(SPARE_TIE_LOW)
+  }
+  for {set index 0} {$index * $::env(SPARE_TIE_FANOUT) < $tie_high_loads} {incr index} {
+    dict set expected tie_high$index $::env(SPARE_TIE_HIGH)
+  }
+  return $expected
 }
-for {set index 0} {$index * $::env(SPARE_TIE_FANOUT) < $tie_low_loads} {incr index} {
-  dict set expected tie_low$index $::env(SPARE_TIE_LOW)
+set expected [expected_roles {}]
+set channel_expected [expected_roles [expr {[info exists ::env(SPARE_CHANNEL_LEAVE_OUT)] ? $::env(SPARE_CHANNEL_LEAVE_OUT) : ""}]]
+
+# kind of each group, from the insertion's report
+set kinds {}
+set report [open $::env(SPARE_REPORT)]
+while {[gets $report line] >= 0} {
+  if {[llength $line] != 6 || [lindex $line 5] ni {full channel}} {
+    puts "FAIL spare cells: unparsed line in $::env(SPARE_REPORT): $line"
+    exit 1
+  }
+  dict set kinds [lindex $line 2] [lindex $line 5]
 }
-for {set index 0} {$index * $::env(SPARE_TIE_FANOUT) < $tie_high_loads} {incr index} {
-  dict set expected tie_high$index $::env(SPARE_TIE_HIGH)
-}
+close $report
 
 # spare instances by group
 set groups {}
@@ -93,7 +113,8 @@ for {set number 0} {$number <= $last} {incr number} {
     fault "$prefix: the whole group is missing"
     continue
   }
-  foreach role [dict keys $expected] {
+  set roles [expr {[dict exists $kinds $number] && [dict get $kinds $number] eq "channel" ? $channel_expected : $expected}]
+  foreach role [dict keys $roles] {
     if {![dict exists $groups $number $role]} {
       fault "${prefix}_$role: missing from its group"
     }
@@ -105,10 +126,6 @@ for {set number 0} {$number <= $last} {incr number} {
 set report [open $::env(SPARE_REPORT)]
 set reported {}
 while {[gets $report line] >= 0} {
-  if {[llength $line] != 5} {
-    puts "FAIL spare cells: unparsed line in $::env(SPARE_REPORT): $line"
-    exit 1
-  }
   lassign $line name master number x y
   dict set reported $name 1
   set inst [$block findInst $name]
