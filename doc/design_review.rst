@@ -299,3 +299,43 @@ The plan for the test modes of release 1.3 was reviewed by two reviewers who had
      - Not covered (test plan, section Not covered).
 
 The other cases worked out. A gated register in capture keeps its bit with its enable low and loads with it high. ``scan_en`` at the end of its window leaves 11.7 ns to the falling edge at the falling-edge registers at the slow corner, by the plan's estimate of that edge. A reset released in capture has its recovery and removal timed. In test mode the OUT_CLK result registers lead the core by about 0.4 ns, which eases hold on the paths from the core into them.
+
+Spare cells
+-----------
+
+The plan for the spare cells of release 1.4 (implementation plan, section Spare cells) was reviewed before the flow was written, with the requirements and the plan. Findings S1 to S5 each give a case that the first plan failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The chains are stitched right after global placement, so spares inserted later are on no chain, and the floorplan check and the capture bench's probe of every scan flip-flop fail.
+     - major
+     - The groups are inserted in the same step, before the chain is stitched, and the chain takes their flip-flops by place.
+     - The stitch step's count (4,872 flip-flops on the partition's chain, 4,815 in release 1.3 plus 57 spares); the scan shift and capture benches of the release 1.4 sign-off run.
+   * - S2
+     - A tied clock or an always-off gate for the spare flip-flops fails the capture bench, which needs every gate seen with its enable high and every ungated flip-flop to load. Hooking a tied-clock spare onto the tree later adds a ninth sink to a leaf clustered at eight, against the Liberty fanout limit.
+     - major
+     - The spare flip-flops hang on the CORE_CLK root before the tree is built, and no group holds a clock gate.
+     - ``make spare-cells``, which fails unless each spare flip-flop's clock goes back to CORE_CLK through no gate; sign-off's electrical check (fanout) and the capture bench of the release 1.4 run.
+   * - S3
+     - Antenna repair in a metal-only change inserts diodes, which the frozen base layers count as added cells. A partition output moved onto a spare at the top misses the diode that the top's global route places, and sign-off's antenna check does not see it.
+     - major
+     - Two unconnected diodes in each group, and the strict antenna deck of the sign-off notes run in the change (integration notes, section Metal-only changes).
+     - ``make spare-cells``, which fails unless both diodes of every group are present and unconnected. The change itself belongs to the next release.
+   * - S4
+     - An exception for spares in the frozen check would hide base-layer changes: a moved or resized spare, or re-placed fill, would still pass.
+     - major
+     - No exception for spares. The change's stage runs no placement, filler removal, resizing or buffering (integration notes, section Metal-only changes).
+     - The next release's frozen check. ``make spare-cells`` checks that every spare stands where the insertion placed it.
+   * - S5
+     - The hold buffer check counts spares in its denominator, and spare delay cells used for hold are not counted.
+     - minor
+     - Spares are left out of the denominator and their area is printed. The change's hold spares are counted from the patch's list.
+     - ``make hold-buffers``, and its bad input ``hold-buffers-spares-bad``, which reads 2.10% without spares and 1.91% with them and must fail.

@@ -942,3 +942,95 @@ Checks
 The equivalence checker proves each level's final netlist equal to its RTL twice, with ``test_mode`` and ``scan_en`` held at 0 for the functional mode and with ``test_mode`` at 1 and ``scan_en`` at 0 for capture. The capture proof takes in the test clock multiplexers, the reset bypass and the gates with ``gate_test`` low, and shows that scan insertion leaves each register loading in capture what the RTL's register loads.
 
 The scan bench adds capture cycles to its shifts of the final netlists. Between a load and an unload of the five chains it drives the tester's sequence, with ``scan_en`` and ``rst_n`` changed in their windows. The test plan gives what these runs check and their results, and the closure record gives the measured slacks of each mode.
+
+Spare cells
+-----------
+
+Release 1.4 places spare cells at both levels, so that a later functional change can be made in the metal layers alone, on this release's routed databases. Every group holds the same cells, taken from the kinds that the synthesized netlists use most and that a small patch in this design needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 40 12
+
+   * - cell
+     - count
+     - patch it serves
+     - area (um²)
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - a status bit or a pipeline stage, the design's own scan flip-flop
+     - 63.50
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - an enable or select term, and the reduction of a compare
+     - 29.03
+   * - ``sg13g2_inv_1``
+     - 2
+     - a polarity fix
+     - 10.89
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - an enable with an override
+     - 9.07
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a select, or a hold loop on a spare flip-flop
+     - 18.14
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a compare bit
+     - 14.52
+   * - ``sg13g2_buf_2``
+     - 1
+     - a long net or a hold fix
+     - 9.07
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - a hold fix, the delay cell that the flow's repair uses most
+     - 16.33
+   * - ``sg13g2_antennanp``
+     - 2
+     - the patch's own antenna repair, left unconnected
+     - 10.89
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 1
+     - ties for the 21 inputs held low and the flip-flop's ``RESET_B``, at most 8 loads each (the Liberty fanout limit)
+     - 29.03
+
+A group is 210.5 um². Its cells are packed into rows of 30 um at the partition (two rows) and of 24 um at the top (three rows, which fit the 25 um channels). No group holds a clock gate. A spare gate would need an enable from a new register and a branch of the tree of its own, which no metal-only change can balance.
+
+Every input of a spare gate goes to a tie cell of its own group, and every output stays open. The flip-flop's clock pin hangs on the CORE_CLK root net before the clock tree is built, so the tree builder gives it an ungated leaf and balances it with the design's registers. Its ``SCE`` takes the scan enable of the scan flip-flops on that net, its ``D`` and ``RESET_B`` go to the ties, and the chain is stitched through it by place like any other flip-flop, so the chains of release 1.4 are the new baseline. A patch connects only ``D`` and ``Q``, never a clock.
+
+The groups are inserted after the first global placement and before the chain is stitched, in the same step (``flow/common/spares_and_chain.tcl``). The script finds the rows by query, takes macros, blocks, pads and placement blockages with their halos out of them, and places each group on free sites that stay outside channels. A channel is a free stretch narrower than 40 um across or along the rows. Groups are fixed in place (FIRM), because nothing pulls an unconnected cell and the placer would let it drift, and the logic is legalized around them. Gates, ties and diodes are dont_touch, so that no repair resizes or removes them. The flip-flop is left free of dont_touch, since the tree builder stops on a dont_touch sink. Every name starts with ``spare_`` followed by the group's number and the cell's role (``spare_07_nand1``), so that a patch finds them by pattern.
+
+Figures in the table are the spare cell check's on the layouts of the release 1.4 flow (``make spare-cells``, run before the release run). Every standard cell of a level must lie within a stated Manhattan distance, cell centre to group centre, of a group. The insertion covers every free row, sampled every 10 um on every second row, within a reach that leaves 10 um of the distance for the sampling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * -
+     - partition
+     - top
+   * - distance
+     - 150 um
+     - 250 um
+   * - placement
+     - a grid of 130 um, each point moved to the nearest free place within 32.5 um, then a group for each row point out of reach
+     - a group for each row point out of reach, taken row by row, in a channel only where nothing else reaches
+   * - groups
+     - 57 (54 on the grid)
+     - 42 (9 in the channels)
+   * - area
+     - 11,997 um²
+     - 8,203 um², the channel groups without their flip-flops
+   * - share of the standard-cell area without spares
+     - 2.34% of 513,586 um²
+     - 3.49% of 234,738 um²
+   * - farthest standard cell
+     - 141.8 um
+     - 237.2 um
+
+The partition's share lies within the plan's 2 to 3%. The top's rows are a 3.96 mm strip, a 1.44 mm column and three channels of 1.44 mm between the partitions, whose cells are sparse, so covering every row at 250 um needs more groups than 3% would give. The channels hold the antenna diodes and repeaters on the partitions' inputs, three groups in each. A group in a channel leaves out its flip-flop and the tie-high cell (``SPARE_CHANNEL_LEAVE_OUT``). The two layouts with flip-flops there delayed the mean CORE_CLK arrival of the top's registers from 3.64 ns (release 1.3) to 4.32 ns at the slow corner, because the tree balanced its registers against branches that reach 1.4 mm down the channels. The scan enable's bound into the partitions, whose hold delay cells grew with the later clock, then read +0.037 and −0.014 ns in the flow. Without them the mean arrival is 3.84 ns and the flow's worst functional path reads +0.518 ns.
+
+The hold buffer check leaves the spares out of its denominator and prints their area. A later metal-only change counts every spare buffer or delay cell that it uses for hold from the list that the patch writes. Utilization is reported with and without spares and judged without them.

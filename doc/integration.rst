@@ -377,6 +377,15 @@ Latencies
    * - register access to a tap bank
      - At most 4 slots from the request at the partition's pins to the answer.
 
+Metal-only changes
+------------------
+
+From release 1.4 each level carries spare groups (implementation plan, section Spare cells), so that a functional change after tape-out can be made in the metal layers on the release's routed databases. The hand-off lists every spare of a level with its role, cell, group and place (``<level>_spares.csv``). A patch is synthesized from the new RTL. The fan-in cones of the changed registers are mapped onto spares of the nearest groups, the nets that the patch touches have their wires destroyed and are routed again incrementally, and the result is written as a stage of its own, judged by equivalence of the patched netlist to the new RTL and by sign-off's frozen check against the release's databases.
+
+A patch may connect the inputs and outputs of spare gates, the ``D`` and ``Q`` of spare flip-flops and the spare diodes, and may cut and reconnect the design's own signal nets. It must not touch the base layers: no cell is added, removed, moved, resized or buffered, and neither the fill nor the filler cells are placed again. It must not change the scan chains, whose order and lengths are release 1.4's baseline, nor the clock tree. A spare flip-flop's clock and scan pins stay as placed, and its new data reaches ``D`` through a spare multiplexer where it must hold. Antennas on the rerouted nets are repaired by layer changes and the groups' own diodes, never by inserted diodes, and at the top the strict antenna deck of the sign-off notes is run on the patched GDS, since sign-off's antenna check does not see a partition's inputs. Every spare buffer or delay cell that the patch uses for hold is listed, and the hold buffer check counts them against the 2% limit.
+
+Groups in the top's channels have no flip-flop, so a patch that needs a register there takes one from the strip or the column.
+
 Known weaknesses and open items
 -------------------------------
 

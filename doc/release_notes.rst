@@ -3,6 +3,18 @@ Release notes
 
 Each release of the bunch separator is one commit, rebuilt from the RTL to GDS by ``make signoff`` in a clean checkout and judged by the runs given in its section below, newest first.
 
+Release 1.4 (not released)
+--------------------------
+
+Release 1.4 places spare cells at both levels, ready for a metal-only change on its routed databases. It is not yet released, and no ``make signoff`` run has judged it. The RTL is unchanged from release 1.3, so the partition's mutant score and its five survivors stay as they were, and neither level can be signed off for that reason alone.
+
+- Flow: spare groups inserted after the first global placement and ahead of the chain, 57 at the partition and 42 at the top, their flip-flops on the CORE_CLK root and stitched by place (implementation plan, section Spare cells). The partition's routed setup margin is 0.7 ns. The final GDS carries no dates, so a rebuild from the same inputs gives the same bytes.
+- Checks: ``make spare-cells`` (coverage, group contents and connections, with two bad inputs), the hold buffer check without spares in its denominator (with a bad input that passes only if spares are counted), utilization with and without spares.
+- IR: the project's own partition analysis takes the kit's resistances, feeds the partition at its TopMetal1 pins and draws typical power, and now agrees with sign-off's (integration notes, section Known weaknesses and open items).
+- Hand-off: a spare list for each level. Pictures of each level with the groups marked (``runs/layout_spares_electrode.png``, ``runs/layout_spares_bpm_chip.png``).
+
+The layouts of commit 8d226cc read +0.489 and +0.541 ns of setup and +0.110 and +0.043 ns of hold at sign-off (``runs/spare_cells.rst``). The top's hold is below the +0.05 ns that the release keeps.
+
 Release 1.3
 -----------
 

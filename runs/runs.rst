@@ -406,3 +406,53 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 
      - 
      - electrode_ir.rst
+   * - electrode
+     - spare groups, first layout (routed setup margin 0.5 ns)
+     - final, sign-off slack
+     - +0.345
+     - 0.000
+     - +0.116
+     - 
+     - 
+     - 
+     - spare_cells.rst
+   * - bpm_chip
+     - spare groups, first layout, flip-flops in the channel groups
+     - final, sign-off slack
+     - +0.354
+     - 0.000
+     - +0.069
+     - 
+     - 
+     - 
+     - spare_cells.rst
+   * - bpm_chip
+     - second layout (partition routed setup margin 0.7 ns), flip-flops in the channel groups
+     - final, flow report
+     - −0.014
+     - 
+     - +0.090
+     - 
+     - 
+     - 
+     - spare_cells.rst
+   * - electrode
+     - spare groups, routed setup margin 0.7 ns (commit 8d226cc)
+     - final, sign-off slack
+     - +0.489
+     - 0.000
+     - +0.110
+     - 
+     - 
+     - 513,586 without spares, 11,997 spares (hold buffers 1.55%)
+     - spare_cells.rst
+   * - bpm_chip
+     - spare groups without flip-flops in the channels (commit 8d226cc)
+     - final, sign-off slack
+     - +0.541
+     - 0.000
+     - +0.043
+     - 
+     - 
+     - 234,738 without spares, 8,203 spares (hold buffers 1.83%)
+     - spare_cells.rst
