@@ -424,7 +424,6 @@ foreach footprint $groups {
   incr number
 }
 close $report
-global_connect
 
 puts [format "spare_cells: %d groups (%d on the grid, %d in channels), %d cells a group, %.1f um2 a group, %.1f um2 in all, %d x %.2f um" \
   [llength $groups] $grid_groups $channel_groups [llength $packing] [expr {$group_area / double($dbu) / $dbu}] \
