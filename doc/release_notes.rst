@@ -13,7 +13,7 @@ Release 1.4 places spare cells at both levels, ready for a metal-only change on 
 - IR: the project's own partition analysis takes the kit's resistances, feeds the partition at its TopMetal1 pins and draws typical power, and now agrees with sign-off's (integration notes, section Known weaknesses and open items).
 - Hand-off: a spare list for each level. Pictures of each level with the groups marked (``runs/layout_spares_electrode.png``, ``runs/layout_spares_bpm_chip.png``).
 
-The layouts of commit 8d226cc read +0.489 and +0.541 ns of setup and +0.110 and +0.043 ns of hold at sign-off (``runs/spare_cells.rst``). The top's hold is below the +0.05 ns that the release keeps.
+The layouts of commit a6c628f (8d226cc gave the same figures; a6c628f joins the lockup latch to the supplies) read +0.489 and +0.541 ns of setup and +0.110 and +0.043 ns of hold at sign-off (``runs/spare_cells.rst``). The top's hold is below the +0.05 ns that the release keeps.
 
 Release 1.3
 -----------

@@ -500,6 +500,11 @@ In the release 1.3 run (``runs/release13_signoff.txt``) the bench captured three
 
 After release 1.3 the bench plans six loads by default (``SCAN_CAPTURE_LOADS``), since each of the top's register-write gates needs its own address, and it fails unless every gate of both levels is seen with its enable low and high. On the release 1.3 layouts (rebuilt unchanged, the same DEF at both levels) ``make scan-capture`` captured seven times with none wrong and saw all 28 partition gates and all 19 top gates both ways, and ``make scan-capture-bad`` failed all four copies of the tied gate and no other, with wrong bits in three unloads. Each run took about two minutes at four threads on an otherwise idle machine.
 
+Spare cells
+-----------
+
+``make spare-cells`` reads each level's final database. It fails unless every standard cell lies within 150 um (partition) or 250 um (top) of a spare group, unless every group holds its cells, ties and diodes with the masters that the flow's settings give, each where the insertion placed it, and unless every spare input is on a tie of its own group, the flip-flop's clock goes back to CORE_CLK through no gate, its scan pins are on the scan enable and the chain, and every gate output and diode is open. It prints the count, the area and the farthest cell. Two bad inputs, made from the partition's database by ``tests/cases/spare_bad.tcl``, must be rejected: one group removed, and one spare input left floating (``make layout-checks-bad``). On the layouts of commit a6c628f it passes at both levels (implementation plan, section Spare cells). The scan shift and capture benches, the equivalence proofs and flat timing were not run on these layouts, and the benches' chain lengths (4,872 at the partition) were not yet seen at ``scan_out``.
+
 Not covered
 -----------
 

@@ -437,7 +437,7 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 
      - spare_cells.rst
    * - electrode
-     - spare groups, routed setup margin 0.7 ns (commit 8d226cc)
+     - spare groups, routed setup margin 0.7 ns (commit a6c628f)
      - final, sign-off slack
      - +0.489
      - 0.000
@@ -447,7 +447,7 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 513,586 without spares, 11,997 spares (hold buffers 1.55%)
      - spare_cells.rst
    * - bpm_chip
-     - spare groups without flip-flops in the channels (commit 8d226cc)
+     - spare groups without flip-flops in the channels (commit a6c628f)
      - final, sign-off slack
      - +0.541
      - 0.000

@@ -24,7 +24,7 @@ Result
 
    * - figure
      - release 1.3
-     - release 1.4 layout (commit 8d226cc)
+     - release 1.4 layout (commit a6c628f)
    * - setup, func, slow, electrode / bpm_chip
      - +0.406 / +0.437 ns
      - +0.489 / +0.541 ns
