@@ -503,7 +503,7 @@ After release 1.3 the bench plans six loads by default (``SCAN_CAPTURE_LOADS``),
 Spare cells
 -----------
 
-``make spare-cells`` reads each level's final database. It fails unless every standard cell lies within 150 um (partition) or 250 um (top) of a spare group, unless every group holds its cells, ties and diodes with the masters that the flow's settings give, each where the insertion placed it, and unless every spare input is on a tie of its own group, the flip-flop's clock goes back to CORE_CLK through no gate, its scan pins are on the scan enable and the chain, and every gate output and diode is open. It prints the count, the area and the farthest cell. Two bad inputs, made from the partition's database by ``tests/cases/spare_bad.tcl``, must be rejected: one group removed, and one spare input left floating (``make layout-checks-bad``). On the layouts of commit a6c628f it passes at both levels (implementation plan, section Spare cells). The scan shift and capture benches, the equivalence proofs and flat timing were not run on these layouts, and the benches' chain lengths (4,872 at the partition) were not yet seen at ``scan_out``.
+``make spare-cells`` reads each level's final database. It fails unless every standard cell lies within 150 um (partition) or 250 um (top) of a spare group, unless every group holds its cells, ties and diodes with the masters that the flow's settings give, each where the insertion placed it, and unless every spare input is on a tie of its own group, the flip-flop's clock goes back to CORE_CLK through no gate, its scan pins are on the scan enable and the chain, and every gate output and diode is open. It prints the count, the area and the farthest cell. Two bad inputs, made from the partition's database by ``tests/cases/spare_bad.tcl``, must be rejected: one group removed, and one spare input left floating (``make layout-checks-bad``). On the layouts of commit a6c628f it passes at both levels (implementation plan, section Spare cells). On these layouts ``make scan-shift`` passes with the new chain lengths (4,872 at each partition, 1,855 on chain 4), and both functional equivalence proofs (``make equiv``) pass with the spare flip-flops in the netlists. ``make scan-capture`` fails: it sees all 28 partition gates with their enables low and high, but at the top ``u_core.u_register_bus.u_read_gate`` is never seen high in its six loads (18 of 19 gates). The load plan, set for release 1.3's chains, no longer opens that gate. This is an open miss. Flat timing, the capture proofs and the IR analysis were not run on these layouts.
 
 Not covered
 -----------
