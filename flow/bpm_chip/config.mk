@@ -143,6 +143,10 @@ export TEST_MODES = shift capture
 export PRE_GLOBAL_ROUTE_TCL = $(BPM_CHIP_FLOW)/global_route.tcl
 export PARTITION_MASTER = electrode
 export PARTITION_DIODE = sg13g2_antennanp
+# Hold into the partitions keeps 0.05 ns more in the repair after the tree than elsewhere,
+# for the fast corner's minimum RC that sign-off reads (cts_repair.tcl).
+export PARTITION_CLOCK_PIN = core_clk
+export PARTITION_HOLD_MARGIN = 0.05
 
 # detailed route
 export POST_DETAIL_ROUTE_TCL = $(BPM_CHIP_FLOW)/route_repair.tcl

@@ -76,6 +76,24 @@ puts "forwarded clock: $count delay cells, register at [::late_arrival $forwarde
 set_false_path -to [get_ports {res_d[*] res_frame}]
 source $::env(PROJECT)/flow/common/test_modes.tcl
 
+# hold into the partitions
+# Sign-off times the fast corner with minimum RC, the flow with one extraction. On the register
+# bus's paths into the nearest partition, whose launch clock runs through a clock gate's long
+# tap wire, sign-off read hold 0.051 ns worse than the flow's final report (+0.043 against
+# +0.094 ns, layouts of commit a6c628f). The nets into the partitions carry a diode and are
+# dont_touch from global routing on (global_route.tcl), so their hold is repaired here, with
+# PARTITION_HOLD_MARGIN more in hand at the partitions' clock pins, in every mode.
+set partition_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == $::env(PARTITION_MASTER)"] -filter "name == $::env(PARTITION_CLOCK_PIN)"]
+if {[llength $partition_clock_pins] == 0} {
+  error "no partition clock pins $::env(PARTITION_MASTER)/$::env(PARTITION_CLOCK_PIN)"
+}
+foreach mode [concat func $::env(TEST_MODES)] {
+  set_mode $mode
+  set_clock_uncertainty -hold [expr {0.05 + $::env(PARTITION_HOLD_MARGIN)}] $partition_clock_pins
+}
+set_mode func
+puts "partition hold margin $::env(PARTITION_HOLD_MARGIN) ns at [llength $partition_clock_pins] clock pins"
+
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
