@@ -182,6 +182,8 @@ module scan_capture_tb;
   localparam int PERIOD = 40;
   localparam int FIRST_RISE = PERIOD / 2;
   localparam int FILLS = 4;
+  // more fills are drawn while an asked enable value is still missed, up to this many
+  localparam int MAX_FILLS = 64;
   localparam string DUT = "scan_capture_tb.dut.";
 
   logic              core_clk = 1'b0;
@@ -627,6 +629,9 @@ module scan_capture_tb;
   // decide it, where they agree with those taken so far. The other bits repeat their neighbour in
   // the chain and change with a chance of 1 in 8, which keeps the shift quiet, or of 1 in 2. Of
   // the fills the one that reaches the most wanted values is taken, the first of equals.
+  // A value that no single flip-flop decides, such as an enable that is an OR of AND terms,
+  // is reached only by a fill that happens to set a whole term, so while one is missed more
+  // fills of the second kind are drawn, up to MAX_FILLS.
   task automatic plan_load(input int load, output logic [CHAINS-1:0] bits [$]);
     logic plan [$];
     logic state [$];
@@ -637,6 +642,7 @@ module scan_capture_tb;
     bit   wanted [string];
     bit   best_reached [string];
     string missed = "";
+    int   fills = 0;
 
     foreach (flop_name[f]) plan.push_back(1'bx);
     foreach (gate_name[g]) begin
@@ -670,8 +676,9 @@ module scan_capture_tb;
       end
     end
 
-    for (int fill = 0; fill < FILLS; fill++) begin
+    for (int fill = 0; fill < FILLS || fill < MAX_FILLS && best_reached.num() < wanted.num(); fill++) begin
       bit reached [string];
+      fills = fill + 1;
       int rate = fill < 2 ? 8 : 2;
       stream.delete();
       for (int n = 0; n < longest; n++) stream.push_back('0);
@@ -696,8 +703,8 @@ module scan_capture_tb;
     end
     asked = wanted;
     foreach (wanted[name]) if (!best_reached.exists(name)) missed = {missed, "\n  ", name};
-    $display("load %0d: %0d enable values not seen yet asked for, %0d of them reached in the planned state%s", load,
-             wanted.num(), best_reached.num(), missed);
+    $display("load %0d: %0d enable values not seen yet asked for, %0d of them reached in the planned state, best of %0d fills%s", load,
+             wanted.num(), best_reached.num(), fills, missed);
   endtask
 
   function automatic void report_coverage(input int level, input int total);
