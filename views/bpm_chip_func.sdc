@@ -31,7 +31,7 @@ create_clock -name SCK -period 40.0000 [get_ports {spi_sck}]
 set_clock_uncertainty -setup 0.2000 SCK
 set_clock_uncertainty -hold 0.0500 SCK
 set_propagated_clock [get_clocks {SCK}]
-create_generated_clock -name OUT_CLK -source [get_ports {core_clk}] -master_clock [get_clocks {CORE_CLK}] -divide_by 2 [get_pins {_11620_/X}]
+create_generated_clock -name OUT_CLK -source [get_ports {core_clk}] -master_clock [get_clocks {CORE_CLK}] -divide_by 2 [get_pins {_11967_/X}]
 set_clock_uncertainty -setup 0.2000 OUT_CLK
 set_clock_uncertainty -hold 0.0500 OUT_CLK
 set_propagated_clock [get_clocks {OUT_CLK}]
