@@ -1003,7 +1003,7 @@ Every input of a spare gate goes to a tie cell of its own group, and every outpu
 
 The groups are inserted after the first global placement and before the chain is stitched, in the same step (``flow/common/spares_and_chain.tcl``). The script finds the rows by query, takes macros, blocks, pads and placement blockages with their halos out of them, and places each group on free sites that stay outside channels. A channel is a free stretch narrower than 40 um across or along the rows. Groups are fixed in place (FIRM), because nothing pulls an unconnected cell and the placer would let it drift, and the logic is legalized around them. Gates, ties and diodes are dont_touch, so that no repair resizes or removes them. The flip-flop is left free of dont_touch, since the tree builder stops on a dont_touch sink. Every name starts with ``spare_`` followed by the group's number and the cell's role (``spare_07_nand1``), so that a patch finds them by pattern.
 
-Figures in the table are the spare cell check's on the layouts of the release 1.4 flow (``make spare-cells``, run before the release run). Every standard cell of a level must lie within a stated Manhattan distance, cell centre to group centre, of a group. The insertion covers every free row, sampled every 10 um on every second row, within a reach that leaves 10 um of the distance for the sampling.
+Figures in the table are the spare cell check's on the layouts of the release 1.4 flow (``make spare-cells`` on the partition of commit a6c628f and the top of commit c5ec37b, run before the release run). Every standard cell of a level must lie within a stated Manhattan distance, cell centre to group centre, of a group. The insertion covers every free row, sampled every 10 um on every second row, within a reach that leaves 10 um of the distance for the sampling.
 
 .. list-table::
    :header-rows: 1
@@ -1026,11 +1026,13 @@ Figures in the table are the spare cell check's on the layouts of the release 1.
      - 8,203 um², the channel groups without their flip-flops
    * - share of the standard-cell area without spares
      - 2.34% of 513,586 um²
-     - 3.49% of 234,738 um²
+     - 3.50% of 234,167 um²
    * - farthest standard cell
      - 141.8 um
      - 237.2 um
 
 The partition's share lies within the plan's 2 to 3%. The top's rows are a 3.96 mm strip, a 1.44 mm column and three channels of 1.44 mm between the partitions, whose cells are sparse, so covering every row at 250 um needs more groups than 3% would give. The channels hold the antenna diodes and repeaters on the partitions' inputs, three groups in each. A group in a channel leaves out its flip-flop and the tie-high cell (``SPARE_CHANNEL_LEAVE_OUT``). The two layouts with flip-flops there delayed the mean CORE_CLK arrival of the top's registers from 3.64 ns (release 1.3) to 4.32 ns at the slow corner, because the tree balanced its registers against branches that reach 1.4 mm down the channels. The scan enable's bound into the partitions, whose hold delay cells grew with the later clock, then read +0.037 and −0.014 ns in the flow. Without them the mean arrival is 3.84 ns and the flow's worst functional path reads +0.518 ns.
+
+The spares draw power only through the flip-flops' clock pins, since every other input is tied. In sign-off's power check on the same layouts (typical corner, the testbench's workload), the instances named ``spare_`` draw 0.380 mW at the partition (0.88% of its 43.24 mW) and 0.214 mW among the top's own cells (0.81% of 26.44 mW), 1.73 mW for the chip (``runs/spare_cells.rst``, section Power of the spares). The clock tree's share in driving the spare flip-flops is not separated out.
 
 The hold buffer check leaves the spares out of its denominator and prints their area. A later metal-only change counts every spare buffer or delay cell that it uses for hold from the list that the patch writes. Utilization is reported with and without spares and judged without them.

@@ -427,7 +427,7 @@ Release 1.1 adds clock gating, release 1.2 its tests and release 1.3 scan captur
    * - own checks after an unchanged synthesis
      - closed. A stage reruns when its inputs' content changes, so a synthesis that gives the same netlist leaves the later stages' databases older than its own. The own checks took the newest database whose stage was not older than the one before it, and so read the synthesized one. They now read the database of the stage that ``CHECK_STAGE`` names (``6_final`` unless given, or an earlier stage such as ``4_cts`` or ``cts``) and fail where it is missing. With each level's ``1_synth.odb`` touched to be its newest database, ``make hold-buffers`` and ``make equiv`` read ``6_final.odb``. Before the change they read ``1_synth.odb``, and the hold buffer check passed on 0 cells. ``make check-stage-bad`` repeats the case on empty files and fails on a choice by date. The name does not show that a database belongs to the current sources, so a run that stops before the final stage must name its stage, or the checks read the final database of an earlier build where one is left. CI builds both levels to the final stage, which the default names.
    * - own IR analysis of the partition
-     - reconciled after release 1.3 (run record Partition IR analysis against sign-off). Where no sign-off report holds the partition's drop, the IR check falls back to the project's own analysis, which read 1.01% on VDD and 1.04% on VSS on the release 1.3 layout against sign-off's 0.21% and 0.15%. The analysis took the final database's resistances of Metal1 to Metal5, which are the platform's fits for signal wires (1.367 Ω a square on Metal1 against the kit's 0.135). It also held the partition's Metal1 rail ends at the supply and drew the slow libraries' power. It now takes the technology LEF's resistances, feeds the partition at its TopMetal1 pins only and draws the typical corner's power. With each instance's power from sign-off's release 1.3 power table it reads 0.23% and 0.18%. At the tool's default activity (102 mW against the workload's 41.74 mW) ``make ir-drop`` reads 0.40% and 0.41% on the release 1.3 databases. The own analysis of the top still draws no power in the partitions, whose timing view has none, so the check takes the top's voltages from a sign-off run where one is present.
+     - reconciled after release 1.3 (run record Partition IR analysis against sign-off). Where no sign-off report holds the partition's drop, the IR check falls back to the project's own analysis, which read 1.01% on VDD and 1.04% on VSS on the release 1.3 layout against sign-off's 0.21% and 0.15%. The analysis took the final database's resistances of Metal1 to Metal5, which are the platform's fits for signal wires (1.367 Ω a square on Metal1 against the kit's 0.135). It also held the partition's Metal1 rail ends at the supply and drew the slow libraries' power. It now takes the technology LEF's resistances, feeds the partition at its TopMetal1 pins only and draws the typical corner's power. With each instance's power from sign-off's release 1.3 power table it reads 0.23% and 0.18%. At the tool's default activity (102 mW against the workload's 41.74 mW) ``make ir-drop`` reads 0.40% and 0.41% on the release 1.3 databases, and 0.45% and 0.49% on the release 1.4 partition (commit a6c628f), where sign-off reads 0.23% and 0.14%. The own analysis of the top still draws no power in the partitions, whose timing view has none, so the check takes the top's voltages from a sign-off run where one is present.
    * - flat capture setup at the lockup latch
      - the flat capture timing reports a setup slack of 0.000 ns at both corners, at chain 4's lockup latch, which borrows time from the path through ``spi_miso``'s clear (paths through clears are enabled in capture). The path after the latch to ``scan_out4`` is timed at sign-off with 3.700 ns to spare. The worst path that borrows nothing has 3.300 ns at the slow corner in the release 1.3 run.
    * - scan capture bench

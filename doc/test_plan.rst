@@ -492,7 +492,7 @@ Scan
 
 The scan bench (``tb/scan_shift_tb.sv``) runs on the final netlists of both levels with ``test_mode`` = 1, ``spi_csn`` = 1 and the other functional inputs at 0. ``make scan-shift`` shifts patterns through the five chains, measures each chain's length at ``scan_out`` and compares every bit that leaves it. ``make scan-shift-bad`` cuts one flip-flop out of the partition's chain, and the four partition chains must then fail.
 
-The capture bench (``tb/scan_capture_tb.sv``, ``make scan-capture``) runs on the same netlists. It shifts a planned load into all five chains, lowers ``scan_en``, applies one falling and one rising CORE_CLK edge, raises ``scan_en`` and shifts the result out while the next load goes in. ``rst_n`` stays high and every functional input idle. Probes bound into every scan flip-flop and clock gate find, before the first load, which flip-flops each gate clocks, and record D, Q, the clock pin and the gate's enable around each capture edge. The expected result follows the specification's rule, not the RTL: a flip-flop behind a gate whose enable is low keeps its bit and gets no clock pulse, and every other flip-flop loads D and gets one pulse. It is checked on each flip-flop's output and clock pin and on every bit shifted out. The logic in front of D is left to the capture proof. The first load is captured twice, with ``scan_en`` changing at the early edge of its window (6 ns after the rising edge) and then at the late one (12 ns), and every flip-flop that saw the same inputs must capture the same value. Later loads use the mixed pairs. Loads after the first are planned to set the enable values that no capture has shown yet. A value that depends on SRAM read data, which shift leaves unknown, is expected unknown and not compared.
+The capture bench (``tb/scan_capture_tb.sv``, ``make scan-capture``) runs on the same netlists. It shifts a planned load into all five chains, lowers ``scan_en``, applies one falling and one rising CORE_CLK edge, raises ``scan_en`` and shifts the result out while the next load goes in. ``rst_n`` stays high and every functional input idle. Probes bound into every scan flip-flop and clock gate find, before the first load, which flip-flops each gate clocks, and record D, Q, the clock pin and the gate's enable around each capture edge. The expected result follows the specification's rule, not the RTL: a flip-flop behind a gate whose enable is low keeps its bit and gets no clock pulse, and every other flip-flop loads D and gets one pulse. It is checked on each flip-flop's output and clock pin and on every bit shifted out. The logic in front of D is left to the capture proof. The first load is captured twice, with ``scan_en`` changing at the early edge of its window (6 ns after the rising edge) and then at the late one (12 ns), and every flip-flop that saw the same inputs must capture the same value. Later loads use the mixed pairs. Loads after the first are planned to set the enable values that no capture has shown yet. Where a flip-flop decides a wanted value alone, the plan fixes its bit; the other bits are filled at random, four fills a load, and while a wanted value is still missed more fills are drawn, up to 64, and the fill that reaches the most wanted values is loaded. A value that depends on SRAM read data, which shift leaves unknown, is expected unknown and not compared.
 
 ``make scan-capture-bad`` writes the partition's netlist with one gate's test pin tied to ``test_mode``, as release 1.2 built every gate (``u_taps.g_delay[1].g_stage[0].u_gate``), and requires every copy of that gate, and no other, to fail, with wrong bits shifted out.
 
@@ -503,7 +503,7 @@ After release 1.3 the bench plans six loads by default (``SCAN_CAPTURE_LOADS``),
 Spare cells
 -----------
 
-``make spare-cells`` reads each level's final database. It fails unless every standard cell lies within 150 um (partition) or 250 um (top) of a spare group, unless every group holds its cells, ties and diodes with the masters that the flow's settings give, each where the insertion placed it, and unless every spare input is on a tie of its own group, the flip-flop's clock goes back to CORE_CLK through no gate, its scan pins are on the scan enable and the chain, and every gate output and diode is open. It prints the count, the area and the farthest cell. Two bad inputs, made from the partition's database by ``tests/cases/spare_bad.tcl``, must be rejected: one group removed, and one spare input left floating (``make layout-checks-bad``). On the layouts of commit a6c628f it passes at both levels (implementation plan, section Spare cells). On these layouts ``make scan-shift`` passes with the new chain lengths (4,872 at each partition, 1,855 on chain 4), and both functional equivalence proofs (``make equiv``) pass with the spare flip-flops in the netlists. ``make scan-capture`` fails: it sees all 28 partition gates with their enables low and high, but at the top ``u_core.u_register_bus.u_read_gate`` is never seen high in its six loads (18 of 19 gates). The load plan, set for release 1.3's chains, no longer opens that gate. This is an open miss. Flat timing, the capture proofs and the IR analysis were not run on these layouts.
+``make spare-cells`` reads each level's final database. It fails unless every standard cell lies within 150 um (partition) or 250 um (top) of a spare group, unless every group holds its cells, ties and diodes with the masters that the flow's settings give, each where the insertion placed it, and unless every spare input is on a tie of its own group, the flip-flop's clock goes back to CORE_CLK through no gate, its scan pins are on the scan enable and the chain, and every gate output and diode is open. It prints the count, the area and the farthest cell. Two bad inputs, made from the partition's database by ``tests/cases/spare_bad.tcl``, must be rejected: one group removed, and one spare input left floating (``make layout-checks-bad``). On the layouts of commit a6c628f it passes at both levels (implementation plan, section Spare cells). On these layouts ``make scan-shift`` passes with the new chain lengths (4,872 at each partition, 1,855 on chain 4), and both functional equivalence proofs (``make equiv``) pass with the spare flip-flops in the netlists. ``make scan-capture`` failed there: it saw all 28 partition gates with their enables low and high, but at the top ``u_core.u_register_bus.u_read_gate`` was never seen high in its six loads (18 of 19 gates). That gate's enable is an OR of two AND terms (a read outside the units at the start of a request, or a landed answer to a read while waiting), and no single flip-flop decides it high, so the planner asked for it without fixing any bit and only a fill that happened to set a whole term could reach it. With release 1.3's chains one of the four fills of a load did; with the new chain lengths none of the 20 did. Since commit 8bae4c3 the planner draws more fills while an asked value is still missed, up to 64 a load. On the partition of a6c628f and the top of c5ec37b ``make scan-capture`` passes: the read gate was missed in all 64 fills of the second load and reached in the twelfth fill of the third, and all 28 partition gates and all 19 top gates are seen both ways. ``make scan-capture-bad`` still fails all four copies of the tied gate and no other, with wrong bits in seven unloads. On the same layouts ``make -k checks`` (equivalence in both modes, reset X-propagation, scan shift and capture, and the layout checks: hold buffers, channels, utilization, spare cells, flat timing in three modes, clock tree, skew schedule, IR drop) and ``make -k checks-bad`` passed.
 
 Not covered
 -----------

@@ -456,3 +456,23 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 
      - 234,738 without spares, 8,203 spares (hold buffers 1.83%)
      - spare_cells.rst
+   * - bpm_chip
+     - routed repair with 0.08 ns more hold margin at the partitions' clock pins (not committed)
+     - final, flow report
+     - +0.503
+     - 0.000
+     - +0.094
+     - 
+     - 
+     - 
+     - spare_cells.rst
+   * - bpm_chip
+     - repair after the tree with 0.05 ns more hold margin at the partitions' clock pins (commit c5ec37b)
+     - final, sign-off slack
+     - +0.508
+     - 0.000
+     - +0.072
+     - 
+     - 
+     - 234,167 without spares, 8,203 spares (hold buffers 1.65%)
+     - spare_cells.rst

@@ -16,6 +16,20 @@ With the groups in place, the partition's worst setup path moved to the register
 
 A first fix took the spare flip-flop's scan enable from a neighbour, which changed nothing, since every scan flip-flop on the clock root shares one enable net before repair. The check then showed that the spares' ``SCE`` had come from a clock gate's test pin (``test_mode`` AND ``scan_en``), the first cell on the root with an ``SCE`` pin. The insertion now takes it from a scan flip-flop, and groups in a channel leave out the flip-flop and its tie-high cell.
 
+Hold into the partitions
+------------------------
+
+On the layouts of commit a6c628f the top's hold at the fast corner, +0.043 ns from ``u_core.u_register_bus.bus_wdata[16]`` into ``u_electrode0/reg_wdata[16]`` in every mode, was 0.007 ns short of the +0.05 ns that the release keeps, while the flow's final report read +0.094 ns on the same path. Sign-off times the fast corner with minimum RC and the flow with one extraction. The launch clock of the register bus's command registers runs through ``u_command_gate``, which a gate tap feeds over a long wire, and sign-off read that branch early against the capture clock at the partition's pin::
+
+    sign-off  launch 1.2499 ns at bus_wdata[16]/CLK, capture 0.8982 ns at u_electrode0/core_clk, pessimism 0.0566, slack +0.043
+    flow      launch 1.426 ns, capture 1.037 ns, pessimism 0.067, slack +0.094
+
+Only the bus paths into ``u_electrode0``, the partition nearest the register bus, lay below +0.10 ns at sign-off (six of them, +0.043 to +0.099 ns); every other hold end of the top kept +0.103 ns or more.
+
+A first try gave the top's repair on the routed wires 0.08 ns more margin at the partitions' clock pins. It inserted no buffer on these paths and ended with RSZ-0064: the nets into the partitions carry an antenna diode and are dont_touch from global routing on, so that no repair buffer separates the diode from the pin. The margin therefore went into the repair after the clock tree, where those nets are still free: ``PARTITION_HOLD_MARGIN`` of 0.05 ns at the partitions' clock pins, in all three modes (``flow/bpm_chip/cts_repair.tcl``, commit c5ec37b). The partition is unchanged.
+
+The margin also lengthened the scan enable's trunk into the partitions, whose hold it covers too. Sign-off read that bound (``scan_en`` into ``u_electrode3/scan_en``, one period) at +0.567 ns against +0.834 ns before, and the flow at +0.235 ns; it is not the worst setup path of any mode at sign-off. The top's output setup check on ``res_frame`` at the slow corner fell from +0.874 ns (release 1.3) and +0.788 ns (a6c628f) to +0.515 ns: its driver is now a size-1 inverter from repair on 81 fF of wire to the pad (0.62 ns). The output still keeps more than the 0.3 ns that the repairs hold in hand, and it was not repaired further.
+
 Result
 ------
 
@@ -25,20 +39,61 @@ Result
    * - figure
      - release 1.3
      - release 1.4 layout (commit a6c628f)
+     - top with the partition hold margin (commit c5ec37b)
    * - setup, func, slow, electrode / bpm_chip
      - +0.406 / +0.437 ns
      - +0.489 / +0.541 ns
+     - +0.489 / +0.508 ns
    * - hold, fast, electrode / bpm_chip
      - +0.114 / +0.090 ns
      - +0.110 / +0.043 ns
+     - +0.110 / +0.072 ns
+   * - output setup, func, slow, bpm_chip (``res_frame``)
+     - +0.874 ns
+     - +0.788 ns
+     - +0.515 ns
+   * - flat timing, worst hold of the three modes (fast)
+     - +0.102 ns
+     - not run
+     - +0.097 ns
    * - top mean CORE_CLK arrival, slow (flow)
      - 3.64 ns
+     - 3.84 ns
      - 3.84 ns
    * - hold buffers without spares, electrode / bpm_chip
      - 1.51% / 1.56%
      - 1.55% / 1.83%
+     - 1.55% / 1.65%
    * - spare groups, electrode / bpm_chip
      - none
      - 57 / 42, 11,997 / 8,203 um², farthest cell 141.8 / 237.2 um
+     - the same; 3.50% of the top's other standard cells
 
-The top's hold at the fast corner, +0.043 ns from ``u_core.u_register_bus.bus_wdata[16]`` into ``u_electrode0/reg_wdata[16]`` in every mode, is 0.007 ns short of the +0.05 ns that the release keeps. The flow read +0.094 ns at that corner. This layout was not repaired further and no whole sign-off run, flat timing, scan bench, equivalence proof or IR analysis was run on it.
+The electrode column of commit c5ec37b is the layout of a6c628f, which that commit does not change. Sign-off figures are from ``signoff run --only slack,electrical``, the others from ``make -k checks`` and ``make -k checks-bad`` (``LEVEL=bpm_chip``), which all passed on these layouts, the capture bench with the fill search of commit 8bae4c3 (test plan, section Spare cells).
+
+Power of the spares
+-------------------
+
+Sign-off's power check (``signoff run --only power``) on the same layouts, typical corner, the testbench's workload, lists each instance's power. Summed over the instances named ``spare_``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - spare cells
+     - their power
+     - of the level's power
+   * - ``electrode``
+     - 1,026 (57 flip-flops)
+     - 0.380 mW, all but 0.1 uW in the flip-flops' clock pins
+     - 0.88% of 43.24 mW
+   * - ``bpm_chip``, the top's own cells
+     - 738 (33 flip-flops)
+     - 0.214 mW
+     - 0.81% of 26.44 mW
+   * - the chip (four partitions and the top)
+     - 
+     - 1.73 mW
+     - 
+
+The gates, ties and diodes draw only leakage. The clock tree buffers that now also drive the spare flip-flops are not named ``spare_`` and are not in these sums. The partition's power rose from 41.74 mW in release 1.3 to 43.24 mW, 1.50 mW, of which the spare cells' own share is 0.38 mW; the rest is the layout's other changes, the tree that reaches 57 more flip-flops among them, and was not broken down further.
