@@ -224,12 +224,14 @@ def add(layout, top, number, size, gap, corners, kind="bar"):
     step = width + round(gap / dbu)
     unit = layout.create_cell(f"fill_{number}_{kind}")
     unit.shapes(layout.layer(number, FILLER)).insert(db.Box(0, 0, width, height))
+    # The tiles come back in any order, so rows and their shapes are sorted: the same fill then
+    # gives the same GDS bytes in every run.
     rows = {}
-    for x, y in set(corners):
+    for x, y in sorted(set(corners)):
         rows.setdefault(y, []).append(x)
     arrays = 0
-    for y, xs in rows.items():
-        xs.sort()
+    for y in sorted(rows):
+        xs = rows[y]
         start = xs[0]
         count = 1
         for x in xs[1:] + [None]:
