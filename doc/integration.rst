@@ -389,7 +389,7 @@ Groups in the top's channels have no flip-flop, so a patch that needs a register
 Known weaknesses and open items
 -------------------------------
 
-Release 1.1 adds clock gating, release 1.2 its tests and release 1.3 scan capture (release notes, sections Release 1.1 to Release 1.3). Figures below come from release 1.0's runs unless they name a later release, and were not measured again on the later layouts except where stated. What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
+Release 1.1 adds clock gating, release 1.2 its tests, release 1.3 scan capture and release 1.4 spare cells (release notes, sections Release 1.1 to Release 1.4). Figures below come from release 1.0's runs unless they name a later release, and were not measured again on the later layouts except where stated. What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
 
 .. list-table::
    :header-rows: 1

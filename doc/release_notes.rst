@@ -3,17 +3,49 @@ Release notes
 
 Each release of the bunch separator is one commit, rebuilt from the RTL to GDS by ``make signoff`` in a clean checkout and judged by the runs given in its section below, newest first.
 
-Release 1.4 (not released)
---------------------------
+Release 1.4
+-----------
 
-Release 1.4 places spare cells at both levels, ready for a metal-only change on its routed databases. It is not yet released, and no ``make signoff`` run has judged it. The RTL is unchanged from release 1.3, so the partition's mutant score and its five survivors stay as they were, and neither level can be signed off for that reason alone.
+Release 1.4 is commit b22db25 and is not signed off at either level. ``make signoff SIGNOFF_ARGS=--release`` in a clean checkout of it rebuilds it. It places spare cells at both levels, ready for a metal-only change on its routed databases, and reconciles the partition's own IR analysis with sign-off's. The RTL is release 1.3's, so the partition's mutant score and its five survivors stay as they were. It changes release 1.3 in these ways:
 
-- Flow: spare groups inserted after the first global placement and ahead of the chain, 57 at the partition and 42 at the top, their flip-flops on the CORE_CLK root and stitched by place (implementation plan, section Spare cells). The partition's routed setup margin is 0.7 ns. The final GDS carries no dates, so a rebuild from the same inputs gives the same bytes.
-- Checks: ``make spare-cells`` (coverage, group contents and connections, with two bad inputs), the hold buffer check without spares in its denominator (with a bad input that passes only if spares are counted), utilization with and without spares.
+- Flow: spare groups inserted after the first global placement and ahead of the chain, 57 at the partition and 42 at the top (9 of them in the channels, without a flip-flop), their flip-flops on the CORE_CLK root and stitched by place (implementation plan, section Spare cells). Gates, ties and diodes are dont_touch and fixed in place. The chains are now 4,872 flip-flops at each partition and 1,855 at the top. The partition's routed setup margin is 0.7 ns. The top's repair after the clock tree keeps 0.05 ns more hold at the partitions' clock pins, for the fast corner's minimum RC that sign-off reads on the register bus's paths into the nearest partition (``runs/spare_cells.rst``, section Hold into the partitions). The final GDS carries no dates, and the top's fill writes its shapes in sorted order, so a rebuild from the same inputs gives the same bytes (a first release run from 7efa06a gave a top GDS whose fill differed in order from the main build's, and was stopped).
+- Checks: ``make spare-cells`` (coverage, group contents and connections, with two bad inputs), the hold buffer check without spares in its denominator (with a bad input that passes only if spares are counted), utilization with and without spares. The capture bench draws more fills of a load while an asked enable value is still missed, so that the top's register read gate, which no single flip-flop opens, is seen high (test plan, section Spare cells).
 - IR: the project's own partition analysis takes the kit's resistances, feeds the partition at its TopMetal1 pins and draws typical power, and now agrees with sign-off's (integration notes, section Known weaknesses and open items).
-- Hand-off: a spare list for each level. Pictures of each level with the groups marked (``runs/layout_spares_electrode.png``, ``runs/layout_spares_bpm_chip.png``).
+- Records: every figure of ``runs/signoff.csv`` comes from sign-off's ``--record``, written by whole runs of both levels on the release's layouts, the chip's power among them.
+- Hand-off: a spare list for each level (name, master, group, place). The integration notes gain a section on metal-only changes: what a patch may use and what it must not touch (base layers, chains, clock tree). Pictures of each level with the groups marked (``runs/layout_spares_electrode.png``, ``runs/layout_spares_bpm_chip.png``).
 
-The layouts of commit a6c628f (8d226cc gave the same figures; a6c628f joins the lockup latch to the supplies) read +0.489 and +0.541 ns of setup and +0.110 and +0.043 ns of hold at sign-off (``runs/spare_cells.rst``). The top's hold is below the +0.05 ns that the release keeps.
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - record
+   * - ``signoff run signoff/LEVEL.toml --record`` at both levels on the layouts of 77c4082, whose flow is the release's
+     - SIGNOFF OPEN at both levels (mutants at ``electrode``, levels at ``bpm_chip``); the figures written to ``runs/signoff.csv`` in commit 41cbce3, which the release commit holds. The release's later change to the top's fill only reorders GDS records
+     - ``runs/signoff.csv``
+   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of b22db25 with an empty build folder, at ``electrode``
+     - 30 checks passed, mutants failed (25 of 30, 83.3%, against 85%; control 18 of 20); SIGNOFF FAIL. The kit's extra DRC rules are not run on a release of over 10,000 cells
+     - ``runs/release14_signoff.txt``
+   * - the same run at ``bpm_chip``
+     - 31 checks passed, levels failed because the partition's run fails; SIGNOFF FAIL
+     - ``runs/release14_signoff.txt``
+   * - the project's own checks in the same run
+     - all pass: equivalence in the functional mode at the top (the partition's is sign-off's equiv check) and in capture at both levels, reset X-propagation, scan shift through five chains (4,872 and 1,855 flip-flops), scan capture (28 of 28 partition gates and 19 of 19 top gates seen with their enable low and high), hold buffers, channels, utilization, spare cells, flat timing in three modes, clock tree, skew schedule, IR drop
+     - ``runs/release14_signoff.txt``
+   * - the hand-off folder of the same run
+     - 36 files with their checksums, commit b22db25 and a clean work tree; each level's spare list new
+     - ``runs/release14_handoff.txt``
+   * - each level's final database, DEF, netlist and GDS in the same run, against the main build of the same flow at eight threads
+     - equal, byte for byte, at both levels; the CI run of b22db25 built the same eight files
+     - ``runs/release14_checksums.txt``
+   * - ``.ci/run`` (``make ci``) in a clean clone of b22db25, empty HOME
+     - 20 passed, 0 failed
+     - CI
+   * - power in the workload, typical corner
+     - electrode 43.24 mW, chip 199.4 mW (release 1.3: 41.74 and 192.5 mW); the spare cells' own share 0.38 mW a partition and 0.21 mW at the top
+     - ``runs/release14_signoff.txt``, ``runs/spare_cells.rst``
+
+The partition's mutant check stays open with the same five survivors as in releases 1.2 and 1.3, and with it the chip's ``levels`` check (test plan, section Surviving mutants). The functional setup slack rose at both levels (partition +0.406 to +0.489 ns, top +0.437 to +0.508 ns). Three setup items fell by more than 0.05 ns against release 1.3, each with its cause in ``runs/spare_cells.rst`` (section Setup against release 1.3): the partition's ADC inputs in shift and capture (+3.087 to +2.500 ns), the top's ``spi_miso`` output in shift and capture (+3.700 to +3.558 ns) and its ``res_frame`` output against the forwarded clock (+0.874 to +0.515 ns). The thinnest margin of the release is the chip's hold slack of +0.072 ns at the fast corner, the same in every mode. The top's spares take 3.50% of its other standard-cell area, above the plan's 2 to 3%, since its sparse rows need more groups to lie within 250 um of every cell (implementation plan, section Spare cells).
 
 Release 1.3
 -----------

@@ -476,3 +476,23 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 
      - 234,167 without spares, 8,203 spares (hold buffers 1.65%)
      - spare_cells.rst
+   * - electrode
+     - release 1.4, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of b22db25
+     - final, sign-off
+     - +0.489
+     - 0.000
+     - +0.110
+     - 
+     - 0
+     - 525,583 with spares
+     - release14_signoff.txt
+   * - bpm_chip
+     - release 1.4, the same run
+     - final, sign-off
+     - +0.508
+     - 0.000
+     - +0.072
+     - 
+     - 0
+     - 242,369 with spares
+     - release14_signoff.txt

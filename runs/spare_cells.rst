@@ -71,6 +71,34 @@ Result
 
 The electrode column of commit c5ec37b is the layout of a6c628f, which that commit does not change. Sign-off figures are from ``signoff run --only slack,electrical``, the others from ``make -k checks`` and ``make -k checks-bad`` (``LEVEL=bpm_chip``), which all passed on these layouts, the capture bench with the fill search of commit 8bae4c3 (test plan, section Spare cells).
 
+Setup against release 1.3
+-------------------------
+
+Every setup item of sign-off's slack check on the layouts of commit 77c4082 (partition as built at a6c628f, top at c5ec37b; whole runs ``signoff run signoff/LEVEL.toml --record``) was compared with release 1.3's release run. The functional register paths gained at both levels (slow corner: partition +0.406 to +0.489 ns, top +0.437 to +0.508 ns). Three items fell by more than 0.05 ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - item
+     - release 1.3
+     - release 1.4
+     - cause, read from both runs' paths
+   * - ``electrode`` setup, shift and capture, slow (``adc_d`` into the falling-edge capture registers)
+     - +3.087 ns
+     - +2.500 ns
+     - The ADC data are timed in the test modes too, with the functional input delay against CORE_CLK's falling edge. The port buffer of ``adc_d[4]`` is now a size-1 buffer on 133 fF (0.58 ns), where release 1.3's worst bit had a size-2 buffer on 35 fF (0.18 ns), and the bit still passes four delay cells. The fast and typical corners fell by 0.15 and 0.29 ns. The functional mode, in which these data are used, kept +0.79 ns on the partition's outputs and +0.49 ns inside.
+   * - ``bpm_chip`` output setup, shift and capture, slow (``spi_miso``)
+     - +3.700 ns
+     - +3.558 ns
+     - The SPI output register's clock, CORE_CLK through the test clock multiplexer in the test modes, arrives 0.12 ns later (24.045 against 23.925 ns), since the top's tree now balances the spare flip-flops too and its mean arrival moved from 3.64 to 3.84 ns at the slow corner; its output wire adds 0.02 ns.
+   * - ``bpm_chip`` output setup, func, slow (``res_frame`` against the forwarded ``res_clk``)
+     - +0.874 ns
+     - +0.515 ns
+     - The frame register's clock arrives 0.44 ns later (3.834 against 3.399 ns), its output drives 146 against 63 fF (0.68 against 0.53 ns), and the size-1 inverter to the pad drives 81 fF as before (0.62 against 0.49 ns). The forwarded clock's register took the same two delay cells, and its clock and pad moved only 0.31 and 0.37 ns later. The typical and fast corners fell by 0.18 and 0.10 ns. The interface still keeps more than the 0.3 ns that the top's repairs hold in hand.
+
+None of the three was repaired further; each still lies above every margin that the flow keeps.
+
 Power of the spares
 -------------------
 
