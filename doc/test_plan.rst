@@ -503,7 +503,7 @@ After release 1.3 the bench plans six loads by default (``SCAN_CAPTURE_LOADS``),
 Spare cells
 -----------
 
-``make spare-cells`` reads each level's final database. It fails unless every standard cell lies within 150 um (partition) or 250 um (top) of a spare group, unless every group holds its cells, ties and diodes with the masters that the flow's settings give, each where the insertion placed it, and unless every spare input is on a tie of its own group, the flip-flop's clock goes back to CORE_CLK through no gate, its scan pins are on the scan enable and the chain, and every gate output and diode is open. It prints the count, the area and the farthest cell. Two bad inputs, made from the partition's database by ``tests/cases/spare_bad.tcl``, must be rejected: one group removed, and one spare input left floating (``make layout-checks-bad``). On the layouts of commit a6c628f it passes at both levels (implementation plan, section Spare cells). On these layouts ``make scan-shift`` passes with the new chain lengths (4,872 at each partition, 1,855 on chain 4), and both functional equivalence proofs (``make equiv``) pass with the spare flip-flops in the netlists. ``make scan-capture`` failed there: it saw all 28 partition gates with their enables low and high, but at the top ``u_core.u_register_bus.u_read_gate`` was never seen high in its six loads (18 of 19 gates). That gate's enable is an OR of two AND terms (a read outside the units at the start of a request, or a landed answer to a read while waiting), and no single flip-flop decides it high, so the planner asked for it without fixing any bit and only a fill that happened to set a whole term could reach it. With release 1.3's chains one of the four fills of a load did; with the new chain lengths none of the 20 did. Since commit 8bae4c3 the planner draws more fills while an asked value is still missed, up to 64 a load. On the partition of a6c628f and the top of c5ec37b ``make scan-capture`` passes: the read gate was missed in all 64 fills of the second load and reached in the twelfth fill of the third, and all 28 partition gates and all 19 top gates are seen both ways. ``make scan-capture-bad`` still fails all four copies of the tied gate and no other, with wrong bits in seven unloads. On the same layouts ``make -k checks`` (equivalence in both modes, reset X-propagation, scan shift and capture, and the layout checks: hold buffers, channels, utilization, spare cells, flat timing in three modes, clock tree, skew schedule, IR drop) and ``make -k checks-bad`` passed.
+``make spare-cells`` reads each level's final database. It fails unless every standard cell lies within 150 um (partition) or 250 um (top) of a spare group, unless every group holds its cells, ties and diodes with the masters that the flow's settings give, each where the insertion placed it, and unless every spare input is on a tie of its own group, the flip-flop's clock goes back to CORE_CLK through no gate, its scan pins are on the scan enable and the chain, and every gate output and diode is open. It prints the count, the area and the farthest cell. Two bad inputs, made from the partition's database by ``tests/cases/spare_bad.tcl``, must be rejected: one group removed, and one spare input left floating (``make layout-checks-bad``). On the layouts of commit a6c628f it passes at both levels (implementation plan, section Spare cells). On these layouts ``make scan-shift`` passes with the new chain lengths (4,872 at each partition, 1,855 on chain 4), and both functional equivalence proofs (``make equiv``) pass with the spare flip-flops in the netlists. ``make scan-capture`` failed there: it saw all 28 partition gates with their enables low and high, but at the top ``u_core.u_register_bus.u_read_gate`` was never seen high in its six loads (18 of 19 gates). That gate's enable is an OR of two AND terms (a read outside the units at the start of a request, or a landed answer to a read while waiting), and no single flip-flop decides it high, so the planner asked for it without fixing any bit and only a fill that happened to set a whole term could reach it. With release 1.3's chains one of the four fills of a load did; with the new chain lengths none of the 20 did. Since commit 8bae4c3 the planner draws more fills while an asked value is still missed, up to 64 a load. On the partition of a6c628f and the top of c5ec37b ``make scan-capture`` passes: the read gate was missed in all 64 fills of the second load and reached in the twelfth fill of the third, and all 28 partition gates and all 19 top gates are seen both ways. ``make scan-capture-bad`` still fails all four copies of the tied gate and no other, with wrong bits in seven unloads. On the same layouts ``make -k checks`` (equivalence in both modes, reset X-propagation, scan shift and capture, and the layout checks: hold buffers, channels, utilization, spare cells, flat timing in three modes, clock tree, skew schedule, IR drop) and ``make -k checks-bad`` passed. In the release 1.4 run (``runs/release14_signoff.txt``, commit b22db25, the same layouts) every own check passed again, the capture bench with the same loads and all 47 gates seen both ways; ``make -k checks-bad`` is not part of that run and was last run on the layouts named above.
 
 Not covered
 -----------
