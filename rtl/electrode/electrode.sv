@@ -368,6 +368,7 @@ module electrode #(parameter int TAPS = 24) (
     .wdata           (reg_wdata_q),
     .level           (level),
     .reading         (reading),
+    .adc_running     (adc_running),
     .underflow_event (underflow_event),
     .overflow_event  (overflow_event),
     .u_larger        (u_larger),

@@ -9,6 +9,7 @@ module electrode_regs (
   input  logic [31:0] wdata,
   input  logic [3:0]  level,
   input  logic        reading,
+  input  logic        adc_running,
   input  logic        underflow_event,
   input  logic        overflow_event,
   input  logic        u_larger,
@@ -55,6 +56,9 @@ module electrode_regs (
   assign local_ack    = request && local_select;
 
   // partition registers
+  // PAIR_SHIFT and STROBE_PHASE change only while the ADC domain is held in restart; a write while
+  // it runs leaves them at their old values (specification, section Register writes that change
+  // the data path)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       adapt_u      <= 1'b0;
@@ -71,9 +75,11 @@ module electrode_regs (
           adapt_u      <= wdata[0];
           adapt_d      <= wdata[1];
           base_update  <= wdata[2];
-          pair_shift   <= wdata[3];
-          strobe_phase <= wdata[6:4];
           read_delay   <= wdata[7];
+          if (!adc_running) begin
+            pair_shift   <= wdata[3];
+            strobe_phase <= wdata[6:4];
+          end
         end
         12'h001: mu         <= wdata[3:0];
         12'h002: base_shift <= wdata[3:0];

@@ -35,6 +35,8 @@ module top_registers (
 );
 
   localparam logic [31:0] IDENTIFICATION = 32'h4250_4D31;
+  // metal revision of the silicon: release 1.4's metal reads 0 at this address (unmapped)
+  localparam logic [7:0]  METAL_REVISION = 8'd1;
 
   logic        register_space;
   logic        gate_space;
@@ -193,6 +195,7 @@ module top_registers (
       4'h9: read_value = {16'd0, gain[1]};
       4'hA: read_value = {16'd0, gain[2]};
       4'hB: read_value = {16'd0, gain[3]};
+      4'hD: read_value = {24'd0, METAL_REVISION};
       default: read_value = 32'd0;
     endcase
   end
