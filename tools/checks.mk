@@ -91,7 +91,7 @@ EQUIV_CLOCKS_capture = core_clk
 # $(1) work folder, $(2) edit of the database, $(3) settings of the edit
 define equiv_netlist
 	@rm -rf $(1) && mkdir -p $(1)/in
-	$(call write_stage_netlist,$(RESULTS),$(1)/netlist.v,$(2),$(3))
+	$(call write_stage_netlist,$(call level_results,$(LEVEL)),$(1)/netlist.v,$(2),$(3))
 	$(PYTHON) $(PROJECT)/scripts/prepare_netlist.py $(1)/netlist.v $(1)/in/net.v --top $(DESIGN_NAME) \
 	  --remove-port scan_out $(addprefix --wire-cell ,$(EQUIV_WIRE_CELLS))
 endef
@@ -223,7 +223,10 @@ reset-xprop-bad:
 SCAN_DIR = $(CHECKS)/scan
 SCAN_PATTERNS ?= 2
 SCAN_BAD_EDIT = tests/cases/scan_cut.tcl
-level_results = $(PROJECT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+# The final layouts are the metal-only change's flow variant; the stages before it are those of
+# the base build.
+level_results = $(if $(filter 6_final,$(check_database)),$(PROJECT)/build/$(1)/orfs/results/ihp-sg13g2/$(1)/eco,\
+  $(PROJECT)/build/base/src/build/$(1)/orfs/results/ihp-sg13g2/$(1)/base)
 
 # flip-flops and latches from the slow corner's Liberty, so that registers behind a clock tree
 # sample before any of them changes, as the kit's models do not in zero-delay simulation
