@@ -1036,3 +1036,66 @@ The partition's share lies within the plan's 2 to 3%. The top's rows are a 3.96 
 The spares draw power only through the flip-flops' clock pins, since every other input is tied. In sign-off's power check on the same layouts (typical corner, the testbench's workload), the instances named ``spare_`` draw 0.380 mW at the partition (0.88% of its 43.24 mW) and 0.214 mW among the top's own cells (0.81% of 26.44 mW), 1.73 mW for the chip (``runs/spare_cells.rst``, section Power of the spares). The clock tree's share in driving the spare flip-flops is not separated out.
 
 The hold buffer check leaves the spares out of its denominator and prints their area. A later metal-only change counts every spare buffer or delay cell that it uses for hold from the list that the patch writes. Utilization is reported with and without spares and judged without them.
+
+Release 1.5 patch
+-----------------
+
+Release 1.5 makes its functional change in the metal layers alone, on release 1.4's final databases, with the spare cells placed in release 1.4. The patch tables (``flow/eco/electrode_patch.csv`` and ``flow/eco/bpm_chip_patch.csv``) list every pin that the patch moves, one row each, with the net it takes and the net it leaves. They are derived from the synthesis of the new RTL. The changed registers keep their names, so each table reproduces the new cone in front of a register of release 1.4 with spare gates and cuts the old connection. The equivalence proofs of both levels compare the patched netlist with the new RTL.
+
+A net that the patch touches loses its wires and is routed again on Metal2 and Metal3. So every existing net in a table must lie on Metal1 to Metal3 in the base layout. The partition's CTRL write enable (``_00350_``), the PAIR_SHIFT register's output and the top's read value nets ``_08633_`` and ``_08648_`` reach Metal4 and are therefore never reconnected. The tables take equivalent signals that lie on Metal1 to Metal3 (``_01086_``, ``_00712_``, the next-value muxes). The table check (``scripts/eco_table.py``) rejects a table whose pins are not on the nets it names as their old ones in the base DEF, or that touches a net with wiring from Via3 up.
+
+Partition
+~~~~~~~~~
+
+The CTRL logic lies at about (730 to 760, 690 to 705) um, east of the tap banks, which obstruct Metal1 to Metal4 at x below 703 um. Group 27 lies beside it at y = 710 um. With every other wire held, the outputs of its inverters, its mux and its delay cell have no access point left on Metal2, so only its NAND and NOR gates are used. The muxes and the inverter come from groups 28 (90 um east), 29 (140 um north) and 25 (110 um south), all east of the banks, so no patch net crosses a bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - rows
+     - cell
+     - function
+   * - 1 to 3
+     - ``spare_27_nand1``
+     - ``eco_guard_pass`` = NAND(``u_adc_running.q``, ``_01086_``), where ``_01086_`` is the CTRL write of this cycle. It reads 0 for a CTRL write while the ADC domain runs.
+   * - 4, 5
+     - ``spare_28_inv0``
+     - ``eco_pair_shift_hold`` = NOT(``_00712_``). ``_00712_`` is NAND(CTRL address, PAIR_SHIFT), so during a CTRL write this is PAIR_SHIFT itself.
+   * - 6 to 10
+     - ``spare_28_mux``
+     - PAIR_SHIFT's ``D`` takes ``eco_guard_pass ? _15203_ : eco_pair_shift_hold``, where ``_15203_`` is release 1.4's next value. Row 10 cuts ``_15203_`` from the register.
+   * - 11 to 13
+     - ``spare_27_nand0``
+     - ``eco_ctrl_write_n``, the CTRL write inverted, from a NAND with both inputs on ``_01086_``.
+   * - 14 to 17
+     - ``spare_27_nor0``
+     - ``eco_phase1_load`` = NOR(``eco_ctrl_write_n``, ``u_adc_running.q``), a CTRL write while the domain is held. It replaces ``_01086_`` on the select of STROBE_PHASE bit 1's next-value mux ``_16141_`` (row 17).
+   * - 18 to 22
+     - ``spare_29_mux``
+     - STROBE_PHASE bit 0's ``D`` takes ``eco_guard_pass ? _01088_ : strobe_phase[0]``. The next-value mux ``_16140_`` selects on ``_00350_``, which is not reconnected, so the guard follows it.
+   * - 23 to 27
+     - ``spare_25_mux``
+     - the same for bit 2, behind ``_16142_`` (``_01090_``).
+
+Top
+~~~
+
+REVISION reads 1 at address 0x00D. Only bit 0 of the read value changes, and at no other address. In the top's synthesis, bit 0 of the register read value is the NOR3 ``_17261_`` of ``_08632_``, ``net2846`` and ``_08646_``, where ``_08632_`` is 1 at the addresses 4 and 12 to 15. ``_02241_`` is NOT(a1) AND a0 of the address bits, so within the addresses that ``_08632_`` selects, ``_02241_`` marks 13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 64
+
+   * - rows
+     - cell
+     - function
+   * - 1, 2
+     - ``spare_19_inv0``
+     - ``eco_rev_sel_n`` = NOT(``_02241_``).
+   * - 3 to 6
+     - ``spare_19_mux``
+     - ``eco_rdata0_n`` = ``_08632_ ? eco_rev_sel_n : _08646_``, the inverted bit 0 of the read value with REVISION at 0x00D.
+   * - 7, 8
+     - ``_17261_``
+     - pins A and C move from ``_08632_`` and ``_08646_`` to ``eco_rdata0_n``, so the NOR3 gives NOT(``eco_rdata0_n``) with ``net2846`` as before.
