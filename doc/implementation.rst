@@ -1037,8 +1037,8 @@ The spares draw power only through the flip-flops' clock pins, since every other
 
 The hold buffer check leaves the spares out of its denominator and prints their area. A later metal-only change counts every spare buffer or delay cell that it uses for hold from the list that the patch writes. Utilization is reported with and without spares and judged without them.
 
-Release 1.5 patch
------------------
+Release 1.5
+-----------
 
 Release 1.5 makes its functional change in the metal layers alone, on release 1.4's final databases, with the spare cells placed in release 1.4. The patch tables (``flow/eco/electrode_patch.csv`` and ``flow/eco/bpm_chip_patch.csv``) list every pin that the patch moves, one row each, with the net it takes and the net it leaves. They are derived from the synthesis of the new RTL. The changed registers keep their names, so each table reproduces the new cone in front of a register of release 1.4 with spare gates and cuts the old connection. The equivalence proofs of both levels compare the patched netlist with the new RTL.
 

@@ -254,12 +254,14 @@ The position and intensity sums need no clearing, because the averager writes in
 Start-up after reset
 --------------------
 
-The pairing flip-flops are cleared only by ``rst_n``, so the pair boundary of every ADC is set again after each chip reset. The strobe phase depends on the DCO's phase against CORE_CLK and is set again when that phase changes. A change of STROBE_PHASE or PAIR_SHIFT while a FIFO is read can move that partition's delay by one slot (interface manual, section Partition registers), so each is followed by a restart of the partition's ADC domain.
+The pairing flip-flops are cleared only by ``rst_n``, so the pair boundary of every ADC is set again after each chip reset. The strobe phase depends on the DCO's phase against CORE_CLK and is set again when that phase changes. A partition takes STROBE_PHASE and PAIR_SHIFT only while its ADC domain is held in restart (interface manual, section Register writes that change the data path). Each change below is therefore made by three writes: set the partition's bit of the top's CTRL.ADC_RESTART, write the partition's CTRL, and clear the bit again. Every write of the top's CTRL repeats the RUN and the other ADC_RESTART bits in force. Separate SPI frames keep the spacing that the partition's ports require around a restart, so no wait is needed between the three writes.
 
 1. Write the registers of the top and of each partition and the memories above, then set CTRL.RUN. Each partition starts reading at its own first strobe that sees four pairs (five with READ_DELAY), and gives its first output once TAPS samples have entered its filter history.
-2. Strobe phase, for each partition. With the ADC running, step CTRL.STROBE_PHASE through 0 to 5 and read STATUS.LEVEL several times at each step. A step at which LEVEL changes between reads has the FIFO's pointer change inside the synchronizer window. Set the step three away from it, half a slot, restart the ADC domain (set and clear its ADC_RESTART bit), and clear STATUS.UNDERFLOW and STATUS.OVERFLOW by writing 1 to them.
-3. Pairing, for each partition. With the gate table giving beam A alone in some buckets, read STATUS.U_LARGER. A 1 shows the u and d words correctly paired. A 0 shows the boundary one DCO period off. CTRL.PAIR_SHIFT is then inverted, the ADC domain restarted and U_LARGER read again.
+2. Strobe phase, for each partition. For each step of CTRL.STROBE_PHASE from 0 to 5, set the step by the three writes, read STATUS until READING is 1, and then read STATUS.LEVEL several times. A step at which LEVEL changes between reads has the FIFO's pointer change inside the synchronizer window. Set the step three away from it, half a slot, by the same three writes, wait for READING again, and clear STATUS.UNDERFLOW and STATUS.OVERFLOW by writing 1 to them. Holding the restart through the search does not serve, because LEVEL reads 0 while the domain is held.
+3. Pairing, for each partition. With the gate table giving beam A alone in some buckets, read STATUS.U_LARGER. A 1 shows the u and d words correctly paired. A 0 shows the boundary one DCO period off. CTRL.PAIR_SHIFT is then inverted by the three writes, and U_LARGER is read again once READING is 1 and a turn has passed.
 4. Electrode alignment and bucket numbering, by the procedure of the interface manual (section Electrode alignment). STATUS.TURN_SLIP then watches the marker.
+
+The top's REVISION register tells software which silicon it runs on (interface manual, section Top registers). It reads 1 on release 1.5's silicon, which needs the procedure above. It reads 0 on release 1.4's silicon, where the procedure of that release also applies: STROBE_PHASE is stepped with the ADC running, and the domain is restarted once after the chosen step and once after PAIR_SHIFT is inverted. On release 1.5's silicon every one of those writes leaves STROBE_PHASE as it was, so that search would measure phase 0 six times and choose a wrong step. The procedure above gives the same result on both.
 
 A restart of one ADC domain (CTRL.ADC_RESTART bit K) keeps the pairing, the strobe phase, the baselines and the taps. After the bit is cleared the partition reads again by the start rule, with the same latency from the pins as before while its DCO phase holds, and its frames are not valid until TAPS samples have entered its filter history. The averager flags a run that included such slots in STATUS.AVG_PARTIAL.
 
@@ -386,10 +388,70 @@ A patch may connect the inputs and outputs of spare gates, the ``D`` and ``Q`` o
 
 Groups in the top's channels have no flip-flop, so a patch that needs a register there takes one from the strip or the column.
 
+Release 1.5 is the first such change. Its function is that of its RTL, the guard on STROBE_PHASE and PAIR_SHIFT in the partition and the REVISION register at the top. Each level's patch is a table of the pins that move, ``flow/eco/electrode_patch.csv`` and ``flow/eco/bpm_chip_patch.csv``, in which a row gives the instance and pin, the net it takes and the net it leaves (implementation plan, section Release 1.5). The partition's table wires seven spare gates of groups 25, 27, 28 and 29 and moves onto them the data inputs of the PAIR_SHIFT register and of STROBE_PHASE bits 0 and 2, and the select of the multiplexer ahead of STROBE_PHASE bit 1. The top's table wires two spare gates of group 19 into bit 0 of the register read data. Neither uses a spare flip-flop, buffer, delay cell or diode.
+
+The change is built by a flow variant of its own, which ``make final`` runs at each level. ``make base`` first builds release 1.4's final layouts of both levels again from commit b22db25, in a build folder of their own, and compares their eight final files by SHA-256 with release 1.4's checksum record (``runs/release14_checksums.txt``). Nothing is patched on a base that differs. The variant then reads the level's final database, moves every spare input that the table uses off its tie and connects the rows. Every net that a row touches loses its wires and is routed again incrementally on Metal2 and Metal3 alone, while the wires of every other net are held in place. No command places a cell, removes filler, resizes, buffers, inserts a diode or touches the clock tree. The variant writes the database, DEF, netlist, GDS and SPEF of each level and the partition's timing views. The top's fill lives only in the merged GDS, so it is drawn again for the metal layers that the change altered, and the fill of every other layer is taken from the base GDS. A comparison of the base and the patched GDS layer by layer (XOR) lists the masks that changed, and fails on a change in any base layer or in any layer from Via3 up.
+
+After release 1.5 the spares below are left for a further change, counted from the group contents (implementation plan, section Spare cells) and the two patch tables. Of the partition's 57 groups, 53 are untouched, and at the top 41 of the 42.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - partition, free of placed
+     - top, free of placed
+   * - ``sg13g2_sdfrbpq_1``
+     - 1, none in a channel group
+     - 57 of 57
+     - 33 of 33
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 112 of 114
+     - 84 of 84
+   * - ``sg13g2_nor2_1``
+     - 2
+     - 113 of 114
+     - 84 of 84
+   * - ``sg13g2_inv_1``
+     - 2
+     - 113 of 114
+     - 83 of 84
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - 57 of 57
+     - 42 of 42
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 54 of 57
+     - 41 of 42
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 57 of 57
+     - 42 of 42
+   * - ``sg13g2_buf_2``
+     - 1
+     - 57 of 57
+     - 42 of 42
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - 57 of 57
+     - 42 of 42
+   * - logic cells in all
+     - 12, 11 in a channel group
+     - 677 of 684
+     - 493 of 495
+   * - ``sg13g2_antennanp``
+     - 2
+     - 114 of 114
+     - 84 of 84
+
+The groups that release 1.5 used have no multiplexer left (partition groups 25, 28 and 29, top group 19), and partition group 27 has no NAND gate left. A further change that needs a hold loop on a spare flip-flop near them takes the multiplexer of a neighbouring group. It is made in the same way, on the final databases of the release that it patches.
+
 Known weaknesses and open items
 -------------------------------
 
-Release 1.1 adds clock gating, release 1.2 its tests, release 1.3 scan capture and release 1.4 spare cells (release notes, sections Release 1.1 to Release 1.4). Figures below come from release 1.0's runs unless they name a later release, and were not measured again on the later layouts except where stated. What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
+Release 1.1 adds clock gating, release 1.2 its tests, release 1.3 scan capture, release 1.4 spare cells and release 1.5 a metal-only change that guards STROBE_PHASE and PAIR_SHIFT (release notes, sections Release 1.1 to Release 1.5). Figures below come from release 1.0's runs unless they name a later release, and were not measured again on the later layouts except where stated. What remains is listed here with its figures, and ``signoff/pending`` holds the rows of the checks that a tool counts as open.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +477,7 @@ Release 1.1 adds clock gating, release 1.2 its tests, release 1.3 scan capture a
    * - DCO frequency
      - requirement on the board. The DCOs must be locked in frequency to ``core_clk`` (section Clocks). A drifting DCO is not supported.
    * - changing STROBE_PHASE or PAIR_SHIFT while reading
-     - weakness. It can lose or repeat one pair and move the partition's delay by one slot, so start-up restarts the ADC domain after each change (section Start-up after reset).
+     - closed on release 1.5's silicon. The partition takes both fields only while its ADC domain is held in restart, and a write while the domain runs leaves them as they were, so no change can meet a FIFO that is being read (specification, section Register writes that change the data path). On release 1.4's silicon it remains a weakness. A change there can lose or repeat one pair and move the partition's delay by one slot, so start-up restarts the ADC domain after each change (section Start-up after reset).
    * - reset during traffic
      - weakness. ``rst_n`` in mid-slot can leave a tap update with only its first words written and lose a baseline update or an accumulation. Software writes the memories again after such a reset.
    * - baseline during a partition's restart

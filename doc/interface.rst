@@ -326,7 +326,7 @@ Addresses are 15-bit word addresses. Every register is 32 bits. Reserved bits re
 Top registers
 ~~~~~~~~~~~~~
 
-Addresses 0x00D to 0x0FF and 0x500 to 0xFFF of the top are unmapped.
+Addresses 0x00E to 0x0FF and 0x500 to 0xFFF of the top are unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -457,6 +457,12 @@ Addresses 0x00D to 0x0FF and 0x500 to 0xFFF of the top are unmapped.
      - W
      - 0
      - writing 1 arms the turn marker. Writing 0 does nothing.
+   * - 0x00D
+     - REVISION
+     - 7:0 METAL_REVISION
+     - R
+     - 1
+     - metal revision of the silicon, 1 on release 1.5. Bits 31:8 read 0. On release 1.4's silicon the address is unmapped and reads 0.
    * - 0x100 to 0x1FF
      - GATE[b]
      - 8:0
@@ -545,13 +551,13 @@ Offsets within the partition's 4096 words. Offsets 0x005 to 0x0FF, 0x200 to 0x3F
      - 3 PAIR_SHIFT
      - RW
      - 0
-     - moves the u,d pair boundary by one DCO period
+     - moves the u,d pair boundary by one DCO period. Written only while the ADC domain is held in restart.
    * -
      -
      - 6:4 STROBE_PHASE
      - RW
      - 0
-     - CORE_CLK cycle of the slot (0 to 5) at which the FIFO is read, 6 and 7 act as 5
+     - CORE_CLK cycle of the slot (0 to 5) at which the FIFO is read, 6 and 7 act as 5. Written only while the ADC domain is held in restart.
    * -
      -
      - 7 READ_DELAY
@@ -619,7 +625,14 @@ Offsets within the partition's 4096 words. Offsets 0x005 to 0x0FF, 0x200 to 0x3F
      - none
      - bank = offset[9:8], word address = offset[7:0] = {set[4:0], word[2:0]}
 
-Register writes that change the data path in the middle of a slot act as follows. ADAPT_U, ADAPT_D, BASE_UPDATE and BASE_SHIFT are taken once a slot, so a slot uses either the old or the new value. MU is taken for each tap word as it passes the update, so a write during a slot's filter window can give that slot's update the old step on some words and the new step on the others. PAIR_SHIFT (through a synchronizer on the DCO) and STROBE_PHASE take effect within a slot, and while the FIFO is read a change can lose one pair or take one pair twice, which moves the partition's delay from the pins by one slot. Change them with the partition's ADC_RESTART bit set, or set and clear it after the change, so that reading starts again by the start rule.
+Register writes that change the data path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write in the middle of a slot acts as follows. ADAPT_U, ADAPT_D, BASE_UPDATE and BASE_SHIFT are taken once a slot, so a slot uses either the old or the new value. MU is taken for each tap word as it passes the update, so a write during a slot's filter window can give that slot's update the old step on some words and the new step on the others.
+
+PAIR_SHIFT and STROBE_PHASE change only while the partition's ADC domain is held in restart, that is while the top's CTRL.ADC_RESTART bit K is set. A CTRL write while the domain runs writes the other fields of CTRL and leaves these two at their old values, and a read of CTRL returns the values in force. To change either, set the partition's ADC_RESTART bit, write the partition's CTRL, and clear the bit in a later write. The partition then reads again by the start rule. The specification (section Register writes that change the data path) gives the spacing between a CTRL write and a change of ``adc_rst_n`` that the partition's ports require, and writes through the SPI always keep it.
+
+On release 1.4's silicon (REVISION reads 0) the partition takes both fields at every write. PAIR_SHIFT passes a synchronizer on the DCO and STROBE_PHASE acts within a slot, so while the FIFO is read a change there can lose one pair or take one pair twice, which moves the partition's delay from the pins by one slot. The sequence above avoids this on both revisions.
 
 Electrode alignment
 ~~~~~~~~~~~~~~~~~~~
@@ -662,7 +675,7 @@ A write to a top register is held in it from the fourth CORE_CLK rising edge aft
      - The access is done after the slot's accumulation, within one slot, so a read returns the sum of every slot accumulated so far. A write replaces the sum so far, the following turns of the run add to it, and a run's first turn overwrites it. A position write changes only its 32-bit half.
    * - CTRL, SLOT_CFG, GAIN, partition registers
      - a write and the slot in progress
-     - RUN and the gate word are taken at a slot start, TURN_OFFSET and LAST_BUCKET at the next slot start for the buckets from the slot after it, GAIN by the next slot combined, the partition's fields as given under Partition registers. LAST_BUCKET and TURN_OFFSET as held in chip cycle 6n, the first cycle of slot n, decide the bucket of slot n + 1, so a value held from chip cycle 6n + 1 on acts first on the bucket of slot n + 2. Slot n takes the GAIN held in chip cycle 6n + 28 for its Σ, X and Y alike, so a GAIN write first held in chip cycle 6n + 29 acts first on slot n + 1.
+     - RUN and the gate word are taken at a slot start, TURN_OFFSET and LAST_BUCKET at the next slot start for the buckets from the slot after it, GAIN by the next slot combined, the partition's fields as given under Register writes that change the data path. LAST_BUCKET and TURN_OFFSET as held in chip cycle 6n, the first cycle of slot n, decide the bucket of slot n + 1, so a value held from chip cycle 6n + 1 on acts first on the bucket of slot n + 2. Slot n takes the GAIN held in chip cycle 6n + 28 for its Σ, X and Y alike, so a GAIN write first held in chip cycle 6n + 29 acts first on slot n + 1.
    * - sticky status bits (OVERRANGE, TURN_SEEN, TURN_SLIP, UNDERFLOW, OVERFLOW)
      - a write of 1 and the event in the same cycle
      - The event wins and the bit stays set.
@@ -689,7 +702,7 @@ A write to a top register is held in it from the fourth CORE_CLK rising edge aft
      - The run is abandoned and a new one starts at the next bucket 0. Up to eight slots of the old run still in the pipeline may still add to the sums before the new run's first turn overwrites them, and only the new run sets AVG_DONE. A write of TURNS_LOG2 during a run acts at the next arm.
    * - FIFO of partition K
      - ADC_RESTART and the FIFO being read
-     - Reading stops at once and the pairs in the FIFO are discarded. The slots already read still adapt but send no output (specification, Crosstalk filters). Register accesses to the partition are served normally during the restart, and its STATUS reads LEVEL = 0 and READING = 0 from the first strobe in it. After the release the partition reads again by the start rule.
+     - Reading stops at once and the pairs in the FIFO are discarded. The slots already read still adapt but send no output (specification, Crosstalk filters). Register accesses to the partition are served normally during the restart, a CTRL write then also sets PAIR_SHIFT and STROBE_PHASE, and its STATUS reads LEVEL = 0 and READING = 0 from the first strobe in it. After the release the partition reads again by the start rule.
    * - FIFO of partition K
      - CTRL.RUN = 0 and the FIFO being read
      - From the next slot start the partition reads nothing and the FIFO counts as empty. With RUN = 1 again it starts by the start rule.

@@ -3,6 +3,19 @@ Release notes
 
 Each release of the bunch separator is one commit, rebuilt from the RTL to GDS by ``make signoff`` in a clean checkout and judged by the runs given in its section below, newest first.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's silicon with new metal masks. Its base layers are those of release 1.4 (commit b22db25), and its function changes only through spare cells that release 1.4 placed, rewired on release 1.4's routed databases at both levels (integration notes, section Metal-only changes). Ports, clocks, memories, resets, scan chains and clock trees are those of release 1.4. It changes release 1.4 in these ways:
+
+- Partition: a CTRL write changes PAIR_SHIFT and STROBE_PHASE only while the partition's ADC domain is held in restart, with the top's CTRL.ADC_RESTART bit set. A write while the domain runs writes CTRL's other fields and leaves these two at their old values, and a read of CTRL shows the values in force. This closes the weakness of a change while the FIFO is read, which could lose or repeat one pair and move the partition's delay from its pins by one slot (specification, section Register writes that change the data path).
+- Restart boundary: the guard and the ADC domain leave the restart through different synchronizers, so the specification now gives a minimum spacing at the partition's ports between a change of ``adc_rst_n`` and a CTRL write. The top's register bus keeps it, since the two are always written by different SPI frames, and a testbench assertion at the partition's ports checks it.
+- Top: a read-only register REVISION at 0x00D, whose bits 7:0 (METAL_REVISION) read 1 and whose other bits read 0 (interface manual, section Top registers).
+- Start-up: the strobe phase search sets the partition's restart, writes its CTRL, clears the restart, waits for STATUS.READING and reads STATUS.LEVEL at each of the six steps, and the pairing step inverts PAIR_SHIFT the same way (integration notes, section Start-up after reset). The search of release 1.4 stepped STROBE_PHASE with the ADCs running. On this silicon those writes are ignored, so it would measure phase 0 six times and choose a wrong phase, and holding the restart through the search does not help, because LEVEL reads 0 while the domain is held.
+- Flow: a flow variant for metal-only changes. It rebuilds release 1.4's final layouts from b22db25 as its base and checks them against release 1.4's checksum record, wires each level's patch table (``flow/eco/electrode_patch.csv``, ``flow/eco/bpm_chip_patch.csv``), routes the touched nets again on Metal2 and Metal3 alone with every other wire held, draws the top's fill again for the changed metal layers only, and compares the base and the patched GDS layer by layer.
+
+Software written for release 1.4 keeps working on release 1.5 except where it changes STROBE_PHASE or PAIR_SHIFT with the ADC domain running. Those writes now have no effect, and such software must hold the partition's restart around them. The procedure of release 1.5 also works on release 1.4's silicon, which takes these writes at any time. Software tells the two apart by reading 0x00D: release 1.4's silicon, where the address is unmapped, returns 0, and release 1.5's returns 1. The address 0x00E stays unmapped and reads 0 on both.
+
 Release 1.4
 -----------
 

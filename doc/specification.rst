@@ -156,6 +156,40 @@ Every register of the partition has a reset. At the top the data path registers 
      -
      - 1,144 of the top's 1,822
 
+Register writes that change the data path
+-----------------------------------------
+
+PAIR_SHIFT and STROBE_PHASE (the partition's CTRL bits 3 and 6:4) set the pair boundary and the strobe. A change of either while the FIFO is read can lose one pair or read one twice, which moves the partition's delay from its pins by one slot. The partition therefore takes both fields only while its ADC domain is held in restart. The guard is ``u_adc_running``, a two-stage CORE_CLK synchronizer of ``adc_rst_n``. A CTRL write in a cycle in which it reads 0 loads every field of CTRL. A write in a cycle in which it reads 1 loads ADAPT_U, ADAPT_D, BASE_UPDATE and READ_DELAY and leaves PAIR_SHIFT and STROBE_PHASE at their old values, and a read of CTRL returns the values in force. How the other fields act within a slot is given in the interface manual (section Register writes that change the data path).
+
+Release 1.4's silicon has no guard and takes both fields at every write. The top's REVISION register tells the two apart (interface manual, section Top registers).
+
+Restart boundary
+~~~~~~~~~~~~~~~~
+
+The guard and the ADC domain leave the restart through different synchronizers. ``u_adc_running`` reads 1 from the second CORE_CLK edge after ``adc_rst_n`` rises. The FIFO's write side is released later, by a two-stage synchronizer on the DCO, and PAIR_SHIFT reaches the pairing logic through a two-stage synchronizer of its own on the DCO, which is not reset by the restart. A write accepted close to the release can therefore reach the pairing logic after the write side has started, and pairs of the old pairing then enter the FIFO.
+
+At the partition's ports a CTRL write must not fall within 16 CORE_CLK cycles (106.7 ns at 150.0 MHz) before or after a change of ``adc_rst_n``. The write is counted at the CORE_CLK edge at which the partition's pin register samples its ``reg_req``. The spacing that each case needs is derived below at the DCO's 20.0 ns period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - path
+     - spacing needed
+   * - write after a rise
+     - ``u_adc_running``'s first stage takes the rise at the first CORE_CLK edge after it, or at the second where that stage settles late, and the synchronizer reads 1 one edge later. The CTRL register loads one edge after the pin register, so a write sampled up to the second edge after the rise can still be accepted.
+     - 3 cycles
+   * - write before a rise
+     - The change reaches the CTRL register one cycle after the pin register samples the write and crosses to the DCO side within the 6.0 ns bound between CORE_CLK and ADC_DCO. The PAIR_SHIFT synchronizer then takes up to three DCO periods: one to its first edge, one more where its first stage settles late, and one for the second stage. That is 6.7 + 6.0 + 3 × 20.0 = 72.7 ns. The write side's own release, at least one DCO period after the rise, is not counted.
+     - 72.7 ns, 11 cycles
+   * - write around a fall
+     - The write side is reset at once, so no change can meet a pair. A write before the fall is rejected, and a write sampled up to the second edge after the fall can be rejected too, because ``u_adc_running`` still reads 1.
+     - none for the data path, 3 cycles for the write to be taken
+
+The worst case leaves 34.0 ns of the 16 cycles, more than one DCO period. STROBE_PHASE acts on CORE_CLK alone and is in force one cycle after the write, and after a release the FIFO reads nothing before it holds four pairs, so it adds no case of its own.
+
+The top's register bus keeps the rule, because ADC_RESTART and a partition's CTRL are written by different SPI frames, which are issued at least 680 ns apart (interface manual, section Register access timing). The partition's pin register samples a CTRL write at the fourth CORE_CLK edge after its issuing SCK edge, and the top's register that drives ``adc_rst_n`` loads at the fifth. Either can come one edge later where the request synchronizer settles late, and the top times the reset into the partition's pin within one CORE_CLK cycle, against the setup arc of the partition's timing view. The spacing at the partition's ports is therefore at least 680 − 4 × 6.7 = 653 ns. A testbench assertion at the partition's ports checks the rule (test plan, section Assertions).
+
 Test
 ----
 

@@ -1,4 +1,4 @@
-# Patch table of the top, release 1.5 (implementation plan, section Release 1.5, top patch).
+# Patch table of the top, release 1.5 (implementation plan, section Release 1.5, Top).
 # Each row moves one pin: instance and pin, the net it takes, the net it leaves ("-" for none: an
 # open spare output). kind is spare (a spare cell of release 1.4) or design (a cell of the design).
 # Nets named eco_* are new. Signals, from the bus address bits a3..a0: _02241_ = NOT(a1) AND a0;

@@ -1,4 +1,4 @@
-# Patch table of the partition, release 1.5 (implementation plan, section Release 1.5, partition patch).
+# Patch table of the partition, release 1.5 (implementation plan, section Release 1.5, Partition).
 # Each row moves one pin: instance and pin, the net it takes, the net it leaves ("-" for none: an
 # open spare output). kind is spare (a spare cell of release 1.4) or design (a cell of the design).
 # Nets named eco_* are new. The function is that of the spare cell, or the reason for a design pin.
