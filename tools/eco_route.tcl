@@ -4,5 +4,6 @@
 set_net_routing -layers Metal2-Metal3 $touched_names
 set_nets_to_route $touched_names
 global_route -end_incremental
-detailed_route -droute_end_iter 64 -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
+# antennas are cured by metal bridges alone, since the change may add no cell
+detailed_route -droute_end_iter 64 -bridge_antennas -verbose 1 -output_drc $::env(ECO_DRC_REPORT)
 puts "eco: antenna violations [check_antennas]"
