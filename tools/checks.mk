@@ -394,9 +394,12 @@ define layout_script
 	exit $$status
 endef
 
+# a level's patch table; its spares count among the hold buffers where they are buffers or delays
+level_patch_table = $(PROJECT)/flow/eco/$(1)_patch.csv
+
 hold-buffers:
-	$(call layout_script,electrode,hold_buffers.tcl)
-	$(call layout_script,bpm_chip,hold_buffers.tcl)
+	$(call layout_script,electrode,hold_buffers.tcl,PATCH_TABLE=$(call level_patch_table,electrode))
+	$(call layout_script,bpm_chip,hold_buffers.tcl,PATCH_TABLE=$(call level_patch_table,bpm_chip))
 
 channels:
 	$(call layout_script,bpm_chip,partition_channels.tcl,BLOCK_NAME=electrode)
@@ -404,17 +407,19 @@ channels:
 utilization:
 	$(call layout_script,electrode,partition_utilization.tcl)
 
-# spare groups: complete, tied off within the group, on the clock, scan enable and chain, and
-# within reach of every standard cell
+# spare groups: complete, tied off within the group unless the patch table wires them in, on the
+# clock, scan enable and chain, and within reach of every standard cell
 # Each level runs in a make of its own, because a group's contents are the level's own
-# settings (SPARE_GROUP, SPARE_TIE_*, SPARE_CLOCK), which its config exports.
+# settings (SPARE_GROUP, SPARE_TIE_*, SPARE_CLOCK), which its config exports. The insertion's
+# report belongs to the base build, since a metal-only change places no cell.
 SPARE_DISTANCE_electrode = 150
 SPARE_DISTANCE_bpm_chip = 250
 SPARE_SCAN_ENABLE_electrode = scan_en
 SPARE_SCAN_ENABLE_bpm_chip = pad_scan_en/p2c
-level_reports = $(PROJECT)/build/$(1)/orfs/reports/ihp-sg13g2/$(1)/base
+level_base = $(PROJECT)/build/base/src/build/$(1)
+level_reports = $(call level_base,$(1))/orfs/reports/ihp-sg13g2/$(1)/base
 spare_settings = SPARE_DISTANCE=$(SPARE_DISTANCE_$(1)) SPARE_SCAN_ENABLE=$(SPARE_SCAN_ENABLE_$(1)) \
-  SPARE_REPORT=$(call level_reports,$(1))/spare_cells.txt
+  SPARE_REPORT=$(call level_reports,$(1))/spare_cells.txt PATCH_TABLE=$(call level_patch_table,$(1))
 
 spare-cells:
 	@$(CHECK_LEVEL)electrode spare-cells-level; status=$$?; \
@@ -473,9 +478,15 @@ layout-checks-bad:
 	@rm -rf $(LAYOUT_BAD_DIR) && mkdir -p $(LAYOUT_BAD_DIR)
 	@cp -r tests/cases/flat_bad $(LAYOUT_BAD_DIR)/flat
 	$(call expect_rejection,hold-buffers-bad,DEF_FILE=tests/cases/layout_bad.def LEF_FILES="$(BAD_LEFS)" \
-	  $(CHECK_PNR) scripts/hold_buffers.tcl,^FAIL hold buffers layout_bad)
+	  PATCH_TABLE=$(NO_PATCH_TABLE) $(CHECK_PNR) scripts/hold_buffers.tcl,^FAIL hold buffers layout_bad)
 	$(call expect_rejection,hold-buffers-spares-bad,DEF_FILE=tests/cases/hold_spares_bad.def LEF_FILES="$(BAD_LEFS)" \
-	  $(CHECK_PNR) scripts/hold_buffers.tcl,^FAIL hold buffers hold_spares_bad: 1 cells.* 2.10%)
+	  PATCH_TABLE=$(NO_PATCH_TABLE) $(CHECK_PNR) scripts/hold_buffers.tcl,^FAIL hold buffers hold_spares_bad: 1 cells.* 2.10%)
+	$(call expect_rejection,hold-buffers-used-bad,DEF_FILE=tests/cases/hold_spares_used.def LEF_FILES="$(BAD_LEFS)" \
+	  PATCH_TABLE=tests/cases/hold_spares_used.csv $(CHECK_PNR) scripts/hold_buffers.tcl,^FAIL hold buffers hold_spares_used: 2 cells.* 2.74%)
+	$(call expect_rejection,hold-buffers-unlisted-bad,DEF_FILE=tests/cases/hold_spares_used.def LEF_FILES="$(BAD_LEFS)" \
+	  PATCH_TABLE=$(NO_PATCH_TABLE) $(CHECK_PNR) scripts/hold_buffers.tcl,^FAIL spare_00_delay (sg13g2_dlygate4sd3_1): wired in but not in the patch table)
+	$(call expect_rejection,hold-buffers-table-bad,DEF_FILE=tests/cases/hold_spares_bad.def LEF_FILES="$(BAD_LEFS)" \
+	  PATCH_TABLE=$(LAYOUT_BAD_DIR)/no_such_table.csv $(CHECK_PNR) scripts/hold_buffers.tcl,^FAIL hold buffers hold_spares_bad: no patch table)
 	$(call expect_rejection,utilization-bad,DEF_FILE=tests/cases/layout_bad.def LEF_FILES="$(BAD_LEFS)" \
 	  $(CHECK_PNR) scripts/partition_utilization.tcl,^FAIL utilization layout_bad)
 	$(call expect_rejection,channels-bad,DEF_FILE=tests/cases/channels_bad.def BLOCK_NAME=electrode \
@@ -492,6 +503,13 @@ layout-checks-bad:
 SPARE_BAD_GROUP = 21
 SPARE_BAD_INPUT = spare_30_nand1/B
 SPARE_BAD_EDIT = $(PROJECT)/tests/cases/spare_bad.tcl
+# the same database against copies of its patch table, one used pin's row left out and one row
+# that names another net, and the unpatched base against the table
+NO_PATCH_TABLE = $(PROJECT)/tests/cases/patch_table_empty.csv
+SPARE_BAD_ROW = 4
+SPARE_WRONG_ROW = 2
+SPARE_WRONG_NET = eco_wrong
+spare_row_pin = $(shell awk -F, '$$1 == $(1) {print $$3 "/" $$5}' $(call level_patch_table,$(LEVEL)))
 
 # $(1) fault for the edit, $(2) database to write
 define spare_bad_database
@@ -509,5 +527,17 @@ spare-cells-bad:
 	  $(CHECK_PNR) scripts/spare_cells.tcl,^FAIL spare_$(SPARE_BAD_GROUP): the whole group is missing)
 	$(call expect_rejection,spare-cells-floating-bad,ODB_FILE=$(LAYOUT_BAD_DIR)/spare_floating.odb $(call spare_settings,$(LEVEL)) \
 	  $(CHECK_PNR) scripts/spare_cells.tcl,^FAIL $(SPARE_BAD_INPUT): input left floating)
+	@awk -F, '$$1 != $(SPARE_BAD_ROW)' $(call level_patch_table,$(LEVEL)) > $(LAYOUT_BAD_DIR)/patch_missing_row.csv
+	@awk -F, -v OFS=, '$$1 == $(SPARE_WRONG_ROW) {$$6 = "$(SPARE_WRONG_NET)"} {print}' $(call level_patch_table,$(LEVEL)) \
+	  > $(LAYOUT_BAD_DIR)/patch_wrong_net.csv
+	@$(call stage_database,$(call level_results,$(LEVEL))); echo "$$odb" > $(LAYOUT_BAD_DIR)/spare_patched.database
+	$(call expect_rejection,spare-cells-unlisted-bad,ODB_FILE=$$(cat $(LAYOUT_BAD_DIR)/spare_patched.database) \
+	  $(call spare_settings,$(LEVEL)) PATCH_TABLE=$(LAYOUT_BAD_DIR)/patch_missing_row.csv \
+	  $(CHECK_PNR) scripts/spare_cells.tcl,^FAIL $(call spare_row_pin,$(SPARE_BAD_ROW)): used (on .*) but not in the patch table)
+	$(call expect_rejection,spare-cells-net-bad,ODB_FILE=$$(cat $(LAYOUT_BAD_DIR)/spare_patched.database) \
+	  $(call spare_settings,$(LEVEL)) PATCH_TABLE=$(LAYOUT_BAD_DIR)/patch_wrong_net.csv \
+	  $(CHECK_PNR) scripts/spare_cells.tcl,^FAIL row $(SPARE_WRONG_ROW): $(call spare_row_pin,$(SPARE_WRONG_ROW)) is on .*$(comma) the patch table gives $(SPARE_WRONG_NET))
+	$(call expect_rejection,spare-cells-base-bad,ODB_FILE=$(call level_base,$(LEVEL))/final/$(LEVEL).odb $(call spare_settings,$(LEVEL)) \
+	  $(CHECK_PNR) scripts/spare_cells.tcl,^FAIL row 1: .* the patch table gives)
 
 .DEFAULT_GOAL := $(checks_default_goal)
