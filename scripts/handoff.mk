@@ -110,14 +110,14 @@ $(HANDOFF_SCALED_SPEF): $(HANDOFF)/$(DESIGN_NAME)_%.spef: $(HANDOFF)/$(DESIGN_NA
 	  ($(if $(filter slow,$*),max,min) RC: the nominal rules' capacitance times $(SPEF_CAPACITANCE_$*)))
 
 # spare cells, for a later change in the metal layers alone
-$(HANDOFF)/$(DESIGN_NAME)_spares.csv: $(FINAL)/$(DESIGN_NAME).gds scripts/handoff_spares.tcl scripts/handoff_text.py
+$(HANDOFF)/$(DESIGN_NAME)_spares.csv: $(FINAL)/$(DESIGN_NAME).gds scripts/handoff_spares.tcl scripts/handoff_text.py $(PATCH_TABLE)
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	ODB_FILE=$(HANDOFF_ODB) OUT_CSV=$(HANDOFF_WORK)/$(DESIGN_NAME)_spares.csv \
+	ODB_FILE=$(HANDOFF_ODB) OUT_CSV=$(HANDOFF_WORK)/$(DESIGN_NAME)_spares.csv PATCH_TABLE=$(PATCH_TABLE) \
 	  $(PNR_CMD) scripts/handoff_spares.tcl > $(HANDOFF_WORK)/spares.log 2>&1 \
 	  || $(call session_failed,$(HANDOFF_WORK)/spares.log,the spare cells of $(LEVEL) could not be written)
 	$(PYTHON) scripts/handoff_text.py $@ --source $(HANDOFF_WORK)/$(DESIGN_NAME)_spares.csv
-	$(call made_by,$@,make handoff: scripts/handoff_spares.tcl from the final database. Every spare cell (spare_*) \
-	  with its role and master and group and its placement origin in um and orientation)
+	$(call made_by,$@,make handoff: scripts/handoff_spares.tcl from the final database and the patch table. Every spare cell (spare_*) \
+	  with its role and master and group and its placement origin in um and orientation and whether the patch uses it and for what)
 
 ifneq ($(VIEW_SDC),)
 

@@ -10,10 +10,15 @@ import klayout.lay as lay
 
 
 # one bold outline around each group, on a layer of its own drawn last
+# Groups with a used spare are outlined in blue, and each used spare is filled in blue.
 def outline_spares(view, layout, report, margin):
     groups = {}
+    used_groups = set()
+    used_cells = []
     with open(report, newline="", encoding="utf-8") as file:
         for row in csv.DictReader(file):
+            if row.get("state") not in ("used", "free"):
+                sys.exit("%s: spare %s has no state used or free" % (report, row.get("name")))
             cell = layout.cell_by_name(row["master"])
             if cell is None:
                 sys.exit("%s: no cell %s in the GDS" % (report, row["master"]))
@@ -21,22 +26,36 @@ def outline_spares(view, layout, report, margin):
             x, y = float(row["x_um"]), float(row["y_um"])
             box = db.DBox(x, y, x + size.width(), y + size.height())
             groups[row["group"]] = groups.get(row["group"], db.DBox()) + box
+            if row["state"] == "used":
+                used_groups.add(row["group"])
+                used_cells.append(box)
     if not groups:
         sys.exit("%s: no spare cells" % report)
 
     top = view.cellview(0).cell
-    layer = layout.layer(db.LayerInfo(1000, 0, "spare groups"))
-    for box in groups.values():
+    free_layer = layout.layer(db.LayerInfo(1000, 0, "spare groups"))
+    used_layer = layout.layer(db.LayerInfo(1001, 0, "groups with used spares"))
+    cell_layer = layout.layer(db.LayerInfo(1002, 0, "used spares"))
+    for group, box in groups.items():
+        layer = used_layer if group in used_groups else free_layer
         top.shapes(layer).insert(box.enlarged(margin, margin))
-    node = lay.LayerPropertiesNode()
-    node.source = "1000/0@1"
-    node.name = "spare groups"
-    node.frame_color = 0x000000
-    node.fill_color = 0x000000
-    node.dither_pattern = 1
-    node.width = 4
-    view.insert_layer(view.end_layers(), node)
-    print("outlined %d spare groups from %s" % (len(groups), report))
+    for box in used_cells:
+        top.shapes(cell_layer).insert(box)
+
+    # outlines as a frame alone; the used cells solid
+    for source, name, color, pattern in (("1000/0@1", "spare groups", 0x000000, 1),
+                                         ("1001/0@1", "groups with used spares", 0x0030ff, 1),
+                                         ("1002/0@1", "used spares", 0x0030ff, 0)):
+        node = lay.LayerPropertiesNode()
+        node.source = source
+        node.name = name
+        node.frame_color = color
+        node.fill_color = color
+        node.dither_pattern = pattern
+        node.width = 4
+        view.insert_layer(view.end_layers(), node)
+    print("outlined %d spare groups from %s, %d of them with %d used spares"
+          % (len(groups), report, len(used_groups), len(used_cells)))
 
 
 def main():
@@ -46,7 +65,7 @@ def main():
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--layers", default=os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"))
     parser.add_argument("--hide", default="", help="layer/datatype pairs left out, e.g. 8/22,10/22")
-    parser.add_argument("--spares", help="spare cell report (name, role, master, group, x_um, y_um); each group is outlined")
+    parser.add_argument("--spares", help="spare cell report (name, role, master, group, x_um, y_um, state); each group is outlined and each used spare filled")
     parser.add_argument("--spare-margin", type=float, default=6.0, help="um between a group and its outline")
     args = parser.parse_args()
 

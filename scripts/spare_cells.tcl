@@ -1,6 +1,6 @@
 read_db $::env(ODB_FILE)
 foreach name {SPARE_DISTANCE SPARE_REPORT SPARE_GROUP SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_HIGH_PINS
-    SPARE_TIE_FANOUT SPARE_CLOCK SPARE_SCAN_ENABLE} {
+    SPARE_TIE_FANOUT SPARE_CLOCK SPARE_SCAN_ENABLE PATCH_TABLE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL spare cells: $name is not set"
     exit 1
@@ -62,6 +62,48 @@ proc expected_roles {leave_out} {
 }
 set expected [expected_roles {}]
 set channel_expected [expected_roles [expr {[info exists ::env(SPARE_CHANNEL_LEAVE_OUT)] ? $::env(SPARE_CHANNEL_LEAVE_OUT) : ""}]]
+
+# patch table
+# A level without a patch has a table of the header alone. Net and instance names are compared
+# without the database's escapes, as the table writes them.
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+source [file join [file dirname [info script]] patch_table.tcl]
+set patch_rows [read_patch_table $::env(PATCH_TABLE) "spare cells"]
+
+# every row's pin on the row's net
+set patched {}
+set used_groups {}
+foreach fields $patch_rows {
+  lassign $fields number kind inst_name cell pin net_name
+  set spare [string match spare_* $inst_name]
+  if {$kind ni {spare design} || ($kind eq "spare") != $spare} {
+    fault "row $number: $inst_name is of kind $kind in the patch table"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    fault "row $number: no instance $inst_name"
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $cell} {
+    fault "row $number: $inst_name is a [[$inst getMaster] getName], the patch table gives $cell"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    fault "row $number: $inst_name has no pin $pin"
+    continue
+  }
+  set net [$iterm getNet]
+  set actual [expr {$net eq "NULL" ? "-" : [plain [$net getName]]}]
+  if {$actual ne $net_name} {
+    fault "row $number: $inst_name/$pin is on $actual, the patch table gives $net_name"
+  }
+  dict set patched [plain [$inst getName]]/$pin $number
+  if {$spare && [regexp {^spare_([0-9]+)_} $inst_name -> group]} {
+    dict set used_groups [scan $group %d] 1
+  }
+}
 
 # kind of each group, from the insertion's report
 set kinds {}
@@ -330,6 +372,7 @@ dict for {number roles} $groups {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$inst getName] eq $tie_name} continue
+      if {[dict exists $patched [plain [$inst getName]]/[[$iterm getMTerm] getName]]} continue
       if {![string match ${prefix}_* [$inst getName]] || [string match ${prefix}_tie* [$inst getName]]
           || [string match ${prefix}_diode* [$inst getName]]} {
         fault "$tie_name: net [$net getName] reaches [$inst getName]/[[$iterm getMTerm] getName]"
@@ -357,8 +400,10 @@ dict for {number roles} $groups {
         fault "$name: not dont_touch"
       }
       foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $patched $name/$pin]} continue
         if {[[$iterm getMTerm] getSigType] in {SIGNAL CLOCK} && [$iterm getNet] ne "NULL"} {
-          fault "$name/[[$iterm getMTerm] getName]: on [[$iterm getNet] getName], the diode must be open"
+          fault "$name/$pin: used (on [plain [[$iterm getNet] getName]]) but not in the patch table"
         }
       }
       continue
@@ -373,9 +418,10 @@ dict for {number roles} $groups {
       set pin [$mterm getName]
       set net [$iterm getNet]
       if {$flop && $pin in {CLK SCE SCD Q}} continue
+      if {[dict exists $patched $name/$pin]} continue
       if {[$mterm getIoType] eq "OUTPUT"} {
         if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-          fault "$name/$pin: output on [$net getName], which reaches other pins"
+          fault "$name/$pin: used (output on [plain [$net getName]]) but not in the patch table"
         }
         continue
       }
@@ -391,7 +437,7 @@ dict for {number roles} $groups {
         }
       }
       if {!$own} {
-        fault "$name/$pin: on [$net getName], not on a [string map {_ -} $kind] net of $prefix"
+        fault "$name/$pin: used (on [plain [$net getName]], not a [string map {_ -} $kind] net of $prefix) but not in the patch table"
       }
     }
 
@@ -438,17 +484,14 @@ dict for {number roles} $groups {
     lappend x_high [$box xMax]
     lappend y_high [$box yMax]
   }
-  lappend centres [list [format spare_%02d $number] \
+  dict set centres $number [list [format spare_%02d $number] \
     [expr {([tcl::mathfunc::min {*}$x_low] + [tcl::mathfunc::max {*}$x_high]) / 2.0 / $dbu}] \
     [expr {([tcl::mathfunc::min {*}$y_low] + [tcl::mathfunc::max {*}$y_high]) / 2.0 / $dbu}]]
 }
 
-# every standard cell within reach, counted as the hold buffer check counts them
-set cell_count 0
+# every standard cell, counted as the hold buffer check counts them
+set cells {}
 set cell_area 0.0
-set beyond 0
-set farthest ""
-set farthest_distance -1.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -456,40 +499,107 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_decap_* [$master getName]] || [string match sg13g2_fill_* [$master getName]]} continue
   if {[string match spare_* [$inst getName]]} continue
   set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
-  incr cell_count
-  set nearest ""
-  set distance 1e12
-  foreach centre $centres {
-    lassign $centre group cx cy
-    set d [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {$d < $distance} {
-      set distance $d
-      set nearest $group
-    }
-  }
-  if {$distance > $limit} {
-    incr beyond
-    fault [format "%s: %.1f um from the nearest group %s (limit %.0f um)" [$inst getName] $distance $nearest $limit]
-  }
-  if {$distance > $farthest_distance} {
-    set farthest_distance $distance
-    set farthest [list [$inst getName] $nearest]
-  }
+  lappend cells [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
+set cell_count [llength $cells]
 if {$cell_count == 0} {
   puts "FAIL spare cells $design: no standard cell in the design"
   exit 1
 }
 
+# farthest cell from the given groups: cell, distance, group, cells beyond the limit
+proc reach {cells centres limit} {
+  set farthest {"" -1.0 ""}
+  set beyond 0
+  foreach cell $cells {
+    lassign $cell name x y
+    set nearest ""
+    set distance 1e12
+    foreach centre $centres {
+      lassign $centre group cx cy
+      set d [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$d < $distance} {
+        set distance $d
+        set nearest $group
+      }
+    }
+    if {$distance > $limit} {
+      incr beyond
+    }
+    if {$distance > [lindex $farthest 1]} {
+      set farthest [list $name $distance $nearest]
+    }
+  }
+  return [list {*}$farthest $beyond]
+}
+
+# reach of every group, which the placement of release 1.4 must still meet
+lassign [reach $cells [dict values $centres] $limit] farthest distance nearest beyond
+if {$beyond > 0} {
+  foreach cell $cells {
+    lassign $cell name x y
+    lassign [reach [list $cell] [dict values $centres] $limit] - cell_distance cell_nearest
+    if {$cell_distance > $limit} {
+      fault [format "%s: %.1f um from the nearest group %s (limit %.0f um)" $name $cell_distance $cell_nearest $limit]
+    }
+  }
+}
+
+# spare cells that the table uses, and their masters
+set used_cells {}
+set used_masters {}
+foreach key [dict keys $patched] {
+  set inst_name [lindex [split $key /] 0]
+  if {[string match spare_* $inst_name]} {
+    lappend used_cells $inst_name
+    dict set used_masters [[[$block findInst $inst_name] getMaster] getName] 1
+  }
+}
+set used_cells [lsort -unique $used_cells]
+set used_list [lsort -integer [dict keys $used_groups]]
+if {[llength $used_list] == 0} {
+  set used_list none
+}
+
 puts [format "  spare cells %s: %d groups, %d cells, %.1f um2 (%.2f%% of the %.1f um2 of other standard cells)" \
   $design [dict size $groups] $spare_count $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area]
 puts [format "  farthest cell %s: %.1f um from %s (limit %.0f um), %d of %d cells beyond the limit" \
-  [lindex $farthest 0] $farthest_distance [lindex $farthest 1] $limit $beyond $cell_count]
+  $farthest $distance $nearest $limit $beyond $cell_count]
+puts [format "  patch table %s: %d rows, %d spare cells used, %d left free, groups with a used cell: %s" \
+  [file tail $::env(PATCH_TABLE)] [llength $patch_rows] [llength $used_cells] \
+  [expr {$spare_count - [llength $used_cells]}] $used_list]
+
+# free reach
+# A group reaches a cell for a master while the table leaves at least one of the group's cells of
+# that master unused. The reach is reported and does not fail the check, because no spare can be
+# added by a metal-only change. Masters that the table does not use keep the reach above.
+foreach master [lsort [dict keys $used_masters]] {
+  set free {}
+  set free_cells 0
+  dict for {number roles} $groups {
+    set left 0
+    dict for {role inst} $roles {
+      if {[[$inst getMaster] getName] eq $master && [$inst getName] ni $used_cells} {
+        incr left
+      }
+    }
+    if {$left > 0} {
+      lappend free [dict get $centres $number]
+      incr free_cells $left
+    }
+  }
+  if {[llength $free] == 0} {
+    puts "  free $master: none left"
+    continue
+  }
+  lassign [reach $cells $free $limit] master_farthest master_distance master_nearest master_beyond
+  puts [format "  free %s: %d cells in %d groups, farthest cell %s: %.1f um from %s (limit %.0f um), %d of %d cells beyond the limit" \
+    $master $free_cells [llength $free] $master_farthest $master_distance $master_nearest $limit $master_beyond $cell_count]
+}
 if {$faults > 0} {
   puts "FAIL spare cells $design: $faults faults"
   exit 1
 }
-puts "PASS spare cells $design: [dict size $groups] complete groups, every cell within $limit um of one"
+puts "PASS spare cells $design: [dict size $groups] complete groups, every cell within $limit um of one, every used pin in the patch table"
