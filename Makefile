@@ -53,7 +53,6 @@ PLACE_INPUTS = $(SCAN_DEF) $(LAYOUT_INPUTS)
 CTS_INPUTS = $(PLACED_DEF) $(LAYOUT_INPUTS) $(wildcard constraints/$(LEVEL)_*.sdc)
 GRT_INPUTS = $(CTS_DEF) $(LAYOUT_INPUTS)
 ROUTE_INPUTS = $(GRT_DEF) $(LAYOUT_INPUTS)
-FINAL_INPUTS = $(ROUTED_DEF) $(LAYOUT_INPUTS) $(SEAL_GDS) $(GDS_FILL_SCRIPT) scripts/gds_dates.py
 
 # a stage whose report fails is built again
 .DELETE_ON_ERROR:
@@ -96,8 +95,6 @@ $(STAMPS)/grt.sha: $(RESULTS)/4_cts.odb FORCE
 $(STAMPS)/route.sha: $(RESULTS)/5_1_grt.odb FORCE
 	$(call stamp,route,$(ROUTE_INPUTS),)
 
-$(STAMPS)/final.sha: $(RESULTS)/5_route.odb $(SEAL_GDS) FORCE
-	$(call stamp,final,$(FINAL_INPUTS),)
 
 # stage helpers
 # $(1) stage, $(2) database, $(3) DEF
@@ -205,21 +202,94 @@ define final_parasitics
 	$(if $(BOND_PADS),$(PYTHON) scripts/bond_pad_spef.py $(FINAL)/$(DESIGN_NAME).spef.raw $(FINAL)/$(DESIGN_NAME).spef)
 endef
 
-# final database, DEF, netlist and the merged GDS, with the level's own fill where it has one
-$(FINAL)/$(DESIGN_NAME).gds: $(STAMPS)/final.sha
-	$(call start_clock,final)
-	$(FLOW) do-finish do-gds
+include scripts/base.mk
+include scripts/eco_gds.mk
+
+# metal-only change on the base's final database
+# The flow variant eco starts from release 1.4's final database, checked against its checksum
+# record, and ends in the flow's own final report and GDS merge. The top merges the patched
+# partition's GDS and refills only the metal layers that the change altered.
+ECO_RESULTS := $(WORK_HOME)/results/ihp-sg13g2/$(DESIGN_NAME)/eco
+ECO_DIR := $(BUILD)/eco
+PATCH_TABLE := flow/eco/$(LEVEL)_patch.csv
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
+  WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco PROJECT=$(PROJECT) $(FLOW_TOOL_ARGS)
+ECO_INPUTS = $(BASE_CHECKED) $(PATCH_TABLE) flow/eco/eco_patch.tcl tools/eco_route.tcl scripts/eco_table.py scripts/eco_wires.py \
+  $(LAYOUT_INPUTS) $(SEAL_GDS) $(GDS_FILL_SCRIPT) $(ADDITIONAL_GDS) scripts/gds_dates.py scripts/eco_gds.mk
+
+# a table that reconnects the CTRL write enable, which the base routes on Metal4, must be rejected
+ECO_TABLE_BAD = $(ECO_DIR)/table_bad
+
+.PHONY: eco-table-bad
+eco-table-bad: $(BASE_CHECKED)
+	@mkdir -p $(ECO_TABLE_BAD)
+	@sed 's/^2,spare,spare_27_nand1,sg13g2_nand2_1,B,_01086_,/2,spare,spare_27_nand1,sg13g2_nand2_1,B,_00350_,/' \
+	  flow/eco/electrode_patch.csv > $(ECO_TABLE_BAD)/electrode_patch.csv
+	@$(PYTHON) scripts/eco_table.py $(ECO_TABLE_BAD)/electrode_patch.csv --def $(BASE_SRC)/build/electrode/final/electrode.def \
+	  --touched $(ECO_TABLE_BAD)/touched.txt > $(ECO_TABLE_BAD)/check.log; status=$$?; cat $(ECO_TABLE_BAD)/check.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL .*net _00350_: routed on Metal4" $(ECO_TABLE_BAD)/check.log; \
+	then echo "eco-table-bad: the table that reconnects _00350_ was rejected, as it must be"; \
+	else echo "eco-table-bad: FAIL the bad table was not rejected"; exit 1; fi
+
+# copies of the final DEF with an untouched net moved and with a touched net raised to Metal4
+# must both be rejected by the held-wire check
+ECO_WIRES_BAD = $(ECO_DIR)/wires_bad
+ECO_WIRES_LINE_moved = wiring differs
+ECO_WIRES_LINE_metal4 = wiring changed on Metal4, above Metal3
+
+.PHONY: eco-wires-bad eco-report
+eco-wires-bad: $(FINAL)/$(DESIGN_NAME).gds
+	@mkdir -p $(ECO_WIRES_BAD)
+	@for fault in moved metal4; do \
+	  net=$$($(PYTHON) tests/cases/eco_wires_bad.py --fault $$fault $(FINAL)/$(DESIGN_NAME).def $(ECO_DIR)/touched.txt \
+	    $(ECO_WIRES_BAD)/$$fault.def | sed -n 's/^eco_wires_bad: net \([^:]*\):.*/\1/p'); \
+	  if [ -z "$$net" ]; then echo "eco-wires-bad: FAIL no $$fault copy was written"; exit 1; fi; \
+	  $(PYTHON) scripts/eco_wires.py $(BASE_FINAL)/$(DESIGN_NAME).def $(ECO_WIRES_BAD)/$$fault.def --touched $(ECO_DIR)/touched.txt \
+	    --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(ECO_WIRES_BAD)/$$fault.txt; status=$$?; rm -f $(ECO_WIRES_BAD)/$$fault.def; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL net $$net: $(ECO_WIRES_LINE_$$fault)" $(ECO_WIRES_BAD)/$$fault.txt; \
+	  then grep -m 1 "^FAIL net $$net" $(ECO_WIRES_BAD)/$$fault.txt; echo "eco-wires-bad: the $$fault net was rejected, as it must be"; \
+	  else cat $(ECO_WIRES_BAD)/$$fault.txt; echo "eco-wires-bad: FAIL the $$fault net $$net was not rejected"; exit 1; fi; \
+	done
+
+# the change's report for the hand-off, after the level's whole sign-off run and the GDS comparison
+ECO_SIGNOFF_REPORT ?= $(PROJECT)/build/signoff/$(LEVEL)/report.json
+eco-report:
+	@mkdir -p $(HANDOFF)
+	$(PYTHON) scripts/eco_report.py $(LEVEL) --table $(PATCH_TABLE) --gds-compare $(ECO_DIR)/gds_compare.txt --wires $(ECO_DIR)/wires.txt \
+	  --signoff $(ECO_SIGNOFF_REPORT) -o $(HANDOFF)/$(DESIGN_NAME)_eco_report.rst
+	$(call made_by,$(HANDOFF)/$(DESIGN_NAME)_eco_report.rst,make eco-report: scripts/eco_report.py from the patch table and the \
+	  GDS comparison and the held-wire check of the level and its whole sign-off run's frozen figures)
+
+$(STAMPS)/eco.sha: $(BASE_CHECKED) $(SEAL_GDS) $(foreach level,$(HARDENED_LEVELS),views-$(level)) FORCE
+	$(call stamp,eco,$(ECO_INPUTS),)
+
+$(FINAL)/$(DESIGN_NAME).gds: $(STAMPS)/eco.sha
+	$(call start_clock,eco)
+	@$(MAKE) --no-print-directory base-check
+	@rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_DIR) $(ECO_RESULTS) $(BUILD)/reports
+	$(PYTHON) scripts/eco_table.py $(PATCH_TABLE) --def $(BASE_FINAL)/$(DESIGN_NAME).def --touched $(ECO_DIR)/touched.txt
+	BASE_ODB=$(BASE_FINAL)/$(DESIGN_NAME).odb PATCH_TABLE=$(PATCH_TABLE) TOUCHED=$(ECO_DIR)/touched.txt \
+	  ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_ROUTE_HOOK=tools/eco_route.tcl ECO_DRC_REPORT=$(ECO_DIR)/route_drc.rpt \
+	  $(PNR_CMD) flow/eco/eco_patch.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -30 $(BUILD)/logs/eco.log; exit 1; }
+	@grep "^eco:" $(BUILD)/logs/eco.log
+	@if [ -s $(ECO_DIR)/route_drc.rpt ]; then echo "eco: FAIL the router left violations, $(ECO_DIR)/route_drc.rpt"; exit 1; fi
+	@if ! grep -q "^eco: antenna violations 0$$" $(BUILD)/logs/eco.log; then echo "eco: FAIL antenna violations after the route"; exit 1; fi
+	cp $(BASE_FINAL)/$(DESIGN_NAME).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(BASE_FINAL)/$(DESIGN_NAME).sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_FLOW) do-6_report do-gds
 	@mkdir -p $(FINAL)
-	cp $(RESULTS)/6_final.odb $(FINAL)/$(DESIGN_NAME).odb
-	cp $(RESULTS)/6_final.def $(FINAL)/$(DESIGN_NAME).def
-	cp $(RESULTS)/6_final.v $(FINAL)/$(DESIGN_NAME).v
-	cp $(RESULTS)/6_final.sdc $(FINAL)/$(DESIGN_NAME).sdc
-	$(if $(GDS_FILL_SCRIPT),$(PYTHON) $(GDS_FILL_SCRIPT) $(RESULTS)/6_final.gds $@ > $(BUILD)/logs/gds_fill.log 2>&1 \
-	  || { tail -20 $(BUILD)/logs/gds_fill.log; exit 1; },cp $(RESULTS)/6_final.gds $@)
+	cp $(ECO_RESULTS)/6_final.odb $(FINAL)/$(DESIGN_NAME).odb
+	cp $(ECO_RESULTS)/6_final.def $(FINAL)/$(DESIGN_NAME).def
+	cp $(ECO_RESULTS)/6_final.v $(FINAL)/$(DESIGN_NAME).v
+	cp $(ECO_RESULTS)/6_final.sdc $(FINAL)/$(DESIGN_NAME).sdc
+	$(PYTHON) scripts/eco_wires.py $(BASE_FINAL)/$(DESIGN_NAME).def $(FINAL)/$(DESIGN_NAME).def --touched $(ECO_DIR)/touched.txt \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(ECO_DIR)/wires.txt || { cat $(ECO_DIR)/wires.txt; exit 1; }
+	@tail -1 $(ECO_DIR)/wires.txt
+	$(if $(GDS_FILL_SCRIPT),$(call eco_fill,$(ECO_RESULTS)/6_final.gds,$@),cp $(ECO_RESULTS)/6_final.gds $@)
 	$(PYTHON) scripts/gds_dates.py $@
 	$(call final_parasitics)
 	$(call report_timing,final,$(FINAL)/$(DESIGN_NAME).odb,spef,slow fast)
-	$(call stop_clock,final)
+	$(call stop_clock,eco)
 
 # abstract and one timing view per corner, each in a session of its own
 $(BUILD)/views/$(DESIGN_NAME).lef: $(FINAL)/$(DESIGN_NAME).gds $(VIEW_SDC) flow/common/write_views.tcl
@@ -231,15 +301,16 @@ $(BUILD)/views/$(DESIGN_NAME).lef: $(FINAL)/$(DESIGN_NAME).gds $(VIEW_SDC) flow/
 	    || { tail -20 $(BUILD)/logs/views_$$corner.log; exit 1; }; \
 	done
 
-early: $(RESULTS)/3_place.odb
-	signoff run signoff/$(LEVEL).toml --early $(PLACED_DEF) --out $(PROJECT)/build/signoff-early/$(LEVEL)
+# the placement is the base's, which the metal-only change keeps
+early: $(BASE_CHECKED)
+	signoff run signoff/$(LEVEL).toml --early $(BASE_PLACED_DEF) --out $(PROJECT)/build/signoff-early/$(LEVEL)
 
 CHECK_FLOORPLAN_electrode = scripts/check_floorplan.py
 CHECK_FLOORPLAN_bpm_chip = scripts/check_floorplan_top.py
 CHECK_FLOORPLAN = SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(PYTHON) $(CHECK_FLOORPLAN_$(LEVEL))
 
-check-floorplan: $(RESULTS)/3_place.odb
-	$(CHECK_FLOORPLAN) --def $(PLACED_DEF)
+check-floorplan: $(BASE_CHECKED)
+	$(CHECK_FLOORPLAN) --def $(BASE_PLACED_DEF)
 
 # the check must reject a placement that breaks the plan, and print a line for each fault
 # The top's case also sets the first plan's core, 30 um lower.

@@ -1,7 +1,8 @@
 # checks of a level's flow results against the CI rules
 CI_STAGE ?= place
-CI_ODB = $(if $(filter route,$(CI_STAGE)),$(RESULTS)/6_final.odb,$(RESULTS)/3_place.odb)
-CI_DRC = $(RESULTS)/../../../../reports/ihp-sg13g2/$(DESIGN_NAME)/base/5_route_drc.rpt
+# the routed layout is the metal-only change's, the placement the base's
+CI_ODB = $(if $(filter route,$(CI_STAGE)),$(ECO_RESULTS)/6_final.odb,$(BASE_RESULTS)/3_place.odb)
+CI_DRC = $(ECO_DIR)/route_drc.rpt
 CI_MODES = func shift capture
 
 .PHONY: flow-check ci
@@ -25,19 +26,37 @@ CLEAN_ENV = env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME=$
 ci:
 	$(CLEAN_ENV) bash scripts/ci.sh
 
-# every level from its sources to GDS and its hand-off views, the whole sign-off run of each,
-# then the project's own checks
-.PHONY: signoff
+# every level from release 1.4's base through the metal-only change to GDS and its hand-off
+# views, the whole sign-off run of each, then the project's own checks and the change's checks
+# The strict antenna deck takes about an hour on each of the two top GDS, so it runs beside the
+# top's sign-off run and is waited for at the end.
+ANTENNA_RUN = build/antenna-strict
+.PHONY: signoff eco-checks
 # SIGNOFF_ARGS=--release holds both runs to the release bars
 signoff:
-	$(CLEAN_ENV) $(MAKE) --no-print-directory final views LEVEL=electrode
+	$(CLEAN_ENV) $(MAKE) --no-print-directory final views synth LEVEL=electrode
 	$(CLEAN_ENV) $(MAKE) --no-print-directory handoff HANDOFF_LEVELS=electrode
 	$(CLEAN_ENV) signoff run signoff/electrode.toml $(SIGNOFF_ARGS) --out build/signoff/electrode || true
-	$(CLEAN_ENV) $(MAKE) --no-print-directory final LEVEL=bpm_chip
+	$(CLEAN_ENV) $(MAKE) --no-print-directory final synth LEVEL=bpm_chip
+	@rm -f $(ANTENNA_RUN).status; \
+	  { $(CLEAN_ENV) $(MAKE) --no-print-directory antenna-strict LEVEL=bpm_chip > $(ANTENNA_RUN).log 2>&1; \
+	    echo $$? > $(ANTENNA_RUN).status; } &
 	$(CLEAN_ENV) $(MAKE) --no-print-directory handoff
 	$(CLEAN_ENV) signoff run signoff/bpm_chip.toml $(SIGNOFF_ARGS) --out build/signoff/bpm_chip || true
 	$(CLEAN_ENV) $(MAKE) --no-print-directory -k checks LEVEL=bpm_chip
+	$(CLEAN_ENV) $(MAKE) --no-print-directory eco-checks
+	@while [ ! -f $(ANTENNA_RUN).status ]; do sleep 30; done; grep -v "^make" $(ANTENNA_RUN).log; exit $$(cat $(ANTENNA_RUN).status)
+	$(CLEAN_ENV) $(MAKE) --no-print-directory antenna-strict-bad LEVEL=bpm_chip
 	$(PYTHON) scripts/signoff_summary.py build/signoff/electrode/report.json build/signoff/bpm_chip/report.json
+
+# the metal-only change: table, held wires and GDS of each level with their bad inputs, then the
+# change's reports into the hand-off
+eco-checks:
+	@for level in electrode bpm_chip; do \
+	  $(CLEAN_ENV) $(MAKE) --no-print-directory gds-compare eco-wires-bad eco-report LEVEL=$$level || exit 1; \
+	done
+	$(CLEAN_ENV) $(MAKE) --no-print-directory eco-table-bad gds-compare-bad LEVEL=electrode
+	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --project $(PROJECT) --records '$(PROJECT)/build/*/handoff/made_by'
 
 # the power breakdown must reject a table with a value it cannot read
 power-breakdown-bad:

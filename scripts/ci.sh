@@ -1,5 +1,5 @@
 #!/bin/bash
-# every landing: sign-off of the sources, the flow at full size, early sign-off, equivalence, the floorplan checks, the pin order table and the SPEF scaling's bad input
+# every landing: sign-off of the sources, release 1.4's base and the metal-only change at full size, early sign-off, equivalence, the floorplan checks, the pin order table, the change's GDS comparison and the bad inputs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -56,6 +56,12 @@ step "pin order table and document match the final layout" make --no-print-direc
 step "pin order check rejects two swapped pads" make --no-print-directory pin-order-check-bad LEVEL=bpm_chip
 step "SPEF scaling rejects a bad SPEF" make --no-print-directory spef-scale-bad
 step "power breakdown rejects a bad power table" make --no-print-directory power-breakdown-bad
+step "patch table check rejects a net that reaches Metal4" make --no-print-directory eco-table-bad LEVEL=electrode
+for level in electrode bpm_chip; do
+  step "$level held-wire check rejects a moved and a raised net" make --no-print-directory eco-wires-bad LEVEL="$level"
+  step "$level GDS against release 1.4's, layer by layer" make --no-print-directory gds-compare LEVEL="$level"
+done
+step "GDS comparison rejects a moved Activ fill shape" make --no-print-directory gds-compare-bad LEVEL=electrode
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

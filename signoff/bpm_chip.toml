@@ -7,6 +7,14 @@ synth = "build/bpm_chip/synth/bpm_chip.v"
 def = "build/bpm_chip/final/bpm_chip.def"
 gds = "build/bpm_chip/final/bpm_chip.gds"
 
+
+# metal-only change on release 1.4's layout (implementation plan, section Release 1.5)
+[frozen]
+start = "build/base/src/build/bpm_chip/final/bpm_chip.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.5 is release 1.4's silicon with new metal masks. The start is release 1.4's final layout, rebuilt from its commit and equal to its checksum record; the patch rewires spare cells placed in release 1.4 on Metal1 to Metal3 alone, so every base layer, every placement and pin and every mask from Via3 up must stay as they are."
+
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"

@@ -30,6 +30,14 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
+
+# metal-only change on release 1.4's layout (implementation plan, section Release 1.5)
+[frozen]
+start = "build/base/src/build/electrode/final/electrode.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "release 1.5 is release 1.4's silicon with new metal masks. The start is release 1.4's final layout, rebuilt from its commit and equal to its checksum record; the patch rewires spare cells placed in release 1.4 on Metal1 to Metal3 alone, so every base layer, every placement and pin and every mask from Via3 up must stay as they are."
+
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"

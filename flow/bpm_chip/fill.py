@@ -1,10 +1,14 @@
-"""python3 fill.py MERGED.gds FILLED.gds
+"""python3 fill.py MERGED.gds FILLED.gds [--base BASE_FILLED.gds --refill Metal2,Metal3]
 
 Fill shapes go on the kit's filler datatype (22) in the top cell, inside the seal ring, within
 the kit's filler rules (widths up to 5 um, its spacings to other shapes). Activ and GatPoly
 fill stays outside every cell.
+
+With --base, the fill of a metal-only change: every fill layer not named in --refill is copied
+unchanged from the base's filled GDS, and the named metal layers are filled again against MERGED.
 """
 
+import argparse
 import multiprocessing
 import os
 import sys
@@ -24,6 +28,7 @@ METALS = {
                       1.0: [(26, 0), (160, 0)]}}
     for number in (8, 10, 30, 50, 67)
 }
+METAL_NAMES = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 ACTIV = {"size": (5.0, 5.0), "gap": 0.6,
          "keep": {0.42: [(1, 0), (1, 20), (1, 22)], 1.1: [(5, 0), (5, 22), (6, 0)],
                   1.0: [(26, 0), (31, 0), (32, 0), (1, 23)], 1.5: [(46, 21)]}}
@@ -174,14 +179,20 @@ def tiles(die, pattern, dbu, column_of=None):
         column += 1
 
 
-def main():
-    source, target = sys.argv[1:3]
-    began = time.time()
-    layout = read(source)
-    dbu = layout.dbu
-    top = layout.top_cell()
-    die = top.bbox()
+def metal_fill(source, top_name, die, dbu, numbers, pool_jobs=()):
+    """Bars and squares for the given metals, plus any further jobs, from one pool over source."""
+    jobs = [(number, METALS[number], tile, "metal") for number in numbers for tile in tiles(die, METALS[number], dbu)]
+    jobs += list(pool_jobs)
+    results, squares = {}, {}
+    with multiprocessing.get_context("fork").Pool(WORKERS, start, (source, top_name)) as pool:
+        for number, corners, small in pool.imap_unordered(tile_fill, jobs, chunksize=4):
+            results.setdefault(number, []).extend(corners)
+            squares.setdefault(number, []).extend(small)
+    return results, squares
 
+
+def full(source, target, layout, top, began):
+    dbu, die = layout.dbu, top.bbox()
     inside, device_area = areas(layout, top)
     kept_out = blocked(layout, top)
     print(f"fill area {inside.area() * dbu * dbu / 1e6:.3f} mm2 of {die.area() * dbu * dbu / 1e6:.3f}, "
@@ -190,13 +201,8 @@ def main():
           f"{((kept_out[8] - kept_out[67]) & inside).area() * dbu * dbu / 1e6:.3f} mm2 without metal fill, "
           f"bond pads {(kept_out[10] & inside).area() * dbu * dbu / 1e6 - ((kept_out[8] - kept_out[67]) & inside).area() * dbu * dbu / 1e6:.3f} mm2 on Metal2")
 
-    jobs = [(number, pattern, tile, "metal") for number, pattern in METALS.items() for tile in tiles(die, pattern, dbu)]
-    jobs += [(1, ACTIV, tile, "device") for tile in tiles(die, ACTIV, dbu, ACTIV_COLUMNS)]
-    results, squares = {}, {}
-    with multiprocessing.get_context("fork").Pool(WORKERS, start, (source, top.name)) as pool:
-        for number, corners, small in pool.imap_unordered(tile_fill, jobs, chunksize=4):
-            results.setdefault(number, []).extend(corners)
-            squares.setdefault(number, []).extend(small)
+    activ_jobs = [(1, ACTIV, tile, "device") for tile in tiles(die, ACTIV, dbu, ACTIV_COLUMNS)]
+    results, squares = metal_fill(source, top.name, die, dbu, METALS, activ_jobs)
     print(f"metal and Activ fill found in {time.time() - began:.0f} s")
 
     # GatPoly after Activ, so that it keeps its distance from the new Activ fill as well
@@ -214,6 +220,100 @@ def main():
 
     layout.write(target)
     os.remove(with_activ)
+
+
+def refill(source, target, layout, top, base_path, refilled, began):
+    base = read(base_path)
+    base_top = base.cell(top.name)
+    if base_top is None:
+        sys.exit(f"fill: FAIL the base GDS {base_path} has no cell {top.name}")
+    dbu, die = layout.dbu, top.bbox()
+    if base.dbu != dbu or base_top.bbox() != die:
+        sys.exit(f"fill: FAIL the base GDS {base_path} has another database unit or die box than {source}")
+
+    # Every fill cell of the base is accounted for, so that no base fill is left out unseen.
+    units = [(1, "bar")] + [(number, kind) for number in METALS for kind in ("bar", "small")] + [(5, "bar")]
+    known = {unit_name(number, kind) for number, kind in units}
+    strays = sorted({instance.cell.name for instance in base_top.each_inst()
+                     if instance.cell.name.startswith("fill_") and instance.cell.name not in known})
+    if strays:
+        sys.exit(f"fill: FAIL fill cells in the base GDS that this script does not write: {' '.join(strays)}")
+    for number, kind in units:
+        if layout.cell(unit_name(number, kind)) is not None:
+            sys.exit(f"fill: FAIL {source} already holds a cell {unit_name(number, kind)}")
+
+    names = {number: name for name, number in METAL_NAMES.items()}
+    print("refilled: " + (" ".join(names[number] for number in refilled) or "none") + ", copied from the base: "
+          + " ".join(f"{number}/{FILLER}" for number in [1] + list(METALS) + [5] if number not in refilled))
+    results, squares = metal_fill(source, top.name, die, dbu, refilled) if refilled else ({}, {})
+    if refilled:
+        print(f"metal fill found in {time.time() - began:.0f} s")
+
+    # fill cells in the order of a full fill
+    for number, kind in units:
+        if number in refilled:
+            pattern = METALS[number]
+            if kind == "bar":
+                add(layout, top, number, pattern["size"], pattern["gap"], results.get(number, []))
+            else:
+                add(layout, top, number, (pattern["small"][0],) * 2, pattern["small"][1], squares.get(number, []), "small")
+        else:
+            copy(base, base_top, layout, top, number, kind)
+
+    layout.write(target)
+
+
+def copy(base, base_top, layout, top, number, kind):
+    """The base's fill cell of one layer and size and its arrays, as they are."""
+    name = unit_name(number, kind)
+    source_unit = base.cell(name)
+    if source_unit is None:
+        sys.exit(f"fill: FAIL the base GDS has no cell {name}")
+    unit = layout.create_cell(name)
+    for index in base.layer_indexes():
+        info = base.get_info(index)
+        if source_unit.shapes(index).size() == 0:
+            continue
+        if (info.layer, info.datatype) != (number, FILLER) or source_unit.child_cells() != 0:
+            sys.exit(f"fill: FAIL the base's {name} holds more than {number}/{FILLER} shapes")
+        unit.shapes(layout.layer(number, FILLER)).insert(source_unit.shapes(index))
+    arrays = shapes_count = 0
+    for instance in base_top.each_inst():
+        if instance.cell_index == source_unit.cell_index():
+            array = instance.cell_inst.dup()
+            array.cell_index = unit.cell_index()
+            top.insert(array)
+            arrays += 1
+            shapes_count += array.size()
+    print(f"layer {number}/{FILLER}: {shapes_count} {kind}s in {arrays} rows, copied from the base")
+
+
+def unit_name(number, kind):
+    return f"fill_{number}_{kind}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--base", help="the base's filled GDS, whose fill is kept outside the refilled layers")
+    parser.add_argument("--refill", default="", help="metal layers to fill again, comma separated (Metal1 to Metal5)")
+    arguments = parser.parse_args()
+    refilled = []
+    for name in filter(None, (item.strip() for item in arguments.refill.split(","))):
+        if name not in METAL_NAMES:
+            sys.exit(f"fill: FAIL {name} is not one of the filled metals {', '.join(METAL_NAMES)}")
+        refilled.append(METAL_NAMES[name])
+    if refilled and not arguments.base:
+        sys.exit("fill: FAIL --refill needs --base")
+
+    began = time.time()
+    layout = read(arguments.source)
+    top = layout.top_cell()
+    if arguments.base:
+        refill(arguments.source, arguments.target, layout, top, arguments.base, [number for number in METALS if number in refilled], began)
+    else:
+        full(arguments.source, arguments.target, layout, top, began)
     print(f"filled in {time.time() - began:.0f} s")
 
 
@@ -222,7 +322,7 @@ def add(layout, top, number, size, gap, corners, kind="bar"):
     dbu = layout.dbu
     width, height = (round(value / dbu) for value in size)
     step = width + round(gap / dbu)
-    unit = layout.create_cell(f"fill_{number}_{kind}")
+    unit = layout.create_cell(unit_name(number, kind))
     unit.shapes(layout.layer(number, FILLER)).insert(db.Box(0, 0, width, height))
     # The tiles come back in any order, so rows and their shapes are sorted: the same fill then
     # gives the same GDS bytes in every run.
