@@ -260,6 +260,26 @@ eco-report:
 	$(call made_by,$(HANDOFF)/$(DESIGN_NAME)_eco_report.rst,make eco-report: scripts/eco_report.py from the patch table and the \
 	  GDS comparison and the held-wire check of the level and its whole sign-off run's frozen figures)
 
+# slack of every item against release 1.4's layout, timed by sign-off alone in the base build
+SLACK_BASE = $(PROJECT)/build/signoff-base/$(LEVEL)
+SLACK_BAD = $(ECO_DIR)/slack_bad
+
+.PHONY: slack-compare slack-compare-bad
+slack-compare: $(BASE_CHECKED)
+	cd $(BASE_SRC) && $(CLEAN_ENV) signoff run signoff/$(LEVEL).toml --only slack --out $(SLACK_BASE) | tail -3
+	$(PYTHON) scripts/slack_compare.py $(SLACK_BASE)/report.json $(ECO_SIGNOFF_REPORT) | tee $(ECO_DIR)/slack_compare.txt
+
+# the same report with one setup item 0.1 ns lower must fail
+slack-compare-bad:
+	@mkdir -p $(SLACK_BAD)
+	@$(PYTHON) -c "import json, re, sys; r = json.load(open(sys.argv[1])); i = next(i for i in r['checks']['slack']['items'] if i['name'].startswith('setup/')); \
+	  i['text'] = re.sub(r'^(-?[0-9.]+)', lambda m: f'{float(m.group(1)) - 0.1:.4f}', i['text']); json.dump(r, open(sys.argv[2], 'w'))" \
+	  $(ECO_SIGNOFF_REPORT) $(SLACK_BAD)/report.json
+	@$(PYTHON) scripts/slack_compare.py $(ECO_SIGNOFF_REPORT) $(SLACK_BAD)/report.json > $(SLACK_BAD)/compare.txt; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL setup/.* fell by 0.100 ns" $(SLACK_BAD)/compare.txt; \
+	then grep -m 1 "^FAIL" $(SLACK_BAD)/compare.txt; echo "slack-compare-bad: the lowered setup item was found, as it must be"; \
+	else cat $(SLACK_BAD)/compare.txt; echo "slack-compare-bad: FAIL the lowered setup item was not found"; exit 1; fi
+
 $(STAMPS)/eco.sha: $(BASE_CHECKED) $(SEAL_GDS) $(foreach level,$(HARDENED_LEVELS),views-$(level)) FORCE
 	$(call stamp,eco,$(ECO_INPUTS),)
 

@@ -53,9 +53,9 @@ signoff:
 # change's reports into the hand-off
 eco-checks:
 	@for level in electrode bpm_chip; do \
-	  $(CLEAN_ENV) $(MAKE) --no-print-directory gds-compare eco-wires-bad eco-report LEVEL=$$level || exit 1; \
+	  $(CLEAN_ENV) $(MAKE) --no-print-directory gds-compare eco-wires-bad slack-compare eco-report LEVEL=$$level || exit 1; \
 	done
-	$(CLEAN_ENV) $(MAKE) --no-print-directory eco-table-bad gds-compare-bad LEVEL=electrode
+	$(CLEAN_ENV) $(MAKE) --no-print-directory eco-table-bad gds-compare-bad slack-compare-bad LEVEL=electrode
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --project $(PROJECT) --records '$(PROJECT)/build/*/handoff/made_by'
 
 # the power breakdown must reject a table with a value it cannot read
