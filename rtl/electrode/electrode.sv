@@ -174,6 +174,22 @@ module electrode #(parameter int TAPS = 24) (
     end
   end
 
+  // restart spacing at the ports
+  // A CTRL write must keep 16 CORE_CLK cycles from every change of adc_rst_n, because
+  // u_adc_running lets PAIR_SHIFT through before the DCO side leaves reset (specification,
+  // section Restart boundary). The top's register bus keeps it.
+  ctrl_write_apart_from_restart: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0)
+    !(reg_req === 1'b1 && reg_we === 1'b1 && reg_addr === 12'h000 && adc_rst_n !== $past(adc_rst_n)));
+
+  for (genvar distance = 1; distance <= 16; distance++) begin : g_restart_spacing
+    ctrl_write_after_restart: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0)
+      !(reg_req === 1'b1 && reg_we === 1'b1 && reg_addr === 12'h000
+        && $past(adc_rst_n, distance) !== $past(adc_rst_n, distance + 1)));
+    restart_after_ctrl_write: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0)
+      !(adc_rst_n !== $past(adc_rst_n)
+        && $past(reg_req === 1'b1 && reg_we === 1'b1 && reg_addr === 12'h000, distance)));
+  end
+
   // slot cycles: slot_pulse[k] is high in cycle k after the edge that samples slot_start
   assign slot_pulse[1] = slot_start_q;
 
