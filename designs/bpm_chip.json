@@ -79,7 +79,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 39.4,
+    "seconds": 43.8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -91,9 +91,9 @@
       "+test=limits",
       "+test=alignment",
       "+test=marker",
-      "+test=tapwrite",
       "+test=recovery",
-      "+test=partial"
+      "+test=partial",
+      "+test=guard"
     ]
   },
   "spec": "doc/specification.rst",

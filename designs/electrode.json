@@ -67,7 +67,7 @@
       "tests/cases"
     ],
     "instance": "dut.u_electrode0",
-    "seconds": 43.3,
+    "seconds": 35.1,
     "plusargs": [
       "+test=workload",
       "+test=taps",
@@ -77,9 +77,9 @@
       "+test=resets",
       "+test=limits",
       "+test=alignment",
-      "+test=tapwrite",
       "+test=recovery",
-      "+test=partial"
+      "+test=partial",
+      "+test=guard"
     ],
     "timescale": "1ns/1ps"
   },

@@ -6,7 +6,9 @@ The bunch separator is verified by one testbench of the whole chip (``tb/bpm_chi
 Runs
 ----
 
-The runs of the chip's testbench are listed in ``designs/bpm_chip.json`` and selected by ``+test=NAME``. The partition's sign-off runs the same testbench with every run but ``marker`` (``designs/electrode.json``). Sign-off's gate-level check repeats every run on the synthesized and the final netlist, from three random start states and from all ones.
+The runs of the chip's testbench are listed in ``designs/bpm_chip.json`` and selected by ``+test=NAME``. The partition's sign-off runs the same testbench with every run but ``marker`` (``designs/electrode.json``). Sign-off's gate-level check repeats every run on the synthesized and the final netlist, from three random start states and from all ones. Sign-off takes at most twelve runs of a bench, so the tap writes that were the run ``tapwrite`` up to release 1.4 are the second epoch of ``access``.
+
+Every run sets STROBE_PHASE and PAIR_SHIFT as the start-up procedure of the integration notes does, with the partition's ADC domain held by CTRL.ADC_RESTART, because a CTRL write while the domain runs leaves both fields. After each ``rst_n`` the testbench reads U_LARGER in a beam-A-only bucket and takes as found the PAIR_SHIFT that pairs the stimulus correctly. It writes bit 3 of every partition CTRL against that value and reads it back so, which makes the model's PAIR_SHIFT 0 for the correct pairing and 1 for the boundary one DCO period off.
 
 .. list-table::
    :header-rows: 1
@@ -18,7 +20,7 @@ The runs of the chip's testbench are listed in ``designs/bpm_chip.json`` and sel
    * - ``taps``
      - TAPS = 24, consecutive adapting slots on one set and set changes between them, six fast pairs that leave partition 2 reading at a level of six, tap read-back
    * - ``access``
-     - tap reads and writes over SPI while FIR D adapts in every slot, at four places, and a baseline that takes the corrected sample to 2048 and beyond
+     - tap reads and writes over SPI while FIR D adapts in every slot, at four places, and a baseline that takes the corrected sample to 2048 and beyond, then after a reset two tap writes while FIR D adapts in every slot, with the check that each written value takes every later step
    * - ``registers``
      - every register and memory written and read, unmapped addresses, reserved bits, PEAK and TURN_SYNC, writes whose ``spi_csn`` rises 1, 2 and 21 ns after the last SCK edge and stays high for 40 ns, frames abandoned after 30 and 47 edges, then after a reset: underflow and overflow of every FIFO, write 1 to clear, LAST_BUCKET = 0 and averaging over 2^7 and 2^12 turns
    * - ``restart``
@@ -31,12 +33,12 @@ The runs of the chip's testbench are listed in ``designs/bpm_chip.json`` and sel
      - one electrode writing each pair 20 ns ahead with a strobe between, PEAK, READ_DELAY with a restart of two consecutive writes, TURN_OFFSET and TURN_SYNC, then PEAK read twice with smaller samples between and twice with a larger peak, a tie and zeros between, so that a read that clears PEAK fails
    * - ``marker``
      - twelve marker edges 2.5 to 5.5 CORE_CLK periods into a slot, markers two slots late and early, TURN_SLIP and its clearing, a new TURN_OFFSET armed by TURN_SYNC, BUCKET reads, then LAST_BUCKET raised to 16 by writes held from one cycle before to five cycles after the first cycle of a slot of bucket 15, and GAIN2 writes held from chip cycle 6n + 27 to 6n + 31 for a slot n with beam A, which place X and Y on either side of the write
-   * - ``tapwrite``
-     - two tap writes while FIR D adapts in every slot, with the check that each written value takes every later step
    * - ``recovery``
      - partition 1 through an ADC restart with four pairs queued, an underflow and an overflow, with the check that each start gives the latency of the start rule, the top's FIFO_FAULT1 after the underflow, after the overflow and after both are cleared
    * - ``partial``
      - partition 2 restarted during a 16-turn averaging run, AVG_PARTIAL, no adaptation without an output, a clean run after arming again, then the full bucket range: all 256 gate words written, LAST_BUCKET = 255, every baseline set by one update with BASE_SHIFT = 0, beam-A-only and beam-B-only buckets from 64 up with baseline updates between them, a two-turn average and reads of sums and baselines above bucket 63
+   * - ``guard``
+     - REVISION and the address after it, CTRL writes of PAIR_SHIFT and STROBE_PHASE while the ADC domains run and while one is held, each read back, the start-up phase search on a DCO with a planted phase, and CTRL writes while ``rst_n`` is low and in the first frame after it (section CTRL writes and REVISION)
 
 Every run also checks that the result bus sends a frame every slot with no gap and at the right cycle, that the frames of slots −8 to −1 after each reset are empty, and that ``spi_miso`` is low outside read data.
 
@@ -63,8 +65,11 @@ The RTL holds concurrent assertions for faults that no output shows. They run in
    * - collision check
      - ``sram_2p_256x32``
      - port A and port B never address one word in one cycle
+   * - ``ctrl_write_apart_from_restart``, ``g_restart_spacing[1..16]``
+     - ``electrode``
+     - at the partition's ports no CTRL write (``reg_req`` and ``reg_we`` with ``reg_addr`` = 0) comes within 16 CORE_CLK cycles before or after a change of ``adc_rst_n``, outside ``rst_n`` and test mode. A write accepted in the cycles after a release, while ``u_adc_running`` still reads 0, would reach the DCO side's PAIR_SHIFT synchronizer after the domain left reset (specification, section Restart boundary). The top keeps the rule, since ADC_RESTART and a partition's CTRL come in different frames at least 680 ns apart, so only a forced input fails it
 
-Each of the following was applied by hand to a copy of the RTL and run in the partition's eleven runs (sign-off's bench build, repeated from its command files). Sign-off's mutant runs read the RTL without its assertions, so these faults count there only where an output changes (section Surviving mutants).
+Each of the following was applied by hand to a copy of the RTL and run in the partition's eleven runs of release 1.2 (sign-off's bench build, repeated from its command files). Sign-off's mutant runs read the RTL without its assertions, so these faults count there only where an output changes (section Surviving mutants).
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +94,83 @@ Each of the following was applied by hand to a copy of the RTL and run in the pa
      - ``stage_idle_in_reset`` or ``slot_idle_in_reset`` in every reset (run with the first version of the check)
 
 The tags carry a slot's adapt bits whatever CTRL.ADAPT_U and ADAPT_D say, so the first reset of ``resets`` finds FIR U's bits in flight although adaptation is switched off before it. Its later resets come with every ADC domain restarted and no output, and no adapt bit is in flight. The tag fault is therefore caught at one reset of one run. The simulator of sign-off's bench starts every register at zero, so the top's reset synchronizer holds the partition in reset from the first edge, and a gate that is open then fails at once.
+
+The restart spacing has a bad input in the testbench, compiled only with the define ``RESTART_SPACING_BAD``. It forces a CTRL write onto partition 1's ports for one cycle, five cycles after the second rise of its ``adc_rst_n``. In ``guard`` the check fails there, at ``g_restart_spacing[5].ctrl_write_after_restart`` of ``u_electrode1`` at 172,532.745 ns, and every other check of the run passes. The normal runs never define it.
+
+CTRL writes and REVISION
+------------------------
+
+The run ``guard`` checks release 1.5's change from the specification (section Register writes that change the data path) and the interface manual's REVISION register. It holds three epochs.
+
+In the first, after the start-up of every run, REVISION is read, written and read again, and the address after it is read. CTRL of all four partitions is then written with READ_DELAY set, PAIR_SHIFT inverted and a STROBE_PHASE that would take that partition's pairs one slot away, while every ADC domain runs. The read-back must show READ_DELAY and the old PAIR_SHIFT and STROBE_PHASE, STATUS must show READING and U_LARGER, and every frame must stay as the model gives it. Partition 1 is then held and written with the moving STROBE_PHASE, and partition 2 is written in the same hold while its own domain runs. After the release the frames show partition 1's pairs one slot away. A second hold moves partition 1's pair boundary by one DCO period, with a constant input of u = 600 and d = 60, so that U_LARGER reads 0, and a third returns the boot's values.
+
+In the second epoch the DCO of partition 2 sends every odd pair 3.33 ns early, so that alternate pairs fall either side of one strobe's counting edge (the planted phase). The phase search of the integration notes runs on partition 2: for each step from 0 to 5 ADC_RESTART is set, STROBE_PHASE written and the restart cleared, and STATUS is read once for READING and twice more for LEVEL, in slots of either parity. At the planted step LEVEL alternates between 4 and 5 from slot to slot, and the model leaves those reads unchecked; at every other step LEVEL must read 4. The testbench takes the one step at which LEVEL changed, writes the phase three steps away by the same three writes, and the read-back and later frames must match the model's phase. The planted step depends on the DCO's phase against the slot after that epoch's reset, and in the cases as generated it is step 1, so the search sets phase 4.
+
+In the third, two frames are sent while ``rst_n`` is low (a CTRL write of partition 3 and a TOP_CTRL write), and the first frame that the interface manual allows after the rise, 100 ns later, writes partition 0's CTRL with every bit but ADAPT_D set (0xFD). The read-back must show ADAPT_U, BASE_UPDATE and READ_DELAY only (0x85), and partition 3's CTRL and TOP_CTRL must read 0. Partition 0 is then held and written, and its read-back shows every field.
+
+Two edits of the generated commands showed that the frames check the values in force, and not the read-back alone. With partition 1's held write of the moving phase replaced by its old phase, the first frame error came at frame 11444, 1.6 us after the release. With the held write of the inverted pairing replaced by the correct pairing, it came at frame 11911, also 1.6 us after the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check in ``guard``
+     - on release 1.4's RTL
+   * - REVISION reads 1 after a write
+     - fails, 0x00D reads 0
+   * - 0x00E reads 0
+     - passes
+   * - CTRL writes while every domain runs: read-back, READING and U_LARGER, frames
+     - fails: the read-back shows the new fields, partition 2's LEVEL reads 3, and the frames fail from 0.7 us after the first write to the end of the epoch
+   * - partition 2 written while partition 1 is held
+     - fails, the read-back shows the new fields
+   * - partition 1 held: strobe, pairing and their return
+     - its reads pass, and its frames fail with the rest of the epoch
+   * - phase search with the planted phase
+     - passes, the search finds step 1 and sets phase 4
+   * - frames while ``rst_n`` is low are not taken
+     - passes
+   * - CTRL write in the first frame after ``rst_n``
+     - fails, the read-back shows every field
+
+The runs below were made on the RTL of commit 356250d with the cases as generated here. The simulator runs four-state, with the SRAM cores in two states and random contents. Without that, ``partial`` fails in its full bucket range on release 1.4's own RTL, bench and cases too, because baseline words above bucket 15 are never written before their first update with BASE_SHIFT = 0, and four-state arithmetic keeps them unknown where sign-off's two-state simulator finds 16 times the offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - all twelve runs, RTL
+     - pass
+   * - all twelve runs, RTL with the assertions of the restart spacing
+     - pass, no assertion fails
+   * - ``guard`` with the bad input ``RESTART_SPACING_BAD``, RTL with those assertions
+     - fails: ``g_restart_spacing[5].ctrl_write_after_restart`` of ``u_electrode1`` at 172,532.745 ns. In sign-off's bench build (with ``guard`` and ``restart`` as its runs) both fail at the same assertion, at 237 ns
+   * - all twelve runs, release 1.4's RTL (commit b22db25)
+     - ``guard`` fails with 945 errors, the other eleven pass
+   * - all twelve runs, the final netlists of both levels after the metal change, cells from Liberty at zero delay
+     - pass
+   * - ``guard``, release 1.4's final netlists of both levels
+     - fails with the same 945 errors as release 1.4's RTL
+   * - sign-off's bench and coverage checks, chip
+     - pass, 20 of 20 and 3 of 3 items, 99.82% of lines and 99.53% of branches
+   * - sign-off's bench and coverage checks, partition
+     - pass, 15 of 15 and 3 of 3 items, 99.65% of lines and 99.02% of branches
+   * - sign-off's design check, both levels
+     - pass, 14 of 14 items, with twelve runs at the chip and eleven at the partition
+   * - sign-off's mutant check, partition
+     - open: 25 of 30 (83.3%, bar 85%) and 18 of 20 in control logic (90%), the survivors of section Surviving mutants
+
+Among the errors of ``guard`` on release 1.4's RTL are these lines, one of each kind.
+
+.. code-block:: text
+
+   407649.469 ns: error: read 0 of 0x000d gave 0x00000000, expected 0x00000001 under mask 0xffffffff
+   425489.389 ns: error: read 3 of 0x1000 gave 0x000000b8, expected 0x00000090 under mask 0xffffffff
+   439769.389 ns: error: read 9 of 0x3003 gave 0x000000c3, expected 0x000000c4 under mask 0xffffffff
+   454449.229 ns: error: read 12 of 0x3000 gave 0x00000008, expected 0x00000040 under mask 0xffffffff
+   679996.427 ns: error: read 40 of 0x1000 gave 0x000000fd, expected 0x00000085 under mask 0xffffffff
+
+The netlists were written from the final databases that the metal change's flow variant had written before commit 0587107, as the scan benches write them (physical cells left out), with flip-flops and latches from the slow corner's Liberty and the clock gate's model from ``tests/models``. On the netlists, starting from unknown values, the other eleven runs took 22 to 51 s each and ``guard`` 137 s under load. Sign-off's gate-level check, which repeats every run from random start states on the synthesized and final netlists, was not run.
 
 Requirements
 ------------
@@ -229,7 +311,7 @@ Covered means that the run was read and seen to do what the row says, and that t
      - covered
    * - Adaptation
      - a slot adapts only if it gives an output and no register access to the filter is pending
-     - ``partial``, ``access``, ``tapwrite``
+     - ``partial``, ``access``
      - covered
    * - Adaptation
      - a slot adapts only with CTRL.RUN = 1
@@ -365,7 +447,7 @@ Covered means that the run was read and seen to do what the row says, and that t
      - not covered
    * - Interface
      - a tap access during adaptation cancels the update and its value persists
-     - ``access``, ``tapwrite``
+     - ``access``
      - covered
    * - Interface
      - a baseline read between the read and the update of its bucket
@@ -384,9 +466,21 @@ Covered means that the run was read and seen to do what the row says, and that t
      - none
      - not covered
    * - Interface
-     - STROBE_PHASE or PAIR_SHIFT changed while reading
-     - none
-     - not covered
+     - a CTRL write while the partition's ADC domain runs leaves PAIR_SHIFT and STROBE_PHASE and writes the other fields, and a read shows the values in force
+     - ``guard``, all four partitions, and partition 2 while partition 1 is held
+     - covered
+   * - Interface
+     - a CTRL write while the domain is held takes both fields, and they act from the release
+     - ``guard`` (the strobe by the frames, the pairing by U_LARGER and the frames), every run's start-up
+     - covered
+   * - Interface
+     - REVISION reads METAL_REVISION = 1 and ignores writes, 0x00E reads 0
+     - ``guard``
+     - covered
+   * - Interface
+     - at the partition's ports a CTRL write keeps 16 CORE_CLK cycles from every change of ``adc_rst_n``
+     - every run, by the assertions of the restart spacing
+     - covered for the top's register bus, which keeps frames at least 680 ns apart in every run
 
 Reset rules
 -----------
@@ -412,7 +506,7 @@ Reset rules
      - they follow ``rst_n`` and cannot be applied alone
    * - an access in the first cycle after it ends
      - ``rst_n``
-     - every run starts its first frame 100 ns after ``rst_n`` rises, the earliest the interface allows, and ``reset_xprop_tb`` reads the top and every partition then. Slot 0 and its frame are checked from the release cycle. Covered.
+     - every run starts its first frame 100 ns after ``rst_n`` rises, the earliest the interface allows, and ``reset_xprop_tb`` reads the top and every partition then. Slot 0 and its frame are checked from the release cycle. In ``guard`` that first frame writes a partition's CTRL with every bit set but ADAPT_D, after two frames sent while ``rst_n`` was low, and the read-back shows the fields that a write takes while the ADC domain runs. Covered.
    * - an access in the first cycle after it ends
      - ADC_RESTART
      - ``restart``, the release written with ``spi_csn`` high for 40 ns, then a STATUS read. The first pairs after the release are zero in every run, because the model cannot say whether they are taken. Partly covered.
@@ -519,7 +613,7 @@ No run checks the following.
 - Arming the averager while a run is busy, and a register write to a sum during a run
 - A read frame abandoned before or after its issuing edge
 - A baseline write between the read and the update of its bucket, and the exact slot at which a gate table write acts
-- A change of STROBE_PHASE or PAIR_SHIFT while the FIFO is read
+- The phase search on a DCO whose pointer change falls in the synchronizer window at no step or at two, and with LEVEL read more or less than three times a step
 - OVERRANGE_COUNT at 0xFFFF
 - Reset values other than those of ID, BASE_SHIFT, GAIN1 and the pins
 - ``rst_n`` during an adapting slot or a pending register access
@@ -531,7 +625,7 @@ No run checks the following.
 Run time
 --------
 
-Sign-off's bench check reports ``rtl_simulation_s``, the simulator's CPU time summed over the runs without the build, and the ``seconds`` entry of each design file states it. The check runs the runs in parallel. Release 1.0 took 13.1 s for the partition's 11 runs and 13.0 s for the chip's 12. With the 46 gated clocks of release 1.1 the partition's runs took 35.7 s in the release 1.1 run. Release 1.2 adds the assertions, most of the cost in ``gated_edge_enabled`` (18% on four runs taken one at a time, best of three), and the full bucket range, which doubles the simulated time of ``partial`` to 1.32 ms. On an idle machine (``signoff run --only bench`` at each level, one after the other) the runs took 43.3 s at the partition and 39.4 s at the chip, the figures that the design files state. Sign-off notes that more than 40 s makes its gate-level and mutant checks slow. Both of those run without the assertions.
+Sign-off's bench check reports ``rtl_simulation_s``, the simulator's CPU time summed over the runs without the build, and the ``seconds`` entry of each design file states it. The check runs the runs in parallel. Release 1.0 took 13.1 s for the partition's 11 runs and 13.0 s for the chip's 12. With the 46 gated clocks of release 1.1 the partition's runs took 35.7 s in the release 1.1 run. Release 1.2 adds the assertions, most of the cost in ``gated_edge_enabled`` (18% on four runs taken one at a time, best of three), and the full bucket range, which doubles the simulated time of ``partial`` to 1.32 ms. On an idle machine (``signoff run --only bench`` at each level, one after the other) the runs took 43.3 s at the partition and 39.4 s at the chip in release 1.2. Release 1.5 adds ``guard`` (0.77 ms simulated) and folds ``tapwrite`` into ``access``. In sign-off's bench and coverage checks at each level, one after the other on a machine with a load average of 4 to 8 from other work, the runs took 35.1 s at the partition and 43.8 s at the chip, the figures that the design files state now. The same checks took 57.1 s and 61.9 s at a load average near 25, so the figures follow the machine's load more than the runs. Sign-off notes that more than 40 s makes its gate-level and mutant checks slow. Both of those run without the assertions.
 
 Surviving mutants
 -----------------
@@ -563,6 +657,8 @@ The survivors below change nothing at the pins in any run that the specification
      - every testbench run is in the functional mode with ``scan_en`` at 0, so the gates' test pin stays 0 with the mutant as without it. Only the tester raises ``scan_en``, and the scan bench and the capture proof, which exercise that logic, read the netlist and not sign-off's mutated RTL.
 
 The test pin of release 1.3 left the partition's draw of 30 as it was in release 1.2: sign-off's mutant run on the RTL of commit 9bf5593 caught the same 25 and left the same five survivors. Its control draw gained the last row above.
+
+Release 1.5's bench leaves the draw as it was: sign-off's mutant run on the RTL of commit 356250d, with ``guard`` among the partition's eleven runs, caught 25 of 30 and 18 of 20 in control logic, with the same five survivors and the control draw's ``test_mode`` and ``~b_we`` rows above. No mutant of the draw falls on the guard's condition. Release 1.4's RTL, which takes both fields at every write, is the guard's removal, and ``guard`` fails on it (section CTRL writes and REVISION).
 
 With five such survivors in the partition's draw of 30, the best the partition's testbench can reach is 25 of 30, one short of the bar. The partition's mutant check stands open in the pending list, and with it the chip's ``levels`` check.
 

@@ -7,6 +7,11 @@ FIFO_DEPTH = 8
 FILL_A = 1
 FILL_B = 2
 CHIP_ID = 0x42504D31
+METAL_REVISION = 1
+# CTRL fields that a write changes only while the partition's ADC domain is held
+DATA_PATH_FIELDS = 0x78
+# the DCO runs at three CORE_CLK periods
+DCO_PERIODS = 3
 # the top takes a slot's smp_status with its samples, three slots after the
 # slot, and shows it in STATUS from the slot after that
 STATUS_LAG = 4
@@ -43,6 +48,13 @@ def pair_words(words, flop_start, pair_shift):
         else:
             index += 1
     return pairs
+
+
+def shifted_pairs(pairs, dco_ps):
+    """The pairs of a stream of normal pairs with the boundary one DCO period
+    off: d of each pair and u of the next, written one DCO period later."""
+    return [(time + dco_ps, (first[1], second[0]))
+            for (time, first), (_next_time, second) in zip(pairs, pairs[1:])]
 
 
 def divide(delta, sigma):
@@ -113,6 +125,8 @@ class Partition:
         self.peak_bucket = 0
         self.undo = {}
         self.pairs = []
+        self.source = None
+        self.shift = 0
         self.consumed = 0
         self.in_reset = False
         self.dropping = False
@@ -345,12 +359,31 @@ class Chip:
         # first one after the release; the stimulus keeps these pairs zero
         start = self.slot_time(part.reset_from)
         stop = self.slot_time(self.slot) + 3 * self.period * 2
-        kept = [p for p in part.pairs[part.consumed:] if not start <= p[0] < stop]
+        shift = part.ctrl >> 3 & 1
+        if shift == part.shift:
+            kept = [p for p in part.pairs[part.consumed:] if not start <= p[0] < stop]
+        else:
+            # PAIR_SHIFT is taken by the capture while the domain is held, so the
+            # pairs from the release on follow the new boundary
+            kept = [p for p in self.pairing(part, shift) if p[0] >= stop]
         part.pairs = part.pairs[:part.consumed] + kept
+
+    def pairing(self, part, shift):
+        """Partition part's pairs with PAIR_SHIFT = shift against the pairing
+        that the discovery after rst_n sets, which is the stream's own."""
+        if part.source is None:
+            part.source = list(part.pairs)
+        part.shift = shift
+        if not shift:
+            return list(part.source)
+        return shifted_pairs(part.source, DCO_PERIODS * self.period)
 
     def write_partition(self, part, offset, data):
         if offset == 0x000:
-            part.ctrl = data & 0xFF
+            if part.in_reset:
+                part.ctrl = data & 0xFF
+            else:
+                part.ctrl = (data & 0xFF & ~DATA_PATH_FIELDS) | (part.ctrl & DATA_PATH_FIELDS)
         elif offset == 0x001:
             part.mu = data & 0xF
         elif offset == 0x002:
@@ -397,6 +430,8 @@ class Chip:
             return self.overrange_count
         if 0x008 <= offset <= 0x00B:
             return self.gains[offset - 8]
+        if offset == 0x00D:
+            return METAL_REVISION
         if 0x100 <= offset <= 0x1FF:
             return self.mem.gate[offset & 0xFF]
         if 0x200 <= offset <= 0x3FF:

@@ -253,6 +253,7 @@ def test_read_delay_starts_at_five_pairs():
 
 def test_read_delay_register_bit():
     chip = bm.Chip(bm.Memories())
+    chip.write(0x0001, 1 << 6)
     chip.write(0x3000, 0xFFFFFFFF)
     assert chip.read(0x3000) == 0xFF
 
@@ -402,3 +403,62 @@ def test_status_partition_bits_ignore_writes():
     assert chip.read(0x005) >> 8 & 0xFF == 0x48
     chip.write(0x005, 0xFF00)
     assert chip.read(0x005) >> 8 & 0xFF == 0x48
+
+
+def test_ctrl_write_while_the_domain_runs_keeps_pairing_and_strobe():
+    chip = bm.Chip(bm.Memories())
+    chip.write(0x2000, 0x30)
+    assert chip.read(0x2000) == 0x00
+    chip.write(0x2000, 0xFF)
+    # ADAPT_U, ADAPT_D, BASE_UPDATE and READ_DELAY are written, PAIR_SHIFT and STROBE_PHASE kept
+    assert chip.read(0x2000) == 0x87
+    assert chip.strobe_time(chip.parts[1], 0) == 3 * chip.period
+
+
+def test_ctrl_write_while_the_domain_is_held():
+    chip = bm.Chip(bm.Memories())
+    chip.write(0x0001, 1 | 1 << 5)
+    chip.write(0x2000, 0x5A)
+    chip.write(0x3000, 0x5A)
+    assert chip.read(0x2000) == 0x5A
+    assert chip.read(0x3000) == 0x02
+    chip.write(0x0001, 1)
+    assert chip.read(0x2000) == 0x5A
+    assert chip.strobe_time(chip.parts[1], 2) == (12 + 3 + 5) * chip.period
+    chip.write(0x2000, 0x00)
+    assert chip.read(0x2000) == 0x58
+
+
+def test_revision_register():
+    chip = bm.Chip(bm.Memories())
+    assert chip.read(0x000D) == 1
+    assert chip.read(0x000E) == 0
+    chip.write(0x000D, 0xFFFFFFFF)
+    assert chip.read(0x000D) == 1
+
+
+def test_shifted_pairs():
+    pairs = [(100, (1, 2)), (200, (3, 4)), (300, (5, 6))]
+    assert bm.shifted_pairs(pairs, 50) == [(150, (2, 3)), (250, (4, 5))]
+
+
+def test_pair_shift_taken_at_the_release():
+    chip = bm.Chip(bm.Memories())
+    slot = 6 * chip.period
+    part = chip.parts[0]
+    part.pairs = [(slot * i + 20000, (100 + i, -i)) for i in range(60)]
+    chip.write(0x0001, 1 << 4)
+    chip.write(0x1000, 0x08)
+    for _ in range(10):
+        chip.step()
+    chip.write(0x0001, 0)
+    # pairs written while held and the first after the release are lost; the rest are
+    # paired across the old boundary, one DCO period later
+    assert part.pairs[part.consumed] == (slot * 10 + 20000 + 3 * chip.period, (-10, 111))
+    assert part.pairs[-1] == (slot * 58 + 20000 + 3 * chip.period, (-58, 159))
+    for _ in range(10):
+        chip.step()
+    chip.write(0x0001, 1 << 4)
+    chip.write(0x1000, 0x00)
+    chip.write(0x0001, 0)
+    assert part.pairs[part.consumed] == (slot * 21 + 20000, (121, -21))

@@ -12,6 +12,8 @@ module bpm_chip_tb;
   localparam int OP_CANDIDATES = 8;
   localparam int OP_END = 9;
   localparam int OP_TEST_MODE = 11;
+  localparam int OP_RESET_HOLD = 12;
+  localparam int OP_PHASE = 13;
   localparam int COMMANDS = 8192;
   localparam int FRAME_LINES = 65536;
   localparam int READS = 2048;
@@ -83,6 +85,10 @@ module bpm_chip_tb;
   int reads_done = 0;
   logic [CANDIDATES-1:0] alive = '1;
   logic [3:0] pair_shift = 4'd0;
+  // STROBE_PHASE last written to each partition, and the LEVEL values read at each step
+  logic [2:0] search_step [4];
+  logic [3:0] level_low [4][6];
+  logic [3:0] level_high [4][6];
 
   // result monitor state
   // the bench's state starts known, as gate-level runs fill the rest at random
@@ -245,6 +251,48 @@ module bpm_chip_tb;
     reads_done++;
   endtask
 
+  function automatic bit partition_ctrl(input logic [14:0] address);
+    return address[14:12] >= 3'd1 && address[14:12] <= 3'd4 && address[11:0] == 12'd0;
+  endfunction
+
+  task automatic clear_search(input int k);
+    for (int step = 0; step < 6; step++) begin
+      level_low[k][step] = 4'hF;
+      level_high[k][step] = 4'h0;
+    end
+  endtask
+
+  task automatic note_level(input int k, input logic [3:0] level);
+    if (search_step[k] < 3'd6) begin
+      if (level < level_low[k][search_step[k]]) begin
+        level_low[k][search_step[k]] = level;
+      end
+      if (level > level_high[k][search_step[k]]) begin
+        level_high[k][search_step[k]] = level;
+      end
+    end
+  endtask
+
+  // the step at which LEVEL changed between reads has the pointer change in the
+  // synchronizer window; the phase three steps away is half a slot from it
+  task automatic search_result(input int k, output logic [2:0] phase);
+    int found = -1;
+    int steps = 0;
+    for (int step = 0; step < 6; step++) begin
+      if (level_high[k][step] > level_low[k][step]) begin
+        found = step;
+        steps++;
+      end
+    end
+    if (steps != 1) begin
+      fail($sformatf("phase search of partition %0d: LEVEL changed at %0d steps", k, steps));
+      found = 0;
+    end
+    phase = 3'((found + 3) % 6);
+    $display("partition %0d: LEVEL changes at STROBE_PHASE %0d, set to %0d", k, found, phase);
+    clear_search(k);
+  endtask
+
   // result monitor
 
   task automatic expected_frame(input longint index, output logic [111:0] columns);
@@ -349,6 +397,38 @@ module bpm_chip_tb;
     end
   endtask
 
+`ifdef RESTART_SPACING_BAD
+  // bad input of the partitions' restart spacing check, never in a normal run: a CTRL write
+  // forced onto partition 1's ports five cycles after its second ADC release
+  initial begin
+    repeat (2) @(posedge dut.u_electrode1.adc_rst_n);
+    repeat (5) @(posedge core_clk);
+    #1;
+    force dut.u_electrode1.reg_req = 1'b1;
+    force dut.u_electrode1.reg_we = 1'b1;
+    force dut.u_electrode1.reg_addr = 12'h000;
+    @(posedge core_clk);
+    #1;
+    release dut.u_electrode1.reg_req;
+    release dut.u_electrode1.reg_we;
+    release dut.u_electrode1.reg_addr;
+  end
+`endif
+
+  // rst_n falls; the pairing found and the phase search start again
+  task automatic assert_reset();
+    if (in_epoch) begin
+      close_epoch();
+    end
+    rst_n = 1'b0;
+    pair_shift = 4'd0;
+    for (int k = 0; k < 4; k++) begin
+      clear_search(k);
+    end
+    #1;
+    spi_csn = 1'b1;
+  endtask
+
   // turn marker, on its own schedule
 
   initial begin
@@ -395,6 +475,10 @@ module bpm_chip_tb;
     spi_csn = 1'b0;
     spi_mosi = 1'b0;
     epoch_base = 0;
+    for (int k = 0; k < 4; k++) begin
+      search_step[k] = 3'd0;
+      clear_search(k);
+    end
     for (int i = 0; i < COMMANDS; i++) begin
       commands[i] = '0;
     end
@@ -441,23 +525,37 @@ module bpm_chip_tb;
       wait_until(command[119:80]);
       case (op)
         OP_WRITE: begin
-          // every write of a partition's CTRL keeps the PAIR_SHIFT found after rst_n
-          if (address[14:12] >= 3'd1 && address[14:12] <= 3'd4 && address[11:0] == 12'd0) begin
-            data[3] = pair_shift[address[13:12] - 2'd1];
+          // a partition's CTRL carries PAIR_SHIFT against the value found after rst_n
+          if (partition_ctrl(address)) begin
+            data[3] = data[3] ^ pair_shift[address[13:12] - 2'd1];
+            search_step[address[13:12] - 2'd1] = data[6:4];
           end
           spi_write(address, data);
         end
         OP_READ: begin
           spi_read(address, value);
+          if (partition_ctrl(address)) begin
+            value[3] = value[3] ^ pair_shift[address[13:12] - 2'd1];
+          end
+          if (address[14:12] >= 3'd1 && address[14:12] <= 3'd4 && address[11:0] == 12'd3) begin
+            note_level(address[13:12] - 2'd1, value[3:0]);
+          end
           check_read(address, value);
+        end
+        OP_PHASE: begin
+          logic [2:0] phase;
+          search_result(address[13:12] - 2'd1, phase);
+          data[6:4] = phase;
+          data[3] = data[3] ^ pair_shift[address[13:12] - 2'd1];
+          search_step[address[13:12] - 2'd1] = phase;
+          spi_write(address, data);
         end
         OP_WRITE_QUICK: spi_shift_out({1'b0, address, data}, 48, 0, aux[31:16], aux[15:0]);
         OP_ABORT: spi_shift_out({1'b0, address, data}, 48, aux, -1, 0);
         OP_DISCOVER: begin
           spi_read(address + 15'd3, value);
-          $display("partition %0d: U_LARGER %b, PAIR_SHIFT set to %b", address[14:12] - 1, value[7], !value[7]);
+          $display("partition %0d: U_LARGER %b, PAIR_SHIFT found %b", address[14:12] - 1, value[7], !value[7]);
           pair_shift[address[13:12] - 2'd1] = !value[7];
-          spi_write(address, data | (value[7] ? 32'd0 : 32'd8));
         end
         OP_CANDIDATES: alive = '1;
         // scan_en stays low, so the chip runs its function with every domain on CORE_CLK.
@@ -471,15 +569,14 @@ module bpm_chip_tb;
           test_mode = 1'b0;
           #100;
         end
+        OP_RESET_HOLD: assert_reset();
         OP_RESET: begin
-          if (in_epoch) begin
-            close_epoch();
+          if (rst_n) begin
+            assert_reset();
+            #(address - 1);
+          end else begin
+            #(address);
           end
-          rst_n = 1'b0;
-          pair_shift = 4'd0;
-          #1;
-          spi_csn = 1'b1;
-          #(address - 1);
           rst_n = 1'b1;
           epoch_base = data;
           epoch_expected = aux;

@@ -34,7 +34,7 @@ PAIR_NORMAL, PAIR_STOPPED, PAIR_FAST, PAIR_BURST = range(4)
 BURST_LAG = 2500 - P / 32
 
 OP_WRITE, OP_READ, OP_WRITE_QUICK, OP_ABORT, OP_TURN, OP_RESET, OP_DISCOVER, \
-    OP_CANDIDATES, OP_END, OP_CSN_GAP, OP_TEST_MODE = range(1, 12)
+    OP_CANDIDATES, OP_END, OP_CSN_GAP, OP_TEST_MODE, OP_RESET_HOLD, OP_PHASE = range(1, 14)
 
 TOP_CTRL = 0x001
 SLOT_CFG = 0x002
@@ -45,6 +45,7 @@ PARTITION_STATUS = 0xFF00
 OVERRANGE_COUNT = 0x007
 GAIN = 0x008
 TURN_SYNC = 0x00C
+REVISION = 0x00D
 GATE = 0x100
 POS_SUM = 0x200
 INT_SUM = 0x400
@@ -85,6 +86,7 @@ class Epoch:
         self.e2 = (first + 1) * P + P // 2
         self.fall = None
         self.phase = [0, 0, 0, 0]
+        self.phase_changes = []
         self.data = {}
         self.check_from = 10 ** 9
         self.bunch_reference = None
@@ -96,6 +98,14 @@ class Epoch:
 
     def slot_of(self, time):
         return (time - self.e2) // SLOT
+
+    def phase_at(self, k, time):
+        """STROBE_PHASE of partition k for a pair written at time."""
+        phase = self.phase[k]
+        for since, part, value in self.phase_changes:
+            if part == k and since <= time:
+                phase = value
+        return phase
 
     def slot_start(self, slot):
         return self.e2 + slot * SLOT
@@ -123,6 +133,9 @@ class Run:
         self.reads = 0
         self.dco_windows = {k: [] for k in range(4)}
         self.dco_start = list(DCO_START)
+        # odd pairs of partition k from pair first to pair last come jitter ps early
+        self.jitter = {}
+        self.held_fall = None
         self.checks = []
         self.fixed = {}
 
@@ -145,10 +158,26 @@ class Run:
     def wait_slots(self, slots):
         self.cursor += slots * SLOT
 
+    def hold_reset(self):
+        """rst_n falls here and stays low until the next reset(), which then
+        holds it low for low_ps more."""
+        self.held_fall = self.cursor
+        if self.epochs:
+            self.epochs[-1].fall = self.cursor
+        self.command(self.cursor, OP_RESET_HOLD)
+        self.cursor += 100000
+
+    def write_in_reset(self, address, data):
+        """A write frame sent while rst_n is low, which the chip must not take."""
+        assert self.held_fall is not None
+        self.command(self.cursor, OP_WRITE, address, data)
+        self.cursor += WRITE_LEN
+
     def reset(self, low_ps=100000):
         fall = self.cursor
-        if self.epochs:
+        if self.held_fall is None and self.epochs:
             self.epochs[-1].fall = fall
+        self.held_fall = None
         rise = fall + low_ps
         epoch = Epoch(rise)
         epoch.frames_base = sum(e.frames() for e in self.epochs)
@@ -264,18 +293,21 @@ class Run:
         epoch.armed = False
         return taken
 
-    def discover(self, k, ctrl):
-        """The bench reads U_LARGER and sets PAIR_SHIFT so that u is the word
-        of the even DCO periods, as the stimulus has it."""
+    def discover(self, k):
+        """The bench reads U_LARGER and takes PAIR_SHIFT as the value that
+        makes u the word of the even DCO periods, as the stimulus has it. Every
+        later CTRL write of the partition carries bit 3 against that value, and
+        every CTRL read shows it so, which is the model's PAIR_SHIFT."""
+        self.command(self.cursor, OP_DISCOVER, part_address(k, 0))
+        self.cursor += READ_LEN
+
+    def phase_search_result(self, k, ctrl, phase):
+        """The bench writes CTRL with the STROBE_PHASE that its search found
+        from the LEVEL reads since the last such write; the model takes the
+        phase that the stimulus planted."""
         start = self.cursor
-        self.command(start, OP_DISCOVER, part_address(k, 0), ctrl)
-        issue = start + READ_LEN + WRITE_ISSUE
-        base = self.epoch.slot_of(issue)
-        # the model keeps the convention that the discovery restores
-        self.events.append(dict(kind="write", epoch=len(self.epochs) - 1,
-                                address=part_address(k, 0), data=ctrl,
-                                lo=max(base - 3, 0), hi=base + 4))
-        self.cursor = start + READ_LEN + WRITE_LEN
+        self.write(part_address(k, 0), ctrl | phase << 4)
+        self.cmds[-1] = (start, OP_PHASE, part_address(k, 0), ctrl, 0)
 
     def dco(self, k, pairs, mode):
         """From the first pair of partition k that starts at the cursor or
@@ -302,6 +334,20 @@ def hold_dc(epoch, first, stop):
             epoch.data[(j, slot)] = (500 + 40 * j, 900 + 30 * j)
 
 
+def held_writes(run, writes, run_bit=1, release=None):
+    """Partition CTRL writes with the ADC domains of their partitions held:
+    ADC_RESTART set, the writes, and the restart cleared, which writes TOP_CTRL
+    with release. PAIR_SHIFT and STROBE_PHASE change only so."""
+    held = 0
+    for k, _data in writes:
+        held |= 1 << (4 + k)
+    run.write(TOP_CTRL, run_bit | held)
+    for k, data in writes:
+        run.epoch.phase_changes.append((run.cursor, k, data >> 4 & 7))
+        run.write(part_address(k, 0), data)
+    return run.write(TOP_CTRL, run_bit if release is None else release)
+
+
 def boot(run, first, phases, gates, taps=None, sets=(0,), settle=40, setup=(), base_words=None):
     """Configures the chip after rst_n, finds PAIR_SHIFT from U_LARGER in a
     beam-A-only bucket and starts the FIFOs again by the start rule."""
@@ -317,16 +363,15 @@ def boot(run, first, phases, gates, taps=None, sets=(0,), settle=40, setup=(), b
                 run.write(part_address(k, 0x100 + bucket), (base_words or {}).get((k, bucket), 0))
     else:
         run.write(GATE + 1, gate_word(bm.FILL_A))
-    for k in range(4):
-        run.write(part_address(k, 0), phases[k] << 4)
-    run.write(TOP_CTRL, 1)
+    held_writes(run, [(k, phases[k] << 4) for k in range(4)], run_bit=0, release=1)
 
     # a turn marker fixes the bucket count whatever LAST_BUCKET did before
     turn_slot = epoch.slot_of(run.cursor) + 2
     run.turn(turn_slot, 0)
     run.cursor = max(run.cursor, epoch.slot_start(turn_slot + 2 * H))
     for k in range(4):
-        run.discover(k, phases[k] << 4)
+        run.discover(k)
+    held_writes(run, [(k, phases[k] << 4) for k in range(4)])
     zero_from = epoch.slot_of(run.cursor) + 8
     if first and taps is not None:
         for k in range(4):
@@ -355,8 +400,10 @@ def boot(run, first, phases, gates, taps=None, sets=(0,), settle=40, setup=(), b
     epoch.data_from = check_from
     run.cursor = max(run.cursor, epoch.slot_start(check_from - 10))
 
+    # the discovery's inputs start after the marker, so that the first sample that
+    # reaches PEAK falls in a known bucket, whatever pairs the release lost
     def boot_data(k, slot):
-        if slot < zero_from:
+        if turn_slot + 8 <= slot < zero_from:
             return (discover_level, 0)
         return (0, 0)
     epoch.boot_data = boot_data
@@ -381,15 +428,23 @@ def pair_schedule(run, k, duration):
         edge += 4 * half
         if edge >= duration:
             break
-        times.append(edge + BURST_LAG if mode == PAIR_BURST else edge)
+        early = pair_jitter(run, k, len(times)) if mode == PAIR_NORMAL else 0
+        times.append((edge + BURST_LAG if mode == PAIR_BURST else edge) - early)
         pair_modes.append(mode)
     return times, pair_modes
+
+
+def pair_jitter(run, k, index):
+    """How much earlier than locked the DCO of partition k completes a pair:
+    the odd pairs of the jitter window come early, the even ones in time."""
+    jitter, first, last = run.jitter.get(k, (0, 0, 0))
+    return jitter if first <= index < last and index % 2 else 0
 
 
 def sample_slot(epoch, k, time):
     """The slot whose sample a pair written at time becomes, by the start rule."""
     relative = time - epoch.e2
-    threshold = (1 + min(epoch.phase[k], 5)) * P
+    threshold = (1 + min(epoch.phase_at(k, time), 5)) * P
     counted = math.ceil((relative - threshold) / SLOT)
     margin = (counted * SLOT + threshold) - relative
     assert margin >= 1500 and SLOT - margin >= 1500, ("pair too close to the strobe window", k, margin)
@@ -562,6 +617,10 @@ def write_files(run, streams, frame_lines, read_lines):
         header(handle)
         for start in run.dco_start:
             handle.write(f"{start:08x}\n")
+        if run.jitter:
+            for field in range(3):
+                for k in range(4):
+                    handle.write(f"{run.jitter.get(k, (0, 0, 0))[field] & 0xFFFFFFFF:08x}\n")
     for k in range(4):
         with open(os.path.join(HERE, f"{run.name}_adc{k}.hex"), "w") as handle:
             header(handle)
@@ -825,7 +884,7 @@ def run_access():
         slot = epoch.slot_of(run.cursor) + 40
         run.cursor = max(run.cursor, epoch.slot_start(slot - 10))
     run.wait_slots(20)
-    run.end()
+    tapwrite_epoch(run)
     return run
 
 
@@ -1309,10 +1368,9 @@ def slot_boundary_writes(run, gates):
         run.write_landing(GAIN + 2, gain, 6 * slot + lead)
 
 
-def run_tapwrite():
+def tapwrite_epoch(run):
     """Writes of tap words 2 and 5 of bank 2 while FIR D adapts in every
     slot: each written value takes every later step."""
-    run = Run("tapwrite", 103)
     gates = [gate_word(1, 0)] * H
     taps = random_taps(run.rng, (0,), scale=1500)
     setup = []
@@ -1345,14 +1403,12 @@ def run_tapwrite():
         values = simulate(run, streams, 0, 0)
         for word, value in written.items():
             read = [e["read"] for e in run.events if e.get("read") is not None and e["kind"] == "tap"
-                    and e["part"] == k and e["bank"] == 2 and e["word"] == word][0]
+                    and e["part"] == k and e["bank"] == 2 and e["word"] == word][-1]
             final = values[read][0]
             low = bm.sext(final, 16) - bm.sext(value, 16)
             high = bm.sext(final >> 16, 16) - bm.sext(value >> 16, 16)
             assert abs(low - high) <= 16 and low > 100, (word, low, high)
     run.checks.append(persists)
-    return run
-
 
 
 def run_recovery():
@@ -1703,8 +1759,170 @@ def run_alignment():
     return run
 
 
+def pair_offset(run, epoch, k, after):
+    """Where partition k's pairs fall in a slot, in ps from the slot start,
+    from the first pair written at after or later, before any jitter."""
+    times, _modes = pair_schedule(run, k, after + 2 * SLOT)
+    nominal = [time + pair_jitter(run, k, index) for index, time in enumerate(times)]
+    return (nominal[-1] - epoch.e2) % SLOT
+
+
+def moved_phase(run, epoch, k, phase, after):
+    """A STROBE_PHASE whose strobe takes partition k's pairs one slot away
+    from where phase takes them, so that the phase in force shows in the
+    frames."""
+    offset = pair_offset(run, epoch, k, after)
+    late = offset >= (1 + min(phase, 5)) * P
+    for other in range(6):
+        if (offset >= (1 + other) * P) != late:
+            return other
+    raise AssertionError(("no phase moves the pairs", k, offset))
+
+
+def run_guard():
+    """PAIR_SHIFT and STROBE_PHASE written while the ADC domains run and
+    while one is held, with read-back, the pairing by U_LARGER and the strobe
+    by the frames; REVISION; the start-up phase search on a DCO that puts
+    alternate pairs either side of one strobe; CTRL writes in rst_n and
+    right after it."""
+    run = Run("guard", 131)
+    gates = [gate_word(1, 0), gate_word(2, 0), gate_word(3, 0, 1), gate_word(3, 0, 0),
+             gate_word(1, 0), gate_word(0), gate_word(0), gate_word(2, 0),
+             gate_word(1, 0), gate_word(0), gate_word(3, 0, 1), gate_word(0),
+             gate_word(1, 0), gate_word(0), gate_word(2, 0), gate_word(0)]
+    taps = random_taps(run.rng, (0,))
+    run.reset()
+    check_from = boot(run, True, PHASES, gates, taps, (0,))
+    epoch = run.epoch
+    run.cursor = max(run.cursor, epoch.slot_start(check_from))
+
+    # the metal revision reads 1 and ignores writes, the next address is unmapped
+    run.read(REVISION)
+    run.read(REVISION + 1)
+    run.write(REVISION, 0xFFFFFFFE)
+    run.read(REVISION)
+
+    # while every domain runs, a write takes READ_DELAY and leaves the pairing and
+    # the strobe, so U_LARGER stays 1 and no frame moves
+    moved = [moved_phase(run, epoch, k, PHASES[k], run.cursor) for k in range(4)]
+    run.wait_slots(20)
+    for k in range(4):
+        run.write(part_address(k, 0), 0x80 | 0x8 | moved[k] << 4)
+    for k in range(4):
+        run.read(part_address(k, 0))
+    for k in range(4):
+        run.read(part_address(k, 3), require=0xC0)
+
+    # partition 1 held: its write takes the new strobe; partition 2 runs meanwhile
+    k = 1
+    run.wait_slots(40)
+    hold = run.write(TOP_CTRL, 1 | 1 << (4 + k))
+    epoch.phase_changes.append((run.cursor, k, moved[k]))
+    run.write(part_address(k, 0), moved[k] << 4)
+    run.read(part_address(k, 0))
+    run.write(part_address(2, 0), 0x8 | moved[2] << 4)
+    run.read(part_address(2, 0))
+    release = run.write(TOP_CTRL, 1)
+    quiet = [(hold - 10, release + 10)]
+    run.wait_slots(200)
+    run.read(part_address(k, 3), require=0xC0)
+
+    # partition 1 held again: the pair boundary moves by one DCO period, and with
+    # a constant input U_LARGER shows d larger than u
+    hold = run.write(TOP_CTRL, 1 | 1 << (4 + k))
+    run.write(part_address(k, 0), 0x8 | moved[k] << 4)
+    run.read(part_address(k, 0))
+    release = run.write(TOP_CTRL, 1)
+    shifted_from = release + 10
+    run.wait_slots(150)
+    run.read(part_address(k, 3), require=0xC0)
+
+    # and back to the pairing and strobe of the boot
+    hold = run.write(TOP_CTRL, 1 | 1 << (4 + k))
+    epoch.phase_changes.append((run.cursor, k, PHASES[k]))
+    run.write(part_address(k, 0), PHASES[k] << 4)
+    run.read(part_address(k, 0))
+    release = run.write(TOP_CTRL, 1)
+    shifted = (shifted_from, hold - 10)
+    quiet.append((hold - 10, release + 10))
+    run.wait_slots(200)
+    run.read(part_address(k, 3), require=0xC0)
+    run.read(TOP_STATUS, require=PARTITION_STATUS)
+    stop = epoch.slot_of(run.cursor) + 20
+    traffic(run, gates, check_from, stop)
+    for first, last in quiet:
+        for slot in range(first, last):
+            epoch.data[(k, slot)] = (0, 0)
+    for slot in range(*shifted):
+        epoch.data[(k, slot)] = (600, 60)
+    run.cursor = max(run.cursor, epoch.slot_start(stop))
+
+    # phase search: after rst_n the DCO of partition 2 sends every odd pair 3.3 ns
+    # early or late, so that alternate pairs fall either side of one strobe's
+    # counting edge. At that step LEVEL changes from slot to slot, and the search
+    # must set the phase three steps away.
+    run.reset()
+    epoch = run.epoch
+    k = 2
+    times, _modes = pair_schedule(run, k, epoch.rise)
+    first = len(times) + len(times) % 2
+    offset = pair_offset(run, epoch, k, epoch.rise + 2 * DCO)
+    edge = round(offset / P)
+    planted = (edge - 1) % 6
+    run.jitter[k] = (3333 if offset > edge * P else -3333, first, 1 << 30)
+    found = (planted + 3) % 6
+    check_from = boot(run, False, PHASES, gates)
+    run.cursor = max(run.cursor, epoch.slot_start(check_from))
+    for step in range(6):
+        run.write(TOP_CTRL, 1 | 1 << (4 + k))
+        epoch.phase_changes.append((run.cursor, k, step))
+        run.write(part_address(k, 0), step << 4)
+        release = run.write(TOP_CTRL, 1)
+        # wait for READING, then LEVEL in slots of either parity
+        run.at_slot(release + 30, issue=READ_ISSUE)
+        level = 0 if step == planted else 0xF
+        run.read(part_address(k, 3), require=0x40 | level)
+        for read_slot in (release + 91, release + 152):
+            run.at_slot(read_slot, issue=READ_ISSUE)
+            run.read(part_address(k, 3), require=level)
+    run.write(TOP_CTRL, 1 | 1 << (4 + k))
+    epoch.phase_changes.append((run.cursor, k, found))
+    run.phase_search_result(k, 0, found)
+    release = run.write(TOP_CTRL, 1)
+    run.at_slot(release + 30, issue=READ_ISSUE)
+    run.read(part_address(k, 3), require=0x4F)
+    run.write(part_address(k, 3), 0x30)
+    run.read(part_address(k, 0))
+    traffic(run, gates, release + 20, release + 400)
+    run.cursor = max(run.cursor, epoch.slot_start(release + 400))
+    run.read(part_address(k, 3), require=0x4F)
+
+    # frames sent while rst_n is low are not taken, and the first frame allowed
+    # after it, 100 ns after the rise, finds the ADC domains running
+    run.wait_slots(20)
+    run.hold_reset()
+    run.write_in_reset(part_address(3, 0), 0xFF)
+    run.write_in_reset(TOP_CTRL, 0xF1)
+    run.reset()
+    run.write(part_address(0, 0), 0xFD)
+    run.read(part_address(0, 0))
+    run.read(part_address(3, 0))
+    run.read(TOP_CTRL)
+    held_writes(run, [(0, 0x3D)], run_bit=0)
+    run.read(part_address(0, 0))
+    epoch = run.epoch
+    check_from = boot(run, False, PHASES, gates)
+    stop = check_from + 300
+    traffic(run, gates, check_from, stop)
+    run.cursor = max(run.cursor, epoch.slot_start(stop))
+    for j in range(4):
+        run.read(part_address(j, 0))
+    run.end()
+    return run
+
+
 RUNS = [run_workload, run_taps, run_access, run_registers, run_restart, run_resets, run_limits,
-        run_alignment, run_marker, run_tapwrite, run_recovery, run_partial]
+        run_alignment, run_marker, run_recovery, run_partial, run_guard]
 
 
 def main():
