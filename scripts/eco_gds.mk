@@ -40,9 +40,9 @@ gds-compare-bad: $(GDS_COMPARE_NEW)
 	  else echo "gds-compare-bad: FAIL the changed Activ fill shape was not reported as the only frozen difference"; exit 1; fi
 
 # strict antenna deck of the sign-off notes (section ihp-sg13g2)
-# The kit's deck takes a diode as protection only if it is on the net at Metal1 already, and
-# a net with a diode is held to the ratio without one. The deck is written at run time from the
-# kit's copy. A run is reused while its GDS and deck have the checksums it was made from.
+# It counts a layer's area as protected only where a diode joins the net at that layer or below,
+# and holds every net to the limit without a diode. The deck is written at run time from the
+# kit's, and a run is reused while its GDS and deck have the checksums it was made from.
 ANTENNA_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR ?= $(BUILD)/antenna
 ANTENNA_BASE_DIR ?= $(ANTENNA_DIR)/base
