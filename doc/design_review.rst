@@ -86,7 +86,7 @@ A second reading of the plan and the requirements, with nothing run, gave five c
      - A pending tap write cancels the update of slot 1 and is written in slot 1's port B cycles, after slot 2 has read the old word. Slot 2 then writes back the old word plus its step, so the acknowledged write is lost.
      - already handled
      - The access takes the cycle of its own word in the cancelled update, which never meets a port A read of that word, and the written word replaces the next slot's copy in flight, as that slot's own updates are forwarded (implementation plan, section Tap loop). The written value persists and later steps add to it.
-     - Bench run ``tapwrite``.
+     - The tap write epoch of bench run ``access``.
    * - C4
      - An ADC restart resets only the write pointer, so the read side sees old pairs as new ones, and after an overflow the full FIFO is read again at once with a latency of eight.
      - already handled
@@ -339,3 +339,43 @@ The plan for the spare cells of release 1.4 (implementation plan, section Spare 
      - minor
      - Spares are left out of the denominator and their area is printed. The change's hold spares are counted from the patch's list.
      - ``make hold-buffers``, and its bad input ``hold-buffers-spares-bad``, which reads 2.10% without spares and 1.91% with them and must fail.
+
+Metal-only change
+-----------------
+
+The plan for release 1.5's change in the metal layers alone (implementation plan, section Release 1.5, and integration notes, section Metal-only changes) was reviewed before the change's stage was written, with the requirements and the plan. Findings E1 to E5 each give a case that the first plan failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The frozen check passes only if what ``[frozen]`` names is unchanged. With ``layers`` set to the masks that the patch changes (Metal2, Metal3 and their vias), it fails at both levels, and Metal4 and above, which must not change, are checked nowhere.
+     - serious
+     - ``layers`` names the masks that must stay: Via3 to TopMetal1 in the partition and Via3 to TopMetal2 at the top, with ports, clock tree, placement, base layers, pins, pin order and outline kept and no exception. The changed masks come from the GDS comparison (E2).
+     - Sign-off's frozen check at both levels in the release 1.5 run (13 and 15 items, 0 cells added, removed, resized or moved).
+   * - E2
+     - The top's fill (Metal1 to Metal5, Activ and GatPoly) is added to the merged GDS after the database is written, so the frozen check cannot see it, and a rerun that changed the Activ or GatPoly fill would pass every named check.
+     - serious
+     - The fill runs again for the changed metal layers only, over the partitions too, and every other layer's fill is copied from the base GDS. A per-layer XOR of the base and patched GDS of both levels lists the changed masks and fails on any difference in a base layer or from Via3 up.
+     - ``make gds-compare`` at both levels (changed masks Via1, Metal2, Via2 and Metal3), and ``make gds-compare-bad``, in which one changed Activ fill shape must fail.
+   * - E3
+     - The start-up search stepped STROBE_PHASE with the ADCs running. With the guard every such write is ignored, so it measures phase 0 six times and picks a wrong phase, and the alternative of setting and clearing the restart after the change becomes a silent no-op. Holding the restart alone does not help, since LEVEL reads 0 while the domain is held.
+     - serious
+     - Each step sets the restart, writes, clears it, waits for READING and reads LEVEL, and the alternative is removed (integration notes, section Start-up after reset). A rejected write leaves both fields at their old values (specification, section Register writes that change the data path), and REVISION tells software which procedure applies.
+     - Bench run ``guard``, whose phase search with a jittered DCO finds the planted step and sets the phase three steps away.
+   * - E4
+     - The partition's registers are reached only through SPI frames at least 680 ns apart, so a write in the first cycles after ``adc_rst_n`` changes, where the guard is weak, cannot be driven. Writes while the domain is held give the same result on release 1.4's RTL, so those tests cannot fail there.
+     - serious
+     - The specification gives the minimum spacing at the partition's ports, 16 CORE_CLK cycles on either side of an ``adc_rst_n`` change (section Restart boundary), the top's register bus keeps it by the frame spacing, and assertions at the partition's ports check it. Only the tests of changed behaviour must fail on release 1.4.
+     - The restart spacing assertions in every testbench run, seen to fail in a bench build that breaks the spacing. Bench run ``guard`` on release 1.4's RTL and base netlists, where it fails on the writes while running and on REVISION (test plan, section CTRL writes and REVISION).
+   * - E5
+     - The spare check requires every spare input on its tie and every output open, so every pin that the patch uses fails it, and its coverage counts used groups as free.
+     - serious
+     - The check reads the patch table. The tie and open-output rules hold for every pin the table does not list, a used pin missing from the table fails, and reach is reported for the spares left free.
+     - ``make spare-cells`` on the patched layouts, and ``make spare-cells-bad``, in which a used pin left out of the table, a row naming another net and the unpatched base must each fail.
