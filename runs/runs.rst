@@ -496,3 +496,23 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 242,369 with spares
      - release14_signoff.txt
+   * - electrode
+     - release 1.5 patch, first table, nothing held (not committed)
+     - ECO route
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - release15_eco.rst
+   * - electrode
+     - release 1.5 patch, every other net held, spares of groups 25, 27, 28 and 29 (commit 5ba5185), whole sign-off run with ``--record``
+     - final, sign-off
+     - +0.489
+     - 0.000
+     - +0.111
+     - 
+     - 0
+     - 525,583 with spares
+     - release15_eco.rst

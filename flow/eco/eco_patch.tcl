@@ -121,7 +121,27 @@ foreach net [$block getNets] {
 }
 puts "eco: [expr {[llength $held] / 3}] routed nets held"
 
+# metal fill
+# The kit keeps Metal2 and Metal3 fill 0.42 um from wires (M2Fil.c, M3Fil.c), and the router
+# sees the database's fill not at all, so each fill shape on a layer the route may use stands in
+# as an obstruction, widened by the difference to the layer's own spacing.
+set fill_spacing [expr {round(0.42 * [$block getDbUnitsPerMicron])}]
+set fill_blocks {}
+foreach fill [$block getFills] {
+  set layer [$fill getTechLayer]
+  if {[lsearch -exact {Metal1 Metal2 Metal3} [$layer getName]] < 0} continue
+  set margin [expr {max(0, $fill_spacing - [$layer getSpacing])}]
+  set box [$fill getRect]
+  lappend fill_blocks [odb::dbObstruction_create $block $layer \
+    [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+puts "eco: [llength $fill_blocks] fill shapes held"
+
 source $::env(ECO_ROUTE_HOOK)
+
+foreach obstruction $fill_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
 
 foreach {net wire swire} $held {
   odb::dbSWire_destroy $swire
