@@ -392,6 +392,8 @@ Release 1.5 is the first such change. Its function is that of its RTL, the guard
 
 The change is built by a flow variant of its own, which ``make final`` runs at each level. ``make base`` first builds release 1.4's final layouts of both levels again from commit b22db25, in a build folder of their own, and compares their eight final files by SHA-256 with release 1.4's checksum record (``runs/release14_checksums.txt``). Nothing is patched on a base that differs. The variant then reads the level's final database, moves every spare input that the table uses off its tie and connects the rows. Every net that a row touches loses its wires and is routed again incrementally on Metal2 and Metal3 alone, while the wires of every other net are held in place. No command places a cell, removes filler, resizes, buffers, inserts a diode or touches the clock tree. The variant writes the database, DEF, netlist, GDS and SPEF of each level and the partition's timing views. The top's fill lives only in the merged GDS, so it is drawn again for the metal layers that the change altered, and the fill of every other layer is taken from the base GDS. A comparison of the base and the patched GDS layer by layer (XOR) lists the masks that changed, and fails on a change in any base layer or in any layer from Via3 up.
 
+On release 1.5's layouts the change moved 27 pins in the partition and 8 at the top, rerouted 21 and 7 nets, and changed the masks Via1, Metal2, Via2 and Metal3 at both levels, Metal1 and every layer from Via3 up as in release 1.4 (``runs/release15_eco.rst``). Sign-off's frozen check counts no cell added, removed, resized or moved, and no slack item moved by more than 0.006 ns. Two limits of the route bear on the next change. With every other wire held, an output pin under held Metal2 wires has no access point left, as the inverters, the multiplexer and the delay cell of partition group 27 beside the CTRL logic have, so the spares are chosen where their outputs are free. The top's database fill on Metal1 to Metal3 stands in the route as obstructions that keep new wires 0.42 um from it, the spacing of the kit's fill rules.
+
 After release 1.5 the spares below are left for a further change, counted from the group contents (implementation plan, section Spare cells) and the two patch tables. Of the partition's 57 groups, 53 are untouched, and at the top 41 of the 42.
 
 .. list-table::
@@ -446,7 +448,7 @@ After release 1.5 the spares below are left for a further change, counted from t
      - 114 of 114
      - 84 of 84
 
-The groups that release 1.5 used have no multiplexer left (partition groups 25, 28 and 29, top group 19), and partition group 27 has no NAND gate left. A further change that needs a hold loop on a spare flip-flop near them takes the multiplexer of a neighbouring group. It is made in the same way, on the final databases of the release that it patches.
+The groups that release 1.5 used have no multiplexer left (partition groups 25, 28 and 29, top group 19), and partition group 27 has no NAND gate left. A further change that needs a hold loop on a spare flip-flop near them takes the multiplexer of a neighbouring group. Every standard cell still lies within 141.8 um of a group with a free cell in the partition and 237.2 um at the top, but with the used multiplexers left out the nearest free multiplexer lies up to 164.3 um away in the partition and 296.5 um at the top (the spare check on release 1.5's layouts), so a select far from a free one is built from gates. It is made in the same way, on the final databases of the release that it patches.
 
 Known weaknesses and open items
 -------------------------------

@@ -1,12 +1,12 @@
 Release notes
 =============
 
-Each release of the bunch separator is one commit, rebuilt from the RTL to GDS by ``make signoff`` in a clean checkout and judged by the runs given in its section below, newest first.
+Each release of the bunch separator is one commit, rebuilt by ``make signoff`` in a clean checkout and judged by the runs given in its section below, newest first. Up to release 1.4 that rebuild runs from the RTL to GDS. Release 1.5 rebuilds release 1.4 from its commit and makes its change on those layouts.
 
 Release 1.5
 -----------
 
-Release 1.5 is release 1.4's silicon with new metal masks. Its base layers are those of release 1.4 (commit b22db25), and its function changes only through spare cells that release 1.4 placed, rewired on release 1.4's routed databases at both levels (integration notes, section Metal-only changes). Ports, clocks, memories, resets, scan chains and clock trees are those of release 1.4. It changes release 1.4 in these ways:
+Release 1.5 is commit 062c0f9 and is not signed off at either level. It is release 1.4's silicon with new metal masks. Its base layers are those of release 1.4 (commit b22db25), and its function changes only through spare cells that release 1.4 placed, rewired on release 1.4's routed databases at both levels (integration notes, section Metal-only changes). Ports, clocks, memories, resets, scan chains and clock trees are those of release 1.4. It changes release 1.4 in these ways:
 
 - Partition: a CTRL write changes PAIR_SHIFT and STROBE_PHASE only while the partition's ADC domain is held in restart, with the top's CTRL.ADC_RESTART bit set. A write while the domain runs writes CTRL's other fields and leaves these two at their old values, and a read of CTRL shows the values in force. This closes the weakness of a change while the FIFO is read, which could lose or repeat one pair and move the partition's delay from its pins by one slot (specification, section Register writes that change the data path).
 - Restart boundary: the guard and the ADC domain leave the restart through different synchronizers, so the specification now gives a minimum spacing at the partition's ports between a change of ``adc_rst_n`` and a CTRL write. The top's register bus keeps it, since the two are always written by different SPI frames, and a testbench assertion at the partition's ports checks it.
@@ -15,6 +15,36 @@ Release 1.5 is release 1.4's silicon with new metal masks. Its base layers are t
 - Flow: a flow variant for metal-only changes. It rebuilds release 1.4's final layouts from b22db25 as its base and checks them against release 1.4's checksum record, wires each level's patch table (``flow/eco/electrode_patch.csv``, ``flow/eco/bpm_chip_patch.csv``), routes the touched nets again on Metal2 and Metal3 alone with every other wire held, draws the top's fill again for the changed metal layers only, and compares the base and the patched GDS layer by layer.
 
 Software written for release 1.4 keeps working on release 1.5 except where it changes STROBE_PHASE or PAIR_SHIFT with the ADC domain running. Those writes now have no effect, and such software must hold the partition's restart around them. The procedure of release 1.5 also works on release 1.4's silicon, which takes these writes at any time. Software tells the two apart by reading 0x00D: release 1.4's silicon, where the address is unmapped, returns 0, and release 1.5's returns 1. The address 0x00E stays unmapped and reads 0 on both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - record
+   * - ``signoff run signoff/LEVEL.toml --record`` at both levels, the partition on the release's layout and the top on the layout before the route kept the fill's spacing (commit 5ba5185)
+     - partition SIGNOFF OPEN (mutants); top SIGNOFF FAIL on two ``M2Fil.c`` markers beside a new Metal2 wire, the cause of the fix in 062c0f9 (``runs/release15_eco.rst``)
+     - ``runs/signoff.csv``
+   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 062c0f9 with an empty build folder, at ``electrode``
+     - 31 checks passed, frozen among them, mutants failed (25 of 30, 83.3%, against 85%; control 18 of 20); SIGNOFF FAIL
+     - ``runs/release15_signoff.txt``
+   * - the same run at ``bpm_chip``
+     - 32 checks passed, frozen and drc among them, levels failed because the partition's run fails; SIGNOFF FAIL
+     - ``runs/release15_signoff.txt``
+   * - the project's own checks and the change's checks in the same run
+     - all pass: equivalence in the functional mode and in capture at both levels, reset X-propagation, scan shift and capture, hold buffers (no spare used for hold), channels, utilization, spare cells with the patch tables, flat timing in three modes, clock tree, skew schedule, IR drop; the GDS comparison (Via1, Metal2, Via2, Metal3 changed at both levels), the held-wire check, the slack comparison with release 1.4, and the bad inputs of the patch table, held-wire, GDS and slack checks. The strict antenna deck is recorded in ``runs/antenna_strict.rst``
+     - ``runs/release15_signoff.txt``
+   * - the hand-off folder of the same run
+     - 38 files with their checksums, commit 062c0f9 and a clean work tree; the spare lists mark each spare used, with its function, or free, and each level has its ECO report
+     - ``runs/release15_handoff.txt``
+   * - each level's final database, DEF, netlist and GDS in the same run, against the main build and the CI run of the same commit
+     - equal, byte for byte, at both levels
+     - ``runs/release15_checksums.txt``
+   * - ``.ci/run`` (``make ci``) in a clean clone of 062c0f9, empty HOME
+     - 26 passed, 0 failed
+     - CI
+
+The change moved no cell and no slack item by more than 0.006 ns against release 1.4 (``make slack-compare``), so no setup item needs a cause. The thinnest margin stays the chip's hold slack of +0.072 ns at the fast corner. The partition's mutant check stays open with the same five survivors, and with it the chip's ``levels`` check (test plan, section Surviving mutants).
 
 Release 1.4
 -----------

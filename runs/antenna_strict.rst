@@ -38,7 +38,7 @@ Both reports hold the 31 rules and no item, and the comparison passes::
 
     antenna-strict: PASS no finding that the base lacks (0 findings, 0 of the base's gone)
 
-No finding was reported at all, so the 220 allowance was not needed. The patched GDS of these runs has the checksum of every later build of the ECO stage (bc042ad8...), so the result stands for it, and the target runs the deck again whenever the checksum differs, as in the release run from a clean checkout.
+No finding was reported at all, so the 220 allowance was not needed. The patched GDS of these runs is the one before the route kept 0.42 um from the top's database fill (``runs/release15_eco.rst``), whose 7 patch nets run differently in the released GDS (sha256 cebdae2a...). The target runs the deck again whenever the checksum differs, so the release run and the main build run it on the released GDS.
 
 Checks of the comparison
 ------------------------

@@ -62,17 +62,17 @@ Results
      - Metal2 and Metal3 filled again, Activ, GatPoly, Metal1, Metal4 and Metal5 fill copied from the base
    * - sign-off frozen check
      - 13 of 13 items, cells added, removed, resized and moved 0, nets rerouted 21
-     - TOP_FROZEN
+     - 15 of 15 items, cells added, removed, resized and moved 0, nets rerouted 7
    * - ECO stage time at eight threads
      - 30 s
      - 239 s, of which 97 s are the comparison of the merged GDS and 101 s the fill
 
-The strict antenna deck of the sign-off notes finds nothing on either top GDS (``runs/antenna_strict.rst``).
+The strict antenna deck of the sign-off notes finds nothing on release 1.4's top GDS nor on the patched top GDS before the fill fix (``runs/antenna_strict.rst``). Its run on the released top GDS is given in that record.
 
 Timing against release 1.4
 --------------------------
 
-Sign-off's slack check was run in the base build on release 1.4's layouts and compared item by item with the whole runs on the patched ones (``make slack-compare``, ``scripts/slack_compare.py``). No setup item falls by more than 0.05 ns, so no item needs a cause here, and no hold item is under +0.05 ns.
+Sign-off's slack check was run in the base build on release 1.4's layouts and compared item by item with the release run's whole runs on the patched ones (``make slack-compare``, ``scripts/slack_compare.py``). No setup item falls by more than 0.05 ns, so no item needs a cause here, and no hold item is under +0.05 ns.
 
 .. list-table::
    :header-rows: 1

@@ -516,3 +516,33 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 525,583 with spares
      - release15_eco.rst
+   * - bpm_chip
+     - release 1.5 patch, every other net held, spares of group 19 (commit 5ba5185), whole sign-off run with ``--record``
+     - final, sign-off
+     - +0.508
+     - 0.000
+     - +0.072
+     - 
+     - 2 ``M2Fil.c`` markers (sign-off drc)
+     - 242,369 with spares
+     - release15_eco.rst
+   * - electrode
+     - release 1.5, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 062c0f9
+     - final, sign-off
+     - +0.489
+     - 0.000
+     - +0.111
+     - 
+     - 0
+     - 525,583 with spares
+     - release15_signoff.txt
+   * - bpm_chip
+     - release 1.5, the same run, the route kept 0.42 um from the database fill
+     - final, sign-off
+     - +0.508
+     - 0.000
+     - +0.072
+     - 
+     - 0
+     - 242,369 with spares
+     - release15_signoff.txt
