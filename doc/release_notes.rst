@@ -25,6 +25,9 @@ Software written for release 1.4 keeps working on release 1.5 except where it ch
    * - ``signoff run signoff/LEVEL.toml --record`` at both levels, the partition on the release's layout and the top on the layout before the route kept the fill's spacing (commit 5ba5185)
      - partition SIGNOFF OPEN (mutants); top SIGNOFF FAIL on two ``M2Fil.c`` markers beside a new Metal2 wire, the cause of the fix in 062c0f9 (``runs/release15_eco.rst``)
      - ``runs/signoff.csv``
+   * - ``signoff run signoff/bpm_chip.toml --record`` on the released top layout, after the release run
+     - SIGNOFF OPEN (levels), drc passed; every recorded figure equal to the earlier run's, so ``runs/signoff.csv`` is unchanged
+     - ``runs/signoff.csv``
    * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 062c0f9 with an empty build folder, at ``electrode``
      - 31 checks passed, frozen among them, mutants failed (25 of 30, 83.3%, against 85%; control 18 of 20); SIGNOFF FAIL
      - ``runs/release15_signoff.txt``

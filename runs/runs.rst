@@ -546,3 +546,13 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 242,369 with spares
      - release15_signoff.txt
+   * - bpm_chip
+     - release 1.5's top layout (062c0f9), whole sign-off run with ``--record`` after the release run
+     - final, sign-off
+     - +0.508
+     - 0.000
+     - +0.072
+     - 
+     - 0
+     - 242,369 with spares
+     - release_notes.rst, section Release 1.5
