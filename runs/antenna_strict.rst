@@ -31,6 +31,10 @@ Runs
      - bc042ad85d97...
      - 1 h 12 min 16 s
      - none in 31 rules
+   * - released, ``build/bpm_chip/final/bpm_chip.gds`` of 062c0f9
+     - cebdae2ac4d1...
+     - 1 h 7 min 45 s
+     - none in 31 rules
 
 Both top runs were started by hand with the same deck and command before the make target existed, and their checksum records were written afterwards in the target's format. The target then reused them. Run times are wall clock on a machine shared with other jobs. The deck spends about six minutes on each layer of the cumulative ratios, and the peak memory was 3.3 GB in the base run and 3.4 GB in the patched one.
 
@@ -38,7 +42,7 @@ Both reports hold the 31 rules and no item, and the comparison passes::
 
     antenna-strict: PASS no finding that the base lacks (0 findings, 0 of the base's gone)
 
-No finding was reported at all, so the 220 allowance was not needed. The patched GDS of these runs is the one before the route kept 0.42 um from the top's database fill (``runs/release15_eco.rst``), whose 7 patch nets run differently in the released GDS (sha256 cebdae2a...). The target runs the deck again whenever the checksum differs. In the release run of 062c0f9 the deck on release 1.4's top GDS found nothing again (4,664 s beside the top's sign-off run), and its run on the released GDS was stopped in favour of the same run in the main build, on the byte-identical GDS.
+No finding was reported at all, so the 220 allowance was not needed. The patched GDS of these runs is the one before the route kept 0.42 um from the top's database fill (``runs/release15_eco.rst``), whose 7 patch nets run differently in the released GDS (sha256 cebdae2a...). The target runs the deck again whenever the checksum differs. In the release run of 062c0f9 the deck on release 1.4's top GDS found nothing again (4,664 s beside the top's sign-off run), and its run on the released GDS was stopped in favour of the same run in the main build, on the byte-identical GDS, which found nothing (``make antenna-strict LEVEL=bpm_chip``: ``antenna-strict: PASS no finding that the base lacks (0 findings, 0 of the base's gone)``).
 
 Checks of the comparison
 ------------------------
