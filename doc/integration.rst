@@ -245,9 +245,9 @@ The memories have no reset value and keep their contents through every reset. Be
    * - gate table
      - GATE[b] for every bucket 0 to LAST_BUCKET, reserved bits 0
    * - tap banks
-     - words 0 to 5 of banks 0 to 3 of every tap set that the gate table names, in every partition
+     - words 0 to 5 of banks 0 to 3 of every tap set that the gate table names, in every partition, with the expected leakage in a(0) and b(0) and 0 in the other taps. Any start is allowed, but from zero taps, with bunch signals of one sign, the sign-error updates spread the correction over every tap and can take many turns to settle.
    * - baseline banks
-     - BASE[b] for every bucket, or 0 with CTRL.BASE_UPDATE set so that the baselines settle in empty slots
+     - BASE[b] for every bucket, or 0 with CTRL.BASE_UPDATE set so that the baselines settle in empty slots. They settle only in buckets that the gate table calls empty, so a bucket that the operating table fills never settles. An all-empty table before the beams come settles every bucket.
 
 The position and intensity sums need no clearing, because the averager writes instead of adding in its first turn.
 
@@ -258,7 +258,7 @@ The pairing flip-flops are cleared only by ``rst_n``, so the pair boundary of ev
 
 1. Write the registers of the top and of each partition and the memories above, then set CTRL.RUN. Each partition starts reading at its own first strobe that sees four pairs (five with READ_DELAY), and gives its first output once TAPS samples have entered its filter history.
 2. Strobe phase, for each partition. For each step of CTRL.STROBE_PHASE from 0 to 5, set the step by the three writes, read STATUS until READING is 1, and then read STATUS.LEVEL several times. A step at which LEVEL changes between reads has the FIFO's pointer change inside the synchronizer window. Set the step three away from it, half a slot, by the same three writes, wait for READING again, and clear STATUS.UNDERFLOW and STATUS.OVERFLOW by writing 1 to them. Holding the restart through the search does not serve, because LEVEL reads 0 while the domain is held.
-3. Pairing, for each partition. With the gate table giving beam A alone in some buckets, read STATUS.U_LARGER. A 1 shows the u and d words correctly paired. A 0 shows the boundary one DCO period off. CTRL.PAIR_SHIFT is then inverted by the three writes, and U_LARGER is read again once READING is 1 and a turn has passed.
+3. Pairing, for each partition. With beam A alone in every bucket of the ring, and the gate table alike, read STATUS.U_LARGER. A 1 then shows the u and d words correctly paired, and a 0 the boundary one DCO period off. After a 0, CTRL.PAIR_SHIFT is inverted by the three writes, the baselines are set again (written, or settled again in empty slots), and U_LARGER is read again once READING is 1 and a turn has passed. A partition whose PAIR_SHIFT was inverted then repeats step 2, because the inversion moves every pair write by one DCO period, three CORE_CLK cycles, onto the step chosen there.
 4. Electrode alignment and bucket numbering, by the procedure of the interface manual (section Electrode alignment). STATUS.TURN_SLIP then watches the marker.
 
 The top's REVISION register tells software which silicon it runs on (interface manual, section Top registers). It reads 1 on release 1.5's silicon, which needs the procedure above. It reads 0 on release 1.4's silicon, where the procedure of that release also applies: STROBE_PHASE is stepped with the ADC running, and the domain is restarted once after the chosen step and once after PAIR_SHIFT is inverted. On release 1.5's silicon every one of those writes leaves STROBE_PHASE as it was, so that search would measure phase 0 six times and choose a wrong step. The procedure above gives the same result on both.

@@ -581,7 +581,7 @@ Offsets within the partition's 4096 words. Offsets 0x005 to 0x0FF, 0x200 to 0x3F
      - 3:0 LEVEL
      - R
      - 0
-     - FIFO level seen at the last strobe, before the read
+     - FIFO level seen at the last strobe, before the read. With CTRL.RUN = 0 it shows the pairs written since the strobe before, normally 1.
    * -
      -
      - 4 UNDERFLOW
@@ -637,12 +637,14 @@ On release 1.4's silicon (REVISION reads 0) the partition takes both fields at e
 Electrode alignment
 ~~~~~~~~~~~~~~~~~~~
 
-The four electrodes must read each bunch in the same slot (specification, Capture and FIFO). With the ADCs clocked and the FIFOs reading, STROBE_PHASE and PAIR_SHIFT set and each partition restarted after its last change of them, baselines set and READ_DELAY = 0 in every partition:
+The four electrodes must read each bunch in the same slot (specification, Capture and FIFO). With the ADCs clocked and the FIFOs reading, STROBE_PHASE and PAIR_SHIFT set and each partition restarted after its last change of them, baselines set, READ_DELAY = 0, and CTRL.BASE_UPDATE = 0 in every partition until the procedure ends:
 
 1. Fill one bucket b with one beam in the gate table and leave every other bucket empty, so that the monitor sees a lone bunch once a turn.
 2. Write PEAK of every partition, wait at least one turn, and read PEAK of every partition. The BUCKET fields take at most two neighbouring values, c and c + 1 (modulo H).
 3. If they differ, set READ_DELAY = 1 in each partition that shows c, and restart its ADC domain (set and clear its ADC_RESTART bit). Repeat step 2: every partition then shows c + 1.
 4. If the common BUCKET is not b, add b minus it to TURN_OFFSET (modulo H) and write TURN_SYNC, so that the next marker loads the corrected count.
+
+BASE_UPDATE stays 0 because until step 4 the lone bunch can fall in a bucket that the gate table calls empty, whose baseline would then learn it, and PEAK would no longer show it.
 
 The setting holds while the DCO phases to CORE_CLK hold, across restarts, underflows and overflows. A change of ADC clocking, or of STROBE_PHASE or PAIR_SHIFT, calls for the procedure again.
 
@@ -663,7 +665,7 @@ A write to a top register is held in it from the fourth CORE_CLK rising edge aft
      - outcome
    * - tap bank of filter F
      - port A reads every cycle, port B writes the update of each adapting slot, and a register access
-     - A pending access cancels F's update of the next slot, whatever set and word it addresses, and that slot counts as not adapting. The other filter is not affected. The access is done on port B in the update's cycle of its own word (words 6 and 7 in those of words 0 and 1). A read returns the taps after all earlier updates. The slot after a write filters with the word as it was, because it has read it already, and adapts from the written value, so a write is never lost and every later step adds to it. At most 4 slots pass from the request at the partition's pins to the answer.
+     - A pending access cancels F's update of the first slot whose sum and error (cycle 9 of its filter window, specification, section Adaptation) are formed after the access is pending, which can be a slot that began before the request, whatever set and word the access addresses, and that slot counts as not adapting. The other filter is not affected. The access is done on port B in the update's cycle of its own word (words 6 and 7 in those of words 0 and 1). A read returns the taps after all earlier updates. The slot after a write filters with the word as it was, because it has read it already, and adapts from the written value, so a write is never lost and every later step adds to it. At most 4 slots pass from the request at the partition's pins to the answer.
    * - baseline bank
      - one read and at most one write per slot, and a register access
      - The access is done in a cycle of the slot with no data path access, within one slot. A write between the read and the update of a bucket is overwritten by that update, and a read there returns the baseline before the update. A write takes effect from the next read of its bucket.
@@ -856,7 +858,7 @@ Every port but clocks, resets, ADC pins and scan is registered inside the partit
      - bit 0 READING, bit 1 UNDERFLOW or OVERFLOW sticky, shown in the top's STATUS
      - 0
 
-``smp_valid``, ``smp_u``, ``smp_d`` and ``smp_status`` of the slot whose ``slot_start`` was sampled at edge E change at edge E + 18, the edge that samples ``slot_start`` three slots later, and hold for six cycles. A new ``reg_req`` comes only after the ``reg_ack`` of the one before.
+``smp_valid``, ``smp_u``, ``smp_d`` and ``smp_status`` of the slot whose ``slot_start`` was sampled at edge E change at edge E + 18, the edge that samples ``slot_start`` three slots later, and hold for six cycles. The partition's strobe in that slot is edge E + 2 + STROBE_PHASE (E + 7 for 6 and 7), and the slot's ``smp_status`` holds READING and the fault bit as they stood before edge E + 2. A new ``reg_req`` comes only after the ``reg_ack`` of the one before.
 
 
 Resets

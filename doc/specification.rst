@@ -35,11 +35,13 @@ A pair is written at the falling DCO edge that delivers the low half of its d wo
 
 The write side drops a pair that finds the FIFO full. Each partition starts at its own first strobe that sees 4 + READ_DELAY pairs, so after every restart, and after every underflow or overflow, the delay from its pins to the read is the same as long as its DCO phase to CORE_CLK stays the same. A restart, underflow or overflow leaves no old pair to be read: the read side is reset with the ADC domain, and after an underflow or overflow it waits for new pairs.
 
+The write side leaves reset after the second rising DCO edge after ``adc_rst_n`` and ``rst_n`` are both high. The first word taken is the one whose high half comes at the third rising edge, or the fourth where the synchronizer settles late, and the first pair is the first u word from then on with its d word.
+
 Between electrodes the delay can differ by one slot. The four ADCs sample one bunch at nearly the same time, but their DCO phases differ, and when a strobe falls between two electrodes' writes of that bunch, the early electrode sees four pairs one strobe before the other and reads each bunch one slot earlier. Every sum and difference would then mix two bunches. READ_DELAY = 1 delays an early electrode by one slot. The PEAK register shows in which bucket each electrode sees a lone bunch, and the interface manual gives the alignment procedure.
 
 STROBE_PHASE is set so that the pointer's change does not fall within a CORE_CLK cycle of the strobe's first synchronizer stage.
 
-The pair read at the strobe of slot n is the sample of slot n+1, with that slot's bucket, fill and set. A slot whose partition read no pair has no sample in that partition.
+The pair read at the strobe of slot n, by slot n's CTRL.RUN, is the sample of slot n+1, with that slot's bucket, fill, set and RUN. A slot whose partition read no pair has no sample in that partition.
 
 PEAK holds the largest of \|c_u\| and \|c_d\| (corrected samples, see Baseline) over the slots with a sample since PEAK was last written, and the bucket of the first slot that reached it. Writing PEAK clears both to 0, and a slot compared in the cycle of the write counts as after it.
 
@@ -72,7 +74,7 @@ Sign-error LMS with a step of 2^−m, m = MU:
 
 - FIR D adapts in beam-A-only slots with CTRL.ADAPT_D = 1, with error e = y_d(n);
 - FIR U adapts in beam-B-only slots with CTRL.ADAPT_U = 1, with error e = y_u(n);
-- a slot adapts only if it gives an output, CTRL.RUN = 1 and no register access to the filter's banks is pending (see the interface manual).
+- a slot adapts only if it gives an output, its own CTRL.RUN = 1 and no register access to the filter's banks is pending (see the interface manual).
 
 For every tap k of the slot's set, the update is
 
