@@ -21,8 +21,8 @@ design_info = $(shell $(PYTHON) $(PROJECT)/scripts/design_info.py $(PROJECT)/des
   flat-views flat-sessions flat-timing clock-tree skew-schedule hold-buffers channels utilization \
   ir-drop layout-checks layout-checks-bad spare-cells spare-cells-level spare-cells-bad
 
-checks: equiv equiv-capture reset-xprop scan-shift scan-capture layout-checks
-checks-bad: equiv-bad equiv-capture-bad check-stage-bad reset-xprop-bad scan-shift-bad scan-capture-bad layout-checks-bad
+checks: equiv equiv-capture reset-xprop restart-spacing scan-shift scan-capture layout-checks
+checks-bad: equiv-bad equiv-capture-bad check-stage-bad reset-xprop-bad restart-spacing-bad scan-shift-bad scan-capture-bad layout-checks-bad
 
 # stage that the checks read
 # The database is chosen by its stage's name and never by file date, because a synthesis rerun
@@ -218,6 +218,48 @@ reset-xprop-bad:
 	then grep -m 1 "unknown control output" $(XPROP_DIR)_bad/sim.log; echo "reset-xprop-bad: the missing reset was found, as it must be"; \
 	else echo "reset-xprop-bad: FAIL the missing reset went unseen"; exit 1; fi
 
+# restart spacing at the partition's ports, the partition alone
+
+.PHONY: restart-spacing restart-spacing-bad
+
+SPACING_DIR = $(PROJECT)/build/restart-spacing
+SPACING_TAPS = 8 24
+
+# $(1) work folder, $(2) TAPS, $(3) defines; the first error ends the run
+define spacing_sim
+	@mkdir -p $(1)
+	printf '%s\n' -DFUNCTIONAL $(KIT_MODELS) $(GATE_MODEL) \
+	  $(addprefix $(PROJECT)/,$(shell $(PYTHON) $(PROJECT)/scripts/design_info.py $(PROJECT)/designs/electrode.json files)) \
+	  $(PROJECT)/tb/restart_spacing_tb.sv > $(1)/files.f
+	{ $(CHECK_SIM) -f $(1)/files.f $(3) --top restart_spacing_tb -G TAPS=$(2) --timescale 1ns/1ps --seed 1 \
+	  --stop-after-errors 1 --cache $(1)/cache > $(1)/sim.log 2>&1; echo $$? > $(1)/sim.status; }
+	@grep -E "^(PASS|FAIL) restart_spacing_tb|Scope: " $(1)/sim.log || echo "restart_spacing_tb: no verdict in $(1)/sim.log"
+endef
+
+restart-spacing:
+	@rm -rf $(SPACING_DIR)/good
+	$(call spacing_sim,$(SPACING_DIR)/good/taps8,8)
+	$(call spacing_sim,$(SPACING_DIR)/good/taps24,24)
+	@failed=0; for taps in $(SPACING_TAPS); do run=$(SPACING_DIR)/good/taps$$taps; \
+	  if [ "$$(cat $$run/sim.status)" = 0 ] && grep -q "^PASS restart_spacing_tb: TAPS = $$taps," $$run/sim.log; \
+	  then echo "restart-spacing: PASS TAPS = $$taps"; else echo "restart-spacing: FAIL TAPS = $$taps"; failed=1; fi; \
+	done; exit $$failed
+
+# a write sampled 16 edges after a change 0.5 ns past an edge (106.2 ns) must stop the run at the
+# after-side check of distance 15, and at no check before it
+SPACING_BAD_CHECK = restart_spacing_tb.dut.g_restart_spacing[15].ctrl_write_after_restart
+
+restart-spacing-bad:
+	@rm -rf $(SPACING_DIR)/bad
+	$(call spacing_sim,$(SPACING_DIR)/bad/taps8,8,-DRESTART_SPACING_INSIDE_BAD)
+	$(call spacing_sim,$(SPACING_DIR)/bad/taps24,24,-DRESTART_SPACING_INSIDE_BAD)
+	@failed=0; for taps in $(SPACING_TAPS); do run=$(SPACING_DIR)/bad/taps$$taps; \
+	  if [ "$$(cat $$run/sim.status)" = 1 ] && [ "$$(grep -c 'Scope: ' $$run/sim.log)" = 1 ] \
+	    && grep -qF "Scope: $(SPACING_BAD_CHECK)" $$run/sim.log && ! grep -q "^PASS restart_spacing_tb" $$run/sim.log; \
+	  then echo "restart-spacing-bad: TAPS = $$taps, the write inside the spacing was rejected at $(SPACING_BAD_CHECK), as it must be"; \
+	  else echo "restart-spacing-bad: FAIL TAPS = $$taps, the write inside the spacing was not rejected at $(SPACING_BAD_CHECK)"; failed=1; fi; \
+	done; exit $$failed
+
 # scan shift through the five chains of the stitched netlists
 
 SCAN_DIR = $(CHECKS)/scan
@@ -362,9 +404,9 @@ flat-views:
 	$(call level_views,electrode,$(FLAT_DIR))
 	$(call level_views,bpm_chip,$(FLAT_DIR))
 
-# one session for each mode and corner
+# one session for each mode and corner, and the ADC restart's paths through the clears in func
 flat-sessions: flat-views
-	@for mode in func shift capture; do for corner in slow fast; do \
+	@for mode in func shift capture restart; do for corner in slow fast; do \
 	  CORNER=$$corner MODE=$$mode OUT_DIR=$(FLAT_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PROJECT=$(PROJECT) \
 	  SRAM_MACROS="$(TOP_SRAMS_ALL)" BLOCK_NAME=electrode \
 	  BLOCK_NETLIST=$(FLAT_DIR)/electrode.v BLOCK_SPEF=$(FLAT_DIR)/electrode.spef \
@@ -493,6 +535,7 @@ layout-checks-bad:
 	  LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PROJECT)/build/electrode/views/electrode.lef" \
 	  $(CHECK_PNR) scripts/partition_channels.tcl,^FAIL channel u_electrode1 to u_electrode2: 40.00 um)
 	$(call expect_rejection,flat-timing-bad,$(PYTHON) scripts/flat_report.py timing $(LAYOUT_BAD_DIR)/flat,^FAIL flat func slow)
+	$(call expect_rejection,flat-restart-bad,$(PYTHON) scripts/flat_report.py timing $(LAYOUT_BAD_DIR)/flat,^FAIL flat func restart fast)
 	$(call expect_rejection,clock-tree-bad,$(PYTHON) scripts/flat_report.py clock $(LAYOUT_BAD_DIR)/flat,^FAIL CORE_CLK skew slow: 0.900)
 	$(call expect_rejection,skew-schedule-bad,$(PYTHON) scripts/flat_report.py schedule $(LAYOUT_BAD_DIR)/flat,^  miss slow: u_electrode0/u_baseline.u_bank.u_macro/A_CLK offset 0.033 ns)
 	$(call expect_rejection,ir-drop-bad,$(PYTHON) scripts/ir_report.py --partition electrode=tests/cases/ir_bad_electrode.json \
