@@ -1,7 +1,7 @@
 Test plan
 =========
 
-The bunch separator is verified by one testbench of the whole chip (``tb/bpm_chip_tb.sv``), which drives the pins from a list of timed commands and checks every result frame and every register read against the reference model (``model/bpm_model.py``). ``tests/cases/gen_cases.py`` writes each run's commands, ADC data and expected frames and reads (``tests/cases/*.hex``) from the model. Where the model cannot place an event in one slot, it gives up to four candidate outcomes, and the testbench keeps those that every check so far has matched. Two more benches check the chip alone: ``tb/reset_xprop_tb.sv`` starts it from unknown values (``make reset-xprop``), and ``tb/scan_shift_tb.sv`` shifts the five scan chains of the final netlists (``make scan-shift``).
+The bunch separator is verified by one testbench of the whole chip (``tb/bpm_chip_tb.sv``), which drives the pins from a list of timed commands and checks every result frame and every register read against the reference model (``model/bpm_model.py``). ``tests/cases/gen_cases.py`` writes each run's commands, ADC data and expected frames and reads (``tests/cases/*.hex``) from the model. Where the model cannot place an event in one slot, it gives up to four candidate outcomes, and the testbench keeps those that every check so far has matched. Two more benches check the chip alone: ``tb/reset_xprop_tb.sv`` starts it from unknown values (``make reset-xprop``), and ``tb/scan_shift_tb.sv`` shifts the five scan chains of the final netlists (``make scan-shift``). ``tb/restart_spacing_tb.sv`` drives one partition at its own ports (``make restart-spacing``, section Assertions).
 
 Runs
 ----
@@ -45,7 +45,7 @@ Every run also checks that the result bus sends a frame every slot with no gap a
 Assertions
 ----------
 
-The RTL holds concurrent assertions for faults that no output shows. They run in every run of the testbench and in ``reset_xprop_tb``, and a run in which one fails does not pass. In four-state runs an enable, reset or read data that is still unknown passes, because every register is unknown until the first reset.
+The RTL holds concurrent assertions for faults that no output shows. They run in every run of the testbench, in ``reset_xprop_tb`` and, for the partition's, in ``restart_spacing_tb``, and a run in which one fails does not pass. In four-state runs an enable, reset or read data that is still unknown passes, because every register is unknown until the first reset.
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +67,7 @@ The RTL holds concurrent assertions for faults that no output shows. They run in
      - port A and port B never address one word in one cycle
    * - ``ctrl_write_apart_from_restart``, ``g_restart_spacing[1..16]``
      - ``electrode``
-     - at the partition's ports no CTRL write (``reg_req`` and ``reg_we`` with ``reg_addr`` = 0) comes within 16 CORE_CLK cycles before or after a change of ``adc_rst_n``, outside ``rst_n`` and test mode. A write accepted in the cycles after a release, while ``u_adc_running`` still reads 0, would reach the DCO side's PAIR_SHIFT synchronizer after the domain left reset (specification, section Restart boundary). The top keeps the rule, since ADC_RESTART and a partition's CTRL come in different frames at least 680 ns apart, so only a forced input fails it
+     - at the partition's ports no CTRL write (``reg_req`` and ``reg_we`` with ``reg_addr`` = 0) comes within 16 CORE_CLK cycles before or after a change of ``adc_rst_n``, outside ``rst_n`` and test mode. The write counts at edge t, at which the pin register samples it, and a change at the first edge that samples the new level. The check fails for a change seen at edge t − 15 to t, that is up to 16 cycles before the write (``ctrl_write_apart_from_restart`` and ``ctrl_write_after_restart`` at distances 1 to 15, the instance at 16 checks nothing), and for one seen at edge t + 1 to t + 16, less than 16 cycles after it (``restart_after_ctrl_write`` at distances 1 to 16). A write accepted in the cycles after a release, while ``u_adc_running`` still reads 0, would reach the DCO side's PAIR_SHIFT synchronizer after the domain left reset (specification, section Restart boundary). The top keeps the rule, since ADC_RESTART and a partition's CTRL come in different frames at least 680 ns apart, so only a forced input fails it
 
 Each of the following was applied by hand to a copy of the RTL and run in the partition's eleven runs of release 1.2 (sign-off's bench build, repeated from its command files). Sign-off's mutant runs read the RTL without its assertions, so these faults count there only where an output changes (section Surviving mutants).
 
@@ -95,7 +95,31 @@ Each of the following was applied by hand to a copy of the RTL and run in the pa
 
 The tags carry a slot's adapt bits whatever CTRL.ADAPT_U and ADAPT_D say, so the first reset of ``resets`` finds FIR U's bits in flight although adaptation is switched off before it. Its later resets come with every ADC domain restarted and no output, and no adapt bit is in flight. The tag fault is therefore caught at one reset of one run. The simulator of sign-off's bench starts every register at zero, so the top's reset synchronizer holds the partition in reset from the first edge, and a gate that is open then fails at once.
 
-The restart spacing has a bad input in the testbench, compiled only with the define ``RESTART_SPACING_BAD``. It forces a CTRL write onto partition 1's ports for one cycle, five cycles after the second rise of its ``adc_rst_n``. In ``guard`` the check fails there, at ``g_restart_spacing[5].ctrl_write_after_restart`` of ``u_electrode1`` at 172,532.745 ns, and every other check of the run passes. The normal runs never define it.
+The restart spacing has a bad input in the testbench, compiled only with the define ``RESTART_SPACING_BAD``. It forces a CTRL write onto partition 1's ports for one cycle, five cycles after the second rise of its ``adc_rst_n``. In ``guard`` the check fails there, at ``g_restart_spacing[5].ctrl_write_after_restart`` of ``u_electrode1`` at 172,532.745 ns, and every other check of the run passes. The normal runs never define it. With the distances given in the table above, a four-state run of ``guard`` with the define (seed 1, 8 s) fails at the same assertion and time, with every frame and read matched, and ``guard`` and ``restart`` without it pass (8 s and 6 s).
+
+The partition's own bench drives one ``electrode`` at its ports from the rule of the specification (section Restart boundary), with CORE_CLK at 6.666 ns, a running ADC_DCO and ``rst_n`` low for 100 ns. Its good writes lie just outside the spacing and its bad input just inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - change of ``adc_rst_n``
+     - write sampled at
+     - distance
+   * - write after a fall, write after a rise
+     - 2 ns after edge e0
+     - e0 + 17
+     - 111.3 ns
+   * - write before a fall, write before a rise
+     - 2 ns after edge w + 16
+     - w
+     - 108.7 ns
+   * - bad input, write after a rise
+     - 0.5 ns after edge e0
+     - e0 + 16
+     - 106.2 ns
+
+Every write must be answered, and a read of CTRL after it must show the fields that the guard lets through (specification, section Register writes that change the data path). The bad input is compiled only with the define ``RESTART_SPACING_INSIDE_BAD``. ``make restart-spacing`` runs the bench with TAPS = 8 and 24 and passes only if every run passes. ``make restart-spacing-bad`` runs the bad input at both sizes and passes only if each run stops at ``g_restart_spacing[15].ctrl_write_after_restart`` and at no check before it. Both pass, the bad input failing at 2,696.397 ns, and each run takes under a second. On the RTL of commit 7754b77 the good cases fail at ``g_restart_spacing[16].ctrl_write_after_restart``, at 569.943 ns (the write after the fall) and at 1,036.563 ns (after the rise), with TAPS = 8 and 24 alike. In Verilator the bench passes and fails at the same assertions. A read-back with the guard's fields left out of the expected value was seen to fail the bench.
 
 CTRL writes and REVISION
 ------------------------

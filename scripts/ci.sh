@@ -35,6 +35,8 @@ early() {
 
 step "lock" signoff lock
 step "model unit tests" python3 -m pytest -q model
+step "restart spacing bench" make --no-print-directory restart-spacing
+step "restart spacing bench rejects a write inside the spacing" make --no-print-directory restart-spacing-bad
 step "electrode sources: lock, design, bench, coverage, mutants" signoff_only electrode lock,design,bench,coverage,mutants
 step "bpm_chip sources: lock, design, bench, coverage, mutants" signoff_only bpm_chip lock,design,bench,coverage,mutants
 for level in electrode bpm_chip; do

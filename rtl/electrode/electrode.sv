@@ -181,9 +181,11 @@ module electrode #(parameter int TAPS = 24) (
   ctrl_write_apart_from_restart: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0)
     !(reg_req === 1'b1 && reg_we === 1'b1 && reg_addr === 12'h000 && adc_rst_n !== $past(adc_rst_n)));
 
+  // A change seen at distance d lies d to d + 1 cycles before the write, so the write's 16
+  // cycles end at distance 15 on that side. The write's own cycle is the check above.
   for (genvar distance = 1; distance <= 16; distance++) begin : g_restart_spacing
     ctrl_write_after_restart: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0)
-      !(reg_req === 1'b1 && reg_we === 1'b1 && reg_addr === 12'h000
+      !(distance <= 15 && reg_req === 1'b1 && reg_we === 1'b1 && reg_addr === 12'h000
         && $past(adc_rst_n, distance) !== $past(adc_rst_n, distance + 1)));
     restart_after_ctrl_write: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || test_mode !== 1'b0)
       !(adc_rst_n !== $past(adc_rst_n)
