@@ -465,7 +465,7 @@ Release 1.1 adds clock gating, release 1.2 its tests, release 1.3 scan capture, 
    * - scan enable in the functional mode
      - requirement on the board. The board ties ``scan_en`` low in normal operation, and the flat check holds it at 0 there. Sign-off times it into the partitions against their timing views and passes. A change of ``scan_en`` at 150 MHz is not timed, and flat with ``scan_en`` free its path into the partitions' ADC capture registers misses by 0.22 ns at the slow corner. Only the tester changes it, in test mode at 25 MHz, where the capture mode times it in its window at both levels and flat.
    * - the router's own timing
-     - closed for slack: each mode is reported with its own constraints on the final stage's extraction, and both levels meet setup and hold (top +0.465 ns, partition +0.155 ns at the slow corner). The timer's own setup check still counts endpoints as unconstrained that sign-off's constrained check passes: ``u_adc_running.stage1/D`` in the partition, bounded by a maximum delay from ``adc_rst_n``, and at the top ``res_clk`` and, in shift, the partitions' ``adc_dco`` pins and ``scan_out[0]`` to ``scan_out[3]`` (``signoff/pending``).
+     - closed for slack: each mode is reported with its own constraints on the final stage's extraction, and both levels meet setup and hold (top +0.465 ns, partition +0.155 ns at the slow corner). The timer's own setup check still lists endpoints that sign-off's constrained check passes. In the partition it counts ``u_adc_running.stage1/D`` as unconstrained in the functional mode and in shift, since only a maximum delay from ``adc_rst_n`` bounds it. At the top it counts ``res_clk`` in the functional mode. The test modes hold ``adc_dco`` at 0, and the partition's timing view times its ``scan_out`` from that pin and its ``scan_en``, ``rst_n`` and ``adc_rst_n`` against it. So in shift and capture the check counts the partitions' ``adc_dco`` pins as unclocked and ``scan_out[0]`` to ``scan_out[3]`` as unconstrained, and in capture also the partitions' ``scan_en``, ``rst_n`` and ``adc_rst_n`` pins. CI's flow check fails on every object of that check that no row of ``signoff/pending`` names for its mode, and on a row that matches nothing.
    * - hand-off parasitics and timing models
      - weakness. The hand-off's SPEF is the router's extraction, which differs net by net from sign-off's own. On the release's partition sign-off gives a net 0.62 to 1.08 times the hand-off's capacitance (median 0.94). Its slow and fast files carry sign-off's scaling of 1.12 and 0.88. The timing models of every corner are written on the nominal wires (section Hand-off views).
    * - output pad load

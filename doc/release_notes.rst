@@ -253,7 +253,7 @@ The release's targets and its measured results are these. Every figure comes fro
      - synthesis 19,837 and 10,523; placed 25,451 and 14,017, 115,821 in the chip with 23 SRAMs
      - release 1.2 run
 
-The partition's mutant check is the one item of sign-off that stays open, and with it the chip's ``levels`` check. Its five survivors are the FIFO read side's first reset stage (it needs a DCO period under about 3.8 ns), ``address_word == 5`` stuck at 0 (the slot timer never skips the window that the branch waits for), the baseline bank's write-through (no register samples the read data in a write cycle), a delay stage's gate held open and the tap tags not reset (both load only words that no update reads). The last three fail the RTL's assertions in the testbench, but sign-off's mutant runs read the RTL without assertions. With 25 of 30 reachable, the bar of 26 cannot be met by a test at the pins, and the design and the draw stay as they are. ``signoff/pending`` holds that row. Its two other rows are waivers of the project's own CI flow check (the timer's unconstrained endpoints), which sign-off does not read.
+The partition's mutant check is the one item of sign-off that stays open, and with it the chip's ``levels`` check. Its five survivors are the FIFO read side's first reset stage (it needs a DCO period under about 3.8 ns), ``address_word == 5`` stuck at 0 (the slot timer never skips the window that the branch waits for), the baseline bank's write-through (no register samples the read data in a write cycle), a delay stage's gate held open and the tap tags not reset (both load only words that no update reads). The last three fail the RTL's assertions in the testbench, but sign-off's mutant runs read the RTL without assertions. With 25 of 30 reachable, the bar of 26 cannot be met by a test at the pins, and the design and the draw stay as they are. ``signoff/pending`` holds that row. Its other rows belong to the project's own CI flow check, which sign-off does not read.
 
 The thinnest margin of the release is the chip's hold slack of +0.053 ns at the fast corner, from the register bus's write data into partition 0's ``reg_wdata``. The bench now takes 43.3 s of simulator time at the partition and 39.4 s at the chip on an idle machine, over sign-off's guide of 40 s (test plan, section Run time).
 

@@ -5,7 +5,7 @@ CI_ODB = $(if $(filter route,$(CI_STAGE)),$(ECO_RESULTS)/6_final.odb,$(BASE_RESU
 CI_DRC = $(ECO_DIR)/route_drc.rpt
 CI_MODES = func shift capture
 
-.PHONY: flow-check ci
+.PHONY: flow-check flow-check-bad ci
 
 # each mode with its own constraints, as sign-off times them
 flow-check:
@@ -19,6 +19,20 @@ flow-check:
 	$(PYTHON) scripts/check_flow.py --level $(LEVEL) --stage $(CI_STAGE) \
 	  $(foreach mode,$(CI_MODES),--report $(mode)=$(BUILD)/reports/flow_checks_$(CI_STAGE)_$(mode).txt) \
 	  $(if $(filter route,$(CI_STAGE)),--drc $(CI_DRC))
+
+# the functional report with one endpoint more than signoff/pending lists must fail on that endpoint alone
+FLOW_BAD = $(BUILD)/flow-check-bad
+flow-check-bad:
+	@rm -rf $(FLOW_BAD) && mkdir -p $(FLOW_BAD)
+	$(PYTHON) tests/cases/gen_flow_bad.py $(BUILD)/reports/flow_checks_$(CI_STAGE)_func.txt $(FLOW_BAD)/flow_checks_$(CI_STAGE)_func.txt
+	@$(PYTHON) scripts/check_flow.py --level $(LEVEL) --stage $(CI_STAGE) --report func=$(FLOW_BAD)/flow_checks_$(CI_STAGE)_func.txt \
+	  $(foreach mode,$(filter-out func,$(CI_MODES)),--report $(mode)=$(BUILD)/reports/flow_checks_$(CI_STAGE)_$(mode).txt) \
+	  $(if $(filter route,$(CI_STAGE)),--drc $(CI_DRC)) > $(FLOW_BAD)/check.txt 2>&1; status=$$?; \
+	  grep "^FAIL\|^flow-$(LEVEL) " $(FLOW_BAD)/check.txt; \
+	  if [ $$status -eq 1 ] && [ "$$(grep -c "^FAIL" $(FLOW_BAD)/check.txt)" -eq 1 ] \
+	    && grep -q "^FAIL flow-$(LEVEL):unconstrained_endpoint:smp_extra in func$$" $(FLOW_BAD)/check.txt; \
+	  then echo "flow-check-bad: the unlisted endpoint was rejected, as it must be"; \
+	  else echo "flow-check-bad: FAIL the check did not reject the unlisted endpoint alone"; exit 1; fi
 
 # The level's settings are exported to every recipe, so the driver starts from a clean environment.
 CLEAN_ENV = env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME=$(FLOW_HOME) TMPDIR=/tmp

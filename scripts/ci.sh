@@ -50,6 +50,7 @@ for level in electrode bpm_chip; do
   step "$level early sign-off" early "$level"
   step "$level equivalence" make --no-print-directory equiv LEVEL="$level" CHECK_STAGE="$stage"
 done
+step "flow check rejects an endpoint that signoff/pending does not list" make --no-print-directory flow-check-bad LEVEL=bpm_chip CI_STAGE="$check"
 step "electrode floorplan check" make --no-print-directory check-floorplan LEVEL=electrode
 step "floorplan check rejects a bad floorplan" make --no-print-directory check-floorplan-bad LEVEL=electrode
 step "bpm_chip floorplan check" make --no-print-directory check-floorplan LEVEL=bpm_chip

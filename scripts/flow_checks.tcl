@@ -31,7 +31,7 @@ puts $report "setup_wns [format %.3f [worst_slack -max]]"
 puts $report "setup_tns [format %.3f [total_negative_slack -max]]"
 puts $report "hold_wns [format %.3f [worst_slack -min]]"
 
-# constraints that match nothing, unconstrained endpoints
+# constraints that match nothing
 set unmatched 0
 foreach line [split $sdc_log \n] {
   if {[regexp {WARNING STA-} $line]} {
@@ -40,20 +40,83 @@ foreach line [split $sdc_log \n] {
   }
 }
 puts $report "sdc_warnings $unmatched"
+
+# the timer's own setup check
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_log [sta::redirect_string_end]
-set unconstrained 0
+
+# each object listed, under the kind of its heading
+set kinds {
+  {unconstrained endpoint} unconstrained_endpoint
+  {unclocked register} unclocked_register
+  {multiple clocks} multiple_clocks
+  {combinational loop} loop
+  {generated clock} generated_clock
+}
+set items 0
+set kind ""
+set loop {}
+set cut 0
 foreach line [split $setup_log \n] {
-  if {[regexp {^\s+(\S+)} $line -> endpoint]} {
-    puts $report "unconstrained_endpoint $endpoint"
-    incr unconstrained
+  if {[string trim $line] == ""} continue
+  set unparsed 0
+  if {[regexp {^Warning: There (?:is|are) (\d+) (.+)\.$} $line -> count heading]} {
+    if {$loop != {} || $cut} {
+      puts $report "check_setup_unparsed unfinished loop: $loop"
+      incr items
+    }
+    set kind ""
+    set loop {}
+    set cut 0
+    foreach {pattern name} $kinds {
+      if {[string match "*$pattern*" $heading]} {
+        set kind $name
+        break
+      }
+    }
+    if {$kind == ""} {
+      puts $report "check_setup_warning $line"
+      incr items
+    } else {
+      puts $report "check_setup_count $kind $count"
+    }
+  } elseif {[regexp -nocase {^\[?warning} $line]} {
+    set kind ""
+    puts $report "check_setup_warning $line"
+    incr items
+  } elseif {$kind == "loop" && [regexp {^  (.+)$} $line -> object]} {
+    # A loop is printed pin by pin and closed by its cut point and a ruled line.
+    if {$object == "| loop cut point" && !$cut && $loop != {}} {
+      set cut 1
+    } elseif {$cut == 1 && [regexp {^\S+$} $object]} {
+      set cut 2
+    } elseif {$cut == 2 && [regexp {^-+$} $object]} {
+      puts $report "loop [join $loop]"
+      incr items
+      set loop {}
+      set cut 0
+    } elseif {!$cut && [regexp {^\S+$} $object]} {
+      lappend loop $object
+    } else {
+      set unparsed 1
+    }
+  } elseif {$kind != "" && $kind != "loop" && [regexp {^  (\S+)$} $line -> object]} {
+    puts $report "$kind $object"
+    incr items
+  } else {
+    set unparsed 1
   }
-  if {[regexp {^Warning} $line]} {
-    puts $report "check_setup $line"
+  if {$unparsed} {
+    puts $report "check_setup_unparsed $line"
+    incr items
   }
 }
-puts $report "unconstrained_endpoints $unconstrained"
+if {$loop != {} || $cut} {
+  puts $report "check_setup_unparsed unfinished loop: $loop"
+  incr items
+}
+puts $report "check_setup_items $items"
 
 # macros inside the core, on the grid, not overlapping
 set illegal 0
