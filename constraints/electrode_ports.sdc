@@ -41,8 +41,12 @@ set_input_delay {*}$core_outside -min $input_min $core_controls
 # adc reset
 set adc_reset [get_ports adc_rst_n]
 if {$adc_reset_asynchronous} {
-  # adc_rst_n is asynchronous and only enters the reset synchronizers of the ADC domain, so its
-  # path is bounded rather than timed against a clock, and hold is not checked.
+  # adc_rst_n clears the reset synchronizers of the write and read sides at once and enters the
+  # status synchronizer. The read side's clear reaches the read pointer, READING and the write
+  # pointer's synchronizer, and through them the level, pair and status registers that only rst_n
+  # clears. The top drives the pin from a CORE_CLK register, so the flat functional timing over both
+  # levels times that path through the clears. Here the pin is bounded into the synchronizers, and
+  # hold is not checked.
   set_max_delay 6.0 -ignore_clock_latency -from $adc_reset
   set_false_path -hold -from $adc_reset
 } else {

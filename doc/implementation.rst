@@ -931,6 +931,8 @@ Crossings
 
 Sign-off's crossings check names the modes in which each listed crossing holds. The functional entries (each domain's reset synchronizers, the SPI's clears straight from ``rst_n``, the partition release and ADC_RESTART into ``adc_rst_n``) hold in the functional mode alone, because in test mode every flip-flop is on CORE_CLK and the bypass takes each reset straight from ``rst_n``. The test modes have one entry at each level, which takes ``rst_n`` straight to every clear, and at the partition ``adc_rst_n`` as well, which the top then drives from ``rst_n``. Both entries give the tester's window as their reason. In shift the tester holds ``rst_n`` high, and in capture its recovery and removal are timed as CORE_CLK paths.
 
+ADC_RESTART reaches each partition's ``adc_rst_n`` from the top's CORE_CLK register ``adc_enable``. Its fall clears the read side's reset synchronizer, whose output clears the read pointer, READING and the write pointer's synchronizer, and these feed registers that only ``rst_n`` clears. That is a CORE_CLK path through two clear arcs, which neither level's timing sees, because the partition bounds ``adc_rst_n`` into its synchronizers and the timer follows clear arcs only when told to. The flat timing over both levels therefore adds a session in the functional mode that enables paths through clears and times every path from ``adc_enable`` through the read reset synchronizers' outputs. The other clears of the functional mode come from ``rst_n``, which asserts the whole chip at once, and stay out of it. The path misses at the slow corner (integration notes, section Known weaknesses and open items).
+
 Hold repair
 ~~~~~~~~~~~
 

@@ -263,7 +263,7 @@ The pairing flip-flops are cleared only by ``rst_n``, so the pair boundary of ev
 
 The top's REVISION register tells software which silicon it runs on (interface manual, section Top registers). It reads 1 on release 1.5's silicon, which needs the procedure above. It reads 0 on release 1.4's silicon, where the procedure of that release also applies: STROBE_PHASE is stepped with the ADC running, and the domain is restarted once after the chosen step and once after PAIR_SHIFT is inverted. On release 1.5's silicon every one of those writes leaves STROBE_PHASE as it was, so that search would measure phase 0 six times and choose a wrong step. The procedure above gives the same result on both.
 
-A restart of one ADC domain (CTRL.ADC_RESTART bit K) keeps the pairing, the strobe phase, the baselines and the taps. After the bit is cleared the partition reads again by the start rule, with the same latency from the pins as before while its DCO phase holds, and its frames are not valid until TAPS samples have entered its filter history. The averager flags a run that included such slots in STATUS.AVG_PARTIAL.
+A restart of one ADC domain (CTRL.ADC_RESTART bit K) keeps the pairing, the strobe phase, the baselines and the taps. Software holds the partition's ADAPT_U, ADAPT_D and BASE_UPDATE at 0 from before the restart until its release and clears UNDERFLOW and OVERFLOW after it (section Known weaknesses and open items). After the bit is cleared the partition reads again by the start rule, with the same latency from the pins as before while its DCO phase holds, and its frames are not valid until TAPS samples have entered its filter history. The averager flags a run that included such slots in STATUS.AVG_PARTIAL.
 
 ADC buses
 ---------
@@ -480,6 +480,8 @@ Release 1.1 adds clock gating, release 1.2 its tests, release 1.3 scan capture, 
      - requirement on the board. The DCOs must be locked in frequency to ``core_clk`` (section Clocks). A drifting DCO is not supported.
    * - changing STROBE_PHASE or PAIR_SHIFT while reading
      - closed on release 1.5's silicon. The partition takes both fields only while its ADC domain is held in restart, and a write while the domain runs leaves them as they were, so no change can meet a FIFO that is being read (specification, section Register writes that change the data path). On release 1.4's silicon it remains a weakness. A change there can lose or repeat one pair and move the partition's delay by one slot, so start-up restarts the ADC domain after each change (section Start-up after reset).
+   * - ADC restart through the read side's clears
+     - open (``signoff/pending``). The restart's clear reaches the read side's data through two clear arcs and the FIFO's pointer arithmetic 3.508 ns after the next CORE_CLK edge at the slow corner (flat timing with paths through clears, ``runs/restart_timing.rst``). The fast corner meets with +2.369 ns and hold with +1.033 ns. When partition K's strobe is that edge, one restart in six, the strobe can take a half-cleared pair as present, set a false UNDERFLOW or OVERFLOW and the top's FIFO_FAULT, and leave LEVEL and a READING read of that cycle undefined. Software holds CTRL.ADAPT_U, ADAPT_D and BASE_UPDATE of the partition at 0 from before it sets ADC_RESTART bit K until the release, and clears UNDERFLOW and OVERFLOW after the release, so that such a pair adapts no filter and updates no baseline. A repair needs the read side to take the restart synchronously, with the FIFO cleared only after the read side stops, which no metal-only change can make.
    * - reset during traffic
      - weakness. ``rst_n`` in mid-slot can leave a tap update with only its first words written and lose a baseline update or an accumulation. Software writes the memories again after such a reset.
    * - baseline during a partition's restart

@@ -61,10 +61,36 @@ def read_arrivals(folder, corner):
     return rows
 
 
+# The project's own rows of signoff/pending for flat timing, keyed flat-bpm_chip:ITEM.
+PENDING = Path("signoff/pending")
+PENDING_PREFIX = "flat-bpm_chip:"
+
+
+def pending_items():
+    items = {}
+    if PENDING.exists():
+        for line in PENDING.read_text().splitlines():
+            key, _, reason = line.strip().partition(" ")
+            if key.startswith(PENDING_PREFIX):
+                items[key[len(PENDING_PREFIX):]] = reason.strip()
+    return items
+
+
+# results are (name, ok, text) or (name, ok, text, pending item)
 def judge(results):
-    failed = [name for name, ok, _ in results if not ok]
-    for name, ok, text in results:
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
+    listed = pending_items()
+    failed = 0
+    for result in results:
+        name, ok, text = result[:3]
+        item = result[3] if len(result) > 3 else None
+        if not ok and item in listed:
+            print(f"pending {name}: {text}, listed in signoff/pending as {PENDING_PREFIX}{item}")
+        elif ok and item in listed:
+            print(f"FAIL {name}: {text}, passes but signoff/pending still lists {PENDING_PREFIX}{item}")
+            failed += 1
+        else:
+            print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
+            failed += not ok
     return 1 if failed else 0
 
 
@@ -78,7 +104,39 @@ def check_timing(folder):
             # setup is signed off at the slow corner, hold at both
             ok = summary["hold_wns"] >= 0 and (corner != "slow" or summary["setup_wns"] >= 0)
             results.append((f"flat {mode} {corner}", ok, text))
+    for corner in CORNERS:
+        restart = read_restart(folder, corner)
+        text = (f"ADC restart through the read side's clears: setup WNS {restart['setup_wns']:.3f} ns over "
+                f"{restart['setup_endpoints']:.0f} endpoints, hold WNS {restart['hold_wns']:.3f} ns over "
+                f"{restart['hold_endpoints']:.0f}")
+        ok = restart["setup_wns"] >= 0 and restart["hold_wns"] >= 0
+        results.append((f"flat func restart {corner}", ok, text, f"restart:{corner}"))
     return judge(results)
+
+
+# Four launch registers and four read reset synchronizers, one of each for every partition, and
+# paths through them at both checks; a report without them has timed nothing.
+def read_restart(folder, corner):
+    path = folder / f"restart_{corner}.txt"
+    if not path.exists():
+        raise Missing(f"{path} is missing")
+    values = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        key, _, value = line.partition(" ")
+        try:
+            values[key] = float(value)
+        except ValueError:
+            raise Missing(f"{path}:{number}: unparsed line: {line}")
+    for key in ("launch_registers", "synchronizer_outputs", "setup_endpoints", "setup_wns", "hold_endpoints",
+                "hold_wns"):
+        if key not in values:
+            raise Missing(f"{path} has no figure {key}")
+    if values["launch_registers"] != 4 or values["synchronizer_outputs"] != 4:
+        raise Missing(f"{path}: {values['launch_registers']:.0f} launch registers and "
+                      f"{values['synchronizer_outputs']:.0f} synchronizer outputs, not 4 and 4")
+    if values["setup_endpoints"] == 0 or values["hold_endpoints"] == 0:
+        raise Missing(f"{path}: no path from the launch registers through the synchronizers")
+    return values
 
 
 def scheduled_offset(row):

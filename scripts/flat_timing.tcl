@@ -19,19 +19,22 @@ read_verilog $::env(TOP_NETLIST)
 link_design bpm_chip
 
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT)/constraints/bpm_chip_${mode}.sdc
+set sdc_mode [expr {$mode eq "restart" ? "func" : $mode}]
+read_sdc $::env(PROJECT)/constraints/bpm_chip_${sdc_mode}.sdc
 set_propagated_clock [all_clocks]
 
 # The functional mode holds scan_en at 0, as the board ties it in normal operation. Sign-off
 # times scan_en into the partitions against their timing views. Only the tester changes it,
 # in the window that the capture mode times.
-if {$mode eq "func"} {
+if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 # In capture the tester may pulse rst_n, and a clear then reaches the data of registers that
-# capture in the same cycle, so paths through clears are timed as well.
-if {$mode eq "capture"} {
+# capture in the same cycle, so paths through clears are timed as well. The session restart
+# does the same in the functional mode for the ADC restart alone, because there the other
+# clears come from rst_n, which asserts the whole chip at once.
+if {$mode in {capture restart}} {
   set ::sta_preset_clear_arcs_enabled 1
 }
 
@@ -39,6 +42,38 @@ read_spef $::env(TOP_SPEF)
 set copies [get_cells -filter "ref_name == $::env(BLOCK_NAME)" *]
 foreach copy $copies {
   read_spef -path [get_full_name $copy] $::env(BLOCK_SPEF)
+}
+
+# ADC restart through the read side's clears
+# Every path from adc_enable through a read reset synchronizer's output, to any endpoint.
+if {$mode eq "restart"} {
+  set restart_from [get_pins -of_objects [get_cells u_core.adc_enable*] -filter "is_register_clock == 1"]
+  set restart_through [get_pins -of_objects [get_cells u_electrode*/u_read_reset.stage2*] -filter "direction == output"]
+  set restart [open $out/restart_${corner}.txt w]
+  puts $restart "launch_registers [llength $restart_from]"
+  puts $restart "synchronizer_outputs [llength $restart_through]"
+  foreach {name delay} {setup max hold min} {
+    set paths [find_timing_paths -from $restart_from -through $restart_through -path_delay $delay \
+      -group_path_count 10000 -endpoint_path_count 1]
+    set worst ""
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    puts $restart "${name}_endpoints [llength $paths]"
+    if {$worst ne ""} {
+      puts $restart "${name}_wns [format %.3f $worst]"
+    }
+  }
+  close $restart
+  set restart_paths $out/restart_paths_${corner}.rpt
+  report_checks -from $restart_from -through $restart_through -path_delay max -group_path_count 5 \
+    -fields {slew cap} -digits 3 > $restart_paths
+  report_checks -from $restart_from -through $restart_through -path_delay min -group_path_count 5 \
+    -fields {slew cap} -digits 3 >> $restart_paths
+  exit 0
 }
 
 # summary

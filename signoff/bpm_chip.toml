@@ -190,7 +190,7 @@ scheme = "other"
 modes = ["func"]
 from = ["u_core.adc_enable"]
 to = ["u_electrode*.adc_rst_n"]
-reason = "ADC_RESTART drives each partition's adc_rst_n from a CORE_CLK register. The end is a partition pin, which the reset scheme can't take, and inside the partition adc_rst_n reaches only the reset synchronizers of its write and read sides and the status synchronizer, as the partition's sign-off checks."
+reason = "ADC_RESTART drives each partition's adc_rst_n from a CORE_CLK register. The end is a partition pin, which the reset scheme can't take. Inside the partition adc_rst_n clears the reset synchronizers of its write and read sides and enters the status synchronizer, as the partition's sign-off checks. The read side's clear reaches the read pointer, READING and the write pointer's synchronizer, and through them the level, pair and status registers, which only rst_n clears. That is a CORE_CLK path from adc_enable, which the flat functional timing over both levels times through the clears at both corners."
 
 [[crossing]]
 scheme = "other"

@@ -148,7 +148,7 @@ scheme = "reset"
 modes = ["func"]
 from = ["adc_rst_n"]
 to = ["u_read_reset.stage1", "u_read_reset.stage2", "u_write_reset.stage1", "u_write_reset.stage2"]
-reason = "ADC restart, released to each domain through its own reset synchronizer"
+reason = "ADC restart, asserted at once and released to each domain through its own reset synchronizer. The read side's clear reaches the read pointer, READING and the write pointer's synchronizer, and through them the level, pair and status registers, which only rst_n clears. The top drives adc_rst_n from a CORE_CLK register, and the flat functional timing over both levels times that path through the clears."
 
 [[crossing]]
 scheme = "reset"
