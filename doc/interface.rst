@@ -637,14 +637,14 @@ On release 1.4's silicon (REVISION reads 0) the partition takes both fields at e
 Electrode alignment
 ~~~~~~~~~~~~~~~~~~~
 
-The four electrodes must read each bunch in the same slot (specification, Capture and FIFO). With the ADCs clocked and the FIFOs reading, STROBE_PHASE and PAIR_SHIFT set and each partition restarted after its last change of them, baselines set, READ_DELAY = 0, and CTRL.BASE_UPDATE = 0 in every partition until the procedure ends:
+The four electrodes must read each bunch in the same slot (specification, Capture and FIFO). With the ADCs clocked and the FIFOs reading, STROBE_PHASE and PAIR_SHIFT set and each partition restarted after its last change of them, baselines set, READ_DELAY = 0, and CTRL.ADAPT_U, ADAPT_D and BASE_UPDATE = 0 in every partition until the procedure ends:
 
 1. Fill one bucket b with one beam in the gate table and leave every other bucket empty, so that the monitor sees a lone bunch once a turn.
 2. Write PEAK of every partition, wait at least one turn, and read PEAK of every partition. The BUCKET fields take at most two neighbouring values, c and c + 1 (modulo H).
 3. If they differ, set READ_DELAY = 1 in each partition that shows c, and restart its ADC domain (set and clear its ADC_RESTART bit). Repeat step 2: every partition then shows c + 1.
 4. If the common BUCKET is not b, add b minus it to TURN_OFFSET (modulo H) and write TURN_SYNC, so that the next marker loads the corrected count.
 
-BASE_UPDATE stays 0 because until step 4 the lone bunch can fall in a bucket that the gate table calls empty, whose baseline would then learn it, and PEAK would no longer show it.
+BASE_UPDATE stays 0 because until step 4 the lone bunch can fall in a bucket that the gate table calls empty, whose baseline would then learn it, and PEAK would no longer show it. ADAPT_U and ADAPT_D stay 0 because step 3 restarts ADC domains (integration notes, section Known weaknesses and open items).
 
 The setting holds while the DCO phases to CORE_CLK hold, across restarts, underflows and overflows. A change of ADC clocking, or of STROBE_PHASE or PAIR_SHIFT, calls for the procedure again.
 
