@@ -704,7 +704,7 @@ A write to a top register is held in it from the fourth CORE_CLK rising edge aft
      - The run is abandoned and a new one starts at the next bucket 0. Up to eight slots of the old run still in the pipeline may still add to the sums before the new run's first turn overwrites them, and only the new run sets AVG_DONE. A write of TURNS_LOG2 during a run acts at the next arm.
    * - FIFO of partition K
      - ADC_RESTART and the FIFO being read
-     - Reading stops at once and the pairs in the FIFO are discarded. The slots already read still adapt but send no output (specification, Crosstalk filters). Register accesses to the partition are served normally during the restart, a CTRL write then also sets PAIR_SHIFT and STROBE_PHASE, and its STATUS reads LEVEL = 0 and READING = 0 from the first strobe in it. After the release the partition reads again by the start rule.
+     - Reading stops at once and the pairs in the FIFO are discarded. The slots already read still adapt but send no output (specification, Crosstalk filters). Register accesses to the partition are served normally during the restart, a CTRL write then also sets PAIR_SHIFT and STROBE_PHASE, and its STATUS reads LEVEL = 0 and READING = 0 from the first strobe in it. A strobe at the first CORE_CLK edge after the restart reaches the partition can take a half-cleared state, a pair marked present or a false UNDERFLOW or OVERFLOW (integration notes, section Known weaknesses and open items). After the release the partition reads again by the start rule.
    * - FIFO of partition K
      - CTRL.RUN = 0 and the FIFO being read
      - From the next slot start the partition reads nothing and the FIFO counts as empty. With RUN = 1 again it starts by the start rule.
