@@ -43,7 +43,8 @@ ci:
 # every level from release 1.4's base through the metal-only change to GDS and its hand-off
 # views, the whole sign-off run of each, then the project's own checks and the change's checks
 # The strict antenna deck takes about an hour on each of the two top GDS, so it runs beside the
-# top's sign-off run and is waited for at the end.
+# top's sign-off run and is waited for at the end. It starts once the hand-off is written, because
+# two makes that judge the same stage's inputs at once can both rebuild it.
 ANTENNA_RUN = build/antenna-strict
 .PHONY: signoff eco-checks
 # SIGNOFF_ARGS=--release holds both runs to the release bars
@@ -52,10 +53,10 @@ signoff:
 	$(CLEAN_ENV) $(MAKE) --no-print-directory handoff HANDOFF_LEVELS=electrode
 	$(CLEAN_ENV) signoff run signoff/electrode.toml $(SIGNOFF_ARGS) --out build/signoff/electrode || true
 	$(CLEAN_ENV) $(MAKE) --no-print-directory final synth LEVEL=bpm_chip
+	$(CLEAN_ENV) $(MAKE) --no-print-directory handoff
 	@rm -f $(ANTENNA_RUN).status; \
 	  { $(CLEAN_ENV) $(MAKE) --no-print-directory antenna-strict LEVEL=bpm_chip > $(ANTENNA_RUN).log 2>&1; \
 	    echo $$? > $(ANTENNA_RUN).status; } &
-	$(CLEAN_ENV) $(MAKE) --no-print-directory handoff
 	$(CLEAN_ENV) signoff run signoff/bpm_chip.toml $(SIGNOFF_ARGS) --out build/signoff/bpm_chip || true
 	$(CLEAN_ENV) $(MAKE) --no-print-directory -k checks LEVEL=bpm_chip
 	$(CLEAN_ENV) $(MAKE) --no-print-directory eco-checks
