@@ -49,6 +49,26 @@ Software written for release 1.4 keeps working on release 1.5 except where it ch
 
 The change moved no cell and no slack item by more than 0.006 ns against release 1.4 (``make slack-compare``), so no setup item needs a cause. The thinnest margin stays the chip's hold slack of +0.072 ns at the fast corner. The partition's mutant check stays open with the same five survivors, and with it the chip's ``levels`` check (test plan, section Surviving mutants).
 
+Corrections
+~~~~~~~~~~~
+
+The commits after 7754b77 up to 70ff1d9 correct release 1.5's checks and documents and leave its silicon as it is: its final databases, DEFs, netlists and GDS equal ``runs/release15_checksums.txt``.
+
+- The restart-spacing assertion's after-side check ran to distance 16, which covered a change up to 17 cycles before a CTRL write. It now ends at 15, so it rejects exactly the specification's 16 cycles on either side (test plan, section Assertions). A bench of the partition alone tests the rule's edges at TAPS 8 and 24.
+- The flat timing adds a functional session with paths through clears for the ADC restart. Its path from the top's ``adc_enable`` through the read side's clears into the strobe's registers misses by 3.508 ns at the slow corner, which a metal-only change cannot repair. It is open, with a software rule that avoids its effects (integration notes, section Known weaknesses and open items).
+- CI's flow check fails on every endpoint of the timer's setup check that ``signoff/pending`` does not name with its mode.
+- Documents: the conditions of the pairing step and the electrode alignment, the baselines' and taps' start values, and rules at the partition's ports and registers that were not stated (which slot a pending tap access cancels, the strobe against ``slot_start``, LEVEL with RUN = 0, the first pair after a restart, which RUN decides adaptation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - record
+   * - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 70ff1d9 with an empty build folder
+     - the eight final files of both levels equal ``runs/release15_checksums.txt``; ``electrode`` SIGNOFF FAIL with 31 checks passed and only ``mutants`` failed (25 of 30); ``bpm_chip`` SIGNOFF FAIL with 32 passed, drc and frozen among them, and only ``levels`` failed; setup +0.489 and +0.508 ns, hold +0.111 and +0.072 ns; every own check and every check of the change passes, the restart spacing bench at TAPS 8 and 24 among them, and the flat ADC restart session reads −3.508 ns at the slow corner (listed open) and +2.369 ns at the fast one; the strict antenna deck finds nothing on either top GDS
+     - ``runs/release15_corrections.txt``
+
 Release 1.4
 -----------
 

@@ -42,7 +42,7 @@ Both reports hold the 31 rules and no item, and the comparison passes::
 
     antenna-strict: PASS no finding that the base lacks (0 findings, 0 of the base's gone)
 
-No finding was reported at all, so the 220 allowance was not needed. The patched GDS of these runs is the one before the route kept 0.42 um from the top's database fill (``runs/release15_eco.rst``), whose 7 patch nets run differently in the released GDS (sha256 cebdae2a...). The target runs the deck again whenever the checksum differs. In the release run of 062c0f9 the deck on release 1.4's top GDS found nothing again (4,664 s beside the top's sign-off run), and its run on the released GDS was stopped in favour of the same run in the main build, on the byte-identical GDS, which found nothing (``make antenna-strict LEVEL=bpm_chip``: ``antenna-strict: PASS no finding that the base lacks (0 findings, 0 of the base's gone)``).
+No finding was reported at all, so the 220 allowance was not needed. The patched GDS of these runs is the one before the route kept 0.42 um from the top's database fill (``runs/release15_eco.rst``), whose 7 patch nets run differently in the released GDS (sha256 cebdae2a...). The target runs the deck again whenever the checksum differs. In the release run of 062c0f9 the deck on release 1.4's top GDS found nothing again (4,664 s beside the top's sign-off run), and its run on the released GDS was stopped in favour of the same run in the main build, on the byte-identical GDS, which found nothing (``make antenna-strict LEVEL=bpm_chip``: ``antenna-strict: PASS no finding that the base lacks (0 findings, 0 of the base's gone)``). In the clean-checkout run of 70ff1d9 (``make signoff SIGNOFF_ARGS=--release``, ``runs/release15_corrections.txt``), the deck ran on both GDS again beside the top's sign-off run, 4,059 s on release 1.4's and 3,548 s on the released one (sha256 cebdae2a...), and found nothing in either.
 
 Checks of the comparison
 ------------------------

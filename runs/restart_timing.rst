@@ -3,7 +3,7 @@ ADC restart through the read side's clears
 
 In the functional mode the top's CORE_CLK register ``u_core.adc_enable[K]`` drives partition K's ``adc_rst_n``. Its fall clears the read side's reset synchronizer ``u_read_reset`` at once, and its output clears the read pointer, READING and the write pointer's synchronizer. These feed, through the FIFO level and ``take_pair``, the registers that only ``rst_n`` clears and that load at the strobe: ``pair``, ``pair_valid``, ``level``, the UNDERFLOW and OVERFLOW flags and the register read data. The path is a CORE_CLK path, but the timer follows clear arcs only when told to, so neither level's sign-off nor the flat functional timing timed it.
 
-The flat checks now run a fifth session on the released layouts of both levels (``make flat-timing LEVEL=bpm_chip``, session ``restart``). It reads the functional constraints, enables paths through clears, and times every path from the four ``adc_enable`` registers through the outputs of the four read reset synchronizers. The other clears of the functional mode come from ``rst_n``, which asserts the whole chip at once, so they stay out of this session. The figures below are from that session on the layouts of commit 062c0f9, rebuilt at 7754b77 with the checksums of ``runs/release15_checksums.txt``.
+The flat checks now run a fifth session on the released layouts of both levels (``make flat-timing LEVEL=bpm_chip``, session ``restart``). It reads the functional constraints, enables paths through clears, and times every path from the four ``adc_enable`` registers through the outputs of the four read reset synchronizers. The other clears of the functional mode come from ``rst_n``, which asserts the whole chip at once, so they stay out of this session. The figures below are from that session on the layouts of commit 062c0f9, rebuilt at 7754b77 with the checksums of ``runs/release15_checksums.txt``. The clean-checkout run of 70ff1d9 gave the same figures (``runs/release15_corrections.txt``).
 
 .. list-table::
    :header-rows: 1

@@ -556,3 +556,23 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 242,369 with spares
      - release_notes.rst, section Release 1.5
+   * - electrode
+     - release 1.5 with the corrected checks and documents, ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of 70ff1d9, the same layout
+     - final, sign-off
+     - +0.489
+     - 0.000
+     - +0.111
+     - 
+     - 0
+     - 525,583 with spares
+     - release15_corrections.txt
+   * - bpm_chip
+     - the same run; flat, the ADC restart through the read side's clears −3.508 ns at the slow corner (open)
+     - final, sign-off
+     - +0.508
+     - 0.000
+     - +0.072
+     - 
+     - 0
+     - 242,369 with spares
+     - release15_corrections.txt, restart_timing.rst
