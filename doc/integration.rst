@@ -254,7 +254,7 @@ The position and intensity sums need no clearing, because the averager writes in
 Start-up after reset
 --------------------
 
-The pairing flip-flops are cleared only by ``rst_n``, so the pair boundary of every ADC is set again after each chip reset. The strobe phase depends on the DCO's phase against CORE_CLK and is set again when that phase changes. A partition takes STROBE_PHASE and PAIR_SHIFT only while its ADC domain is held in restart (interface manual, section Register writes that change the data path). Each change below is therefore made by three writes: set the partition's bit of the top's CTRL.ADC_RESTART, write the partition's CTRL, and clear the bit again. Every write of the top's CTRL repeats the RUN and the other ADC_RESTART bits in force. Separate SPI frames keep the spacing that the partition's ports require around a restart, so no wait is needed between the three writes.
+The pairing flip-flops are cleared only by ``rst_n``, so the pair boundary of every ADC is set again after each chip reset. The strobe phase depends on the DCO's phase against CORE_CLK and is set again when that phase changes. A partition takes STROBE_PHASE and PAIR_SHIFT only while its ADC domain is held in restart (interface manual, section Register writes that change the data path). Each change below is therefore made by three writes: set the partition's bit of the top's CTRL.ADC_RESTART, write the partition's CTRL, and clear the bit again. The partition's ADAPT_U, ADAPT_D and BASE_UPDATE are 0 around each of these restarts (section Known weaknesses and open items): a partition that has any of them set clears them by a CTRL write before the three writes, keeps them 0 in the second write, and sets them again by a CTRL write after the third. Every write of the top's CTRL repeats the RUN and the other ADC_RESTART bits in force. Separate SPI frames keep the spacing that the partition's ports require around a restart, so no wait is needed between the three writes.
 
 1. Write the registers of the top and of each partition and the memories above, then set CTRL.RUN. Each partition starts reading at its own first strobe that sees four pairs (five with READ_DELAY), and gives its first output once TAPS samples have entered its filter history.
 2. Strobe phase, for each partition. For each step of CTRL.STROBE_PHASE from 0 to 5, set the step by the three writes, read STATUS until READING is 1, and then read STATUS.LEVEL several times. A step at which LEVEL changes between reads has the FIFO's pointer change inside the synchronizer window. Set the step three away from it, half a slot, by the same three writes, wait for READING again, and clear STATUS.UNDERFLOW and STATUS.OVERFLOW by writing 1 to them. Holding the restart through the search does not serve, because LEVEL reads 0 while the domain is held.
