@@ -241,7 +241,7 @@ ECO_WIRES_LINE_metal4 = wiring changed on Metal4, above Metal3
 eco-wires-bad: $(FINAL)/$(DESIGN_NAME).gds
 	@mkdir -p $(ECO_WIRES_BAD)
 	@for fault in moved metal4; do \
-	  net=$$($(PYTHON) tests/cases/eco_wires_bad.py --fault $$fault $(FINAL)/$(DESIGN_NAME).def $(ECO_DIR)/touched.txt \
+	  net=$$($(PYTHON) tests/cases/eco_wires_bad.py --fault $$fault $(ECO_PATCHED_DEF) $(ECO_DIR)/touched.txt \
 	    $(ECO_WIRES_BAD)/$$fault.def | sed -n 's/^eco_wires_bad: net \([^:]*\):.*/\1/p'); \
 	  if [ -z "$$net" ]; then echo "eco-wires-bad: FAIL no $$fault copy was written"; exit 1; fi; \
 	  $(PYTHON) scripts/eco_wires.py $(BASE_FINAL)/$(DESIGN_NAME).def $(ECO_WIRES_BAD)/$$fault.def --touched $(ECO_DIR)/touched.txt \
@@ -256,7 +256,7 @@ ECO_SIGNOFF_REPORT ?= $(PROJECT)/build/signoff/$(LEVEL)/report.json
 eco-report:
 	@mkdir -p $(HANDOFF)
 	$(PYTHON) scripts/eco_report.py $(LEVEL) --table $(PATCH_TABLE) --gds-compare $(ECO_DIR)/gds_compare.txt --wires $(ECO_DIR)/wires.txt \
-	  --signoff $(ECO_SIGNOFF_REPORT) -o $(HANDOFF)/$(DESIGN_NAME)_eco_report.rst
+	  --signoff $(ECO_SIGNOFF_REPORT) $(if $(CORRECTED_AREAS),--corrections $(CORRECTED_AREAS)) -o $(HANDOFF)/$(DESIGN_NAME)_eco_report.rst
 	$(call made_by,$(HANDOFF)/$(DESIGN_NAME)_eco_report.rst,make eco-report: scripts/eco_report.py from the patch table and the \
 	  GDS comparison and the held-wire check of the level and its whole sign-off run's frozen figures)
 
@@ -280,6 +280,21 @@ slack-compare-bad:
 	then grep -m 1 "^FAIL" $(SLACK_BAD)/compare.txt; echo "slack-compare-bad: the lowered setup item was found, as it must be"; \
 	else cat $(SLACK_BAD)/compare.txt; echo "slack-compare-bad: FAIL the lowered setup item was not found"; exit 1; fi
 
+# The top's pad ring and core ring corrections (flow/bpm_chip/ring_correction.tcl) follow the
+# patch on its database. The held-wire check reads the patched database before them, and the
+# GDS comparison allows a difference beyond Metal3 only inside the areas that they list.
+ECO_PATCHED_ODB = $(if $(RING_CORRECTION_TCL),$(ECO_DIR)/patched.odb,$(ECO_RESULTS)/6_1_fill.odb)
+ECO_PATCHED_DEF = $(if $(RING_CORRECTION_TCL),$(ECO_DIR)/patched.def,$(FINAL)/$(DESIGN_NAME).def)
+CORRECTED_AREAS = $(if $(RING_CORRECTION_TCL),$(ECO_DIR)/corrected_areas.txt)
+
+define ring_correction
+	ODB_FILE=$(ECO_PATCHED_ODB) DEF_FILE=$(ECO_PATCHED_DEF) $(PNR_CMD) $(FLOW_HOME)/scripts/write_def.tcl > $(BUILD)/logs/eco_patched_def.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/eco_patched_def.log; exit 1; }
+	CORRECTION_ODB_IN=$(ECO_PATCHED_ODB) CORRECTION_ODB_OUT=$(ECO_RESULTS)/6_1_fill.odb CORRECTED_AREAS=$(CORRECTED_AREAS) \
+	  $(PNR_CMD) $(RING_CORRECTION_TCL) > $(BUILD)/logs/ring_correction.log 2>&1 || { tail -30 $(BUILD)/logs/ring_correction.log; exit 1; }
+	@grep "^ring_correction:" $(BUILD)/logs/ring_correction.log
+endef
+
 $(STAMPS)/eco.sha: $(BASE_CHECKED) $(SEAL_GDS) $(foreach level,$(HARDENED_LEVELS),views-$(level)) FORCE
 	$(call stamp,eco,$(ECO_INPUTS),)
 
@@ -289,11 +304,12 @@ $(FINAL)/$(DESIGN_NAME).gds: $(STAMPS)/eco.sha
 	@rm -rf $(ECO_DIR) $(ECO_RESULTS) && mkdir -p $(ECO_DIR) $(ECO_RESULTS) $(BUILD)/reports
 	$(PYTHON) scripts/eco_table.py $(PATCH_TABLE) --def $(BASE_FINAL)/$(DESIGN_NAME).def --touched $(ECO_DIR)/touched.txt
 	BASE_ODB=$(BASE_FINAL)/$(DESIGN_NAME).odb PATCH_TABLE=$(PATCH_TABLE) TOUCHED=$(ECO_DIR)/touched.txt \
-	  ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_ROUTE_HOOK=tools/eco_route.tcl ECO_DRC_REPORT=$(ECO_DIR)/route_drc.rpt \
+	  ECO_ODB=$(ECO_PATCHED_ODB) ECO_ROUTE_HOOK=tools/eco_route.tcl ECO_DRC_REPORT=$(ECO_DIR)/route_drc.rpt \
 	  $(PNR_CMD) flow/eco/eco_patch.tcl > $(BUILD)/logs/eco.log 2>&1 || { tail -30 $(BUILD)/logs/eco.log; exit 1; }
 	@grep "^eco:" $(BUILD)/logs/eco.log
 	@if [ -s $(ECO_DIR)/route_drc.rpt ]; then echo "eco: FAIL the router left violations, $(ECO_DIR)/route_drc.rpt"; exit 1; fi
 	@if ! grep -q "^eco: antenna violations 0$$" $(BUILD)/logs/eco.log; then echo "eco: FAIL antenna violations after the route"; exit 1; fi
+	$(if $(RING_CORRECTION_TCL),$(call ring_correction))
 	cp $(BASE_FINAL)/$(DESIGN_NAME).sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(BASE_FINAL)/$(DESIGN_NAME).sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_FLOW) do-6_report do-gds
@@ -302,7 +318,7 @@ $(FINAL)/$(DESIGN_NAME).gds: $(STAMPS)/eco.sha
 	cp $(ECO_RESULTS)/6_final.def $(FINAL)/$(DESIGN_NAME).def
 	cp $(ECO_RESULTS)/6_final.v $(FINAL)/$(DESIGN_NAME).v
 	cp $(ECO_RESULTS)/6_final.sdc $(FINAL)/$(DESIGN_NAME).sdc
-	$(PYTHON) scripts/eco_wires.py $(BASE_FINAL)/$(DESIGN_NAME).def $(FINAL)/$(DESIGN_NAME).def --touched $(ECO_DIR)/touched.txt \
+	$(PYTHON) scripts/eco_wires.py $(BASE_FINAL)/$(DESIGN_NAME).def $(ECO_PATCHED_DEF) --touched $(ECO_DIR)/touched.txt \
 	  --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef > $(ECO_DIR)/wires.txt || { cat $(ECO_DIR)/wires.txt; exit 1; }
 	@tail -1 $(ECO_DIR)/wires.txt
 	$(if $(GDS_FILL_SCRIPT),$(call eco_fill,$(ECO_RESULTS)/6_final.gds,$@),cp $(ECO_RESULTS)/6_final.gds $@)

@@ -8,9 +8,9 @@ lies 60 um inside the pad ring. That strip holds the core supply ring and, on th
 ADC buses between the pads and the partitions.
 
 The south row keeps the board's order of the previous part: the four ADC groups, electrode 0
-at the west, then the result group. Each ADC group holds its seven signal pads between an
-IOVDD and an IOVSS pad at the 80 um pitch and is centred under its partition, and the
-partitions repeat every 929.76 um. The result group follows ADC group 3, so the south
+at the west, then the result group. Each ADC group holds its seven signal pads at the 80 um
+pitch, centred under its partition, with an IOVSS pad abutting the last and an IOVDD pad 10 um
+west of the first, and the partitions repeat every 929.76 um. The result group follows ADC group 3, so the south
 row runs 610 um past the east edge of the core, and the die is widened to the east for it.
 SPI and ``rst_n`` are on the west edge next to the SPI block. ``core_clk`` is on the north edge
 above the middle of the core, so the clock trunk runs along the north strip to the
@@ -29,14 +29,17 @@ The chip has 10 VDD and 10 VSS pads. Along the north and south rows each supply 
 own straps to the core ring, and the west row is joined to the ring by the grid, so three pairs
 stand on each of these edges, spread along it. The east row's inner edge stands 620 um
 east of the core, where the die is widened for the south row, and it has one pair. On the south
-edge the pairs stand in the gaps of 209 to 210 um between the ADC groups, so no ADC or
+edge the pairs stand in the gaps of 199 to 200 um between the ADC groups, so no ADC or
 result pad moves. The implementation plan derives the count from the static IR drop in its
 section on the supply pads.
 
 The output pads switch 16 mA each. Every edge with pads has at least one IOVDD and IOVSS pair,
 and the result group, with ten outputs, has its own pair beside the pairs of the ADC groups.
-The I/O supply ring is continuous through the corners and fillers. Core supply pads stand
-10 um off their neighbours, and I/O fillers close every gap of the rows.
+The I/O supply ring is continuous through the corners and fillers. The kit's IOVDD pad breaks its
+Cont spacing where another pad abuts its east side, and some of its supply pads break its rules
+where they abut another supply pad, so the core supply pads and the IOVDD pads stand 10 um off
+their neighbours. The one exception is the result group's IOVDD pad, whose east side abuts an
+output pad, which breaks no rule. I/O fillers close every gap of the rows.
 
 South edge
 ----------
@@ -57,7 +60,7 @@ South edge
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
      - adc0
-     - 510.0
+     - 500.0
    * - 2
      - ``pad_adc0_d5``
      - ``sg13g2_IOPadIn``
@@ -123,7 +126,7 @@ South edge
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
      - adc1
-     - 1440.0
+     - 1430.0
    * - 13
      - ``pad_adc1_d5``
      - ``sg13g2_IOPadIn``
@@ -189,7 +192,7 @@ South edge
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
      - adc2
-     - 2370.0
+     - 2360.0
    * - 24
      - ``pad_adc2_d5``
      - ``sg13g2_IOPadIn``
@@ -255,7 +258,7 @@ South edge
      - ``sg13g2_IOPadIOVdd``
      - IOVDD
      - adc3
-     - 3299.0
+     - 3289.0
    * - 35
      - ``pad_adc3_d5``
      - ``sg13g2_IOPadIn``

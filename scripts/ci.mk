@@ -64,13 +64,14 @@ signoff:
 	$(CLEAN_ENV) $(MAKE) --no-print-directory antenna-strict-bad LEVEL=bpm_chip
 	$(PYTHON) scripts/signoff_summary.py build/signoff/electrode/report.json build/signoff/bpm_chip/report.json
 
-# the metal-only change: table, held wires and GDS of each level with their bad inputs, then the
-# change's reports into the hand-off
+# the metal-only change: table, held wires and GDS of each level with their bad inputs (at the
+# top against the ring corrections' areas), then the change's reports into the hand-off
 eco-checks:
 	@for level in electrode bpm_chip; do \
 	  $(CLEAN_ENV) $(MAKE) --no-print-directory gds-compare eco-wires-bad slack-compare eco-report LEVEL=$$level || exit 1; \
 	done
 	$(CLEAN_ENV) $(MAKE) --no-print-directory eco-table-bad gds-compare-bad slack-compare-bad LEVEL=electrode
+	$(CLEAN_ENV) $(MAKE) --no-print-directory gds-compare-areas-bad LEVEL=bpm_chip
 	$(PYTHON) scripts/handoff_manifest.py $(HANDOFF) --project $(PROJECT) --records '$(PROJECT)/build/*/handoff/made_by'
 
 # the power breakdown must reject a table with a value it cannot read

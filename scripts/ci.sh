@@ -1,5 +1,5 @@
 #!/bin/bash
-# every landing: sign-off of the sources, release 1.4's base and the metal-only change at full size, early sign-off, equivalence, the floorplan checks, the pin order table, the change's GDS comparison and the bad inputs
+# every landing: sign-off of the sources, release 1.4's base and the metal-only change with the top's ring corrections at full size, early sign-off, equivalence, the floorplan checks, the pin order table, the change's GDS comparison and the bad inputs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -65,6 +65,7 @@ for level in electrode bpm_chip; do
   step "$level GDS against release 1.4's, layer by layer" make --no-print-directory gds-compare LEVEL="$level"
 done
 step "GDS comparison rejects a moved Activ fill shape" make --no-print-directory gds-compare-bad LEVEL=electrode
+step "GDS comparison rejects a TopMetal2 square outside the ring corrections" make --no-print-directory gds-compare-areas-bad LEVEL=bpm_chip
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

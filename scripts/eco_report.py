@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Writes the report of a level's metal-only change: the masks that changed, the spares used, the
-nets rerouted and sign-off's frozen figures. Every input must be present and read in full."""
+nets rerouted and sign-off's frozen figures, and at the top the areas of the ring corrections
+that follow the patch with the masks that changed inside them. Every input must be present and
+read in full."""
 
 import argparse
 import csv
@@ -17,7 +19,11 @@ FROZEN_FIGURES = ("cells_added", "cells_removed", "cells_resized", "cells_moved"
 ZERO_FIGURES = ("cells_added", "cells_removed", "cells_resized", "cells_moved")
 GDS_LAYER = re.compile(r"^(\S+)\s+(\d+/\d+)\s+xor (\d+) polygons ([0-9.]+) um2(.*)$")
 GDS_VERDICT = re.compile(r"^gds-compare: (PASS|FAIL) (.*)$")
-GDS_OTHER = re.compile(r"^(base |new |top cell |XOR in |compared in )")
+GDS_OTHER = re.compile(r"^(base |new |top cell |XOR in |compared in |corrected area )")
+GDS_INSIDE = re.compile(r"^(\S+)\s+(\d+/\d+)\s+xor (\d+) polygons inside the corrected areas$")
+# the corrections move bond pads, which sign-off counts as moved cells, and rewire the VSS net
+CORRECTION_MOVED = re.compile(r"^IO_BOND_\S+ moved ")
+CORRECTION_NETS = ("VSS",)
 WIRES_LINE = re.compile(r"^  (rerouted|new) (\S+): (.*)$")
 WIRES_VERDICT = re.compile(r"^(PASS|FAIL) held wires (\S+): (.*)$")
 
@@ -50,9 +56,18 @@ def changed_masks(path, lyp):
     """(mask, layer, polygons, area, note) for each layer that the GDS comparison names"""
     masks = layer_masks(lyp)
     layers = []
+    inside = []
     verdict = None
     summary = None
+    inside_summary = None
     for number, line in enumerate(read_lines(path, "GDS comparison"), 1):
+        match = GDS_INSIDE.match(line)
+        if match:
+            inside.append(match.groups())
+            continue
+        if line.startswith("changed masks inside the corrected areas: "):
+            inside_summary = line.split(": ", 1)[1]
+            continue
         match = GDS_LAYER.match(line)
         if match:
             name, pair, polygons, area, note = match.groups()
@@ -70,7 +85,26 @@ def changed_masks(path, lyp):
         raise Missing(f"{path} holds no verdict or no line of changed masks")
     if not layers:
         raise Missing(f"{path} names no changed layer")
-    return layers, summary, verdict
+    return layers, summary, verdict, inside, inside_summary
+
+
+def corrected_areas(path):
+    """(box, masks, reason) of each area that the ring corrections list."""
+    areas = []
+    for number, line in enumerate(read_lines(path, "list of corrected areas"), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split(None, 5)
+        if len(words) < 6:
+            raise Missing(f"{path}:{number}: unparsed line: {line.strip()}")
+        try:
+            box = tuple(float(word) for word in words[:4])
+        except ValueError:
+            raise Missing(f"{path}:{number}: unparsed line: {line.strip()}") from None
+        areas.append((box, words[4], words[5].strip()))
+    if not areas:
+        raise Missing(f"{path} lists no area")
+    return areas
 
 
 def patch_rows(path):
@@ -155,11 +189,13 @@ def main():
     parser.add_argument("--wires", required=True, help="output of scripts/eco_wires.py")
     parser.add_argument("--signoff", required=True, help="sign-off's report.json of the patched level")
     parser.add_argument("--layers", default=os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp"))
+    parser.add_argument("--corrections", help="the areas of the top's ring corrections, where the level has them")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
     try:
-        layers, mask_summary, (gds_verdict, gds_summary) = changed_masks(args.gds_compare, args.layers)
+        layers, mask_summary, (gds_verdict, gds_summary), inside, inside_summary = changed_masks(args.gds_compare, args.layers)
+        areas = corrected_areas(args.corrections) if args.corrections else []
         rows = patch_rows(args.table)
         nets, (wires_verdict, wires_level, wires_summary) = rerouted_nets(args.wires)
         verdict, frozen_status, figures = signoff_figures(args.signoff)
@@ -176,11 +212,19 @@ def main():
         faults.append(f"the held-wire check failed: {wires_summary}")
     if wires_level != args.level:
         faults.append(f"the held-wire report is of {wires_level}, not {args.level}")
-    if figures["nets_rerouted"] != len(nets):
-        faults.append(f"sign-off counts {figures['nets_rerouted']} nets rerouted, the held-wire check {len(nets)}")
-    for name in ZERO_FIGURES:
-        if figures[name] != 0:
-            faults.append(f"sign-off's {name} is {figures[name]}, not 0")
+    if inside and not areas:
+        faults.append("the GDS comparison names differences inside corrected areas, but no corrections are given")
+    if areas and inside_summary is None:
+        faults.append("the GDS comparison was not made against the corrected areas")
+    expected = {name: 0 for name in ZERO_FIGURES}
+    expected["nets_rerouted"] = len(nets)
+    if areas:
+        # the corrections' moved bond pads and the rewired VSS net come on top of the patch
+        expected["cells_moved"] = sum(1 for _, _, reason in areas if CORRECTION_MOVED.match(reason))
+        expected["nets_rerouted"] += len(CORRECTION_NETS)
+    for name, value in expected.items():
+        if figures[name] != value:
+            faults.append(f"sign-off's {name} is {figures[name]}, not {value}")
 
     # spares, one line each, with their function and pins
     spares = {}
@@ -192,7 +236,7 @@ def main():
                 spare["function"].append(row["function"])
     design = [row for row in rows if row["kind"] == "design"]
 
-    title = f"Metal-only change of {args.level}"
+    title = f"Metal-only change of {args.level}" + (" and its ring corrections" if areas else "")
     out = [f".. written by scripts/eco_report.py from {args.table}, {args.gds_compare}, {args.wires} and {args.signoff}",
            "", title, "=" * len(title), "",
            f"The patch table holds {len(rows)} rows: {len(spares)} spare cells are wired in and "
@@ -203,6 +247,16 @@ def main():
             f"The GDS comparison with the base names the masks {mask_summary}.", ""]
     out += table(["mask", "layer", "XOR polygons", "XOR area (um²)", "note"],
                  [[mask, layer, polygons, area, note or "-"] for mask, layer, polygons, area, note in layers])
+
+    if areas:
+        out += ["Ring corrections", "----------------", "",
+                f"The pad ring and core ring corrections list {len(areas)} areas. Inside them the GDS comparison "
+                f"names the masks {inside_summary}, and outside them only the masks above. Sign-off's frozen figures "
+                f"count their {expected['cells_moved']} moved bond pads and the rewired VSS net.", ""]
+        out += table(["area (um)", "masks that may differ", "reason"],
+                     [[f"({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f})", masks, reason]
+                      for box, masks, reason in areas])
+        out += table(["layer", "XOR polygons inside the areas"], [[f"{name} {pair}", count] for name, pair, count in inside])
 
     out += ["Spares used", "-----------", ""]
     out += table(["spare", "cell", "pins", "function"],

@@ -8,12 +8,14 @@ def = "build/bpm_chip/final/bpm_chip.def"
 gds = "build/bpm_chip/final/bpm_chip.gds"
 
 
-# metal-only change on release 1.4's layout (implementation plan, section Release 1.5)
+# metal-only change on release 1.4's layout (implementation plan, section Release 1.5), then the
+# pad ring and core ring corrections (integration notes, section Pad ring and core ring corrections)
 [frozen]
 start = "build/base/src/build/bpm_chip/final/bpm_chip.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.5 is release 1.4's silicon with new metal masks. The start is release 1.4's final layout, rebuilt from its commit and equal to its checksum record; the patch rewires spare cells placed in release 1.4 on Metal1 to Metal3 alone, so every base layer, every placement and pin and every mask from Via3 up must stay as they are."
+except = ["pad_iovdd_adc*", "IO_BOND_pad_iovdd_adc*", "IO_FILL_IO_SOUTH_0_100", "IO_FILL_IO_SOUTH_3_20", "IO_FILL_IO_SOUTH_6_20", "IO_FILL_IO_SOUTH_9_*", "IO_FILL_IO_SOUTH_adc*", "VSS"]
+reason = "The start is release 1.4's final layout, rebuilt from its commit and equal to its checksum record. Release 1.5's patch rewires spare cells placed in release 1.4 on Metal1 to Metal3 alone. The corrections after it change only what the exceptions name: the four ADC groups' IOVDD pads and their bond pads move 10 um west, out of abutment with the input pads beside them (Cnt.b inside the kit's IOVDD pad), the I/O fillers of the gaps beside them are placed again, and the VSS net's inner TopMetal2 ring sides move 2 um towards the core (TM2.bR) with their TopVia2 arrays, the VSS straps that end at them follow, and one VSS pad strap is cut back to 30 um (Slt.c.TM1). Every other base layer, placement and pin, and every other wire from Via3 up, must stay as it is; the GDS comparison holds every difference beyond Metal3 to the corrections' areas."
 
 [[corner]]
 name = "slow_1p08V_125C"

@@ -162,3 +162,6 @@ BOND_PADS = 1
 # seal ring and chip fill in the merged GDS
 export SEAL_GDS = $(PROJECT)/build/$(DESIGN_NAME)/seal/sealring.gds
 GDS_FILL_SCRIPT = $(BPM_CHIP_FLOW)/fill.py
+
+# pad ring and core ring corrections on the database after the metal-only patch
+RING_CORRECTION_TCL = $(BPM_CHIP_FLOW)/ring_correction.tcl

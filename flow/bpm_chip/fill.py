@@ -5,7 +5,9 @@ the kit's filler rules (widths up to 5 um, its spacings to other shapes). Activ 
 fill stays outside every cell.
 
 With --base, the fill of a metal-only change: every fill layer not named in --refill is copied
-unchanged from the base's filled GDS, and the named metal layers are filled again against MERGED.
+from the base's filled GDS, and the named metal layers are filled again against MERGED. A copied
+fill shape is left out where MERGED keeps out fill that the base did not (a pad or bond pad moved
+by the ring corrections), so that the copy keeps the fill's distances to the new layout.
 """
 
 import argparse
@@ -249,6 +251,11 @@ def refill(source, target, layout, top, base_path, refilled, began):
     if refilled:
         print(f"metal fill found in {time.time() - began:.0f} s")
 
+    # where the merged GDS keeps out fill that the base did not
+    new_metal, base_metal = blocked(layout, top), blocked(base, base_top)
+    added = {number: new_metal[number] - base_metal[number] for number in METALS}
+    added[1] = added[5] = pad_outlines(layout, top) - pad_outlines(base, base_top)
+
     # fill cells in the order of a full fill
     for number, kind in units:
         if number in refilled:
@@ -258,13 +265,26 @@ def refill(source, target, layout, top, base_path, refilled, began):
             else:
                 add(layout, top, number, (pattern["small"][0],) * 2, pattern["small"][1], squares.get(number, []), "small")
         else:
-            copy(base, base_top, layout, top, number, kind)
+            copy(base, base_top, layout, top, number, kind, added[number])
 
     layout.write(target)
 
 
-def copy(base, base_top, layout, top, number, kind):
-    """The base's fill cell of one layer and size and its arrays, as they are."""
+def pad_outlines(layout, top):
+    """The outlines of the pad ring's cells and bond pads, which Activ and GatPoly fill stays out
+    of, as of every cell."""
+    outlines = db.Region()
+    for instance in top.each_inst():
+        if not instance.cell.name.startswith(PAD_CELLS):
+            continue
+        for trans in instance.cell_inst.each_cplx_trans():
+            outlines.insert(instance.cell.bbox().transformed(trans))
+    return outlines.merged()
+
+
+def copy(base, base_top, layout, top, number, kind, kept_out):
+    """The base's fill cell of one layer and size and its arrays, as they are, but for the shapes
+    that overlap kept_out, the area that the merged GDS keeps out and the base did not."""
     name = unit_name(number, kind)
     source_unit = base.cell(name)
     if source_unit is None:
@@ -277,15 +297,29 @@ def copy(base, base_top, layout, top, number, kind):
         if (info.layer, info.datatype) != (number, FILLER) or source_unit.child_cells() != 0:
             sys.exit(f"fill: FAIL the base's {name} holds more than {number}/{FILLER} shapes")
         unit.shapes(layout.layer(number, FILLER)).insert(source_unit.shapes(index))
-    arrays = shapes_count = 0
+    arrays = shapes_count = dropped = 0
+    unit_box = source_unit.bbox()
+    spots = [polygon.bbox() for polygon in kept_out.merged().each()]
     for instance in base_top.each_inst():
         if instance.cell_index == source_unit.cell_index():
             array = instance.cell_inst.dup()
             array.cell_index = unit.cell_index()
-            top.insert(array)
+            if not any(instance.bbox().overlaps(spot) for spot in spots):
+                top.insert(array)
+                arrays += 1
+                shapes_count += array.size()
+                continue
+            # the row is taken apart, and each shape that overlaps the area is left out
+            for trans in array.each_trans():
+                box = unit_box.transformed(trans)
+                if any(box.overlaps(spot) for spot in spots) and not (db.Region(box) & kept_out).is_empty():
+                    dropped += 1
+                    continue
+                top.insert(db.CellInstArray(unit.cell_index(), trans))
+                shapes_count += 1
             arrays += 1
-            shapes_count += array.size()
-    print(f"layer {number}/{FILLER}: {shapes_count} {kind}s in {arrays} rows, copied from the base")
+    print(f"layer {number}/{FILLER}: {shapes_count} {kind}s in {arrays} rows, copied from the base"
+          + (f", {dropped} left out where the merged GDS keeps out fill that the base did not" if dropped else ""))
 
 
 def unit_name(number, kind):

@@ -11,14 +11,18 @@ make_fake_io_site -name IOLibCSite -width $::env(IO_LENGTH) -height $::env(IO_LE
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
   -offset $pad_offset
 
-# Each ADC group is centred under its partition, which repeats every 929.76 um from
-# x = 380 (a 29.76 um channel on the 0.48 um site grid), to the nearest micrometre of the
-# pad sites. The groups keep the board's order at the 80 um pad pitch.
+# Each ADC group's signal pads are centred under its partition, which repeats every 929.76 um
+# from x = 380 (a 29.76 um channel on the 0.48 um site grid), to the nearest micrometre of the
+# pad sites. The groups keep the board's order at the 80 um pad pitch. The kit's IOVDD pad
+# breaks Cont spacing where another pad abuts its east side, so each group's IOVDD pad stands
+# 10 um west of its first signal pad.
 set pad_pitch 80
 set south {}
 foreach k {0 1 2 3} {
   set x [expr {round(380 + 929.76 * $k) + 90}]
-  foreach pad [list iovdd_adc$k adc${k}_d5 adc${k}_d4 adc${k}_d3 adc${k}_dco \
+  lappend south iovdd_adc$k [expr {$x - 10}]
+  incr x $pad_pitch
+  foreach pad [list adc${k}_d5 adc${k}_d4 adc${k}_d3 adc${k}_dco \
                  adc${k}_d2 adc${k}_d1 adc${k}_d0 iovss_adc$k] {
     lappend south $pad $x
     incr x $pad_pitch

@@ -24,8 +24,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # core grid and ring, fed by the core supply pads on every edge
+# The ring's sides stand 5 um apart, the kit's space beside a TopMetal2 line wider than 5 um
+# over a run of more than 50 um (TM2.bR).
 define_pdn_grid -name core_grid -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {20.0} -spacings {3.0} \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {20.0} -spacings {5.0} \
   -core_offsets {6.0} -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -pitch 7.56 -offset 0 -followpins \
   -extend_to_core_ring

@@ -168,7 +168,9 @@ foreach inst [$block getInsts] {
     set x0 [expr {$x0 + $strap_width + $strap_gap}]
   }
 
-  # A strap of the same net that ends beside a piece is taken into it, to avoid a notch.
+  # A strap of the same net that ends beside a piece is taken into it, to avoid a notch, and the
+  # piece keeps its 30 um from that side: TopMetal1 and TopMetal2 need a slit above 30 um
+  # (Slt.c).
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach shape [$swire getWires] {
       if {[$shape isVia] || [$shape getTechLayer] ne $layer || [$shape getWireShapeType] eq "RING"} continue
@@ -178,9 +180,11 @@ foreach inst [$block getInsts] {
         lassign $piece left right
         if {[$shape xMin] < $left && [$shape xMax] > $left - $strap_space && [$shape xMax] < $right} {
           set left [$shape xMin]
+          set right [expr {$left + $strap_width}]
         }
         if {[$shape xMax] > $right && [$shape xMin] < $right + $strap_space && [$shape xMin] > $left} {
           set right [$shape xMax]
+          set left [expr {$right - $strap_width}]
         }
         lappend widened [list $left $right]
       }

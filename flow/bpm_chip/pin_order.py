@@ -27,9 +27,9 @@ lies {core_margin:g} um inside the pad ring. That strip holds the core supply ri
 ADC buses between the pads and the partitions.
 
 The south row keeps the board's order of the previous part: the four ADC groups, electrode 0
-at the west, then the result group. Each ADC group holds its seven signal pads between an
-IOVDD and an IOVSS pad at the {pad_width:g} um pitch and is centred under its partition, and the
-partitions repeat every {partition_pitch:,g} um. The result group follows ADC group 3, so the south
+at the west, then the result group. Each ADC group holds its seven signal pads at the {pad_width:g} um
+pitch, centred under its partition, with an IOVSS pad abutting the last and an IOVDD pad 10 um
+west of the first, and the partitions repeat every {partition_pitch:,g} um. The result group follows ADC group 3, so the south
 row runs {overhang:,g} um past the east edge of the core, and the die is widened to the east for it.
 SPI and ``rst_n`` are on the west edge next to the SPI block. ``core_clk`` is on the north edge
 above the middle of the core, so the clock trunk runs along the north strip to the
@@ -54,8 +54,11 @@ section on the supply pads.
 
 The output pads switch 16 mA each. Every edge with pads has at least one IOVDD and IOVSS pair,
 and the result group, with ten outputs, has its own pair beside the pairs of the ADC groups.
-The I/O supply ring is continuous through the corners and fillers. Core supply pads stand
-10 um off their neighbours, and I/O fillers close every gap of the rows.
+The I/O supply ring is continuous through the corners and fillers. The kit's IOVDD pad breaks its
+Cont spacing where another pad abuts its east side, and some of its supply pads break its rules
+where they abut another supply pad, so the core supply pads and the IOVDD pads stand 10 um off
+their neighbours. The one exception is the result group's IOVDD pad, whose east side abuts an
+output pad, which breaks no rule. I/O fillers close every gap of the rows.
 
 """
 
