@@ -1,32 +1,39 @@
 #!/usr/bin/env python3
-"""The kit's main and maximal DRC decks, and an own deck for TM2.bR, on the part of a top GDS outside its core.
+"""The kit's main and maximal DRC decks, and an own deck for TM2.bR, on the part of a top GDS
+outside its core.
 
-python3 scripts/drc_cut.py GDS --def FINAL.def --top CELL --out DIR [--threads 4] [--margin 20] [--band 5]
-
-The three decks run side by side, each on --threads threads.
+python3 scripts/drc_cut.py GDS --def FINAL.def --top CELL --out DIR [--threads 4] [--jobs 8]
+                           [--margin 20] [--band 5]
 
 Sign-off's drc check takes the kit's I/O cells as black boxes and leaves the maximal deck out
 on a large die, so nothing of it looks at the contacts where two pads abut, nor at the slit and
 wide-line rules of the pad straps and core ring. This check cuts from the GDS every shape of the
-die outside the core box shrunk by MARGIN um (the pad ring, the bond pads, the core ring and the
-straps and buses that cross the strip) and runs both decks of the kit, unchanged, on the cut, and
-the project's deck scripts/tm2_wide_space.drc, which checks TM2.bR as the kit's rule table states
-it, where the kit's deck reports nothing beside two wide lines.
-The cut lines lie MARGIN um inside the core. A marker within BAND um of a cut line comes from the
-cut itself (a wire or via cut through) and is printed as such and not counted; every other
-marker fails the check, whatever its rule, but for one kind that sign-off's drc check also
-notes without counting: the bond pad's metal exit rule (Pad.fR) broken by the kit's bond pad
-against its own I/O cell, inside the I/O cell and within 7 um of the bond pad, and a marker
-inside one of the kit's SRAM macros, which sign-off takes as black boxes and of which the cut
-holds the south edge of each partition's lowest memory. Both are printed and not counted.
+die outside the core box shrunk by MARGIN um (the pad ring, the bond pads, the seal ring, the
+core ring and the straps and buses that cross the strip) and runs both decks of the kit,
+unchanged, and the project's deck scripts/tm2_wide_space.drc, which checks TM2.bR as the kit's
+rule table states it, where the kit's deck reports nothing beside two wide lines. The main deck
+and the TM2.bR deck run on the whole cut. The maximal deck runs on one thread and takes over an
+hour on the whole cut, so it runs on tiles of it, each with a margin around it, and a marker
+counts in the tile that holds its centre. At most JOBS runs go at once, the main deck on THREADS
+threads and every other on one.
 
-Reports: DIR/cut.gds, DIR/main.lyrdb, DIR/maximal.lyrdb, DIR/own.lyrdb, their logs, and DIR/summary.txt, whose
-last line is "drc-cut: PASS ..." or "drc-cut: FAIL ...". A deck that fails to run, a missing
-report or a report that can't be read fails the check.
+The cut lines lie MARGIN um inside the core. A marker within BAND um of a cut line comes from the
+cut itself (a wire or via cut through) and is printed as such and not counted. Every other
+marker fails the check, whatever its rule, but for two kinds, which are printed and not counted:
+a marker of the kit's recommended pad rules where the kit's bond pad meets its own I/O cell
+(Pad.fR, which sign-off's drc check also notes without counting, and Pad.d1R, on the I/O cell
+within the rule's distance of the bond pad, and Pad.kR inside the bond pad), and a marker
+inside one of the kit's SRAM macros, which sign-off takes as black boxes and of which the cut
+holds the south edge of each partition's lowest memory.
+
+Reports in DIR: cut.gds and tile*.gds, main.lyrdb, own.lyrdb and maximal_tile*.lyrdb with their
+logs, and summary.txt, whose last line is "drc-cut: PASS ..." or "drc-cut: FAIL ...". A deck
+that fails to run, a missing report or a report that can't be read fails the check.
 """
 
 import argparse
 import collections
+import math
 import os
 import re
 import subprocess
@@ -38,11 +45,14 @@ import klayout.rdb as rdb
 
 IO_CELL = "sg13g2_IOPad"
 BOND_PAD = "bondpad"
-# The kit's bond pad against its own I/O cell breaks the bond pad's metal exit rule (Pad.fR), as
-# sign-off's drc check notes without counting it. Such a marker, inside an I/O cell and within
-# the rule's 7 um of a bond pad, is printed and not counted.
-PAD_EXIT_RULE = "Pad.fR"
-PAD_EXIT_UM = 7.0
+# The kit's bond pad against its own I/O cell, as the platform places them, breaks three of the
+# kit's recommended pad rules at every pad: the bond pad's metal exit (Pad.fR, which sign-off's
+# drc check notes without counting), Activ within 11.2 um of the opening (Pad.d1R), both on the
+# I/O cell, and TopVia2 under the opening (Pad.kR), inside the bond pad. Such a marker, on an
+# I/O cell within the rule's distance of a bond pad, or inside a bond pad, is printed and not
+# counted.
+KIT_PAD_RULES = {"Pad.fR": 7.0, "Pad.d1R": 11.2}
+KIT_BOND_PAD_RULES = ("Pad.kR",)
 # The kit's SRAM macros, which sign-off's drc check takes as black boxes, reach into the cut where
 # a partition's memory stands at its south edge. A marker inside one is printed and not counted.
 SRAM = re.compile(r"^RM_IHPSG13_[12]P_\d+x\d+_")
@@ -51,6 +61,10 @@ DECKS = {
     "main": "ihp-sg13g2.drc",
     "maximal": os.path.join("rule_decks", "sg13g2_maximal.drc"),
 }
+# The maximal deck runs on one thread, and on the whole cut takes over an hour, so it runs on
+# tiles of the cut side by side.
+TILE_UM = 700.0
+TILE_MARGIN = 50.0
 # the project's deck for TM2.bR as the kit's rule table states it (see the deck's head)
 OWN_DECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "tm2_wide_space.drc")
 
@@ -91,7 +105,21 @@ def windows(die, core, margin):
     return boxes, (c0, d0, c1, d1)
 
 
-def cut(gds, top_name, boxes, path):
+def tiles(boxes):
+    """Each strip split along its length into pieces of at most TILE_UM."""
+    result = []
+    for x0, y0, x1, y1 in boxes:
+        width, height = x1 - x0, y1 - y0
+        count = max(1, math.ceil(max(width, height) / TILE_UM))
+        for index in range(count):
+            if width >= height:
+                result.append((x0 + width * index / count, y0, x0 + width * (index + 1) / count, y1))
+            else:
+                result.append((x0, y0 + height * index / count, x1, y0 + height * (index + 1) / count))
+    return result
+
+
+def cut(gds, top_name, boxes, path, tile_boxes=(), tile_path=None):
     layout = db.Layout()
     layout.read(gds)
     top = layout.cell(top_name)
@@ -121,37 +149,55 @@ def cut(gds, top_name, boxes, path):
     options = db.SaveLayoutOptions()
     options.select_cell(cut_top.cell_index())
     layout.write(path, options)
+    # each tile with a margin around it, in a file of its own
+    die = top.dbbox()
+    for number, box in enumerate(tile_boxes):
+        tile = layout.clip(top.cell_index(), db.DBox(*box).enlarged(TILE_MARGIN, TILE_MARGIN) & die)
+        holder = layout.create_cell(f"drc_cut_tile{number}")
+        holder.insert(db.CellInstArray(tile, db.Trans()))
+        options = db.SaveLayoutOptions()
+        options.select_cell(holder.cell_index())
+        layout.write(tile_path(number), options)
     return pads, bonds, srams
 
 
-def run_decks(decks, gds, out, threads):
-    """All decks at once, each with its own threads; the report and run time of each."""
+def run_decks(runs, out, jobs):
+    """Each run (name, deck, GDS, top cell, threads) as a process of its own, at most jobs at once; the
+    report and run time of each."""
+    waiting = list(runs)
     running = {}
-    for name, deck in decks.items():
-        report = os.path.join(out, f"{name}.lyrdb")
-        log = os.path.join(out, f"{name}.log")
-        for stale in (report, log):
-            if os.path.exists(stale):
-                os.remove(stale)
-        command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", "topcell=drc_cut",
-                   "-rd", f"report={report}", "-rd", f"threads={threads}", "-rd", "run_mode=deep",
-                   "-rd", f"log={os.path.join(out, name + '_deck.log')}"]
-        handle = open(log, "w")
-        handle.write(" ".join(command) + "\n")
-        handle.flush()
-        running[name] = (subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT), handle, report, log,
-                         time.time())
     results = {}
-    for name, (process, handle, report, log, began) in running.items():
-        status = process.wait()
-        handle.close()
-        results[name] = (report, time.time() - began, status, log)
-    for name, (report, seconds, status, log) in results.items():
-        if status != 0:
-            fail(f"the {name} deck exited {status}; see {log}")
-        if not os.path.isfile(report) or os.path.getsize(report) == 0:
-            fail(f"the {name} deck wrote no report {report}")
-    return {name: (report, seconds) for name, (report, seconds, _, _) in results.items()}
+    while waiting or running:
+        while waiting and len(running) < jobs:
+            name, deck, gds, top, threads = waiting.pop(0)
+            report = os.path.join(out, f"{name}.lyrdb")
+            log = os.path.join(out, f"{name}.log")
+            for stale in (report, log):
+                if os.path.exists(stale):
+                    os.remove(stale)
+            command = ["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={top}",
+                       "-rd", f"report={report}", "-rd", f"threads={threads}", "-rd", "run_mode=deep",
+                       "-rd", f"log={os.path.join(out, name + '_deck.log')}"]
+            handle = open(log, "w")
+            handle.write(" ".join(command) + "\n")
+            handle.flush()
+            running[name] = (subprocess.Popen(command, stdout=handle, stderr=subprocess.STDOUT), handle, report,
+                             log, time.time())
+        time.sleep(2)
+        for name, (process, handle, report, log, began) in list(running.items()):
+            status = process.poll()
+            if status is None:
+                continue
+            handle.close()
+            del running[name]
+            if status != 0:
+                for other, entry in running.items():
+                    entry[0].kill()
+                fail(f"the {name} deck exited {status}; see {log}")
+            if not os.path.isfile(report) or os.path.getsize(report) == 0:
+                fail(f"the {name} deck wrote no report {report}")
+            results[name] = (report, time.time() - began)
+    return results
 
 
 def to_top(database, cell_id, seen=()):
@@ -213,11 +259,16 @@ def on_cut_line(box, inner, band):
     return box.overlaps(grown) and not box.inside(shrunk)
 
 
-def kit_pad_exit(box, pads, bonds):
-    """True where a marker lies inside an I/O cell and within the exit length of a bond pad."""
-    inside = any(box.inside(pad) for pad in pads)
-    near = any(box.inside(bond.enlarged(PAD_EXIT_UM, PAD_EXIT_UM)) for bond in bonds)
-    return inside and near
+def kit_pad(rule, box, pads, bonds):
+    """True where a marker of one of the kit's pad rules lies where the kit's bond pad meets its
+    I/O cell: on an I/O cell and within the rule's distance of a bond pad, or inside a bond pad."""
+    if rule.startswith(KIT_BOND_PAD_RULES):
+        return any(box.inside(bond) for bond in bonds)
+    for name, distance in KIT_PAD_RULES.items():
+        if rule.startswith(name):
+            return (any(box.overlaps(pad) for pad in pads)
+                    and any(box.inside(bond.enlarged(distance, distance)) for bond in bonds))
+    return False
 
 
 def judge(found, inner, band, pads, bonds, srams):
@@ -232,7 +283,7 @@ def judge(found, inner, band, pads, bonds, srams):
             if on_cut_line(box, inner, band):
                 cut_line[(name, rule)] += 1
                 continue
-            if rule.startswith(PAD_EXIT_RULE) and kit_pad_exit(box, pads, bonds):
+            if kit_pad(rule, box, pads, bonds):
                 pad_exit[(name, rule)] += 1
                 continue
             if any(box.inside(sram) for sram in srams):
@@ -268,7 +319,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=4, help="threads of the main deck")
+    parser.add_argument("--jobs", type=int, default=8, help="decks run at once")
     parser.add_argument("--margin", type=float, default=20.0)
     parser.add_argument("--band", type=float, default=5.0)
     args = parser.parse_args()
@@ -288,14 +340,29 @@ def main():
     die, core = read_boxes(args.def_file)
     boxes, inner = windows(die, core, args.margin)
     gds = os.path.join(args.out, "cut.gds")
-    pads, bonds, srams = cut(args.gds, args.top, boxes, gds)
+    tile_boxes = tiles(boxes)
+    tile_gds = lambda number: os.path.join(args.out, f"tile{number}.gds")  # noqa: E731
+    pads, bonds, srams = cut(args.gds, args.top, boxes, gds, tile_boxes, tile_gds)
 
     lines = [f"die {die}, core {core}, cut outside the core shrunk by {args.margin:g} um, "
-             f"markers within {args.band:g} um of a cut line not counted"]
-    found = {}
-    for name, (report, seconds) in run_decks(decks, gds, args.out, args.threads).items():
-        found[name] = markers(report)
-        lines.append(f"{name} deck: {len(found[name])} markers, {seconds:.0f} s, {report}")
+             f"markers within {args.band:g} um of a cut line not counted; the maximal deck in {len(tile_boxes)} "
+             f"tiles of up to {TILE_UM:g} um with {TILE_MARGIN:g} um around each, a marker counted in the tile "
+             f"that holds its centre"]
+    runs = [("main", decks["main"], gds, "drc_cut", args.threads), ("own", decks["own"], gds, "drc_cut", 1)]
+    runs += [(f"maximal_tile{number}", decks["maximal"], tile_gds(number), f"drc_cut_tile{number}", 1)
+             for number in range(len(tile_boxes))]
+    reports = run_decks(runs, args.out, args.jobs)
+    found = {"main": markers(reports["main"][0]), "own": markers(reports["own"][0]), "maximal": []}
+    for name in ("main", "own"):
+        lines.append(f"{name} deck: {len(found[name])} markers, {reports[name][1]:.0f} s, {reports[name][0]}")
+    slowest = 0.0
+    for number, box in enumerate(tile_boxes):
+        report, seconds = reports[f"maximal_tile{number}"]
+        own_box = db.DBox(*box)
+        found["maximal"] += [(rule, marker) for rule, marker in markers(report) if own_box.contains(marker.center())]
+        slowest = max(slowest, seconds)
+    lines.append(f"maximal deck: {len(found['maximal'])} markers in the tiles that hold them, "
+                 f"slowest tile {slowest:.0f} s, {os.path.join(args.out, 'maximal_tile*.lyrdb')}")
     judged, total = judge(found, inner, args.band, pads, bonds, srams)
     lines += judged
     text = "\n".join(lines) + "\n"
