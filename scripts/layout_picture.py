@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--hide", default="", help="layer/datatype pairs left out, e.g. 8/22,10/22")
     parser.add_argument("--spares", help="spare cell report (name, role, master, group, x_um, y_um, state); each group is outlined and each used spare filled")
     parser.add_argument("--spare-margin", type=float, default=6.0, help="um between a group and its outline")
+    parser.add_argument("--window", help="x0,y0,x1,y1 in um: the part of the top cell to draw, else all of it")
     args = parser.parse_args()
 
     if not os.path.isfile(args.gds):
@@ -93,6 +94,13 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     box = view.cellview(0).cell.dbbox()
+    if args.window:
+        try:
+            box = db.DBox(*(float(value) for value in args.window.split(",")))
+        except (TypeError, ValueError):
+            sys.exit("window not understood: %s" % args.window)
+        if box.empty() or box.width() <= 0 or box.height() <= 0:
+            sys.exit("window is empty: %s" % args.window)
     height = max(1, int(args.width * box.height() / box.width()))
     view.resize(args.width, height)
     view.zoom_box(box)
