@@ -357,13 +357,13 @@ The plan for release 1.5's change in the metal layers alone (implementation plan
    * - E1
      - The frozen check passes only if what ``[frozen]`` names is unchanged. With ``layers`` set to the masks that the patch changes (Metal2, Metal3 and their vias), it fails at both levels, and Metal4 and above, which must not change, are checked nowhere.
      - serious
-     - ``layers`` names the masks that must stay: Via3 to TopMetal1 in the partition and Via3 to TopMetal2 at the top, with ports, clock tree, placement, base layers, pins, pin order and outline kept and no exception. The changed masks come from the GDS comparison (E2).
+     - ``layers`` names the masks that must stay: Via3 to TopMetal1 in the partition and Via3 to TopMetal2 at the top, with ports, clock tree, placement, base layers, pins, pin order and outline kept and no exception. The changed masks come from the GDS comparison (E2). The top's table now names as exceptions only what the ring corrections after release 1.5 change: the four moved IOVDD pads and their bond pads, the fillers placed again and the VSS net (integration notes, section Pad ring and core ring corrections).
      - Sign-off's frozen check at both levels in the release 1.5 run (13 and 15 items, 0 cells added, removed, resized or moved).
    * - E2
      - The top's fill (Metal1 to Metal5, Activ and GatPoly) is added to the merged GDS after the database is written, so the frozen check cannot see it, and a rerun that changed the Activ or GatPoly fill would pass every named check.
      - serious
-     - The fill runs again for the changed metal layers only, over the partitions too, and every other layer's fill is copied from the base GDS. A per-layer XOR of the base and patched GDS of both levels lists the changed masks and fails on any difference in a base layer or from Via3 up.
-     - ``make gds-compare`` at both levels (changed masks Via1, Metal2, Via2 and Metal3), and ``make gds-compare-bad``, in which one changed Activ fill shape must fail.
+     - The fill runs again for the changed metal layers only, over the partitions too, and every other layer's fill is copied from the base GDS. A per-layer XOR of the base and patched GDS of both levels lists the changed masks and fails on any difference in a base layer or from Via3 up; at the top, on any such difference outside the areas that the ring corrections list.
+     - ``make gds-compare`` at both levels (changed masks Via1, Metal2, Via2 and Metal3), and ``make gds-compare-bad``, in which one changed Activ fill shape must fail, and at the top ``make gds-compare-areas-bad``, in which a TopMetal2 square outside the corrected areas must fail.
    * - E3
      - The start-up search stepped STROBE_PHASE with the ADCs running. With the guard every such write is ignored, so it measures phase 0 six times and picks a wrong phase, and the alternative of setting and clearing the restart after the change becomes a silent no-op. Holding the restart alone does not help, since LEVEL reads 0 while the domain is held.
      - serious

@@ -115,7 +115,7 @@ Every pad is 80 x 180 um and each corner cell 180 x 180 um. The platform places 
 
 The south row carries, west to east, one group per electrode (IOVdd, ``adcK_d5`` to ``adcK_d3``, ``adcK_dco``, ``adcK_d2`` to ``adcK_d0``, IOVss), 9 pads or 720 um each, then the result group (IOVdd, ``res_d7`` to ``res_d4``, ``res_clk``, ``res_frame``, ``res_d3`` to ``res_d0``, IOVss), 12 pads or 960 um. These are 48 pads, 3,840 um, and the core is 3,960 um wide, but the groups cannot all sit under their own partitions (finding R8). An electrode group is 720 um wide and partitions repeat every 929.76 um. Under partition 3 (from x = 2,789.44 um in core coordinates) the adc3 group and the result group need 21 pads, 1,680 um, where 1,170 um of core remain.
 
-Each electrode group is centred under its partition, 90 um in from its west edge, so every ADC bus has the same length. The partitions snap to the 0.48 um site grid and the pads to a 1 um grid, so a group stands up to 0.44 um off that position, and the floorplan check allows 0.5 um. The result group follows the adc3 group and reaches 610 um beyond the core's east edge, and the die is widened east to hold it. The core supply pads of the south row stand in the 210 um gaps between the ADC groups, one VDD and VSS pair in each.
+Each electrode group is centred under its partition, 90 um in from its west edge, so every ADC bus has the same length. After release 1.5 each group's IOVDD pad stands 10 um further west, off its first signal pad (section Pad ring and core ring corrections), and the table gives the groups as built from release 1.4. The partitions snap to the 0.48 um site grid and the pads to a 1 um grid, so a group stands up to 0.44 um off that position, and the floorplan check allows 0.5 um. The result group follows the adc3 group and reaches 610 um beyond the core's east edge, and the die is widened east to hold it. The core supply pads of the south row stand in the 210 um gaps between the ADC groups, one VDD and VSS pair in each.
 
 .. list-table::
    :header-rows: 1
@@ -1101,3 +1101,20 @@ REVISION reads 1 at address 0x00D. Only bit 0 of the read value changes, and at 
    * - 7, 8
      - ``_17261_``
      - pins A and C move from ``_08632_`` and ``_08646_`` to ``eco_rdata0_n``, so the NOR3 gives NOT(``eco_rdata0_n``) with ``net2846`` as before.
+
+Pad ring and core ring corrections
+----------------------------------
+
+Sign-off's drc check takes the kit's I/O cells as black boxes, reads no contact inside a pad, and on a die of this size leaves the kit's maximal deck out. The kit's main and maximal decks, run on the part of the top's GDS outside the core, find three faults in the layouts of releases 1.4 and 1.5 that sign-off passes:
+
+- **Cnt.b** (Cont space, 0.18 um): the kit's IOVDD pad (``sg13g2_IOPadIOVdd``) draws contacts at its east edge that come too close to those of a pad abutting it there. Pairs of the kit's pads, abutted and run through its main deck, show it for an IOVDD pad followed by any input or supply pad, and not for one followed by an output pad or an I/O filler. Each ADC group's IOVDD pad abutted the group's first input pad.
+- **Slt.c.TM1** (TopMetal1 wider than 30 um needs a slit): a pad strap takes in a grid strap that ends beside it (``pdn_feeds.tcl``), and the VSS strap of ``vss_north`` grew to 32.74 um.
+- **TM2.bR** (5 um beside a TopMetal2 line wider than 5 um, over a parallel run of more than 50 um): the core ring's two TopMetal2 sides along the north and the south stood 3 um apart over 4,011.52 um.
+
+Release 1.5's change is made on the metal layers of release 1.4's silicon, and the first fault lies in the base layers of the pad ring, so it cannot be corrected in the metal layers alone. The corrections are made on the top's database after release 1.5's patch, in ``flow/bpm_chip/ring_correction.tcl``, which ``make final LEVEL=bpm_chip`` runs as part of its flow variant:
+
+- Each ADC group's IOVDD pad and its bond pad move 10 um west, and an I/O filler of 10 um fills the new gap, as beside the core supply pads. The signal pads and their bond pads stay where they are, so the board's order and every bus to the partitions are unchanged. The fillers of the gap west of each moved pad are placed again where the pad took their room, and join the ring's supply nets as the others do.
+- The VSS net's inner ring sides along the north and the south move 2 um towards the core with their TopVia2 arrays and the VSS port's shapes on them, and the VSS pad straps that end at their core edge follow them. The ring's TopMetal2 sides then stand 5 um apart. Its TopMetal1 sides on the west and east keep their 3 um, since the kit sets no such rule on TopMetal1.
+- A pad strap wider than 30 um is cut back to 30 um from the side that holds the grid strap, and a TopVia2 column that no longer fits on it is left out.
+
+Nothing else changes: no signal net, no cell of the core, no partition, and no wire of the ring's other sides. The fill that the build copies from the base loses the shapes that come within the fill's distances of a moved bond pad (``flow/bpm_chip/fill.py``). The full flow's own pad ring, grid and strap scripts (``pad_ring.tcl``, ``pdn.tcl``, ``pdn_feeds.tcl``) carry the same rules for a build from the RTL: the IOVDD pads 10 um off, the ring's sides 5 um apart, and no strap wider than 30 um. No build has run them since; ``make final`` builds release 1.4's base from its own commit.

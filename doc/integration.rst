@@ -123,7 +123,7 @@ The core runs from VDD and VSS at 1.2 V (1.08 to 1.32 V over the corners), the p
      - 8
      - 41 inputs, 16 outputs
 
-Each ADC group on the south edge sits between its own IOVDD and IOVSS pads, and the result group has its own pair. The I/O supply ring is continuous through the corners. All ten VDD pads are one net, and so are all ten VSS pads. The final netlist holds the same pads as the pin order document. The release's sign-off run (``runs/release_signoff.txt``) gives 290.8 mW for the chip in the testbench's workload, 65.2 mW of it in each partition, and a static IR drop of 1.59% on VDD and 1.06% on VSS at the top, 1.79% and 1.20% with the partition's own drop added at its supply pins.
+Each ADC group on the south edge sits between its own IOVDD and IOVSS pads, the IOVDD pad 10 um off the group's first signal pad, and the result group has its own pair. The I/O supply ring is continuous through the corners. All ten VDD pads are one net, and so are all ten VSS pads. The final netlist holds the same pads as the pin order document. The release's sign-off run (``runs/release_signoff.txt``) gives 290.8 mW for the chip in the testbench's workload, 65.2 mW of it in each partition, and a static IR drop of 1.59% on VDD and 1.06% on VSS at the top, 1.79% and 1.20% with the partition's own drop added at its supply pins.
 
 Board loads and input edges
 ---------------------------
@@ -390,7 +390,7 @@ Groups in the top's channels have no flip-flop, so a patch that needs a register
 
 Release 1.5 is the first such change. Its function is that of its RTL, the guard on STROBE_PHASE and PAIR_SHIFT in the partition and the REVISION register at the top. Each level's patch is a table of the pins that move, ``flow/eco/electrode_patch.csv`` and ``flow/eco/bpm_chip_patch.csv``, in which a row gives the instance and pin, the net it takes and the net it leaves (implementation plan, section Release 1.5). The partition's table wires seven spare gates of groups 25, 27, 28 and 29 and moves onto them the data inputs of the PAIR_SHIFT register and of STROBE_PHASE bits 0 and 2, and the select of the multiplexer ahead of STROBE_PHASE bit 1. The top's table wires two spare gates of group 19 into bit 0 of the register read data. Neither uses a spare flip-flop, buffer, delay cell or diode.
 
-The change is built by a flow variant of its own, which ``make final`` runs at each level. ``make base`` first builds release 1.4's final layouts of both levels again from commit b22db25, in a build folder of their own, and compares their eight final files by SHA-256 with release 1.4's checksum record (``runs/release14_checksums.txt``). Nothing is patched on a base that differs. The variant then reads the level's final database, moves every spare input that the table uses off its tie and connects the rows. Every net that a row touches loses its wires and is routed again incrementally on Metal2 and Metal3 alone, while the wires of every other net are held in place. No command places a cell, removes filler, resizes, buffers, inserts a diode or touches the clock tree. The variant writes the database, DEF, netlist, GDS and SPEF of each level and the partition's timing views. The top's fill lives only in the merged GDS, so it is drawn again for the metal layers that the change altered, and the fill of every other layer is taken from the base GDS. A comparison of the base and the patched GDS layer by layer (XOR) lists the masks that changed, and fails on a change in any base layer or in any layer from Via3 up.
+The change is built by a flow variant of its own, which ``make final`` runs at each level. ``make base`` first builds release 1.4's final layouts of both levels again from commit b22db25, in a build folder of their own, and compares their eight final files by SHA-256 with release 1.4's checksum record (``runs/release14_checksums.txt``). Nothing is patched on a base that differs. The variant then reads the level's final database, moves every spare input that the table uses off its tie and connects the rows. Every net that a row touches loses its wires and is routed again incrementally on Metal2 and Metal3 alone, while the wires of every other net are held in place. No command places a cell, removes filler, resizes, buffers, inserts a diode or touches the clock tree. The variant writes the database, DEF, netlist, GDS and SPEF of each level and the partition's timing views. The top's fill lives only in the merged GDS, so it is drawn again for the metal layers that the change altered, and the fill of every other layer is taken from the base GDS. A comparison of the base and the patched GDS layer by layer (XOR) lists the masks that changed, and fails on a change in any base layer or in any layer from Via3 up, at the top outside the areas of the ring corrections that follow the patch (section Pad ring and core ring corrections).
 
 On release 1.5's layouts the change moved 27 pins in the partition and 8 at the top, rerouted 21 and 7 nets, and changed the masks Via1, Metal2, Via2 and Metal3 at both levels, Metal1 and every layer from Via3 up as in release 1.4 (``runs/release15_eco.rst``). Sign-off's frozen check counts no cell added, removed, resized or moved, and no slack item moved by more than 0.006 ns. Two limits of the route bear on the next change. With every other wire held, an output pin under held Metal2 wires has no access point left, as the inverters, the multiplexer and the delay cell of partition group 27 beside the CTRL logic have, so the spares are chosen where their outputs are free. The top's database fill on Metal1 to Metal3 stands in the route as obstructions that keep new wires 0.42 um from it, the spacing of the kit's fill rules.
 
@@ -450,6 +450,15 @@ After release 1.5 the spares below are left for a further change, counted from t
 
 The groups that release 1.5 used have no multiplexer left (partition groups 25, 28 and 29, top group 19), and partition group 27 has no NAND gate left. A further change that needs a hold loop on a spare flip-flop near them takes the multiplexer of a neighbouring group. Every standard cell still lies within 141.8 um of a group with a free cell in the partition and 237.2 um at the top, but with the used multiplexers left out the nearest free multiplexer lies up to 164.3 um away in the partition and 296.5 um at the top (the spare check on release 1.5's layouts), so a select far from a free one is built from gates. It is made in the same way, on the final databases of the release that it patches.
 
+Pad ring and core ring corrections
+----------------------------------
+
+The kit's main and maximal decks, run on the part of the top outside the core, find three faults in the layouts of releases 1.4 and 1.5 that sign-off's drc check does not see, since it takes the kit's pads as black boxes and leaves the maximal deck out on a die of this size: Cont spacing (Cnt.b) where each ADC group's IOVDD pad abuts the group's first input pad, a VSS pad strap of 32.74 um on TopMetal1 without a slit (Slt.c.TM1), and the core ring's TopMetal2 sides 3 um apart along the north and the south (TM2.bR). The implementation plan (section Pad ring and core ring corrections) gives each and its correction.
+
+The build corrects them on the top's database after release 1.5's patch. Each ADC group's IOVDD pad and its bond pad stand 10 um west of where release 1.5 has them, with an I/O filler in the gap, the VSS ring sides along the north and the south stand 2 um nearer the core, and no pad strap is wider than 30 um. The signal pads, every signal net, the core and the partitions are release 1.5's. The chip that ``make final`` builds is therefore not release 1.5's silicon with other metal masks: at the four pad places every mask differs, and so do TopVia2, TopMetal1 and TopMetal2 on the ring. The bonding diagram changes only at the four IOVDD bond pads, each 10 um west along the row; no signal's bond pad moves.
+
+Its checks are these. The held-wire check reads the patched database before the corrections. The GDS comparison with release 1.4 allows a change beyond Metal3 only inside the areas that the corrections list, each with the masks that may differ there. Sign-off's frozen check names the moved pads and bond pads, the fillers placed again and the VSS net as its exceptions. ``make drc-cut LEVEL=bpm_chip`` runs the kit's main and maximal decks on the die outside the core, and a deck of the project's own for TM2.bR, which the kit's deck does not report beside two wide lines in this KLayout; release 1.4's top GDS is its bad input (``make drc-cut-bad``). It prints and does not count the markers on its cut lines, those of the kit's recommended pad rules where the kit's bond pad meets its I/O cell, and those inside the kit's SRAMs (section Known weaknesses and open items).
+
 Known weaknesses and open items
 -------------------------------
 
@@ -482,6 +491,12 @@ Release 1.1 adds clock gating, release 1.2 its tests, release 1.3 scan capture, 
      - closed on release 1.5's silicon. The partition takes both fields only while its ADC domain is held in restart, and a write while the domain runs leaves them as they were, so no change can meet a FIFO that is being read (specification, section Register writes that change the data path). On release 1.4's silicon it remains a weakness. A change there can lose or repeat one pair and move the partition's delay by one slot, so start-up restarts the ADC domain after each change (section Start-up after reset).
    * - ADC restart through the read side's clears
      - open (``signoff/pending``). The restart's clear reaches the read side's data through two clear arcs and the FIFO's pointer arithmetic 3.508 ns after the next CORE_CLK edge at the slow corner (flat timing with paths through clears, ``runs/restart_timing.rst``). The fast corner meets with +2.369 ns and hold with +1.033 ns. When partition K's strobe is that edge, one restart in six, the strobe can take a half-cleared pair as present, set a false UNDERFLOW or OVERFLOW and the top's FIFO_FAULT, and leave LEVEL and a READING read of that cycle undefined. Software holds CTRL.ADAPT_U, ADAPT_D and BASE_UPDATE of the partition at 0 from before it sets ADC_RESTART bit K until the release, and clears UNDERFLOW and OVERFLOW after the release, so that such a pair adapts no filter and updates no baseline. A repair needs the read side to take the restart synchronously, with the FIFO cleared only after the read side stops, which no metal-only change can make.
+   * - layout rules of the pad ring and core ring
+     - open on release 1.5's silicon (and release 1.4's), closed in the build after it. Release 1.5's top breaks Cont spacing (``bpm_chip:drc:rule/Cnt.b``, 164 markers) where each ADC group's IOVDD pad abuts the group's first input pad, the kit's width for TopMetal1 without a slit (``bpm_chip:drc:rule/Slt.c.TM1``, 1) in the 32.74 um VSS strap of ``vss_north``, and the kit's 5 um beside a wide TopMetal2 line (``bpm_chip:drc:rule/TM2.bR``, 2) between the core ring's TopMetal2 sides along the north and the south, 3 um apart. Sign-off's drc check passes all three. The build after release 1.5 corrects them (section Pad ring and core ring corrections, ``runs/ring_corrections.rst``), and ``make drc-cut`` finds no counted marker of the kit's main or maximal deck or of the TM2.bR deck outside its core (own checks of the corrections' run).
+   * - the kit's bond pad against the recommended pad rules
+     - weakness. The platform's bond pad (``bondpad_70x70``), placed on each of the kit's I/O cells, breaks three of the kit's recommended pad rules at every pad: the metal exit length (Pad.fR, 1,242 markers of the main deck), Activ of the I/O cell within 11.2 um of the opening (Pad.d1R, 44 of the maximal deck) and TopVia2 under the opening (Pad.kR, 2,808, inside the 93 bond pads), on the corrected top as on release 1.4's. Sign-off's drc check notes Pad.fR without counting it and runs no maximal deck here, and ``make drc-cut`` prints all three and counts none. A bond pad of the project's own, without TopVia2 under its opening and further from the I/O cell's Activ, would remove them; none is drawn.
+   * - the kit's maximal deck inside the core
+     - weakness. Sign-off's release runs leave the kit's maximal deck out at both levels, which hold over 10,000 cells each, and the top's configuration leaves it out of every run. The own check ``make drc-cut`` runs it only on the part of the chip outside the core and 20 um into it. Inside the core of either level no check of ``make signoff`` runs the extra rules.
    * - reset during traffic
      - weakness. ``rst_n`` in mid-slot can leave a tap update with only its first words written and lose a baseline update or an accumulation. Software writes the memories again after such a reset.
    * - baseline during a partition's restart

@@ -3,6 +3,29 @@ Release notes
 
 Each release of the bunch separator is one commit, rebuilt by ``make signoff`` in a clean checkout and judged by the runs given in its section below, newest first. Up to release 1.4 that rebuild runs from the RTL to GDS. Release 1.5 rebuilds release 1.4 from its commit and makes its change on those layouts.
 
+Since release 1.5
+-----------------
+
+The build after release 1.5 is not a release. The kit's decks, run on the part of the chip outside the core, found three faults in the top of releases 1.4 and 1.5 that sign-off's drc check does not see: Cont spacing where each ADC group's IOVDD pad abuts the group's first input pad (Cnt.b), a VSS pad strap of 32.74 um on TopMetal1 without a slit (Slt.c.TM1), and the core ring's TopMetal2 sides 3 um apart along the north and the south (TM2.bR). Release 1.5's silicon keeps them (integration notes, section Known weaknesses and open items).
+
+``make final LEVEL=bpm_chip`` now corrects them on the top's database after release 1.5's patch (integration notes, section Pad ring and core ring corrections): the four IOVDD pads of the ADC groups and their bond pads stand 10 um further west with an I/O filler beside each, the VSS ring sides along the north and the south stand 2 um nearer the core, and the strap is 30 um wide. The function, the partition, the signal pads and every signal net are release 1.5's. The chip it builds is no longer release 1.4's silicon with new metal masks: every mask differs at the four pad places, and TopVia2, TopMetal1 and TopMetal2 differ on the ring. The own check ``make drc-cut`` runs the kit's main and maximal decks and a deck of the project's own for TM2.bR on the part of the chip outside the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - record
+   * - ``make signoff SIGNOFF_ARGS=--release`` with the files of commit 79165fb, in a build folder that held the base and layouts of the builds before it
+     - the partition's four final files equal ``runs/release15_checksums.txt``; ``electrode`` SIGNOFF FAIL with 31 checks passed and only ``mutants`` failed (25 of 30); ``bpm_chip`` SIGNOFF FAIL with 32 passed, drc, lvs and frozen among them, and only ``levels`` failed; setup +0.489 and +0.508 ns, hold +0.111 and +0.072 ns, as in the release run; every own check passes, the ADC restart listed open; ``make drc-cut`` passes, and the strict antenna deck finds nothing on either top GDS
+     - ``runs/ring_corrections_signoff.txt``, ``runs/ring_corrections.rst``
+   * - CI's test command in a clean clone of 79165fb with an empty HOME
+     - 30 steps passed, 0 failed; the eight final files equal the main build's
+     - ``runs/ring_corrections_ci.txt``, ``runs/ring_corrections_checksums.txt``
+   * - ``make drc-cut-bad LEVEL=bpm_chip`` on release 1.4's top GDS, rebuilt from b22db25
+     - fails, as it must: 164 Cnt.b markers at the four IOVDD pads, 1 Slt.c.TM1 and 2 TM2.bR
+     - ``runs/ring_corrections.rst``
+
 Release 1.5
 -----------
 

@@ -576,3 +576,33 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 242,369 with spares
      - release15_corrections.txt, restart_timing.rst
+   * - bpm_chip
+     - release 1.4's top GDS (b22db25, rebuilt), the kit's main and maximal decks and the TM2.bR deck outside the core (``make drc-cut-bad``): 164 Cnt.b, 1 Slt.c.TM1 and 2 TM2.bR markers
+     - final, own check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ring_corrections.rst
+   * - electrode
+     - release 1.5 with the ring corrections at the top, ``make signoff SIGNOFF_ARGS=--release`` with the files of commit 79165fb, in a build folder that held the base and final layouts of the builds before it, the partition's layout as released
+     - final, sign-off
+     - +0.489
+     - 0.000
+     - +0.111
+     - 
+     - 0
+     - 525,583 with spares
+     - ring_corrections_signoff.txt
+   * - bpm_chip
+     - the same run: the four ADC IOVDD pads 10 um west, the VSS ring sides 2 um in, one strap 30 um; ``make drc-cut`` outside the core: no counted marker
+     - final, sign-off
+     - +0.508
+     - 0.000
+     - +0.072
+     - 
+     - 0
+     - 242,369 with spares
+     - ring_corrections_signoff.txt, ring_corrections.rst
