@@ -204,6 +204,7 @@ endef
 
 include scripts/base.mk
 include scripts/eco_gds.mk
+include scripts/drc_cut.mk
 
 # metal-only change on the base's final database
 # The flow variant eco starts from release 1.4's final database, checked against its checksum

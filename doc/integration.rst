@@ -457,7 +457,7 @@ The kit's main and maximal decks, run on the part of the top outside the core, f
 
 The build corrects them on the top's database after release 1.5's patch. Each ADC group's IOVDD pad and its bond pad stand 10 um west of where release 1.5 has them, with an I/O filler in the gap, the VSS ring sides along the north and the south stand 2 um nearer the core, and no pad strap is wider than 30 um. The signal pads, every signal net, the core and the partitions are release 1.5's. The chip that ``make final`` builds is therefore not release 1.5's silicon with other metal masks: at the four pad places every mask differs, and so do TopVia2, TopMetal1 and TopMetal2 on the ring. The bonding diagram changes only at the four IOVDD bond pads, each 10 um west along the row; no signal's bond pad moves.
 
-Its checks are these. The held-wire check reads the patched database before the corrections. The GDS comparison with release 1.4 allows a change beyond Metal3 only inside the areas that the corrections list, each with the masks that may differ there. Sign-off's frozen check names the moved pads and bond pads, the fillers placed again and the VSS net as its exceptions. ``make drc-cut LEVEL=bpm_chip`` runs the kit's main and maximal decks on the die outside the core, and a deck of the project's own for TM2.bR, which the kit's deck does not report beside two wide lines in this KLayout; release 1.4's top GDS is its bad input (``make drc-cut-bad``). It prints and does not count the markers on its cut lines, those of the kit's recommended pad rules where the kit's bond pad meets its I/O cell, and those inside the kit's SRAMs (section Known weaknesses and open items).
+Its checks are these. The held-wire check reads the patched database before the corrections. The GDS comparison with release 1.4 allows a change beyond Metal3 only inside the areas that the corrections list, each with the masks that may differ there. Sign-off's frozen check names the moved pads and bond pads, the fillers placed again and the VSS net as its exceptions. ``make drc-cut LEVEL=bpm_chip`` runs the kit's main and maximal decks on the die outside the core, and a deck of the project's own for TM2.bR, which the kit's deck does not report beside two wide lines in this KLayout; release 1.4's top GDS is its bad input (``make drc-cut-bad``). The decks report a marker once in the cell in which it arises, for every instance of that cell, so the check places each marker at every instance of its cell in the layout that the deck read and judges each on its own; a copy of the top's GDS with two cells that each break a rule, placed once on a cut line and once outside every exclusion, is its second bad input (``make drc-cut-instances-bad``). It prints and does not count the markers on its cut lines, those of the kit's recommended pad rules where the kit's bond pad meets its I/O cell, and those inside the kit's SRAMs (section Known weaknesses and open items).
 
 Known weaknesses and open items
 -------------------------------
@@ -494,7 +494,7 @@ Release 1.1 adds clock gating, release 1.2 its tests, release 1.3 scan capture, 
    * - layout rules of the pad ring and core ring
      - open on release 1.5's silicon (and release 1.4's), closed in the build after it. Release 1.5's top breaks Cont spacing (``bpm_chip:drc:rule/Cnt.b``, 164 markers) where each ADC group's IOVDD pad abuts the group's first input pad, the kit's width for TopMetal1 without a slit (``bpm_chip:drc:rule/Slt.c.TM1``, 1) in the 32.74 um VSS strap of ``vss_north``, and the kit's 5 um beside a wide TopMetal2 line (``bpm_chip:drc:rule/TM2.bR``, 2) between the core ring's TopMetal2 sides along the north and the south, 3 um apart. Sign-off's drc check passes all three. The build after release 1.5 corrects them (section Pad ring and core ring corrections, ``runs/ring_corrections.rst``), and ``make drc-cut`` finds no counted marker of the kit's main or maximal deck or of the TM2.bR deck outside its core (own checks of the corrections' run).
    * - the kit's bond pad against the recommended pad rules
-     - weakness. The platform's bond pad (``bondpad_70x70``), placed on each of the kit's I/O cells, breaks three of the kit's recommended pad rules at every pad: the metal exit length (Pad.fR, 1,242 markers of the main deck), Activ of the I/O cell within 11.2 um of the opening (Pad.d1R, 44 of the maximal deck) and TopVia2 under the opening (Pad.kR, 2,808, inside the 93 bond pads), on the corrected top as on release 1.4's. Sign-off's drc check notes Pad.fR without counting it and runs no maximal deck here, and ``make drc-cut`` prints all three and counts none. A bond pad of the project's own, without TopVia2 under its opening and further from the I/O cell's Activ, would remove them; none is drawn.
+     - weakness. The platform's bond pad (``bondpad_70x70``), placed on each of the kit's I/O cells, breaks three of the kit's recommended pad rules at every pad: the metal exit length (Pad.fR, 1,242 markers of the main deck), Activ of the I/O cell within 11.2 um of the opening (Pad.d1R, 95 of the maximal deck) and TopVia2 under the opening (Pad.kR, 13,392, which is 144 inside each of the 93 bond pads), on the corrected top as on release 1.4's (``make drc-cut`` and ``make drc-cut-bad``, ``runs/drc_cut_instances.rst``). Sign-off's drc check notes Pad.fR without counting it and runs no maximal deck here, and ``make drc-cut`` prints all three and counts none. A bond pad of the project's own, without TopVia2 under its opening and further from the I/O cell's Activ, would remove them; none is drawn.
    * - the kit's maximal deck inside the core
      - weakness. Sign-off's release runs leave the kit's maximal deck out at both levels, which hold over 10,000 cells each, and the top's configuration leaves it out of every run. The own check ``make drc-cut`` runs it only on the part of the chip outside the core and 20 um into it. Inside the core of either level no check of ``make signoff`` runs the extra rules.
    * - reset during traffic

@@ -62,7 +62,7 @@ It lists 18 areas with the masks that may differ in each: the four pads, their b
 
 The GDS comparison with release 1.4's top (``make gds-compare LEVEL=bpm_chip``) names Via1, Metal2, Via2 and Metal3 outside the corrected areas, release 1.5's masks, and every mask from Activ to TopMetal2 with Passiv inside them. ``make gds-compare-areas-bad`` adds a 10 um TopMetal2 square near the die's centre and fails on it alone. Sign-off's frozen check, run alone on the corrected top, passed 16 of 16 items with the exceptions of ``signoff/bpm_chip.toml``, and counted 4 cells moved (the bond pads) and 8 nets rerouted (release 1.5's 7 and VSS).
 
-The check prints without counting, on release 1.4's top as on the corrected one, the markers of the kit's recommended pad rules where the platform's bond pad meets the kit's I/O cell: Pad.fR of the main deck (1,242, which sign-off's drc check also notes without counting), Pad.d1R (37 on release 1.4's top, 44 on the corrected one) and Pad.kR (2,904 and 2,808) of the maximal deck, and an off-grid Metal1 pin inside the partition's lowest SRAM (4). The maximal deck runs on one thread, so it runs on 22 tiles of up to 700 um with 50 um around each, side by side; a marker counts in the tile that holds its centre.
+The check prints without counting, on release 1.4's top as on the corrected one, the markers of the kit's recommended pad rules where the platform's bond pad meets the kit's I/O cell: Pad.fR of the main deck (1,242, which sign-off's drc check also notes without counting), Pad.d1R (37 on release 1.4's top, 44 on the corrected one) and Pad.kR (2,904 and 2,808) of the maximal deck, and an off-grid Metal1 pin inside the partition's lowest SRAM (4). The check then placed each marker at the one instance of its cell that a deck's report lists; placed at every instance, as it has since, these are Pad.d1R 95 and Pad.kR 13,392 on both tops and 40 off-grid pins, and the verdicts stand (``runs/drc_cut_instances.rst``). The maximal deck runs on one thread, so it runs on 22 tiles of up to 700 um with 50 um around each, side by side; a marker counts in the tile that holds its centre.
 
 The corrected top
 -----------------

@@ -606,3 +606,33 @@ One row per run that decided something. Slack is setup at the slow corner and ho
      - 0
      - 242,369 with spares
      - ring_corrections_signoff.txt, ring_corrections.rst
+   * - bpm_chip
+     - ``make drc-cut`` on the corrected top with each marker at every instance of its report cell in the GDS the deck read: no counted marker; Pad.d1R 95, Pad.kR 13,392 printed, not counted
+     - final, own check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drc_cut_instances.rst, drc_cut_instances.txt
+   * - bpm_chip
+     - the same check on release 1.4's top GDS (``make drc-cut-bad``): 164 Cnt.b, 1 Slt.c.TM1 and 2 TM2.bR markers, as before
+     - final, own check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drc_cut_instances.rst, drc_cut_instances.txt
+   * - bpm_chip
+     - the corrected top's GDS with a Passiv and a SalBlock cell each placed on a cut line and outside every exclusion (``make drc-cut-instances-bad``): fails on Pas.a and Sal.a outside, which the check before this mend passed
+     - final, own check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drc_cut_instances.rst, drc_cut_instances.txt

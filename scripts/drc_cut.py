@@ -26,6 +26,15 @@ within the rule's distance of the bond pad, and Pad.kR inside the bond pad), and
 inside one of the kit's SRAM macros, which sign-off takes as black boxes and of which the cut
 holds the south edge of each partition's lowest memory.
 
+The decks run in deep mode: a deck reports a marker once, in the cell in which it arises, for
+every instance of that cell, and its report lists one sample instance of each cell. The check
+places each marker at every instance of its cell in the GDS that the deck read (the cut, or the
+tile with its margin) and judges each placement on its own. A deck that makes variants of a cell
+(where a rule's result depends on an instance's orientation or magnification) reports each
+variant's markers in the cell too; they are placed at every instance of the cell as well, which
+can count a marker at an instance where the deck found none, never the reverse. A report cell
+that the GDS lacks, or whose sample instance is not one of the instances found, fails the check.
+
 Reports in DIR: cut.gds and tile*.gds, main.lyrdb, own.lyrdb and maximal_tile*.lyrdb with their
 logs, and summary.txt, whose last line is "drc-cut: PASS ..." or "drc-cut: FAIL ...". A deck
 that fails to run, a missing report or a report that can't be read fails the check.
@@ -200,34 +209,82 @@ def run_decks(runs, out, jobs):
     return results
 
 
-def to_top(database, cell_id, seen=()):
-    """Transformations from a report cell into the top cell, through its references."""
+def trans_key(trans):
+    """A transformation in um, rounded to 0.1 nm, as a key."""
+    return (round(trans.disp.x * 1e4), round(trans.disp.y * 1e4), round(trans.angle * 1e3), trans.is_mirror(),
+            round(trans.mag * 1e6))
+
+
+def sample_to_top(database, cell_id, seen=()):
+    """Transformations from a report cell into the top cell through the references the report
+    lists, which are one sample instance of each cell."""
     cell = database.cell_by_id(cell_id)
     if cell is None:
         fail(f"a marker names report cell {cell_id}, which the report lacks")
     references = list(cell.each_reference())
     if not references:
         if cell.name() != database.top_cell_name:
-            fail(f"report cell {cell.name()} has no reference into the top cell {database.top_cell_name}")
+            fail(f"report cell {cell.qname()} has no reference into the top cell {database.top_cell_name}")
         return [db.DCplxTrans()]
     if cell_id in seen:
-        fail(f"report cell {cell.name()} refers to itself")
+        fail(f"report cell {cell.qname()} refers to itself")
     result = []
     for reference in references:
-        for parent in to_top(database, reference.parent_cell_id, seen + (cell_id,)):
+        for parent in sample_to_top(database, reference.parent_cell_id, seen + (cell_id,)):
             result.append(parent * reference.trans)
     return result
 
 
-def markers(report):
-    """(rule, box in um in the top cell) of each marker, once for each reference of its cell."""
+def instances(gds, top_name, names):
+    """Transformations in um into the top cell of every instance of each named cell in a GDS."""
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.cell(top_name)
+    if top is None:
+        fail(f"{gds} has no cell {top_name}")
+    result = {name: [] for name in names}
+    targets = {}
+    for name in names:
+        if name == top_name:
+            result[name].append(db.DCplxTrans())
+            continue
+        cell = layout.cell(name)
+        if cell is None:
+            fail(f"{gds} has no cell {name}, which its report names")
+        targets[cell.cell_index()] = name
+    if targets:
+        walk = top.begin_instances_rec()
+        walk.targets = list(targets)
+        while not walk.at_end():
+            result[targets[walk.inst_cell().cell_index()]].append(walk.dtrans() * walk.inst_dtrans())
+            walk.next()
+    for name, found in result.items():
+        if not found:
+            fail(f"{gds} has no instance of cell {name} in {top_name}, which its report names")
+    return result
+
+
+def markers(report, gds):
+    """(rule, box in um in the top cell) of each marker at every instance of its report cell in
+    the GDS that the deck read, and the number of markers the report holds."""
     database = rdb.ReportDatabase()
     try:
         database.load(report)
     except Exception as error:  # noqa: BLE001 - any failure to read is a failed check
         fail(f"{report} can't be read: {error}")
+    cells = {}
+    for cell in database.each_cell():
+        cells[cell.rdb_id()] = cell
+    placed = instances(gds, database.top_cell_name, {cell.name() for cell in cells.values()})
+    # the sample instance that the report lists must be one of those found in the GDS
+    for cell_id, cell in cells.items():
+        known = {trans_key(trans) for trans in placed[cell.name()]}
+        for trans in sample_to_top(database, cell_id):
+            if trans_key(trans) not in known:
+                fail(f"{report}: the sample instance {trans} of report cell {cell.qname()} is not an instance "
+                     f"of {cell.name()} in {gds}")
     found = []
-    transforms = {}
+    count = 0
     for item in database.each_item():
         rule = database.category_by_id(item.category_id()).name()
         box = db.DBox()
@@ -244,11 +301,13 @@ def markers(report):
                 fail(f"{report}: a marker of {rule} has no shape that can be read: {value}")
         if box.empty():
             fail(f"{report}: a marker of {rule} has no shape")
-        if item.cell_id() not in transforms:
-            transforms[item.cell_id()] = to_top(database, item.cell_id())
-        for trans in transforms[item.cell_id()]:
+        cell = cells.get(item.cell_id())
+        if cell is None:
+            fail(f"{report}: a marker of {rule} names report cell {item.cell_id()}, which the report lacks")
+        count += 1
+        for trans in placed[cell.name()]:
             found.append((rule, trans * box))
-    return found
+    return found, count
 
 
 def on_cut_line(box, inner, band):
@@ -352,17 +411,23 @@ def main():
     runs += [(f"maximal_tile{number}", decks["maximal"], tile_gds(number), f"drc_cut_tile{number}", 1)
              for number in range(len(tile_boxes))]
     reports = run_decks(runs, args.out, args.jobs)
-    found = {"main": markers(reports["main"][0]), "own": markers(reports["own"][0]), "maximal": []}
+    found = {"maximal": []}
     for name in ("main", "own"):
-        lines.append(f"{name} deck: {len(found[name])} markers, {reports[name][1]:.0f} s, {reports[name][0]}")
+        found[name], count = markers(reports[name][0], gds)
+        lines.append(f"{name} deck: {count} markers in its report, {len(found[name])} at every instance of their "
+                     f"cells, {reports[name][1]:.0f} s, {reports[name][0]}")
     slowest = 0.0
+    reported = 0
     for number, box in enumerate(tile_boxes):
         report, seconds = reports[f"maximal_tile{number}"]
         own_box = db.DBox(*box)
-        found["maximal"] += [(rule, marker) for rule, marker in markers(report) if own_box.contains(marker.center())]
+        tile_markers, count = markers(report, tile_gds(number))
+        found["maximal"] += [(rule, marker) for rule, marker in tile_markers if own_box.contains(marker.center())]
+        reported += count
         slowest = max(slowest, seconds)
-    lines.append(f"maximal deck: {len(found['maximal'])} markers in the tiles that hold them, "
-                 f"slowest tile {slowest:.0f} s, {os.path.join(args.out, 'maximal_tile*.lyrdb')}")
+    lines.append(f"maximal deck: {reported} markers in the tiles' reports, {len(found['maximal'])} at every instance "
+                 f"of their cells in the tiles that hold them, slowest tile {slowest:.0f} s, "
+                 f"{os.path.join(args.out, 'maximal_tile*.lyrdb')}")
     judged, total = judge(found, inner, args.band, pads, bonds, srams)
     lines += judged
     text = "\n".join(lines) + "\n"
