@@ -55,6 +55,8 @@ The runs ran one at a time, those through ``make`` with the files of the commit 
      - PASS: no counted marker. Main deck 5,517 markers in its report, 23,446 at every instance of their cells, 986 s; TM2.bR deck none; maximal deck 17,316 markers in the 22 tiles' reports, 13,487 at every instance in the tiles that hold them, slowest tile 554 s
    * - ``make drc-cut-bad LEVEL=bpm_chip``, release 1.4's top
      - fails, as it must, on the same markers as before the mend: Cnt.b 164 at the four IOVDD pads, Slt.c.TM1 1 at (3,508.630, 2,172.070) and TM2.bR 2. Main deck 5,681 markers in its report, 23,610 at every instance, 1,334 s; TM2.bR deck 2; maximal deck 17,305 in the tiles' reports, 13,488 at every instance in the tiles that hold them, slowest tile 714 s
+   * - CI's test command in a clean clone of c2faba6 with an empty HOME (``runs/drc_cut_instances_ci.txt``)
+     - 30 steps passed, 0 failed; the eight final files of both levels equal ``runs/ring_corrections_checksums.txt``. CI runs no drc-cut target
 
 Counts of the two runs on the top GDS, and in parentheses what the check printed before the mend (``runs/ring_corrections_signoff.txt``):
 
